@@ -1,0 +1,660 @@
+=====================================
+Mendelevium-PCU block specification
+=====================================
+
+Mendelevium-PCU removes DME and TACAN pulses from four complex GNSS channels
+(L5/E5a and E5b from two antenna elements). Every sample is delayed by 1,024
+channel samples. During that delay each pulse is detected, its carrier
+frequency, amplitude and phase are estimated, and a replica of the pulse is
+subtracted from the delayed stream. The block is hardened flat in IHP SG13G2
+at 163.68 MHz, with nine single-port SRAMs.
+
+Ports and registers are listed in the interface description
+(doc/interface.rst). The floorplan and the derivation of its sizes are in
+doc/floorplan.rst, and integration notes in doc/integration.rst.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Default
+     - Range
+     - Meaning
+   * - ``LANES``
+     - 8
+     - 4 to 10
+     - Synthesis lanes. Each lane serves all four channels, so a channel
+       has ``LANES`` lane slots and the block ``4 * LANES``.
+
+The record file has 16 entries at every value of ``LANES``, so at most 16
+replicas are active at once in the whole block.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Logic
+   * - ``sample_clk``
+     - 163.68 MHz (6.1094 ns), four times the channel sample rate
+     - everything except the AHB slave
+   * - ``fabric_clk``
+     - 60 MHz (16.666 ns), asynchronous to ``sample_clk``
+     - AHB slave, its register copies, read side of the report FIFO
+
+``sample_rst_n`` is asynchronous. It is asserted asynchronously and released
+through a two-stage synchronizer clocked by ``sample_clk``.
+
+``fabric_rst_n`` must be asserted for at least two ``fabric_clk`` cycles and
+must rise synchronously to ``fabric_clk`` (it is timed like an AHB input).
+The AHB address-phase and ready registers are reset directly from the pin.
+All other fabric-domain registers are released through a two-stage
+synchronizer.
+
+Each reset clears only the registers of its own domain. The other domain
+learns of the reset through a two-stage synchronizer of its own, and then
+clears its end of every crossing synchronously. The crossings are described
+in `Clock-domain crossings`_.
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input and output samples (I, Q)
+     - 12-bit two's complement
+   * - Phase, frequency
+     - 24-bit unsigned fraction of a turn (frequency in turns per channel
+       sample)
+   * - Amplitude
+     - 12-bit unsigned, in input LSB
+   * - Sine, cosine, envelope and template tables
+     - 12-bit (sine and cosine signed, envelope unsigned), template 8-bit
+       unsigned
+   * - Lane output
+     - 16-bit two's complement with 3 fraction bits
+   * - Synthesis sum
+     - 18-bit two's complement with 3 fraction bits, saturating
+   * - Correlator output
+     - 16-bit unsigned
+
+In this document ``>>`` on a signed value is an arithmetic shift (rounding
+towards minus infinity), and ``sat12`` and ``sat18`` clamp a value to the
+range of a 12-bit or an 18-bit two's complement number.
+
+Sample stream
+=============
+
+Slots and channels
+------------------
+
+After ``sample_rst_n`` is released, samples presented in the first two cycles
+are ignored. From the third rising edge of ``sample_clk`` on, the first
+sample with ``sample_in_valid`` high is accepted whatever its channel tag.
+That tag sets the channel phase. From then on every cycle is a slot, and the
+slots carry the channels in the fixed order 0, 1, 2, 3, 0, ... starting from
+the first tag. A slot is numbered ``g`` from 0 at the first accepted sample.
+The sample index ``n`` of a slot is ``g / 4`` (integer division), so the four
+slots of a round share one index. Sample indices are kept modulo 65,536.
+
+A slot is one of three kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input in the slot
+     - Kind
+     - Effect
+   * - ``sample_in_valid`` high, tag equal to the slot's channel
+     - sample
+     - stored and processed
+   * - ``sample_in_valid`` low
+     - gap
+     - stored as a gap
+   * - ``sample_in_valid`` high, tag not equal to the slot's channel
+     - order error
+     - stored as a gap, ``ORDER_COUNT`` incremented
+
+The channel phase is never re-acquired from later tags. It is acquired again
+only after a sample reset or after leaving BIST.
+
+Delay-line word format and gaps
+-------------------------------
+
+A delay-line word holds two consecutive samples of one channel, 24 bits each
+(I in the upper 12 bits). There is no room for a valid bit, so the I code
+-2,048 marks a gap. An accepted sample whose I is -2,048 is stored with I
+set to -2,047. Every gap pattern is therefore carried, at the cost of one
+LSB on the most negative I code. For detection and estimation a gap reads as
+I = Q = 0.
+
+Latency
+-------
+
+The latency is ``L`` = 4,128 cycles (1,032 samples of a channel). A sample
+captured by rising edge ``E`` of ``sample_clk`` is driven on ``sample_out``
+by rising edge ``E + L``. Each input slot therefore reappears at the output
+exactly ``L`` cycles later. ``L`` does not depend on pulse load, AHB traffic,
+estimator state or BIST history.
+
+Output
+------
+
+For an output slot that carries a sample, ``sample_out_valid`` is high and
+``sample_out_channel`` is the slot's channel. For a gap or order-error slot,
+and before the first slot reaches the output, ``sample_out_valid`` is low and
+``sample_out_channel``, ``sample_out_i``, ``sample_out_q`` and
+``sample_out_blank`` are zero.
+
+For a sample slot of channel ``c`` and sample index ``m``, with delayed
+sample ``(I, Q)`` and synthesis sum ``(S_I, S_Q)`` (see `Synthesis`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - ``sample_out_i``, ``sample_out_q``
+     - ``sample_out_blank``
+   * - ``CANCEL`` is 0
+     - ``I``, ``Q``
+     - 0
+   * - ``CANCEL`` is 1, ``m`` inside the channel's blanking window
+     - 0, 0
+     - 1
+   * - otherwise
+     - ``sat12(((I << 3) - S_I + 4) >> 3)``, the same for Q
+     - 0
+
+The last row rounds half up and saturates.
+
+Delay line
+==========
+
+Each channel has two 256x48 SRAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``).
+Word ``w`` of a channel holds samples ``2w`` and ``2w + 1``. Even words go to
+the channel's first SRAM and odd words to its second, at address
+``(w / 2) mod 256``, so a channel holds 512 words or 1,024 samples. SRAM
+``K`` = ``2 * channel + (w mod 2)`` is instance ``u_delay_line.u_bank_K``.
+
+The SRAMs run a fixed 16-cycle schedule. In every 16 cycles each delay-line
+SRAM has one write slot and one read slot for the stream, at fixed positions
+of the schedule, and 14 free slots. The estimator reads only in free slots,
+so it can never delay a stream access. Read data is registered in the cycle
+after the read.
+
+Detection
+=========
+
+Envelope and decimation
+-----------------------
+
+For each sample of a channel (gaps as zero)::
+
+  e[n] = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)          12 bits
+  d[k] = e[8k] + e[8k+1] + ... + e[8k+7]               15 bits
+
+``d[k]`` is the decimated envelope at 5.115 MS/s. Decimation groups start at
+sample index 0.
+
+Matched filter
+--------------
+
+The correlator is a 32-tap FIR on ``d``::
+
+  y[k] = min(65535, (sum over i = 0..31 of H[i] * d[k - i]) >> 11)
+
+with ``d[k] = 0`` for ``k < 0``. The taps are a Gaussian matched to the
+pulse envelope, ``H[i] = round(255 * exp(-(i - 15.5)^2 / (2 * (sigma / 8)^2)))``,
+where ``sigma`` is the pulse's standard deviation in channel samples::
+
+  sigma = 3.5 us / (2 * sqrt(2 * ln 2)) * 40.92 MHz = 60.8199 samples
+
+Here and below ``round`` rounds half away from zero. The taps are:
+
+  32, 41, 53, 66, 81, 98, 117, 136, 157, 177, 196, 214, 229, 242, 250, 254,
+  254, 250, 242, 229, 214, 196, 177, 157, 136, 117, 98, 81, 66, 53, 41, 32
+
+Peak detection
+--------------
+
+When ``y[k]`` is known, index ``q = k - 1`` is a peak if ``DETECT`` is 1 and
+all of the following hold:
+
+- ``y[q] >= THRESHOLD``, ``y[q] > y[q - 1]`` and ``y[q] >= y[k]``;
+- ``q >= 32``, so that the filter and the estimator window hold only stream
+  samples;
+- ``q >= q_last + 21``, where ``q_last`` is the channel's previous peak. This
+  dead time of 21 decimated samples (4.1 us) is the detector's resolution.
+
+The peak's sample index, its time stamp, is ``p = 8q - 120``. The offset
+of 120 is the filter's group delay of 15.5 decimated samples less the 3.5
+samples to the centre of a decimation group.
+
+The detector resolves pulses about 4.2 us apart when their amplitudes are
+close. A pulse next to one several times stronger is often not resolved.
+Pulses that are not resolved get one replica between them, which is not
+flagged (see `Limits of the design`_).
+
+Time-stamp queue
+----------------
+
+Each channel queues its peaks as time stamps, four deep, from detection
+until their replicas are bound. A peak is detected about 143 samples after
+``p`` and bound at ``p + 700`` (below), so with the dead time no more than
+four are queued at once and the queue cannot overflow.
+
+Pair test
+---------
+
+The pair test labels reports and records only. It does not change the
+output. It follows the differential matched filter of *A Novel GPS Initial
+Synchronization Scheme with Decomposed Differential Matched Filter*
+(section II), which multiplies the correlator output by its own delayed
+value instead of squaring it.
+
+The history SRAM (``RM_IHPSG13_1P_256x64_c2_bm_bist``, instance
+``u_pair_test.u_history``) holds ``y[k]`` of all four channels, one word per
+decimated index, channel ``c`` in bits ``16c + 15 .. 16c``, at address
+``k mod 256`` (50 us). Values with ``k < 0`` read as 0.
+
+Each channel keeps a noise level ``N`` (22 bits, 6 fraction bits), starting
+at 0 and updated with every ``y[k]``::
+
+  N = N + (((y[k] << 6) - N) >> 6)
+
+For a peak at ``q``, found when ``y[k]`` with ``k = q + 1`` is known, ``N``
+is the value after that update. For each delay ``D`` of 61, 153 and 184
+decimated samples (12, 30 and 36 us), in that order, the test passes when::
+
+  y[q - D] >= THRESHOLD  and  y[q] * y[q - D] > (((N >> 6)^2) * ALPHA) >> 4
+
+The label is 1, 2 or 3 for the first delay that passes, and 0 when none
+does. ``ALPHA`` is the constant false-alarm factor in steps of 1/16.
+
+Estimator
+=========
+
+Contexts and schedule
+---------------------
+
+Each channel has two estimator contexts. A peak takes a free context of its
+channel when the input stream reaches sample ``p + 400`` of that channel,
+and the context is released at the peak's bind, at sample ``p + 700``. If
+both contexts are busy at ``p + 400`` the peak overflows (see `Overflow`_).
+With the dead time at most two contexts are ever busy, so this overflow is
+not reachable with any input. The check stays in the design.
+
+An estimate reads a window of 256 samples, ``p - 128`` to ``p + 127``, from
+the delay line in two passes. The window is complete in the delay line when
+the estimate starts, and its first sample is overwritten only at
+``p + 896``.
+
+Pass 1, frequency
+-----------------
+
+The lagged autocorrelation with a lag of one sample, following the
+frequency estimate of *A Synchronization & Cell Searching Technique for
+OFDM-based Cellular Systems* (section III), is::
+
+  R = sum over n = p-127 .. p+127 of x[n] * conj(x[n-1])
+  R_re = sum(I[n] I[n-1] + Q[n] Q[n-1])
+  R_im = sum(Q[n] I[n-1] - I[n] Q[n-1])
+
+A lag of one sample makes the unambiguous range the whole channel
+(plus or minus 20.46 MHz), so every DME offset that reaches the channel is
+covered. The angle of ``R`` from the CORDIC is the frequency word ``f``
+directly, in turns per sample.
+
+Pass 2, amplitude and phase
+---------------------------
+
+The window is derotated by an NCO at ``f`` and correlated with the Gaussian
+template. For ``n = p - 128 .. p + 127``::
+
+  theta[n] = (f * (n - p)) mod 2^24
+  C = COS[theta[n] >> 14],  S = SIN[theta[n] >> 14]
+  u_re[n] = (I[n] C + Q[n] S) >> 11
+  u_im[n] = (Q[n] C - I[n] S) >> 11
+  T_re = sum of G[n - p] * u_re[n],  T_im = sum of G[n - p] * u_im[n]
+
+with the template ``G[j] = round(255 * exp(-j^2 / (2 sigma^2)))`` for
+``j = -128 .. 127``. The CORDIC of ``(T_re, T_im)`` gives the phase
+``phi`` at sample ``p`` (its angle) and the magnitude ``X``. The amplitude is::
+
+  A = min(4095, (X * 95219) >> 32)
+
+The constant 95,219 is ``round(2^32 / (K * sum(G[j] exp(-j^2 / (2 sigma^2))) * 2047 / 2048))``
+with the CORDIC gain ``K`` = 1.6467603, so that ``A`` is the peak amplitude
+of a clean Gaussian pulse in input LSB.
+
+Without the derotation a pulse 0.45 MHz off the channel centre would keep
+only 1.4% of its correlation, so the two passes cannot be merged.
+
+CORDIC
+------
+
+Both passes use the same vectoring CORDIC on 36-bit signed ``(x, y)`` with
+a 24-bit angle ``z``. The inputs are sign-extended to 36 bits. Before the
+iterations, if ``x < 0`` then ``x = -x``, ``y = -y`` and ``z = 2^23``,
+otherwise ``z = 0``. Then for ``i = 0 .. 23``::
+
+  if y < 0:  x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+  else:      x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+
+with all three updates computed from the old values, ``z`` modulo ``2^24``,
+and ``ATAN[i] = round(atan(2^-i) / (2 pi) * 2^24)``:
+
+  2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430,
+  5215, 2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+
+The angle is the final ``z`` and the magnitude the final ``x``.
+
+Records and lanes
+=================
+
+Binding
+-------
+
+A peak is bound in its channel's slot when the input stream reaches sample
+``p + 700`` of that channel. Binds happen in slot order, at most one a
+cycle. A bind takes:
+
+- the lowest-numbered record that is free and below ``RECORD_LIMIT``;
+- the lowest-numbered lane whose ``LANE_MASK`` bit is 1 and whose slot for
+  this channel is free.
+
+If either is missing, the peak overflows. The replica of a bound peak
+covers output samples ``s = p - 320`` to ``s + 639`` of its channel. The
+record and the lane slot are released with the last of them. They are free
+for binds in slot ``g`` if ``g >= 4 * (p + 1344) + ((c - c0) mod 4)``, where
+``c0`` is the channel of slot 0, that is from sample ``p + 1344`` of the
+channel on.
+
+Record format
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - phase at the lane's current position
+   * - 47:24
+     - frequency word ``f``
+   * - 59:48
+     - amplitude ``A``
+   * - 70:60
+     - position ``m - s`` of the sample the lane processes next, 11-bit
+       two's complement
+   * - 86:71
+     - start sample ``s``
+   * - 88:87
+     - channel
+   * - 90:89
+     - pair label
+   * - 91
+     - active
+   * - 95:92
+     - zero
+
+When a lane processes output sample ``m`` of its record, the phase field
+holds ``(phi + (m - p) * f) mod 2^24`` and the position field ``m - s``.
+
+Record file ports
+-----------------
+
+The record file is built from flip-flops and multiplexers. It has one read
+and one write port per lane, one write port from the estimator and one read
+port for the AHB record read. A lane reads its record from a registered
+index into its first register in one cycle, advances the phase by ``f`` and
+the position by one, and writes the record back two cycles later, before
+the same channel's next read four cycles after the first. Where two ports
+meet on one record the outcome is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Estimator write and a lane write-back to one record in one cycle
+     - the estimator's write wins and the lane's write-back is dropped
+   * - Lane write-back and a lane read of the same record in one cycle
+     - cannot happen, a record serves one lane slot
+   * - Estimator write and an AHB record read in one cycle
+     - the read returns the record before the write
+   * - Lane write-back and an AHB record read in one cycle
+     - the read returns the record before the write-back
+
+Lane arithmetic
+---------------
+
+Each lane is time-shared over the four channels and holds one record index
+per channel. For a record at position ``j`` with phase ``phi_m``::
+
+  a     = phi_m >> 14
+  mag   = (A * ENV[j]) >> 12                         12 bits
+  r_re  = (mag * COS[a]) >> 8                        16 bits
+  r_im  = (mag * SIN[a]) >> 8                        16 bits
+
+when ``0 <= j <= 639``, and ``r = 0`` otherwise. After the last position the
+record's active bit is cleared.
+
+The tables are:
+
+- ``COS[a] = round(2047 cos(2 pi a / 1024))`` and
+  ``SIN[a] = round(2047 sin(2 pi a / 1024))`` for ``a = 0 .. 1023``;
+- ``ENV[j] = round(4095 exp(-(j - 320)^2 / (2 sigma^2)))`` for
+  ``j = 0 .. 639``, 15.6 us, plus or minus 5.26 sigma, with tails below
+  -80 dB.
+
+rtl/pcu_tables_pkg.sv holds them. It is generated by model/gen_tables.py,
+which the reference model shares.
+
+Synthesis
+---------
+
+For output sample ``m`` of channel ``c`` the synthesis sum is::
+
+  S_I = sat18(sum of r_re over every active lane slot of channel c)
+  S_Q = sat18(sum of r_im over the same slots)
+
+The sum tree is pipelined with at most two adder levels a stage.
+
+Overflow
+========
+
+A peak overflows when it finds no free context at ``p + 400`` or no free
+record or lane slot at ``p + 700``. Its channel is then zeroed and flagged
+over the pulse's span, output samples ``s`` to ``s + 639``. Each channel
+keeps one blanking window ``[start, end]``. When a peak with start ``s``
+overflows and the window has not ended before ``s - 16``, the window's end
+moves to ``s + 639``. Otherwise the window becomes ``[s, s + 639]``. Each
+overflow increments ``OVERFLOW_COUNT`` and is reported.
+
+``LANE_MASK`` and ``RECORD_LIMIT`` limit the resources, so overflow can be
+reached in test with resolved pulses.
+
+Reports
+=======
+
+Every peak produces one report at its bind, in slot order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Value
+   * - time stamp ``p``
+     - 16
+     - peak sample index
+   * - channel
+     - 2
+     -
+   * - label
+     - 2
+     - pair label
+   * - overflow
+     - 1
+     - 1 if the peak overflowed
+   * - record
+     - 4
+     - bound record, 0 on overflow
+   * - frequency
+     - 24
+     - ``f``, 0 if the peak found no context
+   * - amplitude
+     - 12
+     - ``A``, 0 if the peak found no context
+
+Reports cross to the fabric domain through an asynchronous FIFO of 16
+entries with Gray-coded pointers. A report that finds the FIFO full is
+dropped and counted in ``LOST_COUNT``.
+
+Configuration
+=============
+
+The configuration registers (``CONTROL``, ``THRESHOLD``, ``ALPHA``,
+``LANE_MASK``, ``RECORD_LIMIT``) live in the fabric domain. A write to
+``UPDATE`` copies all of them into a transfer register, which is held
+stable while a four-phase request and acknowledge handshake carries it to
+the sample domain. The sample domain loads all fields in one cycle. While
+an update is in progress ``STATUS.UPDATE_BUSY`` is 1, and a further write to
+``UPDATE`` is held with wait states until the first completes. A new
+configuration takes effect from the sample-domain cycle in which it is
+loaded. Peaks already queued keep going, and replicas already bound are
+not changed.
+
+After a reset of either domain, the fabric domain sends the whole
+configuration again as soon as both domains are out of reset. Until that
+update arrives, the sample domain runs with the reset values, in which
+``DETECT`` and ``CANCEL`` are 0.
+
+Clock-domain crossings
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Structure
+   * - configuration
+     - transfer register held stable, four-phase handshake, two-stage
+       synchronizers on request and acknowledge
+   * - reports
+     - asynchronous FIFO, 16 entries, Gray-coded pointers, two-stage
+       synchronizers
+   * - record read
+     - request and acknowledge pair, captured record held stable
+   * - event counters
+     - Gray-coded counters synchronized into the fabric domain
+   * - resets
+     - each domain synchronizes the other's reset (two stages)
+
+Each domain sees the other as down while the other's reset, synchronized
+into its own clock, is asserted, and also while its own reset is asserted.
+While the other domain is down, a domain clears its end of every crossing
+synchronously and keeps it idle. So both ends of each crossing are cleared
+by a reset of either domain, but each domain's registers are cleared
+asynchronously only by its own reset.
+
+A sample reset alone therefore flushes the report FIFO, drops ``ahb_irq``,
+and clears the counters as seen from the fabric side. For up to three
+``fabric_clk`` cycles after ``sample_rst_n`` falls the fabric side may not
+yet know. In that time the FIFO's fill level can read above 16, which the
+fabric side treats as empty. While ``STATUS.SAMPLE_DOWN`` is 1, AHB accesses
+to sample-domain resources (``UPDATE``, ``REPORT0`` to ``REPORT2``,
+``RECORD_SELECT``, ``RECORD0`` to ``RECORD2``) end in an ERROR response.
+
+A fabric reset alone also flushes the report FIFO, returns the
+configuration registers to their reset values, and sends them again to the
+sample domain. A configuration update that a fabric reset interrupts may
+leave the sample domain with a mixed capture, which the automatic update
+after the reset replaces. Replicas already bound are not affected.
+
+First access after reset
+------------------------
+
+``ahb_hreadyout`` is high while ``fabric_rst_n`` is low. Because the
+address-phase registers are reset directly from ``fabric_rst_n``, which
+rises synchronously, a transfer whose address phase is in the first cycle
+after ``fabric_rst_n`` rises is captured. Its data phase is extended with
+wait states until the rest of the slave leaves reset, and then completes
+normally.
+
+After a sample reset, samples are accepted from the third rising edge of
+``sample_clk`` after ``sample_rst_n`` rises (see `Slots and channels`_). The
+channel-order check takes its phase from the first accepted tag.
+
+SRAM BIST
+=========
+
+The BIST port reaches all nine SRAMs through boundary registers at the west
+edge. ``bist_enable`` is a synchronous input on ``sample_clk``.
+
+Entry: when ``bist_enable`` is sampled high, the sample path stops. The
+sequencer holds ``A_MEN`` and ``A_BIST_MEN`` low on all nine SRAMs for one
+cycle, raises ``A_BIST_EN`` on all of them, holds both enables low for one
+more cycle, and then raises ``bist_ready``. The SRAM datasheet forbids any
+access from one cycle before to one cycle after a change of ``A_BIST_EN``.
+An assertion in the SRAM wrapper checks this.
+
+Test: while ``bist_ready`` is high, a command on ``bist_select``,
+``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and
+``bist_mask`` is captured by the boundary registers at rising edge ``E``,
+reaches the selected SRAM's BIST pins (``A_BIST_*``) for edge ``E + 1``, and
+read data is registered from the selected SRAM by edge ``E + 2`` onto
+``bist_dout``. ``bist_select`` values 0 to 7 are the delay-line SRAMs
+``u_delay_line.u_bank_K`` and 8 is the history SRAM. Other values select
+none. The 48-bit SRAMs use the low 48 bits of data and mask, and their read
+data is zero-extended. ``A_BIST_CLK`` is ``sample_clk``.
+
+Exit: when ``bist_enable`` is sampled low, ``bist_ready`` falls, the
+sequencer holds both enables low for one cycle, drops ``A_BIST_EN``, holds
+them low for one more cycle, and the sample path restarts as after a sample
+reset. The delay-line and history contents are invalid after BIST, so the
+channel phase is acquired again from the next valid sample, the time-stamp
+queues, contexts, records, blanking windows and lane slots are cleared, and
+the output is invalid until ``L`` cycles after the first accepted sample.
+The configuration is kept.
+
+While BIST is active, ``sample_in`` is ignored and ``sample_out_valid`` is
+low.
+
+Scan and clock gating
+=====================
+
+Every register is a scan flip-flop. There are 16 scan chains:
+``scan_in[13:0]`` and ``scan_out[13:0]`` carry the ``sample_clk`` chains
+and ``scan_in[15:14]`` and ``scan_out[15:14]`` the ``fabric_clk`` chains.
+Chains do not cross clock domains and do not end on a synchronizer's first
+stage. ``scan_enable`` selects shift. ``test_mode`` bypasses the reset
+synchronizers, so that both resets are controlled from their pins during
+test. The chains are stitched after placement, and ``scan_out`` is low in
+the RTL.
+
+Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``pcu_clock_gate``, test
+enable on ``scan_enable``) gate the lanes, the estimator contexts, the
+record entries and the AHB registers.
+
+Limits of the design
+====================
+
+- The detector resolves pulses about 4.2 us apart only when their
+  amplitudes are close. Eight overlapping pulses in one channel, which
+  would have to lie within 15.6 us of each other, are never resolved, so a
+  channel never uses more than four lane slots from resolved pulses. Pulses
+  that are not resolved get one replica and are not flagged.
+- A sample with I = -2,048 leaves the block with I = -2,047.
+- The estimate places the replica's centre on the decimated peak, to
+  within 4 samples, which limits the depth of cancellation.
