@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_tables
+import make_cases
+import pcu_model
+from gen_tables import CORDIC_GAIN, SAMPLE_RATE_MHZ
+from pulses import Pulse, channel_streams, interleave
+
+PHASE_MODULUS = 1 << 24
+IDLE = (0, 0, 0, 0, 0)
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--latency", type=int, default=4128, help="latency the port stream must show")
+parser.add_argument("--overlap", type=int, default=16, help="overlap the workload must reach")
+parser.add_argument("--skip-files", action="store_true", help="do not compare tests/cases")
+arguments = parser.parse_args()
+
+
+def angle_error(value, expected):
+    return ((value - expected + PHASE_MODULUS // 2) % PHASE_MODULUS) - PHASE_MODULUS // 2
+
+
+def passed_through(line, slot_channel):
+    valid, channel, i, q = line
+    if not valid or channel != slot_channel:
+        return IDLE
+    return (1, channel, -2047 if i == -2048 else i, q, 0)
+
+
+def energy(samples):
+    return sum(i * i + q * q for i, q in samples)
+
+
+def test_tables():
+    assert not gen_tables.check_printed(), gen_tables.check_printed()
+    assert gen_tables.AMP_NORM == 95219 and gen_tables.LATENCY == arguments.latency
+    path = os.path.join(make_cases.ROOT, "rtl", "pcu_tables_pkg.sv")
+    with open(path) as handle:
+        assert handle.read() == gen_tables.package_text(), path + " differs from model/gen_tables.py"
+
+
+def test_passthrough_latency():
+    rng = random.Random(11)
+    stimulus = interleave(channel_streams(1200, [], 3.0, rng), first_channel=3)
+    for g in rng.sample(range(1, len(stimulus)), 200):
+        stimulus[g] = (0,) + stimulus[g][1:]
+    for g in rng.sample(range(1, len(stimulus)), 30):
+        valid, channel, i, q = stimulus[g]
+        stimulus[g] = (1, (channel + 2) % 4, i, q)
+    # spread out, so that the spikes stay below the threshold
+    for g in range(37, len(stimulus), 577):
+        stimulus[g] = (1, stimulus[g][1], -2048, stimulus[g][3])
+
+    result = pcu_model.run(stimulus, pcu_model.Config(control=3, threshold=1000))
+    stream = pcu_model.port_stream(result, len(stimulus) + 4200)
+    latency = arguments.latency
+    for cycle in range(latency):
+        assert stream[cycle] == IDLE, "output before the first slot at cycle %d" % cycle
+    for g, line in enumerate(stimulus):
+        expected = passed_through(line, (3 + g) % 4)
+        assert stream[g + latency] == expected, "slot %d at latency %d" % (g, latency)
+    orders = sum(1 for g, line in enumerate(stimulus) if line[0] and line[1] != (3 + g) % 4)
+    assert result.order_count == orders == 30
+    assert not result.reports
+
+
+def test_cancel_off():
+    rng = random.Random(12)
+    pulses = [Pulse(channel, 500, 900, 4.0, 0.1) for channel in range(4)]
+    stimulus = interleave(channel_streams(1500, pulses, 2.0, rng))
+    result = pcu_model.run(stimulus, pcu_model.Config(control=1, threshold=1000))
+    assert len(result.reports) == 4
+    assert result.outputs == [passed_through(line, g % 4) for g, line in enumerate(stimulus)]
+
+
+def test_cordic():
+    radius = 1 << 30
+    # the rounded arctangent table leaves up to about 5 LSB
+    for step in range(-1800, 1801, 7):
+        degrees = step / 10
+        x = round(radius * math.cos(math.radians(degrees)))
+        y = round(radius * math.sin(math.radians(degrees)))
+        angle, magnitude = pcu_model.cordic(x, y)
+        expected = degrees / 360 * PHASE_MODULUS
+        assert abs(angle_error(angle, expected)) <= 6, (degrees, angle, expected)
+        assert abs(magnitude / (CORDIC_GAIN * radius) - 1) < 1e-6, (degrees, magnitude)
+    assert pcu_model.cordic(-radius, 0)[0] == 1 << 23
+
+
+def test_clean_pulse():
+    config = pcu_model.Config(control=3, threshold=1000)
+    for offset in (-19.5, -12.0, -0.45, 0.0, 0.45, 6.0, 19.5):
+        pulse = Pulse(0, 600, 800, offset, 0.3)
+        stimulus = interleave(channel_streams(1500, [pulse], 0.0, random.Random(1)))
+        result = pcu_model.run(stimulus, config)
+        assert len(result.peaks) == 1, offset
+        peak = result.peaks[0]
+        assert abs(peak.p - pulse.centre) <= 4, (offset, peak.p)
+
+        freq = offset / SAMPLE_RATE_MHZ * PHASE_MODULUS
+        assert abs(angle_error(peak.freq, freq)) <= 50, (offset, peak.freq, freq)
+        assert abs(peak.amp - pulse.amplitude) <= 8, (offset, peak.amp)
+        phase = (pulse.phase + offset / SAMPLE_RATE_MHZ * (peak.p - pulse.centre)) * PHASE_MODULUS
+        assert abs(angle_error(peak.phase, phase)) <= PHASE_MODULUS // 360, (offset, peak.phase, phase)
+
+        first = peak.start
+        inputs = [(line[2], line[3]) for line in stimulus if line[1] == 0][first:first + 640]
+        outputs = [(line[2], line[3]) for line in result.outputs if line[1] == 0][first:first + 640]
+        residual = 10 * math.log10(energy(outputs) / energy(inputs))
+        assert residual < -40, (offset, residual)
+
+
+def test_lane_sum_and_rounding():
+    assert pcu_model.sat(200000, 18) == 131071 and pcu_model.sat(-200000, 18) == -131072
+    assert pcu_model.output_sample((5, -5), 4, 4) == (5, -5)
+    assert pcu_model.output_sample((0, 0), 4, -4) == (0, 1)
+    assert pcu_model.output_sample((0, 0), 12, -12) == (-1, 2)
+    assert pcu_model.output_sample((2047, -2048), -800, 800) == (2047, -2048)
+
+
+def test_workload_overlap():
+    case = make_cases.simulate(make_cases.workload(), lanes=(4,))
+    result = case.result
+    assert result.overlap == arguments.overlap, result.overlap
+    assert result.overflow_count == 0 and len(result.reports) == 16
+    lanes = {(peak.channel, peak.lane) for peak in result.peaks}
+    assert len(lanes) == 16 and max(lane for _, lane in lanes) == 3
+
+
+def test_overflow_windows():
+    case = make_cases.simulate(make_cases.overflow(), lanes=(4,))
+    result = case.result
+    spans = {}
+    for peak in result.peaks:
+        if peak.overflow:
+            spans.setdefault(peak.channel, set()).update(range(peak.start, peak.start + 640))
+    assert result.overflow_count == 4
+
+    first_channel = case.stimulus[0][1]
+    for g, line in enumerate(result.outputs):
+        channel = (first_channel + g) % 4
+        m = g // 4
+        if line[0]:
+            blanked = m in spans.get(channel, set())
+            assert line[4] == int(blanked), (g, line)
+            if blanked:
+                assert line[2] == 0 and line[3] == 0
+
+
+def test_pair_labels():
+    case = make_cases.simulate(make_cases.pairs(), lanes=(4,))
+    labels = {}
+    for peak in case.result.peaks:
+        labels.setdefault(peak.channel, []).append(peak.label)
+    assert labels == {0: [0, 1], 1: [0, 2], 2: [0, 3], 3: [0]}, labels
+
+
+def test_case_files_current():
+    if arguments.skip_files:
+        return
+    for builder in make_cases.BUILDERS:
+        case = make_cases.simulate(builder(), lanes=(4,))
+        folder = os.path.join(make_cases.CASES, case.name)
+        for name, text in make_cases.case_files(case).items():
+            path = os.path.join(folder, name)
+            assert os.path.exists(path), path + " is missing"
+            with open(path) as handle:
+                assert handle.read() == text, path + " differs from the model"
+
+
+TESTS = [
+    test_tables,
+    test_passthrough_latency,
+    test_cancel_off,
+    test_cordic,
+    test_clean_pulse,
+    test_lane_sum_and_rounding,
+    test_workload_overlap,
+    test_overflow_windows,
+    test_pair_labels,
+    test_case_files_current,
+]
+
+
+def main():
+    failures = 0
+    for test in TESTS:
+        try:
+            test()
+            print("pass  " + test.__name__)
+        except AssertionError:
+            failures += 1
+            print("FAIL  " + test.__name__)
+            traceback.print_exc()
+    print("%d of %d failed" % (failures, len(TESTS)))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
