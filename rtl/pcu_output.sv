@@ -1,0 +1,173 @@
+module pcu_output (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               path_clear,
+  input  logic               cfg_cancel,
+
+  // blanking flag, in cycle 3 of the lane slot
+  input  logic               window_blank,
+
+  // synthesis sum, in cycle 8 of the lane slot
+  input  logic signed [17:0] sum_i,
+  input  logic signed [17:0] sum_q,
+
+  // delayed slot, in cycle 16 of the lane slot
+  input  logic               dl_valid,
+  input  logic               dl_sample,
+  input  logic [1:0]         dl_channel,
+  input  logic [11:0]        dl_i,
+  input  logic [11:0]        dl_q,
+
+  output logic               sample_out_valid,
+  output logic [1:0]         sample_out_channel,
+  output logic [11:0]        sample_out_i,
+  output logic [11:0]        sample_out_q,
+  output logic               sample_out_blank
+);
+
+  // every input is aligned with cycle 17 of the lane slot, and the output register is loaded at the
+  // end of cycle 31, which gives the latency of 4,128 cycles.
+  localparam int BLANK_STAGES = 14;
+  localparam int SUM_STAGES = 9;
+  localparam int RESULT_STAGES = 14;
+
+  // delayed slot, registered at the edge of the unit
+  logic        slot_sample;
+  logic [1:0]  slot_channel;
+  logic [11:0] slot_i;
+  logic [11:0] slot_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_sample <= 1'b0;
+      slot_channel <= '0;
+      slot_i <= '0;
+      slot_q <= '0;
+    end else begin
+      slot_sample <= dl_valid && dl_sample && !path_clear;
+      slot_channel <= dl_channel;
+      slot_i <= dl_i;
+      slot_q <= dl_q;
+    end
+  end
+
+  // blank and sum alignment
+  logic               blank_delay [BLANK_STAGES];
+  logic signed [17:0] sum_delay_i [SUM_STAGES];
+  logic signed [17:0] sum_delay_q [SUM_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < BLANK_STAGES; k++) begin
+        blank_delay[k] <= 1'b0;
+      end
+    end else begin
+      blank_delay[0] <= window_blank;
+      for (int k = 1; k < BLANK_STAGES; k++) begin
+        blank_delay[k] <= blank_delay[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < SUM_STAGES; k++) begin
+        sum_delay_i[k] <= '0;
+        sum_delay_q[k] <= '0;
+      end
+    end else begin
+      sum_delay_i[0] <= sum_i;
+      sum_delay_q[0] <= sum_q;
+      for (int k = 1; k < SUM_STAGES; k++) begin
+        sum_delay_i[k] <= sum_delay_i[k - 1];
+        sum_delay_q[k] <= sum_delay_q[k - 1];
+      end
+    end
+  end
+
+  // subtract, round half up, saturate
+  function automatic logic [11:0] cancel(input logic [11:0] sample, input logic signed [17:0] sum);
+    logic signed [15:0] rounded;
+    rounded = 16'((19'(signed'({sample, 3'b100})) - 19'(sum)) >>> 3);
+    if (rounded > 16'sd2047) begin
+      return 12'h7ff;
+    end else if (rounded < -16'sd2048) begin
+      return 12'h800;
+    end else begin
+      return rounded[11:0];
+    end
+  endfunction
+
+  logic        slot_blank;
+  logic [11:0] result_i;
+  logic [11:0] result_q;
+
+  assign slot_blank = cfg_cancel && blank_delay[BLANK_STAGES - 1];
+
+  always_comb begin
+    if (!slot_sample || slot_blank) begin
+      result_i = '0;
+      result_q = '0;
+    end else if (!cfg_cancel) begin
+      result_i = slot_i;
+      result_q = slot_q;
+    end else begin
+      result_i = cancel(slot_i, sum_delay_i[SUM_STAGES - 1]);
+      result_q = cancel(slot_q, sum_delay_q[SUM_STAGES - 1]);
+    end
+  end
+
+  // result alignment to the output register
+  logic        stage_valid [RESULT_STAGES];
+  logic [1:0]  stage_channel [RESULT_STAGES];
+  logic [11:0] stage_i [RESULT_STAGES];
+  logic [11:0] stage_q [RESULT_STAGES];
+  logic        stage_blank [RESULT_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < RESULT_STAGES; k++) begin
+        stage_valid[k] <= 1'b0;
+        stage_channel[k] <= '0;
+        stage_i[k] <= '0;
+        stage_q[k] <= '0;
+        stage_blank[k] <= 1'b0;
+      end
+    end else begin
+      stage_valid[0] <= slot_sample && !path_clear;
+      stage_channel[0] <= slot_sample ? slot_channel : 2'd0;
+      stage_i[0] <= result_i;
+      stage_q[0] <= result_q;
+      stage_blank[0] <= slot_sample && slot_blank;
+      for (int k = 1; k < RESULT_STAGES; k++) begin
+        stage_valid[k] <= stage_valid[k - 1] && !path_clear;
+        stage_channel[k] <= stage_channel[k - 1];
+        stage_i[k] <= stage_i[k - 1];
+        stage_q[k] <= stage_q[k - 1];
+        stage_blank[k] <= stage_blank[k - 1];
+      end
+    end
+  end
+
+  // output register, zero for gaps and while the path is cleared
+  logic last_valid;
+
+  assign last_valid = stage_valid[RESULT_STAGES - 1] && !path_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_out_valid <= 1'b0;
+      sample_out_channel <= '0;
+      sample_out_i <= '0;
+      sample_out_q <= '0;
+      sample_out_blank <= 1'b0;
+    end else begin
+      sample_out_valid <= last_valid;
+      sample_out_channel <= last_valid ? stage_channel[RESULT_STAGES - 1] : 2'd0;
+      sample_out_i <= last_valid ? stage_i[RESULT_STAGES - 1] : 12'd0;
+      sample_out_q <= last_valid ? stage_q[RESULT_STAGES - 1] : 12'd0;
+      sample_out_blank <= last_valid && stage_blank[RESULT_STAGES - 1];
+    end
+  end
+
+endmodule
