@@ -162,7 +162,8 @@ All BIST ports are synchronous to ``sample_clk``.
    * - ``bist_dout``
      - out
      - 64
-     - read data of the selected SRAM
+     - read data of the selected SRAM, driven by the third edge after the
+       command is captured
 
 Scan
 ----
@@ -395,8 +396,8 @@ Resets seen at the ports
 
    * - Event
      - Seen at the ports
-   * - ``sample_rst_n`` low
-     - ``sample_out_valid`` low from the next edge; ``SAMPLE_DOWN`` reads 1
+   * - ``sample_rst_n`` low (at least four ``fabric_clk`` cycles)
+     - ``sample_out_valid`` low at once; ``SAMPLE_DOWN`` reads 1
        within three ``fabric_clk`` cycles; ``REPORT`` and ``ahb_irq``
        from reports fall; counters read 0
    * - ``sample_rst_n`` rises

@@ -104,7 +104,10 @@ That tag sets the channel phase. From then on every cycle is a slot, and the
 slots carry the channels in the fixed order 0, 1, 2, 3, 0, ... starting from
 the first tag. A slot is numbered ``g`` from 0 at the first accepted sample.
 The sample index ``n`` of a slot is ``g / 4`` (integer division), so the four
-slots of a round share one index. Sample indices are kept modulo 65,536.
+slots of a round share one index. Sample indices are kept modulo 65,536,
+and every comparison of two indices (peak spacing, bind and release
+samples, blanking windows) is made on their difference modulo 65,536, read
+as a signed 16-bit number. The rules below hold for any stream length.
 
 A slot is one of three kinds.
 
@@ -134,8 +137,8 @@ A delay-line word holds two consecutive samples of one channel, 24 bits each
 (I in the upper 12 bits). There is no room for a valid bit, so the I code
 -2,048 marks a gap. An accepted sample whose I is -2,048 is stored with I
 set to -2,047. Every gap pattern is therefore carried, at the cost of one
-LSB on the most negative I code. For detection and estimation a gap reads as
-I = Q = 0.
+LSB on the most negative I code. Detection and estimation see the clamped
+value, and read a gap as I = Q = 0.
 
 Latency
 -------
@@ -241,6 +244,9 @@ samples to the centre of a decimation group.
 
 The detector resolves pulses about 4.2 us apart when their amplitudes are
 close. A pulse next to one several times stronger is often not resolved.
+Four equal pulses 200 samples (4.9 us) apart, with independent carrier
+phases, miss one peak in about 6% of cases, because the overlapping pulses
+fill the dip between them (reference model, 384 pulses).
 Pulses that are not resolved get one replica between them, which is not
 flagged (see `Limits of the design`_).
 
@@ -468,6 +474,10 @@ For output sample ``m`` of channel ``c`` the synthesis sum is::
   S_I = sat18(sum of r_re over every active lane slot of channel c)
   S_Q = sat18(sum of r_im over the same slots)
 
+The saturation acts once, on the whole sum. With at most four lane slots of
+one channel in use (see `Limits of the design`_) the sum stays within 18
+bits, so the saturation is a guard only.
+
 The sum tree is pipelined with at most two adder levels a stage.
 
 Overflow
@@ -477,8 +487,12 @@ A peak overflows when it finds no free context at ``p + 400`` or no free
 record or lane slot at ``p + 700``. Its channel is then zeroed and flagged
 over the pulse's span, output samples ``s`` to ``s + 639``. Each channel
 keeps one blanking window ``[start, end]``. When a peak with start ``s``
-overflows and the window has not ended before ``s - 16``, the window's end
-moves to ``s + 639``. Otherwise the window becomes ``[s, s + 639]``. Each
+overflows and the window's end is at least ``s - 16``, the window's end
+moves to ``s + 639``. Otherwise the window becomes ``[s, s + 639]``. The
+window is updated at the bind, in the slot of input sample ``p + 700``, and
+output sample ``m`` of the channel is judged against the window as it
+stands after the bind slot of input sample ``m + 1024``. An overflow from a
+missing context is also counted, reported and blanked at the bind. Each
 overflow increments ``OVERFLOW_COUNT`` and is reported.
 
 ``LANE_MASK`` and ``RECORD_LIMIT`` limit the resources, so overflow can be
@@ -536,9 +550,11 @@ loaded. Peaks already queued keep going, and replicas already bound are
 not changed.
 
 After a reset of either domain, the fabric domain sends the whole
-configuration again as soon as both domains are out of reset. Until that
-update arrives, the sample domain runs with the reset values, in which
-``DETECT`` and ``CANCEL`` are 0.
+configuration again as soon as both domains are out of reset. After a
+sample reset, the sample domain runs with the reset values, in which
+``DETECT`` and ``CANCEL`` are 0, until that update arrives. After a fabric
+reset alone, the sample domain keeps its configuration until the update
+carrying the fabric's reset values lands.
 
 Clock-domain crossings
 ======================
@@ -572,7 +588,11 @@ A sample reset alone therefore flushes the report FIFO, drops ``ahb_irq``,
 and clears the counters as seen from the fabric side. For up to three
 ``fabric_clk`` cycles after ``sample_rst_n`` falls the fabric side may not
 yet know. In that time the FIFO's fill level can read above 16, which the
-fabric side treats as empty. While ``STATUS.SAMPLE_DOWN`` is 1, AHB accesses
+fabric side treats as empty, or 1 to 16, in which case the reports read as
+0 because the sample reset has cleared them. ``sample_rst_n`` must be held
+low for at least four ``fabric_clk`` cycles (67 ns) so that the flush is
+complete. Reports dropped while the fabric domain is down are not counted
+in ``LOST_COUNT``. While ``STATUS.SAMPLE_DOWN`` is 1, AHB accesses
 to sample-domain resources (``UPDATE``, ``REPORT0`` to ``REPORT2``,
 ``RECORD_SELECT``, ``RECORD0`` to ``RECORD2``) end in an ERROR response.
 
@@ -589,8 +609,9 @@ First access after reset
 address-phase registers are reset directly from ``fabric_rst_n``, which
 rises synchronously, a transfer whose address phase is in the first cycle
 after ``fabric_rst_n`` rises is captured. Its data phase is extended with
-wait states until the rest of the slave leaves reset, and then completes
-normally.
+wait states until the rest of the slave leaves reset and the synchronized
+state of the sample domain is known, four cycles in all, and then completes
+normally. Every other read takes one wait state.
 
 After a sample reset, samples are accepted from the third rising edge of
 ``sample_clk`` after ``sample_rst_n`` rises (see `Slots and channels`_). The
@@ -612,9 +633,11 @@ An assertion in the SRAM wrapper checks this.
 Test: while ``bist_ready`` is high, a command on ``bist_select``,
 ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and
 ``bist_mask`` is captured by the boundary registers at rising edge ``E``,
-reaches the selected SRAM's BIST pins (``A_BIST_*``) for edge ``E + 1``, and
-read data is registered from the selected SRAM by edge ``E + 2`` onto
-``bist_dout``. ``bist_select`` values 0 to 7 are the delay-line SRAMs
+reaches the selected SRAM's BIST pins (``A_BIST_*``) for edge ``E + 1``.
+The read data of every SRAM is captured beside the macro at edge ``E + 2``
+and the selected one is driven on ``bist_dout`` by edge ``E + 3``. The
+SRAM's clock-to-output of 5.33 ns at the slow corner leaves no room for the
+nine-way selection in the cycle of the read. ``bist_select`` values 0 to 7 are the delay-line SRAMs
 ``u_delay_line.u_bank_K`` and 8 is the history SRAM. Other values select
 none. The 48-bit SRAMs use the low 48 bits of data and mask, and their read
 data is zero-extended. ``A_BIST_CLK`` is ``sample_clk``.

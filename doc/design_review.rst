@@ -1,0 +1,138 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and
+the plan, working concrete cases through them and recomputing the budgets.
+A second reading of the plan and the requirements added cases S1 to S3.
+Each row gives the failing case, its severity, the fix that the
+specification carries, and the test or run that covers it. Test names are
+the testbench runs (``+test=NAME``) and run names are records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Records and lane slots bound at detection and held until the end of
+       the replica. Pulses 4.5 us apart on one channel find all four lanes
+       busy at the fifth detection, and two channels fill all 16 records
+       with only 8 replicas overlapping.
+     - high
+     - A detection waits as a time stamp. The record and the lane slot are
+       bound at ``p + 700``, just before the replica starts, and released
+       after its last sample.
+     - ``workload`` (16 replicas at once, none flagged), ``rate``
+   * - R2
+     - A pulse 0.45 MHz off the channel centre, correlated with the
+       real template without derotation, keeps 1.4% of its amplitude, so
+       nothing is cancelled.
+     - high
+     - Two passes: the lag-1 autocorrelation gives the frequency, then the
+       window is derotated by an NCO and correlated with the template.
+       The lag of one sample covers the whole channel.
+     - ``offsets``; the model's residual against offset (model/residual.txt)
+   * - R3
+     - The SRAM read path keeps +0.03 ns at zero skew at the slow corner
+       once the capture register's setup is counted, and goes negative
+       with clock derate. Input hold on data and mask pins misses by
+       0.19 ns with one delay cell.
+     - high
+     - ``A_CLK`` about 0.4 ns ahead of the capture and launch registers,
+       built after clock tree synthesis. Capture register with no logic
+       between ``A_DOUT`` and its input.
+     - first clock tree run (not yet run)
+   * - R4
+     - A core sized from synthesized area (4.03 mm2) ignores scan, the
+       clock tree, repair and hold cells, and ends at 77% utilization
+       after freeze.
+     - high
+     - The outline is fixed at RTL freeze from the placed area of the first
+       full pass at 62%. Floorplans start at about 3,100 x 1,550 um.
+     - first full pass (not yet run); trial placement record
+   * - R5
+     - The strip between the SRAM columns holds about 2.0 mm2 of placed
+       logic in 2.18 mm2 (93%) while the bands under the columns stay
+       near 31%.
+     - medium
+     - Each half of the lane array extends into the band under its SRAM
+       column. The floorplan check holds each region's density.
+     - trial placement record (area by region, congestion map)
+   * - R6
+     - With two reports pending, a sample reset alone zeroes the write
+       pointer and the reader sees 27 entries. A fabric reset alone
+       delivers reports again. Configuration copies diverge.
+     - medium
+     - Both ends of every crossing are cleared on either reset, each
+       domain's registers only by its own reset. A fill level above 16
+       reads as empty. The configuration is sent again after a reset of
+       either domain.
+     - ``sample_reset``, ``fabric_reset``
+   * - R7
+     - A NONSEQ write in the first cycle after ``fabric_rst_n`` rises is
+       dropped while the response says OKAY. After a sample reset the
+       first tag may be 2, and an order check that restarts at 0 flags a
+       legal stream.
+     - medium
+     - See S3 for the AHB side. The channel-order check takes its phase
+       from the first accepted tag.
+     - ``first_access``, ``sample_reset``, ``gaps``
+   * - R8
+     - The SRAM datasheet forbids accesses one cycle before and after
+       ``A_BIST_EN`` changes, and the delay-line schedule keeps the SRAMs
+       busy at any cycle a tester chooses.
+     - medium
+     - A sample-domain sequencer drives ``A_BIST_EN`` and holds ``A_MEN``
+       and ``A_BIST_MEN`` low around each change. An assertion in the
+       SRAM wrapper checks it.
+     - ``bist``
+   * - R9
+     - The estimator was sized for one burst. Resolved pulses recur every
+       4.2 us on every channel, and two passes double the work.
+     - medium
+     - One datapath per channel, shared by two contexts, sustains one
+       estimate per channel every 4.1 us (the dead time) on all four
+       channels.
+     - ``rate``
+   * - R10
+     - If the first synthesis gives 110,000 cells at ``LANES`` = 8, the
+       rule picks 7 lane slots a channel, not 8.
+     - none
+     - The rule stands. The requirements accept 4 to 10 lanes and the
+       16 overlapping pulses in all hold for any ``LANES`` of 4 or more.
+     - first synthesis record
+   * - S1
+     - Eight overlapping pulses in one channel lie within 15.6 us, about
+       1.9 us apart, and the detector resolves only about 4.2 us. They are
+       reported as at most four peaks, get wrong replicas and are not
+       flagged. A ninth is not flagged either.
+     - high
+     - None yet. The requirement of eight per channel is not met and is
+       listed as open. The specification states the limit.
+     - model test ``eight_in_one_channel`` (shows the miss)
+   * - S2
+     - Each reset cleared crossing registers of the other, running domain
+       asynchronously, so a capture in progress could take a mix of new,
+       old and zero bits, and the ERROR flag could reach the response
+       registers at different edges.
+     - high
+     - Each domain's registers are cleared asynchronously only by its own
+       reset. The other domain's reset is synchronized, and that domain's
+       end is cleared synchronously. The configuration is sent again after
+       a reset of either domain.
+     - ``sample_reset``, ``fabric_reset``; sign-off crossings check
+   * - S3
+     - A transfer in the first cycle after ``fabric_rst_n`` rises is lost
+       while the address registers are still held by the synchronizer,
+       and resetting them from the raw pin risks recovery in silicon.
+     - medium
+     - ``fabric_rst_n`` must rise synchronously to ``fabric_clk`` and is
+       timed like an AHB input. The address-phase and ready registers are
+       reset from it directly, and wait states cover the rest of the
+       slave's release.
+     - ``first_access``; recovery and removal timed in sign-off

@@ -1,0 +1,1735 @@
+`timescale 1ns/1ps
+
+module pcu_tb;
+
+  localparam int LATENCY = 4128;
+  localparam int MAX_LINES = 1 << 18;
+  localparam int MAX_REPORTS = 4096;
+  localparam int MAX_TRANSFERS = 64;
+  localparam int MAX_COMMANDS = 512;
+
+  // inputs change this long after a rising edge, outputs are sampled shortly after it
+  localparam real DRIVE_DELAY = 1.0;
+  localparam real OUTPUT_DELAY = 0.5;
+  localparam real FABRIC_PERIOD = 16.666;
+  localparam real FABRIC_SETTLE = 0.5;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_THRESHOLD = 12'h008;
+  localparam logic [11:0] ADDR_ALPHA = 12'h00C;
+  localparam logic [11:0] ADDR_LANE_MASK = 12'h010;
+  localparam logic [11:0] ADDR_RECORD_LIMIT = 12'h014;
+  localparam logic [11:0] ADDR_UPDATE = 12'h018;
+  localparam logic [11:0] ADDR_STATUS = 12'h01C;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h020;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h024;
+  localparam logic [11:0] ADDR_OVERFLOW_COUNT = 12'h028;
+  localparam logic [11:0] ADDR_ORDER_COUNT = 12'h02C;
+  localparam logic [11:0] ADDR_LOST_COUNT = 12'h030;
+  localparam logic [11:0] ADDR_REPORT0 = 12'h034;
+  localparam logic [11:0] ADDR_REPORT1 = 12'h038;
+  localparam logic [11:0] ADDR_REPORT2 = 12'h03C;
+  localparam logic [11:0] ADDR_RECORD_SELECT = 12'h040;
+  localparam logic [11:0] ADDR_RECORD0 = 12'h044;
+  localparam logic [11:0] ADDR_RECORD1 = 12'h048;
+  localparam logic [11:0] ADDR_RECORD2 = 12'h04C;
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h7F0;
+
+  localparam logic [31:0] ID_VALUE = 32'h5043_5501;
+  localparam logic [31:0] STATUS_UPDATE_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_SAMPLE_DOWN = 32'h2;
+  localparam logic [31:0] STATUS_RECORD_READY = 32'h4;
+  localparam logic [31:0] IRQ_REPORT = 32'h1;
+  localparam logic [31:0] IRQ_OVERFLOW = 32'h2;
+  localparam logic [31:0] IRQ_ORDER = 32'h4;
+  localparam logic [31:0] IRQ_LOST = 32'h8;
+
+  // config.hex word order
+  localparam int CFG_CONTROL = 0;
+  localparam int CFG_THRESHOLD = 1;
+  localparam int CFG_ALPHA = 2;
+  localparam int CFG_LANE_MASK = 3;
+  localparam int CFG_RECORD_LIMIT = 4;
+  localparam int CFG_SLOTS = 5;
+  localparam int CFG_REPORTS = 6;
+  localparam int CFG_OVERFLOWS = 7;
+  localparam int CFG_ORDER_ERRORS = 8;
+  localparam int CFG_OVERLAP = 9;
+  localparam int CFG_LANES = 10;
+  localparam int CFG_WORDS = 11;
+
+  // dut ports
+  logic        sample_clk;
+  logic        sample_rst_n;
+  logic        sample_in_valid;
+  logic [1:0]  sample_in_channel;
+  logic [11:0] sample_in_i;
+  logic [11:0] sample_in_q;
+  logic        sample_out_valid;
+  logic [1:0]  sample_out_channel;
+  logic [11:0] sample_out_i;
+  logic [11:0] sample_out_q;
+  logic        sample_out_blank;
+  logic        fabric_clk;
+  logic        fabric_rst_n;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        ahb_irq;
+  logic        bist_enable;
+  logic [3:0]  bist_select;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [7:0]  bist_addr;
+  logic [63:0] bist_din;
+  logic [63:0] bist_mask;
+  logic [63:0] bist_dout;
+  logic        bist_ready;
+  logic        scan_enable;
+  logic        test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // pcu is the only slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  pcu dut (
+    .sample_clk         (sample_clk),
+    .sample_rst_n       (sample_rst_n),
+    .sample_in_valid    (sample_in_valid),
+    .sample_in_channel  (sample_in_channel),
+    .sample_in_i        (sample_in_i),
+    .sample_in_q        (sample_in_q),
+    .sample_out_valid   (sample_out_valid),
+    .sample_out_channel (sample_out_channel),
+    .sample_out_i       (sample_out_i),
+    .sample_out_q       (sample_out_q),
+    .sample_out_blank   (sample_out_blank),
+    .fabric_clk         (fabric_clk),
+    .fabric_rst_n       (fabric_rst_n),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hwdata         (ahb_hwdata),
+    .ahb_hready         (ahb_hready),
+    .ahb_hrdata         (ahb_hrdata),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hresp          (ahb_hresp),
+    .ahb_irq            (ahb_irq),
+    .bist_enable        (bist_enable),
+    .bist_select        (bist_select),
+    .bist_men           (bist_men),
+    .bist_wen           (bist_wen),
+    .bist_ren           (bist_ren),
+    .bist_addr          (bist_addr),
+    .bist_din           (bist_din),
+    .bist_mask          (bist_mask),
+    .bist_dout          (bist_dout),
+    .bist_ready         (bist_ready),
+    .scan_enable        (scan_enable),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // clocks
+  real sample_period = 6.1094;
+
+  initial begin
+    sample_clk = 1'b0;
+    void'($value$plusargs("period_ns=%f", sample_period));
+    forever begin
+      #(sample_period / 2.0);
+      sample_clk = ~sample_clk;
+    end
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #2.345;
+    forever begin
+      #(FABRIC_PERIOD / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  int sample_edge = 0;
+
+  always @(posedge sample_clk) sample_edge = sample_edge + 1;
+
+  // failures and the end of a run
+  int errors = 0;
+  int error_limit = 4;
+  bit finish_request = 0;
+
+  initial begin : finisher
+    void'($value$plusargs("error_limit=%d", error_limit));
+    wait (finish_request || errors >= error_limit);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("%0d checks failed", errors);
+    end
+    $finish;
+  end
+
+  task automatic finish_run();
+    finish_request = 1;
+    forever @(posedge sample_clk);
+  endtask
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void expect_equal(input string what, input logic [63:0] actual, input logic [63:0] wanted);
+    if (actual !== wanted)
+      fail($sformatf("%s: expected %h, read %h", what, wanted, actual));
+  endfunction
+
+  // a hung run ends here
+  int watchdog_edges = 400000;
+
+  always @(posedge sample_clk) begin
+    if (sample_edge > watchdog_edges) begin
+      $display("watchdog expired after %0d sample cycles", sample_edge);
+      $display("BENCH FAIL (watchdog)");
+      $finish;
+    end
+  end
+
+  // case files
+  logic [31:0] stimulus [MAX_LINES];
+  logic [31:0] expected [MAX_LINES];
+  logic [31:0] report_words [3 * MAX_REPORTS];
+  logic [31:0] case_config [CFG_WORDS];
+  string case_name = "";
+  int case_lines = 0;
+  int case_reports = 0;
+  int lanes = 0;
+  logic [31:0] lane_mask_all = 0;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  bit load_request = 0;
+  string load_name = "";
+
+  task automatic load_case(input string name);
+    load_name = name;
+    load_request = 1;
+    wait (!load_request);
+  endtask
+
+  initial begin : case_loader
+    string folder;
+    forever begin
+      wait (load_request);
+      folder = {"tests/cases/", load_name, "/"};
+      case_name = load_name;
+      foreach (case_config[index])
+        case_config[index] = 32'hFFFF_FFFF;
+      if (!file_exists({folder, "config.hex"}) || !file_exists({folder, "stimulus.hex"}) ||
+          !file_exists({folder, "expected.hex"}) || !file_exists({folder, "reports.hex"})) begin
+        fail($sformatf("case %s is missing a file in %s", case_name, folder));
+        finish_run();
+      end
+      $readmemh({folder, "config.hex"}, case_config);
+      if (case_config[CFG_WORDS - 1] === 32'hFFFF_FFFF) begin
+        fail($sformatf("case %s: config.hex has fewer than %0d words", case_name, CFG_WORDS));
+        finish_run();
+      end
+      case_lines = case_config[CFG_SLOTS];
+      case_reports = case_config[CFG_REPORTS];
+      if (case_lines < 1 || case_lines > MAX_LINES || case_reports < 0 || case_reports > MAX_REPORTS) begin
+        fail($sformatf("case %s: %0d slots and %0d reports are out of the bench's range", case_name, case_lines, case_reports));
+        finish_run();
+      end
+
+      // a short file leaves the marker in place
+      stimulus[case_lines - 1] = 32'hFFFF_FFFF;
+      expected[case_lines - 1] = 32'hFFFF_FFFF;
+      $readmemh({folder, "stimulus.hex"}, stimulus, 0, case_lines - 1);
+      $readmemh({folder, "expected.hex"}, expected, 0, case_lines - 1);
+      if (stimulus[case_lines - 1] === 32'hFFFF_FFFF || expected[case_lines - 1] === 32'hFFFF_FFFF) begin
+        fail($sformatf("case %s: stimulus.hex or expected.hex is shorter than %0d lines", case_name, case_lines));
+        finish_run();
+      end
+      if (stimulus[0][26] !== 1'b1)
+        fail($sformatf("case %s: the first stimulus line is not a sample", case_name));
+      if (case_reports > 0) begin
+        report_words[3 * case_reports - 1] = 32'hFFFF_FFFF;
+        $readmemh({folder, "reports.hex"}, report_words, 0, 3 * case_reports - 1);
+        if (report_words[3 * case_reports - 1] === 32'hFFFF_FFFF) begin
+          fail($sformatf("case %s: reports.hex is shorter than %0d reports", case_name, case_reports));
+          finish_run();
+        end
+      end
+      if (lanes != 0 && case_config[CFG_LANES] != 0 && case_config[CFG_LANES] != lanes)
+        fail($sformatf("case %s was made for %0d lanes, the design has %0d", case_name, case_config[CFG_LANES], lanes));
+
+      // room for the run and its register traffic
+      watchdog_edges = sample_edge + 3 * case_lines + 3 * LATENCY + 60000;
+      $display("case %s: %0d slots, %0d reports", case_name, case_lines, case_reports);
+      load_request = 0;
+    end
+  end
+
+  // output checker
+  localparam int IDLE_NONE = 0;
+  localparam int IDLE_VALID_LOW = 1;
+  localparam int IDLE_ZERO = 2;
+
+  int check_base = 0;
+  int check_count = 0;
+  int tolerance_end = 0;
+  int tolerance_count = 0;
+  int idle_mode = IDLE_NONE;
+  int stream_start_edge = 0;
+  bit stream_started = 0;
+  bit latency_seen = 0;
+  int latency_first = -1;
+  int valid_outputs = 0;
+  int blank_outputs = 0;
+
+  always @(posedge sample_clk) begin : output_checker
+    int slot;
+    int latency;
+    logic [27:0] actual;
+    logic [27:0] wanted;
+    #(OUTPUT_DELAY);
+    actual = {sample_out_valid, sample_out_channel, sample_out_i, sample_out_q, sample_out_blank};
+    if (stream_started && !latency_seen && sample_out_valid === 1'b1 && sample_edge > stream_start_edge) begin
+      latency_seen = 1;
+      latency = sample_edge - stream_start_edge;
+      if (latency_first < 0)
+        latency_first = latency;
+      else if (latency != latency_first)
+        fail($sformatf("latency %0d differs from the first stream's %0d", latency, latency_first));
+      if (latency != LATENCY)
+        fail($sformatf("first output %0d cycles after the first input, expected %0d", latency, LATENCY));
+    end
+    slot = sample_edge - check_base;
+    if (slot >= 0 && slot < check_count) begin
+      wanted = expected[slot][27:0];
+      if (actual !== wanted)
+        fail($sformatf("case %s slot %0d: expected %h (valid %b channel %0d i %0d q %0d blank %b), output %h (valid %b channel %0d i %0d q %0d blank %b)",
+                       case_name, slot, wanted, wanted[27], wanted[26:25], $signed(wanted[24:13]), $signed(wanted[12:1]), wanted[0],
+                       actual, actual[27], actual[26:25], $signed(actual[24:13]), $signed(actual[12:1]), actual[0]));
+      if (actual[27] === 1'b1)
+        valid_outputs++;
+      if (actual[0] === 1'b1)
+        blank_outputs++;
+    end else if (sample_edge <= tolerance_end) begin
+      // the path may stop a few cycles after BIST is requested
+      if (sample_out_valid !== 1'b0 && !(slot >= 0 && slot < tolerance_count && actual === expected[slot][27:0]))
+        fail($sformatf("slot %0d after BIST entry: output %h is neither the expected one nor invalid", slot, actual));
+    end else if (idle_mode == IDLE_ZERO && actual !== 28'd0) begin
+      fail($sformatf("output %h outside the checked stream, expected all zero", actual));
+    end else if (idle_mode == IDLE_VALID_LOW && sample_out_valid !== 1'b0) begin
+      fail($sformatf("sample_out_valid is %b while the path is stopped or in reset", sample_out_valid));
+    end
+  end
+
+  // sample stream
+  int lines_driven = 0;
+  int stream_total = 0;
+  bit stream_request = 0;
+  bit stream_stop = 0;
+  bit stream_done = 1;
+
+  task automatic drive_sample(input logic [31:0] word);
+    sample_in_valid = word[26];
+    sample_in_channel = word[25:24];
+    sample_in_i = word[23:12];
+    sample_in_q = word[11:0];
+  endtask
+
+  // a valid sample whose tag differs from the first line's
+  task automatic drive_junk(input int step);
+    logic [1:0] tag;
+    tag = stimulus[0][25:24] + 2'd1 + 2'(step);
+    drive_sample({5'b00001, tag, 12'h3A5 + 12'(step), 12'hC5A});
+  endtask
+
+  // line 0 goes out at the drive point after the next rising edge
+  task automatic stream_start(input int count);
+    stream_stop = 0;
+    stream_done = 0;
+    lines_driven = 0;
+    stream_total = count;
+    stream_request = 1;
+  endtask
+
+  initial begin : stream_engine
+    forever begin
+      wait (stream_request);
+      stream_request = 0;
+      for (int line = 0; line < stream_total; line++) begin
+        @(posedge sample_clk);
+        #(DRIVE_DELAY);
+        if (stream_stop)
+          break;
+        drive_sample(stimulus[line]);
+        if (line == 0) begin
+          stream_start_edge = sample_edge + 1;
+          check_base = stream_start_edge + LATENCY;
+          check_count = case_lines;
+          stream_started = 1;
+          latency_seen = 0;
+          valid_outputs = 0;
+          blank_outputs = 0;
+        end
+        lines_driven = line + 1;
+      end
+      @(posedge sample_clk);
+      #(DRIVE_DELAY);
+      drive_sample(32'd0);
+      stream_done = 1;
+    end
+  end
+
+  task automatic wait_sample_cycles(input int count);
+    repeat (count) @(posedge sample_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic wait_lines(input int count);
+    while (lines_driven < count && !stream_done)
+      @(posedge sample_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  function automatic bit stream_checked();
+    return stream_done && sample_edge >= check_base + check_count + 8;
+  endfunction
+
+  // ahb-lite master
+  bit          transfer_write [MAX_TRANSFERS];
+  logic [11:0] transfer_addr [MAX_TRANSFERS];
+  logic [31:0] transfer_wdata [MAX_TRANSFERS];
+  logic [2:0]  transfer_size [MAX_TRANSFERS];
+  logic [1:0]  transfer_trans [MAX_TRANSFERS];
+  bit          transfer_select [MAX_TRANSFERS];
+  logic [31:0] transfer_rdata [MAX_TRANSFERS];
+  bit          transfer_error [MAX_TRANSFERS];
+  int          transfer_waits [MAX_TRANSFERS];
+  int          transfer_total = 0;
+  bit          bus_request = 0;
+  bit          bus_aligned = 0;
+
+  function automatic void transfers_clear();
+    transfer_total = 0;
+  endfunction
+
+  function automatic void transfer_add(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [2:0] size = 3'd2);
+    transfer_write[transfer_total] = write;
+    transfer_addr[transfer_total] = addr;
+    transfer_wdata[transfer_total] = wdata;
+    transfer_size[transfer_total] = size;
+    transfer_trans[transfer_total] = 2'b10;
+    transfer_select[transfer_total] = 1;
+    transfer_rdata[transfer_total] = 32'd0;
+    transfer_error[transfer_total] = 0;
+    transfer_waits[transfer_total] = 0;
+    transfer_total++;
+  endfunction
+
+  // the last listed transfer goes out as another kind of address phase
+  function automatic void transfer_kind(input logic [1:0] trans, input bit select);
+    transfer_trans[transfer_total - 1] = trans;
+    transfer_select[transfer_total - 1] = select;
+  endfunction
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'd0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+  endtask
+
+  // runs the listed transfers back to back, from the current drive point if aligned is set
+  task automatic ahb_run(input bit aligned = 0);
+    bus_aligned = aligned;
+    bus_request = 1;
+    wait (!bus_request);
+  endtask
+
+  initial begin : bus_master
+    int issued;
+    int in_data;
+    int completed;
+    int stalls;
+    bit error_first;
+    logic ready;
+    logic response;
+    logic [31:0] read_data;
+    forever begin
+      wait (bus_request);
+      issued = 0;
+      in_data = -1;
+      completed = 0;
+      stalls = 0;
+      error_first = 0;
+      if (!bus_aligned) begin
+        @(posedge fabric_clk);
+        #(DRIVE_DELAY);
+      end
+      while (completed < transfer_total) begin
+        if (issued < transfer_total) begin
+          ahb_hsel = transfer_select[issued];
+          ahb_htrans = transfer_trans[issued];
+          ahb_haddr = transfer_addr[issued];
+          ahb_hwrite = transfer_write[issued];
+          ahb_hsize = transfer_size[issued];
+        end else begin
+          ahb_idle();
+        end
+
+        // sampled just before the edge
+        #(FABRIC_PERIOD - DRIVE_DELAY - FABRIC_SETTLE);
+        ready = ahb_hreadyout;
+        response = ahb_hresp;
+        read_data = ahb_hrdata;
+        @(posedge fabric_clk);
+        #(DRIVE_DELAY);
+
+        if (ready !== 1'b1 && ready !== 1'b0)
+          fail($sformatf("ahb_hreadyout is %b", ready));
+        if (in_data >= 0) begin
+          if (ready === 1'b1) begin
+            if (response === 1'b1 && !error_first)
+              fail($sformatf("ERROR response to 0x%03h ended in one cycle", transfer_addr[in_data]));
+            if (response !== 1'b1 && error_first)
+              fail($sformatf("ERROR response to 0x%03h was not completed with hresp high", transfer_addr[in_data]));
+            transfer_error[in_data] = (response === 1'b1);
+            transfer_rdata[in_data] = read_data;
+            completed++;
+            error_first = 0;
+          end else begin
+            transfer_waits[in_data]++;
+            if (error_first)
+              fail($sformatf("ERROR response to 0x%03h lasted more than two cycles", transfer_addr[in_data]));
+            error_first = (response === 1'b1);
+          end
+        end else if (response !== 1'b0) begin
+          fail("ahb_hresp high with no transfer in its data phase");
+        end
+
+        if (ready === 1'b1) begin
+          if (issued < transfer_total) begin
+            in_data = issued;
+            issued++;
+            ahb_hwdata = transfer_write[in_data] ? transfer_wdata[in_data] : 32'd0;
+          end else begin
+            in_data = -1;
+          end
+        end else begin
+          stalls++;
+          if (stalls > 2000) begin
+            fail($sformatf("AHB transfer to 0x%03h not completed after %0d wait states", transfer_addr[in_data >= 0 ? in_data : 0], stalls));
+            finish_run();
+          end
+        end
+      end
+      ahb_idle();
+      bus_request = 0;
+    end
+  end
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
+    transfers_clear();
+    transfer_add(1, addr, data);
+    ahb_run();
+    if (transfer_error[0] != expect_error)
+      fail($sformatf("write of %h to 0x%03h answered %s", data, addr, transfer_error[0] ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    transfers_clear();
+    transfer_add(0, addr, 32'd0);
+    ahb_run();
+    data = transfer_rdata[0];
+    if (transfer_error[0] != expect_error)
+      fail($sformatf("read of 0x%03h answered %s", addr, transfer_error[0] ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_check(input string name, input logic [11:0] addr, input logic [31:0] wanted);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    expect_equal(name, data, wanted);
+  endtask
+
+  function automatic void expect_okay_all(input string what);
+    for (int index = 0; index < transfer_total; index++)
+      if (transfer_error[index])
+        fail($sformatf("%s: ERROR response to 0x%03h", what, transfer_addr[index]));
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(ADDR_STATUS, status);
+    if (status[12:8] > 5'd16)
+      fail($sformatf("STATUS shows a FIFO level of %0d", status[12:8]));
+  endtask
+
+  // polls STATUS until the masked bits read as wanted
+  bit poll_request = 0;
+  logic [31:0] poll_bits = 0;
+  logic [31:0] poll_wanted = 0;
+  string poll_what = "";
+
+  task automatic wait_status(input logic [31:0] bits, input logic [31:0] wanted, input string what);
+    poll_bits = bits;
+    poll_wanted = wanted;
+    poll_what = what;
+    poll_request = 1;
+    wait (!poll_request);
+  endtask
+
+  initial begin : status_poller
+    logic [31:0] status;
+    bit reached;
+    forever begin
+      wait (poll_request);
+      reached = 0;
+      for (int poll = 0; poll < 400 && !reached; poll++) begin
+        read_status(status);
+        reached = (status & poll_bits) == poll_wanted;
+      end
+      if (!reached) begin
+        fail($sformatf("STATUS still %h after waiting for %s", status, poll_what));
+        finish_run();
+      end
+      poll_request = 0;
+    end
+  end
+
+  task automatic wait_status_clear(input logic [31:0] bits, input string what);
+    wait_status(bits, 32'd0, what);
+  endtask
+
+  task automatic wait_status_set(input logic [31:0] bits, input string what);
+    wait_status(bits, bits, what);
+  endtask
+
+  task automatic check_irq(input logic wanted, input string what);
+    #(FABRIC_SETTLE);
+    if (ahb_irq !== wanted)
+      fail($sformatf("ahb_irq is %b, expected %b %s", ahb_irq, wanted, what));
+  endtask
+
+  // configuration
+  function automatic logic [31:0] config_mask(input int word);
+    case (word)
+      CFG_CONTROL: return 32'h3;
+      CFG_THRESHOLD: return 32'hFFFF;
+      CFG_ALPHA: return 32'hFF;
+      CFG_LANE_MASK: return lane_mask_all;
+      CFG_RECORD_LIMIT: return 32'h1F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [11:0] config_addr(input int word);
+    return 12'h004 + 12'(4 * word);
+  endfunction
+
+  // writes the case's configuration, then UPDATE if asked, and reads it back
+  bit config_request = 0;
+  bit config_update = 0;
+
+  task automatic write_config(input bit update);
+    config_update = update;
+    config_request = 1;
+    wait (!config_request);
+  endtask
+
+  task automatic program_config();
+    write_config(1);
+  endtask
+
+  initial begin : config_writer
+    forever begin
+      wait (config_request);
+      transfers_clear();
+      for (int word = CFG_CONTROL; word <= CFG_RECORD_LIMIT; word++)
+        transfer_add(1, config_addr(word), case_config[word]);
+      if (config_update)
+        transfer_add(1, ADDR_UPDATE, 32'd1);
+      ahb_run();
+      expect_okay_all("configuration write");
+      if (config_update)
+        wait_status_clear(STATUS_UPDATE_BUSY, "the configuration update");
+      transfers_clear();
+      for (int word = CFG_CONTROL; word <= CFG_RECORD_LIMIT; word++)
+        transfer_add(0, config_addr(word), 32'd0);
+      ahb_run();
+      expect_okay_all("configuration read-back");
+      for (int word = CFG_CONTROL; word <= CFG_RECORD_LIMIT; word++)
+        expect_equal($sformatf("configuration register 0x%03h", config_addr(word)),
+                     transfer_rdata[word], case_config[word] & config_mask(word));
+      config_request = 0;
+    end
+  end
+
+  // resets
+  task automatic drive_defaults();
+    sample_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    drive_sample(32'd0);
+    ahb_idle();
+    ahb_hwdata = 32'd0;
+    bist_enable = 1'b0;
+    bist_select = 4'd0;
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    bist_addr = 8'd0;
+    bist_din = 64'd0;
+    bist_mask = 64'd0;
+    scan_enable = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'd0;
+  endtask
+
+  task automatic check_fabric_reset_outputs(input int cycles);
+    repeat (cycles) begin
+      @(posedge fabric_clk);
+      #(FABRIC_PERIOD - FABRIC_SETTLE);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_irq !== 1'b0)
+        fail($sformatf("in fabric reset: hreadyout %b hresp %b irq %b, expected 1 0 0", ahb_hreadyout, ahb_hresp, ahb_irq));
+    end
+  endtask
+
+  // fabric_rst_n rises right after an edge, and the listed transfers start in that cycle
+  task automatic release_fabric_with_transfers();
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    fabric_rst_n = 1'b1;
+    if (transfer_total > 0)
+      ahb_run(1);
+  endtask
+
+  task automatic discover_lanes();
+    logic [31:0] mask;
+    ahb_read(ADDR_LANE_MASK, mask);
+    lanes = 0;
+    while (lanes < 32 && mask[lanes])
+      lanes++;
+    lane_mask_all = mask;
+    if (lanes < 4 || lanes > 10 || mask != (32'd1 << lanes) - 1)
+      fail($sformatf("LANE_MASK resets to %h, expected all of 4 to 10 lanes", mask));
+  endtask
+
+  bit reset_request = 0;
+
+  task automatic reset_both();
+    reset_request = 1;
+    wait (!reset_request);
+  endtask
+
+  initial begin : resetter
+    forever begin
+      wait (reset_request);
+      drive_defaults();
+      idle_mode = IDLE_NONE;
+      check_fabric_reset_outputs(4);
+      @(posedge sample_clk);
+      #(DRIVE_DELAY);
+      sample_rst_n = 1'b1;
+      transfers_clear();
+      release_fabric_with_transfers();
+      idle_mode = IDLE_ZERO;
+      wait_status_clear(STATUS_SAMPLE_DOWN | STATUS_UPDATE_BUSY, "both domains up and the reset update");
+      ahb_check("ID", ADDR_ID, ID_VALUE);
+      if (lanes == 0)
+        discover_lanes();
+      reset_request = 0;
+    end
+  end
+
+  // reports
+  int reports_read = 0;
+  int report_match = 0;
+  bit reader_in_order = 1;
+  int reader_limit = MAX_REPORTS;
+  int reader_until_line = 0;
+  bit reader_request = 0;
+
+  localparam int UNTIL_CHECKED = -1;
+  localparam int UNTIL_EMPTY = 0;
+
+  function automatic bit report_equal(input int index, input logic [31:0] word0, input logic [31:0] word1, input logic [31:0] word2);
+    return word0 === report_words[3 * index] && word1 === report_words[3 * index + 1] && word2 === report_words[3 * index + 2];
+  endfunction
+
+  // bind slot of a report, counted from its stream's first slot
+  function automatic int report_bind_slot(input int index);
+    int stamp;
+    int channel;
+    int first_channel;
+    stamp = report_words[3 * index][15:0];
+    channel = report_words[3 * index][17:16];
+    first_channel = stimulus[0][25:24];
+    return 4 * (stamp + 700) + ((channel - first_channel + 4) % 4);
+  endfunction
+
+  function automatic void reader_start(input bit in_order, input int limit);
+    reports_read = 0;
+    report_match = 0;
+    reader_in_order = in_order;
+    reader_limit = limit;
+  endfunction
+
+  // reads reports as they come until the stream reaches a line, is checked, or the FIFO is empty
+  task automatic report_reader(input int until_line);
+    reader_until_line = until_line;
+    reader_request = 1;
+    wait (!reader_request);
+  endtask
+
+  task automatic drain_reports();
+    reader_limit = MAX_REPORTS;
+    report_reader(UNTIL_EMPTY);
+  endtask
+
+  initial begin : report_engine
+    logic [31:0] status;
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [31:0] word2;
+    bit stop;
+    int found;
+    forever begin
+      wait (reader_request);
+      forever begin
+        if (reader_until_line == UNTIL_EMPTY)
+          stop = 1;
+        else if (reader_until_line == UNTIL_CHECKED)
+          stop = stream_checked();
+        else
+          stop = lines_driven >= reader_until_line || stream_done;
+        if (reports_read >= reader_limit) begin
+          if (stop)
+            break;
+          repeat (8) @(posedge fabric_clk);
+          continue;
+        end
+        read_status(status);
+        if (status[12:8] == 5'd0 || status[1]) begin
+          if (stop)
+            break;
+          repeat (4) @(posedge fabric_clk);
+          continue;
+        end
+
+        transfers_clear();
+        transfer_add(0, ADDR_REPORT0, 32'd0);
+        transfer_add(0, ADDR_REPORT1, 32'd0);
+        transfer_add(0, ADDR_REPORT2, 32'd0);
+        ahb_run();
+        expect_okay_all("report read");
+        word0 = transfer_rdata[0];
+        word1 = transfer_rdata[1];
+        word2 = transfer_rdata[2];
+        reports_read++;
+        if (reader_in_order) begin
+          if (report_match >= case_reports)
+            fail($sformatf("case %s: report %0d (%h %h %h) beyond the %0d expected", case_name, report_match, word0, word1, word2, case_reports));
+          else if (!report_equal(report_match, word0, word1, word2))
+            fail($sformatf("case %s report %0d: expected %h %h %h, read %h %h %h", case_name, report_match,
+                           report_words[3 * report_match], report_words[3 * report_match + 1], report_words[3 * report_match + 2],
+                           word0, word1, word2));
+          report_match++;
+        end else begin
+          // reports lost to a fabric reset leave a gap, so look further on
+          found = -1;
+          for (int index = report_match; index < case_reports && found < 0; index++)
+            if (report_equal(index, word0, word1, word2))
+              found = index;
+          if (found < 0)
+            fail($sformatf("case %s: report %h %h %h matches no expected report from %0d on", case_name, word0, word1, word2, report_match));
+          else
+            report_match = found + 1;
+        end
+      end
+      reader_request = 0;
+    end
+  end
+
+  // counters and interrupts after a stream; the interrupt bits follow this stream's own events
+  bit counters_request = 0;
+  int counters_overflows = 0;
+  int counters_order_errors = 0;
+  int counters_overflow_total = 0;
+  int counters_order_total = 0;
+
+  task automatic check_counters(input int overflows, input int order_errors, input int overflow_total, input int order_total);
+    counters_overflows = overflows;
+    counters_order_errors = order_errors;
+    counters_overflow_total = overflow_total;
+    counters_order_total = order_total;
+    counters_request = 1;
+    wait (!counters_request);
+  endtask
+
+  initial begin : counter_checker
+    logic [31:0] status;
+    logic [31:0] wanted;
+    forever begin
+      wait (counters_request);
+      ahb_check("OVERFLOW_COUNT", ADDR_OVERFLOW_COUNT, counters_overflow_total & 32'hFFFF);
+      ahb_check("ORDER_COUNT", ADDR_ORDER_COUNT, counters_order_total & 32'hFFFF);
+      ahb_check("LOST_COUNT", ADDR_LOST_COUNT, 32'd0);
+      read_status(status);
+      if (status[12:8] != 5'd0)
+        fail($sformatf("report FIFO holds %0d reports after the last was read", status[12:8]));
+      wanted = (counters_overflows != 0 ? IRQ_OVERFLOW : 32'd0) | (counters_order_errors != 0 ? IRQ_ORDER : 32'd0);
+      ahb_check("IRQ_STATUS", ADDR_IRQ_STATUS, wanted);
+      check_irq(wanted != 0, "with every source enabled");
+      ahb_write(ADDR_IRQ_STATUS, IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
+      ahb_check("IRQ_STATUS after clearing", ADDR_IRQ_STATUS, 32'd0);
+      check_irq(1'b0, "after IRQ_STATUS was cleared");
+      counters_request = 0;
+    end
+  end
+
+  // static fields of the last record bound to each index
+  bit records_request = 0;
+
+  task automatic check_records();
+    records_request = 1;
+    wait (!records_request);
+  endtask
+
+  initial begin : record_checker
+    int last_report [16];
+    logic [95:0] record;
+    int report;
+    int checked;
+    forever begin
+      wait (records_request);
+      checked = 0;
+      foreach (last_report[index])
+        last_report[index] = -1;
+      for (int index = 0; index < report_match && index < case_reports; index++)
+        if (!report_words[3 * index][20])
+          last_report[report_words[3 * index][24:21]] = index;
+      for (int index = 0; index < 16; index++) begin
+        if (last_report[index] < 0)
+          continue;
+        report = last_report[index];
+        ahb_write(ADDR_RECORD_SELECT, index);
+        wait_status_set(STATUS_RECORD_READY, "a record read");
+        transfers_clear();
+        transfer_add(0, ADDR_RECORD_SELECT, 32'd0);
+        transfer_add(0, ADDR_RECORD0, 32'd0);
+        transfer_add(0, ADDR_RECORD1, 32'd0);
+        transfer_add(0, ADDR_RECORD2, 32'd0);
+        ahb_run();
+        expect_okay_all("record read");
+        expect_equal("RECORD_SELECT", transfer_rdata[0], index);
+        record = {transfer_rdata[3], transfer_rdata[2], transfer_rdata[1]};
+        expect_equal($sformatf("record %0d frequency", index), record[47:24], report_words[3 * report + 1][23:0]);
+        expect_equal($sformatf("record %0d amplitude", index), record[59:48], report_words[3 * report + 2][11:0]);
+        expect_equal($sformatf("record %0d start sample", index), record[86:71], 16'(report_words[3 * report][15:0] - 16'd320));
+        expect_equal($sformatf("record %0d channel", index), record[88:87], report_words[3 * report][17:16]);
+        expect_equal($sformatf("record %0d label", index), record[90:89], report_words[3 * report][19:18]);
+        expect_equal($sformatf("record %0d unused bits", index), record[95:92], 4'd0);
+        checked++;
+      end
+      $display("records checked: %0d", checked);
+      records_request = 0;
+    end
+  end
+
+  // streams the loaded case with reports read as they come, then checks counts, counters and records
+  bit case_request = 0;
+  bit case_after_sample_reset = 0;
+  int case_overflows_before = 0;
+  int case_order_before = 0;
+
+  task automatic stream_and_check(input int overflows_before = 0, input int order_before = 0, input bit after_sample_reset = 0);
+    case_overflows_before = overflows_before;
+    case_order_before = order_before;
+    case_after_sample_reset = after_sample_reset;
+    case_request = 1;
+    wait (!case_request);
+  endtask
+
+  initial begin : case_runner
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [31:0] word2;
+    forever begin
+      wait (case_request);
+      reader_start(1, MAX_REPORTS);
+      stream_start(case_lines);
+      if (case_after_sample_reset) begin
+        // nothing of the stream before the reset may be left in the FIFO
+        wait_status_clear(STATUS_SAMPLE_DOWN | STATUS_UPDATE_BUSY, "the sample domain and the automatic update");
+        transfers_clear();
+        transfer_add(0, ADDR_REPORT0, 32'd0);
+        transfer_add(0, ADDR_REPORT1, 32'd0);
+        transfer_add(0, ADDR_REPORT2, 32'd0);
+        ahb_run();
+        expect_okay_all("report read after the sample reset");
+        if (transfer_rdata[0] !== 32'd0 || transfer_rdata[1] !== 32'd0 || transfer_rdata[2] !== 32'd0)
+          fail($sformatf("report %h %h %h read after the sample reset, before any was bound", transfer_rdata[0], transfer_rdata[1], transfer_rdata[2]));
+        ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT | IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
+      end
+      report_reader(UNTIL_CHECKED);
+      drain_reports();
+      if (report_match != case_reports)
+        fail($sformatf("case %s: %0d reports read, %0d expected", case_name, report_match, case_reports));
+      check_counters(case_config[CFG_OVERFLOWS], case_config[CFG_ORDER_ERRORS],
+                     case_overflows_before + case_config[CFG_OVERFLOWS], case_order_before + case_config[CFG_ORDER_ERRORS]);
+      check_records();
+      $display("case %s: %0d slots checked, %0d valid, %0d blanked, %0d reports", case_name, check_count, valid_outputs, blank_outputs, report_match);
+      case_request = 0;
+    end
+  end
+
+  task automatic print_latency();
+    if (latency_first < 0)
+      fail("no output sample was seen, latency not measured");
+    else
+      $display("FIGURE latency_cycles %0d", latency_first);
+  endtask
+
+  task automatic run_case(input string name);
+    reset_both();
+    load_case(name);
+    program_config();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT | IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
+    stream_and_check();
+    print_latency();
+  endtask
+
+  // sram bist
+  localparam int BIST_SRAMS = 9;
+
+  logic [3:0]  command_select [MAX_COMMANDS];
+  logic        command_men [MAX_COMMANDS];
+  logic        command_wen [MAX_COMMANDS];
+  logic        command_ren [MAX_COMMANDS];
+  logic [7:0]  command_addr [MAX_COMMANDS];
+  logic [63:0] command_din [MAX_COMMANDS];
+  logic [63:0] command_mask [MAX_COMMANDS];
+  logic [63:0] command_read [MAX_COMMANDS];
+  bit          command_check [MAX_COMMANDS];
+  int          command_total = 0;
+  logic [63:0] bist_memory [BIST_SRAMS][256];
+  int          bist_reads = 0;
+
+  function automatic logic [63:0] sram_width_mask(input int select);
+    return select == 8 ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0000_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic logic [63:0] bist_pattern(input int select, input int addr, input int seed);
+    return (64'h9E37_79B9_7F4A_7C15 * 64'(select * 4096 + addr * 16 + seed + 1)) ^ (64'(seed) << 60);
+  endfunction
+
+  // the reference takes commands in issue order, as the SRAM does
+  function automatic void command_add(input int select, input bit men, input bit wen, input bit ren,
+                                      input int addr, input logic [63:0] din, input logic [63:0] mask);
+    logic [63:0] width;
+    command_select[command_total] = 4'(select);
+    command_men[command_total] = men;
+    command_wen[command_total] = wen;
+    command_ren[command_total] = ren;
+    command_addr[command_total] = 8'(addr);
+    command_din[command_total] = din;
+    command_mask[command_total] = mask;
+    command_check[command_total] = 0;
+    if (select < BIST_SRAMS && men) begin
+      width = sram_width_mask(select);
+      if (wen) begin
+        bist_memory[select][addr] = (bist_memory[select][addr] & ~(mask & width)) | (din & mask & width);
+      end else if (ren) begin
+        command_check[command_total] = 1;
+        command_read[command_total] = bist_memory[select][addr] & width;
+      end
+    end
+    command_total++;
+  endfunction
+
+  function automatic void build_bist_program();
+    int addresses [6];
+    logic [63:0] ones;
+    addresses = '{8'h00, 8'hFF, 8'h55, 8'hAA, 8'h01, 8'h80};
+    ones = 64'hFFFF_FFFF_FFFF_FFFF;
+    command_total = 0;
+    for (int select = 0; select < BIST_SRAMS; select++) begin
+      foreach (addresses[index])
+        command_add(select, 1, 1, 0, addresses[index], bist_pattern(select, addresses[index], 0), ones);
+      command_add(select, 1, 1, 0, addresses[0], bist_pattern(select, addresses[0], 1), 64'hF0F0_0000_FFFF_00FF);
+      command_add(select, 1, 1, 0, addresses[4], ~bist_pattern(select, addresses[4], 0), 64'hFFFF_0000_0000_0000);
+      foreach (addresses[index])
+        command_add(select, 1, 0, 1, addresses[index], 64'd0, 64'd0);
+
+      // write then read of one word, a write without men, an idle access
+      command_add(select, 1, 1, 0, addresses[1], bist_pattern(select, addresses[1], 2), ones);
+      command_add(select, 1, 0, 1, addresses[1], 64'd0, 64'd0);
+      command_add(select, 0, 1, 0, addresses[2], ~bist_pattern(select, addresses[2], 3), ones);
+      command_add(select, 1, 0, 0, addresses[2], 64'd0, 64'd0);
+      command_add(select, 1, 0, 1, addresses[2], 64'd0, 64'd0);
+    end
+
+    // selects beyond the nine SRAMs reach none of them
+    command_add(9, 1, 1, 0, addresses[3], 64'd0, ones);
+    command_add(15, 1, 1, 0, addresses[3], 64'd0, ones);
+    for (int select = 0; select < BIST_SRAMS; select++)
+      command_add(select, 1, 0, 1, addresses[3], 64'd0, 64'd0);
+    for (int select = BIST_SRAMS - 1; select >= 0; select--)
+      command_add(select, 1, 0, 1, addresses[0], 64'd0, 64'd0);
+  endfunction
+
+  // one command a cycle; read data is checked three edges after the edge that captured it
+  task automatic bist_run();
+    for (int step = 0; step < command_total + 4; step++) begin
+      @(posedge sample_clk);
+      #(DRIVE_DELAY);
+      if (bist_ready !== 1'b1)
+        fail("bist_ready fell during the BIST test");
+      if (step >= 4 && command_check[step - 4]) begin
+        bist_reads++;
+        if (bist_dout !== command_read[step - 4])
+          fail($sformatf("BIST read of SRAM %0d address 0x%02h: expected %h three cycles after capture, bist_dout %h",
+                         command_select[step - 4], command_addr[step - 4], command_read[step - 4], bist_dout));
+      end
+      if (step < command_total) begin
+        bist_select = command_select[step];
+        bist_men = command_men[step];
+        bist_wen = command_wen[step];
+        bist_ren = command_ren[step];
+        bist_addr = command_addr[step];
+        bist_din = command_din[step];
+        bist_mask = command_mask[step];
+      end else begin
+        bist_men = 1'b0;
+        bist_wen = 1'b0;
+        bist_ren = 1'b0;
+      end
+    end
+  endtask
+
+  // workload
+  task automatic test_workload();
+    real rate;
+    run_case("workload");
+    rate = real'(valid_outputs) / real'(case_lines);
+    $display("FIGURE samples_per_cycle %0.4f", rate);
+    if (errors == 0 && blank_outputs == 0 && case_config[CFG_OVERFLOWS] == 0)
+      $display("FIGURE overlapping_pulses %0d", case_config[CFG_OVERLAP]);
+    else
+      fail("workload not bit-exact and unflagged, overlapping_pulses not reported");
+  endtask
+
+  task automatic test_overflow();
+    run_case("overflow");
+    if (case_config[CFG_OVERFLOWS] == 0 || blank_outputs == 0)
+      fail($sformatf("case overflow has %0d overflows and %0d blanked outputs, both must be nonzero",
+                     case_config[CFG_OVERFLOWS], blank_outputs));
+  endtask
+
+  task automatic test_pairs();
+    int labelled;
+    run_case("pairs");
+    labelled = 0;
+    for (int index = 0; index < case_reports; index++)
+      if (report_words[3 * index][19:18] != 2'd0)
+        labelled++;
+    $display("labelled reports: %0d", labelled);
+    if (labelled == 0)
+      fail("case pairs has no labelled report");
+  endtask
+
+  task automatic test_gaps();
+    int gap_outputs;
+    run_case("gaps");
+    gap_outputs = 0;
+    for (int line = 0; line < case_lines; line++)
+      if (!expected[line][27])
+        gap_outputs++;
+    if (case_config[CFG_ORDER_ERRORS] == 0 || gap_outputs == 0)
+      fail($sformatf("case gaps has %0d order errors and %0d invalid slots, both must be nonzero",
+                     case_config[CFG_ORDER_ERRORS], gap_outputs));
+  endtask
+
+  // sample reset alone in mid-traffic of quiet, then restart from the third edge after release
+  task automatic test_sample_reset();
+    int reset_line;
+    int pending;
+    logic [31:0] status;
+    logic [31:0] unused;
+    reset_both();
+    load_case("quiet");
+    program_config();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT);
+
+    // reset once some output has been checked and a report waits in the FIFO
+    reset_line = LATENCY + 512;
+    if (case_reports > 0 && report_bind_slot(0) + 256 > reset_line)
+      reset_line = report_bind_slot(0) + 256;
+    if (case_reports == 0 || reset_line >= case_lines)
+      fail($sformatf("case quiet binds no report before slot %0d of its %0d, so the FIFO flush is untested", reset_line, case_lines));
+    if (reset_line >= case_lines)
+      reset_line = case_lines - 1;
+    pending = 0;
+    for (int index = 0; index < case_reports; index++)
+      if (report_bind_slot(index) + 64 < reset_line)
+        pending++;
+    if (pending > 16)
+      pending = 16;
+
+    stream_start(reset_line);
+    wait_lines(reset_line - 16);
+    read_status(status);
+    if (status[12:8] < pending)
+      fail($sformatf("FIFO level %0d before the sample reset, expected at least %0d", status[12:8], pending));
+    if (pending > 0) begin
+      transfers_clear();
+      transfer_add(0, ADDR_REPORT0, 32'd0);
+      transfer_add(0, ADDR_REPORT1, 32'd0);
+      ahb_run();
+      expect_equal("REPORT0 of the head report", transfer_rdata[0], report_words[0]);
+      expect_equal("REPORT1 of the head report", transfer_rdata[1], report_words[1]);
+      check_irq(1'b1, "with reports waiting and REPORT enabled");
+    end
+    wait (stream_done);
+
+    // inputs stay valid with a wrong tag through the reset and the two cycles after it
+    @(posedge sample_clk);
+    #(DRIVE_DELAY);
+    sample_rst_n = 1'b0;
+    check_count = sample_edge - check_base + 1;
+    idle_mode = IDLE_VALID_LOW;
+    load_case("restart");
+    drive_junk(0);
+
+    repeat (4) @(posedge fabric_clk);
+    read_status(status);
+    if (!status[1])
+      fail($sformatf("STATUS %h does not show SAMPLE_DOWN four fabric cycles into the sample reset", status));
+    if (status[12:8] != 5'd0)
+      fail($sformatf("FIFO level %0d during the sample reset", status[12:8]));
+    check_irq(1'b0, "during the sample reset");
+    ahb_check("OVERFLOW_COUNT while down", ADDR_OVERFLOW_COUNT, 32'd0);
+    ahb_check("ORDER_COUNT while down", ADDR_ORDER_COUNT, 32'd0);
+    ahb_read(ADDR_REPORT2, unused, 1);
+    ahb_read(ADDR_REPORT0, unused, 1);
+    ahb_write(ADDR_UPDATE, 32'd1, 1);
+    ahb_write(ADDR_RECORD_SELECT, 32'd1, 1);
+    ahb_read(ADDR_RECORD0, unused, 1);
+
+    // restart's configuration goes out with the automatic update
+    write_config(0);
+
+    @(posedge sample_clk);
+    #(DRIVE_DELAY);
+    sample_rst_n = 1'b1;
+    idle_mode = IDLE_ZERO;
+    drive_junk(1);
+    @(posedge sample_clk);
+    #(DRIVE_DELAY);
+    drive_junk(2);
+    stream_and_check(0, 0, 1);
+    print_latency();
+  endtask
+
+  // fabric reset alone in mid-traffic of quiet; the sample stream must not notice
+  task automatic test_fabric_reset();
+    int reset_line;
+    int replica_end;
+    logic [31:0] status;
+    reset_both();
+    load_case("quiet");
+    program_config();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT);
+
+    // the reset configuration reaches the sample domain for a while, so reset clear of every replica
+    reset_line = LATENCY + 512;
+    for (int index = 0; index < case_reports; index++) begin
+      replica_end = 4 * (report_words[3 * index][15:0] + 1351) + 256;
+      if (replica_end > reset_line)
+        reset_line = replica_end;
+    end
+    if (reset_line + 768 > case_lines) begin
+      fail($sformatf("case quiet has %0d slots, the fabric reset needs %0d", case_lines, reset_line + 768));
+      finish_run();
+    end
+
+    // all reports but the last are read before the reset
+    reader_start(1, case_reports > 0 ? case_reports - 1 : 0);
+    stream_start(case_lines);
+    report_reader(reset_line);
+    wait_lines(reset_line);
+    if (case_reports > 0) begin
+      read_status(status);
+      if (status[12:8] != 5'd1)
+        fail($sformatf("FIFO level %0d before the fabric reset, expected 1", status[12:8]));
+      check_irq(1'b1, "with a report waiting and REPORT enabled");
+    end else begin
+      $display("note: case quiet has no report, the FIFO flush by a fabric reset is not seen");
+    end
+
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    fabric_rst_n = 1'b0;
+    check_fabric_reset_outputs(4);
+
+    // first transfer in the cycle after the release, then the reset values
+    transfers_clear();
+    transfer_add(1, ADDR_THRESHOLD, case_config[CFG_THRESHOLD]);
+    transfer_add(0, ADDR_THRESHOLD, 32'd0);
+    transfer_add(0, ADDR_ID, 32'd0);
+    transfer_add(0, ADDR_CONTROL, 32'd0);
+    transfer_add(0, ADDR_ALPHA, 32'd0);
+    transfer_add(0, ADDR_LANE_MASK, 32'd0);
+    transfer_add(0, ADDR_RECORD_LIMIT, 32'd0);
+    transfer_add(0, ADDR_IRQ_ENABLE, 32'd0);
+    transfer_add(0, ADDR_RECORD_SELECT, 32'd0);
+    transfer_add(0, ADDR_RECORD0, 32'd0);
+    transfer_add(0, ADDR_RECORD1, 32'd0);
+    transfer_add(0, ADDR_RECORD2, 32'd0);
+    release_fabric_with_transfers();
+    expect_okay_all("transfers after the fabric reset");
+    expect_equal("THRESHOLD written in the first cycle", transfer_rdata[1], case_config[CFG_THRESHOLD] & 32'hFFFF);
+    expect_equal("ID", transfer_rdata[2], ID_VALUE);
+    expect_equal("CONTROL reset value", transfer_rdata[3], 32'd0);
+    expect_equal("ALPHA reset value", transfer_rdata[4], 32'h40);
+    expect_equal("LANE_MASK reset value", transfer_rdata[5], lane_mask_all);
+    expect_equal("RECORD_LIMIT reset value", transfer_rdata[6], 32'd16);
+    expect_equal("IRQ_ENABLE reset value", transfer_rdata[7], 32'd0);
+    expect_equal("RECORD_SELECT reset value", transfer_rdata[8], 32'd0);
+    expect_equal("RECORD0 reset value", transfer_rdata[9], 32'd0);
+    expect_equal("RECORD1 reset value", transfer_rdata[10], 32'd0);
+    expect_equal("RECORD2 reset value", transfer_rdata[11], 32'd0);
+    $display("first transfer after the fabric reset: %0d wait states", transfer_waits[0]);
+
+    wait_status_clear(STATUS_SAMPLE_DOWN | STATUS_UPDATE_BUSY, "the update after the fabric reset");
+    read_status(status);
+    if (status[12:8] != 5'd0)
+      fail($sformatf("FIFO level %0d after the fabric reset", status[12:8]));
+    program_config();
+
+    // the report left in the FIFO is gone, later ones may follow
+    reader_start(0, MAX_REPORTS);
+    report_match = case_reports > 0 ? case_reports - 1 : 0;
+    report_reader(UNTIL_CHECKED);
+    drain_reports();
+    if (case_reports > 0 && report_match == case_reports)
+      fail("the report waiting at the fabric reset was read after it");
+    if (case_config[CFG_OVERFLOWS] == 0 && case_config[CFG_ORDER_ERRORS] == 0) begin
+      ahb_check("OVERFLOW_COUNT", ADDR_OVERFLOW_COUNT, 32'd0);
+      ahb_check("ORDER_COUNT", ADDR_ORDER_COUNT, 32'd0);
+    end
+    ahb_check("LOST_COUNT", ADDR_LOST_COUNT, 32'd0);
+    print_latency();
+  endtask
+
+  // register behaviour with no traffic
+  task automatic check_register_access();
+    logic [31:0] status;
+
+    // write masks and unmapped addresses
+    transfers_clear();
+    transfer_add(1, ADDR_CONTROL, 32'hFFFF_FFFF);
+    transfer_add(1, ADDR_THRESHOLD, 32'hFFFF_FFFF);
+    transfer_add(1, ADDR_ALPHA, 32'hFFFF_FFFF);
+    transfer_add(1, ADDR_LANE_MASK, 32'hFFFF_FFFF);
+    transfer_add(1, ADDR_RECORD_LIMIT, 32'hFFFF_FFFF);
+    transfer_add(1, ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    transfer_add(0, ADDR_CONTROL, 32'd0);
+    transfer_add(0, ADDR_THRESHOLD, 32'd0);
+    transfer_add(0, ADDR_ALPHA, 32'd0);
+    transfer_add(0, ADDR_LANE_MASK, 32'd0);
+    transfer_add(0, ADDR_RECORD_LIMIT, 32'd0);
+    transfer_add(0, ADDR_IRQ_ENABLE, 32'd0);
+    transfer_add(0, ADDR_UNMAPPED, 32'd0);
+    transfer_add(1, ADDR_UNMAPPED, 32'hFFFF_FFFF);
+    transfer_add(0, ADDR_UNMAPPED, 32'd0);
+    transfer_add(0, ADDR_UPDATE, 32'd0);
+    ahb_run();
+    expect_okay_all("register access");
+    expect_equal("CONTROL mask", transfer_rdata[6], 32'h3);
+    expect_equal("THRESHOLD mask", transfer_rdata[7], 32'hFFFF);
+    expect_equal("ALPHA mask", transfer_rdata[8], 32'hFF);
+    expect_equal("LANE_MASK mask", transfer_rdata[9], lane_mask_all);
+    expect_equal("RECORD_LIMIT mask", transfer_rdata[10], 32'h1F);
+    expect_equal("IRQ_ENABLE mask", transfer_rdata[11], 32'hF);
+    expect_equal("unmapped read", transfer_rdata[12], 32'd0);
+    expect_equal("unmapped read after a write", transfer_rdata[14], 32'd0);
+    expect_equal("UPDATE read", transfer_rdata[15], 32'd0);
+
+    // illegal size and alignment end in ERROR and change nothing
+    ahb_write(ADDR_THRESHOLD, 32'h0000_1234);
+    transfers_clear();
+    transfer_add(1, ADDR_THRESHOLD, 32'h0000_5678, 3'd1);
+    transfer_add(1, ADDR_THRESHOLD + 12'd2, 32'h0000_9ABC);
+    transfer_add(1, ADDR_ALPHA, 32'h0000_0011, 3'd0);
+    transfer_add(0, ADDR_THRESHOLD, 32'd0, 3'd3);
+    transfer_add(0, ADDR_THRESHOLD, 32'd0);
+    transfer_add(0, ADDR_ALPHA, 32'd0);
+    ahb_run();
+    for (int index = 0; index < 4; index++)
+      if (!transfer_error[index])
+        fail($sformatf("illegal transfer %0d (size %0d, address 0x%03h) answered OKAY", index, transfer_size[index], transfer_addr[index]));
+    if (transfer_error[4] || transfer_error[5])
+      fail("legal read after an ERROR answered ERROR");
+    expect_equal("THRESHOLD after illegal writes", transfer_rdata[4], 32'h1234);
+    expect_equal("ALPHA after an illegal write", transfer_rdata[5], 32'hFF);
+
+    // only selected NONSEQ and SEQ transfers act
+    transfers_clear();
+    transfer_add(1, ADDR_THRESHOLD, 32'h0000_4321);
+    transfer_kind(2'b10, 0);
+    transfer_add(1, ADDR_THRESHOLD, 32'h0000_8765);
+    transfer_kind(2'b00, 1);
+    transfer_add(1, ADDR_CONTROL, 32'h0000_0001);
+    transfer_add(1, ADDR_THRESHOLD, 32'h0000_0FED);
+    transfer_kind(2'b11, 1);
+    transfer_add(1, ADDR_ALPHA, 32'h0000_0022);
+    transfer_kind(2'b11, 1);
+    transfer_add(0, ADDR_CONTROL, 32'd0);
+    transfer_add(0, ADDR_ALPHA, 32'd0);
+    transfer_kind(2'b00, 1);
+    transfer_add(0, ADDR_THRESHOLD, 32'd0);
+    transfer_add(0, ADDR_ALPHA, 32'd0);
+    transfer_kind(2'b11, 1);
+    ahb_run();
+    expect_okay_all("transfer kinds");
+    expect_equal("CONTROL after a NONSEQ write", transfer_rdata[5], 32'h1);
+    expect_equal("THRESHOLD after unselected, IDLE and SEQ writes", transfer_rdata[7], 32'h0FED);
+    expect_equal("ALPHA after a SEQ write", transfer_rdata[8], 32'h22);
+
+    // a second UPDATE waits for the first
+    transfers_clear();
+    transfer_add(1, ADDR_UPDATE, 32'd1);
+    transfer_add(0, ADDR_STATUS, 32'd0);
+    transfer_add(1, ADDR_UPDATE, 32'd1);
+    ahb_run();
+    expect_okay_all("back-to-back updates");
+    if (!transfer_rdata[1][0])
+      fail($sformatf("STATUS %h right after UPDATE does not show UPDATE_BUSY", transfer_rdata[1]));
+    if (transfer_waits[2] == 0)
+      fail("a second UPDATE during a running update took no wait state");
+    wait_status_clear(STATUS_UPDATE_BUSY, "two updates");
+
+    ahb_check("IRQ_STATUS", ADDR_IRQ_STATUS, 32'd0);
+    check_irq(1'b0, "with nothing pending");
+
+    // record read of the cleared record file; the second select waits for the first read
+    transfers_clear();
+    transfer_add(1, ADDR_RECORD_SELECT, 32'h0000_0007);
+    transfer_add(1, ADDR_RECORD_SELECT, 32'h0000_0005);
+    ahb_run();
+    expect_okay_all("record select");
+    wait_status_set(STATUS_RECORD_READY, "the record read");
+    transfers_clear();
+    transfer_add(0, ADDR_RECORD_SELECT, 32'd0);
+    transfer_add(0, ADDR_RECORD0, 32'd0);
+    transfer_add(0, ADDR_RECORD1, 32'd0);
+    transfer_add(0, ADDR_RECORD2, 32'd0);
+    ahb_run();
+    expect_okay_all("record read");
+    expect_equal("RECORD_SELECT", transfer_rdata[0], 32'd5);
+    expect_equal("RECORD0 after reset", transfer_rdata[1], 32'd0);
+    expect_equal("RECORD1 after reset", transfer_rdata[2], 32'd0);
+    expect_equal("RECORD2 after reset", transfer_rdata[3], 32'd0);
+
+    // back to the reset configuration
+    transfers_clear();
+    transfer_add(1, ADDR_CONTROL, 32'd0);
+    transfer_add(1, ADDR_THRESHOLD, 32'hFFFF);
+    transfer_add(1, ADDR_ALPHA, 32'h40);
+    transfer_add(1, ADDR_LANE_MASK, lane_mask_all);
+    transfer_add(1, ADDR_RECORD_LIMIT, 32'd16);
+    transfer_add(1, ADDR_IRQ_ENABLE, 32'd0);
+    transfer_add(1, ADDR_UPDATE, 32'd1);
+    ahb_run();
+    expect_okay_all("reset configuration");
+    wait_status_clear(STATUS_UPDATE_BUSY, "the update");
+    read_status(status);
+    if (status[12:8] != 5'd0)
+      fail($sformatf("FIFO level %0d with no traffic", status[12:8]));
+  endtask
+
+  // transfers in the first fabric cycle after each reset ends
+  task automatic test_first_access();
+    logic [31:0] status;
+    logic [31:0] data;
+
+    // both resets, fabric last
+    drive_defaults();
+    check_fabric_reset_outputs(4);
+    @(posedge sample_clk);
+    #(DRIVE_DELAY);
+    sample_rst_n = 1'b1;
+    transfers_clear();
+    transfer_add(1, ADDR_THRESHOLD, 32'h0000_2468);
+    transfer_add(0, ADDR_THRESHOLD, 32'd0);
+    transfer_add(0, ADDR_ID, 32'd0);
+    release_fabric_with_transfers();
+    idle_mode = IDLE_ZERO;
+    expect_okay_all("first transfers after both resets");
+    expect_equal("THRESHOLD written in the first cycle after both resets", transfer_rdata[1], 32'h2468);
+    expect_equal("ID after both resets", transfer_rdata[2], ID_VALUE);
+    wait_status_clear(STATUS_SAMPLE_DOWN | STATUS_UPDATE_BUSY, "both domains up and the reset update");
+    discover_lanes();
+    check_register_access();
+
+    // sample reset alone
+    @(posedge sample_clk);
+    #(DRIVE_DELAY);
+    sample_rst_n = 1'b0;
+    idle_mode = IDLE_VALID_LOW;
+    wait_status_set(STATUS_SAMPLE_DOWN, "SAMPLE_DOWN");
+    transfers_clear();
+    transfer_add(0, ADDR_REPORT2, 32'd0);
+    transfer_add(1, ADDR_UPDATE, 32'd1);
+    transfer_add(1, ADDR_RECORD_SELECT, 32'd3);
+    transfer_add(0, ADDR_RECORD1, 32'd0);
+    transfer_add(0, ADDR_RECORD_SELECT, 32'd0);
+    transfer_add(1, ADDR_ALPHA, 32'h0000_0055);
+    transfer_add(0, ADDR_ALPHA, 32'd0);
+    ahb_run();
+    for (int index = 0; index < 5; index++)
+      if (!transfer_error[index])
+        fail($sformatf("access to 0x%03h while the sample domain is down answered OKAY", transfer_addr[index]));
+    if (transfer_error[5] || transfer_error[6])
+      fail("configuration register access while the sample domain is down answered ERROR");
+    expect_equal("ALPHA written while the sample domain is down", transfer_rdata[6], 32'h55);
+
+    // release in the sample domain, access in the next fabric cycle
+    @(posedge sample_clk);
+    #(DRIVE_DELAY);
+    sample_rst_n = 1'b1;
+    idle_mode = IDLE_ZERO;
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    transfers_clear();
+    transfer_add(1, ADDR_CONTROL, 32'h0000_0002);
+    transfer_add(0, ADDR_CONTROL, 32'd0);
+    transfer_add(0, ADDR_ID, 32'd0);
+    ahb_run(1);
+    expect_okay_all("first transfers after the sample reset");
+    expect_equal("CONTROL written in the first cycle after the sample reset", transfer_rdata[1], 32'd2);
+    expect_equal("ID after the sample reset", transfer_rdata[2], ID_VALUE);
+    wait_status_clear(STATUS_SAMPLE_DOWN | STATUS_UPDATE_BUSY, "the update after the sample reset");
+    ahb_check("REPORT2 with an empty FIFO", ADDR_REPORT2, 32'd0);
+    ahb_check("RECORD_SELECT after a refused write", ADDR_RECORD_SELECT, 32'd5);
+    ahb_write(ADDR_UPDATE, 32'd1);
+    wait_status_clear(STATUS_UPDATE_BUSY, "an update after the sample reset");
+
+    // fabric reset alone
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    fabric_rst_n = 1'b0;
+    check_fabric_reset_outputs(3);
+    transfers_clear();
+    transfer_add(1, ADDR_RECORD_LIMIT, 32'h0000_0009);
+    transfer_add(0, ADDR_RECORD_LIMIT, 32'd0);
+    transfer_add(0, ADDR_CONTROL, 32'd0);
+    transfer_add(0, ADDR_ALPHA, 32'd0);
+    release_fabric_with_transfers();
+    expect_okay_all("first transfers after the fabric reset");
+    expect_equal("RECORD_LIMIT written in the first cycle after the fabric reset", transfer_rdata[1], 32'd9);
+    expect_equal("CONTROL after the fabric reset", transfer_rdata[2], 32'd0);
+    expect_equal("ALPHA after the fabric reset", transfer_rdata[3], 32'h40);
+    wait_status_clear(STATUS_SAMPLE_DOWN | STATUS_UPDATE_BUSY, "the update after the fabric reset");
+    read_status(status);
+    if (status[12:8] != 5'd0)
+      fail($sformatf("FIFO level %0d after the fabric reset", status[12:8]));
+    ahb_check("OVERFLOW_COUNT", ADDR_OVERFLOW_COUNT, 32'd0);
+    ahb_check("ORDER_COUNT", ADDR_ORDER_COUNT, 32'd0);
+    ahb_check("LOST_COUNT", ADDR_LOST_COUNT, 32'd0);
+    ahb_check("IRQ_STATUS", ADDR_IRQ_STATUS, 32'd0);
+    ahb_write(ADDR_RECORD_SELECT, 32'd2);
+    wait_status_set(STATUS_RECORD_READY, "a record read after the fabric reset");
+    ahb_check("RECORD2 after the fabric reset", ADDR_RECORD2, 32'd0);
+  endtask
+
+  // BIST entered in mid-stream of quiet, every SRAM tested, then restart streamed
+  task automatic test_bist();
+    int bist_line;
+    int entry_line;
+    int entry_edge;
+    int bound;
+    int overflows_before;
+    int order_before;
+    logic [31:0] data;
+    reset_both();
+    load_case("quiet");
+    program_config();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT);
+    bist_line = LATENCY + 1024;
+    if (bist_line >= case_lines - 16) begin
+      fail($sformatf("case quiet has %0d slots, BIST entry needs %0d", case_lines, bist_line + 16));
+      finish_run();
+    end
+
+    reader_start(1, MAX_REPORTS);
+    stream_start(case_lines);
+    report_reader(bist_line);
+    wait_lines(bist_line);
+    bist_enable = 1'b1;
+    entry_line = lines_driven;
+    entry_edge = sample_edge + 1;
+    check_count = entry_edge - 1 - check_base + 1;
+    tolerance_count = case_lines;
+    tolerance_end = entry_edge + 8;
+    idle_mode = IDLE_VALID_LOW;
+    for (int cycle = 0; cycle < 16 && bist_ready !== 1'b1; cycle++)
+      wait_sample_cycles(1);
+    if (bist_ready !== 1'b1) begin
+      fail("bist_ready not high 16 cycles after bist_enable");
+      finish_run();
+    end
+    $display("bist_ready %0d cycles after the edge that sampled bist_enable", sample_edge - entry_edge);
+    build_bist_program();
+    bist_run();
+    $display("BIST reads checked: %0d in %0d commands", bist_reads, command_total);
+    stream_stop = 1;
+    wait (stream_done);
+
+    // quiet's reports bound before entry, and the counts that restart adds to
+    drain_reports();
+    bound = 0;
+    for (int index = 0; index < case_reports; index++)
+      if (report_bind_slot(index) + 64 < entry_line)
+        bound++;
+    if (report_match < bound)
+      fail($sformatf("%0d reports of quiet read after BIST entry, %0d were bound before it", report_match, bound));
+    for (int index = 0; index < report_match; index++)
+      if (report_bind_slot(index) > entry_line)
+        fail($sformatf("report %0d of quiet was bound after BIST entry", index));
+    ahb_read(ADDR_OVERFLOW_COUNT, data);
+    overflows_before = data;
+    ahb_read(ADDR_ORDER_COUNT, data);
+    order_before = data;
+
+    // restart's configuration is loaded while BIST holds the path
+    load_case("restart");
+    program_config();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT | IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
+    ahb_write(ADDR_IRQ_STATUS, IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
+
+    @(posedge sample_clk);
+    #(DRIVE_DELAY);
+    bist_enable = 1'b0;
+    wait_sample_cycles(4);
+    if (bist_ready !== 1'b0)
+      fail("bist_ready still high four cycles after bist_enable fell");
+    wait_sample_cycles(16);
+    idle_mode = IDLE_ZERO;
+    stream_and_check(overflows_before, order_before);
+    print_latency();
+  endtask
+
+  // runs, each in a process of its own
+  string test = "";
+  int selected = -1;
+
+  initial begin : dispatcher
+    string runs [10];
+    runs = '{"workload", "offsets", "rate", "overflow", "pairs", "gaps", "sample_reset", "fabric_reset", "first_access", "bist"};
+    drive_defaults();
+    void'($value$plusargs("test=%s", test));
+    $display("run %s, sample clock %0.4f ns", test, sample_period);
+    foreach (runs[index])
+      if (runs[index] == test)
+        selected = index;
+    if (selected < 0) begin
+      fail($sformatf("unknown run '%s'", test));
+      finish_run();
+    end
+  end
+
+  task automatic end_of_run();
+    wait_sample_cycles(8);
+    finish_run();
+  endtask
+
+  initial begin : run_workload
+    wait (selected == 0);
+    test_workload();
+    end_of_run();
+  end
+
+  initial begin : run_offsets
+    wait (selected == 1);
+    run_case("offsets");
+    end_of_run();
+  end
+
+  initial begin : run_rate
+    wait (selected == 2);
+    run_case("rate");
+    end_of_run();
+  end
+
+  initial begin : run_overflow
+    wait (selected == 3);
+    test_overflow();
+    end_of_run();
+  end
+
+  initial begin : run_pairs
+    wait (selected == 4);
+    test_pairs();
+    end_of_run();
+  end
+
+  initial begin : run_gaps
+    wait (selected == 5);
+    test_gaps();
+    end_of_run();
+  end
+
+  initial begin : run_sample_reset
+    wait (selected == 6);
+    test_sample_reset();
+    end_of_run();
+  end
+
+  initial begin : run_fabric_reset
+    wait (selected == 7);
+    test_fabric_reset();
+    end_of_run();
+  end
+
+  initial begin : run_first_access
+    wait (selected == 8);
+    test_first_access();
+    end_of_run();
+  end
+
+  initial begin : run_bist
+    wait (selected == 9);
+    test_bist();
+    end_of_run();
+  end
+
+endmodule
