@@ -1,0 +1,21 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+PICTURE_TOOL := openroad
+
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
+
+# synthesis, settings in the environment
+define run_synthesis
+$(SYNTH_TOOL) --run-record $(REPORTS)/synth.run.json tools/synth.tcl
+endef
+
+# one layout stage: script, log name
+define run_layout
+$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(LOGS)/$(2).log $(1)
+endef
+
+# pictures need the open tool, which cannot read the router's database
+define run_picture
+QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash $(1) > $(LOGS)/$(2).log 2>&1
+endef
