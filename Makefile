@@ -1,0 +1,125 @@
+DESIGN := pcu
+LANES ?= 8
+THREADS := 4
+
+BUILD := build/$(DESIGN)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+
+# kit
+PDK_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SLOW_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+DELAY_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
+HISTORY_MACRO := RM_IHPSG13_1P_256x64_c2_bm_bist
+MACRO_LEFS := $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PDK_REF)/sg13g2_sram/lef/$(macro).lef)
+MACRO_SLOW_LIBS := $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PDK_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SITE := CoreSite
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn*
+
+# design
+RTL_FILES := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+SDC := constraints/$(DESIGN)_func.sdc
+PIN_ORDER := flow/$(DESIGN).pins
+SCAN_ENABLE := scan_enable
+
+# floorplan
+CORE_WIDTH := 3100
+CORE_MARGIN := 10
+MACRO_CHANNEL := 84
+MACRO_HALO := 6
+RECORD_DENSITY := 0.45
+LANE_DENSITY := 0.60
+PLACE_DENSITY := 0.62
+
+# floorplan check
+UTILIZATION_LIMIT := 0.62
+RECORD_DENSITY_LIMIT := 0.50
+REGION_DENSITY_LIMIT := 0.85
+
+include tools/tools.mk
+
+export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB DELAY_MACRO HISTORY_MACRO \
+    MACRO_LEFS MACRO_SLOW_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
+    CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO RECORD_DENSITY LANE_DENSITY PLACE_DENSITY \
+    UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
+
+KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/setRC.tcl
+LAYOUT_FILES := flow/common.tcl $(SDC) $(KIT_FILES)
+FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(RECORD_DENSITY) $(LANE_DENSITY) $(SITE)
+
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-rejects clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+picture: $(BUILD)/place.png
+
+$(BUILD) $(REPORTS) $(LOGS):
+	mkdir -p $@
+
+# A stage runs when the content of its inputs changes: its .sum file is written only when the hash of
+# the files and settings differs, so make's date comparison sees content alone.
+define input_hash
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(BUILD)/synth.sum: FORCE | $(REPORTS) $(LOGS)
+	$(call input_hash,$(RTL_FILES) $(SDC) tools/synth.tcl $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),$(LANES) $(DONT_USE) $(CLOCK_GATE_CELL) $(SYNTH_VERSION))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	NETLIST=$@.tmp $(run_synthesis) > $(LOGS)/synth.log 2>&1
+	mv $@.tmp $@
+
+$(BUILD)/floorplan.sum: FORCE | $(BUILD)/synth.v
+	$(call input_hash,$(BUILD)/synth.v flow/floorplan.tcl $(LAYOUT_FILES),$(FLOORPLAN_VARIABLES) $(PNR_VERSION))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call run_layout,flow/floorplan.tcl,floorplan)
+
+$(BUILD)/pins.sum: FORCE | $(BUILD)/floorplan.odb
+	$(call input_hash,$(BUILD)/floorplan.odb flow/pins.tcl $(PIN_ORDER) $(LAYOUT_FILES),$(MACRO_CHANNEL) $(PNR_VERSION))
+
+$(BUILD)/pins.odb: $(BUILD)/pins.sum
+	$(call run_layout,flow/pins.tcl,pins)
+
+$(BUILD)/scan.sum: FORCE | $(BUILD)/pins.odb
+	$(call input_hash,$(BUILD)/pins.odb flow/scan.tcl $(LAYOUT_FILES),$(SCAN_ENABLE) $(PNR_VERSION))
+
+$(BUILD)/scan.odb: $(BUILD)/scan.sum
+	$(call run_layout,flow/scan.tcl,scan)
+
+$(BUILD)/pdn.sum: FORCE | $(BUILD)/scan.odb
+	$(call input_hash,$(BUILD)/scan.odb flow/pdn.tcl $(LAYOUT_FILES),$(PNR_VERSION))
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sum
+	$(call run_layout,flow/pdn.tcl,pdn)
+
+$(BUILD)/place.sum: FORCE | $(BUILD)/pdn.odb
+	$(call input_hash,$(BUILD)/pdn.odb flow/place.tcl $(LAYOUT_FILES),$(PLACE_DENSITY) $(RECORD_DENSITY) $(DONT_USE) $(PNR_VERSION))
+
+$(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.sum
+	$(call run_layout,flow/place.tcl,place)
+
+$(BUILD)/place.png: $(BUILD)/place.def flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,picture)
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/place.def
+	CHECK_INPUT=$(BUILD)/place.def $(call run_layout,scripts/check_floorplan.tcl,check_floorplan)
+
+# The check must reject a placement with one delay-line macro turned over.
+check-floorplan-rejects: $(BUILD)/place.def
+	sed -E '/u_delay_line\.u_bank_0\.u_macro /s/ N ;/ FS ;/' $(BUILD)/place.def > $(BUILD)/rotated.def
+	! CHECK_INPUT=$(BUILD)/rotated.def $(call run_layout,scripts/check_floorplan.tcl,check_floorplan_rotated)
+	@echo "check_floorplan rejected $(BUILD)/rotated.def"
+
+clean:
+	rm -rf $(BUILD)

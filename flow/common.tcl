@@ -1,0 +1,86 @@
+read_liberty $env(SLOW_LIB)
+foreach lib $env(MACRO_SLOW_LIBS) {
+    read_liberty $lib
+}
+
+# every register of the kit and its scan twin, pins alike but for SCD and SCE
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+proc stage_db {name} {
+    return [file join $::env(BUILD) $name.odb]
+}
+
+proc read_stage {name} {
+    read_db [stage_db $name]
+    read_sdc $::env(SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc write_stage {name} {
+    write_db [stage_db $name].tmp
+    file rename -force [stage_db $name].tmp [stage_db $name]
+}
+
+proc block_of {} {
+    return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[block_of] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[block_of] getDbUnitsPerMicron])}
+}
+
+proc instances_of_master {master} {
+    set found {}
+    foreach inst [[block_of] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [sort_by_name $found]
+}
+
+proc sort_by_name {objects} {
+    set pairs [lmap object $objects { list [$object getName] $object }]
+    return [lmap pair [lsort -dictionary -index 0 $pairs] { lindex $pair 1 }]
+}
+
+proc instances_named {pattern} {
+    set found {}
+    foreach inst [[block_of] getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# placed area, with every register counted as its scan twin
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        if {[dict exists $::scan_twins [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $::scan_twins [$master getName]]]
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc box_area {boxes} {
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    return $area
+}

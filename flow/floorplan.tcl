@@ -1,0 +1,166 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $env(TECH_LEF)
+read_lef $env(SC_LEF)
+foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_verilog $env(BUILD)/synth.v
+link_design $env(DESIGN)
+read_sdc $env(SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+
+# outline, a 2:1 die with the long edge south
+set margin $env(CORE_MARGIN)
+set die_width [expr {$env(CORE_WIDTH) + 2 * $margin}]
+set die_height [expr {$die_width / 2.0}]
+initialize_floorplan -site $env(SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+make_tracks Metal1 -x_pitch 0.48 -y_pitch 0.42
+make_tracks Metal2 -x_pitch 0.48 -y_pitch 0.42
+make_tracks Metal3 -x_pitch 0.48 -y_pitch 0.42
+make_tracks Metal4 -x_pitch 0.48 -y_pitch 0.42
+make_tracks Metal5 -x_pitch 0.48 -y_pitch 0.42
+make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.46 -y_offset 1.46
+
+set core [[block_of] getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_middle [expr {($core_left + $core_right) / 2.0}]
+
+# delay line, two columns of four under the north corners
+set channel $env(MACRO_CHANNEL)
+set banks [instances_of_master $env(DELAY_MACRO)]
+if {[llength $banks] != 8} {
+    error "expected 8 delay-line macros, found [llength $banks]"
+}
+set macro_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set macro_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+foreach bank $banks {
+    if {![regexp {u_bank_(\d+)\.} [$bank getName] -> index]} {
+        error "no bank index in [$bank getName]"
+    }
+    # channels 0 and 1 west, 2 and 3 east, bank 2 * channel + half
+    set row [expr {$index % 4}]
+    if {$index < 4} {
+        set x $core_left
+    } else {
+        set x [expr {$core_right - $macro_width}]
+    }
+    set y [expr {$core_top - ($row + 1) * $macro_height - $row * $channel}]
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0 -exact
+}
+set column_bottom [expr {$core_top - 4 * $macro_height - 3 * $channel}]
+set column_width $macro_width
+
+# correlator history at the middle of the north edge
+set history [instances_of_master $env(HISTORY_MACRO)]
+if {[llength $history] != 1} {
+    error "expected 1 history macro, found [llength $history]"
+}
+set history_width [microns [[[lindex $history 0] getMaster] getWidth]]
+set history_height [microns [[[lindex $history 0] getMaster] getHeight]]
+set history_left [expr {round(($core_middle - $history_width / 2.0) / 0.48) * 0.48}]
+place_macro -macro_name [[lindex $history 0] getName] \
+    -location [list $history_left [expr {$core_top - $history_height}]] -orientation R0 -exact
+
+foreach inst [concat $banks $history] {
+    $inst setPlacementStatus FIRM
+}
+
+# rows stop short of every macro, the keep-out that the check holds
+cut_rows -halo_width_x $env(MACRO_HALO) -halo_width_y $env(MACRO_HALO)
+
+# record file and lanes
+# The band along the south edge is kept for the port logic and the band under the history macro
+# for the pair test and estimator. The record file takes a column at the middle between them, with
+# the lanes on either side.
+set south_band 220.0
+set north_band 200.0
+set lane_bottom [expr {$core_bottom + $south_band}]
+set lane_top [expr {$core_top - $history_height - $channel - $north_band}]
+set lane_height [expr {$lane_top - $lane_bottom}]
+set under_column_top [expr {$column_bottom - $channel}]
+set gap 10.0
+
+proc make_fence {name boxes insts} {
+    set region [odb::dbRegion_create [block_of] $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "region %-12s %6d cells %10.0f um2 of cells %10.0f um2 of boxes" \
+        $name [llength $insts] [cell_area $insts] [box_area $boxes]]
+}
+
+# the record file is sized for its own density, since its read muxes load every bit once a port
+set records [instances_named {^u_records\.}]
+set record_width [expr {[cell_area $records] / $env(RECORD_DENSITY) / $lane_height}]
+set record_width [expr {max(100.0, ceil($record_width / 0.48) * 0.48)}]
+set record_left [expr {$core_middle - $record_width / 2.0}]
+set record_right [expr {$core_middle + $record_width / 2.0}]
+make_fence records [list [list $record_left $lane_bottom $record_right $lane_top]] $records
+
+set lane_count 0
+foreach inst [instances_named {^g_lane\\\[\d+\\\]\.}] {
+    regexp {^g_lane\\\[(\d+)\\\]\.} [$inst getName] -> lane
+    lappend lane_cells($lane) $inst
+    set lane_count [expr {max($lane_count, $lane + 1)}]
+}
+set west_lanes {}
+set east_lanes {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {$lane < $lane_count / 2} {
+        set west_lanes [concat $west_lanes $lane_cells($lane)]
+    } else {
+        set east_lanes [concat $east_lanes $lane_cells($lane)]
+    }
+}
+# Each half of the lanes abuts the record file and is sized for its own density. What the strip
+# between the record file and the delay-line column cannot hold goes under that column.
+proc lane_boxes {side area} {
+    upvar record_left record_left record_right record_right gap gap lane_bottom lane_bottom lane_top lane_top
+    upvar under_column_top under_column_top core_left core_left core_right core_right
+    upvar column_width column_width
+    set height [expr {$lane_top - $lane_bottom}]
+    set needed [expr {$area / $::env(LANE_DENSITY)}]
+    if {$side eq "west"} {
+        set inner [expr {$record_left - $gap}]
+        set column_edge [expr {$core_left + $column_width + $::env(MACRO_HALO)}]
+        set strip [expr {$inner - $column_edge}]
+    } else {
+        set inner [expr {$record_right + $gap}]
+        set column_edge [expr {$core_right - $column_width - $::env(MACRO_HALO)}]
+        set strip [expr {$column_edge - $inner}]
+    }
+    set width [expr {ceil($needed / $height / 0.48) * 0.48}]
+    if {$width <= $strip} {
+        if {$side eq "west"} {
+            return [list [list [expr {$inner - $width}] $lane_bottom $inner $lane_top]]
+        }
+        return [list [list $inner $lane_bottom [expr {$inner + $width}] $lane_top]]
+    }
+    set under_height [expr {$under_column_top - $lane_bottom}]
+    set under_width [expr {ceil(($needed - $strip * $height) / $under_height / 0.48) * 0.48}]
+    if {$side eq "west"} {
+        set outer [expr {max($core_left, $column_edge - $under_width)}]
+        return [list [list $column_edge $lane_bottom $inner $lane_top] \
+            [list $outer $lane_bottom $column_edge $under_column_top]]
+    }
+    set outer [expr {min($core_right, $column_edge + $under_width)}]
+    return [list [list $inner $lane_bottom $column_edge $lane_top] \
+        [list $column_edge $lane_bottom $outer $under_column_top]]
+}
+make_fence lanes_west [lane_boxes west [cell_area $west_lanes]] $west_lanes
+make_fence lanes_east [lane_boxes east [cell_area $east_lanes]] $east_lanes
+
+write_stage floorplan
