@@ -24,10 +24,14 @@ Parameters
      - Range
      - Meaning
    * - ``LANES``
-     - 8
+     - 7
      - 4 to 10
      - Synthesis lanes. Each lane serves all four channels, so a channel
        has ``LANES`` lane slots and the block ``4 * LANES``.
+
+The first synthesis gave 109,510 cells at ``LANES`` = 8, about 5,900 cells
+a lane with its record-file ports, so 7 lanes come nearest the planned
+105,000 cells. A channel therefore has seven lane slots.
 
 The record file has 16 entries at every value of ``LANES``, so at most 16
 replicas are active at once in the whole block.
@@ -491,7 +495,9 @@ overflows and the window's end is at least ``s - 16``, the window's end
 moves to ``s + 639``. Otherwise the window becomes ``[s, s + 639]``. The
 window is updated at the bind, in the slot of input sample ``p + 700``, and
 output sample ``m`` of the channel is judged against the window as it
-stands after the bind slot of input sample ``m + 1024``. An overflow from a
+stands after the bind slot of input sample ``m + 1024``. A window closes
+once its end has passed, so an old window never blanks again when the
+sample index wraps. An overflow from a
 missing context is also counted, reported and blanked at the bind. Each
 overflow increments ``OVERFLOW_COUNT`` and is reported.
 

@@ -1,5 +1,5 @@
 module pcu #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   // sample domain
   input  logic        sample_clk,

@@ -33,3 +33,18 @@ reason = "scan chains are stitched by location after global placement"
 
 [decks]
 extra_rules = false
+
+[[timing.port]]
+name = ["fabric_rst_n"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 8.3]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 2.45]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist", "shift"]
+output_ns = [0.0, 2.75]

@@ -1,0 +1,38 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with
+5% derate. Hold is given from the clock tree on. Overflow is global-route
+overflow in tracks, total and over the record file's region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - 001
+     - synthesis, ``LANES`` 8
+     - -1.52 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 2.296
+     - 001-first-synthesis.rst
+   * - 002
+     - placement, ``LANES`` 8
+     - -1.548
+     - -75.4
+     - 
+     - 13,577 / 1,613
+     - 
+     - 1.954
+     - 002-first-placement.rst
