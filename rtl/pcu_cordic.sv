@@ -20,6 +20,17 @@ module pcu_cordic (
 
   localparam logic [16:0] SCALE_FACTOR = 17'(AMP_NORM);
 
+  // arctangents, zero above the last step
+  logic [23:0] arctangent [32];
+
+  for (genvar i = 0; i < 32; i++) begin : g_arctangent
+    if (i < 24) begin : g_step
+      assign arctangent[i] = ATAN_TABLE[i];
+    end else begin : g_unused
+      assign arctangent[i] = '0;
+    end
+  end
+
   typedef enum logic [1:0] {
     HOLD,
     VECTOR,
@@ -155,7 +166,7 @@ module pcu_cordic (
         bit_index <= '0;
         mode      <= SCALE;
       end else if (mode == VECTOR) begin
-        z <= y_negative ? z - ATAN_TABLE[step] : z + ATAN_TABLE[step];
+        z <= y_negative ? z - arctangent[step] : z + arctangent[step];
         if (step == 5'd23) begin
           step <= '0;
           mode <= HOLD;

@@ -65,7 +65,7 @@ module pcu_est_channel (
     .bind_phase      (bind_phase)
   );
 
-  // the engine runs only while an estimate is due or in progress
+  // engine clock gate
   logic engine_clk;
 
   pcu_clock_gate u_engine_gate (

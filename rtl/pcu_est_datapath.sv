@@ -70,7 +70,7 @@ module pcu_est_datapath (
   assign cosine          = cosine_negative ? -cosine_positive : cosine_positive;
   assign sine            = sine_negative ? -sine_positive : sine_positive;
 
-  // stage 1: operands
+  // operand stage
   // In the first pass the second operands hold the previous sample, which
   // is the one still in i1 and q1.
   logic signed [11:0] i1;
@@ -96,7 +96,7 @@ module pcu_est_datapath (
     end
   end
 
-  // stage 2: complex product
+  // complex product
   // I is never -2048 in the delay line, so both sums fit 24 bits.
   logic signed [23:0] re2;
   logic signed [23:0] im2;
@@ -115,7 +115,7 @@ module pcu_est_datapath (
     end
   end
 
-  // stage 3: template weight
+  // template weight
   logic signed [12:0] u_re;
   logic signed [12:0] u_im;
   logic signed [8:0]  weight;

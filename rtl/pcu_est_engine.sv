@@ -37,9 +37,9 @@ module pcu_est_engine (
   logic [47:0] word;
   logic        word_full;
   logic        word_half;
-  logic [47:0] spare;
-  logic        spare_full;
-  logic        granted_before;
+  logic [47:0] spare         [2];
+  logic [1:0]  spare_count;
+  logic [1:0]  in_flight;
   logic [8:0]  position;
   logic [23:0] theta;
   logic        prime;
@@ -55,7 +55,7 @@ module pcu_est_engine (
 
   assign window_start = job_p[9:1] - 9'd64;
 
-  // sample order within a word: even sample in the upper half
+  // even sample in the upper half of a word
   logic        emit;
   logic        last;
   logic        in_window;
@@ -138,45 +138,49 @@ module pcu_est_engine (
   end
 
   // word buffer
-  // A word that arrives while the word register still holds a sample
-  // waits in the spare register. Up to two words are requested ahead, so
-  // a request held back by a busy bank slot is made up later.
+  // Words wait in two spare registers while the word register still holds
+  // a sample. Up to three words are requested ahead, so that a request
+  // held back by a busy bank slot is made up later.
   logic       granted;
   logic       word_free;
-  logic       load_spare;
+  logic       shift_spare;
   logic       load_data;
-  logic       keep_data;
+  logic       push_data;
+  logic [1:0] spare_left;
   logic       word_full_next;
-  logic       spare_full_next;
+  logic [1:0] spare_count_next;
+  logic [1:0] in_flight_next;
   logic [2:0] ahead_next;
   logic [7:0] words_left_next;
   logic       request_next;
 
-  assign granted         = rd_req && rd_grant;
-  assign word_free       = !word_full || (emit && word_half);
-  assign load_spare      = word_free && spare_full;
-  assign load_data       = word_free && !spare_full && rd_data_valid;
-  assign keep_data       = rd_data_valid && !load_data;
-  assign word_full_next  = load_spare || load_data || !word_free;
-  assign spare_full_next = keep_data || (spare_full && !load_spare);
-  assign ahead_next      = 3'(word_full_next) + 3'(spare_full_next) + 3'(granted) + 3'(granted_before);
-  assign words_left_next = words_left - 8'(granted);
-  assign request_next    = (rd_req && !rd_grant) || ((state == READ) && (words_left_next != 8'd0) && (ahead_next <= 3'd2));
+  assign granted          = rd_req && rd_grant;
+  assign word_free        = !word_full || (emit && word_half);
+  assign shift_spare      = word_free && (spare_count != 2'd0);
+  assign load_data        = word_free && (spare_count == 2'd0) && rd_data_valid;
+  assign push_data        = rd_data_valid && !load_data;
+  assign spare_left       = spare_count - 2'(shift_spare);
+  assign word_full_next   = shift_spare || load_data || !word_free;
+  assign spare_count_next = spare_left + 2'(push_data);
+  assign in_flight_next   = in_flight + 2'(granted) - 2'(rd_data_valid);
+  assign ahead_next       = 3'(word_full_next) + 3'(spare_count_next) + 3'(in_flight_next);
+  assign words_left_next  = words_left - 8'(granted);
+  assign request_next     = (rd_req && !rd_grant) || ((state == READ) && (words_left_next != 8'd0) && (ahead_next <= 3'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_req         <= 1'b0;
-      rd_word        <= '0;
-      words_left     <= '0;
-      granted_before <= 1'b0;
+      rd_req     <= 1'b0;
+      rd_word    <= '0;
+      words_left <= '0;
+      in_flight  <= '0;
     end else if (path_clear) begin
-      rd_req         <= 1'b0;
-      rd_word        <= '0;
-      words_left     <= '0;
-      granted_before <= 1'b0;
+      rd_req     <= 1'b0;
+      rd_word    <= '0;
+      words_left <= '0;
+      in_flight  <= '0;
     end else begin
-      rd_req         <= request_next;
-      granted_before <= granted;
+      rd_req    <= request_next;
+      in_flight <= in_flight_next;
       if (job_accept) begin
         rd_word    <= window_start;
         words_left <= {7'b1000000, job_p[0]};
@@ -193,29 +197,31 @@ module pcu_est_engine (
   // word register and sample position
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word       <= '0;
-      word_full  <= 1'b0;
-      word_half  <= 1'b0;
-      spare      <= '0;
-      spare_full <= 1'b0;
-      position   <= '0;
-      theta      <= '0;
-      prime      <= 1'b0;
+      word        <= '0;
+      word_full   <= 1'b0;
+      word_half   <= 1'b0;
+      spare[0]    <= '0;
+      spare[1]    <= '0;
+      spare_count <= '0;
+      position    <= '0;
+      theta       <= '0;
+      prime       <= 1'b0;
     end else if (path_clear) begin
-      word       <= '0;
-      word_full  <= 1'b0;
-      word_half  <= 1'b0;
-      spare      <= '0;
-      spare_full <= 1'b0;
-      position   <= '0;
-      theta      <= '0;
-      prime      <= 1'b0;
+      word        <= '0;
+      word_full   <= 1'b0;
+      word_half   <= 1'b0;
+      spare[0]    <= '0;
+      spare[1]    <= '0;
+      spare_count <= '0;
+      position    <= '0;
+      theta       <= '0;
+      prime       <= 1'b0;
     end else begin
-      prime      <= freq_write;
-      word_full  <= word_full_next;
-      spare_full <= spare_full_next;
-      if (load_spare) begin
-        word      <= spare;
+      prime       <= freq_write;
+      word_full   <= word_full_next;
+      spare_count <= spare_count_next;
+      if (shift_spare) begin
+        word      <= spare[0];
         word_half <= 1'b0;
       end else if (load_data) begin
         word      <= rd_data;
@@ -223,8 +229,13 @@ module pcu_est_engine (
       end else if (emit) begin
         word_half <= !word_half;
       end
-      if (keep_data) begin
-        spare <= rd_data;
+      if (push_data && (spare_left == 2'd0)) begin
+        spare[0] <= rd_data;
+      end else if (shift_spare) begin
+        spare[0] <= spare[1];
+      end
+      if (push_data && (spare_left == 2'd1)) begin
+        spare[1] <= rd_data;
       end
       if (job_accept) begin
         position <= {9{job_p[0]}};
