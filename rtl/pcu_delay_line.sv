@@ -61,6 +61,7 @@ module pcu_delay_line (
   logic [3:0]       est_half_2;
   logic [3:0]       est_half_3;
   logic [3:0]       est_granted_1;
+  logic [3:0]       est_granted_2;
 
   logic [7:0]       bank_men;
   logic [7:0]       bank_wen;
@@ -155,34 +156,38 @@ module pcu_delay_line (
   end
 
   // estimator reads in free slots
+  // the grant is combinational and ends in the estimator's request registers, which lets a
+  // channel read a word every cycle. keep the free-slot logic in front of it short.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       est_half[c] = est_rd_word[c][0];
-      est_take[c] = est_rd_req[c] && !est_rd_grant[c] && !path_clear
+      est_take[c] = est_rd_req[c] && !path_clear
                     && !stream_read[2 * c + int'(est_half[c])]
                     && !stream_write[2 * c + int'(est_half[c])];
     end
   end
 
+  assign est_rd_grant = est_take;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_rd_grant <= 4'd0;
       est_granted_1 <= 4'd0;
+      est_granted_2 <= 4'd0;
       est_rd_data_valid <= 4'd0;
       est_half_1 <= 4'd0;
       est_half_2 <= 4'd0;
       est_half_3 <= 4'd0;
     end else if (path_clear) begin
-      est_rd_grant <= 4'd0;
       est_granted_1 <= 4'd0;
+      est_granted_2 <= 4'd0;
       est_rd_data_valid <= 4'd0;
       est_half_1 <= 4'd0;
       est_half_2 <= 4'd0;
       est_half_3 <= 4'd0;
     end else begin
-      est_rd_grant <= est_take;
-      est_granted_1 <= est_rd_grant;
-      est_rd_data_valid <= est_granted_1;
+      est_granted_1 <= est_take;
+      est_granted_2 <= est_granted_1;
+      est_rd_data_valid <= est_granted_2;
       est_half_1 <= est_half;
       est_half_2 <= est_half_1;
       est_half_3 <= est_half_2;
