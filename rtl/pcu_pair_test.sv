@@ -121,7 +121,13 @@ module pcu_pair_test (
     if (!rst_n) begin
       history_din <= 64'd0;
     end else if (y_valid) begin
-      history_din[16 * y_channel +: 16] <= y_value;
+      // write constant slices, because a variable slice reaches the netlist as a select
+      // from a negative offset, which the simulator reads as zero
+      for (int c = 0; c < 4; c++) begin
+        if (y_channel == 2'(c)) begin
+          history_din[16 * c +: 16] <= y_value;
+        end
+      end
     end
   end
 
