@@ -18,7 +18,7 @@ THRESHOLD = 1000
 ALPHA = 0x40
 LANE_MASK = 0xFFFF
 RECORD_LIMIT = 16
-CHECK_LANES = (4, 8, 10)
+CHECK_LANES = (4, 7, 8, 10)
 
 # pulses 200 samples apart are resolved only when their amplitudes are close
 CLOSE_AMPLITUDE = (850, 1000)
@@ -28,7 +28,7 @@ OFFSET_RANGE = 19.0
 
 class Case:
     def __init__(self, name, samples, pulses, seed, lane_mask=LANE_MASK, record_limit=RECORD_LIMIT,
-                 first_channel=0):
+                 first_channel=0, lanes=0):
         self.name = name
         self.samples = samples
         self.pulses = pulses
@@ -36,6 +36,7 @@ class Case:
         self.lane_mask = lane_mask
         self.record_limit = record_limit
         self.first_channel = first_channel
+        self.lanes = lanes
         self.config = pcu_model.Config(3, THRESHOLD, ALPHA, lane_mask, record_limit)
         self.stimulus = None
         self.result = None
@@ -74,14 +75,15 @@ def offsets():
     pulses = []
     for index, carrier in enumerate(carriers):
         pulses.append(random_pulse(rng, index % 4, 400 + 660 * index, AMPLITUDE, carrier))
-    return Case("offsets", 6500, pulses, 2002)
+    # lane 6 alone, the last lane at LANES 7
+    return Case("offsets", 6500, pulses, 2002, lane_mask=0x40, lanes=7)
 
 
 def rate():
     rng = random.Random(3001)
     pulses = []
     for channel in range(4):
-        pulses += pulse_train(rng, channel, [400 + 8 * channel + 200 * k for k in range(16)])
+        pulses += pulse_train(rng, channel, [400 + 8 * channel + 180 * k for k in range(16)])
     return Case("rate", 4500, pulses, 3002)
 
 
@@ -111,7 +113,8 @@ def pairs():
         pulses.append(random_pulse(rng, channel, first, AMPLITUDE, offset))
         pulses.append(random_pulse(rng, channel, first + spacing, AMPLITUDE, offset))
     pulses.append(random_pulse(rng, 3, 900, AMPLITUDE))
-    return Case("pairs", 2800, pulses, 5002)
+    # lanes 5 and 6
+    return Case("pairs", 2800, pulses, 5002, lane_mask=0x60, lanes=7)
 
 
 def gaps():
@@ -120,7 +123,8 @@ def gaps():
     for index in range(8):
         channel = (index + 1) % 4
         pulses.append(random_pulse(rng, channel, 400 + 800 * (index // 4) + 90 * channel))
-    return Case("gaps", 2400, pulses, 6002, first_channel=1)
+    # lanes 4 to 6
+    return Case("gaps", 2400, pulses, 6002, first_channel=1, lane_mask=0x70, lanes=7)
 
 
 def quiet():
@@ -180,7 +184,7 @@ def case_files(case):
     config = [
         case.config.control, case.config.threshold, case.config.alpha,
         case.lane_mask, case.record_limit, len(case.stimulus), len(result.reports),
-        result.overflow_count & 0xFFFF, result.order_count & 0xFFFF, result.overlap, 0,
+        result.overflow_count & 0xFFFF, result.order_count & 0xFFFF, result.overlap, case.lanes,
     ]
     report_words = []
     for report in result.reports:
@@ -216,8 +220,13 @@ def check_case(case):
     elif name == "offsets":
         assert len(result.reports) == 9 and result.overflow_count == 0 and result.overlap == 1, name
     elif name == "rate":
-        assert len(result.reports) == 64 and result.overflow_count == 0, name
-        assert result.overlap == 16, name
+        # pulses 180 samples apart: some peaks merge, and the rest come as close as the dead time
+        assert len(result.reports) == 60 and result.overflow_count == 0, name
+        for channel in range(4):
+            centres = sorted(peak.p for peak in result.peaks if peak.channel == channel)
+            assert min(b - a for a, b in zip(centres, centres[1:])) >= 168, name
+        centres = sorted(peak.p for peak in result.peaks if peak.channel == 0)
+        assert min(b - a for a, b in zip(centres, centres[1:])) == 168, name
     elif name == "overflow":
         lane_limited = [peak for peak in result.peaks if peak.overflow and peak.channel == 0]
         record_limited = [peak for peak in result.peaks if peak.overflow and peak.channel != 0]
@@ -242,6 +251,8 @@ def check_case(case):
 
 
 def simulate(case, lanes=CHECK_LANES):
+    if case.lanes:
+        lanes = tuple(count for count in lanes if count >= case.lanes) or (case.lanes,)
     rng = random.Random(case.seed)
     case.stimulus = build_stimulus(case, rng)
     if case.name == "gaps":
