@@ -1,5 +1,5 @@
 DESIGN := pcu
-LANES ?= 8
+LANES ?= 7
 THREADS := 4
 
 BUILD := build/$(DESIGN)
@@ -7,15 +7,16 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 
 # kit
-PDK_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Every view comes from the flow platform's copy of the kit, which sign-off reads too. The kit's own
+# technology LEF names via rules that the platform's lacks, so a DEF written with it does not load there.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-TECH_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SC_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SLOW_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 DELAY_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
 HISTORY_MACRO := RM_IHPSG13_1P_256x64_c2_bm_bist
-MACRO_LEFS := $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PDK_REF)/sg13g2_sram/lef/$(macro).lef)
-MACRO_SLOW_LIBS := $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PDK_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_LEFS := $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_SLOW_LIBS := $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 SITE := CoreSite
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn*
@@ -29,7 +30,7 @@ SCAN_ENABLE := scan_enable
 # floorplan
 CORE_WIDTH := 3100
 CORE_MARGIN := 10
-MACRO_CHANNEL := 84
+MACRO_CHANNEL := 120
 MACRO_HALO := 6
 RECORD_DENSITY := 0.45
 LANE_DENSITY := 0.60

@@ -7,11 +7,17 @@ set reports $env(REPORTS)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Every pin of a delay-line SRAM leaves through the channel under it, where Metal3 and Metal5 carry
+# all of them east or west, so Metal2 and Metal3 are derated less than the kit's usual 0.65 and 0.5.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_dont_use $env(DONT_USE)
+
+# The platform's SRAM Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a slip for 0.064 pF,
+# which repair would meet with buffers on the read path. The read nets are left as synthesis made them.
+set_dont_touch [get_nets -of_objects [get_pins */A_DOUT*]]
 
 # The record file is padded so that its cells spread to its own lower density inside its fence
 # while the placer holds one target density for the core.
@@ -29,10 +35,183 @@ puts "records: $pad sites of padding each side"
 
 global_placement -timing_driven -density $env(PLACE_DENSITY)
 
+# reset trees
+# Each synchronized reset drives the reset pin of thousands of registers. The buffers that the
+# placer's own repair strings along such a net are taken out, and a tree is built by halving the
+# sinks by location until a buffer drives 8 or fewer, the fanout limit of the kit and the constraints.
+proc reset_root {synchronizer} {
+    set stage [instances_named "^${synchronizer}\\.u_sync\\.stage2"]
+    if {[llength $stage] != 1} {
+        error "expected one last stage in $synchronizer, found [llength $stage]"
+    }
+    set buffers {}
+    set bypass ""
+    set nets [list [[[lindex $stage 0] findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend buffers [$inst getName]
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] eq "A0"} {
+                set bypass $inst
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    if {$bypass eq ""} {
+        error "no scan bypass behind $synchronizer"
+    }
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+    puts "$synchronizer: [llength $buffers] placement buffers removed"
+    return [[$bypass findITerm X] getNet]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# sinks are {iterm x y}, halved across their longer spread
+proc halve {sinks fanout} {
+    if {[llength $sinks] <= $fanout} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [halve [lrange $sorted 0 $half-1] $fanout] [halve [lrange $sorted $half end] $fanout]
+}
+
+proc build_reset_tree {root name} {
+    set block [block_of]
+    set fanout 8
+    set masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list $iterm {*}[centre_of [$iterm getInst]]]
+        }
+    }
+    set total [llength $sinks]
+    set level 0
+    while {[llength $sinks] > $fanout} {
+        set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, 3)}]]]
+        set next {}
+        set index 0
+        # leaves are grouped by fence first
+        set buckets {}
+        foreach sink $sinks {
+            set bucket [expr {$level ? "" : [[[lindex $sink 0] getInst] getGroup]}]
+            dict lappend buckets $bucket $sink
+        }
+        set clusters {}
+        foreach bucket [dict values $buckets] {
+            set clusters [concat $clusters [halve $bucket $fanout]]
+        }
+        foreach group $clusters {
+            set net [odb::dbNet_create $block ${name}_${level}_$index]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer_${level}_$index]
+            set x 0
+            set y 0
+            set homes {}
+            foreach sink $group {
+                lassign $sink iterm sink_x sink_y
+                $iterm disconnect
+                $iterm connect $net
+                incr x $sink_x
+                incr y $sink_y
+                lappend homes [[$iterm getInst] getGroup]
+            }
+            [$buffer findITerm A] connect $root
+            [$buffer findITerm X] connect $net
+            lappend ::tree_nets [$net getName]
+            set x [expr {$x / [llength $group] - [$master getWidth] / 2}]
+            set y [expr {$y / [llength $group] - [$master getHeight] / 2}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            # a buffer whose sinks all lie in one fence joins it
+            set homes [lsort -unique $homes]
+            if {[llength $homes] == 1 && [lindex $homes 0] ne "NULL"} {
+                [lindex $homes 0] addInst $buffer
+            }
+            lappend next [list [$buffer findITerm A] {*}[centre_of $buffer]]
+            incr index
+        }
+        set sinks $next
+        incr level
+    }
+    puts "$name: $total sinks, $level levels of buffers"
+}
+
+# Repair leaves the trees alone, since its buffering and sizing are led by data paths and would
+# chain the tree's buffers. Only the net from the bypass to the first level is left to it.
+set tree_nets {}
+build_reset_tree [reset_root u_sample_reset] sample_reset
+build_reset_tree [reset_root u_fabric_reset] fabric_reset
+set_dont_touch [get_nets $tree_nets]
+global_connect
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
+report_worst_slack -max -digits 3
+
+# timing repair
+# Every failing endpoint is taken on, since the worst ones are the SRAM reads, which wait for the
+# clock lead of the tree and would hold the repair's passes.
+repair_timing -setup -max_passes 20 -repair_tns 100
+report_worst_slack -max -digits 3
+
+# Repair buffers join no fence, so one that lands inside a fence is added to it. The legalizer would
+# otherwise move it out to the fence's edge, away from the cells that it drives.
+proc join_fences {} {
+    set fences {}
+    foreach region [[block_of] getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[block_of] findGroup [$region getName]]]
+        }
+    }
+    set joined 0
+    foreach inst [[block_of] getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [centre_of $inst] x y
+        foreach fence $fences {
+            lassign $fence x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "$joined repair cells joined the fence that they lie in"
+}
+
+join_fences
+
 detailed_placement
+report_worst_slack -max -digits 3
+
+# legalizing moves cells off the repair's places, so a short second round follows
+estimate_parasitics -placement
+repair_timing -setup -max_passes 5 -repair_tns 100
+join_fences
+detailed_placement
+report_worst_slack -max -digits 3
 optimize_mirroring
 check_placement -verbose
 
