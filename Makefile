@@ -124,3 +124,5 @@ check-floorplan-rejects: $(BUILD)/place.def
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/test.mk

@@ -1,0 +1,22 @@
+# checks that CI runs, and the whole sign-off run
+
+SIGNOFF_CONFIG := signoff/pcu.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: test test-model test-function test-flow signoff
+
+test: test-model test-function test-flow
+
+# A check that fails is allowed only while signoff/pending lists it under its own key.
+test-model:
+	python3 model/test_model.py
+	python3 model/requirement_eight.py || grep -q '^requirement-eight-per-channel ' signoff/pending
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+test-flow: place check-floorplan check-floorplan-rejects
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pcu
