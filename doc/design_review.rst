@@ -98,7 +98,7 @@ the testbench runs (``+test=NAME``) and run names are records in runs/.
      - One datapath per channel, shared by two contexts, sustains one
        estimate per channel every 4.1 us (the dead time) on all four
        channels.
-     - ``rate``
+     - ``rate`` (peaks at the 168-sample dead time)
    * - R10
      - If the first synthesis gives 110,000 cells at ``LANES`` = 8, the
        rule picks 7 lane slots a channel, not 8.
@@ -114,7 +114,7 @@ the testbench runs (``+test=NAME``) and run names are records in runs/.
      - high
      - None yet. The requirement of eight per channel is not met and is
        listed as open. The specification states the limit.
-     - model test ``eight_in_one_channel`` (shows the miss)
+     - model/requirement_eight.py (fails, listed in signoff/pending)
    * - S2
      - Each reset cleared crossing registers of the other, running domain
        asynchronously, so a capture in progress could take a mix of new,

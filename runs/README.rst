@@ -36,3 +36,30 @@ overflow in tracks, total and over the record file's region.
      - 
      - 1.954
      - 002-first-placement.rst
+   * - 003
+     - placement, ``LANES`` 7, four passes
+     - -0.331
+     - -55.0
+     - 
+     - 11,649 / 429
+     - 
+     - 1.844
+     - 003-placement-lanes7.rst
+   * - 004
+     - placement and global route, four passes
+     - -0.447
+     - -59.0
+     - 
+     - 5,974 / 0
+     - 
+     - 1.849
+     - 004-placement-congestion.rst
+   * - 005
+     - placement and global route
+     - -0.088
+     - -1.07
+     - 
+     - 2,633 / 0
+     - 
+     - 1.846
+     - 005-placement-final.rst

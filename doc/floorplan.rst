@@ -1,0 +1,138 @@
+=======================
+Floorplan and clocking
+=======================
+
+The floorplan follows the data flow. Samples enter at the west end of the
+south edge, are written into the delay-line SRAMs along the north-west and
+north-east corners, and leave towards the east end of the south edge after
+the replica sum is subtracted near the record file at the centre.
+
+Outline
+=======
+
+The die is a 2:1 rectangle with its long edge south. The trial floorplans
+use a core of 3,100 x 1,538 um inside a 10 um margin (die 3,120 x 1,560 um).
+The outline is fixed at RTL freeze from the placed area of the first full
+pass, at 62% utilization (design review finding R4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+     - Source
+   * - Eight delay-line SRAMs, 596.48 x 118.78 um
+     - 0.567
+     - SRAM datasheet
+   * - History SRAM, 784.48 x 118.78 um
+     - 0.093
+     - SRAM datasheet
+   * - Placed standard cells, scan flip-flops and reset trees in
+     - 1.846
+     - run 005
+   * - Clock tree, hold and routing repair, estimated at 5% of the cells
+     - 0.09
+     - estimate
+   * - Total
+     - 2.60
+     - 
+
+At 62% this asks for a core of 2.60 / 0.62 = 4.19 mm2, a 2:1 core of
+about 2,900 x 1,450 um. The trial core of 4.77 mm2 runs at 52.5%. The
+outline is not yet fixed, because the clock tree and repair of the first
+full pass are still to be measured.
+
+Macros
+======
+
+Every SRAM is placed unrotated (R0), so its pins face south. The eight
+delay-line SRAMs stand in two columns of four, flush with the north-west
+and north-east corners of the core: channels 0 and 1 (banks 0 to 3) in the
+west column and channels 2 and 3 (banks 4 to 7) in the east column. Below
+each SRAM is a channel of 120 um for its input and capture registers and
+hold cells. The channel was widened from 84 um after the first placements
+overflowed there (run 004). Rows stop 6 um short of every macro.
+
+The history SRAM sits at the centre of the north edge with its pins facing
+south. The scripts find all nine by their master name and bank index.
+
+Regions
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Target density
+     - Placed density (run 005)
+   * - Record file, a fence at the centre
+     - ``u_records``
+     - 0.45
+     - 0.455
+   * - West lanes, a fence west of the record file
+     - ``g_lane[0..2]``
+     - 0.60
+     - 0.60
+   * - East lanes, a fence east of the record file
+     - ``g_lane[3..6]``
+     - 0.60
+     - 0.61
+   * - Rest of the core
+     - everything else
+     - 0.62 (placer target)
+     - 0.45
+
+The record file's read multiplexers load every record bit once a port, so
+its region is kept at a lower density. Each fence is sized from the area
+of its own cells. Each lane's first and write-back registers sit at the
+record file's edge, so the read into a lane's first register and the
+write-back close in one cycle with margin (+2.00 and +0.83 ns in run 005).
+
+The estimator, front end and pair test are not fenced. The plan put the
+estimator under the history SRAM, and run 005 placed it east of the record
+file. The band along the south edge holds the input stage, the output
+stage and the AHB slave over their pins.
+
+Pins
+====
+
+flow/pcu.pins lists the pins of each edge. Every bus is on the south edge,
+west to east: ``sample_in_*``, the clock and reset pins, ``ahb_*``,
+``sample_out_*``, then the scan pins and ``test_mode``. The ``bist_*``
+pins are on the west edge below the delay-line column. The floorplan check
+holds the placed pins to this file.
+
+Power grid
+==========
+
+The grid uses Metal1 rails and TopMetal1 straps, which are the block's
+supply pins and run north to south. Metal5 runs east to west, parallel to
+the Metal1 rails, and straps of it across the core blocked the rails' vias,
+so Metal5 straps are used only over the SRAMs. There they join the SRAMs'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to the TopMetal1
+straps. TopMetal2 is left to the chip.
+
+Routing
+=======
+
+Signals route on Metal2 to Metal5. Global routing reduces the capacity of
+Metal2 by 0.5, Metal3 by 0.3 and Metal4 and Metal5 by 0.15, which run 004
+chose against the congestion map.
+
+Clocking
+========
+
+``sample_clk`` clocks everything except the AHB slave, its register copies
+and the read side of the report FIFO, which run on ``fabric_clk``. Both
+trees are built after placement with no buffer driving more than eight
+loads, the kit's fanout limit. The clock pins of the nine SRAMs are driven
+about 0.4 ns ahead of their capture and launch registers at the slow corner
+(design review finding R3). At zero skew the SRAM read misses by 0.088 ns
+in run 005 (5.633 ns from ``A_CLK`` to ``A_DOUT`` with 5% derate and
+0.366 ns of setup), and the early clock also serves the SRAM input hold.
+
+Clock gates (``sg13g2_slgcp_1``) gate the lanes, the estimator's engines and
+contexts, the record entries and the AHB registers. Each synchronized reset
+is distributed by a buffer tree built by location after global placement,
+with no buffer driving more than eight loads.
