@@ -23,7 +23,7 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize
+synthesize -stages $env(BUILD)/stages
 
 report_results > $env(REPORTS)/synth_results.txt
 report_cell_usage -flat > $env(REPORTS)/synth_cells.txt
