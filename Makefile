@@ -17,6 +17,9 @@ DELAY_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
 HISTORY_MACRO := RM_IHPSG13_1P_256x64_c2_bm_bist
 MACRO_LEFS := $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_SLOW_LIBS := $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_FAST_LIBS := $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(DELAY_MACRO) $(HISTORY_MACRO),$(PLATFORM_DIR)/gds/$(macro).gds)
 SITE := CoreSite
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn*
@@ -36,6 +39,9 @@ RECORD_DENSITY := 0.45
 LANE_DENSITY := 0.60
 PLACE_DENSITY := 0.62
 
+# routing
+ROUTE_THREADS := 8
+
 # floorplan check
 UTILIZATION_LIMIT := 0.62
 RECORD_DENSITY_LIMIT := 0.50
@@ -43,25 +49,32 @@ REGION_DENSITY_LIMIT := 0.85
 
 include tools/tools.mk
 include tools/eqcheck.mk
+include tools/scan_shift.mk
 
 export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB DELAY_MACRO HISTORY_MACRO \
-    MACRO_LEFS MACRO_SLOW_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
+    MACRO_LEFS MACRO_SLOW_LIBS FAST_LIB MACRO_FAST_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
     CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO RECORD_DENSITY LANE_DENSITY PLACE_DENSITY \
-    UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
+    ROUTE_THREADS UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
 
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/setRC.tcl
 LAYOUT_FILES := flow/common.tcl $(SDC) $(KIT_FILES)
 FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(RECORD_DENSITY) $(LANE_DENSITY) $(SITE)
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-rejects clean FORCE
+.PHONY: all synth floorplan place picture cts route final final-picture fast-corner records check-floorplan \
+    check-floorplan-rejects clean FORCE
 .DELETE_ON_ERROR:
 
-all: place picture
+all: place picture final final-picture
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 picture: $(BUILD)/place.png
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+final-picture: $(BUILD)/final.png
+fast-corner: $(REPORTS)/cts_fast.txt $(REPORTS)/route_fast.txt
 
 $(BUILD) $(REPORTS) $(LOGS):
 	mkdir -p $@
@@ -105,13 +118,52 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.sum
 	$(call run_layout,flow/pdn.tcl,pdn)
 
 $(BUILD)/place.sum: FORCE | $(BUILD)/pdn.odb
-	$(call input_hash,$(BUILD)/pdn.odb flow/place.tcl $(LAYOUT_FILES),$(PLACE_DENSITY) $(RECORD_DENSITY) $(DONT_USE) $(PNR_VERSION))
+	$(call input_hash,$(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl $(LAYOUT_FILES),$(PLACE_DENSITY) $(RECORD_DENSITY) $(DONT_USE) $(PNR_VERSION))
 
-$(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.sum
+$(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.sum
 	$(call run_layout,flow/place.tcl,place)
 
 $(BUILD)/place.png: $(BUILD)/place.def flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,picture)
+
+$(BUILD)/cts.sum: FORCE | $(BUILD)/place.odb
+	$(call input_hash,$(BUILD)/place.odb flow/cts.tcl flow/fences.tcl $(LAYOUT_FILES),$(DONT_USE) $(SCAN_ENABLE) $(PNR_VERSION))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call run_layout,flow/cts.tcl,cts)
+
+$(BUILD)/route.sum: FORCE | $(BUILD)/cts.odb
+	$(call input_hash,$(BUILD)/cts.odb flow/route.tcl flow/fences.tcl $(LAYOUT_FILES),$(DONT_USE) $(ROUTE_THREADS) $(PNR_VERSION))
+
+$(BUILD)/route.odb $(BUILD)/route.spef &: $(BUILD)/route.sum
+	$(call run_layout,flow/route.tcl,route)
+
+$(BUILD)/finish.sum: FORCE | $(BUILD)/route.odb
+	$(call input_hash,$(BUILD)/route.odb flow/finish.tcl $(LAYOUT_FILES),$(PNR_VERSION))
+
+$(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/finish.sum
+	$(call run_layout,flow/finish.tcl,finish)
+
+# The kit's cell layouts replace the abstracts of the DEF.
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py $(GDS_FILES)
+	klayout -zz -r flow/stream.py -rd design=$(BUILD)/final.def -rd out=$@.tmp.gds \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" > $(LOGS)/stream.log 2>&1
+	mv $@.tmp.gds $@
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture_final.tcl
+	$(call run_picture,flow/picture_final.tcl,picture_final)
+
+# each corner is timed in a session of its own
+$(REPORTS)/cts_fast.txt: $(BUILD)/cts.odb flow/fast_corner.tcl $(FAST_LIB) $(MACRO_FAST_LIBS)
+	STAGE=cts $(call run_layout,flow/fast_corner.tcl,cts_fast)
+
+$(REPORTS)/route_fast.txt: $(BUILD)/route.odb $(BUILD)/route.spef flow/fast_corner.tcl $(FAST_LIB) $(MACRO_FAST_LIBS)
+	STAGE=route $(call run_layout,flow/fast_corner.tcl,route_fast)
+
+# record-file paths and congestion on the routed design
+records: $(BUILD)/route.odb $(BUILD)/route.spef
+	$(call run_layout,scripts/report_records.tcl,records)
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.def
@@ -127,3 +179,4 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/test.mk
+include scripts/scan_shift.mk

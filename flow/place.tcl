@@ -35,6 +35,10 @@ puts "records: $pad sites of padding each side"
 
 global_placement -timing_driven -density $env(PLACE_DENSITY)
 
+# scan chains, stitched by location
+set scan_chain_report $reports/scan_chains.txt
+source [file join [file dirname [info script]] stitch.tcl]
+
 # reset trees
 # Each synchronized reset drives the reset pin of thousands of registers. The buffers that the
 # placer's own repair strings along such a net are taken out, and a tree is built by halving the
@@ -217,6 +221,7 @@ check_placement -verbose
 
 write_stage place
 write_def $env(BUILD)/place.def
+write_verilog $env(BUILD)/place.v
 
 # reports
 estimate_parasitics -placement

@@ -1,0 +1,90 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set ::clock_tree_built 1
+read_db [stage_db route]
+read_sdc $env(SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+set spef $env(BUILD)/route.spef
+if {![file exists $spef]} {
+    error "records: no parasitics of the routed design in $spef"
+}
+read_spef $spef
+
+set reports $env(REPORTS)
+set output $reports/records.txt
+set overflow_report $reports/route_overflow.txt
+
+proc registers_named {pattern} {
+    set found {}
+    foreach cell [all_registers -cells] {
+        if {[regexp $pattern [get_full_name $cell]]} {
+            lappend found $cell
+        }
+    }
+    if {![llength $found]} {
+        error "records: no register matches $pattern"
+    }
+    return $found
+}
+
+set records [registers_named {^u_records\.}]
+set entries [registers_named {^u_records\.g_entry\\?\[}]
+set lanes [registers_named {^g_lane\\?\[}]
+set firsts [registers_named {^g_lane\\?\[\d+\\?\]\.u_lane\.first_}]
+set period [get_property [get_clocks sample_clk] period]
+
+# One section a path kind: the registers at each end, the worst endpoints, the count that miss and
+# the worst path in full. A path is held to one sample_clk cycle, so a multicycle or false path
+# that covered it would show as a required time off the period.
+proc section {title from to} {
+    set lines [list $title]
+    set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        error "records: no timed path for $title"
+    }
+    set missed 0
+    set worst ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+            incr missed
+        }
+        if {$worst eq "" || $slack < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    lappend lines [format "  %d start registers, %d end registers, %d endpoints timed, %d missing the cycle" \
+        [llength $from] [llength $to] [llength $paths] $missed]
+    lappend lines [format "  worst slack %.3f ns at %s" [get_property $worst slack] \
+        [get_full_name [get_property $worst endpoint]]]
+    with_output_to_variable ends { report_checks -from $from -to $to -path_delay max -group_path_count 10 -format end -digits 3 }
+    with_output_to_variable full { report_checks -from $from -to $to -path_delay max -digits 3 }
+    lappend lines $ends $full
+    return [list $missed [join $lines \n]]
+}
+
+lassign [section "record read to the lanes' first registers" $records $firsts] read_missed read_text
+lassign [section "lane write-back to the record entries" $lanes $entries] write_missed write_text
+
+if {![file exists $overflow_report]} {
+    error "records: no global-route overflow report in $overflow_report"
+}
+set file [open $overflow_report]
+set overflow_text [string trim [read $file]]
+close $file
+if {![regexp {over the record file: (\d+) tracks} $overflow_text -> record_overflow]} {
+    error "records: $overflow_report gives no overflow over the record file"
+}
+
+set file [open $output w]
+puts $file "sample_clk period $period ns, slow corner, 5% derate, parasitics from $spef\n"
+puts $file $read_text
+puts $file $write_text
+puts $file "global route over the record file's region"
+puts $file "  $overflow_text"
+close $file
+
+if {$read_missed || $write_missed} {
+    error "records: $read_missed read and $write_missed write-back endpoints miss one cycle, see $output"
+}
+puts "records: read and write-back paths meet one cycle, $record_overflow overflow tracks over the record file"
