@@ -113,6 +113,22 @@ so Metal5 straps are used only over the SRAMs. There they join the SRAMs'
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to the TopMetal1
 straps. TopMetal2 is left to the chip.
 
+Congestion
+==========
+
+.. image:: images/congestion_run005.png
+   :width: 600
+   :alt: global-route overflow of run 005
+
+The map shows the overflowing global-route cells of run 005 (2,633 tracks,
+none over the record file), drawn by scripts/congestion_map.py from the
+place stage's congestion report and DEF: macros blue, overflow from yellow
+(one track) to red (14 tracks). The overflow sits at the inner side of the
+east SRAM column, where the unfenced estimator was placed, in the west
+column's channels, and in the 10 um strip between each column and the die
+edge, which carries the BIST nets and the trees that reach each SRAM
+channel.
+
 Routing
 =======
 
