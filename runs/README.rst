@@ -63,3 +63,12 @@ overflow in tracks, total and over the record file's region.
      - 
      - 1.846
      - 005-placement-final.rst
+   * - 006
+     - clock tree, global route (stopped on overflow)
+     - -0.456
+     - -5.38
+     - -0.177
+     - 2,186 / 1
+     - 
+     - 1.913
+     - 006-clock-tree-global-route.rst
