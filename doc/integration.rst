@@ -48,6 +48,11 @@ The static IR-drop limit of 3% per rail is judged with the grid fed only
 where the chip's TopMetal2 straps cross the block's TopMetal1 pins. The
 chip is assumed to run horizontal TopMetal2 straps, one VDD and one VSS
 strap in every 100 um of height, alternating, each at least 10 um wide.
+The VDD straps are assumed at y = 25 + 100k um and the VSS straps at
+y = 75 + 100k um from the die's south edge (k = 0, 1, 2, ...), and each
+crossing with a TopMetal1 pin of the same net is a feed point
+(signoff/pcu.power.toml, written by scripts/feed_points.py from the final
+DEF).
 If the chip uses a coarser pitch, the drop inside the block grows and must
 be checked again with the chip's pitch.
 

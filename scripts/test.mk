@@ -20,3 +20,7 @@ test-flow: place check-floorplan check-floorplan-rejects
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pcu
+
+# feed points of the IR-drop check, where the chip's TopMetal2 straps cross the block's pins
+feed-points: $(BUILD)/final.def
+	python3 scripts/feed_points.py $(BUILD)/final.def signoff/pcu.power.toml

@@ -1,4 +1,4 @@
-include = "signoff/pcu.limits.toml"
+include = ["signoff/pcu.limits.toml", "signoff/pcu.power.toml"]
 design = "design.json"
 patience = 3
 

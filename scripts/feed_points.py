@@ -1,0 +1,149 @@
+import argparse
+import sys
+
+LAYER = "TopMetal1"
+NETS = ("VDD", "VSS")
+
+
+def fail(message):
+    sys.exit(f"feed_points.py: {message}")
+
+
+def read_def(path):
+    units = None
+    die_bottom = None
+    section = []
+    in_section = False
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and "MICRONS" in words:
+                units = int(words[words.index("MICRONS") + 1])
+            elif words[0] == "DIEAREA":
+                numbers = [int(value) for value in words[1:] if value.lstrip("-").isdigit()]
+                die_bottom = min(numbers[1::2])
+            elif words[0] == "SPECIALNETS":
+                in_section = True
+            elif words[:2] == ["END", "SPECIALNETS"]:
+                break
+            elif in_section:
+                section.extend(words)
+    if units is None or die_bottom is None:
+        fail(f"{path} has no UNITS or DIEAREA")
+    if not in_section:
+        fail(f"{path} has no SPECIALNETS section")
+    return units, die_bottom, section
+
+
+def split_nets(tokens):
+    nets = {}
+    statement = []
+    for token in tokens:
+        if token == ";":
+            if len(statement) > 1 and statement[0] == "-":
+                nets.setdefault(statement[1], []).append(statement[2:])
+            statement = []
+        else:
+            statement.append(token)
+    return nets
+
+
+def wire_segments(statement):
+    # yields (layer, width, [points]) for every routed path of one net
+    keywords = ("ROUTED", "FIXED", "COVER", "SHIELD", "NEW")
+    index = 0
+    while index < len(statement):
+        token = statement[index]
+        if token not in keywords:
+            index += 1
+            continue
+        index += 1
+        if token == "SHIELD":
+            index += 1
+        layer = statement[index]
+        width = int(statement[index + 1])
+        index += 2
+        points = []
+        while index < len(statement) and statement[index] not in keywords:
+            if statement[index] == "(":
+                x, y = statement[index + 1], statement[index + 2]
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                index = statement.index(")", index) + 1
+            elif statement[index] == "+" and statement[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                index += 3
+            elif statement[index] == "+":
+                break
+            else:
+                index += 1
+        yield layer, width, points
+
+
+def vertical_straps(statements):
+    straps = {}
+    for statement in statements:
+        for layer, width, points in wire_segments(statement):
+            if layer != LAYER or width == 0:
+                continue
+            for start, end in zip(points, points[1:]):
+                if start[0] == end[0] and start[1] != end[1]:
+                    low, high = sorted((start[1], end[1]))
+                    straps.setdefault(start[0], []).append((low, high))
+    return straps
+
+
+def chip_strap_ys(offset, pitch, top):
+    count = 0
+    while offset + count * pitch <= top:
+        yield offset + count * pitch
+        count += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Writes the IR-drop feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps.")
+    parser.add_argument("def_file")
+    parser.add_argument("output")
+    parser.add_argument("--pitch", type=float, default=100.0, help="chip strap pitch per net in um")
+    parser.add_argument("--vdd-offset", type=float, default=25.0, help="first VDD strap above the die's south edge in um")
+    parser.add_argument("--vss-offset", type=float, default=75.0, help="first VSS strap above the die's south edge in um")
+    arguments = parser.parse_args()
+
+    units, die_bottom, section = read_def(arguments.def_file)
+    nets = split_nets(section)
+    offsets = {"VDD": arguments.vdd_offset, "VSS": arguments.vss_offset}
+
+    # crossings on the strap centre lines
+    points = {}
+    for net in NETS:
+        straps = vertical_straps(nets.get(net, []))
+        if not straps:
+            fail(f"{net} has no {LAYER} straps in {arguments.def_file}")
+        top = max(high for spans in straps.values() for _, high in spans)
+        found = []
+        for y_um in chip_strap_ys(offsets[net], arguments.pitch, (top - die_bottom) / units):
+            y = die_bottom + round(y_um * units)
+            for x in sorted(straps):
+                if any(low <= y <= high for low, high in straps[x]):
+                    found.append((x / units, y / units))
+        if not found:
+            fail(f"{net} gets no feed point from the chip straps")
+        points[net] = found
+
+    with open(arguments.output, "w") as stream:
+        stream.write(f"# generated by scripts/feed_points.py from {arguments.def_file}, do not edit\n")
+        stream.write("[power]\n")
+        for net in NETS:
+            stream.write(f"sources.{net} = [\n")
+            for x, y in points[net]:
+                stream.write(f'    ["{LAYER}", {x:.3f}, {y:.3f}],\n')
+            stream.write("]\n")
+
+    for net in NETS:
+        print(f"{net}: {len(points[net])} feed points")
+
+
+if __name__ == "__main__":
+    main()
