@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pcu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test test-model test-function test-flow signoff
+.PHONY: test test-model test-function test-flow feed-points signoff
 
 test: test-model test-function test-flow
 
@@ -12,10 +12,10 @@ test-model:
 	python3 model/test_model.py
 	python3 model/requirement_eight.py || grep -q '^requirement-eight-per-channel ' signoff/pending
 
-test-function:
+test-function: xcheck xcheck-rejects
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-test-flow: place check-floorplan check-floorplan-rejects
+test-flow: place check-floorplan check-floorplan-rejects scan-shift scan-shift-rejects equiv-synth equiv-place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
 signoff:
