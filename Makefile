@@ -1,6 +1,7 @@
 DESIGN := pcu
 LANES ?= 7
 THREADS := 4
+.DEFAULT_GOAL := all
 
 BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
@@ -180,3 +181,4 @@ clean:
 
 include scripts/test.mk
 include scripts/scan_shift.mk
+include tools/xcheck.mk
