@@ -128,9 +128,10 @@ def gaps():
 
 
 def quiet():
-    # one early pulse, so that a reset later in the case has a report to flush
+    # one early pulse, so that a reset later in the case has a report to flush, bound to lane 4 so
+    # that a lane beyond the default mask's first four is active when BIST or a reset cuts in
     rng = random.Random(7001)
-    return Case("quiet", 1800, [random_pulse(rng, 0, 160)], 7002)
+    return Case("quiet", 1800, [random_pulse(rng, 0, 160)], 7002, lane_mask=0x10, lanes=7)
 
 
 def restart():
