@@ -33,11 +33,13 @@ SCAN_ENABLE := scan_enable
 
 # floorplan
 CORE_WIDTH := 3100
-CORE_MARGIN := 10
-MACRO_CHANNEL := 120
+CORE_MARGIN := 70
+MACRO_CHANNEL := 150
 MACRO_HALO := 6
+COLUMN_CORRIDOR := 80
 RECORD_DENSITY := 0.45
 LANE_DENSITY := 0.60
+ESTIMATOR_DENSITY := 0.62
 PLACE_DENSITY := 0.62
 
 # routing
@@ -54,14 +56,16 @@ include tools/scan_shift.mk
 
 export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB DELAY_MACRO HISTORY_MACRO \
     MACRO_LEFS MACRO_SLOW_LIBS FAST_LIB MACRO_FAST_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
-    CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO RECORD_DENSITY LANE_DENSITY PLACE_DENSITY \
+    CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PLACE_DENSITY \
     ROUTE_THREADS UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
 
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/setRC.tcl
 LAYOUT_FILES := flow/common.tcl $(SDC) $(KIT_FILES)
-FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(RECORD_DENSITY) $(LANE_DENSITY) $(SITE)
+FAST_KIT_FILES := $(FAST_LIB) $(MACRO_FAST_LIBS)
+FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(COLUMN_CORRIDOR) $(RECORD_DENSITY) $(LANE_DENSITY) \
+    $(ESTIMATOR_DENSITY) $(SITE)
 
-.PHONY: all synth floorplan place picture cts route final final-picture fast-corner records check-floorplan \
+.PHONY: all synth floorplan place picture cts route final final-picture fast-corner slow-corner records check-floorplan \
     check-floorplan-rejects clean FORCE
 .DELETE_ON_ERROR:
 
@@ -76,6 +80,7 @@ route: $(BUILD)/route.odb
 final: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 final-picture: $(BUILD)/final.png
 fast-corner: $(REPORTS)/cts_fast.txt $(REPORTS)/route_fast.txt
+slow-corner: $(REPORTS)/cts_slow.txt $(REPORTS)/route_slow.txt
 
 $(BUILD) $(REPORTS) $(LOGS):
 	mkdir -p $@
@@ -128,13 +133,13 @@ $(BUILD)/place.png: $(BUILD)/place.def flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,picture)
 
 $(BUILD)/cts.sum: FORCE | $(BUILD)/place.odb
-	$(call input_hash,$(BUILD)/place.odb flow/cts.tcl flow/fences.tcl $(LAYOUT_FILES),$(DONT_USE) $(SCAN_ENABLE) $(PNR_VERSION))
+	$(call input_hash,$(BUILD)/place.odb flow/cts.tcl flow/fences.tcl $(LAYOUT_FILES) $(FAST_KIT_FILES),$(DONT_USE) $(SCAN_ENABLE) $(PNR_VERSION))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call run_layout,flow/cts.tcl,cts)
 
 $(BUILD)/route.sum: FORCE | $(BUILD)/cts.odb
-	$(call input_hash,$(BUILD)/cts.odb flow/route.tcl flow/fences.tcl $(LAYOUT_FILES),$(DONT_USE) $(ROUTE_THREADS) $(PNR_VERSION))
+	$(call input_hash,$(BUILD)/cts.odb flow/route.tcl flow/fences.tcl $(LAYOUT_FILES) $(FAST_KIT_FILES),$(DONT_USE) $(ROUTE_THREADS) $(PNR_VERSION))
 
 $(BUILD)/route.odb $(BUILD)/route.spef &: $(BUILD)/route.sum
 	$(call run_layout,flow/route.tcl,route)
@@ -156,11 +161,11 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture_final.tcl
 	$(call run_picture,flow/picture_final.tcl,picture_final)
 
 # each corner is timed in a session of its own
-$(REPORTS)/cts_fast.txt: $(BUILD)/cts.odb flow/fast_corner.tcl $(FAST_LIB) $(MACRO_FAST_LIBS)
-	STAGE=cts $(call run_layout,flow/fast_corner.tcl,cts_fast)
+$(REPORTS)/cts_%.txt: $(BUILD)/cts.odb flow/corner.tcl $(KIT_FILES) $(FAST_KIT_FILES)
+	CORNER=$* STAGE=cts $(call run_layout,flow/corner.tcl,cts_$*)
 
-$(REPORTS)/route_fast.txt: $(BUILD)/route.odb $(BUILD)/route.spef flow/fast_corner.tcl $(FAST_LIB) $(MACRO_FAST_LIBS)
-	STAGE=route $(call run_layout,flow/fast_corner.tcl,route_fast)
+$(REPORTS)/route_%.txt: $(BUILD)/route.odb $(BUILD)/route.spef flow/corner.tcl $(KIT_FILES) $(FAST_KIT_FILES)
+	CORNER=$* STAGE=route $(call run_layout,flow/corner.tcl,route_$*)
 
 # record-file paths and congestion on the routed design
 records: $(BUILD)/route.odb $(BUILD)/route.spef

@@ -1,6 +1,17 @@
-read_liberty $env(SLOW_LIB)
-foreach lib $env(MACRO_SLOW_LIBS) {
-    read_liberty $lib
+# A stage that repairs hold sets both_corners first, so that hold is met at the fast corner as well.
+if {[info exists both_corners]} {
+    define_corners slow fast
+    foreach lib [concat $env(SLOW_LIB) $env(MACRO_SLOW_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $env(FAST_LIB) $env(MACRO_FAST_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    read_liberty $env(SLOW_LIB)
+    foreach lib $env(MACRO_SLOW_LIBS) {
+        read_liberty $lib
+    }
 }
 
 # every register of the kit and its scan twin, pins alike but for SCD and SCE
@@ -83,4 +94,27 @@ proc box_area {boxes} {
         set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
     }
     return $area
+}
+
+# Sign-off times each corner alone, and its port budgets then count from another register of the
+# tree than in a session of both corners, some tens of ps apart. Port hold is repaired against a
+# minimum port delay of minus margin on top of the constraints.
+proc tighten_port_hold {margin} {
+    set groups [dict create sample_clk {sample_in_* sample_out_* bist_*} fabric_clk {ahb_* fabric_rst_n}]
+    for {set chain 0} {$chain < 16} {incr chain} {
+        dict lappend groups [expr {$chain < 14 ? "sample_clk" : "fabric_clk"}] "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    dict for {clock patterns} $groups {
+        if {![info exists ::outside($clock)]} {
+            error "no port reference for $clock in the constraints"
+        }
+        set inputs [get_ports -quiet -filter "direction == input" $patterns]
+        set outputs [get_ports -quiet -filter "direction == output" $patterns]
+        if {[llength $inputs]} {
+            set_input_delay {*}$::outside($clock) -min [expr {-$margin}] -add_delay $inputs
+        }
+        if {[llength $outputs]} {
+            set_output_delay {*}$::outside($clock) -min [expr {-$margin}] -add_delay $outputs
+        }
+    }
 }

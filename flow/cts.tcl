@@ -1,3 +1,4 @@
+set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] fences.tcl]
 
@@ -183,9 +184,9 @@ set ::clock_tree_built 1
 read_sdc $env(SDC)
 estimate_parasitics -placement
 
-# clock arrival at a pin, midway between early and late, at the one corner of the session
+# clock arrival at a pin, midway between early and late, at the slow corner
 proc clock_arrival {pin} {
-    with_output_to_variable text { report_arrival -digits 4 $pin }
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
     if {![regexp {\(sample_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         error "no rising sample_clk arrival at $pin"
     }
@@ -341,6 +342,7 @@ set_dont_touch [get_cells [lmap name $sram_nets { list ${name}_buffer }]]
 # The scan enable is left free while hold is repaired, so that the stitched chains get their hold
 # cells too, since the shift mode holds it high.
 unset_case_analysis [get_ports $env(SCAN_ENABLE)]
+tighten_port_hold 0.05
 
 # Hold into the SRAMs is repaired with 0.1 ns more margin than elsewhere, as a clock uncertainty on
 # their clock pins, because their hold needs are large and vary with the lead.
@@ -391,7 +393,7 @@ foreach sram $srams {
         [worst_path_slack -from [get_cells $name] -path_delay max] \
         [worst_path_slack -to $inputs -path_delay min]]
 }
-puts $file "\nslow corner, 5% derate, placement parasitics, 0.1 ns extra hold uncertainty on the SRAM clock pins"
+puts $file "\nworse of the slow and fast corners, 5% derate, placement parasitics, 0.1 ns extra hold uncertainty on the SRAM clock pins"
 close $file
 
 report_design_area > $reports/cts_area.txt

@@ -75,15 +75,6 @@ foreach inst [concat $banks $history] {
 # rows stop short of every macro, the keep-out that the check holds
 cut_rows -halo_width_x $env(MACRO_HALO) -halo_width_y $env(MACRO_HALO)
 
-# record file and lanes
-# The band along the south edge is kept for the port logic and the band under the history macro
-# for the pair test and estimator. The record file takes a column at the middle between them, with
-# the lanes on either side.
-set south_band 220.0
-set north_band 200.0
-set lane_bottom [expr {$core_bottom + $south_band}]
-set lane_top [expr {$core_top - $history_height - $channel - $north_band}]
-set lane_height [expr {$lane_top - $lane_bottom}]
 set under_column_top [expr {$column_bottom - $channel}]
 set gap 10.0
 
@@ -102,8 +93,65 @@ proc make_fence {name boxes insts} {
         $name [llength $insts] [cell_area $insts] [box_area $boxes]]
 }
 
+# estimator
+# The estimator fills the width between the delay-line columns under the history macro's channel,
+# and is as deep as its own density needs. Unfenced, it spread into the delay-line channels and
+# overflowed the routes beside the east column. A corridor is kept free beside each column, since
+# every net out of a delay-line channel turns into the core there.
+set corridor $env(COLUMN_CORRIDOR)
+set estimator [instances_named {^u_estimator\.}]
+set estimator_left [expr {$core_left + $column_width + $env(MACRO_HALO) + $corridor}]
+set estimator_right [expr {$core_right - $column_width - $env(MACRO_HALO) - $corridor}]
+set estimator_top [expr {$core_top - $history_height - $channel - $gap}]
+set estimator_depth [expr {[cell_area $estimator] / $env(ESTIMATOR_DENSITY) / ($estimator_right - $estimator_left)}]
+set estimator_bottom [expr {$estimator_top - ceil($estimator_depth / 0.42) * 0.42}]
+make_fence estimator [list [list $estimator_left $estimator_bottom $estimator_right $estimator_top]] $estimator
+
+# The pair test takes the band of the history macro's channel, as wide as the estimator, and holds
+# the macro's capture and hold cells with it. Unfenced, it drifted into the corridor beside the west
+# column.
+set pair_test [instances_named {^u_pair_test\.}]
+make_fence pair_test [list [list $estimator_left [expr {$estimator_top + $gap}] $estimator_right \
+    [expr {$core_top - $history_height - $env(MACRO_HALO)}]]] $pair_test
+
+# record file and lanes
+# The band along the south edge is kept for the port logic. The record file takes a column at the
+# middle between that band and the estimator, with the lanes on either side.
+set south_band 220.0
+set lane_bottom [expr {$core_bottom + $south_band}]
+set lane_top [expr {$estimator_bottom - $gap}]
+set lane_height [expr {$lane_top - $lane_bottom}]
+
+# Synthesis names the lanes' record read muxes at the top level, which left them outside the fence,
+# so every record bit ran out of the region and back. Top-level cells in the fanout of the record
+# file join it.
+proc top_level_fanout {insts} {
+    set found [dict create]
+    set queue $insts
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach sink [[$iterm getNet] getITerms] {
+                set next [$sink getInst]
+                if {[string first . [$next getName]] < 0 && ![dict exists $found $next] && ![[$next getMaster] isBlock]} {
+                    dict set found $next 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
 # the record file is sized for its own density, since its read muxes load every bit once a port
 set records [instances_named {^u_records\.}]
+set read_muxes [top_level_fanout $records]
+puts "records: [llength $read_muxes] top-level cells of the read muxes"
+set records [concat $records $read_muxes]
 set record_width [expr {[cell_area $records] / $env(RECORD_DENSITY) / $lane_height}]
 set record_width [expr {max(100.0, ceil($record_width / 0.48) * 0.48)}]
 set record_left [expr {$core_middle - $record_width / 2.0}]
@@ -126,20 +174,21 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
 }
 # Each half of the lanes abuts the record file and is sized for its own density. What the strip
-# between the record file and the delay-line column cannot hold goes under that column.
+# between the record file and the corridor beside the delay-line column cannot hold goes under that
+# column.
 proc lane_boxes {side area} {
     upvar record_left record_left record_right record_right gap gap lane_bottom lane_bottom lane_top lane_top
     upvar under_column_top under_column_top core_left core_left core_right core_right
-    upvar column_width column_width
+    upvar column_width column_width corridor corridor
     set height [expr {$lane_top - $lane_bottom}]
     set needed [expr {$area / $::env(LANE_DENSITY)}]
     if {$side eq "west"} {
         set inner [expr {$record_left - $gap}]
-        set column_edge [expr {$core_left + $column_width + $::env(MACRO_HALO)}]
+        set column_edge [expr {$core_left + $column_width + $::env(MACRO_HALO) + $corridor}]
         set strip [expr {$inner - $column_edge}]
     } else {
         set inner [expr {$record_right + $gap}]
-        set column_edge [expr {$core_right - $column_width - $::env(MACRO_HALO)}]
+        set column_edge [expr {$core_right - $column_width - $::env(MACRO_HALO) - $corridor}]
         set strip [expr {$column_edge - $inner}]
     }
     set width [expr {ceil($needed / $height / 0.48) * 0.48}]

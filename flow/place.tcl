@@ -21,7 +21,7 @@ set_dont_touch [get_nets -of_objects [get_pins */A_DOUT*]]
 
 # The record file is padded so that its cells spread to its own lower density inside its fence
 # while the placer holds one target density for the core.
-set records [instances_named {^u_records\.}]
+set records [[[block_of] findGroup records] getInsts]
 set width 0
 foreach inst $records {
     incr width [[$inst getMaster] getWidth]
@@ -34,6 +34,61 @@ if {$pad > 0} {
 puts "records: $pad sites of padding each side"
 
 global_placement -timing_driven -density $env(PLACE_DENSITY)
+
+# sram read capture
+# The placer drew read-data capture registers up to some hundreds of um from their SRAM, towards the
+# logic that they feed, which the read path cannot afford. The registers on each SRAM's A_DOUT nets,
+# with any inverters in front of them, are set in rows under its pins in the order of the pins, and
+# legalizing packs them.
+set block [block_of]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach sram [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_master $env(HISTORY_MACRO)]] {
+    set captures {}
+    foreach iterm [$sram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        # synthesis put inverter pairs on some read bits of high fanout, which go along
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach sink [$net getITerms] {
+                set inst [$sink getInst]
+                if {$inst eq $sram || ![$sink isInputSignal]} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+                    lappend captures [list $pin_x $inst]
+                    lappend nets [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                } elseif {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$sink getMTerm] getName] eq "D"} {
+                    lappend captures [list $pin_x $inst]
+                }
+            }
+        }
+    }
+    if {![llength $captures]} {
+        error "no capture register on the read data of [$sram getName]"
+    }
+    set box [$sram getBBox]
+    set width 0
+    foreach capture $captures {
+        set width [expr {max($width, [[[lindex $capture 1] getMaster] getWidth])}]
+    }
+    set columns [expr {max(1, int([$box dx] / (1.25 * $width)))}]
+    set rows [expr {int(ceil([llength $captures] / double($columns)))}]
+    set pitch [expr {[$box dx] / int(ceil([llength $captures] / double($rows)))}]
+    set index 0
+    foreach capture [lsort -integer -index 0 $captures] {
+        set x [expr {[$box xMin] + ($index / $rows) * $pitch}]
+        set y [expr {[$box yMin] - [dbu $env(MACRO_HALO)] - ($index % $rows + 1) * $row_step}]
+        [lindex $capture 1] setLocation $x $y
+        incr index
+    }
+    puts "[$sram getName]: [llength $captures] capture cells in $rows rows under the pins"
+}
 
 # scan chains, stitched by location
 set scan_chain_report $reports/scan_chains.txt

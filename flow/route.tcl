@@ -1,3 +1,4 @@
+set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] fences.tcl]
 
@@ -63,6 +64,7 @@ if {$overflow > 0} {
 
 # repair on global routes, with the scan enable free for the chains' hold as at the clock tree
 unset_case_analysis [get_ports $env(SCAN_ENABLE)]
+tighten_port_hold 0.05
 set srams [get_cells -filter "ref_name == $env(DELAY_MACRO) || ref_name == $env(HISTORY_MACRO)" *]
 set_clock_uncertainty -hold 0.15 [get_pins -of_objects $srams -filter "name =~ *CLK"]
 global_route -start_incremental

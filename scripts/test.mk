@@ -18,7 +18,10 @@ test-function: xcheck xcheck-rejects
 test-flow: place check-floorplan check-floorplan-rejects scan-shift scan-shift-rejects equiv-synth equiv-place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
-signoff:
+# the whole build to GDS, the project's own checks on the final views, then the sign-off run
+signoff: final final-picture records fast-corner
+	$(MAKE) scan-shift scan-shift-rejects SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) equiv-final xcheck
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pcu
 
 # feed points of the IR-drop check, where the chip's TopMetal2 straps cross the block's pins

@@ -1,6 +1,17 @@
-# The fast corner is timed in a session of its own, since the flow's sessions load the slow views.
-read_liberty $env(FAST_LIB)
-foreach lib $env(MACRO_FAST_LIBS) {
+# Each corner is timed in a session of its own with that corner's views alone.
+set corner $env(CORNER)
+switch $corner {
+    slow {
+        set libraries [concat $env(SLOW_LIB) $env(MACRO_SLOW_LIBS)]
+    }
+    fast {
+        set libraries [concat $env(FAST_LIB) $env(MACRO_FAST_LIBS)]
+    }
+    default {
+        error "corner: no views for corner $corner"
+    }
+}
+foreach lib $libraries {
     read_liberty $lib
 }
 
@@ -27,7 +38,8 @@ proc worst_path_slack {args} {
 }
 
 set reports $env(REPORTS)
-set file [open $reports/${stage}_fast.txt w]
+set output $reports/${stage}_$corner.txt
+set file [open $output w]
 puts $file [format "%-34s %10s %10s" sram read_slack hold_slack]
 foreach master [list $env(DELAY_MACRO) $env(HISTORY_MACRO)] {
     foreach cell [lsort [lmap inst [get_cells -filter "ref_name == $master" *] { get_full_name $inst }]] {
@@ -37,12 +49,15 @@ foreach master [list $env(DELAY_MACRO) $env(HISTORY_MACRO)] {
             [worst_path_slack -to $inputs -path_delay min]]
     }
 }
-puts $file "\nfast corner, 5% derate, $parasitics parasitics\n"
+puts $file "\n$corner corner, 5% derate, $parasitics parasitics\n"
 close $file
-report_worst_slack -max -digits 3 >> $reports/${stage}_fast.txt
-report_worst_slack -min -digits 3 >> $reports/${stage}_fast.txt
-report_tns -min -digits 3 >> $reports/${stage}_fast.txt
-report_clock_skew -digits 3 >> $reports/${stage}_fast.txt
-report_clock_latency -digits 3 >> $reports/${stage}_fast.txt
-report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $reports/${stage}_fast.txt
-report_checks -path_delay min -digits 3 >> $reports/${stage}_fast.txt
+report_worst_slack -max -digits 3 >> $output
+report_tns -max -digits 3 >> $output
+report_worst_slack -min -digits 3 >> $output
+report_tns -min -digits 3 >> $output
+report_clock_skew -digits 3 >> $output
+report_clock_latency -digits 3 >> $output
+report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $output
+report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $output
+report_checks -path_delay max -digits 3 >> $output
+report_checks -path_delay min -digits 3 >> $output
