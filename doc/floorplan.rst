@@ -10,10 +10,12 @@ the replica sum is subtracted near the record file at the centre.
 Outline
 =======
 
-The die is a 2:1 rectangle with its long edge south. The trial floorplans
-use a core of 3,100 x 1,538 um inside a 10 um margin (die 3,120 x 1,560 um).
-The outline is fixed at RTL freeze from the placed area of the first full
-pass, at 62% utilization (design review finding R4).
+The die is a 2:1 rectangle with its long edge south. The core of
+3,100 x 1,480 um lies inside a 70 um margin (die 3,240 x 1,620 um). The
+margin carries the BIST nets and the trees that run beside each SRAM column
+to the die edge, which overflowed global routing with a 10 um margin
+(run 006). The outline is fixed at RTL freeze from the placed area of the
+first full pass, at 62% utilization (design review finding R4).
 
 .. list-table::
    :header-rows: 1
@@ -27,20 +29,17 @@ pass, at 62% utilization (design review finding R4).
    * - History SRAM, 784.48 x 118.78 um
      - 0.093
      - SRAM datasheet
-   * - Placed standard cells, scan flip-flops and reset trees in
-     - 1.846
-     - run 005
-   * - Clock tree, hold and routing repair, estimated at 5% of the cells
-     - 0.09
-     - estimate
+   * - Standard cells after the clock tree, scan flip-flops, reset and
+       clock trees and hold cells in
+     - 1.855
+     - run 007
    * - Total
-     - 2.60
+     - 2.58
      - 
 
-At 62% this asks for a core of 2.60 / 0.62 = 4.19 mm2, a 2:1 core of
-about 2,900 x 1,450 um. The trial core of 4.77 mm2 runs at 52.5%. The
-outline is not yet fixed, because the clock tree and repair of the first
-full pass are still to be measured.
+At 62% this asks for a core of 2.58 / 0.62 = 4.16 mm2, a 2:1 core of
+about 2,885 x 1,443 um. The trial core of 4.59 mm2 runs at 56%. The
+outline is not fixed yet, because the first full pass has not routed.
 
 Macros
 ======
@@ -49,9 +48,11 @@ Every SRAM is placed unrotated (R0), so its pins face south. The eight
 delay-line SRAMs stand in two columns of four, flush with the north-west
 and north-east corners of the core: channels 0 and 1 (banks 0 to 3) in the
 west column and channels 2 and 3 (banks 4 to 7) in the east column. Below
-each SRAM is a channel of 120 um for its input and capture registers and
-hold cells. The channel was widened from 84 um after the first placements
-overflowed there (run 004). Rows stop 6 um short of every macro.
+each SRAM is a channel of 150 um for its input and capture registers and
+hold cells, and an 80 um corridor beside each column is kept free of
+fences, because every net out of a channel turns into the core there. The
+read-data capture registers are set in rows under their SRAM's pins after
+global placement. Rows stop 6 um short of every macro.
 
 The history SRAM sits at the centre of the north edge with its pins facing
 south. The scripts find all nine by their master name and bank index.
@@ -65,34 +66,46 @@ Regions
    * - Region
      - Cells
      - Target density
-     - Placed density (run 005)
+     - Placed density (run 007)
    * - Record file, a fence at the centre
-     - ``u_records``
+     - ``u_records`` and the lanes' record read multiplexers
      - 0.45
-     - 0.455
+     - 0.50
    * - West lanes, a fence west of the record file
      - ``g_lane[0..2]``
      - 0.60
-     - 0.60
+     - 0.62
    * - East lanes, a fence east of the record file
      - ``g_lane[3..6]``
      - 0.60
-     - 0.61
+     - 0.66
+   * - Estimator, a fence across the width between the corridors, under
+       the history SRAM's channel band
+     - ``u_estimator``
+     - 0.62
+     - 0.64
+   * - Pair test, a fence in the history SRAM's channel band
+     - ``u_pair_test``
+     - 
+     - 
    * - Rest of the core
      - everything else
      - 0.62 (placer target)
-     - 0.45
+     - 0.36
 
 The record file's read multiplexers load every record bit once a port, so
-its region is kept at a lower density. Each fence is sized from the area
-of its own cells. Each lane's first and write-back registers sit at the
-record file's edge, so the read into a lane's first register and the
-write-back close in one cycle with margin (+2.00 and +0.83 ns in run 005).
+its region is kept at a lower density. Synthesis names the lanes' record
+read multiplexers at the top level, and the place stage puts them in the
+record file's fence, which took the overflow over the record file from 95
+tracks to none. Each fence is sized from the area of its own cells. The
+east lanes' fence is clipped at the core edge, which is why it runs above
+its target.
 
-The estimator, front end and pair test are not fenced. The plan put the
-estimator under the history SRAM, and run 005 placed it east of the record
-file. The band along the south edge holds the input stage, the output
-stage and the AHB slave over their pins.
+The estimator is 35,412 cells (0.50 mm2), far more than a band under the
+history SRAM can hold, so its fence spans the width between the corridors
+below the history SRAM's channel, with the record file and the lanes
+between it and the band along the south edge. That band holds the input
+stage, the output stage and the AHB slave over their pins.
 
 Pins
 ====
@@ -132,9 +145,9 @@ channel.
 Routing
 =======
 
-Signals route on Metal2 to Metal5. Global routing reduces the capacity of
-Metal2 by 0.5, Metal3 by 0.3 and Metal4 and Metal5 by 0.15, which run 004
-chose against the congestion map.
+Signals route on Metal2 to Metal5. Placement and the clock stage reduce the
+capacity of Metal2 by 0.5, Metal3 by 0.3 and Metal4 and Metal5 by 0.15,
+which run 004 chose against the congestion map.
 
 Clocking
 ========

@@ -72,3 +72,12 @@ overflow in tracks, total and over the record file's region.
      - 
      - 1.913
      - 006-clock-tree-global-route.rst
+   * - 007
+     - clock tree, global route (stopped on overflow)
+     - -1.167 (+0.172 after the tree)
+     - -1.49
+     - +0.040 fast
+     - 20 / 0
+     - 
+     - 1.855
+     - 007-outline-and-fences.rst
