@@ -159,6 +159,9 @@ def is_peak(correlator, k, last_peak, threshold):
     return y >= threshold and y > correlator[q - 1] and y >= correlator[k]
 
 
+# The correlator output times its own delayed value, in place of its square, follows the
+# differential matched filter of "A Novel GPS Initial Synchronization Scheme with Decomposed
+# Differential Matched Filter", section II.
 def pair_label(correlator, q, noise_level, threshold, alpha):
     noise = noise_level >> 6
     limit = ((noise * noise) * alpha) >> 4
@@ -193,6 +196,9 @@ def estimator_window(samples, p):
     return window
 
 
+# The carrier offset as the angle of a lagged autocorrelation across the pulse follows the frequency
+# estimate of "A Synchronization & Cell Searching Technique for OFDM-based Cellular Systems",
+# section III, with a lag of one sample.
 def estimate_frequency(window):
     real = 0
     imag = 0
