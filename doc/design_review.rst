@@ -46,7 +46,9 @@ the testbench runs (``+test=NAME``) and run names are records in runs/.
      - ``A_CLK`` about 0.4 ns ahead of the capture and launch registers,
        built after clock tree synthesis. Capture register with no logic
        between ``A_DOUT`` and its input.
-     - first clock tree run (not yet run)
+     - runs 006 and 007: lead 0.318 to 0.453 ns, SRAM read slack +0.149
+       to +0.362 ns at slow, SRAM input hold +0.132 to +0.181 ns at fast,
+       on placement parasitics
    * - R4
      - A core sized from synthesized area (4.03 mm2) ignores scan, the
        clock tree, repair and hold cells, and ends at 77% utilization
@@ -54,7 +56,7 @@ the testbench runs (``+test=NAME``) and run names are records in runs/.
      - high
      - The outline is fixed at RTL freeze from the placed area of the first
        full pass at 62%. Floorplans start at about 3,100 x 1,550 um.
-     - first full pass (not yet run); trial placement record
+     - first full pass (not yet run; run 007 stops at global route)
    * - R5
      - The strip between the SRAM columns holds about 2.0 mm2 of placed
        logic in 2.18 mm2 (93%) while the bands under the columns stay
@@ -62,7 +64,8 @@ the testbench runs (``+test=NAME``) and run names are records in runs/.
      - medium
      - Each half of the lane array extends into the band under its SRAM
        column. The floorplan check holds each region's density.
-     - trial placement record (area by region, congestion map)
+     - runs 004, 005 and 007 (density by region, congestion map in the
+       floorplan document)
    * - R6
      - With two reports pending, a sample reset alone zeroes the write
        pointer and the reader sees 27 entries. A fabric reset alone
