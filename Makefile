@@ -46,8 +46,10 @@ PLACE_DENSITY := 0.62
 ROUTE_THREADS := 8
 
 # floorplan check
+# The record file's fence is sized at 0.45 before timing repair, which adds about a tenth to its
+# cells, so the check holds it to 0.55, still below the lanes' 0.60.
 UTILIZATION_LIMIT := 0.62
-RECORD_DENSITY_LIMIT := 0.50
+RECORD_DENSITY_LIMIT := 0.55
 REGION_DENSITY_LIMIT := 0.85
 
 include tools/tools.mk

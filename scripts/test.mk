@@ -15,11 +15,12 @@ test-model:
 test-function: xcheck xcheck-rejects
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# The block does not route yet: the route stage may stop on global-route overflow, and only on that,
-# while signoff/pending lists it.
 test-flow: place check-floorplan check-floorplan-rejects scan-shift scan-shift-rejects equiv-synth equiv-place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
-	$(MAKE) route || { grep -q "global route overflows" $(LOGS)/route.log && grep -q '^global-route-overflow ' signoff/pending; }
+	$(MAKE) final records slow-corner fast-corner
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) equiv-final
+	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending
 
 # the whole build to GDS, the project's own checks on the final views, then the sign-off run
 signoff: final final-picture records fast-corner

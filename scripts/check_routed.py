@@ -1,0 +1,68 @@
+import os
+import re
+import sys
+
+# usage: check_routed.py REPORTS LOGS PENDING
+# Fails on a router violation, an antenna violation or negative slack at either corner of the
+# routed design, unless signoff/pending lists it under its key. A missing report fails too.
+
+
+def read(path):
+    if not os.path.exists(path):
+        raise SystemExit("check_routed: %s is missing" % path)
+    return open(path).read()
+
+
+def figure(text, pattern, path):
+    match = re.search(pattern, text, re.MULTILINE)
+    if not match:
+        raise SystemExit("check_routed: no '%s' in %s" % (pattern, path))
+    return float(match.group(1))
+
+
+def main():
+    reports, logs, pending_path = sys.argv[1:4]
+    pending = set(line.split()[0] for line in read(pending_path).splitlines() if line.strip())
+    findings = []
+
+    path = os.path.join(reports, "route_timing.txt")
+    violations = figure(read(path), r"^router violations: (\d+)", path)
+    if violations > 0:
+        findings.append(("routed-drc", "%d router violations" % violations))
+
+    # the last antenna check of the route stage, after repair and detailed routing
+    path = os.path.join(logs, "route.log")
+    text = read(path)
+    nets = [int(n) for n in re.findall(r"ANT-0002\] Found (\d+) net violations", text)]
+    pins = [int(n) for n in re.findall(r"ANT-0001\] Found (\d+) pin violations", text)]
+    if not nets or not pins:
+        raise SystemExit("check_routed: no antenna check in %s" % path)
+    nets = nets[-1]
+    pins = pins[-1]
+    if nets > 0 or pins > 0:
+        findings.append(("routed-antennas", "%d net and %d pin antenna violations" % (nets, pins)))
+
+    for corner in ("slow", "fast"):
+        path = os.path.join(reports, "route_%s.txt" % corner)
+        text = read(path)
+        setup = figure(text, r"^worst slack max (-?[\d.]+)", path)
+        hold = figure(text, r"^worst slack min (-?[\d.]+)", path)
+        print("routed %s corner: setup %+.3f ns, hold %+.3f ns" % (corner, setup, hold))
+        if setup < 0:
+            findings.append(("routed-setup-%s" % corner, "setup %.3f ns at the %s corner" % (setup, corner)))
+        if hold < 0:
+            findings.append(("routed-hold-%s" % corner, "hold %.3f ns at the %s corner" % (hold, corner)))
+
+    print("router violations %d, antenna violations %d" % (violations, nets + pins))
+    failed = 0
+    for key, text in findings:
+        if key in pending:
+            print("listed: %s, %s" % (key, text))
+        else:
+            print("FAIL %s, %s" % (key, text))
+            failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
