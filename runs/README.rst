@@ -81,3 +81,12 @@ overflow in tracks, total and over the record file's region.
      - 
      - 1.855
      - 007-outline-and-fences.rst
+   * - 008
+     - detailed route, final views
+     - +0.012
+     - 0
+     - +0.026 fast
+     - 20 / 0 (cleared by the router)
+     - 0
+     - 1.92
+     - 008-first-route.rst
