@@ -110,5 +110,8 @@ Known weaknesses
   yet.
 - Record reads over AHB check the static fields only. Phase, position and
   the active bit depend on the capture cycle and are not checked.
-- Gate-level simulation, equivalence and the scan shift on the final
-  netlist have not run on a routed layout.
+- On the routed layout of run 008 the sign-off gate-level simulation
+  passed every run on the synthesized and the final netlist, sign-off's
+  equivalence check passed, the final netlist was proved equal to the RTL
+  with scan held off, and the scan shift passed on all 16 chains of the
+  final netlist (run 009).

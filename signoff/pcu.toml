@@ -78,3 +78,7 @@ reason = "each domain's synchronized reset tells the other domain that it is dow
 scheme = "qualified"
 from = ["u_cdc_config.transfer", "u_ahb.record_select", "u_record_read.held", "u_report_fifo.g_entry[*].word"]
 reason = "held data: the configuration transfer, the record index and the captured record stay stable from before their request is raised until it is acknowledged, and a FIFO word is read only after its write pointer has passed the synchronizer"
+
+[[retimed]]
+registers = ["u_output.*"]
+reason = "synthesis joins the output stage's valid, blank and channel pipeline registers that are equal from reset on; the equivalence tool proves the final netlist equal to the RTL"
