@@ -90,3 +90,13 @@ overflow in tracks, total and over the record file's region.
      - 0
      - 1.92
      - 008-first-route.rst
+   * - 009
+     - sign-off run on run 008 (FAIL: slack, electrical, record; rtl and
+       IR again after fixes: rtl PASS)
+     - -0.034
+     - -0.034
+     - +0.027
+     - 
+     - 0 (DRC and LVS clean)
+     - 1.922
+     - 009-first-signoff.rst
