@@ -1,6 +1,6 @@
-=======================
+======================
 Floorplan and clocking
-=======================
+======================
 
 The floorplan follows the data flow. Samples enter at the west end of the
 south edge, are written into the delay-line SRAMs along the north-west and

@@ -1,6 +1,6 @@
-====================================
+=====================================
 Mendelevium-PCU interface description
-====================================
+=====================================
 
 This document gives what is seen at the ports and registers of ``pcu``,
 fully enough to verify the block from. The behaviour behind it is in the

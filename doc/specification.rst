@@ -1,6 +1,6 @@
-=====================================
+===================================
 Mendelevium-PCU block specification
-=====================================
+===================================
 
 Mendelevium-PCU removes DME and TACAN pulses from four complex GNSS channels
 (L5/E5a and E5b from two antenna elements). Every sample is delayed by 1,024

@@ -1,6 +1,6 @@
-==================================
+=================================
 Run 001: first synthesis, LANES 8
-==================================
+=================================
 
 The whole RTL was synthesized flat at the slow corner with ``LANES`` = 8,
 registers kept by name, to count the cells that choose ``LANES``.

@@ -1,6 +1,6 @@
-==============================
+=============================
 Run 002: first placement pass
-==============================
+=============================
 
 The first placement of the whole design, ``LANES`` = 8, on a core of
 3,100 x 1,538 um with the eight delay-line SRAMs in two corner columns, the

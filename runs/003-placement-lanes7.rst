@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 Run 003: placement at LANES 7, reset trees and timing repair
-==========================================================
+============================================================
 
 Placement passes on one synthesized netlist at ``LANES`` = 7 (101,240
 cells, 14,867 registers), each judged at placement and global route. The

@@ -1,6 +1,6 @@
-=====================================
+========================================
 Run 004: congestion at the SRAM channels
-=====================================
+========================================
 
 After run 003 the global-route overflow stood at about 11,600 tracks. The
 congestion map put it in the delay-line SRAM channels and at their mouths,

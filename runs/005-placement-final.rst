@@ -1,6 +1,6 @@
-==============================
+=======================================
 Run 005: placement of the trial netlist
-==============================
+=======================================
 
 The settings of run 004, pass h, on the RTL of commit a0f823e (estimator
 read path rebuilt, delay-line grant in the cycle of acceptance). Two runs

@@ -1,6 +1,6 @@
-================================================
+=================================================
 Run 006: scan chains, clock tree and global route
-================================================
+=================================================
 
 The flow of run 005 with scan stitching after global placement, the clock
 stage and the first global route with the route stage's overflow stop. Run

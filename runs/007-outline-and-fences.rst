@@ -1,6 +1,6 @@
-======================================================
+========================================================
 Run 007: outline margin, fences and hold at both corners
-======================================================
+========================================================
 
 Run 006 stopped at global route with 2,186 overflow tracks beside the SRAM
 columns and around the unfenced estimator, and the fast corner's hold was

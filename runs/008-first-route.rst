@@ -1,6 +1,6 @@
-=================================
+=============================
 Run 008: first detailed route
-=================================
+=============================
 
 The placement and clock tree of run 007, routed. Run 007's route stage
 stopped on 20 tracks of global-route overflow, each global-route cell over

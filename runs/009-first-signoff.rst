@@ -1,6 +1,6 @@
-=================================
+===========================
 Run 009: first sign-off run
-=================================
+===========================
 
 The whole sign-off command on the routed layout of run 008: synthesized
 netlist, final DEF and GDS, every mode (``func``, ``shift``, ``bist``) at
