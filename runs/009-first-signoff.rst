@@ -75,6 +75,9 @@ The rtl, power and ir checks were run again after those two fixes::
   PASS  power        4 of 4 items passed
   PASS  rtl          7 of 7 items passed
           note: not a full proof: 822 of 46761 compare points rest on 20000 random cycles
+  PASS  ir           2 of 2 items passed
+          note: static, with ideal supplies: VDD at the 615 points of power.sources; VSS at the 615 points of power.sources
 
-The IR analysis of VDD, fed only at the assumed TopMetal2 crossings, gave a
-worst drop of 1.9 mV (0.16%) at 85.1 mW.
+Fed only at the assumed TopMetal2 crossings, at 85.1 mW, the worst drop
+was 1.9 mV (0.16%) on VDD and 2.6 mV (0.22%) on VSS, against the limit of
+3%.

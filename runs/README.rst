@@ -92,7 +92,7 @@ overflow in tracks, total and over the record file's region.
      - 008-first-route.rst
    * - 009
      - sign-off run on run 008 (FAIL: slack, electrical, record; rtl and
-       IR again after fixes: rtl PASS)
+       IR pass when run again after their fixes)
      - -0.034
      - -0.034
      - +0.027
