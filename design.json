@@ -79,7 +79,8 @@
       "+test=sample_reset",
       "+test=fabric_reset",
       "+test=first_access",
-      "+test=bist"
+      "+test=bist",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",

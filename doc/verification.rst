@@ -58,18 +58,29 @@ Testbench runs
      - ``restart`` after BIST
      - BIST entry mid-stream, all nine SRAMs through the ``bist_`` port,
        exit and restart, with the SRAM wrapper's assertion live (R8)
+   * - ``lanes``
+     - ``restart``, once for every lane
+     - each lane alone in ``LANE_MASK`` serves all four channels and writes
+       back records 0 to 3, bit-exact; model/make_cases.py checks that the
+       model gives the same output and reports with any lane alone
 
-All ten runs pass in the sign-off bench check, in 24 to 34 s together.
+All eleven runs pass in the sign-off bench check, which takes 36 to 50 s
+with the build, of which the runs themselves take 8 s.
 ``model/test_model.py`` holds ten checks of the model itself, and fails on
 a wrong latency, a wrong overlap count or an edited case file.
 
 Coverage and mutants
 ====================
 
-The sign-off coverage check passes (90% of lines and branches). The
-mutant check passes: 26 of 30 mutants over all modules are caught, and 16
-of 20 in control logic. These survived the last run, and no better test
-has been written for them yet:
+The sign-off coverage check passes, with 99.9% of lines and 99.2% of
+branches reached against a bar of 90%. The mutant check passes: 27 of the
+30 mutants drawn over all modules are caught, and 16 of the 20 drawn in
+control logic. The table lists the survivors of the previous mutant check,
+with the run that now catches each one or the reason that no run can. The
+testbench sees the ports only, because sign-off also runs it on the
+netlists, so a mutant that changes no port value under any input stays a
+survivor. These reasons are argued from the RTL and the simulations, and
+none of them has been proved.
 
 .. list-table::
    :header-rows: 1
@@ -77,23 +88,55 @@ has been written for them yet:
    * - Mutant
      - Reading
    * - ``g_lane[5].u_lane.lane_enable`` stuck at 1
-     - the lane's clock gate stays open; only power changes
-   * - ``u_records.g_entry[3]`` lane write position, bit 9 stuck at 1
-     - a write-back from a lane that no run binds to record 3 would be
-       wrong; not reached
+     - Not observable. The lane's clock gate stays open, so its pipeline
+       registers also load in idle cycles. A stage without a valid record
+       carries a zero envelope value, and a zero magnitude gives a zero
+       replica, as with the gate closed. Only power changes.
+   * - ``u_records.g_entry[3]``, position written back by lane 5, bit 9
+       stuck at 1
+     - Caught by the ``lanes`` run in the pass with lane 5 alone, where
+       channel 3's replica on record 3 jumps 512 positions and the output
+       of channel 3 differs from slot 1,059 of ``restart`` on. No other run
+       binds lane 5 to record 3.
    * - ``u_sum.group_im`` without reset
-     - the register is loaded every cycle before its first use after reset
-   * - estimator context ``amp`` without reset
-     - loaded at every estimate before it is read
-   * - estimator queue ``release_context`` inverted
-     - not analysed
-   * - pair test ``multiplying`` inverted
-     - restarts of an idle multiplier, every product is restarted before
-       use; not proved
+     - Not observable. The register is loaded in every cycle from the pair
+       sums, which the sample reset holds at zero. The reset synchronizer
+       keeps the reset for two ``sample_clk`` edges after ``sample_rst_n``
+       rises, so the register is zero when the reset ends.
+   * - Estimator context ``amp`` without reset (channel 1, context 1)
+     - Not observable. ``amp`` reaches a record or a report only at the
+       bind of a peak that owns the context, 1,200 cycles after the take.
+       The estimate started by that take writes ``amp`` 601 cycles after
+       it, so the value left by a reset is never read.
+   * - Estimator queue of channel 0, ``release_context[0]`` inverted in the
+       update of ``pending``
+     - Not observable. The context's pending flag falls in the cycle after
+       the take instead of when the estimator engine accepts the job. The
+       engine accepts it in that same cycle, because an estimate takes 601
+       cycles and two takes of one channel are at least 672 cycles (the
+       dead time of 21 decimated samples) apart, so the engine is always
+       idle at a take.
+   * - Pair test, ``multiplying`` inverted in its hold term
+     - Not observable. The multiplier raises ``multiplying`` again one cycle
+       after it falls, without clearing the product or the bit count, so an
+       idle multiplier keeps shifting. Each state that waits for a product
+       (``SCALE``, ``SQUARE``, ``TEST``) is entered by the edge that starts
+       the multiplier from zero, and ``CHECK`` compares the product in the
+       cycle before the extra run changes it.
    * - ``g_lane[4].u_lane.replica_valid``, ``!path_clear`` stuck at 0
-     - a lane's output after BIST; the restart case does not bind lane 4
-   * - estimator engine ``spare`` write condition stuck at 1
-     - not analysed
+     - Not observable. The lane's clock gate closes one cycle early after
+       its last sample, so the replica register keeps the replica of
+       position 639 instead of a zero. ``ENV`` is zero from position 579
+       on, so that replica is zero as well. During BIST the gate is held
+       open by ``path_clear`` itself.
+   * - Estimator engine of channel 1, write of ``spare[1]`` stuck at 1
+     - Not observable. Every slot is a stream slot, whether it holds a
+       sample or a gap, and every time stamp is a multiple of 8, so each
+       estimate meets the stream accesses of its SRAMs in the same cycles.
+       In that schedule ``spare[1]`` holds a word for one cycle an estimate,
+       at the start of pass 2, and passes it on in that cycle, so the extra
+       writes reach no sample. A trace of the register, added to a copy of
+       the RTL for the purpose, showed this schedule in every testbench run.
 
 Known weaknesses
 ================

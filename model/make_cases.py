@@ -265,7 +265,25 @@ def simulate(case, lanes=CHECK_LANES):
         assert [r.words() for r in other.reports] == [r.words() for r in results[0].reports], case.name
     case.result = results[0]
     check_case(case)
+    if case.name in SINGLE_LANE_CASES:
+        check_single_lanes(case, lanes)
     return case
+
+
+# the bench streams these once for every lane, with that lane alone in LANE_MASK
+SINGLE_LANE_CASES = ("restart",)
+
+
+def check_single_lanes(case, lanes):
+    words = [r.words() for r in case.result.reports]
+    for count in lanes:
+        for lane in range(count):
+            config = pcu_model.Config(case.config.control, case.config.threshold, case.config.alpha,
+                                      1 << lane, case.record_limit)
+            result = pcu_model.run(case.stimulus, config, count)
+            assert result.outputs == case.result.outputs, "%s changes with lane %d alone" % (case.name, lane)
+            assert [r.words() for r in result.reports] == words, "%s: reports change with lane %d alone" % (case.name, lane)
+            assert result.overflow_count == 0, case.name
 
 
 BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart]

@@ -1648,13 +1648,29 @@ module pcu_tb;
     print_latency();
   endtask
 
+  // restart once for every lane, with that lane alone serving all four channels
+  task automatic test_lanes();
+    reset_both();
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (lane > 0)
+        reset_both();
+      load_case("restart");
+      case_config[CFG_LANE_MASK] = 32'd1 << lane;
+      program_config();
+      ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT | IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
+      stream_and_check();
+      $display("lane %0d alone: %0d valid, %0d blanked, %0d reports", lane, valid_outputs, blank_outputs, report_match);
+    end
+    print_latency();
+  endtask
+
   // runs, each in a process of its own
   string test = "";
   int selected = -1;
 
   initial begin : dispatcher
-    string runs [10];
-    runs = '{"workload", "offsets", "rate", "overflow", "pairs", "gaps", "sample_reset", "fabric_reset", "first_access", "bist"};
+    string runs [11];
+    runs = '{"workload", "offsets", "rate", "overflow", "pairs", "gaps", "sample_reset", "fabric_reset", "first_access", "bist", "lanes"};
     drive_defaults();
     void'($value$plusargs("test=%s", test));
     $display("run %s, sample clock %0.4f ns", test, sample_period);
@@ -1729,6 +1745,12 @@ module pcu_tb;
   initial begin : run_bist
     wait (selected == 9);
     test_bist();
+    end_of_run();
+  end
+
+  initial begin : run_lanes
+    wait (selected == 10);
+    test_lanes();
     end_of_run();
   end
 
