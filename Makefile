@@ -44,6 +44,7 @@ PLACE_DENSITY := 0.62
 
 # routing
 ROUTE_THREADS := 8
+ECO_SETUP_MARGIN := 0.05
 
 # floorplan check
 # The record file's fence is sized at 0.45 before timing repair, which adds about a tenth to its
@@ -59,7 +60,7 @@ include tools/scan_shift.mk
 export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB DELAY_MACRO HISTORY_MACRO \
     MACRO_LEFS MACRO_SLOW_LIBS FAST_LIB MACRO_FAST_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
     CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PLACE_DENSITY \
-    ROUTE_THREADS UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
+    ROUTE_THREADS ECO_SETUP_MARGIN UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
 
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/setRC.tcl
 LAYOUT_FILES := flow/common.tcl $(SDC) $(KIT_FILES)
@@ -67,7 +68,7 @@ FAST_KIT_FILES := $(FAST_LIB) $(MACRO_FAST_LIBS)
 FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(COLUMN_CORRIDOR) $(RECORD_DENSITY) $(LANE_DENSITY) \
     $(ESTIMATOR_DENSITY) $(SITE)
 
-.PHONY: all synth floorplan place picture cts route final final-picture fast-corner slow-corner records check-floorplan \
+.PHONY: all synth floorplan place picture cts route eco final final-picture fast-corner slow-corner records check-floorplan \
     check-floorplan-rejects clean FORCE
 .DELETE_ON_ERROR:
 
@@ -79,10 +80,11 @@ place: $(BUILD)/place.odb
 picture: $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 final-picture: $(BUILD)/final.png
-fast-corner: $(REPORTS)/cts_fast.txt $(REPORTS)/route_fast.txt
-slow-corner: $(REPORTS)/cts_slow.txt $(REPORTS)/route_slow.txt
+fast-corner: $(REPORTS)/cts_fast.txt $(REPORTS)/route_fast.txt $(REPORTS)/eco_fast.txt
+slow-corner: $(REPORTS)/cts_slow.txt $(REPORTS)/route_slow.txt $(REPORTS)/eco_slow.txt
 
 $(BUILD) $(REPORTS) $(LOGS):
 	mkdir -p $@
@@ -143,11 +145,27 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sum
 $(BUILD)/route.sum: FORCE | $(BUILD)/cts.odb
 	$(call input_hash,$(BUILD)/cts.odb flow/route.tcl flow/fences.tcl $(LAYOUT_FILES) $(FAST_KIT_FILES),$(DONT_USE) $(ROUTE_THREADS) $(PNR_VERSION))
 
-$(BUILD)/route.odb $(BUILD)/route.spef &: $(BUILD)/route.sum
+$(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route.spef &: $(BUILD)/route.sum
 	$(call run_layout,flow/route.tcl,route)
 
-$(BUILD)/finish.sum: FORCE | $(BUILD)/route.odb
-	$(call input_hash,$(BUILD)/route.odb flow/finish.tcl $(LAYOUT_FILES),$(PNR_VERSION))
+# The ECO repairs against the parasitics that sign-off extracts from the routed layout, because the
+# flow's own extraction read about half their resistance (run 010).
+ECO_PARASITICS := $(BUILD)/route_rc/parasitics
+SLOW_RC_CORNER := slow_1p08V_125C
+FAST_RC_CORNER := fast_1p32V_m40C
+export ECO_PARASITICS SLOW_RC_CORNER FAST_RC_CORNER
+
+$(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef $(ECO_PARASITICS)/$(FAST_RC_CORNER).spef &: $(BUILD)/route.def
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=route --out $(BUILD)/route_rc > $(LOGS)/route_rc.log 2>&1
+
+$(BUILD)/eco.sum: FORCE | $(BUILD)/route.odb $(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef
+	$(call input_hash,$(BUILD)/route.odb $(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef $(ECO_PARASITICS)/$(FAST_RC_CORNER).spef flow/eco.tcl flow/fences.tcl $(LAYOUT_FILES) $(FAST_KIT_FILES),$(DONT_USE) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(PNR_VERSION))
+
+$(BUILD)/eco.odb $(BUILD)/eco.spef &: $(BUILD)/eco.sum
+	$(call run_layout,flow/eco.tcl,eco)
+
+$(BUILD)/finish.sum: FORCE | $(BUILD)/eco.odb
+	$(call input_hash,$(BUILD)/eco.odb flow/finish.tcl $(LAYOUT_FILES),$(PNR_VERSION))
 
 $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/finish.sum
 	$(call run_layout,flow/finish.tcl,finish)
@@ -169,8 +187,11 @@ $(REPORTS)/cts_%.txt: $(BUILD)/cts.odb flow/corner.tcl $(KIT_FILES) $(FAST_KIT_F
 $(REPORTS)/route_%.txt: $(BUILD)/route.odb $(BUILD)/route.spef flow/corner.tcl $(KIT_FILES) $(FAST_KIT_FILES)
 	CORNER=$* STAGE=route $(call run_layout,flow/corner.tcl,route_$*)
 
+$(REPORTS)/eco_%.txt: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/corner.tcl $(KIT_FILES) $(FAST_KIT_FILES)
+	CORNER=$* STAGE=eco $(call run_layout,flow/corner.tcl,eco_$*)
+
 # record-file paths and congestion on the routed design
-records: $(BUILD)/route.odb $(BUILD)/route.spef
+records: $(BUILD)/eco.odb $(BUILD)/eco.spef
 	$(call run_layout,scripts/report_records.tcl,records)
 
 # floorplan and scan targets on the placed design

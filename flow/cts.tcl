@@ -41,9 +41,35 @@ proc halve {sinks fanout} {
     concat [halve [lrange $sorted 0 $half-1] $fanout] [halve [lrange $sorted $half end] $fanout]
 }
 
+# sram clock pins
+# The SRAM read needs the macro clock about 0.4 ns ahead of its capture registers. The clock pins are
+# taken off the clock before the tree is built, so that the tree does not balance them, and hung
+# on an early point of the finished tree afterwards.
+set srams [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_master $env(HISTORY_MACRO)]]
+set sram_clock_pins {A_CLK A_BIST_CLK}
+foreach sram $srams {
+    foreach pin $sram_clock_pins {
+        set iterm [$sram findITerm $pin]
+        if {[[$iterm getNet] getName] ne "sample_clk"} {
+            error "[$sram getName]/$pin is not on sample_clk"
+        }
+        $iterm disconnect
+    }
+}
+
+# clock trees
+# The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps the tree from spending
+# skew on data paths, since the port budgets count from the mean register arrival.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+estimate_parasitics -placement
+
 # scan enable tree
 # Placement repair strung the scan enable through some 2,600 buffers and inverter pairs, up to 25 deep.
 # They are taken out and the 15,000 SCE pins get a tree by halving, 8 loads a buffer, as the reset trees do.
+# The tree is built after the clock trees, because the tree builder moves clock gates to their
+# registers: a gate that moved 2 mm after its scan enable leaf was built broke the slew limit.
 set root [$block findNet $env(SCAN_ENABLE)]
 set nets [list [list $root 0]]
 set repeaters {}
@@ -160,30 +186,6 @@ while {1} {
 set_dont_touch [get_nets $tree_nets]
 puts "scan enable: $level levels of buffers"
 
-# sram clock pins
-# The SRAM read needs the macro clock about 0.4 ns ahead of its capture registers. The clock pins are
-# taken off the clock before the tree is built, so that the tree does not balance them, and hung
-# on an early point of the finished tree afterwards.
-set srams [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_master $env(HISTORY_MACRO)]]
-set sram_clock_pins {A_CLK A_BIST_CLK}
-foreach sram $srams {
-    foreach pin $sram_clock_pins {
-        set iterm [$sram findITerm $pin]
-        if {[[$iterm getNet] getName] ne "sample_clk"} {
-            error "[$sram getName]/$pin is not on sample_clk"
-        }
-        $iterm disconnect
-    }
-}
-
-# clock trees
-# The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps the tree from spending
-# skew on data paths, since the port budgets count from the mean register arrival.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
-set ::clock_tree_built 1
-read_sdc $env(SDC)
-estimate_parasitics -placement
-
 # clock arrival at a pin, midway between early and late, at the slow corner
 proc clock_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
@@ -252,14 +254,26 @@ set points [tree_points]
 set sram_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set reach [dbu 800]
 
-# the tree point whose arrival lies nearest a wanted one, within reach of an SRAM's clock pin
+proc loads_of {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# The tree point whose arrival lies nearest a wanted one, within reach of an SRAM's clock pin.
+# A point that already drives eight loads is passed over, since the kit's fanout limit holds there
+# too: a leaf of eight registers with an SRAM buffer on it drove nine (run 009).
 proc nearest_point {points sram wanted} {
     lassign [[$sram findITerm A_CLK] getAvgXY] ok pin_x pin_y
     set best ""
     foreach point $points {
         lassign $point net x y arrival
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance > $::reach} {
+        if {$distance > $::reach || [loads_of $net] >= 8} {
             continue
         }
         set cost [expr {abs($arrival - $wanted) + 0.2 * $distance / $::reach}]
@@ -312,13 +326,14 @@ for {set round 0} {$round < 4} {incr round} {
         if {abs($lead - $lead_target) <= 0.05} {
             continue
         }
+        set input [$buffer findITerm A]
+        set current [$input getNet]
+        $input disconnect
         lassign [nearest_point $points $sram [expr {$arrival + $lead - $lead_target}]] net next
-        if {$next == $arrival} {
+        $input connect $net
+        if {$net eq $current} {
             continue
         }
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect $net
         dict set sram_clocks $name [list $clocks $buffer $next]
         incr moved
     }

@@ -2,9 +2,10 @@ import os
 import re
 import sys
 
-# usage: check_routed.py REPORTS LOGS PENDING
+# usage: check_routed.py REPORTS LOGS PENDING STAGE
 # Fails on a router violation, an antenna violation or negative slack at either corner of the
-# routed design, unless signoff/pending lists it under its key. A missing report fails too.
+# routed design after STAGE (route or eco), unless signoff/pending lists it under its key. A
+# missing report fails too.
 
 
 def read(path):
@@ -21,17 +22,17 @@ def figure(text, pattern, path):
 
 
 def main():
-    reports, logs, pending_path = sys.argv[1:4]
+    reports, logs, pending_path, stage = sys.argv[1:5]
     pending = set(line.split()[0] for line in read(pending_path).splitlines() if line.strip())
     findings = []
 
-    path = os.path.join(reports, "route_timing.txt")
+    path = os.path.join(reports, "%s_timing.txt" % stage)
     violations = figure(read(path), r"^router violations: (\d+)", path)
     if violations > 0:
         findings.append(("routed-drc", "%d router violations" % violations))
 
-    # the last antenna check of the route stage, after repair and detailed routing
-    path = os.path.join(logs, "route.log")
+    # the last antenna check of the stage, after repair and detailed routing
+    path = os.path.join(logs, "%s.log" % stage)
     text = read(path)
     nets = [int(n) for n in re.findall(r"ANT-0002\] Found (\d+) net violations", text)]
     pins = [int(n) for n in re.findall(r"ANT-0001\] Found (\d+) pin violations", text)]
@@ -43,7 +44,7 @@ def main():
         findings.append(("routed-antennas", "%d net and %d pin antenna violations" % (nets, pins)))
 
     for corner in ("slow", "fast"):
-        path = os.path.join(reports, "route_%s.txt" % corner)
+        path = os.path.join(reports, "%s_%s.txt" % (stage, corner))
         text = read(path)
         setup = figure(text, r"^worst slack max (-?[\d.]+)", path)
         hold = figure(text, r"^worst slack min (-?[\d.]+)", path)

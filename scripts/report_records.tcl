@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set ::clock_tree_built 1
-read_db [stage_db route]
+read_db [stage_db eco]
 read_sdc $env(SDC)
 source $env(PLATFORM_DIR)/setRC.tcl
-set spef $env(BUILD)/route.spef
+set spef $env(BUILD)/eco.spef
 if {![file exists $spef]} {
     error "records: no parasitics of the routed design in $spef"
 }

@@ -20,7 +20,7 @@ test-flow: place check-floorplan check-floorplan-rejects scan-shift scan-shift-r
 	$(MAKE) final records slow-corner fast-corner
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) equiv-final
-	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending
+	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending eco
 
 # the whole build to GDS, the project's own checks on the final views, then the sign-off run
 signoff: final final-picture records fast-corner

@@ -2,9 +2,13 @@ include = ["signoff/pcu.limits.toml", "signoff/pcu.power.toml"]
 design = "design.json"
 patience = 3
 
+# The ECO stage has the routed layout's parasitics extracted here (-D layout=route).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/pcu/synth.v"
-def = "build/pcu/final.def"
+def = "build/pcu/$layout.def"
 gds = "build/pcu/final.gds"
 
 [[macro]]
