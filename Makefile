@@ -32,14 +32,16 @@ PIN_ORDER := flow/$(DESIGN).pins
 SCAN_ENABLE := scan_enable
 
 # floorplan
-CORE_WIDTH := 3100
+# The outline is fixed: cells and macros placed in the first full pass fill 62% of this core.
+CORE_WIDTH := 2960
 CORE_MARGIN := 70
 MACRO_CHANNEL := 150
 MACRO_HALO := 6
 COLUMN_CORRIDOR := 80
-RECORD_DENSITY := 0.45
-LANE_DENSITY := 0.60
-ESTIMATOR_DENSITY := 0.62
+RECORD_DENSITY := 0.43
+LANE_DENSITY := 0.65
+ESTIMATOR_DENSITY := 0.68
+PAIR_TEST_DENSITY := 0.70
 PLACE_DENSITY := 0.62
 
 # routing
@@ -47,8 +49,8 @@ ROUTE_THREADS := 8
 ECO_SETUP_MARGIN := 0.05
 
 # floorplan check
-# The record file's fence is sized at 0.45 before timing repair, which adds about a tenth to its
-# cells, so the check holds it to 0.55, still below the lanes' 0.60.
+# The record file's fence is sized at 0.43 before timing repair, which adds about a tenth to its
+# cells, so the check holds it to 0.55, still below the lanes' 0.65.
 UTILIZATION_LIMIT := 0.62
 RECORD_DENSITY_LIMIT := 0.55
 REGION_DENSITY_LIMIT := 0.85
@@ -59,14 +61,14 @@ include tools/scan_shift.mk
 
 export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB DELAY_MACRO HISTORY_MACRO \
     MACRO_LEFS MACRO_SLOW_LIBS FAST_LIB MACRO_FAST_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
-    CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PLACE_DENSITY \
+    CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PAIR_TEST_DENSITY PLACE_DENSITY \
     ROUTE_THREADS ECO_SETUP_MARGIN UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
 
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/setRC.tcl
 LAYOUT_FILES := flow/common.tcl $(SDC) $(KIT_FILES)
 FAST_KIT_FILES := $(FAST_LIB) $(MACRO_FAST_LIBS)
 FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(COLUMN_CORRIDOR) $(RECORD_DENSITY) $(LANE_DENSITY) \
-    $(ESTIMATOR_DENSITY) $(SITE)
+    $(ESTIMATOR_DENSITY) $(PAIR_TEST_DENSITY) $(SITE)
 
 .PHONY: all synth floorplan place picture cts route eco final final-picture fast-corner slow-corner records check-floorplan \
     check-floorplan-rejects clean FORCE

@@ -676,6 +676,31 @@ Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``pcu_clock_gate``, test
 enable on ``scan_enable``) gate the lanes, the estimator contexts, the
 record entries and the AHB registers.
 
+Outline
+=======
+
+The outline is fixed for die cost at 62% utilization of the placed area of
+the first full pass (run 009), which placed 1.922 mm2 of standard cells,
+with scan flip-flops, clock trees, repair and hold cells, beside 0.660 mm2
+of SRAMs. That asks for a core of 2.582 / 0.62 = 4.165 mm2. The die is a
+2:1 rectangle with its long edge south and a 70 um margin round the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width x height (um)
+     - Area (mm2)
+   * - Die
+     - 3,100 x 1,550
+     - 4.805
+   * - Core
+     - 2,959.68 x 1,406.16
+     - 4.162
+
+The core edges lie on the site and row grid (0.48 um and 3.78 um), which
+takes the core 0.1% below the area asked for.
+
 Limits of the design
 ====================
 

@@ -93,8 +93,8 @@ proc make_fence {name boxes insts} {
         $name [llength $insts] [cell_area $insts] [box_area $boxes]]
 }
 
-# estimator
-# The estimator fills the width between the delay-line columns under the history macro's channel,
+# estimator and pair test
+# The estimator fills the width between the delay-line columns under the pair test's band,
 # and is as deep as its own density needs. Unfenced, it spread into the delay-line channels and
 # overflowed the routes beside the east column. A corridor is kept free beside each column, since
 # every net out of a delay-line channel turns into the core there.
@@ -102,22 +102,29 @@ set corridor $env(COLUMN_CORRIDOR)
 set estimator [instances_named {^u_estimator\.}]
 set estimator_left [expr {$core_left + $column_width + $env(MACRO_HALO) + $corridor}]
 set estimator_right [expr {$core_right - $column_width - $env(MACRO_HALO) - $corridor}]
-set estimator_top [expr {$core_top - $history_height - $channel - $gap}]
+
+# The pair test takes the band below the history macro, as wide as the estimator, and holds the
+# macro's capture and hold cells with it. Unfenced, it drifted into the corridor beside the west
+# column. The band is the macro's channel, or deeper where the pair test's own density needs it.
+set pair_test [instances_named {^u_pair_test\.}]
+set pair_test_top [expr {$core_top - $history_height - $env(MACRO_HALO)}]
+set pair_test_cells [lmap inst $pair_test { expr {[[$inst getMaster] isBlock] ? [continue] : $inst} }]
+set pair_test_depth [expr {[cell_area $pair_test_cells] / $env(PAIR_TEST_DENSITY) / ($estimator_right - $estimator_left)}]
+set pair_test_depth [expr {max($channel - $env(MACRO_HALO), ceil($pair_test_depth / 0.42) * 0.42)}]
+set pair_test_bottom [expr {$pair_test_top - $pair_test_depth}]
+make_fence pair_test [list [list $estimator_left $pair_test_bottom $estimator_right $pair_test_top]] $pair_test
+
+set estimator_top [expr {$pair_test_bottom - $gap}]
 set estimator_depth [expr {[cell_area $estimator] / $env(ESTIMATOR_DENSITY) / ($estimator_right - $estimator_left)}]
 set estimator_bottom [expr {$estimator_top - ceil($estimator_depth / 0.42) * 0.42}]
 make_fence estimator [list [list $estimator_left $estimator_bottom $estimator_right $estimator_top]] $estimator
 
-# The pair test takes the band of the history macro's channel, as wide as the estimator, and holds
-# the macro's capture and hold cells with it. Unfenced, it drifted into the corridor beside the west
-# column.
-set pair_test [instances_named {^u_pair_test\.}]
-make_fence pair_test [list [list $estimator_left [expr {$estimator_top + $gap}] $estimator_right \
-    [expr {$core_top - $history_height - $env(MACRO_HALO)}]]] $pair_test
-
 # record file and lanes
 # The band along the south edge is kept for the port logic. The record file takes a column at the
-# middle between that band and the estimator, with the lanes on either side.
-set south_band 220.0
+# middle between that band and the estimator, with the lanes on either side. The port logic ran at a
+# density of 0.36 in a band of 220 um on the trial core (run 007); on the fixed outline the lanes
+# need that height, and 120 um holds the port logic.
+set south_band 120.0
 set lane_bottom [expr {$core_bottom + $south_band}]
 set lane_top [expr {$estimator_bottom - $gap}]
 set lane_height [expr {$lane_top - $lane_bottom}]
