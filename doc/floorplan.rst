@@ -10,12 +10,12 @@ the replica sum is subtracted near the record file at the centre.
 Outline
 =======
 
-The die is a 2:1 rectangle with its long edge south. The core of
-3,100 x 1,480 um lies inside a 70 um margin (die 3,240 x 1,620 um). The
-margin carries the BIST nets and the trees that run beside each SRAM column
-to the die edge, which overflowed global routing with a 10 um margin
-(run 006). The outline is fixed at RTL freeze from the placed area of the
-first full pass, at 62% utilization (design review finding R4).
+The die is a 2:1 rectangle of 3,100 x 1,550 um with its long edge south.
+The core of 2,959.68 x 1,406.16 um (4.162 mm2) lies inside a 70 um margin,
+which carries the BIST nets and the trees that run beside each SRAM column
+to the die edge. A 10 um margin overflowed global routing (run 006). The
+outline is fixed at 62% utilization of the placed area of the first full
+pass (design review finding R4):
 
 .. list-table::
    :header-rows: 1
@@ -29,17 +29,18 @@ first full pass, at 62% utilization (design review finding R4).
    * - History SRAM, 784.48 x 118.78 um
      - 0.093
      - SRAM datasheet
-   * - Standard cells after the clock tree, scan flip-flops, reset and
-       clock trees and hold cells in
-     - 1.855
-     - run 007
+   * - Standard cells after routing, scan flip-flops, reset and clock
+       trees, repair and hold cells in
+     - 1.922
+     - run 009
    * - Total
-     - 2.58
+     - 2.582
      - 
 
-At 62% this asks for a core of 2.58 / 0.62 = 4.16 mm2, a 2:1 core of
-about 2,885 x 1,443 um. The trial core of 4.59 mm2 runs at 56%. The
-outline is not fixed yet, because the first full pass has not routed.
+At 62% this asks for a core of 4.165 mm2, and a 2:1 die whose core keeps
+the 70 um margin is then 3,100 x 1,550 um. The first pass on this outline
+(run 010) placed 1.944 mm2 of standard cells, 62.6% of the core with the
+SRAMs.
 
 Macros
 ======
@@ -66,32 +67,32 @@ Regions
    * - Region
      - Cells
      - Target density
-     - Placed density (run 007)
+     - Placed density (run 010)
    * - Record file, a fence at the centre
      - ``u_records`` and the lanes' record read multiplexers
-     - 0.45
-     - 0.50
+     - 0.43
+     - 0.48
    * - West lanes, a fence west of the record file
      - ``g_lane[0..2]``
-     - 0.60
-     - 0.62
+     - 0.65
+     - 0.67
    * - East lanes, a fence east of the record file
      - ``g_lane[3..6]``
-     - 0.60
-     - 0.66
+     - 0.65
+     - 0.67
    * - Estimator, a fence across the width between the corridors, under
-       the history SRAM's channel band
+       the pair test's band
      - ``u_estimator``
-     - 0.62
-     - 0.64
+     - 0.68
+     - 0.70
    * - Pair test, a fence in the history SRAM's channel band
      - ``u_pair_test``
-     - 
-     - 
+     - 0.70, or the channel's depth
+     - 0.34
    * - Rest of the core
      - everything else
      - 0.62 (placer target)
-     - 0.36
+     - 0.45
 
 The record file's read multiplexers load every record bit once a port, so
 its region is kept at a lower density. Synthesis names the lanes' record
@@ -104,8 +105,12 @@ its target.
 The estimator is 35,412 cells (0.50 mm2), far more than a band under the
 history SRAM can hold, so its fence spans the width between the corridors
 below the history SRAM's channel, with the record file and the lanes
-between it and the band along the south edge. That band holds the input
-stage, the output stage and the AHB slave over their pins.
+between it and the band along the south edge. That band, 120 um deep,
+holds the output stage and the AHB slave over their pins. The input stage
+and the detector front end take the channels of the west SRAM column and
+the area under it. On the fixed outline the lanes run at 0.65 and the
+estimator at 0.68, and the south band is 120 um instead of the 220 um of
+the trial core, because the lanes needed that height.
 
 Pins
 ====
@@ -129,18 +134,21 @@ straps. TopMetal2 is left to the chip.
 Congestion
 ==========
 
-.. image:: images/congestion_run005.png
+.. image:: images/congestion_run010.png
    :width: 600
-   :alt: global-route overflow of run 005
+   :alt: global-route overflow of run 010
 
-The map shows the overflowing global-route cells of run 005 (2,633 tracks,
-none over the record file), drawn by scripts/congestion_map.py from the
-place stage's congestion report and DEF: macros blue, overflow from yellow
-(one track) to red (14 tracks). The overflow sits at the inner side of the
-east SRAM column, where the unfenced estimator was placed, in the west
-column's channels, and in the 10 um strip between each column and the die
-edge, which carries the BIST nets and the trees that reach each SRAM
-channel.
+The map shows the overflowing global-route cells of run 010 after the route
+stage's repair, drawn by scripts/congestion_map.py from the congestion
+report and the routed DEF: macros blue, overflow from yellow (one track) to
+red (five tracks). The global router ends 146 tracks over its adjusted
+capacity, on 134 gcell edges, and none over the record file. They sit at
+the inner corners of the SRAMs and at the mouths of the east column's
+channels, where the delay-line read data, the BIST data and the estimator's
+nets turn into the core, and every such edge still has free tracks beyond
+the layer adjustments. The detailed router finished with no violation. On
+the trial core, run 005 had 2,633 tracks over at the east column and in
+the 10 um strip between each column and the die edge.
 
 Routing
 =======
@@ -148,6 +156,13 @@ Routing
 Signals route on Metal2 to Metal5. Placement and the clock stage reduce the
 capacity of Metal2 by 0.5, Metal3 by 0.3 and Metal4 and Metal5 by 0.15,
 which run 004 chose against the congestion map.
+
+After detailed routing an ECO stage repairs setup to 0.05 ns and hold to
+0.03 ns on the parasitics that sign-off extracts from the routed layout.
+The flow's own extraction gave long nets about half that resistance, and a
+path with 0.09 ns of slack in the flow missed by 0.365 ns at sign-off. The
+ECO moves no cell that it does not change and reroutes only the nets that
+it touches.
 
 Clocking
 ========
@@ -160,8 +175,15 @@ about 0.4 ns ahead of their capture and launch registers at the slow corner
 (design review finding R3). At zero skew the SRAM read misses by 0.088 ns
 in run 005 (5.633 ns from ``A_CLK`` to ``A_DOUT`` with 5% derate and
 0.366 ns of setup), and the early clock also serves the SRAM input hold.
+Each SRAM gets a buffer under its clock pins, fed from the point of the
+tree whose arrival gives the lead, and only from a point that drives fewer
+than eight loads. In run 010 the leads were 0.28 to 0.64 ns, the SRAM read
+slack +0.079 ns or more and the SRAM input hold slack +0.057 ns or more, on
+placement parasitics at the worse of the two corners.
 
 Clock gates (``sg13g2_slgcp_1``) gate the lanes, the estimator's engines and
 contexts, the record entries and the AHB registers. Each synchronized reset
 is distributed by a buffer tree built by location after global placement,
-with no buffer driving more than eight loads.
+with no buffer driving more than eight loads. ``scan_enable`` gets such a
+tree after the clock trees are built, because the tree builder moves clock
+gates to their registers.

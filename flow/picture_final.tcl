@@ -5,7 +5,8 @@ foreach lef $env(MACRO_LEFS) {
 }
 read_def $env(BUILD)/final.def
 
-# cells, macros and signal wires, without fill, rows, supplies or names
+# cells coloured by unit as in the placed picture, with the signal wires, without fill, rows,
+# supplies or names
 proc draw {} {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
@@ -15,6 +16,23 @@ proc draw {} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Regions" visible true
+    set highlight 0
+    foreach patterns {
+        {u_records.*}
+        {g_lane*}
+        {u_estimator.*}
+        {u_front.* u_input.*}
+        {u_delay_line.* u_bist.*}
+        {u_pair_test.*}
+        {u_sum.* u_output.*}
+        {u_ahb.* u_report_fifo.* u_record_read.*}
+    } {
+        foreach pattern $patterns {
+            select -type Inst -name $pattern -highlight $highlight
+        }
+        incr highlight
+    }
+    gui::clear_selections
     save_image -width 1200 $::env(BUILD)/final.png
 }
 

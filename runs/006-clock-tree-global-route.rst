@@ -51,9 +51,9 @@ to 0.453 ns (design review R3). SRAM read slack at slow was +0.149 to
 repaired at the slow corner only, and the fast corner's worst hold was
 +0.007 ns at a scan input of the estimator::
 
-  [INFO CTS-0901]  Latency 1979.3 - 2141.1 ps, skew 161.8 ps
+  sample_clk tree: latency 1979.3 to 2141.1 ps, skew 161.8 ps
   u_delay_line.u_bank_4.u_macro   lead 0.335  read slack 0.149
-  [INFO RSZ-0032] Inserted 574 hold buffers.
+  hold repair: 574 hold buffers
 
 Global route stopped on overflow, and no detailed route ran::
 

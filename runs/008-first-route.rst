@@ -39,10 +39,10 @@ changed.
 
 ::
 
-  [INFO GRT-9010] 42 gcell edges exceed the adjusted capacity by 42 tracks; all have free tracks.
-  [INFO DRT-0199]   Number of violations = 0.
+  global route after repair: 42 gcell edges over the adjusted capacity by 42 tracks, all with free tracks
+  detailed route: 0 violations
   router violations: 0
-  [INFO ANT-0002] Found 0 net violations.
+  antenna check: 0 net violations
 
 The route stage now leaves cells over by one or two tracks, away from the
 record file, to the detailed router, and still stops on any overflow over
