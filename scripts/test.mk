@@ -23,10 +23,14 @@ test-flow: place check-floorplan check-floorplan-rejects scan-shift scan-shift-r
 	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending eco
 
 # the whole build to GDS, the project's own checks on the final views, then the sign-off run
-signoff: final final-picture records fast-corner
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
+signoff: final final-picture records slow-corner fast-corner
+	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending eco
 	$(MAKE) scan-shift scan-shift-rejects SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) equiv-final xcheck
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pcu
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcu
 
 # feed points of the IR-drop check, where the chip's TopMetal2 straps cross the block's pins
 feed-points: $(BUILD)/final.def
