@@ -100,3 +100,14 @@ overflow in tracks, total and over the record file's region.
      - 0 (DRC and LVS clean)
      - 1.922
      - 009-first-signoff.rst
+   * - 010
+     - the fixed outline to GDS with the ECO stage, and a sign-off run
+       (FAIL: clock slew at 63 register clock pins; the other misses were
+       stale pending rows)
+     - +0.006 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 146 / 0 (after the route stage's repair)
+     - 0 (DRC and LVS clean)
+     - 1.944
+     - 010-fixed-outline.rst
