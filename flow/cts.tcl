@@ -60,11 +60,6 @@ foreach sram $srams {
 # clock trees
 # The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps the tree from spending
 # skew on data paths, since the port budgets count from the mean register arrival.
-# Cells that the fences take in are legalized before the trees are built: a register that joined
-# the estimator's fence after the tree was moved 465 um from its leaf buffer, and the clock pins on
-# that leaf reached 225 ps at sign-off's typical corner against 150 (run 010).
-settle_fences
-detailed_placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 set ::clock_tree_built 1
 read_sdc $env(SDC)
