@@ -56,7 +56,9 @@ the testbench runs (``+test=NAME``) and run names are records in runs/.
      - high
      - The outline is fixed at RTL freeze from the placed area of the first
        full pass at 62%. Floorplans start at about 3,100 x 1,550 um.
-     - first full pass (not yet run; run 007 stops at global route)
+     - run 009 placed 2.582 mm2, so the outline is fixed at a die of
+       3,100 x 1,550 um with a core of 4.162 mm2; run 010 places 62.6% of
+       it
    * - R5
      - The strip between the SRAM columns holds about 2.0 mm2 of placed
        logic in 2.18 mm2 (93%) while the bands under the columns stay

@@ -149,12 +149,13 @@ Known weaknesses
   signoff/pending lists it.
 - The race between a reset of one domain and a capture in progress in the
   other (design review S2) cannot be shown in a zero-delay simulation. The
-  structure is checked by sign-off's crossings check, which has not run
-  yet.
+  structure is checked by sign-off's crossings check, which passed on the
+  routed layouts of runs 009 and 010.
 - Record reads over AHB check the static fields only. Phase, position and
   the active bit depend on the capture cycle and are not checked.
-- On the routed layout of run 008 the sign-off gate-level simulation
-  passed every run on the synthesized and the final netlist, sign-off's
-  equivalence check passed, the final netlist was proved equal to the RTL
-  with scan held off, and the scan shift passed on all 16 chains of the
-  final netlist (run 009).
+- On the routed layout of run 010, on the fixed outline, the sign-off
+  gate-level simulation passed every run on the synthesized and the final
+  netlist, sign-off's equivalence check passed, the final netlist was
+  proved equal to the RTL with scan held off, and the scan shift passed on
+  all 16 chains of the final netlist. Runs 008 and 009 had the same
+  results on the trial core.

@@ -111,3 +111,14 @@ overflow in tracks, total and over the record file's region.
      - 0 (DRC and LVS clean)
      - 1.944
      - 010-fixed-outline.rst
+   * - 011
+     - fence members legalized before the clock tree, ``make signoff``
+       from a clean checkout (stopped at the routed check: SRAM read of
+       bank 1)
+     - -0.214 (sign-off's parasitics, before the ECO)
+     - -5.8
+     - -0.022
+     - 108 / 0
+     - 0
+     - 
+     - 011-fence-before-tree.rst
