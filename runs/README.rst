@@ -122,3 +122,13 @@ overflow in tracks, total and over the record file's region.
      - 0
      - 
      - 011-fence-before-tree.rst
+   * - 012
+     - ``make signoff`` from a clean checkout, run 010's layout bit for bit
+       (SIGNOFF OPEN: clock slew, listed)
+     - +0.006 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 146 / 0
+     - 0 (DRC and LVS clean)
+     - 1.944
+     - 012-make-signoff.rst
