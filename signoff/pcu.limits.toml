@@ -77,3 +77,11 @@ max = 4160
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "bench_overlapping_pulses_per_channel"
+min = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 4805000
