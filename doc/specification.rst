@@ -644,7 +644,7 @@ and reaches the selected SRAM's BIST pins (``A_BIST_*``) for edge ``E + 2``.
 The read data of every SRAM is captured beside the macro at edge ``E + 3``
 and the selected one is driven on ``bist_dout`` by edge ``E + 4``. Commands
 may follow each other in every cycle. A command is carried out only if
-``bist_enable`` is still sampled high at edge ``E + 1``, so when it is
+``bist_enable`` is sampled high at edges ``E`` and ``E + 1``, so when it is
 sampled low at edge ``X`` the commands captured at ``X - 1`` and ``X`` are
 dropped. Reads already carried out still reach ``bist_dout``.
 
