@@ -162,7 +162,7 @@ All BIST ports are synchronous to ``sample_clk``.
    * - ``bist_dout``
      - out
      - 64
-     - read data of the selected SRAM, driven by the fourth edge after the
+     - read data of the selected SRAM, driven by the third edge after the
        command is captured
 
 Scan

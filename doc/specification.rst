@@ -639,20 +639,11 @@ An assertion in the SRAM wrapper checks this.
 Test: while ``bist_ready`` is high, a command on ``bist_select``,
 ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and
 ``bist_mask`` is captured by the boundary registers at rising edge ``E``,
-passes a second register stage beside each SRAM column at edge ``E + 1``,
-and reaches the selected SRAM's BIST pins (``A_BIST_*``) for edge ``E + 2``.
-The read data of every SRAM is captured beside the macro at edge ``E + 3``
-and the selected one is driven on ``bist_dout`` by edge ``E + 4``. Commands
-may follow each other in every cycle. A command is carried out only if
-``bist_enable`` is sampled high at edges ``E`` and ``E + 1``, so when it is
-sampled low at edge ``X`` the commands captured at ``X - 1`` and ``X`` are
-dropped. Reads already carried out still reach ``bist_dout``.
-
-The column stage is needed because the boundary registers lie on the west
-edge and the farthest SRAM pins about 2.5 mm away, which left the write data
-into bank 4 with no margin in one cycle. The SRAM's clock-to-output of
-5.33 ns at the slow corner leaves no room for the nine-way selection in the
-cycle of the read. ``bist_select`` values 0 to 7 are the delay-line SRAMs
+reaches the selected SRAM's BIST pins (``A_BIST_*``) for edge ``E + 1``.
+The read data of every SRAM is captured beside the macro at edge ``E + 2``
+and the selected one is driven on ``bist_dout`` by edge ``E + 3``. The
+SRAM's clock-to-output of 5.33 ns at the slow corner leaves no room for the
+nine-way selection in the cycle of the read. ``bist_select`` values 0 to 7 are the delay-line SRAMs
 ``u_delay_line.u_bank_K`` and 8 is the history SRAM. Other values select
 none. The 48-bit SRAMs use the low 48 bits of data and mask, and their read
 data is zero-extended. ``A_BIST_CLK`` is ``sample_clk``.

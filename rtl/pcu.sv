@@ -99,49 +99,39 @@ module pcu #(
   logic                  func_hold;
   logic                  sram_bist_en;
   logic [8:0]            sram_bist_men;
-  logic [1:0]            delay_bist_wen;
-  logic [1:0]            delay_bist_ren;
-  logic [1:0][7:0]       delay_bist_addr;
-  logic [1:0][47:0]      delay_bist_din;
-  logic [1:0][47:0]      delay_bist_bm;
-  logic                  history_bist_wen;
-  logic                  history_bist_ren;
-  logic [7:0]            history_bist_addr;
-  logic [63:0]           history_bist_din;
-  logic [63:0]           history_bist_bm;
+  logic                  sram_bist_wen;
+  logic                  sram_bist_ren;
+  logic [7:0]            sram_bist_addr;
+  logic [63:0]           sram_bist_din;
+  logic [63:0]           sram_bist_bm;
   logic [7:0][47:0]      bank_dout;
   logic [63:0]           history_dout;
 
   pcu_bist u_bist (
-    .clk               (sample_clk),
-    .rst_n             (rst_n),
-    .scan_enable       (scan_enable),
-    .bist_enable       (bist_enable),
-    .bist_select       (bist_select),
-    .bist_men          (bist_men),
-    .bist_wen          (bist_wen),
-    .bist_ren          (bist_ren),
-    .bist_addr         (bist_addr),
-    .bist_din          (bist_din),
-    .bist_mask         (bist_mask),
-    .bist_dout         (bist_dout),
-    .bist_ready        (bist_ready),
-    .sram_bist_en      (sram_bist_en),
-    .sram_bist_men     (sram_bist_men),
-    .delay_bist_wen    (delay_bist_wen),
-    .delay_bist_ren    (delay_bist_ren),
-    .delay_bist_addr   (delay_bist_addr),
-    .delay_bist_din    (delay_bist_din),
-    .delay_bist_bm     (delay_bist_bm),
-    .history_bist_wen  (history_bist_wen),
-    .history_bist_ren  (history_bist_ren),
-    .history_bist_addr (history_bist_addr),
-    .history_bist_din  (history_bist_din),
-    .history_bist_bm   (history_bist_bm),
-    .func_hold         (func_hold),
-    .path_clear        (path_clear),
-    .bank_dout         (bank_dout),
-    .history_dout      (history_dout)
+    .clk            (sample_clk),
+    .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
+    .bist_enable    (bist_enable),
+    .bist_select    (bist_select),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_din       (bist_din),
+    .bist_mask      (bist_mask),
+    .bist_dout      (bist_dout),
+    .bist_ready     (bist_ready),
+    .sram_bist_en   (sram_bist_en),
+    .sram_bist_men  (sram_bist_men),
+    .sram_bist_wen  (sram_bist_wen),
+    .sram_bist_ren  (sram_bist_ren),
+    .sram_bist_addr (sram_bist_addr),
+    .sram_bist_din  (sram_bist_din),
+    .sram_bist_bm   (sram_bist_bm),
+    .func_hold      (func_hold),
+    .path_clear     (path_clear),
+    .bank_dout      (bank_dout),
+    .history_dout   (history_dout)
   );
 
   // configuration
@@ -217,11 +207,11 @@ module pcu #(
     .func_hold         (func_hold),
     .bist_en           (sram_bist_en),
     .bist_men          (sram_bist_men[7:0]),
-    .bist_wen          (delay_bist_wen),
-    .bist_ren          (delay_bist_ren),
-    .bist_addr         (delay_bist_addr),
-    .bist_din          (delay_bist_din),
-    .bist_bm           (delay_bist_bm),
+    .bist_wen          (sram_bist_wen),
+    .bist_ren          (sram_bist_ren),
+    .bist_addr         (sram_bist_addr),
+    .bist_din          (sram_bist_din[47:0]),
+    .bist_bm           (sram_bist_bm[47:0]),
     .bank_dout         (bank_dout)
   );
 
@@ -293,11 +283,11 @@ module pcu #(
     .func_hold     (func_hold),
     .bist_en       (sram_bist_en),
     .bist_men      (sram_bist_men[8]),
-    .bist_wen      (history_bist_wen),
-    .bist_ren      (history_bist_ren),
-    .bist_addr     (history_bist_addr),
-    .bist_din      (history_bist_din),
-    .bist_bm       (history_bist_bm),
+    .bist_wen      (sram_bist_wen),
+    .bist_ren      (sram_bist_ren),
+    .bist_addr     (sram_bist_addr),
+    .bist_din      (sram_bist_din),
+    .bist_bm       (sram_bist_bm),
     .history_dout  (history_dout)
   );
 

@@ -26,11 +26,11 @@ module pcu_delay_line (
   input  logic             func_hold,
   input  logic             bist_en,
   input  logic [7:0]       bist_men,
-  input  logic [1:0]       bist_wen,
-  input  logic [1:0]       bist_ren,
-  input  logic [1:0][7:0]  bist_addr,
-  input  logic [1:0][47:0] bist_din,
-  input  logic [1:0][47:0] bist_bm,
+  input  logic             bist_wen,
+  input  logic             bist_ren,
+  input  logic [7:0]       bist_addr,
+  input  logic [47:0]      bist_din,
+  input  logic [47:0]      bist_bm,
   output logic [7:0][47:0] bank_dout
 );
 
@@ -265,11 +265,11 @@ module pcu_delay_line (
     .dout      (bank_dout[0]),
     .bist_en   (bist_en),
     .bist_men  (bist_men[0]),
-    .bist_wen  (bist_wen[0]),
-    .bist_ren  (bist_ren[0]),
-    .bist_addr (bist_addr[0]),
-    .bist_din  (bist_din[0]),
-    .bist_bm   (bist_bm[0])
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
   );
 
   pcu_sram_256x48 u_bank_1 (
@@ -282,11 +282,11 @@ module pcu_delay_line (
     .dout      (bank_dout[1]),
     .bist_en   (bist_en),
     .bist_men  (bist_men[1]),
-    .bist_wen  (bist_wen[0]),
-    .bist_ren  (bist_ren[0]),
-    .bist_addr (bist_addr[0]),
-    .bist_din  (bist_din[0]),
-    .bist_bm   (bist_bm[0])
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
   );
 
   pcu_sram_256x48 u_bank_2 (
@@ -299,11 +299,11 @@ module pcu_delay_line (
     .dout      (bank_dout[2]),
     .bist_en   (bist_en),
     .bist_men  (bist_men[2]),
-    .bist_wen  (bist_wen[0]),
-    .bist_ren  (bist_ren[0]),
-    .bist_addr (bist_addr[0]),
-    .bist_din  (bist_din[0]),
-    .bist_bm   (bist_bm[0])
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
   );
 
   pcu_sram_256x48 u_bank_3 (
@@ -316,11 +316,11 @@ module pcu_delay_line (
     .dout      (bank_dout[3]),
     .bist_en   (bist_en),
     .bist_men  (bist_men[3]),
-    .bist_wen  (bist_wen[0]),
-    .bist_ren  (bist_ren[0]),
-    .bist_addr (bist_addr[0]),
-    .bist_din  (bist_din[0]),
-    .bist_bm   (bist_bm[0])
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
   );
 
   pcu_sram_256x48 u_bank_4 (
@@ -333,11 +333,11 @@ module pcu_delay_line (
     .dout      (bank_dout[4]),
     .bist_en   (bist_en),
     .bist_men  (bist_men[4]),
-    .bist_wen  (bist_wen[1]),
-    .bist_ren  (bist_ren[1]),
-    .bist_addr (bist_addr[1]),
-    .bist_din  (bist_din[1]),
-    .bist_bm   (bist_bm[1])
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
   );
 
   pcu_sram_256x48 u_bank_5 (
@@ -350,11 +350,11 @@ module pcu_delay_line (
     .dout      (bank_dout[5]),
     .bist_en   (bist_en),
     .bist_men  (bist_men[5]),
-    .bist_wen  (bist_wen[1]),
-    .bist_ren  (bist_ren[1]),
-    .bist_addr (bist_addr[1]),
-    .bist_din  (bist_din[1]),
-    .bist_bm   (bist_bm[1])
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
   );
 
   pcu_sram_256x48 u_bank_6 (
@@ -367,11 +367,11 @@ module pcu_delay_line (
     .dout      (bank_dout[6]),
     .bist_en   (bist_en),
     .bist_men  (bist_men[6]),
-    .bist_wen  (bist_wen[1]),
-    .bist_ren  (bist_ren[1]),
-    .bist_addr (bist_addr[1]),
-    .bist_din  (bist_din[1]),
-    .bist_bm   (bist_bm[1])
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
   );
 
   pcu_sram_256x48 u_bank_7 (
@@ -384,11 +384,11 @@ module pcu_delay_line (
     .dout      (bank_dout[7]),
     .bist_en   (bist_en),
     .bist_men  (bist_men[7]),
-    .bist_wen  (bist_wen[1]),
-    .bist_ren  (bist_ren[1]),
-    .bist_addr (bist_addr[1]),
-    .bist_din  (bist_din[1]),
-    .bist_bm   (bist_bm[1])
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
   );
 
   // read capture, nothing between the macro output and this register
