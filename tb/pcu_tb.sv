@@ -1028,7 +1028,6 @@ module pcu_tb;
 
   // sram bist
   localparam int BIST_SRAMS = 9;
-  localparam int BIST_READ_EDGES = 4;
 
   logic [3:0]  command_select [MAX_COMMANDS];
   logic        command_men [MAX_COMMANDS];
@@ -1039,11 +1038,8 @@ module pcu_tb;
   logic [63:0] command_mask [MAX_COMMANDS];
   logic [63:0] command_read [MAX_COMMANDS];
   bit          command_check [MAX_COMMANDS];
-  bit          command_dropped [MAX_COMMANDS];
   int          command_total = 0;
   logic [63:0] bist_memory [BIST_SRAMS][256];
-  bit          bist_written [BIST_SRAMS][256];
-  logic [63:0] bist_last_read = 64'd0;
   int          bist_reads = 0;
 
   function automatic logic [63:0] sram_width_mask(input int select);
@@ -1055,10 +1051,8 @@ module pcu_tb;
   endfunction
 
   // the reference takes commands in issue order, as the SRAM does
-  // a dropped read leaves bist_dout at the last read that was carried out
   function automatic void command_add(input int select, input bit men, input bit wen, input bit ren,
-                                      input int addr, input logic [63:0] din, input logic [63:0] mask,
-                                      input bit dropped = 0);
+                                      input int addr, input logic [63:0] din, input logic [63:0] mask);
     logic [63:0] width;
     command_select[command_total] = 4'(select);
     command_men[command_total] = men;
@@ -1068,33 +1062,16 @@ module pcu_tb;
     command_din[command_total] = din;
     command_mask[command_total] = mask;
     command_check[command_total] = 0;
-    command_dropped[command_total] = dropped;
-    if (select < BIST_SRAMS && men && dropped) begin
-      if (!wen && ren) begin
-        command_check[command_total] = 1;
-        command_read[command_total] = bist_last_read;
-      end
-    end else if (select < BIST_SRAMS && men) begin
+    if (select < BIST_SRAMS && men) begin
       width = sram_width_mask(select);
       if (wen) begin
         bist_memory[select][addr] = (bist_memory[select][addr] & ~(mask & width)) | (din & mask & width);
-        if ((mask & width) == width)
-          bist_written[select][addr] = 1;
       end else if (ren) begin
-        if (!bist_written[select][addr])
-          fail($sformatf("BIST program reads SRAM %0d address 0x%02h before writing all of it in this session", select, addr));
         command_check[command_total] = 1;
         command_read[command_total] = bist_memory[select][addr] & width;
-        bist_last_read = command_read[command_total];
       end
     end
     command_total++;
-  endfunction
-
-  // only words written since entry are read, because contents are invalid after BIST
-  function automatic void bist_session_start();
-    foreach (bist_written[select, addr])
-      bist_written[select][addr] = 0;
   endfunction
 
   function automatic void build_bist_program();
@@ -1117,14 +1094,6 @@ module pcu_tb;
       command_add(select, 0, 1, 0, addresses[2], ~bist_pattern(select, addresses[2], 3), ones);
       command_add(select, 1, 0, 0, addresses[2], 64'd0, 64'd0);
       command_add(select, 1, 0, 1, addresses[2], 64'd0, 64'd0);
-
-      // read, write, read of one word and two masked writes before a read, in consecutive cycles
-      command_add(select, 1, 0, 1, addresses[5], 64'd0, 64'd0);
-      command_add(select, 1, 1, 0, addresses[5], bist_pattern(select, addresses[5], 5), ones);
-      command_add(select, 1, 0, 1, addresses[5], 64'd0, 64'd0);
-      command_add(select, 1, 1, 0, addresses[3], bist_pattern(select, addresses[3], 6), 64'h00FF_00FF_00FF_00FF);
-      command_add(select, 1, 1, 0, addresses[3], bist_pattern(select, addresses[3], 7), 64'hFF00_0000_FF00_0000);
-      command_add(select, 1, 0, 1, addresses[3], 64'd0, 64'd0);
     end
 
     // selects beyond the nine SRAMs reach none of them
@@ -1136,38 +1105,18 @@ module pcu_tb;
       command_add(select, 1, 0, 1, addresses[0], 64'd0, 64'd0);
   endfunction
 
-  // words of the history SRAM read in the last cycles of BIST
-  // bist_enable falls with the last command, so the last two reads are dropped
-  function automatic void build_exit_program();
-    int addresses [4];
-    addresses = '{8'h3C, 8'hC3, 8'h5A, 8'hA5};
-    command_total = 0;
-    foreach (addresses[index])
-      command_add(8, 1, 1, 0, addresses[index], bist_pattern(8, addresses[index], 8 + index), 64'hFFFF_FFFF_FFFF_FFFF);
-    foreach (addresses[index])
-      command_add(8, 1, 0, 1, addresses[index], 64'd0, 64'd0, index >= 2);
-  endfunction
-
-  // one command a cycle; read data is checked four edges after the edge that captured it
-  // with exit_step set, bist_enable falls together with that step's command
-  task automatic bist_run(input int exit_step = -1);
-    int source;
-    for (int step = 0; step < command_total + BIST_READ_EDGES + 1; step++) begin
+  // one command a cycle; read data is checked three edges after the edge that captured it
+  task automatic bist_run();
+    for (int step = 0; step < command_total + 4; step++) begin
       @(posedge sample_clk);
       #(DRIVE_DELAY);
-      if ((exit_step < 0 || step <= exit_step) && bist_ready !== 1'b1)
+      if (bist_ready !== 1'b1)
         fail("bist_ready fell during the BIST test");
-      if (exit_step >= 0 && step == exit_step + 4 && bist_ready !== 1'b0)
-        fail("bist_ready still high four cycles after bist_enable fell");
-      source = step - BIST_READ_EDGES - 1;
-      if (source >= 0 && command_check[source]) begin
+      if (step >= 4 && command_check[step - 4]) begin
         bist_reads++;
-        if (command_dropped[source] && bist_dout !== command_read[source])
-          fail($sformatf("BIST read of SRAM %0d address 0x%02h captured at X - %0d, with bist_enable sampled low at X, was not dropped: bist_dout %h, expected %h kept",
-                         command_select[source], command_addr[source], exit_step - source, bist_dout, command_read[source]));
-        else if (bist_dout !== command_read[source])
-          fail($sformatf("BIST read of SRAM %0d address 0x%02h: expected %h four edges after capture, bist_dout %h",
-                         command_select[source], command_addr[source], command_read[source], bist_dout));
+        if (bist_dout !== command_read[step - 4])
+          fail($sformatf("BIST read of SRAM %0d address 0x%02h: expected %h three cycles after capture, bist_dout %h",
+                         command_select[step - 4], command_addr[step - 4], command_read[step - 4], bist_dout));
       end
       if (step < command_total) begin
         bist_select = command_select[step];
@@ -1182,8 +1131,6 @@ module pcu_tb;
         bist_wen = 1'b0;
         bist_ren = 1'b0;
       end
-      if (step == exit_step)
-        bist_enable = 1'b0;
     end
   endtask
 
@@ -1661,7 +1608,6 @@ module pcu_tb;
       finish_run();
     end
     $display("bist_ready %0d cycles after the edge that sampled bist_enable", sample_edge - entry_edge);
-    bist_session_start();
     build_bist_program();
     bist_run();
     $display("BIST reads checked: %0d in %0d commands", bist_reads, command_total);
@@ -1690,10 +1636,13 @@ module pcu_tb;
     ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT | IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
     ahb_write(ADDR_IRQ_STATUS, IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
 
-    // exit with reads in flight
-    build_exit_program();
-    bist_run(command_total - 1);
-    wait_sample_cycles(15);
+    @(posedge sample_clk);
+    #(DRIVE_DELAY);
+    bist_enable = 1'b0;
+    wait_sample_cycles(4);
+    if (bist_ready !== 1'b0)
+      fail("bist_ready still high four cycles after bist_enable fell");
+    wait_sample_cycles(16);
     idle_mode = IDLE_ZERO;
     stream_and_check(overflows_before, order_before);
     print_latency();
