@@ -22,6 +22,8 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+set layer_rc_file [file join [file dirname [info script]] layer_rc.tcl]
+
 proc stage_db {name} {
     return [file join $::env(BUILD) $name.odb]
 }
@@ -29,7 +31,33 @@ proc stage_db {name} {
 proc read_stage {name} {
     read_db [stage_db $name]
     read_sdc $::env(SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::layer_rc_file
+}
+
+# Sign-off scales its one extraction to each corner by the capacitance unit in the SPEF header. The
+# flow's own SPEF is read for each corner through a copy scaled the same way.
+proc read_corner_spef {spef} {
+    dict for {corner scale} $::capacitance_scale {
+        set scaled [file rootname $spef]_$corner.spef
+        set input [open $spef]
+        set output [open $scaled w]
+        set unit ""
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                break
+            }
+            puts $output $line
+        }
+        if {$unit eq ""} {
+            error "read_corner_spef: no capacitance unit in $spef"
+        }
+        puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+        fcopy $input $output
+        close $input
+        close $output
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
 }
 
 proc write_stage {name} {

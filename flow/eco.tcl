@@ -203,6 +203,7 @@ puts $log "router violations: $violations"
 
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $env(BUILD)/eco.spef
+read_corner_spef $env(BUILD)/eco.spef
 report_slacks $log "after the ECO, the flow's own extraction, worse of slow and fast"
 close $log
 

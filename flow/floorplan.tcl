@@ -8,7 +8,7 @@ foreach lef $env(MACRO_LEFS) {
 read_verilog $env(BUILD)/synth.v
 link_design $env(DESIGN)
 read_sdc $env(SDC)
-source $env(PLATFORM_DIR)/setRC.tcl
+source $layer_rc_file
 
 # outline, a 2:1 die with the long edge south
 set margin $env(CORE_MARGIN)
