@@ -60,6 +60,10 @@ foreach sram $srams {
 # clock trees
 # The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps the tree from spending
 # skew on data paths, since the port budgets count from the mean register arrival.
+# Registers that the fences take in are legalized before the tree is built, because one that
+# joined the estimator after the tree was moved 465 um from its leaf buffer (run 010).
+settle_fences
+detailed_placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 set ::clock_tree_built 1
 read_sdc $env(SDC)
@@ -252,7 +256,9 @@ proc tree_points {} {
 set lead_target 0.4
 set points [tree_points]
 set sram_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set reach [dbu 800]
+# With the fence members legalized before the tree, points within 800 um of banks 0 and 1 gave
+# leads of only 0.19 and 0.11 ns (run 011), so the search reaches 1,600 um.
+set reach [dbu 1600]
 
 proc loads_of {net} {
     set loads 0
