@@ -64,13 +64,13 @@ export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB 
     CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PAIR_TEST_DENSITY PLACE_DENSITY \
     ROUTE_THREADS ECO_SETUP_MARGIN UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
 
-KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/setRC.tcl
-LAYOUT_FILES := flow/common.tcl $(SDC) $(KIT_FILES)
+KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+LAYOUT_FILES := flow/common.tcl flow/layer_rc.tcl $(SDC) $(KIT_FILES)
 FAST_KIT_FILES := $(FAST_LIB) $(MACRO_FAST_LIBS)
 FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(COLUMN_CORRIDOR) $(RECORD_DENSITY) $(LANE_DENSITY) \
     $(ESTIMATOR_DENSITY) $(PAIR_TEST_DENSITY) $(SITE)
 
-.PHONY: all synth floorplan place picture cts route eco final final-picture fast-corner slow-corner records check-floorplan \
+.PHONY: all synth floorplan place picture cts route eco final final-picture fast-corner slow-corner records layer-rc check-floorplan \
     check-floorplan-rejects clean FORCE
 .DELETE_ON_ERROR:
 
@@ -160,6 +160,14 @@ export ECO_PARASITICS SLOW_RC_CORNER FAST_RC_CORNER
 $(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef $(ECO_PARASITICS)/$(FAST_RC_CORNER).spef &: $(BUILD)/route.def
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=route --out $(BUILD)/route_rc > $(LOGS)/route_rc.log 2>&1
 
+# sign-off's extraction of the final layout, for the routed checks and the views
+FINAL_PARASITICS := $(BUILD)/final_rc/parasitics
+TYPICAL_RC_CORNER := typ_1p20V_25C
+
+$(FINAL_PARASITICS)/$(SLOW_RC_CORNER).spef $(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef $(FINAL_PARASITICS)/$(TYPICAL_RC_CORNER).spef &: \
+        $(BUILD)/final.def | $(LOGS)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/final_rc > $(LOGS)/final_rc.log 2>&1
+
 $(BUILD)/eco.sum: FORCE | $(BUILD)/route.odb $(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef
 	$(call input_hash,$(BUILD)/route.odb $(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef $(ECO_PARASITICS)/$(FAST_RC_CORNER).spef flow/eco.tcl flow/fences.tcl $(LAYOUT_FILES) $(FAST_KIT_FILES),$(DONT_USE) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(PNR_VERSION))
 
@@ -183,18 +191,33 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture_final.tcl
 	$(call run_picture,flow/picture_final.tcl,picture_final)
 
 # each corner is timed in a session of its own
-$(REPORTS)/cts_%.txt: $(BUILD)/cts.odb flow/corner.tcl $(KIT_FILES) $(FAST_KIT_FILES)
+$(REPORTS)/cts_%.txt: $(BUILD)/cts.odb flow/corner.tcl flow/layer_rc.tcl $(KIT_FILES) $(FAST_KIT_FILES)
 	CORNER=$* STAGE=cts $(call run_layout,flow/corner.tcl,cts_$*)
 
-$(REPORTS)/route_%.txt: $(BUILD)/route.odb $(BUILD)/route.spef flow/corner.tcl $(KIT_FILES) $(FAST_KIT_FILES)
+$(REPORTS)/route_%.txt: $(BUILD)/route.odb $(BUILD)/route.spef flow/corner.tcl flow/layer_rc.tcl $(KIT_FILES) $(FAST_KIT_FILES)
 	CORNER=$* STAGE=route $(call run_layout,flow/corner.tcl,route_$*)
 
-$(REPORTS)/eco_%.txt: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/corner.tcl $(KIT_FILES) $(FAST_KIT_FILES)
-	CORNER=$* STAGE=eco $(call run_layout,flow/corner.tcl,eco_$*)
+# The routed design is timed on sign-off's extraction of the final layout, because the flow's own
+# extraction gives short nets up to a fifth more capacitance (run 017).
+$(REPORTS)/eco_slow.txt: $(BUILD)/eco.odb $(FINAL_PARASITICS)/$(SLOW_RC_CORNER).spef flow/corner.tcl flow/layer_rc.tcl $(KIT_FILES)
+	SIGNOFF_SPEF=$(FINAL_PARASITICS)/$(SLOW_RC_CORNER).spef CORNER=slow STAGE=eco $(call run_layout,flow/corner.tcl,eco_slow)
+
+$(REPORTS)/eco_fast.txt: $(BUILD)/eco.odb $(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef flow/corner.tcl flow/layer_rc.tcl $(FAST_KIT_FILES)
+	SIGNOFF_SPEF=$(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef CORNER=fast STAGE=eco $(call run_layout,flow/corner.tcl,eco_fast)
 
 # record-file paths and congestion on the routed design
-records: $(BUILD)/eco.odb $(BUILD)/eco.spef
-	$(call run_layout,scripts/report_records.tcl,records)
+records: $(BUILD)/eco.odb $(FINAL_PARASITICS)/$(SLOW_RC_CORNER).spef $(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef \
+        flow/layer_rc.tcl scripts/report_records.tcl
+	SLOW_SIGNOFF_SPEF=$(FINAL_PARASITICS)/$(SLOW_RC_CORNER).spef FAST_SIGNOFF_SPEF=$(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef \
+	    $(call run_layout,scripts/report_records.tcl,records)
+
+# Layer and via RC fitted to sign-off's extraction of the routed layout. It runs by hand and on the
+# layout that stands, because that layout was built with the values that it writes.
+layer-rc:
+	python3 scripts/fit_layer_rc.py --def $(BUILD)/route.def --lef $(TECH_LEF) \
+	    --spef $(ECO_PARASITICS)/typ_1p20V_25C.spef \
+	    --corner slow=$(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef --corner fast=$(ECO_PARASITICS)/$(FAST_RC_CORNER).spef \
+	    -o flow/layer_rc.tcl
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.def
@@ -210,5 +233,6 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/test.mk
+include scripts/views.mk
 include scripts/scan_shift.mk
 include tools/xcheck.mk

@@ -19,10 +19,33 @@ set stage $env(STAGE)
 read_db [file join $env(BUILD) $stage.odb]
 set ::clock_tree_built 1
 read_sdc $env(SDC)
-source $env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 set spef [file join $env(BUILD) $stage.spef]
-if {[file exists $spef]} {
-    read_spef $spef
+if {[info exists env(SIGNOFF_SPEF)]} {
+    # sign-off's own extraction, already at this corner's scale
+    read_spef $env(SIGNOFF_SPEF)
+    set parasitics "sign-off's"
+} elseif {[file exists $spef]} {
+    # the flow's SPEF holds the rules' own capacitance, which sign-off scales for each corner
+    set scaled [file join $env(BUILD) ${stage}_$corner.spef]
+    set input [open $spef]
+    set output [open $scaled w]
+    set unit ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            break
+        }
+        puts $output $line
+    }
+    if {$unit eq ""} {
+        error "corner: no capacitance unit in $spef"
+    }
+    puts $output "*C_UNIT [expr {$value * [dict get $::corner_capacitance $corner]}] $unit"
+    fcopy $input $output
+    close $input
+    close $output
+    read_spef $scaled
+    file delete $scaled
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement

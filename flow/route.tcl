@@ -83,11 +83,9 @@ puts $file "before the repair on global routes: $first_overflow tracks, $first_r
 close $file
 puts "global-route overflow after repair: $overflow tracks, $record_overflow of them over the record file"
 
-# On the fixed outline the global router ends some 100 tracks over its adjusted capacity, on
-# gcell edges beside the SRAM corners and channel mouths that still have free tracks, and the
-# detailed router then finished without a violation (run 010). Overflow over the record file, or
-# more than that, stops the stage before detailed routing.
-if {$record_overflow > 0 || $worst_overflow > 5 || $overflow > 150} {
+# Overflow over the record file, or more than a few gcell edges' worth elsewhere, stops the stage
+# before detailed routing. Any overflow left fails the routed check unless it is listed as pending.
+if {$record_overflow > 0 || $overflow > 150} {
     error "global route overflows by $overflow tracks, $record_overflow of them over the record file, $worst_overflow at most on one edge"
 }
 set_case_analysis 0 [get_ports $env(SCAN_ENABLE)]
@@ -117,6 +115,7 @@ puts "router violations: $violations"
 
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $env(BUILD)/route.spef
+read_corner_spef $env(BUILD)/route.spef
 report_design_area > $reports/route_area.txt
 set file [open $reports/route_timing.txt w]
 puts $file "router violations: $violations"

@@ -3,9 +3,9 @@ import re
 import sys
 
 # usage: check_routed.py REPORTS LOGS PENDING STAGE
-# Fails on a router violation, an antenna violation or negative slack at either corner of the
-# routed design after STAGE (route or eco), unless signoff/pending lists it under its key. A
-# missing report fails too.
+# Fails on global-route overflow before detailed routing, a router violation, an antenna violation
+# or negative slack at either corner of the routed design after STAGE (route or eco), unless
+# signoff/pending lists it under its key. A missing report fails too.
 
 
 def read(path):
@@ -25,6 +25,17 @@ def main():
     reports, logs, pending_path, stage = sys.argv[1:5]
     pending = set(line.split()[0] for line in read(pending_path).splitlines() if line.strip())
     findings = []
+
+    # global routes as detailed routing starts from them
+    path = os.path.join(reports, "route_overflow.txt")
+    text = read(path)
+    overflow = figure(text, r"^global-route overflow: (\d+) tracks", path)
+    record_overflow = figure(text, r"^global-route overflow over the record file: (\d+) tracks", path)
+    print("global-route overflow %d tracks, %d over the record file" % (overflow, record_overflow))
+    if record_overflow > 0:
+        findings.append(("route-overflow-records", "%d tracks of global-route overflow over the record file" % record_overflow))
+    if overflow > record_overflow:
+        findings.append(("route-overflow", "%d tracks of global-route overflow" % (overflow - record_overflow)))
 
     path = os.path.join(reports, "%s_timing.txt" % stage)
     violations = figure(read(path), r"^router violations: (\d+)", path)

@@ -1,14 +1,19 @@
+set both_corners 1
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set ::clock_tree_built 1
 read_db [stage_db eco]
 read_sdc $env(SDC)
-source $env(PLATFORM_DIR)/setRC.tcl
-set spef $env(BUILD)/eco.spef
-if {![file exists $spef]} {
-    error "records: no parasitics of the routed design in $spef"
+source $layer_rc_file
+
+# sign-off's extraction of the final layout, one file a corner
+foreach corner {slow fast} {
+    set spef $env([string toupper $corner]_SIGNOFF_SPEF)
+    if {![file exists $spef]} {
+        error "records: no parasitics of the routed design in $spef"
+    }
+    read_spef -corner $corner $spef
 }
-read_spef $spef
 
 set reports $env(REPORTS)
 set output $reports/records.txt
@@ -36,9 +41,9 @@ set period [get_property [get_clocks sample_clk] period]
 # One section a path kind: the registers at each end, the worst endpoints, the count that miss and
 # the worst path in full. A path is held to one sample_clk cycle, so a multicycle or false path
 # that covered it would show as a required time off the period.
-proc section {title from to} {
-    set lines [list $title]
-    set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+proc section {title corner from to} {
+    set lines [list "$title, $corner corner"]
+    set paths [find_timing_paths -corner $corner -from $from -to $to -path_delay max -group_path_count 100000 -endpoint_path_count 1]
     if {![llength $paths]} {
         error "records: no timed path for $title"
     }
@@ -57,14 +62,23 @@ proc section {title from to} {
         [llength $from] [llength $to] [llength $paths] $missed]
     lappend lines [format "  worst slack %.3f ns at %s" [get_property $worst slack] \
         [get_full_name [get_property $worst endpoint]]]
-    with_output_to_variable ends { report_checks -from $from -to $to -path_delay max -group_path_count 10 -format end -digits 3 }
-    with_output_to_variable full { report_checks -from $from -to $to -path_delay max -digits 3 }
+    with_output_to_variable ends { report_checks -corner $corner -from $from -to $to -path_delay max -group_path_count 10 -format end -digits 3 }
+    with_output_to_variable full { report_checks -corner $corner -from $from -to $to -path_delay max -digits 3 }
     lappend lines $ends $full
     return [list $missed [join $lines \n]]
 }
 
-lassign [section "record read to the lanes' first registers" $records $firsts] read_missed read_text
-lassign [section "lane write-back to the record entries" $lanes $entries] write_missed write_text
+set read_missed 0
+set write_missed 0
+set texts {}
+foreach corner {slow fast} {
+    lassign [section "record read to the lanes' first registers" $corner $records $firsts] missed text
+    incr read_missed $missed
+    lappend texts $text
+    lassign [section "lane write-back to the record entries" $corner $lanes $entries] missed text
+    incr write_missed $missed
+    lappend texts $text
+}
 
 if {![file exists $overflow_report]} {
     error "records: no global-route overflow report in $overflow_report"
@@ -77,9 +91,8 @@ if {![regexp {over the record file: (\d+) tracks} $overflow_text -> record_overf
 }
 
 set file [open $output w]
-puts $file "sample_clk period $period ns, slow corner, 5% derate, parasitics from $spef\n"
-puts $file $read_text
-puts $file $write_text
+puts $file "sample_clk period $period ns, 5% derate, sign-off's parasitics of the final layout\n"
+puts $file [join $texts \n]
 puts $file "global route over the record file's region"
 puts $file "  $overflow_text"
 close $file
