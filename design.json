@@ -80,7 +80,8 @@
       "+test=fabric_reset",
       "+test=first_access",
       "+test=bist",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=crowd"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,10 @@ tests/cases from it, and every case is checked at several values of
 specification and the interface description without reading the RTL. It
 compares every output cycle with the model's expected output at the
 latency of 4,128 cycles, and checks reports, counters, interrupts and
-record reads over AHB.
+record reads over AHB. Besides the stimulus, the expected output and the
+reports, each case holds its clean stream (the stimulus without the pulses)
+and the span of every pulse, from which the testbench judges cancellation
+(see `Overlapping pulses in one channel`_).
 
 Testbench runs
 ==============
@@ -63,18 +66,145 @@ Testbench runs
      - each lane alone in ``LANE_MASK`` serves all four channels and writes
        back records 0 to 3, bit-exact; model/make_cases.py checks that the
        model gives the same output and reports with any lane alone
+   * - ``crowd``
+     - ``eight_pulses``, then ``nine_pulses``
+     - bit-exact output with eight and nine overlapping pulses in one
+       channel; prints the overlapping pulses cancelled in one channel (S1)
 
-All eleven runs pass in the sign-off bench check, which takes 36 to 50 s
-with the build, of which the runs themselves take 8 s.
+``eight_pulses`` holds eight pulses on channel 1, 82 samples (2 us) apart,
+and ``nine_pulses`` nine pulses on channel 2, 78 samples apart, so that all
+nine spans share samples. The pulses of each case come from distinct
+transponders, with carriers on the 1 MHz grid and amplitudes of 850 to
+1,000. Each case is 7,200 slots long.
+
+The bench holds twelve runs, the most that the sign-off bench check takes,
+so the crowded cases share the ``crowd`` run. All twelve runs pass. The
+sign-off bench check takes about 45 s with the build.
+
 ``model/test_model.py`` holds ten checks of the model itself, and fails on
 a wrong latency, a wrong overlap count or an edited case file.
+
+Overlapping pulses in one channel
+=================================
+
+A pulse's span is the 640 samples of a replica centred on it, from 320
+samples before its centre. A pulse is cancelled when no output sample of
+its span is flagged and none differs from the clean stream by more than
+256 LSB in I or Q. The clean stream is the stimulus less each pulse as
+quantized into it, so noise, gaps and order errors are the same as in the
+stimulus. A pulse that gets no replica leaves 850 to 1,000 LSB in the
+crowded cases, and the four overlapping pulses of each channel in
+``workload`` leave up to 211 LSB after cancellation, so 256 LSB separates a
+cancelled pulse from one that is not. model/make_cases.py writes the limit
+into each case with the spans, and makes the same measurement on the
+model's output.
+
+For every streamed case the testbench prints how many pulses were cancelled
+and the largest number of them whose spans share a sample in one channel.
+The ``crowd`` run prints the larger of its two cases as
+``FIGURE overlapping_pulses_per_channel``, which sign-off reads as
+``bench_overlapping_pulses_per_channel`` against the goal of at least 8.
+Only the crowded cases hold more than four overlapping pulses in one
+channel, and sign-off takes the figure from one run, so the figure is
+measured there.
+
+When more pulses share a sample in one channel than ``LANE_MASK`` enables
+lanes, or more in the whole block than ``RECORD_LIMIT`` allows records, the
+testbench checks that every output sample of their spans is either
+cancelled or zeroed and flagged, and that at least one sample where the
+limit is exceeded is flagged. The check counts the pulses that the case
+file lists, so it applies only where the detector resolves them. The
+``crowd`` run does not make it: the detector finds two peaks in each
+crowded case, and the specification gives pulses that are not resolved one
+replica and no flag (Limits of the design). Requirement 4's flag for a
+ninth pulse in one channel is checked on the model by
+model/requirement_eight.py, which fails and is listed in signoff/pending.
+At ``LANES`` = 7 a channel has seven lane slots, so the figure can reach 8
+only with eight or more lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Pulses cancelled
+     - Most overlapping in one channel
+     - Largest residual of a cancelled pulse (LSB)
+   * - ``workload``
+     - 16 of 16
+     - 4
+     - 211
+   * - ``offsets``
+     - 9 of 9
+     - 1
+     - 40
+   * - ``rate``
+     - 19 of 64
+     - 4
+     - 250
+   * - ``overflow``
+     - 2 of 13
+     - 2
+     - 68
+   * - ``pairs``
+     - 7 of 7
+     - 2
+     - 33
+   * - ``gaps``
+     - 8 of 8
+     - 1
+     - 124
+   * - ``restart``
+     - 4 of 4
+     - 1
+     - 33
+   * - ``eight_pulses``
+     - 0 of 8
+     - 0
+     -
+   * - ``nine_pulses``
+     - 0 of 9
+     - 0
+     -
+
+The figure is 0. The detector finds two peaks in each crowded case, so
+each channel gets two replicas, and the residual reaches 1,731 LSB in
+``eight_pulses`` and 1,802 LSB in ``nine_pulses``, and no sample is
+flagged. With the lane and record check applied to them, 732 and 772
+samples are neither cancelled nor flagged. In ``rate`` the pulses near the peaks that
+the detector misses leave up to 984 LSB, and most of the others on
+channels 0, 2 and 3 leave 257 to 330 LSB. Any limit from 256 to 512 LSB
+gives the same largest overlap in every case, while 192 LSB would give 1 in
+``workload``. The overflow case itself passes the check, with 40 samples
+flagged where the four pulses of channel 0 exceed its three lanes.
+
+The measurement and the check were run on altered case files as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alteration
+     - Result
+   * - clean stream of both crowded cases replaced by their expected
+       output
+     - 8 and 9 cancelled, figure 9
+   * - as above, with one sample of the first pulse of ``eight_pulses``
+       moved by 256 LSB
+     - 8 cancelled
+   * - the same sample moved by 257 LSB
+     - 7 cancelled, and one sample neither cancelled nor flagged
+   * - one unflagged sample of channel 0 in the clean stream of
+       ``overflow`` moved by 300 LSB
+     - ``overflow`` fails on channel 0 and on the records
+   * - the last word of the pulse list of ``workload`` removed
+     - ``workload`` fails on the short file
 
 Coverage and mutants
 ====================
 
-The sign-off coverage check passes, with 99.9% of lines and 99.2% of
-branches reached against a bar of 90%. The mutant check passes: 27 of the
-30 mutants drawn over all modules are caught, and 16 of the 20 drawn in
+The figures in this section come from the bench before the crowded cases
+were added. The sign-off coverage check passed, with 99.9% of lines and 99.2% of
+branches reached against a bar of 90%. The mutant check passed: 27 of the
+30 mutants drawn over all modules were caught, and 16 of the 20 drawn in
 control logic. The table lists the survivors of the previous mutant check,
 with the run that now catches each one or the reason that no run can. The
 testbench sees the ports only, because sign-off also runs it on the
@@ -143,10 +273,10 @@ Known weaknesses
 
 - Eight overlapping pulses in one channel cannot be resolved by the
   detector, so requirement 4's eight per channel is not met (design review
-  S1). No testbench run shows it at the ports. model/requirement_eight.py
-  checks the requirement on the model and fails: eight pulses 2 us apart
-  on one channel give two peaks and no flag, and nine give no flag either.
-  signoff/pending lists it.
+  S1). The ``crowd`` run gives 0 overlapping pulses cancelled in one
+  channel, and no sample of either crowded case is flagged.
+  model/requirement_eight.py checks the requirement on the model and fails
+  the same way. signoff/pending lists both.
 - The race between a reset of one domain and a capture in progress in the
   other (design review S2) cannot be shown in a zero-delay simulation. The
   structure is checked by sign-off's crossings check, which passed on the

@@ -7,6 +7,7 @@ module pcu_tb;
   localparam int MAX_REPORTS = 4096;
   localparam int MAX_TRANSFERS = 64;
   localparam int MAX_COMMANDS = 512;
+  localparam int MAX_PULSES = 256;
 
   // inputs change this long after a rising edge, outputs are sampled shortly after it
   localparam real DRIVE_DELAY = 1.0;
@@ -216,6 +217,10 @@ module pcu_tb;
   logic [31:0] expected [MAX_LINES];
   logic [31:0] report_words [3 * MAX_REPORTS];
   logic [31:0] case_config [CFG_WORDS];
+  logic [31:0] clean [MAX_LINES];
+  logic [31:0] pulse_words [2 + 3 * MAX_PULSES];
+  int case_pulses = 0;
+  int residual_limit = 0;
   string case_name = "";
   int case_lines = 0;
   int case_reports = 0;
@@ -249,7 +254,8 @@ module pcu_tb;
       foreach (case_config[index])
         case_config[index] = 32'hFFFF_FFFF;
       if (!file_exists({folder, "config.hex"}) || !file_exists({folder, "stimulus.hex"}) ||
-          !file_exists({folder, "expected.hex"}) || !file_exists({folder, "reports.hex"})) begin
+          !file_exists({folder, "expected.hex"}) || !file_exists({folder, "reports.hex"}) ||
+          !file_exists({folder, "clean.hex"}) || !file_exists({folder, "pulses.hex"})) begin
         fail($sformatf("case %s is missing a file in %s", case_name, folder));
         finish_run();
       end
@@ -284,6 +290,37 @@ module pcu_tb;
           finish_run();
         end
       end
+
+      // pulses.hex: count, residual limit, then channel, first and last sample of each pulse
+      pulse_words[0] = 32'hFFFF_FFFF;
+      $readmemh({folder, "pulses.hex"}, pulse_words, 0, 1);
+      case_pulses = pulse_words[0];
+      residual_limit = pulse_words[1];
+      if (case_pulses < 0 || case_pulses > MAX_PULSES || residual_limit <= 0 || residual_limit > 4095) begin
+        fail($sformatf("case %s: pulses.hex gives %0d pulses and a residual limit of %0d", case_name, case_pulses, residual_limit));
+        finish_run();
+      end
+      if (case_pulses > 0) begin
+        pulse_words[1 + 3 * case_pulses] = 32'hFFFF_FFFF;
+        $readmemh({folder, "pulses.hex"}, pulse_words, 0, 1 + 3 * case_pulses);
+        if (pulse_words[1 + 3 * case_pulses] === 32'hFFFF_FFFF) begin
+          fail($sformatf("case %s: pulses.hex is shorter than %0d pulses", case_name, case_pulses));
+          finish_run();
+        end
+      end
+      for (int index = 0; index < case_pulses; index++)
+        if (pulse_words[2 + 3 * index] > 3 || pulse_words[3 + 3 * index] > pulse_words[4 + 3 * index] ||
+            4 * pulse_words[4 + 3 * index] >= case_lines) begin
+          fail($sformatf("case %s: pulse %0d of pulses.hex lies outside the stream", case_name, index));
+          finish_run();
+        end
+      clean[case_lines - 1] = 32'hFFFF_FFFF;
+      $readmemh({folder, "clean.hex"}, clean, 0, case_lines - 1);
+      if (clean[case_lines - 1] === 32'hFFFF_FFFF) begin
+        fail($sformatf("case %s: clean.hex is shorter than %0d lines", case_name, case_lines));
+        finish_run();
+      end
+
       if (lanes != 0 && case_config[CFG_LANES] != 0 && case_config[CFG_LANES] != lanes)
         fail($sformatf("case %s was made for %0d lanes, the design has %0d", case_name, case_config[CFG_LANES], lanes));
 
@@ -310,6 +347,7 @@ module pcu_tb;
   int latency_first = -1;
   int valid_outputs = 0;
   int blank_outputs = 0;
+  logic [27:0] observed [MAX_LINES];
 
   always @(posedge sample_clk) begin : output_checker
     int slot;
@@ -331,6 +369,7 @@ module pcu_tb;
     slot = sample_edge - check_base;
     if (slot >= 0 && slot < check_count) begin
       wanted = expected[slot][27:0];
+      observed[slot] = actual;
       if (actual !== wanted)
         fail($sformatf("case %s slot %0d: expected %h (valid %b channel %0d i %0d q %0d blank %b), output %h (valid %b channel %0d i %0d q %0d blank %b)",
                        case_name, slot, wanted, wanted[27], wanted[26:25], $signed(wanted[24:13]), $signed(wanted[12:1]), wanted[0],
@@ -963,6 +1002,190 @@ module pcu_tb;
     end
   end
 
+  // pulses at the output against the clean stream
+  int case_cancelled = 0;
+  bit crowd_check = 1;
+
+  function automatic int pulse_channel(input int index);
+    return pulse_words[2 + 3 * index];
+  endfunction
+
+  function automatic int pulse_first(input int index);
+    return pulse_words[3 + 3 * index];
+  endfunction
+
+  function automatic int pulse_last(input int index);
+    return pulse_words[4 + 3 * index];
+  endfunction
+
+  function automatic int sample_slot(input int channel, input int sample);
+    return 4 * sample + ((channel - int'(stimulus[0][25:24]) + 4) % 4);
+  endfunction
+
+  // larger of the I and Q differences from the clean sample
+  function automatic int slot_residual(input int slot);
+    int output_i;
+    int output_q;
+    int clean_i;
+    int clean_q;
+    int residual_i;
+    int residual_q;
+    output_i = $signed(observed[slot][24:13]);
+    output_q = $signed(observed[slot][12:1]);
+    clean_i = $signed(clean[slot][23:12]);
+    clean_q = $signed(clean[slot][11:0]);
+    residual_i = output_i > clean_i ? output_i - clean_i : clean_i - output_i;
+    residual_q = output_q > clean_q ? output_q - clean_q : clean_q - output_q;
+    return residual_i > residual_q ? residual_i : residual_q;
+  endfunction
+
+  // a pulse counts only when its whole span was checked in this stream
+  function automatic bit pulse_checked(input int index);
+    return pulse_first(index) >= 0 && pulse_first(index) <= pulse_last(index) &&
+           sample_slot(pulse_channel(index), pulse_last(index)) < check_count;
+  endfunction
+
+  // most pulses of one channel, or of any channel with all_channels set, that share a sample
+  function automatic int largest_overlap(input bit chosen [MAX_PULSES], input int channel, input bit all_channels);
+    int best;
+    int overlap;
+    best = 0;
+    for (int index = 0; index < case_pulses; index++) begin
+      if (!chosen[index] || (!all_channels && pulse_channel(index) != channel))
+        continue;
+      overlap = 0;
+      for (int other = 0; other < case_pulses; other++)
+        if (chosen[other] && (all_channels || pulse_channel(other) == channel) &&
+            pulse_first(other) <= pulse_first(index) && pulse_first(index) <= pulse_last(other))
+          overlap++;
+      if (overlap > best)
+        best = overlap;
+    end
+    return best;
+  endfunction
+
+  // more pulses than lanes or records: every sample of their spans is cancelled or zeroed and
+  // flagged, and some sample where they exceed the limit is flagged
+  function automatic void check_crowd(input bit chosen [MAX_PULSES], input int channel, input bit all_channels,
+                                      input int capacity, input string resource);
+    int first;
+    int last;
+    int depth;
+    int slot;
+    int residual;
+    int flagged;
+    int loose;
+    int worst;
+    bit covered [4];
+    first = -1;
+    last = -1;
+    for (int index = 0; index < case_pulses; index++) begin
+      if (!chosen[index] || (!all_channels && pulse_channel(index) != channel))
+        continue;
+      if (first < 0 || pulse_first(index) < first)
+        first = pulse_first(index);
+      if (pulse_last(index) > last)
+        last = pulse_last(index);
+    end
+    flagged = 0;
+    loose = 0;
+    worst = 0;
+    for (int sample = first; sample <= last && first >= 0; sample++) begin
+      depth = 0;
+      foreach (covered[sample_channel])
+        covered[sample_channel] = 0;
+      for (int index = 0; index < case_pulses; index++)
+        if (chosen[index] && (all_channels || pulse_channel(index) == channel) &&
+            pulse_first(index) <= sample && sample <= pulse_last(index)) begin
+          depth++;
+          covered[pulse_channel(index)] = 1;
+        end
+      foreach (covered[sample_channel]) begin
+        if (!covered[sample_channel])
+          continue;
+        slot = sample_slot(sample_channel, sample);
+        if (slot >= check_count || expected[slot][27] !== 1'b1)
+          continue;
+        if (observed[slot][0] === 1'b1) begin
+          if (depth > capacity)
+            flagged++;
+          if (observed[slot][24:1] !== 24'd0)
+            loose++;
+        end else begin
+          residual = slot_residual(slot);
+          if (residual > worst)
+            worst = residual;
+          if (residual > residual_limit)
+            loose++;
+        end
+      end
+    end
+    if (flagged == 0 || loose > 0)
+      fail($sformatf("case %s: %0d pulses overlap%s with %0d %s, so they must be cancelled or zeroed and flagged: %0d samples flagged where more than %0d overlap, %0d samples neither (largest residual %0d)",
+                     case_name, largest_overlap(chosen, channel, all_channels),
+                     all_channels ? "" : $sformatf(" in channel %0d", channel), capacity, resource,
+                     flagged, capacity, loose, worst));
+  endfunction
+
+  function automatic void measure_pulses();
+    bit checked [MAX_PULSES];
+    bit cancelled [MAX_PULSES];
+    int slot;
+    int residual;
+    int worst;
+    int total;
+    int lane_capacity;
+    int record_capacity;
+    bit flagged;
+    total = 0;
+    worst = 0;
+    for (int index = 0; index < MAX_PULSES; index++) begin
+      checked[index] = index < case_pulses && pulse_checked(index);
+      cancelled[index] = 0;
+    end
+    for (int index = 0; index < case_pulses; index++) begin
+      if (!checked[index])
+        continue;
+      flagged = 0;
+      residual = 0;
+      for (int sample = pulse_first(index); sample <= pulse_last(index); sample++) begin
+        slot = sample_slot(pulse_channel(index), sample);
+        if (expected[slot][27] !== 1'b1)
+          continue;
+        if (observed[slot][0] !== 1'b0)
+          flagged = 1;
+        else if (slot_residual(slot) > residual)
+          residual = slot_residual(slot);
+      end
+      cancelled[index] = !flagged && residual <= residual_limit;
+      if (cancelled[index]) begin
+        total++;
+        if (residual > worst)
+          worst = residual;
+      end
+    end
+    case_cancelled = 0;
+    for (int channel = 0; channel < 4; channel++)
+      if (largest_overlap(cancelled, channel, 0) > case_cancelled)
+        case_cancelled = largest_overlap(cancelled, channel, 0);
+    $display("case %s: %0d of %0d pulses cancelled within %0d, at most %0d of them overlapping in one channel%s",
+             case_name, total, case_pulses, residual_limit, case_cancelled,
+             total > 0 ? $sformatf(", largest residual %0d", worst) : "");
+    if (!crowd_check)
+      return;
+
+    // resources the requirement counts
+    lane_capacity = $countones(case_config[CFG_LANE_MASK] & lane_mask_all);
+    record_capacity = case_config[CFG_RECORD_LIMIT] & 32'h1F;
+    if (record_capacity > 16)
+      record_capacity = 16;
+    for (int channel = 0; channel < 4; channel++)
+      if (largest_overlap(checked, channel, 0) > lane_capacity)
+        check_crowd(checked, channel, 0, lane_capacity, "lanes");
+    if (largest_overlap(checked, 0, 1) > record_capacity)
+      check_crowd(checked, 0, 1, record_capacity, "records");
+  endfunction
+
   // streams the loaded case with reports read as they come, then checks counts, counters and records
   bit case_request = 0;
   bit case_after_sample_reset = 0;
@@ -1005,6 +1228,7 @@ module pcu_tb;
       check_counters(case_config[CFG_OVERFLOWS], case_config[CFG_ORDER_ERRORS],
                      case_overflows_before + case_config[CFG_OVERFLOWS], case_order_before + case_config[CFG_ORDER_ERRORS]);
       check_records();
+      measure_pulses();
       $display("case %s: %0d slots checked, %0d valid, %0d blanked, %0d reports", case_name, check_count, valid_outputs, blank_outputs, report_match);
       case_request = 0;
     end
@@ -1144,6 +1368,21 @@ module pcu_tb;
       $display("FIGURE overlapping_pulses %0d", case_config[CFG_OVERLAP]);
     else
       fail("workload not bit-exact and unflagged, overlapping_pulses not reported");
+  endtask
+
+  // eight and nine overlapping pulses in one channel
+  // The outputs are held bit-exact to the reference, and the count of pulses cancelled is measured.
+  // The lane and record check is off: the detector does not resolve these pulses, and the
+  // specification gives unresolved pulses one replica and no flag (Limits of the design).
+  task automatic test_crowd();
+    int best;
+    crowd_check = 0;
+    run_case("eight_pulses");
+    best = case_cancelled;
+    run_case("nine_pulses");
+    if (case_cancelled > best)
+      best = case_cancelled;
+    $display("FIGURE overlapping_pulses_per_channel %0d", best);
   endtask
 
   task automatic test_overflow();
@@ -1669,8 +1908,8 @@ module pcu_tb;
   int selected = -1;
 
   initial begin : dispatcher
-    string runs [11];
-    runs = '{"workload", "offsets", "rate", "overflow", "pairs", "gaps", "sample_reset", "fabric_reset", "first_access", "bist", "lanes"};
+    string runs [12];
+    runs = '{"workload", "offsets", "rate", "overflow", "pairs", "gaps", "sample_reset", "fabric_reset", "first_access", "bist", "lanes", "crowd"};
     drive_defaults();
     void'($value$plusargs("test=%s", test));
     $display("run %s, sample clock %0.4f ns", test, sample_period);
@@ -1751,6 +1990,12 @@ module pcu_tb;
   initial begin : run_lanes
     wait (selected == 10);
     test_lanes();
+    end_of_run();
+  end
+
+  initial begin : run_crowd
+    wait (selected == 11);
+    test_crowd();
     end_of_run();
   end
 
