@@ -5,6 +5,8 @@ Design review
 The plan was reviewed before design work by reading the requirements and
 the plan, working concrete cases through them and recomputing the budgets.
 A second reading of the plan and the requirements added cases S1 to S3.
+A review of a BIST change, which was later backed out (run 016), added S4
+on the frozen design.
 Each row gives the failing case, its severity, the fix that the
 specification carries, and the test or run that covers it. Test names are
 the testbench runs (``+test=NAME``) and run names are records in runs/.
@@ -141,3 +143,15 @@ the testbench runs (``+test=NAME``) and run names are records in runs/.
        reset from it directly, and wait states cover the rest of the
        slave's release.
      - ``first_access``; recovery and removal timed in sign-off
+   * - S4
+     - A sample reset asserted 1 ns after edge ``P``, at which a BIST read
+       reaches an SRAM, clears ``sram_bist_en`` at once, so the SRAM sees
+       ``A_BIST_EN`` fall at ``P + 1`` right after an access. The datasheet
+       forbids an access from one cycle before to one cycle after that
+       change, and the wrapper's assertion fails.
+     - low
+     - None in the RTL. The SRAM contents are invalid after BIST in any
+       case, and the specification states that a sample reset during BIST
+       may break the guard.
+     - a simulation of ``pcu_bist`` with the kit's SRAM model; no testbench
+       run resets in mid-BIST

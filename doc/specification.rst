@@ -658,7 +658,9 @@ the output is invalid until ``L`` cycles after the first accepted sample.
 The configuration is kept.
 
 While BIST is active, ``sample_in`` is ignored and ``sample_out_valid`` is
-low.
+low. A sample reset during BIST drops ``A_BIST_EN`` at once, which may
+fall within a cycle of an SRAM access, against the datasheet's guard. The
+SRAM contents are then undefined, as after any BIST session.
 
 Scan and clock gating
 =====================
