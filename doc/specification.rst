@@ -711,6 +711,14 @@ Limits of the design
   would have to lie within 15.6 us of each other, are never resolved, so a
   channel never uses more than four lane slots from resolved pulses. Pulses
   that are not resolved get one replica and are not flagged.
+- Requirement 4's eight overlapping pulses in one channel are therefore not
+  met. Three ways of telling such pulses apart by carrier were modelled
+  (runs 013 to 015). Only resolution on demand, which correlates windows of
+  the delay line with the template at 128 carriers, cancelled eight pulses
+  82 samples apart and flagged a ninth. It needs about 65,000 cells
+  (1.4 mm2) beyond the 0.3 to 0.4 mm2 that the fixed core has free, and
+  3.3 to 4.1 delay-line reads a cycle a channel against 3.5 spare, so
+  ``LANES`` stays at 7, the value nearest the planned size.
 - A sample with I = -2,048 leaves the block with I = -2,047.
 - The estimate places the replica's centre on the decimated peak, to
   within 4 samples, which limits the depth of cancellation.

@@ -132,3 +132,32 @@ overflow in tracks, total and over the record file's region.
      - 0 (DRC and LVS clean)
      - 1.944
      - 012-make-signoff.rst
+   * - 013
+     - reference model only: sub-band detection for eight pulses in one
+       channel (failed on size)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 013-overlap-subband.rst
+   * - 014
+     - reference model only: resolution on demand (works in the model,
+       about 1.4 mm2 more than the core holds)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 014-overlap-on-demand.rst
+   * - 015
+     - reference model only: detection on the residual (failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 015-overlap-residual.rst
