@@ -57,6 +57,7 @@ REGION_DENSITY_LIMIT := 0.85
 
 include tools/tools.mk
 include tools/equivalence.mk
+include tools/mutant_equivalence.mk
 include tools/scan_shift.mk
 
 export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB DELAY_MACRO HISTORY_MACRO \

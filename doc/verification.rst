@@ -201,72 +201,141 @@ The measurement and the check were run on altered case files as well:
 Coverage and mutants
 ====================
 
-The figures in this section come from the bench before the crowded cases
-were added. The sign-off coverage check passed, with 99.9% of lines and 99.2% of
-branches reached against a bar of 90%. The mutant check passed: 27 of the
-30 mutants drawn over all modules were caught, and 16 of the 20 drawn in
-control logic. The table lists the survivors of the previous mutant check,
-with the run that now catches each one or the reason that no run can. The
-testbench sees the ports only, because sign-off also runs it on the
-netlists, so a mutant that changes no port value under any input stays a
-survivor. These reasons are argued from the RTL and the simulations, and
-none of them has been proved.
+With the ``crowd`` run added, the sign-off coverage check passes with
+99.9% of lines and 99.2% of branches reached against a bar of 90%, and the
+mutant check passes: 27 of the 30 mutants drawn over all modules are
+caught, and 16 of the 20 drawn in control logic. The survivors are the
+same seven as before the crowded cases. The testbench sees the ports only, because sign-off also
+runs it on the netlists, so a mutant that changes no port value under any
+input stays a survivor. The seven survivors of the previous mutant check
+were put to the equivalence checker, and none of them could be proved or
+shown observable. Each is still argued, from the RTL and the simulations.
+
+Each survivor is written as a patch on the RTL in tests/cases/mutants. A
+patch that changes one instance of a shared module gives that module a
+parameter ``MUTANT``, which only the changed instance sets. The mutated copy
+is synthesized with the flow's settings, with every register kept and
+never inverted, and is compared with the unmutated RTL twice: as the whole
+design, and as the changed module against the original with the design's
+parameters. ``make mutants-equiv`` runs both checks for every survivor and
+fails unless one of them proves it. Only a proof counts, so a check with
+no answer fails too.
+
+Both checks start from reset. Each design first holds its resets low for
+four cycles (``sample_rst_n`` and ``fabric_rst_n`` in the whole design,
+``rst_n`` in a module), and the checker takes the start state from that
+reset. After it every input is free, resets included, with
+``scan_enable`` and ``test_mode`` held at 0. The checker lists what the
+reset leaves unset. In the whole design with the ``group_im`` mutant it
+sets all 14,977 registers on either side, that register included, because
+the pair sums are zero while the reset is held. In the estimator context module ``amp``
+is left unset and reaches a port. The netlist checks of the flow assume
+any power-up and no reset instead. On the ``group_im`` mutant that form
+found no relation between the registers in 555 s, because the mutant may
+start in a state that the design lacks.
+
+``make mutants-equiv-rejects`` shows that the same flow finds a difference
+where one exists. It takes the mutant of the record file in which bit 9 of
+the position that lane 5 writes back into entry 3 is stuck at 1. The
+``lanes`` run catches it in the pass with lane 5 alone, where channel 3's
+replica on record 3 jumps 512 positions and the output of channel 3
+differs from slot 1,059 of ``restart`` on. The checker found it different
+in the record-file module after 15 s, at lane 2's read port (position
+bit 9) ten cycles into the check, the four reset cycles included. In the whole
+design the checker pointed at the changed register but found no
+trace to the ports, within budgets of 1,200 s from reset and 300 s from
+any power-up.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
+     - Whole design
+     - Module
      - Reading
    * - ``g_lane[5].u_lane.lane_enable`` stuck at 1
-     - Not observable. The lane's clock gate stays open, so its pipeline
+       (lane5_clock_enable.patch)
+     - no answer, 584 s of 600
+     - ``pcu_lane``: different, 3 s
+     - Still argued. The lane's clock gate stays open, so its pipeline
        registers also load in idle cycles. A stage without a valid record
        carries a zero envelope value, and a zero magnitude gives a zero
-       replica, as with the gate closed. Only power changes.
-   * - ``u_records.g_entry[3]``, position written back by lane 5, bit 9
-       stuck at 1
-     - Caught by the ``lanes`` run in the pass with lane 5 alone, where
-       channel 3's replica on record 3 jumps 512 positions and the output
-       of channel 3 differs from slot 1,059 of ``restart`` on. No other run
-       binds lane 5 to record 3.
-   * - ``u_sum.group_im`` without reset
-     - Not observable. The register is loaded in every cycle from the pair
+       replica, as with the gate closed. Only power changes. The module
+       check found ``write_active`` changed while ``write_enable`` is low,
+       which the record file ignores.
+   * - ``g_lane[4].u_lane.replica_valid``, ``!path_clear`` stuck at 0
+       (lane4_replica_valid.patch)
+     - no answer, 583 s of 600
+     - ``pcu_lane``: different, 12 s
+     - Still argued. The lane's clock gate closes one cycle early after
+       its last sample, so the replica register keeps the replica of
+       position 639 instead of a zero. ``ENV`` is zero from position 579
+       on, so that replica is zero as well. During BIST the gate is held
+       open by ``path_clear`` itself. The module check found
+       ``read_index`` different, and the record data that it selects
+       reaches the replica only with a valid read.
+   * - ``u_sum.group_im`` without reset (sum_group_im_reset.patch)
+     - no answer, 584 s of 600 from reset, and 585 s of 600 with unset
+       registers chosen after the reset
+     - ``pcu_sum``: different, 1 s
+     - Still argued. The register is loaded in every cycle from the pair
        sums, which the sample reset holds at zero. The reset synchronizer
        keeps the reset for two ``sample_clk`` edges after ``sample_rst_n``
-       rises, so the register is zero when the reset ends.
-   * - Estimator context ``amp`` without reset (channel 1, context 1)
-     - Not observable. ``amp`` reaches a record or a report only at the
+       rises, so the register is zero when the reset ends. The module
+       check's difference needs a reset pulse with no clock edge in it,
+       which the synchronizer never passes to the module.
+   * - Estimator context ``amp`` without reset (channel 1, context 1,
+       context_amp_reset.patch)
+     - no answer, 290 s of 300
+     - ``pcu_est_context``: different, under 1 s
+     - Still argued. ``amp`` reaches a record or a report only at the
        bind of a peak that owns the context, 1,200 cycles after the take.
        The estimate started by that take writes ``amp`` 601 cycles after
-       it, so the value left by a reset is never read.
+       it, so the value left by a reset is never read. In the module
+       ``amp`` is an output, unknown from the first cycle after reset.
    * - Estimator queue of channel 0, ``release_context[0]`` inverted in the
-       update of ``pending``
-     - Not observable. The context's pending flag falls in the cycle after
+       update of ``pending`` (queue_pending_release.patch)
+     - no answer, 285 s of 300
+     - ``pcu_est_queue``: different, 1 s
+     - Still argued. The context's pending flag falls in the cycle after
        the take instead of when the estimator engine accepts the job. The
        engine accepts it in that same cycle, because an estimate takes 601
        cycles and two takes of one channel are at least 672 cycles (the
        dead time of 21 decimated samples) apart, so the engine is always
-       idle at a take.
+       idle at a take. The module check's difference at ``job_valid``
+       comes with ``job_accept`` free, which the engine drives in the
+       block.
    * - Pair test, ``multiplying`` inverted in its hold term
-     - Not observable. The multiplier raises ``multiplying`` again one cycle
+       (pair_test_multiplying.patch)
+     - no answer, 283 s of 300
+     - ``pcu_pair_test``: no answer, 274 s of 300
+     - Still argued. The multiplier raises ``multiplying`` again one cycle
        after it falls, without clearing the product or the bit count, so an
        idle multiplier keeps shifting. Each state that waits for a product
        (``SCALE``, ``SQUARE``, ``TEST``) is entered by the edge that starts
        the multiplier from zero, and ``CHECK`` compares the product in the
-       cycle before the extra run changes it.
-   * - ``g_lane[4].u_lane.replica_valid``, ``!path_clear`` stuck at 0
-     - Not observable. The lane's clock gate closes one cycle early after
-       its last sample, so the replica register keeps the replica of
-       position 639 instead of a zero. ``ENV`` is zero from position 579
-       on, so that replica is zero as well. During BIST the gate is held
-       open by ``path_clear`` itself.
+       cycle before the extra run changes it. The relation that this needs
+       holds the multiplier equal only in some states, and the checker
+       found none.
    * - Estimator engine of channel 1, write of ``spare[1]`` stuck at 1
-     - Not observable. Every slot is a stream slot, whether it holds a
+       (engine_spare_write.patch)
+     - no answer, 289 s of 300
+     - ``pcu_est_engine``: different, 7 s
+     - Still argued. Every slot is a stream slot, whether it holds a
        sample or a gap, and every time stamp is a multiple of 8, so each
        estimate meets the stream accesses of its SRAMs in the same cycles.
        In that schedule ``spare[1]`` holds a word for one cycle an estimate,
        at the start of pass 2, and passes it on in that cycle, so the extra
        writes reach no sample. A trace of the register, added to a copy of
        the RTL for the purpose, showed this schedule in every testbench run.
+       The module check's difference at ``amplitude`` comes with the
+       read data and its timing free, which the stream schedule sets in
+       the block.
+
+A difference in a module is not a difference of the block, since the
+module's inputs are free there. Each reading says why the block is argued
+not to give the inputs of its module's difference. None of these
+differences was turned into a trace at the block's ports.
 
 Known weaknesses
 ================
