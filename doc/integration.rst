@@ -2,69 +2,353 @@
 Integration notes
 =================
 
-``pcu`` is delivered as a hard block with GDS, LEF, a netlist, Liberty
-timing views for the slow and fast corners, SPEF and the SDC of each mode.
-The pin-order file (flow/pcu.pins) lists the pins of every edge from west
-to east or south to north.
+``pcu`` is a flat hard block in IHP SG13G2, 3,100 x 1,550 um with its long
+edge south. Signals use Metal1 to Metal5, the supply grid uses Metal5 and
+TopMetal1, and TopMetal2 is left to the chip. Every bus leaves the south
+edge and the SRAM BIST port leaves the west edge. Figures in these notes
+are from the layout of run 010, which run 012 rebuilt bit for bit from a
+clean checkout, unless another run is named.
 
-Pins
-====
+Views
+=====
 
-Every bus leaves the south edge, in this order from west to east:
-``sample_in_*`` towards the front-end block, the clock and reset pins,
-``ahb_*``, ``sample_out_*`` towards the correlator block, and the scan pins
-at the east end. The ``bist_*`` pins are on the west edge below the
-delay-line SRAM column. The order follows the neighbouring blocks, so the
-top-level buses route straight.
+``make views`` writes the hand-off views of the final layout into
+build/pcu/views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Corner or mode
+   * - ``pcu.gds``
+     - layout, the final DEF merged with the kit's cell and SRAM layouts
+     - 
+   * - ``pcu.lef``
+     - abstract, with the TopMetal1 supply straps as the ``VDD`` and
+       ``VSS`` pins and Metal1 to Metal5 blocked whole
+     - 
+   * - ``pcu.v``
+     - netlist without physical-only cells (fill, antenna diodes, taps and
+       end caps)
+     - 
+   * - ``pcu_physical.v``
+     - netlist with the physical-only cells and the supply connections,
+       for layout-versus-schematic at the chip
+     - 
+   * - ``pcu_slow.lib``, ``pcu_fast.lib``
+     - timing models
+     - slow (1.08 V, 125 C) and fast (1.32 V, -40 C; SRAMs at -55 C),
+       ``func`` constraints
+   * - ``pcu_slow.spef``, ``pcu_fast.spef``, ``pcu_typical.spef``
+     - parasitics of the final layout, from sign-off's extraction
+     - slow, fast and typical (1.20 V, 25 C)
+   * - ``pcu_MODE_CORNER.sdc``
+     - constraints of each mode, as written by the timer
+     - ``func``, ``shift`` and ``bist`` at slow and fast
+   * - ``pcu_MODE_CORNER.arrival``
+     - the register that the port budgets count from, with its early and
+       late clock arrival
+     - as the constraints
+   * - ``pcu.pins``
+     - pin-order file
+     - 
+   * - ``model/``
+     - reference model
+     - 
+
+The timing models are written from the functional constraints with the
+``set_driving_cell`` lines removed, because a driving cell on the clock
+pins would be counted into every arc. Each corner's model comes from a
+session with that corner's Liberty alone, on sign-off's parasitics of the
+final layout.
+
+``make check-views`` reads the abstract back against the pin-order file and
+the netlist, reads both timing models back, and times a top built from the
+abstract and the model against the block's own port slacks at both
+corners. Each of these checks has a ``-rejects`` target that feeds it a
+broken view. No run record yet covers ``make views`` or its checks, so no
+view in the table has been seen built or checked.
+
+Supplies and power grid
+=======================
+
+The block's supply pins are its TopMetal1 straps. They run north to south
+across the core, alternating between the nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Pins
+     - ``VDD`` and ``VSS``, TopMetal1 straps
+   * - Strap width
+     - 2.2 um
+   * - Pitch of one net
+     - 75.6 um (37.8 um from a ``VSS`` strap to the next ``VDD`` strap)
+   * - First strap centres from the die's west edge
+     - ``VSS`` at x = 83.68 um, ``VDD`` at x = 121.48 um
+   * - Straps
+     - 39 of each net
+   * - Below the straps
+     - Metal1 rails, and Metal5 straps over the SRAMs that join their
+       Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+   * - Power, ``workload`` run at typical
+     - 86.4 mW, of which the clock takes 18.6 mW
+
+The static IR drop was analysed with the block fed only where the chip's
+TopMetal2 straps are assumed to cross its TopMetal1 pins. The chip is
+assumed to run horizontal TopMetal2 straps, one ``VDD`` and one ``VSS`` in
+every 100 um of height, each at least 10 um wide, with ``VDD`` at
+y = 25 + 100k um and ``VSS`` at y = 75 + 100k um above the die's south edge
+(k = 0, 1, 2, ...). Each crossing with a pin of the same net is an ideal
+source, which gives 546 feed points on ``VDD`` and 585 on ``VSS``.
+scripts/feed_points.py writes them into signoff/pcu.power.toml from the
+final DEF, and takes another pitch and offsets as options.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop
+     - Value
+   * - Limit, per rail, shared by the block and the chip
+     - 3%
+   * - Block, from its TopMetal1 pins, worst rail (run 010)
+     - 0.29% (3.5 mV)
+   * - Left to the chip, from its supplies to the block's pins, per rail
+     - 2.71%
+
+The drops of the two levels add at every cell, so the chip may use 2.71%
+of the supply on each rail up to the block's pins. That share holds only
+for the assumed straps. If the chip uses a coarser pitch, narrower straps
+or other offsets, the block's drop must be analysed again with the chip's
+crossings and the chip's share reduced by the increase. The block's
+analysis takes each feed point as an ideal source.
 
 Clocks and resets
 =================
 
-``sample_clk`` and ``fabric_clk`` are asynchronous. ``sample_rst_n`` may be
-asserted and released at any time. ``fabric_rst_n`` must be released
-synchronously to ``fabric_clk`` and is timed like an AHB input, 8.3 ns
-before the clock at the block's pin. Both resets must be held for at least
-two cycles of their own clock.
+.. list-table::
+   :header-rows: 1
 
-In test, ``test_mode`` bypasses both reset synchronizers and
-``scan_enable`` also enables every clock gate.
+   * - Clock
+     - ``func`` and ``bist``
+     - ``shift``
+     - Uncertainty, setup and hold
+   * - ``sample_clk``
+     - 163.68 MHz (6.1094 ns)
+     - 25 MHz (40 ns)
+     - 0.18 ns and 0.05 ns
+   * - ``fabric_clk``
+     - 60 MHz (16.666 ns)
+     - 25 MHz (40 ns)
+     - 0.5 ns and 0.05 ns
 
-Timing views
-============
+The two clocks are asynchronous. Every crossing between them is held to
+6.1 ns of data path (``set_max_delay -ignore_clock_latency``) and has no
+hold check. The crossings are described in the block specification,
+section Clock-domain crossings.
 
-The Liberty views count from the block's clock pins. The SRAM read path is
-closed with ``A_CLK`` about 0.4 ns ahead of the capture registers inside
-the block, so nothing outside the block needs to follow it.
+``sample_rst_n`` is asserted asynchronously and released through a
+two-stage synchronizer on ``sample_clk``, so it may rise at any time. Its
+assertion must reach every register that it clears within 6.1 ns. It must
+be held low for at least four ``fabric_clk`` cycles (67 ns), so that the
+report FIFO is flushed on the fabric side. Samples are accepted from the
+third rising edge of ``sample_clk`` after it rises.
 
-Power
-=====
+``fabric_rst_n`` must be held low for at least two ``fabric_clk`` cycles
+and released synchronously to ``fabric_clk``. It is timed as an AHB input,
+8.3 ns before the clock at the block's pin, because the AHB address-phase
+and ready registers are reset directly from it. The other fabric-domain
+registers are released through a two-stage synchronizer. A transfer whose
+address phase is in the first cycle after the release is captured and
+completes with wait states.
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), running
-north to south. Metal5 straps and Metal1 rails lie below them, and Metal5
-straps cross every SRAM to reach its Metal4 supply pins. TopMetal2 is not
-used inside the block and belongs to the chip.
+Each reset clears only its own domain, and the other domain then clears its
+end of every crossing. The block specification, section Clock-domain
+crossings, gives what a reset of one domain alone does. ``test_mode``
+bypasses both synchronizers, so that the resets come straight from their
+pins during scan test.
 
-The static IR-drop limit of 3% per rail is judged with the grid fed only
-where the chip's TopMetal2 straps cross the block's TopMetal1 pins. The
-chip is assumed to run horizontal TopMetal2 straps, one VDD and one VSS
-strap in every 100 um of height, alternating, each at least 10 um wide.
-The VDD straps are assumed at y = 25 + 100k um and the VSS straps at
-y = 75 + 100k um from the die's south edge (k = 0, 1, 2, ...), and each
-crossing with a TopMetal1 pin of the same net is a feed point
-(signoff/pcu.power.toml, written by scripts/feed_points.py from the final
-DEF).
-If the chip uses a coarser pitch, the drop inside the block grows and must
-be checked again with the chip's pitch.
+The Liberty models count from the block's clock pins. The SRAM clock pins
+are driven 0.28 to 0.64 ns ahead of their capture and launch registers
+inside the block, and that lead is part of the block's own timing, so the
+chip's clock tree need not follow it.
 
-The IR-drop limit is shared between the levels, since their drops add. The
-block takes the whole 3% of its own rails as measured from the TopMetal1
-pins. The chip's TopMetal2 mesh must therefore hold its own drop to the
-block's pins within the chip's separate budget.
+Port timing
+===========
 
-Test
+The budgets count from the mean clock arrival at the block's registers.
+The ``.arrival`` view names the register of each clock and gives its
+arrival, since the models hide it. Inputs are driven by ``sg13g2_buf_4``,
+outputs see 20 fF, and a 5% derate applies to cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, max (ns)
+     - Output, max (ns)
+   * - ``sample_in_*``
+     - ``sample_clk``
+     - 2.45
+     - 
+   * - ``sample_out_*``
+     - ``sample_clk``
+     - 
+     - 2.75
+   * - ``bist_*``
+     - ``sample_clk``
+     - 3.0
+     - 3.0
+   * - ``ahb_*``, ``fabric_rst_n``
+     - ``fabric_clk``
+     - 8.3
+     - 8.3
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``sample_clk``
+     - 2.45
+     - 2.75
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
+     - ``fabric_clk``
+     - 2.45
+     - 2.75
+
+Every minimum delay is 0 ns. The same budgets apply in all three modes,
+which differ in their clocks and in the inputs that they hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_enable``
+     - ``test_mode``
+     - Timed as
+   * - ``func``
+     - 0
+     - 0
+     - functional clocks
+   * - ``shift``
+     - 1
+     - 1
+     - both clocks at 40 ns, the crossings still at 6.1 ns
+   * - ``bist``
+     - 0
+     - 0
+     - functional clocks, with the BIST paths to and from the SRAMs
+
+``scan_enable`` and ``test_mode`` are constants in every mode, so no path
+from them is timed by the block's views.
+
+SRAM BIST
+=========
+
+The BIST port reaches all nine SRAMs through boundary registers at the west
+edge. Every BIST port is synchronous to ``sample_clk``, and
+``A_BIST_CLK`` of every SRAM is ``sample_clk``. The ports are listed in the
+interface description, section SRAM BIST.
+
+Entry starts when ``bist_enable`` is sampled high:
+
+1. The sample path stops. ``sample_in`` is ignored and ``sample_out_valid``
+   stays low.
+2. ``A_MEN`` and ``A_BIST_MEN`` are held low on all nine SRAMs for one
+   cycle, and ``A_BIST_EN`` rises on all of them.
+3. Both enables stay low for one more cycle, and then ``bist_ready``
+   rises.
+
+While ``bist_ready`` is high, a command on ``bist_select``, ``bist_men``,
+``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and ``bist_mask``
+is captured at rising edge E and reaches the selected SRAM's BIST pins
+for edge E + 1. The read data of every SRAM is captured beside it at
+E + 2, and the selected one is driven on ``bist_dout`` by E + 3.
+``bist_select`` 0 to 7 selects the delay-line SRAM ``u_delay_line.u_bank_K``
+and 8 the history SRAM. The 48-bit SRAMs use the low 48 bits of data and
+mask, and their read data is zero-extended.
+
+Exit starts when ``bist_enable`` is sampled low:
+
+1. ``bist_ready`` falls, and both enables are held low for one cycle.
+2. ``A_BIST_EN`` falls, and both enables stay low for one more cycle.
+3. The sample path restarts as after a sample reset, with the
+   configuration kept. The channel phase is acquired again, and the output
+   is invalid for the block's latency after the first accepted sample.
+
+The delay-line and history contents are undefined after BIST. A sample
+reset during BIST drops ``A_BIST_EN`` at once, possibly within a cycle of
+an SRAM access, which the SRAM datasheet forbids.
+
+Scan
 ====
 
-There are 16 scan chains, 14 on ``sample_clk`` and 2 on ``fabric_clk``.
-Scan shift runs at 25 MHz on both clock pins. SRAM BIST reaches all nine
-SRAMs through the ``bist_`` port on ``sample_clk`` (see the interface
-description, section SRAM BIST).
+Every register is a scan flip-flop. The chains are stitched by location
+after global placement, each clock domain cut into bands of equal count
+from west to east. No chain crosses a clock domain or ends on a
+synchronizer's first stage. ``scan_enable`` selects shift and also opens
+every clock gate, and it is distributed by a buffer tree built after the
+clock trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+   * - 0 to 13 (``scan_in[13:0]``, ``scan_out[13:0]``)
+     - ``sample_clk``
+     - 1,034 or 1,035
+   * - 14 and 15 (``scan_in[15:14]``, ``scan_out[15:14]``)
+     - ``fabric_clk``
+     - 193 and 194
+
+Shift runs at 25 MHz on both clock pins, with ``scan_enable`` and
+``test_mode`` high. The RTL holds ``scan_out`` low, since the chains are
+stitched after placement. In run 012 a shift simulation passed all 16 chains
+of the final netlist, and rejected a copy with chain 0 broken.
+
+Pins
+====
+
+flow/pcu.pins lists the port groups of each edge in order, and the
+floorplan check holds the placed pins to it. The bits of a bus follow in
+ascending index order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Layer
+     - Pitch
+   * - South, west to east
+     - ``sample_in_*``, clocks and resets, ``ahb_*``, ``sample_out_*``,
+       ``scan_enable``, ``scan_in``, ``scan_out``, ``test_mode``
+     - Metal2
+     - 12.48 um (180 pins), with two free places between groups
+   * - West, south to north
+     - ``bist_enable``, ``bist_select``, ``bist_men``, ``bist_wen``,
+       ``bist_ren``, ``bist_ready``, ``bist_addr``, ``bist_din``,
+       ``bist_mask``, ``bist_dout``
+     - Metal3
+     - 1.26 um (209 pins), below the channel of the lowest west-column
+       SRAM
+
+The south order is the one that the front-end and correlator blocks use
+for the buses that they share with ``pcu``. ``sample_in_*`` faces the front
+end at the west end and ``sample_out_*`` the correlator towards the east
+end, so the top-level buses route straight.
+
+Not checked
+===========
+
+- The views of ``make views`` and their checks have no recorded run.
+- The IR drop assumes the TopMetal2 straps above. The chip's own mesh and
+  its drop to the block's pins are not analysed here.
+- The block is not signed off. The clock slew at register clock pins
+  (225.5 ps against 150 ps at the typical corner) and eight overlapping
+  pulses in one channel stay open in the sign-off's pending list.
+- A sample reset during BIST can break the SRAM's guard on ``A_BIST_EN``.
+  Only the contents are at stake, and they are undefined after BIST anyway.
+- No timing is given for changes of ``scan_enable`` and ``test_mode``.
