@@ -60,6 +60,24 @@ proc read_corner_spef {spef} {
     }
 }
 
+# Sinks are {iterm x y}, halved across their longer spread until a group holds no more than fanout
+# sinks, and with a spread given, until it lies within that spread too. A leaf of the reset tree
+# split by count alone once joined registers 1.2 mm apart, and its net of 410 fF reached a reset
+# pin with 0.66 ns of slew (run 016).
+proc halve {sinks fanout {spread 0}} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set close [expr {!$spread || max($width, $height) <= $spread}]
+    if {[llength $sinks] <= 1 || ([llength $sinks] <= $fanout && $close)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [halve [lrange $sorted 0 $half-1] $fanout $spread] [halve [lrange $sorted $half end] $fanout $spread]
+}
+
 proc write_stage {name} {
     write_db [stage_db $name].tmp
     file rename -force [stage_db $name].tmp [stage_db $name]

@@ -27,19 +27,6 @@ proc output_of {inst} {
     return ""
 }
 
-# sinks are {iterm x y}, halved across their longer spread
-proc halve {sinks fanout} {
-    if {[llength $sinks] <= $fanout} {
-        return [list $sinks]
-    }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $index $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    concat [halve [lrange $sorted 0 $half-1] $fanout] [halve [lrange $sorted $half end] $fanout]
-}
 
 # sram clock pins
 # The SRAM read needs the macro clock about 0.4 ns ahead of its capture registers. The clock pins are
@@ -158,7 +145,7 @@ while {1} {
     set next {}
     set index 0
     foreach bucket [dict values $buckets] {
-        foreach group [halve $bucket 8] {
+        foreach group [halve $bucket 8 [expr {$level ? 0 : [dbu 200]}]] {
             set net [odb::dbNet_create $block scan_enable_${level}_$index]
             set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
             set x 0
@@ -273,24 +260,25 @@ proc loads_of {net} {
 # The tree point whose arrival lies nearest a wanted one, within reach of an SRAM's clock pin.
 # A point that already drives eight loads is passed over, since the kit's fanout limit holds there
 # too: a leaf of eight registers with an SRAM buffer on it drove nine (run 009).
-proc nearest_point {points sram wanted} {
+proc candidate_points {points sram wanted count} {
     lassign [[$sram findITerm A_CLK] getAvgXY] ok pin_x pin_y
-    set best ""
+    set scored {}
     foreach point $points {
         lassign $point net x y arrival
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance > $::reach || [loads_of $net] >= 8} {
             continue
         }
-        set cost [expr {abs($arrival - $wanted) + 0.2 * $distance / $::reach}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net $arrival]
-        }
+        lappend scored [list [expr {abs($arrival - $wanted) + 0.2 * $distance / $::reach}] $net $arrival]
     }
-    if {$best eq ""} {
+    if {![llength $scored]} {
         error "no point of the sample_clk tree within reach of [$sram getName]"
     }
-    lrange $best 1 2
+    lmap item [lrange [lsort -real -index 0 $scored] 0 [expr {$count - 1}]] { lrange $item 1 2 }
+}
+
+proc nearest_point {points sram wanted} {
+    lindex [candidate_points $points $sram $wanted 1] 0
 }
 
 # Each SRAM gets a buffer under its clock pins, fed from the tree point whose arrival gives the lead.
@@ -322,31 +310,34 @@ proc lead_of {name sram_clocks} {
     list $registers $macro [expr {$registers - $macro}]
 }
 
-for {set round 0} {$round < 4} {incr round} {
+# Each SRAM whose lead is off is tried on the six points nearest the arrival that it wants, and
+# keeps the one whose measured lead comes closest. A far point's wire delays the SRAM's clock by more
+# than the point's arrival shows: corrected by arrival alone, banks 6 and 7 ended 0.36 and 0.40 ns
+# late in one pass (run 016).
+foreach sram $srams {
+    set name [$sram getName]
+    lassign [dict get $sram_clocks $name] clocks buffer arrival
     estimate_parasitics -placement
-    set moved 0
-    foreach sram $srams {
-        set name [$sram getName]
-        lassign [dict get $sram_clocks $name] clocks buffer arrival
-        lassign [lead_of $name $sram_clocks] registers macro lead
-        if {abs($lead - $lead_target) <= 0.05} {
-            continue
-        }
-        set input [$buffer findITerm A]
-        set current [$input getNet]
+    lassign [lead_of $name $sram_clocks] registers macro lead
+    if {abs($lead - $lead_target) <= 0.05} {
+        continue
+    }
+    set input [$buffer findITerm A]
+    set best [list [expr {abs($lead - $lead_target)}] [$input getNet] $arrival $lead]
+    foreach candidate [candidate_points $points $sram [expr {$arrival + $lead - $lead_target}] 6] {
+        lassign $candidate net next
         $input disconnect
-        lassign [nearest_point $points $sram [expr {$arrival + $lead - $lead_target}]] net next
         $input connect $net
-        if {$net eq $current} {
-            continue
+        estimate_parasitics -placement
+        lassign [lead_of $name $sram_clocks] registers macro trial
+        if {abs($trial - $lead_target) < [lindex $best 0]} {
+            set best [list [expr {abs($trial - $lead_target)}] $net $next $trial]
         }
-        dict set sram_clocks $name [list $clocks $buffer $next]
-        incr moved
     }
-    puts "sram clock round $round: $moved buffers moved"
-    if {!$moved} {
-        break
-    }
+    $input disconnect
+    $input connect [lindex $best 1]
+    dict set sram_clocks $name [list $clocks $buffer [lindex $best 2]]
+    puts [format "sram clock %s: lead %.3f ns, %.3f before" $name [lindex $best 3] $lead]
 }
 estimate_parasitics -placement
 

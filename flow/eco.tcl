@@ -33,20 +33,6 @@ proc instance_state {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
-# sinks are {iterm x y}, halved across their longer spread
-proc halve {sinks fanout} {
-    if {[llength $sinks] <= $fanout} {
-        return [list $sinks]
-    }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $index $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    concat [halve [lrange $sorted 0 $half-1] $fanout] [halve [lrange $sorted $half end] $fanout]
-}
-
 proc report_slacks {file title} {
     puts $file $title
     foreach {check name} {max setup min hold} {
@@ -133,6 +119,11 @@ set_clock_uncertainty -hold 0.15 [get_pins -of_objects $srams -filter "name =~ *
 # The flow's extraction read 46 ps better than sign-off's on the one path that missed (run 009), so
 # setup is repaired to a margin above that.
 repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -max_passes 5 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+
+# Hold cells are weak, and one in front of the history SRAM left its BIST mask pin at 0.7 ns of
+# slew against 0.595 (run 016), so slew and capacitance are repaired after them, then hold again.
+repair_design
 repair_timing -hold -hold_margin 0.03
 
 # Only new and changed cells are legalized: every cell that stands as before is locked meanwhile.

@@ -42,6 +42,27 @@ global_placement -timing_driven -density $env(PLACE_DENSITY)
 # legalizing packs them.
 set block [block_of]
 set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# The capture cells are set on sites and held there while the rest is legalized, because in a
+# crowded channel the legalizer moved a bank's capture register over the SRAM to the channel above,
+# and its read pin then drove 83 fF against the SRAM's 64 fF (run 016).
+proc row_at {x y} {
+    foreach row [[block_of] getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return $row
+        }
+    }
+    error "no row at [microns $x], [microns $y] um"
+}
+
+proc on_site {x row} {
+    set origin [[$row getBBox] xMin]
+    set step [[$row getSite] getWidth]
+    expr {$origin + round(double($x - $origin) / $step) * $step}
+}
+
+set held_captures {}
 foreach sram [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_master $env(HISTORY_MACRO)]] {
     set captures {}
     foreach iterm [$sram getITerms] {
@@ -84,7 +105,12 @@ foreach sram [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_maste
     foreach capture [lsort -integer -index 0 $captures] {
         set x [expr {[$box xMin] + ($index / $rows) * $pitch}]
         set y [expr {[$box yMin] - [dbu $env(MACRO_HALO)] - ($index % $rows + 1) * $row_step}]
-        [lindex $capture 1] setLocation $x $y
+        set inst [lindex $capture 1]
+        set row [row_at $x $y]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [on_site $x $row] [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lappend held_captures $inst
         incr index
     }
     puts "[$sram getName]: [llength $captures] capture cells in $rows rows under the pins"
@@ -139,19 +165,6 @@ proc centre_of {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# sinks are {iterm x y}, halved across their longer spread
-proc halve {sinks fanout} {
-    if {[llength $sinks] <= $fanout} {
-        return [list $sinks]
-    }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $index $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    concat [halve [lrange $sorted 0 $half-1] $fanout] [halve [lrange $sorted $half end] $fanout]
-}
 
 proc build_reset_tree {root name} {
     set block [block_of]
@@ -177,7 +190,7 @@ proc build_reset_tree {root name} {
         }
         set clusters {}
         foreach bucket [dict values $buckets] {
-            set clusters [concat $clusters [halve $bucket $fanout]]
+            set clusters [concat $clusters [halve $bucket $fanout [expr {$level ? 0 : [dbu 200]}]]]
         }
         foreach group $clusters {
             set net [odb::dbNet_create $block ${name}_${level}_$index]
@@ -272,6 +285,9 @@ join_fences
 detailed_placement
 report_worst_slack -max -digits 3
 optimize_mirroring
+foreach inst $held_captures {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 write_stage place

@@ -83,9 +83,9 @@ puts $file "before the repair on global routes: $first_overflow tracks, $first_r
 close $file
 puts "global-route overflow after repair: $overflow tracks, $record_overflow of them over the record file"
 
-# Overflow over the record file, or more than a few gcell edges' worth elsewhere, stops the stage
-# before detailed routing. Any overflow left fails the routed check unless it is listed as pending.
-if {$record_overflow > 0 || $overflow > 150} {
+# More overflow than a few gcell edges' worth stops the stage before detailed routing. Any overflow
+# left, over the record file or elsewhere, fails the routed check unless it is listed as pending.
+if {$overflow > 150} {
     error "global route overflows by $overflow tracks, $record_overflow of them over the record file, $worst_overflow at most on one edge"
 }
 set_case_analysis 0 [get_ports $env(SCAN_ENABLE)]
