@@ -52,8 +52,9 @@ west column and channels 2 and 3 (banks 4 to 7) in the east column. Below
 each SRAM is a channel of 150 um for its input and capture registers and
 hold cells, and an 80 um corridor beside each column is kept free of
 fences, because every net out of a channel turns into the core there. The
-read-data capture registers are set in rows under their SRAM's pins after
-global placement. Rows stop 6 um short of every macro.
+read-data capture registers are set on sites in rows under their SRAM's
+pins after global placement, and held there while the rest is legalized.
+Rows stop 6 um short of every macro.
 
 The history SRAM sits at the centre of the north edge with its pins facing
 south. The scripts find all nine by their master name and bank index.
@@ -157,12 +158,12 @@ Signals route on Metal2 to Metal5. Placement and the clock stage reduce the
 capacity of Metal2 by 0.5, Metal3 by 0.3 and Metal4 and Metal5 by 0.15,
 which run 004 chose against the congestion map.
 
-After detailed routing an ECO stage repairs setup to 0.05 ns and hold to
-0.03 ns on the parasitics that sign-off extracts from the routed layout.
-The flow's own extraction gave long nets about half that resistance, and a
-path with 0.09 ns of slack in the flow missed by 0.365 ns at sign-off. The
-ECO moves no cell that it does not change and reroutes only the nets that
-it touches.
+Every stage takes its layer and via RC from flow/layer_rc.tcl, which is
+fitted to sign-off's extraction of a routed layout (run 017). After
+detailed routing an ECO stage repairs setup to 0.05 ns and hold to 0.03 ns
+on the parasitics that sign-off extracts from the routed layout, then slew
+and capacitance behind its hold cells. The ECO moves no cell that it does
+not change and reroutes only the nets that it touches.
 
 Clocking
 ========
@@ -175,15 +176,18 @@ about 0.4 ns ahead of their capture and launch registers at the slow corner
 (design review finding R3). At zero skew the SRAM read misses by 0.088 ns
 in run 005 (5.633 ns from ``A_CLK`` to ``A_DOUT`` with 5% derate and
 0.366 ns of setup), and the early clock also serves the SRAM input hold.
-Each SRAM gets a buffer under its clock pins, fed from the point of the
-tree whose arrival gives the lead, and only from a point that drives fewer
-than eight loads. In run 010 the leads were 0.28 to 0.64 ns, the SRAM read
-slack +0.079 ns or more and the SRAM input hold slack +0.057 ns or more, on
-placement parasitics at the worse of the two corners.
+Each SRAM gets a buffer under its clock pins, fed from a point of the tree
+within 1,600 um that drives fewer than eight loads. The six points whose
+arrival lies nearest the one wanted are tried in turn, and the SRAM keeps
+the one whose measured lead is nearest 0.4 ns, because a far point's wire
+delays the SRAM's clock by more than the point's own arrival shows. Cells
+that fall inside a fence join it and are legalized before the tree is built,
+so that no register moves away from its leaf buffer afterwards.
 
 Clock gates (``sg13g2_slgcp_1``) gate the lanes, the estimator's engines and
 contexts, the record entries and the AHB registers. Each synchronized reset
 is distributed by a buffer tree built by location after global placement,
-with no buffer driving more than eight loads. ``scan_enable`` gets such a
+with no buffer driving more than eight loads and every leaf within 200 um.
+``scan_enable`` gets such a
 tree after the clock trees are built, because the tree builder moves clock
 gates to their registers.

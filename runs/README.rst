@@ -161,3 +161,26 @@ overflow in tracks, total and over the record file's region.
      - 
      - 
      - 015-overlap-residual.rst
+   * - 016
+     - clock stage with fence members legalized first and a 1,600 um SRAM
+       clock reach, tries against route overflow and a BIST column stage
+       (backed out), judged at placement and global route
+     - 
+     - 
+     - 
+     - 97 / 0 before repair, 113 / 0 after (kept configuration); 63 to
+       3,960 in the tries
+     - 
+     - 
+     - 016-clock-route-placement.rst
+   * - 017
+     - the flow's layer and via RC fitted to sign-off's extraction of run
+       010's routed layout (no layout built)
+     - flow within -0.10 to +0.08 ns of sign-off on the 40 worst paths,
+       from up to +0.86
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 017-rc-calibration.rst
