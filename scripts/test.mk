@@ -22,8 +22,8 @@ test-flow: place check-floorplan check-floorplan-rejects scan-shift scan-shift-r
 	$(MAKE) equiv-final
 	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending eco
 
-# the whole build to GDS, the project's own checks on the final views, the hand-off views and their
-# checks, then the sign-off run
+# the whole build to GDS, the project's own checks on the final views, the sign-off run, then the
+# hand-off views and their checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
@@ -31,8 +31,8 @@ signoff: final final-picture records slow-corner fast-corner
 	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending eco
 	$(MAKE) scan-shift scan-shift-rejects SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) equiv-final xcheck
-	$(MAKE) views check-views check-views-rejects
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcu
+	$(MAKE) views check-views check-views-rejects
 
 # feed points of the IR-drop check, where the chip's TopMetal2 straps cross the block's pins
 feed-points: $(BUILD)/final.def
