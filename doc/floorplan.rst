@@ -135,21 +135,23 @@ straps. TopMetal2 is left to the chip.
 Congestion
 ==========
 
-.. image:: images/congestion_run010.png
+.. image:: images/congestion_run018.png
    :width: 600
-   :alt: global-route overflow of run 010
+   :alt: global-route overflow of run 018
 
-The map shows the overflowing global-route cells of run 010 after the route
+The map shows the overflowing global-route cells of run 018 after the route
 stage's repair, drawn by scripts/congestion_map.py from the congestion
 report and the routed DEF: macros blue, overflow from yellow (one track) to
-red (five tracks). The global router ends 146 tracks over its adjusted
-capacity, on 134 gcell edges, and none over the record file. They sit at
-the inner corners of the SRAMs and at the mouths of the east column's
-channels, where the delay-line read data, the BIST data and the estimator's
-nets turn into the core, and every such edge still has free tracks beyond
-the layer adjustments. The detailed router finished with no violation. On
-the trial core, run 005 had 2,633 tracks over at the east column and in
-the 10 um strip between each column and the die edge.
+red (five tracks or more). The global router ends 102 tracks over its
+adjusted capacity, one of them over the record file. Nearly all lie in the
+corridor at the inner end of the channel under bank 5. Vertical routes
+cannot cross an SRAM, so every net between two channels of the east column
+turns round the column's inner end there, and the BIST capture words, the
+output and sum-tree nets and the repair buffers meet at that mouth. Every
+such edge still has free tracks beyond the layer adjustments, and the
+detailed router finishes without a violation. Run 016 records the tries
+that did not remove it. The overflow is listed in signoff/pending, and the
+routed check fails on any that is not.
 
 Routing
 =======

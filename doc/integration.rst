@@ -6,8 +6,8 @@ Integration notes
 edge south. Signals use Metal1 to Metal5, the supply grid uses Metal5 and
 TopMetal1, and TopMetal2 is left to the chip. Every bus leaves the south
 edge and the SRAM BIST port leaves the west edge. Figures in these notes
-are from the layout of run 010, which run 012 rebuilt bit for bit from a
-clean checkout, unless another run is named.
+are from the layout of run 018, release 1.0, built by ``make signoff``
+from a clean checkout, unless another run is named.
 
 Views
 =====
@@ -67,8 +67,14 @@ final layout.
 the netlist, reads both timing models back, and times a top built from the
 abstract and the model against the block's own port slacks at both
 corners. Each of these checks has a ``-rejects`` target that feeds it a
-broken view. No run record yet covers ``make views`` or its checks, so no
-view in the table has been seen built or checked.
+broken view. In run 018 every view in the table was built. The LEF and
+Liberty checks passed, and each ``-rejects`` target saw its check fail on
+the broken view. The top-level timing check passed on every port but
+``bist_select[3]``, whose slack came out 57 ps off the block's at slow and
+31 ps at fast. That pin, like ``bist_select[2:0]``, has no buffer, and the
+model lumps its wire into the pin capacitance, so the chip should time the
+BIST select inputs with the block's SPEF or leave them the 0.9 ns of slack
+that they have.
 
 Supplies and power grid
 =======================
@@ -95,7 +101,7 @@ across the core, alternating between the nets.
      - Metal1 rails, and Metal5 straps over the SRAMs that join their
        Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
    * - Power, ``workload`` run at typical
-     - 86.4 mW, of which the clock takes 18.6 mW
+     - 85.9 mW, of which the clock takes 18.4 mW (run 018)
 
 The static IR drop was analysed with the block fed only where the chip's
 TopMetal2 straps are assumed to cross its TopMetal1 pins. The chip is
@@ -114,12 +120,12 @@ final DEF, and takes another pitch and offsets as options.
      - Value
    * - Limit, per rail, shared by the block and the chip
      - 3%
-   * - Block, from its TopMetal1 pins, worst rail (run 010)
-     - 0.29% (3.5 mV)
+   * - Block, from its TopMetal1 pins, worst rail (run 018)
+     - 0.22% (2.6 mV)
    * - Left to the chip, from its supplies to the block's pins, per rail
-     - 2.71%
+     - 2.78%
 
-The drops of the two levels add at every cell, so the chip may use 2.71%
+The drops of the two levels add at every cell, so the chip may use 2.78%
 of the supply on each rail up to the block's pins. That share holds only
 for the assumed straps. If the chip uses a coarser pitch, narrower straps
 or other offsets, the block's drop must be analysed again with the chip's
@@ -305,8 +311,8 @@ clock trees.
 
 Shift runs at 25 MHz on both clock pins, with ``scan_enable`` and
 ``test_mode`` high. The RTL holds ``scan_out`` low, since the chains are
-stitched after placement. In run 012 a shift simulation passed all 16 chains
-of the final netlist, and rejected a copy with chain 0 broken.
+stitched after placement. In run 018 a shift simulation passed all 16
+chains of the final netlist, and rejected a copy with chain 0 broken.
 
 Pins
 ====
@@ -343,12 +349,14 @@ end, so the top-level buses route straight.
 Not checked
 ===========
 
-- The views of ``make views`` and their checks have no recorded run.
+- The views were not placed or routed in a top-level layout, so pin
+  access under the abstract's blockages is untested.
 - The IR drop assumes the TopMetal2 straps above. The chip's own mesh and
   its drop to the block's pins are not analysed here.
 - The block is not signed off. The clock slew at register clock pins
-  (225.5 ps against 150 ps at the typical corner) and eight overlapping
-  pulses in one channel stay open in the sign-off's pending list.
+  (158.1 ps at 13 pins against 150 ps at the typical corner) and eight
+  overlapping pulses in one channel stay open in the sign-off's pending
+  list.
 - A sample reset during BIST can break the SRAM's guard on ``A_BIST_EN``.
   Only the contents are at stake, and they are undefined after BIST anyway.
 - No timing is given for changes of ``scan_enable`` and ``test_mode``.

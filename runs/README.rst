@@ -184,3 +184,14 @@ overflow in tracks, total and over the record file's region.
      - 
      - 
      - 017-rc-calibration.rst
+   * - 018
+     - ``make signoff`` from a clean clone of cea24df, release 1.0 (SIGNOFF
+       OPEN: clock slew at 13 pins, per-channel overlap; views built, the
+       top-level timing check of the views fails on one port)
+     - +0.151 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 97 / 1 before repair, 102 / 1 after
+     - 0 (DRC and LVS clean)
+     - 1.932
+     - 018-release.rst
