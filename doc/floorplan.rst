@@ -50,11 +50,19 @@ delay-line SRAMs stand in two columns of four, flush with the north-west
 and north-east corners of the core: channels 0 and 1 (banks 0 to 3) in the
 west column and channels 2 and 3 (banks 4 to 7) in the east column. Below
 each SRAM is a channel of 150 um for its input and capture registers and
-hold cells, and an 80 um corridor beside each column is kept free of
+hold cells, and a 90 um corridor beside each column is kept free of
 fences, because every net out of a channel turns into the core there. The
 read-data capture registers are set on sites in rows under their SRAM's
 pins after global placement, and held there while the rest is legalized.
-Rows stop 6 um short of every macro.
+Under them, in the order of the pins, go the registers that drive only
+that SRAM's write data, address and enables, each with the cells that
+feed it alone; the placer had drawn 46 of bank 6's data registers into
+bank 5's channel, whose nets then left one channel and entered the next.
+Soft blockages keep global placement out of each channel below those rows,
+since the placer had filled the channels with the output stage, the AHB
+slave, the front end and the delay line's shared logic, all of whose nets
+leave through the channel mouth; legalizing and repair may still place
+cells there. Rows stop 6 um short of every macro.
 
 The history SRAM sits at the centre of the north edge with its pins facing
 south. The scripts find all nine by their master name and bank index.
@@ -107,9 +115,9 @@ The estimator is 35,412 cells (0.50 mm2), far more than a band under the
 history SRAM can hold, so its fence spans the width between the corridors
 below the history SRAM's channel, with the record file and the lanes
 between it and the band along the south edge. That band, 120 um deep,
-holds the output stage and the AHB slave over their pins. The input stage
-and the detector front end take the channels of the west SRAM column and
-the area under it. On the fixed outline the lanes run at 0.65 and the
+holds the output stage and the AHB slave over their pins. The input stage,
+the detector front end and the rest of the unfenced logic take the band,
+the corridors and the areas under and beside the SRAM columns. On the fixed outline the lanes run at 0.65 and the
 estimator at 0.68, and the south band is 120 um instead of the 220 um of
 the trial core, because the lanes needed that height.
 
@@ -121,6 +129,11 @@ west to east: ``sample_in_*``, the clock and reset pins, ``ahb_*``,
 ``sample_out_*``, then the scan pins and ``test_mode``. The ``bist_*``
 pins are on the west edge below the delay-line column. The floorplan check
 holds the placed pins to this file.
+
+Each data port has a buffer at its pin, and the net between pin and buffer
+is kept from repair. Global placement's timing repair had buffered
+``bist_select[3]`` 1.5 mm from its pin, and that buffer then stood as the
+port's, so the timing model lumped the wire into the pin capacitance.
 
 Power grid
 ==========
@@ -184,7 +197,12 @@ arrival lies nearest the one wanted are tried in turn, and the SRAM keeps
 the one whose measured lead is nearest 0.4 ns, because a far point's wire
 delays the SRAM's clock by more than the point's own arrival shows. Cells
 that fall inside a fence join it and are legalized before the tree is built,
-so that no register moves away from its leaf buffer afterwards.
+so that no register moves away from its leaf buffer afterwards. The tree
+builder keeps its own buffers out of the fences, so a leaf buffer that
+stands more than 50 um from the centre of its registers is set there
+after the tree is built and joins their fence. A cell in the gap between
+two fences joins the one that holds most of the cells that it drives; one
+beside a single fence's edge stays free.
 
 Clock gates (``sg13g2_slgcp_1``) gate the lanes, the estimator's engines and
 contexts, the record entries and the AHB registers. Each synchronized reset

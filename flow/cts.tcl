@@ -52,6 +52,39 @@ foreach sram $srams {
 settle_fences
 detailed_placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+
+# Leaf buffers stand among their registers. The tree builder's own legalizing keeps its buffers out
+# of the fences, and a leaf buffer of the estimator's bind registers then joined the record file's
+# fence and stood 330 um from its registers, whose clock pins reached 161 ps (run 019). A leaf buffer
+# farther than 50 um from the centre of its loads is set there, and joins the fence that holds it.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set net [[output_of $inst] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [centre_of [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [centre_of $inst] x0 y0
+    if {hypot($x - $x0, $y - $y0) > [dbu 50.0]} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        incr moved
+    }
+}
+puts "clock leaves: $moved buffers set among their registers"
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 estimate_parasitics -placement

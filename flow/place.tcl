@@ -33,6 +33,22 @@ if {$pad > 0} {
 }
 puts "records: $pad sites of padding each side"
 
+# delay-line channels
+# The placer filled the channels of the delay-line columns with the output stage, the AHB slave, the
+# front end and the delay line's shared logic, whose nets all leave through the channel mouths, where
+# global routing overflowed (runs 016 to 018). Soft blockages keep global placement out of each
+# channel below the rows that the SRAM's capture and launch registers take; legalizing and repair may
+# still use it (run 019).
+set block [block_of]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach sram [instances_of_master $env(DELAY_MACRO)] {
+    set box [$sram getBBox]
+    set top [expr {[$box yMin] - [dbu $env(MACRO_HALO)] - 8 * $row_step}]
+    set bottom [expr {[$box yMin] - [dbu $env(MACRO_CHANNEL)] + [dbu $env(MACRO_HALO)]}]
+    set blockage [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
+    $blockage setSoft
+}
+
 global_placement -timing_driven -density $env(PLACE_DENSITY)
 
 # sram read capture
@@ -63,6 +79,7 @@ proc on_site {x row} {
 }
 
 set held_captures {}
+set capture_rows [dict create]
 foreach sram [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_master $env(HISTORY_MACRO)]] {
     set captures {}
     foreach iterm [$sram getITerms] {
@@ -101,6 +118,7 @@ foreach sram [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_maste
     set columns [expr {max(1, int([$box dx] / (1.25 * $width)))}]
     set rows [expr {int(ceil([llength $captures] / double($columns)))}]
     set pitch [expr {[$box dx] / int(ceil([llength $captures] / double($rows)))}]
+    dict set capture_rows $sram $rows
     set index 0
     foreach capture [lsort -integer -index 0 $captures] {
         set x [expr {[$box xMin] + ($index / $rows) * $pitch}]
@@ -115,6 +133,111 @@ foreach sram [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_maste
     }
     puts "[$sram getName]: [llength $captures] capture cells in $rows rows under the pins"
 }
+
+# sram write launch
+# The placer drew a bank's write data and address registers into the channel of the bank above or
+# below, so that their nets left one channel and entered the next, and global routing overflowed at
+# the channel mouths beside the east column (run 018: 46 of bank 6's data registers in bank 5's
+# channel). The registers that drive only a delay-line SRAM's write data, address and enables, each
+# with the cells that feed it alone, are set in rows under the capture rows, in the order of the pins.
+proc private_fanin {inst {depth 3}} {
+    set cells {}
+    if {$depth == 0} {
+        return $cells
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            continue
+        }
+        set master [$driver getMaster]
+        if {[$master isBlock] || [$master findMTerm SCD] ne "NULL" || [$driver getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lappend cells $driver {*}[private_fanin $driver [expr {$depth - 1}]]
+    }
+    return $cells
+}
+
+set taken [dict create]
+foreach sram [instances_of_master $env(DELAY_MACRO)] {
+    set launches {}
+    foreach iterm [$sram getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^A_(DIN|ADDR|MEN|WEN|REN)} $pin] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]] || [[$driver getMaster] findMTerm SCD] eq "NULL"} {
+            continue
+        }
+        if {[$driver getPlacementStatus] ne "PLACED" || [dict exists $taken $driver]} {
+            continue
+        }
+        dict set taken $driver 1
+        # the register's other loads may only be itself and the cells that feed it alone, such as the
+        # hold multiplexer of an enabled register
+        set cells [concat [list $driver] [private_fanin $driver]]
+        set others 0
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $sram && [$other getInst] ni $cells} {
+                incr others
+            }
+        }
+        if {$others} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set width 0
+        foreach cell $cells {
+            incr width [[$cell getMaster] getWidth]
+        }
+        lappend launches [list $pin_x $cells $width]
+    }
+    if {![llength $launches]} {
+        puts "[$sram getName]: no write launch register"
+        continue
+    }
+    set box [$sram getBBox]
+    set widest [tcl::mathfunc::max {*}[lmap launch $launches { lindex $launch 2 }]]
+    set columns [expr {max(1, int([$box dx] / (1.25 * $widest)))}]
+    set rows [expr {int(ceil([llength $launches] / double($columns)))}]
+    set pitch [expr {[$box dx] / int(ceil([llength $launches] / double($rows)))}]
+    set first [expr {[dict get $capture_rows $sram] + 1}]
+    set index 0
+    foreach launch [lsort -integer -index 0 $launches] {
+        set x [expr {[$box xMin] + ($index / $rows) * $pitch}]
+        set y [expr {[$box yMin] - [dbu $env(MACRO_HALO)] - ($index % $rows + $first) * $row_step}]
+        set row [row_at $x $y]
+        set x [on_site $x $row]
+        foreach cell [lindex $launch 1] {
+            $cell setOrient [$row getOrient]
+            $cell setLocation $x [[$row getBBox] yMin]
+            $cell setPlacementStatus FIRM
+            incr x [[$cell getMaster] getWidth]
+            lappend held_captures $cell
+        }
+        incr index
+    }
+    puts "[$sram getName]: [llength $launches] write launch registers in $rows rows under the capture rows"
+}
+
+set held_names [lmap inst $held_captures { $inst getName }]
 
 # scan chains, stitched by location
 set scan_chain_report $reports/scan_chains.txt
@@ -237,6 +360,29 @@ global_connect
 
 estimate_parasitics -placement
 buffer_ports
+# Each port's buffer stands at its pin, and the net between them is kept. Global placement's timing
+# repair had buffered bist_select[3] 1.5 mm from its pin, which buffer_ports then took as the port's
+# buffer, so the timing model lumped that wire into the pin, and a top-level run read the port 57 ps
+# off the block's own (run 018).
+set port_nets {}
+set core [[block_of] getCoreArea]
+foreach bterm [[block_of] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $net setDoNotTouch 1
+    lappend port_nets $net
+}
+puts "ports: [llength $port_nets] nets to port buffers kept"
 repair_design
 report_worst_slack -max -digits 3
 
@@ -285,8 +431,12 @@ join_fences
 detailed_placement
 report_worst_slack -max -digits 3
 optimize_mirroring
-foreach inst $held_captures {
-    $inst setPlacementStatus PLACED
+# repair may have taken a held inverter or buffer out, so the cells are found again by name
+foreach name $held_names {
+    set inst [[block_of] findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
 }
 check_placement -verbose
 

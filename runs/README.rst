@@ -195,3 +195,16 @@ overflow in tracks, total and over the record file's region.
      - 0 (DRC and LVS clean)
      - 1.932
      - 018-release.rst
+   * - 019
+     - write launch registers under their SRAM, soft blockages over the
+       channels, 90 um corridors, port buffers at their pins and clock
+       leaves among their registers, judged at global route (tries G1 to
+       G16); G16 taken to the final layout and sign-off's clock and slack
+       checks
+     - +0.159 (sign-off, G16)
+     - 0
+     - +0.038 (sign-off, G16)
+     - 14 / 0 before repair, 24 / 0 after (G16); 12 to 1,999 in the tries
+     - 0 router violations (G16)
+     - 1.957
+     - 019-channels-ports-leaves.rst
