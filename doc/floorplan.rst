@@ -76,11 +76,11 @@ Regions
    * - Region
      - Cells
      - Target density
-     - Placed density (run 010)
+     - Placed density (run 020)
    * - Record file, a fence at the centre
      - ``u_records`` and the lanes' record read multiplexers
      - 0.43
-     - 0.48
+     - 0.47
    * - West lanes, a fence west of the record file
      - ``g_lane[0..2]``
      - 0.65
@@ -88,12 +88,12 @@ Regions
    * - East lanes, a fence east of the record file
      - ``g_lane[3..6]``
      - 0.65
-     - 0.67
+     - 0.68
    * - Estimator, a fence across the width between the corridors, under
        the pair test's band
      - ``u_estimator``
      - 0.68
-     - 0.70
+     - 0.69
    * - Pair test, a fence in the history SRAM's channel band
      - ``u_pair_test``
      - 0.70, or the channel's depth
@@ -101,7 +101,7 @@ Regions
    * - Rest of the core
      - everything else
      - 0.62 (placer target)
-     - 0.45
+     - 0.45, the channels kept out of global placement
 
 The record file's read multiplexers load every record bit once a port, so
 its region is kept at a lower density. Synthesis names the lanes' record
@@ -148,23 +148,24 @@ straps. TopMetal2 is left to the chip.
 Congestion
 ==========
 
-.. image:: images/congestion_run018.png
+.. image:: images/congestion_run020.png
    :width: 600
-   :alt: global-route overflow of run 018
+   :alt: global-route overflow of run 020
 
-The map shows the overflowing global-route cells of run 018 after the route
+The map shows the overflowing global-route cells of run 020 after the route
 stage's repair, drawn by scripts/congestion_map.py from the congestion
-report and the routed DEF: macros blue, overflow from yellow (one track) to
-red (five tracks or more). The global router ends 102 tracks over its
-adjusted capacity, one of them over the record file. Nearly all lie in the
-corridor at the inner end of the channel under bank 5. Vertical routes
-cannot cross an SRAM, so every net between two channels of the east column
-turns round the column's inner end there, and the BIST capture words, the
-output and sum-tree nets and the repair buffers meet at that mouth. Every
-such edge still has free tracks beyond the layer adjustments, and the
-detailed router finishes without a violation. Run 016 records the tries
-that did not remove it. The overflow is listed in signoff/pending, and the
-routed check fails on any that is not.
+report and the final DEF: macros blue, overflow from yellow (one track) to
+red (five tracks or more). The global router ends 14 tracks over its
+adjusted capacity before that repair and 24 after, none over the record
+file, on 18 gcell edges. Half of the tracks lie on gcells that straddle
+the inner edge of the east column's SRAMs, bank 6 most, where the SRAM
+takes part of a gcell's capacity; the rest are single tracks in the
+corridors. The detailed router finishes without a violation. Run 018 ended
+97 tracks over at the mouth of bank 5's channel; run 019 found the cause in
+the channels' contents (write registers of the next bank, the output
+stage, the front end and repair chains) and records the tries. The
+overflow is listed in signoff/pending, and the routed check fails on any
+that is not.
 
 Routing
 =======

@@ -6,7 +6,7 @@ Integration notes
 edge south. Signals use Metal1 to Metal5, the supply grid uses Metal5 and
 TopMetal1, and TopMetal2 is left to the chip. Every bus leaves the south
 edge and the SRAM BIST port leaves the west edge. Figures in these notes
-are from the layout of run 018, release 1.0, built by ``make signoff``
+are from the layout of run 020, release 1.1, built by ``make signoff``
 from a clean checkout, unless another run is named.
 
 Views
@@ -67,14 +67,12 @@ final layout.
 the netlist, reads both timing models back, and times a top built from the
 abstract and the model against the block's own port slacks at both
 corners. Each of these checks has a ``-rejects`` target that feeds it a
-broken view. In run 018 every view in the table was built. The LEF and
-Liberty checks passed, and each ``-rejects`` target saw its check fail on
-the broken view. The top-level timing check passed on every port but
-``bist_select[3]``, whose slack came out 57 ps off the block's at slow and
-31 ps at fast. That pin, like ``bist_select[2:0]``, has no buffer, and the
-model lumps its wire into the pin capacitance, so the chip should time the
-BIST select inputs with the block's SPEF or leave them the 0.9 ns of slack
-that they have.
+broken view. In run 020 every view in the table was built, the LEF,
+Liberty and top-level timing checks passed, and each ``-rejects`` target
+saw its check fail on the broken view. Every port's slack in the top came
+within 20 ps of the block's own, at both corners (at most 5 ps apart).
+Each data port has a buffer at its pin, so a model's pin capacitance is
+that of a buffer input and a short wire.
 
 Supplies and power grid
 =======================
@@ -101,7 +99,7 @@ across the core, alternating between the nets.
      - Metal1 rails, and Metal5 straps over the SRAMs that join their
        Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
    * - Power, ``workload`` run at typical
-     - 85.9 mW, of which the clock takes 18.4 mW (run 018)
+     - 84.7 mW, of which the clock takes 16.9 mW (run 020)
 
 The static IR drop was analysed with the block fed only where the chip's
 TopMetal2 straps are assumed to cross its TopMetal1 pins. The chip is
@@ -120,12 +118,12 @@ final DEF, and takes another pitch and offsets as options.
      - Value
    * - Limit, per rail, shared by the block and the chip
      - 3%
-   * - Block, from its TopMetal1 pins, worst rail (run 018)
-     - 0.22% (2.6 mV)
+   * - Block, from its TopMetal1 pins, worst rail (run 020)
+     - 0.17% (2.0 mV)
    * - Left to the chip, from its supplies to the block's pins, per rail
-     - 2.78%
+     - 2.83%
 
-The drops of the two levels add at every cell, so the chip may use 2.78%
+The drops of the two levels add at every cell, so the chip may use 2.83%
 of the supply on each rail up to the block's pins. That share holds only
 for the assumed straps. If the chip uses a coarser pitch, narrower straps
 or other offsets, the block's drop must be analysed again with the chip's
@@ -178,9 +176,10 @@ bypasses both synchronizers, so that the resets come straight from their
 pins during scan test.
 
 The Liberty models count from the block's clock pins. The SRAM clock pins
-are driven 0.28 to 0.64 ns ahead of their capture and launch registers
-inside the block, and that lead is part of the block's own timing, so the
-chip's clock tree need not follow it.
+are driven 0.29 to 0.42 ns ahead of their capture and launch registers
+inside the block (run 020, slow corner, at the clock stage), and that lead
+is part of the block's own timing, so the chip's clock tree need not
+follow it.
 
 Port timing
 ===========
@@ -311,7 +310,7 @@ clock trees.
 
 Shift runs at 25 MHz on both clock pins, with ``scan_enable`` and
 ``test_mode`` high. The RTL holds ``scan_out`` low, since the chains are
-stitched after placement. In run 018 a shift simulation passed all 16
+stitched after placement. In run 020 a shift simulation passed all 16
 chains of the final netlist, and rejected a copy with chain 0 broken.
 
 Pins
@@ -353,10 +352,8 @@ Not checked
   access under the abstract's blockages is untested.
 - The IR drop assumes the TopMetal2 straps above. The chip's own mesh and
   its drop to the block's pins are not analysed here.
-- The block is not signed off. The clock slew at register clock pins
-  (158.1 ps at 13 pins against 150 ps at the typical corner) and eight
-  overlapping pulses in one channel stay open in the sign-off's pending
-  list.
+- The block is not signed off. Eight overlapping pulses in one channel
+  (requirement 4) stay open in the sign-off's pending list.
 - A sample reset during BIST can break the SRAM's guard on ``A_BIST_EN``.
   Only the contents are at stake, and they are undefined after BIST anyway.
 - No timing is given for changes of ``scan_enable`` and ``test_mode``.

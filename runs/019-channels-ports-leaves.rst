@@ -133,14 +133,18 @@ Clock leaves
 
 In G1, where a cell between two fences joined the one with most cells on
 its nets, sign-off still read 160.81 ps at 38 register clock pins
-(``u_estimator.bind_freq[2]``). Its leaf buffer stood in the record file's
-fence, 330 um from its five registers at the estimator's lower edge: the
-count had taken the buffer's input net, whose other leaf buffers lie in the
-record file, as well as its loads. The tree builder's own legalizing keeps
-its buffers out of the fences. From G16 a leaf buffer farther than 50 um
-from the centre of its registers is set there after the tree is built (896
-leaf buffers), joins their fence, and the count weighs the nets that a cell
-drives first.
+(``u_estimator.bind_freq[2]``). Its leaf buffer stood at the record file's
+west edge, 330 um from its five registers at the estimator's lower edge,
+in a column with four other leaf buffers of the same parent (x 1,059 to
+1,062 um). The tree builder's own legalizing keeps its buffers out of the
+fences, so they had landed in the gap between the west lanes and the
+record file, neither of which holds their registers, and the count then
+went by the input net, whose parent and other leaves were in the record
+file. From G16 a leaf buffer farther than 50 um from the centre of its
+registers is set there after the tree is built (896 leaf buffers were)
+and joins their fence, and the count weighs the nets that a cell drives
+first. Sign-off's clock check of G16's final layout passed, and found
+nothing left under the pending row of the slew.
 
 What was not run
 ================

@@ -208,3 +208,14 @@ overflow in tracks, total and over the record file's region.
      - 0 router violations (G16)
      - 1.957
      - 019-channels-ports-leaves.rst
+   * - 020
+     - ``make signoff`` from a clean clone of cac9a0c, release 1.1
+       (SIGNOFF OPEN: per-channel overlap only; every view built and every
+       view check passed)
+     - +0.159 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 14 / 0 before repair, 24 / 0 after
+     - 0 (DRC and LVS clean)
+     - 1.957
+     - 020-release.rst
