@@ -44,8 +44,9 @@ Tries
        that feed them alone, set in rows under its capture rows; port
        nets kept; a cell between two fences joins the one most connected
      - 74 / 2 and 70 / 1
-     - kept; 31 to 49 registers a bank are found (the rest have a repair
-       buffer on the net by then)
+     - kept; 31 to 49 registers a bank are found (those looked at in G5
+       had a buffer of global placement's repair on the net, which the
+       search does not follow)
    * - G2
      - G1 and a buffer for each SRAM on each shared BIST net (864),
        held in a block at the inner end of its channel
@@ -150,5 +151,6 @@ What was not run
 ================
 
 Detailed routing of the tries other than G1, G15 and G16, and sign-off of
-any of them beyond G1's and G16's clock and slack checks. The figures of
-the kept configuration are in the README and the release run's record.
+any try beyond its clock and electrical checks on G1 and its clock and
+slack checks on G16. The figures of the kept configuration are in the
+README and the release run's record.
