@@ -37,12 +37,20 @@ CORE_WIDTH := 2960
 CORE_MARGIN := 70
 MACRO_CHANNEL := 150
 MACRO_HALO := 6
+# the global router's gcell: 15 tracks of 0.48 um, as its congestion reports show
+GCELL_SIZE := 7.2
 COLUMN_CORRIDOR := 90
 RECORD_DENSITY := 0.43
 LANE_DENSITY := 0.65
 ESTIMATOR_DENSITY := 0.68
 PAIR_TEST_DENSITY := 0.70
 PLACE_DENSITY := 0.62
+# spare cells: lattice spacing, and the reach that the floorplan check holds every register to
+SPARE_LATTICE := 120
+SPARE_REACH := 150
+PORT_REGION_DENSITY := 0.75
+REGION_GAP := 10
+FRONT_CHANNEL_ROWS := 12
 
 # routing
 ROUTE_THREADS := 8
@@ -62,13 +70,14 @@ include tools/scan_shift.mk
 
 export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB DELAY_MACRO HISTORY_MACRO \
     MACRO_LEFS MACRO_SLOW_LIBS FAST_LIB MACRO_FAST_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
-    CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PAIR_TEST_DENSITY PLACE_DENSITY \
+    CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO GCELL_SIZE COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PAIR_TEST_DENSITY PLACE_DENSITY \
+    PORT_REGION_DENSITY REGION_GAP FRONT_CHANNEL_ROWS SPARE_LATTICE SPARE_REACH \
     ROUTE_THREADS ECO_SETUP_MARGIN UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
 
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 LAYOUT_FILES := flow/common.tcl flow/layer_rc.tcl $(SDC) $(KIT_FILES)
 FAST_KIT_FILES := $(FAST_LIB) $(MACRO_FAST_LIBS)
-FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(COLUMN_CORRIDOR) $(RECORD_DENSITY) $(LANE_DENSITY) \
+FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(GCELL_SIZE) $(COLUMN_CORRIDOR) $(RECORD_DENSITY) $(LANE_DENSITY) \
     $(ESTIMATOR_DENSITY) $(PAIR_TEST_DENSITY) $(SITE)
 
 .PHONY: all synth floorplan place picture cts route eco final final-picture fast-corner slow-corner records layer-rc check-floorplan \
@@ -113,7 +122,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,floorplan)
 
 $(BUILD)/pins.sum: FORCE | $(BUILD)/floorplan.odb
-	$(call input_hash,$(BUILD)/floorplan.odb flow/pins.tcl $(PIN_ORDER) $(LAYOUT_FILES),$(MACRO_CHANNEL) $(PNR_VERSION))
+	$(call input_hash,$(BUILD)/floorplan.odb flow/pins.tcl flow/regions.tcl $(PIN_ORDER) $(LAYOUT_FILES),$(MACRO_CHANNEL) $(MACRO_HALO) $(COLUMN_CORRIDOR) $(PORT_REGION_DENSITY) $(REGION_GAP) $(FRONT_CHANNEL_ROWS) $(PNR_VERSION))
 
 $(BUILD)/pins.odb: $(BUILD)/pins.sum
 	$(call run_layout,flow/pins.tcl,pins)
@@ -131,7 +140,7 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.sum
 	$(call run_layout,flow/pdn.tcl,pdn)
 
 $(BUILD)/place.sum: FORCE | $(BUILD)/pdn.odb
-	$(call input_hash,$(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl $(LAYOUT_FILES),$(PLACE_DENSITY) $(RECORD_DENSITY) $(DONT_USE) $(PNR_VERSION))
+	$(call input_hash,$(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/spares.tcl $(LAYOUT_FILES),$(PLACE_DENSITY) $(RECORD_DENSITY) $(DONT_USE) $(SPARE_LATTICE) $(PNR_VERSION))
 
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.sum
 	$(call run_layout,flow/place.tcl,place)
@@ -224,11 +233,21 @@ layer-rc:
 check-floorplan: $(BUILD)/place.def
 	CHECK_INPUT=$(BUILD)/place.def $(call run_layout,scripts/check_floorplan.tcl,check_floorplan)
 
-# The check must reject a placement with one delay-line macro turned over.
+# The check must reject a placement with one delay-line macro turned over, one with the output stage
+# moved out of its region, and one with every spare cell moved to a corner, each for that fault.
 check-floorplan-rejects: $(BUILD)/place.def
 	sed -E '/u_delay_line\.u_bank_0\.u_macro /s/ N ;/ FS ;/' $(BUILD)/place.def > $(BUILD)/rotated.def
 	! CHECK_INPUT=$(BUILD)/rotated.def $(call run_layout,scripts/check_floorplan.tcl,check_floorplan_rotated)
+	grep -q '^FAIL  u_delay_line.u_bank_0.u_macro orientation' $(LOGS)/check_floorplan_rotated.log
 	@echo "check_floorplan rejected $(BUILD)/rotated.def"
+	sed -E '/^ +- u_output\./s/\( -?[0-9]+ -?[0-9]+ \)/( 1000000 600000 )/' $(BUILD)/place.def > $(BUILD)/output_moved.def
+	! CHECK_INPUT=$(BUILD)/output_moved.def $(call run_layout,scripts/check_floorplan.tcl,check_floorplan_output_moved)
+	grep -q '^FAIL  region port_output holds' $(LOGS)/check_floorplan_output_moved.log
+	@echo "check_floorplan rejected $(BUILD)/output_moved.def"
+	sed -E '/^ +- spare_/s/\( -?[0-9]+ -?[0-9]+ \)/( 200000 200000 )/' $(BUILD)/place.def > $(BUILD)/spares_moved.def
+	! CHECK_INPUT=$(BUILD)/spares_moved.def $(call run_layout,scripts/check_floorplan.tcl,check_floorplan_spares_moved)
+	grep -q '^FAIL  spare group within' $(LOGS)/check_floorplan_spares_moved.log
+	@echo "check_floorplan rejected $(BUILD)/spares_moved.def"
 
 clean:
 	rm -rf $(BUILD)

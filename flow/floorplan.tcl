@@ -40,6 +40,15 @@ if {[llength $banks] != 8} {
 }
 set macro_width [microns [[[lindex $banks 0] getMaster] getWidth]]
 set macro_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+# The inner edge of each column lies on a boundary of the global router's gcells. Where an SRAM took
+# part of a gcell, the router cut that gcell's capacity by far more than the part, and routes along
+# the column edge overflowed there, on the east column's inner edge most (runs 019 and 020). Each
+# column moves inward from the core edge, by less than a gcell, to the next boundary.
+set gcell $env(GCELL_SIZE)
+set west_column_left [expr {ceil(($core_left + $macro_width) / $gcell) * $gcell - $macro_width}]
+set east_column_left [expr {floor(($core_right - $macro_width) / $gcell) * $gcell}]
+puts [format "columns: west inner edge at %.2f um, east inner edge at %.2f um, gcells of %.2f um" \
+    [expr {$west_column_left + $macro_width}] $east_column_left $gcell]
 foreach bank $banks {
     if {![regexp {u_bank_(\d+)\.} [$bank getName] -> index]} {
         error "no bank index in [$bank getName]"
@@ -47,15 +56,17 @@ foreach bank $banks {
     # channels 0 and 1 west, 2 and 3 east, bank 2 * channel + half
     set row [expr {$index % 4}]
     if {$index < 4} {
-        set x $core_left
+        set x $west_column_left
     } else {
-        set x [expr {$core_right - $macro_width}]
+        set x $east_column_left
     }
     set y [expr {$core_top - ($row + 1) * $macro_height - $row * $channel}]
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0 -exact
 }
 set column_bottom [expr {$core_top - 4 * $macro_height - 3 * $channel}]
 set column_width $macro_width
+set west_column_edge [expr {$west_column_left + $macro_width}]
+set east_column_edge $east_column_left
 
 # correlator history at the middle of the north edge
 set history [instances_of_master $env(HISTORY_MACRO)]
@@ -74,6 +85,15 @@ foreach inst [concat $banks $history] {
 
 # rows stop short of every macro, the keep-out that the check holds
 cut_rows -halo_width_x $env(MACRO_HALO) -halo_width_y $env(MACRO_HALO)
+# the pieces of row left between a column and the core edge hold no cell
+set short 0
+foreach row [[block_of] getRows] {
+    if {[[$row getBBox] dx] < [dbu $gcell]} {
+        odb::dbRow_destroy $row
+        incr short
+    }
+}
+puts "rows: $short pieces shorter than a gcell removed"
 
 set under_column_top [expr {$column_bottom - $channel}]
 set gap 10.0
@@ -100,8 +120,8 @@ proc make_fence {name boxes insts} {
 # every net out of a delay-line channel turns into the core there.
 set corridor $env(COLUMN_CORRIDOR)
 set estimator [instances_named {^u_estimator\.}]
-set estimator_left [expr {$core_left + $column_width + $env(MACRO_HALO) + $corridor}]
-set estimator_right [expr {$core_right - $column_width - $env(MACRO_HALO) - $corridor}]
+set estimator_left [expr {$west_column_edge + $env(MACRO_HALO) + $corridor}]
+set estimator_right [expr {$east_column_edge - $env(MACRO_HALO) - $corridor}]
 
 # The pair test takes the band below the history macro, as wide as the estimator, and holds the
 # macro's capture and hold cells with it. Unfenced, it drifted into the corridor beside the west
@@ -186,16 +206,16 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 proc lane_boxes {side area} {
     upvar record_left record_left record_right record_right gap gap lane_bottom lane_bottom lane_top lane_top
     upvar under_column_top under_column_top core_left core_left core_right core_right
-    upvar column_width column_width corridor corridor
+    upvar west_column_edge west_column_edge east_column_edge east_column_edge corridor corridor
     set height [expr {$lane_top - $lane_bottom}]
     set needed [expr {$area / $::env(LANE_DENSITY)}]
     if {$side eq "west"} {
         set inner [expr {$record_left - $gap}]
-        set column_edge [expr {$core_left + $column_width + $::env(MACRO_HALO) + $corridor}]
+        set column_edge [expr {$west_column_edge + $::env(MACRO_HALO) + $corridor}]
         set strip [expr {$inner - $column_edge}]
     } else {
         set inner [expr {$record_right + $gap}]
-        set column_edge [expr {$core_right - $column_width - $::env(MACRO_HALO) - $corridor}]
+        set column_edge [expr {$east_column_edge - $::env(MACRO_HALO) - $corridor}]
         set strip [expr {$column_edge - $inner}]
     }
     set width [expr {ceil($needed / $height / 0.48) * 0.48}]

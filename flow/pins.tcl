@@ -80,4 +80,6 @@ foreach bterm [[block_of] getBTerms] {
     }
 }
 
+source [file join [file dirname [info script]] regions.tcl]
+
 write_stage pins

@@ -41,15 +41,134 @@ puts "records: $pad sites of padding each side"
 # still use it (run 019).
 set block [block_of]
 set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+# A port region that reaches into a channel (the front end's, in the west column's lowest) keeps
+# the part that it takes.
 foreach sram [instances_of_master $env(DELAY_MACRO)] {
     set box [$sram getBBox]
     set top [expr {[$box yMin] - [dbu $env(MACRO_HALO)] - 8 * $row_step}]
     set bottom [expr {[$box yMin] - [dbu $env(MACRO_CHANNEL)] + [dbu $env(MACRO_HALO)]}]
-    set blockage [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
-    $blockage setSoft
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] ne "INCLUSIVE"} {
+            continue
+        }
+        foreach region_box [$region getBoundaries] {
+            if {[$region_box xMax] > [$box xMin] && [$region_box xMin] < [$box xMax]
+                    && [$region_box yMax] > $bottom && [$region_box yMin] < $top} {
+                set bottom [expr {max($bottom, [$region_box yMax])}]
+            }
+        }
+    }
+    if {$bottom < $top} {
+        set blockage [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
+        $blockage setSoft
+    }
 }
 
+# Global placement's timing repair had buffered some write nets of each delay-line SRAM, and the search
+# for the write launch registers below then missed them (25 to 49 of 59 found a bank in run 020). The
+# nets are kept from repair until the registers are set under their SRAM.
+set write_nets {}
+foreach sram [instances_of_master $env(DELAY_MACRO)] {
+    foreach iterm [$sram getITerms] {
+        if {[regexp {^A_(DIN|ADDR|MEN|WEN|REN)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"
+                && ![[$iterm getNet] isDoNotTouch]} {
+            [$iterm getNet] setDoNotTouch 1
+            lappend write_nets [$iterm getNet]
+        }
+    }
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Repair buffers join no fence, so one that lands inside a fence or a port region is added to it. The
+# legalizer would otherwise move it out to the fence's edge, away from the cells that it drives.
+proc join_fences {} {
+    set fences {}
+    foreach region [[block_of] getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[block_of] findGroup [$region getName]]]
+        }
+    }
+    set joined 0
+    foreach inst [[block_of] getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [centre_of $inst] x y
+        foreach fence $fences {
+            lassign $fence x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "$joined cells joined the fence or region that they lie in"
+}
+
+
+# Global placement runs twice. The placer closes every region that holds cells to all other cells,
+# whatever the region's type (GPL-9040), so in the first run the port regions hold their units and
+# keep out the cells beside them: port buffers, the BIST port registers at the west pins and the
+# top-level logic between a unit and the rest (run 021). The regions are then taken away and their
+# units held where they stand, and the second run goes on from the first, where every other cell may
+# use the room that the units leave. The regions come back before legalizing, with their units and
+# every other cell that then stands in them, so that legalizing holds the units in their regions and
+# moves nothing out.
 global_placement -timing_driven -density $env(PLACE_DENSITY)
+set port_regions {}
+foreach region [[block_of] getRegions] {
+    if {[$region getRegionType] ne "INCLUSIVE"} {
+        continue
+    }
+    set name [$region getName]
+    set group [[block_of] findGroup $name]
+    set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set members [lmap inst [$group getInsts] { $inst getName }]
+    lappend port_regions [list $name $boxes $members]
+    foreach inst [$group getInsts] {
+        $inst setPlacementStatus FIRM
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+if {[llength $port_regions]} {
+    global_placement -timing_driven -incremental -density $env(PLACE_DENSITY)
+}
+foreach port_region $port_regions {
+    foreach member [lindex $port_region 2] {
+        set inst [[block_of] findInst $member]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# the port regions come back, with their units, before the first legalizing
+proc restore_port_regions {} {
+    foreach port_region $::port_regions {
+        lassign $port_region name boxes members
+        set region [odb::dbRegion_create [block_of] $name]
+        $region setRegionType INCLUSIVE
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+        }
+        set group [odb::dbGroup_create $region $name]
+        set held 0
+        foreach member $members {
+            set inst [[block_of] findInst $member]
+            if {$inst ne "NULL"} {
+                $group addInst $inst
+                incr held
+            }
+        }
+        puts "region $name: $held of [llength $members] cells held again"
+    }
+}
 
 # sram read capture
 # The placer drew read-data capture registers up to some hundreds of um from their SRAM, towards the
@@ -72,6 +191,21 @@ proc row_at {x y} {
     error "no row at [microns $x], [microns $y] um"
 }
 
+# A held cell that repair had put in a fence's group leaves it where its row lies outside the fence.
+proc leave_group_outside {inst} {
+    set group [$inst getGroup]
+    if {$group eq "NULL"} {
+        return
+    }
+    lassign [centre_of $inst] x y
+    foreach box [[$group getRegion] getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return
+        }
+    }
+    $group removeInst $inst
+}
+
 proc on_site {x row} {
     set origin [[$row getBBox] xMin]
     set step [[$row getSite] getWidth]
@@ -80,6 +214,7 @@ proc on_site {x row} {
 
 set held_captures {}
 set capture_rows [dict create]
+set held_rows [dict create]
 foreach sram [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_master $env(HISTORY_MACRO)]] {
     set captures {}
     foreach iterm [$sram getITerms] {
@@ -119,6 +254,7 @@ foreach sram [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_maste
     set rows [expr {int(ceil([llength $captures] / double($columns)))}]
     set pitch [expr {[$box dx] / int(ceil([llength $captures] / double($rows)))}]
     dict set capture_rows $sram $rows
+    dict set held_rows $sram $rows
     set index 0
     foreach capture [lsort -integer -index 0 $captures] {
         set x [expr {[$box xMin] + ($index / $rows) * $pitch}]
@@ -128,6 +264,7 @@ foreach sram [concat [instances_of_master $env(DELAY_MACRO)] [instances_of_maste
         $inst setOrient [$row getOrient]
         $inst setLocation [on_site $x $row] [[$row getBBox] yMin]
         $inst setPlacementStatus FIRM
+        leave_group_outside $inst
         lappend held_captures $inst
         incr index
     }
@@ -168,20 +305,36 @@ proc private_fanin {inst {depth 3}} {
     return $cells
 }
 
+# the driver of a net, or an empty string
+proc driver_of {net} {
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
 set taken [dict create]
 foreach sram [instances_of_master $env(DELAY_MACRO)] {
     set launches {}
+    set candidates 0
     foreach iterm [$sram getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![regexp {^A_(DIN|ADDR|MEN|WEN|REN)} $pin] || [$iterm getNet] eq "NULL"} {
             continue
         }
+        incr candidates
         set net [$iterm getNet]
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
+        set driver [driver_of $net]
+        # Buffers between the register and the pin, from timing repair, go along with the register.
+        # Repair is kept off these nets in global placement; the buffers are followed all the same.
+        set buffers {}
+        while {$driver ne "" && [regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]
+                && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+            lappend buffers $driver
+            set net [[$driver findITerm A] getNet]
+            set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
         }
         if {$driver eq "" || [llength [$net getBTerms]] || [[$driver getMaster] findMTerm SCD] eq "NULL"} {
             continue
@@ -192,7 +345,7 @@ foreach sram [instances_of_master $env(DELAY_MACRO)] {
         dict set taken $driver 1
         # the register's other loads may only be itself and the cells that feed it alone, such as the
         # hold multiplexer of an enabled register
-        set cells [concat [list $driver] [private_fanin $driver]]
+        set cells [concat [list $driver] [private_fanin $driver] $buffers]
         set others 0
         foreach other [$net getITerms] {
             if {[$other getInst] ne $sram && [$other getInst] ni $cells} {
@@ -229,19 +382,27 @@ foreach sram [instances_of_master $env(DELAY_MACRO)] {
             $cell setOrient [$row getOrient]
             $cell setLocation $x [[$row getBBox] yMin]
             $cell setPlacementStatus FIRM
+            leave_group_outside $cell
             incr x [[$cell getMaster] getWidth]
             lappend held_captures $cell
         }
         incr index
     }
-    puts "[$sram getName]: [llength $launches] write launch registers in $rows rows under the capture rows"
+    dict set held_rows $sram [expr {$first + $rows - 1}]
+    puts "[$sram getName]: [llength $launches] of $candidates write launch registers found, in $rows rows under the capture rows"
 }
 
 set held_names [lmap inst $held_captures { $inst getName }]
+foreach net $write_nets {
+    $net setDoNotTouch 0
+}
 
 # scan chains, stitched by location
 set scan_chain_report $reports/scan_chains.txt
 source [file join [file dirname [info script]] stitch.tcl]
+
+# spare cells, after the chains so that none joins one
+source [file join [file dirname [info script]] spares.tcl]
 
 # reset trees
 # Each synchronized reset drives the reset pin of thousands of registers. The buffers that the
@@ -283,10 +444,6 @@ proc reset_root {synchronizer} {
     return [[$bypass findITerm X] getNet]
 }
 
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 
 proc build_reset_tree {root name} {
@@ -392,32 +549,9 @@ report_worst_slack -max -digits 3
 repair_timing -setup -max_passes 20 -repair_tns 100
 report_worst_slack -max -digits 3
 
-# Repair buffers join no fence, so one that lands inside a fence is added to it. The legalizer would
-# otherwise move it out to the fence's edge, away from the cells that it drives.
-proc join_fences {} {
-    set fences {}
-    foreach region [[block_of] getRegions] {
-        foreach box [$region getBoundaries] {
-            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[block_of] findGroup [$region getName]]]
-        }
-    }
-    set joined 0
-    foreach inst [[block_of] getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        lassign [centre_of $inst] x y
-        foreach fence $fences {
-            lassign $fence x0 y0 x1 y1 group
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                $group addInst $inst
-                incr joined
-                break
-            }
-        }
-    }
-    puts "$joined repair cells joined the fence that they lie in"
-}
+# Cells placed since the second global placement (held registers, spares, trees, port and repair
+# buffers) that stand in a port region join it with the rest.
+restore_port_regions
 
 join_fences
 

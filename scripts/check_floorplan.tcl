@@ -76,15 +76,20 @@ foreach inst $macros {
     result [expr {$orient eq "R0"}] "[$inst getName] orientation $orient, pins facing south"
 }
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+# each column stands within a gcell of its core edge, with its inner edge on a gcell boundary
+set gcell [expr {round($env(GCELL_SIZE) * $unit)}]
 foreach inst $delay_line {
     regexp {u_bank_(\d+)\.} [$inst getName] -> index
     set box [$inst getBBox]
     if {$index < 4} {
-        set ok [expr {[$box xMin] == [$core xMin] && [$box xMax] < $middle}]
+        set ok [expr {[$box xMin] - [$core xMin] >= 0 && [$box xMin] - [$core xMin] < $gcell
+            && [$box xMax] % $gcell == 0 && [$box xMax] < $middle}]
     } else {
-        set ok [expr {[$box xMax] == [$core xMax] && [$box xMin] > $middle}]
+        set ok [expr {[$core xMax] - [$box xMax] >= 0 && [$core xMax] - [$box xMax] < $gcell
+            && [$box xMin] % $gcell == 0 && [$box xMin] > $middle}]
     }
-    result $ok "[$inst getName] flush with its column's core edge"
+    result $ok [format "%s within a gcell of its column's core edge (%.2f um), inner edge on a gcell boundary" \
+        [$inst getName] [microns [expr {$index < 4 ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]]]
 }
 foreach inst $history {
     set box [$inst getBBox]
@@ -183,9 +188,118 @@ foreach region $regions {
 result [expr {$outside_area / $free_area <= $env(REGION_DENSITY_LIMIT)}] \
     [format "outside the regions density %.3f, limit %.2f" [expr {$outside_area / $free_area}] $env(REGION_DENSITY_LIMIT)]
 set names [lmap region [$block getRegions] { $region getName }]
-foreach wanted {records lanes_west lanes_east} {
+foreach wanted {records lanes_west lanes_east front_end port_ahb port_output} {
     result [expr {$wanted in $names}] "region $wanted present"
 }
+
+# port logic in its region: every cell of each unit, by its name, with its centre in the region's boxes
+set port_units {
+    front_end {u_input. u_front.}
+    port_ahb {u_ahb. u_report_fifo. u_record_read. u_cdc_config. u_overflow_count. u_order_count. u_lost_count.}
+    port_output {u_output. u_sum.}
+}
+dict for {name prefixes} $port_units {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        continue
+    }
+    set members 0
+    set outside {}
+    foreach cell $cells {
+        set cell_name [string map {\\ ""} [$cell getName]]
+        set member 0
+        foreach prefix $prefixes {
+            if {[string first $prefix $cell_name] == 0} {
+                set member 1
+            }
+        }
+        if {!$member} {
+            continue
+        }
+        incr members
+        set cell_box [$cell getBBox]
+        set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+        set inside 0
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend outside $cell_name
+        }
+    }
+    result [expr {$members > 0 && [llength $outside] == 0}] \
+        "region $name holds its $members cells ([llength $outside] outside: [lrange $outside 0 2])"
+}
+
+# spare cells: groups complete with every input tied, outputs open, and a group within SPARE_REACH of
+# every register, counted along x and y
+set spare_flops {}
+set spare_count 0
+set spare_area 0.0
+set untied 0
+set driven 0
+foreach cell $cells {
+    if {![string match spare_* [$cell getName]]} {
+        continue
+    }
+    incr spare_count
+    set spare_area [expr {$spare_area + [area_of [$cell getMaster]]}]
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                incr untied
+            } else {
+                set tied 0
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+                if {!$tied} {
+                    incr untied
+                }
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match sg13g2_tie* [[$cell getMaster] getName]]} {
+            incr driven
+        }
+    }
+    if {[[$cell getMaster] findMTerm CLK] ne "NULL"} {
+        set box [$cell getBBox]
+        lappend spare_flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+result [expr {$spare_count > 0 && [llength $spare_flops] > 0}] [format "spare cells: %d, %.0f um2, %.2f%% of %d cells" \
+    $spare_count $spare_area [expr {100.0 * $spare_count / [llength $cells]}] [llength $cells]]
+result [expr {$untied == 0 && $driven == 0}] "spare inputs tied ($untied not), outputs open ($driven connected)"
+set farthest 0
+set farthest_name ""
+foreach cell $cells {
+    set master [$cell getMaster]
+    if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL" || [string match spare_* [$cell getName]]} {
+        continue
+    }
+    set box [$cell getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach flop $spare_flops {
+        set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$cell getName]
+    }
+}
+result [expr {[llength $spare_flops] > 0 && [microns $farthest] <= $env(SPARE_REACH)}] \
+    [format "spare group within %.0f um of every register (farthest %.1f um, %s)" $env(SPARE_REACH) [microns $farthest] $farthest_name]
 
 # pins, buses south and bist west below the delay-line column
 set lowest_west [$die yMax]
