@@ -50,7 +50,8 @@ SPARE_LATTICE := 120
 SPARE_REACH := 150
 PORT_REGION_DENSITY := 0.75
 REGION_GAP := 10
-FRONT_CHANNEL_ROWS := 12
+# rows under each delay-line SRAM kept for its held capture and launch registers
+HELD_ROWS := 12
 
 # routing
 ROUTE_THREADS := 8
@@ -71,7 +72,7 @@ include tools/scan_shift.mk
 export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB DELAY_MACRO HISTORY_MACRO \
     MACRO_LEFS MACRO_SLOW_LIBS FAST_LIB MACRO_FAST_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
     CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO GCELL_SIZE COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PAIR_TEST_DENSITY PLACE_DENSITY \
-    PORT_REGION_DENSITY REGION_GAP FRONT_CHANNEL_ROWS SPARE_LATTICE SPARE_REACH \
+    PORT_REGION_DENSITY REGION_GAP HELD_ROWS SPARE_LATTICE SPARE_REACH \
     ROUTE_THREADS ECO_SETUP_MARGIN UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
 
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
@@ -122,7 +123,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,floorplan)
 
 $(BUILD)/pins.sum: FORCE | $(BUILD)/floorplan.odb
-	$(call input_hash,$(BUILD)/floorplan.odb flow/pins.tcl flow/regions.tcl $(PIN_ORDER) $(LAYOUT_FILES),$(MACRO_CHANNEL) $(MACRO_HALO) $(COLUMN_CORRIDOR) $(PORT_REGION_DENSITY) $(REGION_GAP) $(FRONT_CHANNEL_ROWS) $(PNR_VERSION))
+	$(call input_hash,$(BUILD)/floorplan.odb flow/pins.tcl flow/regions.tcl $(PIN_ORDER) $(LAYOUT_FILES),$(MACRO_CHANNEL) $(MACRO_HALO) $(COLUMN_CORRIDOR) $(PORT_REGION_DENSITY) $(REGION_GAP) $(HELD_ROWS) $(PNR_VERSION))
 
 $(BUILD)/pins.odb: $(BUILD)/pins.sum
 	$(call run_layout,flow/pins.tcl,pins)
@@ -140,7 +141,7 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.sum
 	$(call run_layout,flow/pdn.tcl,pdn)
 
 $(BUILD)/place.sum: FORCE | $(BUILD)/pdn.odb
-	$(call input_hash,$(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/spares.tcl $(LAYOUT_FILES),$(PLACE_DENSITY) $(RECORD_DENSITY) $(DONT_USE) $(SPARE_LATTICE) $(PNR_VERSION))
+	$(call input_hash,$(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/spares.tcl $(LAYOUT_FILES),$(PLACE_DENSITY) $(RECORD_DENSITY) $(DONT_USE) $(SPARE_LATTICE) $(HELD_ROWS) $(PNR_VERSION))
 
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.sum
 	$(call run_layout,flow/place.tcl,place)

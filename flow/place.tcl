@@ -136,6 +136,8 @@ foreach region [[block_of] getRegions] {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
+source [file join [file dirname [info script]] spares.tcl]
+add_lattice_spares
 if {[llength $port_regions]} {
     global_placement -timing_driven -incremental -density $env(PLACE_DENSITY)
 }
@@ -146,6 +148,10 @@ foreach port_region $port_regions {
             $inst setPlacementStatus PLACED
         }
     }
+}
+# legalizing sets the spares on their rows with the rest
+foreach inst $spare_cells {
+    $inst setPlacementStatus PLACED
 }
 
 # the port regions come back, with their units, before the first legalizing
@@ -401,8 +407,8 @@ foreach net $write_nets {
 set scan_chain_report $reports/scan_chains.txt
 source [file join [file dirname [info script]] stitch.tcl]
 
-# spare cells, after the chains so that none joins one
-source [file join [file dirname [info script]] spares.tcl]
+# the channels' spare cells, under the held rows
+add_channel_spares $held_rows
 
 # reset trees
 # Each synchronized reset drives the reset pin of thousands of registers. The buffers that the
@@ -566,7 +572,7 @@ detailed_placement
 report_worst_slack -max -digits 3
 optimize_mirroring
 # repair may have taken a held inverter or buffer out, so the cells are found again by name
-foreach name $held_names {
+foreach name [concat $held_names [lmap inst $spare_cells { $inst getName }]] {
     set inst [[block_of] findInst $name]
     if {$inst ne "NULL"} {
         $inst setPlacementStatus PLACED

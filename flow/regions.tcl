@@ -119,13 +119,13 @@ set under_column [expr {$column_bottom - $env(MACRO_CHANNEL)}]
 # The samples enter at the west end of the band, and the detector's results go to the pair test under
 # the history SRAM. The region takes the corner under the west column from the core edge to the west
 # lanes' box, with that column's lowest channel, which opens south onto the corner, below the
-# FRONT_CHANNEL_ROWS rows that its SRAM's capture and launch registers need; the band west of the AHB
+# HELD_ROWS rows that its SRAM's capture and launch registers need; the band west of the AHB
 # slave; the corridor beside the west column, a gap away from the channels' held rows, which may reach
 # a few um past their SRAM; and the areas on both sides of the history SRAM above the pair test.
 set front [region_insts {{^u_input\.} {^u_front\.}}]
 set column_right [microns [tcl::mathfunc::max {*}[lmap bank $west_banks { [$bank getBBox] xMax }]]]
 set row_height [microns [[[lindex [[block_of] getRows] 0] getSite] getHeight]]
-set corner_top [expr {$column_bottom - $env(MACRO_HALO) - $env(FRONT_CHANNEL_ROWS) * $row_height}]
+set corner_top [expr {$column_bottom - $env(MACRO_HALO) - $env(HELD_ROWS) * $row_height}]
 set corner_top [expr {$core_bottom + floor(($corner_top - $core_bottom) / $row_height) * $row_height}]
 set corner_right $ahb_left
 foreach box [fence_boxes lanes_west] {

@@ -4,14 +4,15 @@
 # included. A group is seven gates (NAND2, NOR2, inverter, buffer, 2-input multiplexer, AOI21, OAI21)
 # and two scan flip-flops (sg13g2_sdfrbpq_1 with a reset, sg13g2_sdfbbp_1 with a set and a reset; every
 # flip-flop of the kit has a reset pin, and a register without one ties it off). Every input is tied, no
-# output is connected, and the groups are added after scan stitching, so that no chain passes through a
-# spare flip-flop. Tie cells serve at most eight inputs each, the fanout limit of the kit.
+# output is connected, and scan stitching skips them, so that no chain passes through a spare
+# flip-flop. Tie cells serve at most eight inputs each, the fanout limit of the kit.
 #
 # The lattice is a square grid turned by 45 degrees: points twice SPARE_LATTICE apart along a row, rows
 # SPARE_LATTICE apart and every other row shifted by half a pitch. Every point of the plane is then
 # within SPARE_LATTICE of a lattice point, counted along x and y as a wire runs. A point on a macro
 # moves out past the macro's nearest edge, and the floorplan check holds every register within
-# SPARE_REACH of a group.
+# SPARE_REACH of a group. The place stage calls add_lattice_spares between its two global placement
+# runs and add_channel_spares once the held register rows are set.
 
 set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1}
 set spare_flops {sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1}
@@ -120,107 +121,142 @@ proc add_spare_group {index x y fence} {
 
 set spare_cells {}
 set spare_nets {}
-set spare_macros [lmap inst [[block_of] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-set block [block_of]
-set core [$block getCoreArea]
-set reach [dbu $env(SPARE_LATTICE)]
-set pitch [expr {2 * $reach}]
-set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set spare_groups 0
 
-# the channel under each delay-line SRAM, below its held register rows
-set channels {}
-foreach sram [instances_of_master $env(DELAY_MACRO)] {
-    set box [$sram getBBox]
-    set held_top [expr {[$box yMin] - [dbu $env(MACRO_HALO)]}]
-    set held_bottom [expr {$held_top - [dict get $held_rows $sram] * $row_step}]
-    set bottom [expr {[$box yMin] - [dbu $env(MACRO_CHANNEL)] + [dbu $env(MACRO_HALO)]}]
-    lappend channels [list [$box xMin] $bottom [$box xMax] $held_top $held_bottom]
-}
+# the lattice's groups
+# They are added between the two global placement runs and held while the second one runs, so that
+# the logic settles around them, and legalizing then sets them on their rows with the rest. Added
+# after placement, they had pushed logic out of the dense front end and AHB regions at legalizing, and
+# the route stage's repair then overflowed (run 022). A lattice point in a delay-line channel that lies in the band of the held register rows
+# (HELD_ROWS rows under the SRAM) moves below it.
+proc add_lattice_spares {} {
+    global env spare_groups
+    set block [block_of]
+    set core [$block getCoreArea]
+    set reach [dbu $env(SPARE_LATTICE)]
+    set pitch [expr {2 * $reach}]
+    set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+    set ::spare_macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    set held_bands {}
+    foreach sram [instances_of_master $env(DELAY_MACRO)] {
+        set box [$sram getBBox]
+        set top [expr {[$box yMin] - [dbu $env(MACRO_HALO)]}]
+        lappend held_bands [list [$box xMin] [expr {$top - $env(HELD_ROWS) * $row_step}] [$box xMax] $top]
+    }
 
-# Each channel's register rows get three groups of their own, at a sixth, a half and five sixths of
-# the SRAM's width, in the two rows under the held registers; lattice points in the channel below
-# them stay where they fall.
-set points {}
-foreach channel $channels {
-    lassign $channel x0 y0 x1 y1 held_bottom
-    foreach share {1 3 5} {
-        lappend points [list [expr {$x0 + ($x1 - $x0) * $share / 6 - [dbu 30]}] [expr {$held_bottom - 2 * $row_step}] 1]
+    # The lattice starts at the core's lower left corner. A row that ends more than half a pitch
+    # short of the core's east edge gets a point at the edge, and a last row runs along the north
+    # edge, so that the edges are covered as the inside is.
+    set row_ys {}
+    for {set y [$core yMin]} {$y < [$core yMax]} {incr y $reach} {
+        lappend row_ys $y
     }
-}
-# The lattice starts at the core's lower left corner. A row that ends more than half a pitch short of
-# the core's east edge gets a point at the edge, and a last row runs along the north edge, so that the
-# edges are covered as the inside is.
-set row_ys {}
-for {set y [$core yMin]} {$y < [$core yMax]} {incr y $reach} {
-    lappend row_ys $y
-}
-if {[lindex $row_ys end] + $reach / 2 < [$core yMax]} {
-    lappend row_ys [expr {[$core yMax] - 2 * $row_step}]
-}
-set row_index 0
-foreach y $row_ys {
-    set shift [expr {($row_index % 2) * $reach}]
-    incr row_index
-    set xs {}
-    for {set x [expr {[$core xMin] + $shift}]} {$x < [$core xMax]} {incr x $pitch} {
-        lappend xs $x
+    if {[lindex $row_ys end] + $reach / 2 < [$core yMax]} {
+        lappend row_ys [expr {[$core yMax] - 2 * $row_step}]
     }
-    if {[lindex $xs end] + $reach < [$core xMax]} {
-        lappend xs [expr {[$core xMax] - [dbu 60]}]
-    }
-    foreach x $xs {
-        lappend points [list $x $y 0]
-    }
-}
-
-set groups 0
-set margin [dbu [expr {2 * $env(MACRO_HALO)}]]
-set width [dbu 60]
-foreach point $points {
-    lassign $point at_x at_y in_channel
-    # a lattice point on an SRAM or its keep-out moves out past the nearest edge
-    set macro [spare_macro_at $at_x $at_y $margin]
-    if {!$in_channel && $macro ne ""} {
-        set box [$macro getBBox]
-        set moves [list \
-            [list [expr {$at_x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin - $width}] $at_y] \
-            [list [expr {[$box xMax] + $margin - $at_x}] [expr {[$box xMax] + $margin}] $at_y] \
-            [list [expr {$at_y - [$box yMin] + $margin}] $at_x [expr {[$box yMin] - $margin - 2 * $row_step}]] \
-            [list [expr {[$box yMax] + $margin - $at_y}] $at_x [expr {[$box yMax] + $margin}]]]
-        set macro ""
-        foreach move [lsort -integer -index 0 $moves] {
-            lassign $move distance new_x new_y
-            if {[spare_row_at $new_x $new_y] ne "" && [spare_macro_at $new_x $new_y $margin] eq ""} {
-                set at_x $new_x
-                set at_y $new_y
-                break
-            }
+    set points {}
+    set row_index 0
+    foreach y $row_ys {
+        set shift [expr {($row_index % 2) * $reach}]
+        incr row_index
+        set xs {}
+        for {set x [expr {[$core xMin] + $shift}]} {$x < [$core xMax]} {incr x $pitch} {
+            lappend xs $x
+        }
+        if {[lindex $xs end] + $reach < [$core xMax]} {
+            lappend xs [expr {[$core xMax] - [dbu 60]}]
+        }
+        foreach x $xs {
+            lappend points [list $x $y]
         }
     }
-    # the group's two rows and its width must lie on rows; at a row's end it moves back along it
-    set row [spare_row_at $at_x $at_y]
-    if {$row eq "" || [spare_macro_at $at_x $at_y $margin] ne ""} {
-        continue
+
+    set margin [dbu [expr {2 * $env(MACRO_HALO)}]]
+    set width [dbu 60]
+    set placed 0
+    foreach point $points {
+        lassign $point at_x at_y
+        # a point on an SRAM or its keep-out moves out past the nearest edge
+        set macro [spare_macro_at $at_x $at_y $margin]
+        if {$macro ne ""} {
+            set box [$macro getBBox]
+            set moves [list \
+                [list [expr {$at_x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin - $width}] $at_y] \
+                [list [expr {[$box xMax] + $margin - $at_x}] [expr {[$box xMax] + $margin}] $at_y] \
+                [list [expr {$at_y - [$box yMin] + $margin}] $at_x [expr {[$box yMin] - $margin - 2 * $row_step}]] \
+                [list [expr {[$box yMax] + $margin - $at_y}] $at_x [expr {[$box yMax] + $margin}]]]
+            foreach move [lsort -integer -index 0 $moves] {
+                lassign $move distance new_x new_y
+                if {[spare_row_at $new_x $new_y] ne "" && [spare_macro_at $new_x $new_y $margin] eq ""} {
+                    set at_x $new_x
+                    set at_y $new_y
+                    break
+                }
+            }
+        }
+        # below the held register rows of a channel
+        foreach band $held_bands {
+            lassign $band x0 y0 x1 y1
+            if {$at_x + $width > $x0 && $at_x < $x1 && $at_y + 2 * $row_step > $y0 && $at_y < $y1} {
+                set at_y [expr {$y0 - 2 * $row_step}]
+            }
+        }
+        # the group's two rows and its width must lie on rows; at a row's end it moves back along it
+        set row [spare_row_at $at_x $at_y]
+        if {$row eq "" || [spare_macro_at $at_x $at_y $margin] ne ""} {
+            continue
+        }
+        set at_x [expr {min($at_x, [[$row getBBox] xMax] - $width)}]
+        if {[spare_row_at $at_x $at_y] eq "" || [spare_row_at [expr {$at_x + $width - 1}] [expr {$at_y + $row_step}]] eq ""} {
+            continue
+        }
+        set row [spare_row_at $at_x $at_y]
+        set at_x [expr {[[$row getBBox] xMin] + (($at_x - [[$row getBBox] xMin]) / [[$row getSite] getWidth]) * [[$row getSite] getWidth]}]
+        add_spare_group $spare_groups $at_x [[$row getBBox] yMin] [spare_fence_at $at_x $at_y]
+        incr spare_groups
+        incr placed
     }
-    set at_x [expr {min($at_x, [[$row getBBox] xMax] - $width)}]
-    if {[spare_row_at $at_x $at_y] eq "" || [spare_row_at [expr {$at_x + $width - 1}] [expr {$at_y + $row_step}]] eq ""} {
-        continue
+    foreach inst $::spare_cells {
+        $inst setPlacementStatus FIRM
     }
-    set row [spare_row_at $at_x $at_y]
-    set at_x [expr {[[$row getBBox] xMin] + (($at_x - [[$row getBBox] xMin]) / [[$row getSite] getWidth]) * [[$row getSite] getWidth]}]
-    add_spare_group $groups $at_x [[$row getBBox] yMin] [spare_fence_at $at_x $at_y]
-    incr groups
+    puts "spares: $placed lattice groups, held through the second global placement"
 }
 
-foreach inst $spare_cells {
-    $inst setDoNotTouch 1
+# the channels' groups
+# Each channel's register rows get three groups of their own, at a sixth, a half and five sixths of
+# the SRAM's width, in the two rows under its held registers, once those are set.
+proc add_channel_spares {held_rows} {
+    global env spare_groups
+    set block [block_of]
+    set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+    set placed 0
+    foreach sram [instances_of_master $env(DELAY_MACRO)] {
+        set box [$sram getBBox]
+        set held_bottom [expr {[$box yMin] - [dbu $env(MACRO_HALO)] - [dict get $held_rows $sram] * $row_step}]
+        foreach share {1 3 5} {
+            set at_x [expr {[$box xMin] + [$box dx] * $share / 6 - [dbu 30]}]
+            set at_y [expr {$held_bottom - 2 * $row_step}]
+            set row [spare_row_at $at_x $at_y]
+            if {$row eq ""} {
+                error "spares: no row under the held registers of [$sram getName]"
+            }
+            set at_x [expr {[[$row getBBox] xMin] + (($at_x - [[$row getBBox] xMin]) / [[$row getSite] getWidth]) * [[$row getSite] getWidth]}]
+            add_spare_group $spare_groups $at_x [[$row getBBox] yMin] [spare_fence_at $at_x $at_y]
+            incr spare_groups
+            incr placed
+        }
+    }
+    foreach inst $::spare_cells {
+        $inst setDoNotTouch 1
+    }
+    foreach net $::spare_nets {
+        $net setDoNotTouch 1
+    }
+    set area 0.0
+    foreach inst $::spare_cells {
+        set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+    puts [format "spares: %d channel groups; %d groups of %d cells, %d cells, %.0f um2, lattice of %.0f um" \
+        $placed $spare_groups [expr {[llength $::spare_cells] / max(1, $spare_groups)}] [llength $::spare_cells] \
+        $area $env(SPARE_LATTICE)]
 }
-foreach net $spare_nets {
-    $net setDoNotTouch 1
-}
-set spare_area 0.0
-foreach inst $spare_cells {
-    set spare_area [expr {$spare_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
-}
-puts [format "spares: %d groups of %d cells, %d cells, %.0f um2, lattice pitch %.0f um" $groups \
-    [expr {[llength $spare_cells] / max(1, $groups)}] [llength $spare_cells] $spare_area [microns $pitch]]

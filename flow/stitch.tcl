@@ -89,6 +89,10 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
         continue
     }
+    # spare flip-flops stay out of the chains (flow/spares.tcl)
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     set domain [clock_domain [$inst findITerm CLK]]
     if {![dict exists $chain_ports $domain]} {
         lappend unclocked [$inst getName]
