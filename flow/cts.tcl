@@ -57,11 +57,39 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 # of the fences, and a leaf buffer of the estimator's bind registers then joined the record file's
 # fence and stood 330 um from its registers, whose clock pins reached 161 ps (run 019). A leaf buffer
 # farther than 50 um from the centre of its loads is set there, and joins the fence that holds it.
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
-        continue
+# A buffer of a gated branch whose loads lie in the output or AHB region while it stands outside goes
+# the same way, from the leaves up, since the placer closes those regions to it: the root buffers of the report FIFO entries' gated
+# clocks stood 1.0 to 1.4 mm from their loads, outside the AHB slave's region, and an entry's registers
+# were clocked 1.7 ns after the mean, which broke the port skew limit (run 022). Other branches and the
+# main trunks stay where the tree builder set them.
+# The band along the south edge is closed whole by the output and AHB regions, so the tree builder
+# found no room there for a branch's buffers; the front end's region leaves room beside its boxes.
+proc in_port_region {x y} {
+    foreach region [[ord::get_db_block] getRegions] {
+        if {[$region getName] ni {port_ahb port_output}} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return 1
+            }
+        }
     }
+    return 0
+}
+
+set moved 0
+set branch_buffers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]
+            && ![regexp {_(sample|fabric)_clk$} $name]} {
+        lappend branch_buffers $inst
+    }
+}
+set leaves [lmap inst [$block getInsts] { expr {[string match clkbuf_leaf_* [$inst getName]] ? $inst : [continue]} }]
+# a branch buffer's place depends on its loads' places, so the branch buffers are taken in passes
+foreach inst [concat $leaves $branch_buffers $branch_buffers $branch_buffers $branch_buffers] {
     set net [[output_of $inst] getNet]
     set xs {}
     set ys {}
@@ -78,13 +106,16 @@ foreach inst [$block getInsts] {
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     lassign [centre_of $inst] x0 y0
+    if {$inst in $branch_buffers && !([in_port_region $x $y] && ![in_port_region $x0 $y0])} {
+        continue
+    }
     if {hypot($x - $x0, $y - $y0) > [dbu 50.0]} {
         set master [$inst getMaster]
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         incr moved
     }
 }
-puts "clock leaves: $moved buffers set among their registers"
+puts "clock leaves and branches: $moved moves of buffers among their loads"
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 estimate_parasitics -placement
