@@ -67,6 +67,83 @@ cells there. Rows stop 6 um short of every macro.
 The history SRAM sits at the centre of the north edge with its pins facing
 south. The scripts find all nine by their master name and bank index.
 
+Each column stands within one gcell (7.2 um, 15 tracks of 0.48 um) of its
+core edge, with its inner edge on a gcell boundary: the west column's
+SRAMs start 3.04 um inside the core and the east column's end 6.88 um
+inside it. Where an SRAM covered part of a gcell, the global router cut that
+gcell's capacity by far more than the part, and routes along the column's
+inner edge overflowed there, on the east column most (runs 019 and 020).
+The corridors and fences are measured from the SRAMs' real edges, so each
+corridor keeps its 90 um.
+
+Spare cells
+===========
+
+A late logic fix must be possible with metal changes alone, so the place
+stage adds groups of spare cells (flow/spares.tcl). A group is seven gates
+(``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``,
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``) and two scan
+flip-flops, ``sg13g2_sdfrbpq_1`` with a reset and ``sg13g2_sdfbbp_1`` with a
+set and a reset; every flip-flop of the kit has a reset pin, so a register
+without a reset uses either with the pin tied off. Every input is tied
+(reset held low, set held high, so that each spare flip-flop sits at a
+known 0), no output is connected, and four ``sg13g2_tielo`` and one
+``sg13g2_tiehi`` serve the 26 inputs, at most eight each, the kit's fanout
+limit. The cells and the tie nets are marked don't-touch, so that repair
+neither sizes nor removes them. Scan stitching skips them, so no chain
+passes through a spare flip-flop, and none of them is on a clock net, so
+the tree builder does not see them.
+
+The groups stand on a lattice of 240 um along rows 120 um apart, every
+other row shifted by 120 um: a square grid turned by 45 degrees, whose
+points are at most 120 um from any place in the plane, counted along x and
+y as a wire runs. The lattice starts at the core's lower left corner, each
+row that ends short of the east edge gets a point there, and a last row
+runs along the north edge. A point on an SRAM or its keep-out moves out
+past the nearest edge, and a point in the band of a channel's held register
+rows moves below it. Each channel's register rows get three groups of their
+own, at a sixth, a half and five sixths of the SRAM's width. A group whose
+point lies in a fence or a port region joins it: the record file, the
+lanes, the estimator, the pair test and the port regions each hold their
+share.
+
+The lattice's groups are added after the first global placement run and
+held through the second, so that the logic settles around them; added after
+placement, they pushed logic out of the dense front end and AHB regions at
+legalizing, and the route stage's repair then overflowed by 170 tracks (run
+022). The channels' groups follow once the held rows are set, in the empty
+part of each channel.
+
+The spacing follows from the reach: the floorplan check measures the
+distance from every register to the nearest spare flip-flop and fails
+above 150 um. A lattice of 130 um, whose points on SRAMs were dropped,
+gave 98 groups (1.1% of the placed cells) and left registers in the
+corridors and at the core's edges up to 340 um away; 120 um with the rules
+above gives SPARE_GROUPS groups, SPARE_SHARE of the placed cells (run 022).
+About 1% of the cells and a group within 150 um of every register cannot
+both hold here, and the reach was kept.
+
+A metal-only change uses a spare as follows:
+
+- a gate's input is cut from its tie net and joined to the signal; its
+  output is joined to the patch's load. A tie cell that loses all its loads
+  stays in place;
+- a spare flip-flop's ``CLK`` is cut from its tie and joined to the leaf
+  net of the nearest clock-tree buffer that drives fewer than eight loads
+  (the tree's report lists each leaf), so that its skew is that of its
+  neighbours;
+- its ``RESET_B`` (and ``SET_B``) is joined to the nearest leaf of the
+  reset tree of its clock's domain (``sample_reset_*`` or
+  ``fabric_reset_*`` nets), or tied high for a register without a reset;
+- ``SCE`` and ``SCD`` stay tied low: the spare register is left out of the
+  scan chains, and the test program's fault coverage loses that register.
+  Joining it to a chain would cut a chain's ``SCD`` connection and change
+  the chain's order, which the scan test's patterns then have to follow.
+
+Spares are physical only for every target: the cell counts, utilization
+and power figures in the README are given with and without them. They stay
+in the netlists, since a metal-only change connects them there.
+
 Regions
 =======
 
@@ -76,7 +153,7 @@ Regions
    * - Region
      - Cells
      - Target density
-     - Placed density (run 020)
+     - Placed density (run 022)
    * - Record file, a fence at the centre
      - ``u_records`` and the lanes' record read multiplexers
      - 0.43
@@ -98,10 +175,26 @@ Regions
      - ``u_pair_test``
      - 0.70, or the channel's depth
      - 0.34
+   * - Output stage, a port region over the ``sample_out_*`` pins to the
+       east end of the band along the south edge
+     - ``u_output`` and the sum tree ``u_sum`` that feeds it
+     - 0.75
+     - PLACED_OUTPUT
+   * - AHB slave, a port region over the ``ahb_*`` pins, west of the
+       output stage
+     - ``u_ahb``, ``u_report_fifo``, ``u_record_read``, ``u_cdc_config``
+       and the three event counters
+     - 0.75
+     - PLACED_AHB
+   * - Front end, a port region from the ``sample_in_*`` pins up the west
+       corridor to both sides of the history SRAM
+     - ``u_input`` and ``u_front``
+     - what the boxes give (0.60)
+     - PLACED_FRONT
    * - Rest of the core
      - everything else
      - 0.62 (placer target)
-     - 0.45, the channels kept out of global placement
+     - PLACED_OTHER, the channels kept out of global placement
 
 The record file's read multiplexers load every record bit once a port, so
 its region is kept at a lower density. Synthesis names the lanes' record
@@ -111,13 +204,42 @@ tracks to none. Each fence is sized from the area of its own cells. The
 east lanes' fence is clipped at the core edge, which is why it runs above
 its target.
 
+The port logic has regions by its pins and the data flow, since the placer
+had put the front end, the output stage and the AHB slave on one side or
+the other after small changes of the netlist or the fences (runs 016 and
+019), and the overflow moved with them. The band along the south edge, 120
+um deep under the lanes and the record file, holds the output stage with
+its sum tree at the east end, from the first ``sample_out`` pin, and the
+AHB slave west of it, each sized from its own cells at 0.75. Left free, the
+sum tree went into the corridor beside the east column (run 021). The front
+end is 0.23 mm2 of cells, far more than the corner under the west column
+holds, so its region follows the data from the ``sample_in`` pins: the
+corner under the west column and the band west of the AHB slave, the west
+column's lowest channel below the 12 rows that its SRAM's registers need
+(that channel opens south onto the corner), the west corridor, and the
+areas on both sides of the history SRAM above the pair test, where the
+detector hands its results to the pair test. A box for the input stage
+alone at the pins, or one without the channel or the east side of the
+history SRAM, left the front end at 0.82 to 0.93 and crowded the corridor
+(run 021). The regions are made in the pin stage (flow/regions.tcl).
+
+The placer closes every region that holds cells to all other cells,
+whatever the region's type. With the port regions in place through global
+placement, the port buffers, the BIST port registers by the west pins and
+the top-level logic between a unit and the rest were pushed out of them,
+which drew their wires long and ran the BIST nets up the die's west margin
+(run 021). Global placement therefore runs twice: the first run with the
+regions, which sets the port logic on its side, and a second, incremental
+run with the regions taken away and their units held where they stand,
+where every other cell may use the room that they leave. The regions come
+back before legalizing, with their units and every other cell that then
+stands in them, and every later stage joins a cell that lands in a region
+to it, as it does for the fences.
+
 The estimator is 35,412 cells (0.50 mm2), far more than a band under the
 history SRAM can hold, so its fence spans the width between the corridors
 below the history SRAM's channel, with the record file and the lanes
-between it and the band along the south edge. That band, 120 um deep,
-holds the output stage and the AHB slave over their pins. The input stage,
-the detector front end and the rest of the unfenced logic take the band,
-the corridors and the areas under and beside the SRAM columns. On the fixed outline the lanes run at 0.65 and the
+between it and the band along the south edge. On the fixed outline the lanes run at 0.65 and the
 estimator at 0.68, and the south band is 120 um instead of the 220 um of
 the trial core, because the lanes needed that height.
 
@@ -199,9 +321,15 @@ the one whose measured lead is nearest 0.4 ns, because a far point's wire
 delays the SRAM's clock by more than the point's own arrival shows. Cells
 that fall inside a fence join it and are legalized before the tree is built,
 so that no register moves away from its leaf buffer afterwards. The tree
-builder keeps its own buffers out of the fences, so a leaf buffer that
-stands more than 50 um from the centre of its registers is set there
-after the tree is built and joins their fence. A cell in the gap between
+builder keeps its own buffers out of the fences and the port regions, so a
+leaf buffer that stands more than 50 um from the centre of its registers is
+set there after the tree is built and joins their fence. The port regions
+are taken away while the tree is built and come back with their units
+afterwards, since the placer closes every region that holds cells to other
+cells: with them in place, the tree builder set the root buffers of the
+report FIFO entries' gated clocks 1.0 to 1.4 mm from their loads, outside
+the band along the south edge, which the output and AHB regions close
+whole, and sign-off's port skew check failed (run 022). A cell in the gap between
 two fences joins the one that holds most of the cells that it drives; one
 beside a single fence's edge stays free.
 

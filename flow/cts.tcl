@@ -51,45 +51,52 @@ foreach sram $srams {
 # joined the estimator after the tree was moved 465 um from its leaf buffer (run 010).
 settle_fences
 detailed_placement
+
+# The placer closes every region that holds cells to all other cells, so with the port regions in
+# place the tree builder set the root buffers of the report FIFO entries' gated clocks 1.0 to 1.4 mm
+# from their loads, outside the band along the south edge, which the output and AHB regions close
+# whole; an entry's registers were clocked 1.7 ns after the mean, and sign-off's port skew check
+# failed (run 022). Moving those buffers among their loads afterwards left the AHB slave's registers
+# 0.66 ns late. The port regions are taken away while the tree is built, as in the second global
+# placement, and come back with their units; the buffers that stand in them then join them.
+set port_regions {}
+foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "INCLUSIVE"} {
+        continue
+    }
+    set group [$block findGroup [$region getName]]
+    lappend port_regions [list [$region getName] \
+        [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }] \
+        [lmap inst [$group getInsts] { $inst getName }]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+foreach port_region $port_regions {
+    lassign $port_region name boxes members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+        set inst [$block findInst $member]
+        if {$inst ne "NULL"} {
+            $group addInst $inst
+        }
+    }
+}
 
 # Leaf buffers stand among their registers. The tree builder's own legalizing keeps its buffers out
 # of the fences, and a leaf buffer of the estimator's bind registers then joined the record file's
 # fence and stood 330 um from its registers, whose clock pins reached 161 ps (run 019). A leaf buffer
 # farther than 50 um from the centre of its loads is set there, and joins the fence that holds it.
-# A buffer of a gated branch whose loads lie in the output or AHB region while it stands outside goes
-# the same way, from the leaves up, since the placer closes those regions to it: the root buffers of the report FIFO entries' gated
-# clocks stood 1.0 to 1.4 mm from their loads, outside the AHB slave's region, and an entry's registers
-# were clocked 1.7 ns after the mean, which broke the port skew limit (run 022). Other branches and the
-# main trunks stay where the tree builder set them.
-# The band along the south edge is closed whole by the output and AHB regions, so the tree builder
-# found no room there for a branch's buffers; the front end's region leaves room beside its boxes.
-proc in_port_region {x y} {
-    foreach region [[ord::get_db_block] getRegions] {
-        if {[$region getName] ni {port_ahb port_output}} {
-            continue
-        }
-        foreach box [$region getBoundaries] {
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
 set moved 0
-set branch_buffers {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]
-            && ![regexp {_(sample|fabric)_clk$} $name]} {
-        lappend branch_buffers $inst
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
     }
-}
-set leaves [lmap inst [$block getInsts] { expr {[string match clkbuf_leaf_* [$inst getName]] ? $inst : [continue]} }]
-# a branch buffer's place depends on its loads' places, so the branch buffers are taken in passes
-foreach inst [concat $leaves $branch_buffers $branch_buffers $branch_buffers $branch_buffers] {
     set net [[output_of $inst] getNet]
     set xs {}
     set ys {}
@@ -106,16 +113,13 @@ foreach inst [concat $leaves $branch_buffers $branch_buffers $branch_buffers $br
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     lassign [centre_of $inst] x0 y0
-    if {$inst in $branch_buffers && !([in_port_region $x $y] && ![in_port_region $x0 $y0])} {
-        continue
-    }
     if {hypot($x - $x0, $y - $y0) > [dbu 50.0]} {
         set master [$inst getMaster]
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         incr moved
     }
 }
-puts "clock leaves and branches: $moved moves of buffers among their loads"
+puts "clock leaves: $moved buffers set among their registers"
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 estimate_parasitics -placement
