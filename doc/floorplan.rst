@@ -46,8 +46,8 @@ Macros
 ======
 
 Every SRAM is placed unrotated (R0), so its pins face south. The eight
-delay-line SRAMs stand in two columns of four, flush with the north-west
-and north-east corners of the core: channels 0 and 1 (banks 0 to 3) in the
+delay-line SRAMs stand in two columns of four at the north-west and
+north-east corners of the core, within a gcell of its edges (below): channels 0 and 1 (banks 0 to 3) in the
 west column and channels 2 and 3 (banks 4 to 7) in the east column. Below
 each SRAM is a channel of 150 um for its input and capture registers and
 hold cells, and a 90 um corridor beside each column is kept free of
@@ -119,7 +119,9 @@ distance from every register to the nearest spare flip-flop and fails
 above 150 um. A lattice of 130 um, whose points on SRAMs were dropped,
 gave 98 groups (1.1% of the placed cells) and left registers in the
 corridors and at the core's edges up to 340 um away; 120 um with the rules
-above gives SPARE_GROUPS groups, SPARE_SHARE of the placed cells (run 022).
+above gives 193 groups, 2,702 cells, 2.3% of the 118,756 cells at
+placement, with every register within 137.6 um of a spare flip-flop (run
+022).
 About 1% of the cells and a group within 150 um of every register cannot
 both hold here, and the reach was kept.
 
@@ -157,44 +159,44 @@ Regions
    * - Record file, a fence at the centre
      - ``u_records`` and the lanes' record read multiplexers
      - 0.43
-     - 0.47
+     - 0.49
    * - West lanes, a fence west of the record file
      - ``g_lane[0..2]``
      - 0.65
-     - 0.67
+     - 0.68
    * - East lanes, a fence east of the record file
      - ``g_lane[3..6]``
      - 0.65
-     - 0.68
+     - 0.70
    * - Estimator, a fence across the width between the corridors, under
        the pair test's band
      - ``u_estimator``
      - 0.68
-     - 0.69
+     - 0.70
    * - Pair test, a fence in the history SRAM's channel band
      - ``u_pair_test``
      - 0.70, or the channel's depth
-     - 0.34
+     - 0.36
    * - Output stage, a port region over the ``sample_out_*`` pins to the
        east end of the band along the south edge
      - ``u_output`` and the sum tree ``u_sum`` that feeds it
      - 0.75
-     - PLACED_OUTPUT
+     - 0.76
    * - AHB slave, a port region over the ``ahb_*`` pins, west of the
        output stage
      - ``u_ahb``, ``u_report_fifo``, ``u_record_read``, ``u_cdc_config``
        and the three event counters
      - 0.75
-     - PLACED_AHB
+     - 0.82
    * - Front end, a port region from the ``sample_in_*`` pins up the west
        corridor to both sides of the history SRAM
      - ``u_input`` and ``u_front``
      - what the boxes give (0.60)
-     - PLACED_FRONT
+     - 0.72
    * - Rest of the core
      - everything else
      - 0.62 (placer target)
-     - PLACED_OTHER, the channels kept out of global placement
+     - 0.24, the channels kept out of global placement
 
 The record file's read multiplexers load every record bit once a port, so
 its region is kept at a lower density. Synthesis names the lanes' record
@@ -270,24 +272,29 @@ straps. TopMetal2 is left to the chip.
 Congestion
 ==========
 
-.. image:: images/congestion_run020.png
+.. image:: images/congestion_run022.png
    :width: 600
-   :alt: global-route overflow of run 020
+   :alt: global-route overflow of run 022
 
-The map shows the overflowing global-route cells of run 020 after the route
+The map shows the overflowing global-route cells of run 022 after the route
 stage's repair, drawn by scripts/congestion_map.py from the congestion
 report and the final DEF: macros blue, overflow from yellow (one track) to
-red (five tracks or more). The global router ends 14 tracks over its
-adjusted capacity before that repair and 24 after, none over the record
-file, on 18 gcell edges. Half of the tracks lie on gcells that straddle
-the inner edge of the east column's SRAMs, bank 6 most, where the SRAM
-takes part of a gcell's capacity; the rest are single tracks in the
-corridors. The detailed router finishes without a violation. Run 018 ended
-97 tracks over at the mouth of bank 5's channel; run 019 found the cause in
-the channels' contents (write registers of the next bank, the output
-stage, the front end and repair chains) and records the tries. The
-overflow is listed in signoff/pending, and the routed check fails on any
-that is not.
+red (five tracks or more). The global router ends 34 tracks over its
+adjusted capacity before that repair and 36 after, single tracks on 35
+gcell edges. 9 of them lie over the record file, six in one column at x
+1,814 um and three near its south edge, which the requirements' exit
+criterion asks to be none; release 1.1 (run 020) had none there, 14
+before the repair and 24 after, half on gcells that straddled the east
+column's inner edge. With the columns on gcell boundaries no gcell at a
+column's edge overflows; 11 tracks lie in the west corridor at the height
+of bank 3's bottom edge, where the front end's traffic passes the mouth of
+bank 3's channel, and 10 in the east corridor at the height of bank 5's
+bottom edge. Over the record file the figure ranged from 1 to 29 tracks
+among the tries of run 021 that differ only in small ways. The detailed
+router finishes without a violation. Run 018 ended 97 tracks over at the
+mouth of bank 5's channel; run 019 found the cause in the channels'
+contents and records the tries. The overflow is listed in signoff/pending,
+and the routed check fails on any that is not.
 
 Routing
 =======

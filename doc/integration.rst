@@ -7,7 +7,22 @@ edge south. Signals use Metal1 to Metal5, the supply grid uses Metal5 and
 TopMetal1, and TopMetal2 is left to the chip. Every bus leaves the south
 edge and the SRAM BIST port leaves the west edge. Figures in these notes
 are from the layout of run 020, release 1.1, built by ``make signoff``
-from a clean checkout, unless another run is named.
+from a clean checkout, unless another run is named; release 1.2 (run 022)
+changes the placement inside the block and adds spare cells, and keeps
+the outline, the pins, the supply straps and the constraints.
+
+Spare cells
+===========
+
+The block carries groups of spare cells for a metal-only change inside it
+(doc/floorplan.rst, Spare cells): instances named ``spare_N_*``, seven
+gates, two scan flip-flops and five tie cells a group, every input tied and
+every output open. They are in both netlists of the views, since a change
+connects them there, and in the cell counts of the sign-off reports; the
+README gives utilization and placed cells with and without them. They
+have no timing arc that reaches a port, and the Liberty models do not
+change with them. A spare flip-flop's clock pin is tied low, so a chip-level
+clock check that lists unclocked registers will name them.
 
 Views
 =====
@@ -67,10 +82,11 @@ final layout.
 the netlist, reads both timing models back, and times a top built from the
 abstract and the model against the block's own port slacks at both
 corners. Each of these checks has a ``-rejects`` target that feeds it a
-broken view. In run 020 every view in the table was built, the LEF,
-Liberty and top-level timing checks passed, and each ``-rejects`` target
-saw its check fail on the broken view. Every port's slack in the top came
-within 20 ps of the block's own, at both corners (at most 5 ps apart).
+broken view. In run 022 (release 1.2) every view in the table was built,
+the LEF, Liberty and top-level timing checks passed, and each ``-rejects``
+target saw its check fail on the broken view. Every port's slack in the top
+came within 20 ps of the block's own, at both corners (at most 10 ps
+apart).
 Each data port has a buffer at its pin, so a model's pin capacitance is
 that of a buffer input and a short wire.
 
@@ -99,7 +115,7 @@ across the core, alternating between the nets.
      - Metal1 rails, and Metal5 straps over the SRAMs that join their
        Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
    * - Power, ``workload`` run at typical
-     - 84.7 mW, of which the clock takes 16.9 mW (run 020)
+     - 85.2 mW, of which the clock takes 17.2 mW (run 022)
 
 The static IR drop was analysed with the block fed only where the chip's
 TopMetal2 straps are assumed to cross its TopMetal1 pins. The chip is
@@ -118,8 +134,8 @@ final DEF, and takes another pitch and offsets as options.
      - Value
    * - Limit, per rail, shared by the block and the chip
      - 3%
-   * - Block, from its TopMetal1 pins, worst rail (run 020)
-     - 0.17% (2.0 mV)
+   * - Block, from its TopMetal1 pins, worst rail (run 022)
+     - 0.12% (1.4 mV)
    * - Left to the chip, from its supplies to the block's pins, per rail
      - 2.83%
 
@@ -310,8 +326,9 @@ clock trees.
 
 Shift runs at 25 MHz on both clock pins, with ``scan_enable`` and
 ``test_mode`` high. The RTL holds ``scan_out`` low, since the chains are
-stitched after placement. In run 020 a shift simulation passed all 16
-chains of the final netlist, and rejected a copy with chain 0 broken.
+stitched after placement. In run 022 a shift simulation passed all 16
+chains of the final netlist, and rejected a copy with chain 0 broken. No
+spare flip-flop is on a chain.
 
 Pins
 ====

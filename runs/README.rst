@@ -219,3 +219,25 @@ overflow in tracks, total and over the record file's region.
      - 0 (DRC and LVS clean)
      - 1.957
      - 020-release.rst
+   * - 021
+     - spare cells, port regions, SRAM columns on gcell boundaries, the
+       write-launch search kept from repair; tries C1 to H2 judged at
+       placement and the route stage's global route
+     - -0.249 (placement, F1, F7)
+     - 
+     - 
+     - 51 to 34,586 at placement; 27 / 2 to 54 / 29 at the route stage
+     - 0 router violations (F1, F7)
+     - 
+     - 021-spares-regions-columns.rst
+   * - 022
+     - ``make signoff`` from a clean clone of f2e19c4, release 1.2, after
+       three earlier builds (SIGNOFF OPEN: per-channel overlap only; every
+       view built and every view check passed)
+     - +0.035 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 34 / 11 before repair, 36 / 9 after
+     - 0 (DRC and LVS clean)
+     - 1.979 (1.935 without spares)
+     - 022-release.rst

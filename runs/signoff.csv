@@ -3,17 +3,17 @@ pcu,bench_latency_cycles,4128
 pcu,bench_overlapping_pulses,16
 pcu,bench_overlapping_pulses_per_channel,0
 pcu,bench_samples_per_cycle,1
-pcu,cell_area_um2,1.95693e+06
+pcu,cell_area_um2,1.97856e+06
 pcu,core_area_um2,4.16178e+06
 pcu,die_area_um2,4.805e+06
 pcu,excepted_endpoints,30286
 pcu,exceptions,24
-pcu,hold_slack_ns,0.037753
+pcu,hold_slack_ns,0.063586
 pcu,latency_spread_cycles,0
 pcu,max_delays_ns,6.1
 pcu,period_ns,6.1094
-pcu,power_mw,84.726
-pcu,setup_slack_ns,0.158574
+pcu,power_mw,85.1831
+pcu,setup_slack_ns,0.034906
 pcu,synth_cells,101148
 pcu,timed_endpoints,139169
-pcu,wire_length_um,9.26074e+06
+pcu,wire_length_um,9.81123e+06
