@@ -112,7 +112,7 @@ proc join_fences {} {
 
 
 # Global placement runs twice. The placer closes every region that holds cells to all other cells,
-# whatever the region's type (GPL-9040), so in the first run the port regions hold their units and
+# whatever the region's type, so in the first run the port regions hold their units and
 # keep out the cells beside them: port buffers, the BIST port registers at the west pins and the
 # top-level logic between a unit and the rest (run 021). The regions are then taken away and their
 # units held where they stand, and the second run goes on from the first, where every other cell may

@@ -93,7 +93,7 @@ registers that it reads west of it, and the front end (``u_input``,
 ``u_front``) from the ``sample_in`` pins at the west end. The first tries
 showed that the placer closes every region that holds cells to all other
 cells, whatever its type: inclusive and suggested regions behaved alike
-(GPL-9040 says so; Z3 and Z4 gave the same figures), and no cell outside a
+(the placer's own message says so; Z3 and Z4 gave the same figures), and no cell outside a
 region's group ended inside it. The port buffers, the BIST port registers
 by the west pins and the top-level logic between a unit and the rest were
 pushed out of the regions, so their wires ran long: the BIST input
