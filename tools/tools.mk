@@ -15,6 +15,11 @@ define run_layout
 $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(LOGS)/$(2).log $(1)
 endef
 
+# one layout stage with its log elsewhere: script, log file
+define run_layout_logged
+$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+endef
+
 # pictures need the open tool, which cannot read the router's database
 define run_picture
 QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash $(1) > $(LOGS)/$(2).log 2>&1
