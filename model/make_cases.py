@@ -33,6 +33,8 @@ class Case:
     def __init__(self, name, samples, pulses, seed, lane_mask=LANE_MASK, record_limit=RECORD_LIMIT,
                  first_channel=0, lanes=0):
         self.name = name
+        self.folder = name
+        self.eco = False
         self.samples = samples
         self.pulses = pulses
         self.seed = seed
@@ -162,6 +164,29 @@ def nine_pulses():
     return crowd("nine_pulses", 2, 9, 78, 9101)
 
 
+RESOLUTION_SPACING = 168
+RESOLUTION_LIVE = 4
+RESOLUTION_SEED = 10013
+
+
+def resolution():
+    # one transponder, pulses the dead time apart, so that four spans share a sample
+    rng = random.Random(RESOLUTION_SEED)
+    centres = [400 + RESOLUTION_SPACING * index for index in range(RESOLUTION_LIVE)]
+    return Case("resolution", 1800, pulse_train(rng, 0, centres), RESOLUTION_SEED + 1)
+
+
+def eco1(builder):
+    def build():
+        case = builder()
+        case.eco = True
+        case.folder = os.path.join("eco1", case.name)
+        return case
+    build.__name__ = builder.__name__
+    build.folder = os.path.join("eco1", builder.__name__)
+    return build
+
+
 def punch_gaps(stimulus, rng):
     lines = list(stimulus)
     slots = len(lines)
@@ -232,6 +257,25 @@ def largest_overlap(spans):
     return best
 
 
+def residue_samples(case, channel):
+    # samples of the channel's pulse spans that are neither cancelled nor zeroed and flagged
+    clean = clean_stimulus(case)
+    spans = [span for span in pulse_spans(case) if span[0] == channel]
+    first = min(start for _, start, _ in spans)
+    last = max(end for _, _, end in spans)
+    count = 0
+    for m in range(first, last + 1):
+        g = 4 * m + (channel - case.first_channel) % 4
+        line = case.result.outputs[g]
+        if not line[0]:
+            continue
+        if line[4]:
+            count += line[2] != 0 or line[3] != 0
+        elif max(abs(line[2] - clean[g][2]), abs(line[3] - clean[g][3])) > RESIDUAL_LIMIT:
+            count += 1
+    return count
+
+
 def cancelled_overlap(case):
     # the testbench makes the same measurement on the block's output
     clean = clean_stimulus(case)
@@ -269,7 +313,7 @@ def case_files(case):
 
 
 def write_case(case):
-    folder = os.path.join(CASES, case.name)
+    folder = os.path.join(CASES, case.folder)
     os.makedirs(folder, exist_ok=True)
     for name, text in case_files(case).items():
         with open(os.path.join(folder, name), "w") as handle:
@@ -324,6 +368,17 @@ def check_case(case):
         assert result.overflow_count == 0 and blanked == 0, name
     assert result.sum_saturations == 0, name
 
+    unresolved = [peak for peak in result.peaks if peak.unresolved]
+    if case.eco and name in CROWDED_CASES:
+        assert unresolved == result.peaks and result.overflow_count == len(unresolved), name
+        assert residue_samples(case, case.pulses[0].channel) == 0, name
+    elif name == "resolution":
+        assert len(result.reports) == len(case.pulses) and result.overlap == RESOLUTION_LIVE, name
+        assert cancelled_overlap(case) == RESOLUTION_LIVE, name
+    assert all(report.unresolved == 0 for report in result.reports if not report.overflow), name
+    if not case.eco:
+        assert not unresolved, name
+
 
 def simulate(case, lanes=CHECK_LANES):
     if case.lanes:
@@ -333,7 +388,7 @@ def simulate(case, lanes=CHECK_LANES):
     if case.name == "gaps":
         case.stimulus = punch_gaps(case.stimulus, rng)
 
-    results = [pcu_model.run(case.stimulus, case.config, count) for count in lanes]
+    results = [pcu_model.run(case.stimulus, case.config, count, case.eco) for count in lanes]
     for other in results[1:]:
         assert other.outputs == results[0].outputs, "%s depends on LANES" % case.name
         assert [r.words() for r in other.reports] == [r.words() for r in results[0].reports], case.name
@@ -354,7 +409,7 @@ def check_single_lanes(case, lanes):
         for lane in range(count):
             config = pcu_model.Config(case.config.control, case.config.threshold, case.config.alpha,
                                       1 << lane, case.record_limit)
-            result = pcu_model.run(case.stimulus, config, count)
+            result = pcu_model.run(case.stimulus, config, count, case.eco)
             assert result.outputs == case.result.outputs, "%s changes with lane %d alone" % (case.name, lane)
             assert [r.words() for r in result.reports] == words, "%s: reports change with lane %d alone" % (case.name, lane)
             assert result.overflow_count == 0, case.name
@@ -362,21 +417,24 @@ def check_single_lanes(case, lanes):
 
 CROWDED_CASES = ("eight_pulses", "nine_pulses")
 
-BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eight_pulses, nine_pulses]
+BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eight_pulses, nine_pulses,
+            resolution]
+
+ECO_BUILDERS = [eco1(eight_pulses), eco1(nine_pulses), eco1(resolution)]
 
 
 def summary(case):
     result = case.result
     blanked = sum(line[4] for line in result.outputs)
     labels = "".join(str(peak.label) for peak in result.peaks)
-    return "%-12s %6d slots %3d pulses %3d reports %2d overflow %2d order %2d overlap %5d blanked %d cancelled  labels %s" % (
-        case.name, len(case.stimulus), len(case.pulses), len(result.reports), result.overflow_count,
+    return "%-18s %6d slots %3d pulses %3d reports %2d overflow %2d order %2d overlap %5d blanked %d cancelled  labels %s" % (
+        case.folder, len(case.stimulus), len(case.pulses), len(result.reports), result.overflow_count,
         result.order_count, result.overlap, blanked, cancelled_overlap(case), labels)
 
 
 def main():
     names = sys.argv[1:]
-    builders = [b for b in BUILDERS if not names or b.__name__ in names]
+    builders = [b for b in BUILDERS + ECO_BUILDERS if not names or getattr(b, "folder", b.__name__) in names]
     started = time.time()
     for builder in builders:
         case = simulate(builder())

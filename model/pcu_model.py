@@ -28,6 +28,12 @@ REPLICA_LEAD = 320
 REPLICA_LENGTH = 640
 BLANK_MERGE = 16
 
+# With ECO 1 a peak is unresolved when the pass-1 magnitude, shifted down by 9, exceeds A^2. Its
+# blanking reaches 64 samples past the replica span, less than the dead time, so that a later
+# overflow in the channel never moves the window's end back.
+UNRESOLVED_SHIFT = 9
+UNRESOLVED_EXTENSION = 64
+
 CORDIC_WIDTH = 36
 CORDIC_STEPS = 24
 
@@ -60,6 +66,8 @@ class Peak:
         self.amp = 0
         self.phase = 0
         self.overflow = False
+        self.unresolved = False
+        self.coherence = 0
         self.record = 0
         self.lane = None
         self.bind_slot = None
@@ -75,6 +83,7 @@ class Report:
         self.channel = peak.channel
         self.label = peak.label
         self.overflow = int(peak.overflow)
+        self.unresolved = int(peak.unresolved)
         self.record = peak.record
         self.freq = peak.freq
         self.amp = peak.amp
@@ -82,7 +91,7 @@ class Report:
 
     def words(self):
         report0 = (self.timestamp | (self.channel << 16) | (self.label << 18)
-                   | (self.overflow << 20) | (self.record << 21))
+                   | (self.overflow << 20) | (self.record << 21) | (self.unresolved << 25))
         return report0, self.freq, self.amp
 
 
@@ -199,7 +208,7 @@ def estimator_window(samples, p):
 # The carrier offset as the angle of a lagged autocorrelation across the pulse follows the frequency
 # estimate of "A Synchronization & Cell Searching Technique for OFDM-based Cellular Systems",
 # section III, with a lag of one sample.
-def estimate_frequency(window):
+def lag_correlation(window):
     real = 0
     imag = 0
     for index in range(1, 2 * WINDOW_HALF):
@@ -207,7 +216,11 @@ def estimate_frequency(window):
         i_before, q_before = window[index - 1]
         real += i_now * i_before + q_now * q_before
         imag += q_now * i_before - i_now * q_before
-    freq, _ = cordic(real, imag)
+    return cordic(real, imag)
+
+
+def estimate_frequency(window):
+    freq, _ = lag_correlation(window)
     return freq
 
 
@@ -228,6 +241,13 @@ def estimate_amplitude_phase(window, freq):
     return amp, phase
 
 
+# The magnitude of pass 1 holds the CORDIC gain and stays below 2^32, because the lag product is
+# never larger than the window's energy. Only its bits 31..9 are kept.
+def is_unresolved(magnitude, amp):
+    assert 0 <= magnitude < 1 << 32
+    return (magnitude >> UNRESOLVED_SHIFT) > amp * amp
+
+
 def lane_sample(peak, m):
     position = m - peak.start
     if not 0 <= position < REPLICA_LENGTH:
@@ -244,10 +264,11 @@ def output_sample(sample, sum_i, sum_q):
 
 
 class Pcu:
-    def __init__(self, config, lanes=8):
+    def __init__(self, config, lanes=8, eco=False):
         assert 4 <= lanes <= 10
         self.config = config
         self.lanes = lanes
+        self.eco = eco
 
     def run(self, stimulus, tail_slots=DELAY_SLOTS):
         assert stimulus[0][0] == 1, "the first line must carry a sample"
@@ -287,8 +308,10 @@ class Pcu:
                     state.busy_contexts += 1
                     peak.context = True
                     window = estimator_window(state.samples, peak.p)
-                    peak.freq = estimate_frequency(window)
+                    peak.freq, peak.coherence = lag_correlation(window)
                     peak.amp, peak.phase = estimate_amplitude_phase(window, peak.freq)
+                    if self.eco:
+                        peak.unresolved = is_unresolved(peak.coherence, peak.amp)
 
             # output of the slot 4096 cycles back, after this slot's bind
             if g >= DELAY_SLOTS:
@@ -331,16 +354,19 @@ class Pcu:
         lane = next((l for l in range(self.lanes)
                      if (config.lane_mask >> l) & 1 and g >= lane_free[l][peak.channel]), None)
 
-        if not peak.context or record is None or lane is None:
+        if not peak.context or peak.unresolved or record is None or lane is None:
             peak.overflow = True
             peak.record = 0
             result.overflow_count += 1
             start = peak.start
+            end = start + REPLICA_LENGTH - 1
+            if peak.unresolved:
+                end += UNRESOLVED_EXTENSION
             window = state.window
             if window is not None and window[1] >= start - BLANK_MERGE:
-                state.window = (window[0], start + REPLICA_LENGTH - 1)
+                state.window = (window[0], end)
             else:
-                state.window = (start, start + REPLICA_LENGTH - 1)
+                state.window = (start, end)
         else:
             release = self.slot_of(peak.channel, peak.p + RELEASE_DELAY)
             record_free[record] = release
@@ -388,5 +414,5 @@ def port_stream(result, cycles):
     return stream
 
 
-def run(stimulus, config, lanes=8):
-    return Pcu(config, lanes).run(stimulus)
+def run(stimulus, config, lanes=8, eco=False):
+    return Pcu(config, lanes, eco).run(stimulus)

@@ -176,6 +176,75 @@ def test_case_files_current():
                 assert handle.read() == text, path + " differs from the model"
 
 
+def coherence_ratio(peak):
+    # above 1 the peak is unresolved
+    return (peak.coherence >> pcu_model.UNRESOLVED_SHIFT) / max(peak.amp * peak.amp, 1)
+
+
+def test_eco_single_pulses():
+    config = pcu_model.Config(control=3, threshold=1000)
+    rng = random.Random(13)
+    ratios = []
+    for offset in (-19.5, -12.0, -3.0, -0.45, 0.0, 0.45, 6.0, 15.0, 19.5):
+        for amplitude in (80, 400, 1000, 2000):
+            pulse = Pulse(0, 600 + rng.randrange(8), amplitude, offset, rng.random())
+            stimulus = interleave(channel_streams(1500, [pulse], 2.0, rng))
+            result = pcu_model.run(stimulus, config, eco=True)
+            assert len(result.peaks) == 1 and not result.peaks[0].unresolved, (offset, amplitude)
+            ratios.append(coherence_ratio(result.peaks[0]))
+
+    # a clean pulse gives about 1.6468 * 107.8 / 512
+    assert 0.3 <= min(ratios) and max(ratios) <= 0.4, (min(ratios), max(ratios))
+
+
+def test_eco_release_cases():
+    for builder in make_cases.BUILDERS:
+        if builder.__name__ in make_cases.CROWDED_CASES:
+            continue
+        case = make_cases.simulate(builder(), lanes=(4,))
+        result = pcu_model.run(case.stimulus, case.config, case.lanes or 4, eco=True)
+        assert result.outputs == case.result.outputs, case.name
+        assert [r.words() for r in result.reports] == [r.words() for r in case.result.reports], case.name
+        ratios = [coherence_ratio(peak) for peak in result.peaks if peak.context]
+        assert max(ratios) <= 0.5, (case.name, max(ratios))
+
+
+def test_eco_crowds():
+    residue = {"eight_pulses": 732, "nine_pulses": 772}
+    for builder in (make_cases.eight_pulses, make_cases.nine_pulses):
+        release = make_cases.simulate(builder(), lanes=(4,))
+        case = make_cases.simulate(make_cases.eco1(builder)(), lanes=(4,))
+        channel = case.pulses[0].channel
+        assert make_cases.residue_samples(release, channel) == residue[case.name], case.name
+        assert make_cases.residue_samples(case, channel) == 0, case.name
+
+        result = case.result
+        assert result.overflow_count == len(result.peaks) == 2, case.name
+        assert min(coherence_ratio(peak) for peak in result.peaks) >= 1000, case.name
+        for report, peak in zip(result.reports, result.peaks):
+            word = report.words()[0]
+            assert (word >> 20) & 1 and (word >> 25) & 1 and (word >> 21) & 0xF == 0, (case.name, hex(word))
+            assert report.words()[1:] == (peak.freq, peak.amp), case.name
+            assert peak.lane is None, case.name
+        blanked = {g // 4 for g, line in enumerate(result.outputs) if line[4]}
+        first = min(peak.start for peak in result.peaks)
+        last = max(peak.start for peak in result.peaks) + 639 + pcu_model.UNRESOLVED_EXTENSION
+        assert blanked == set(range(first, last + 1)), case.name
+
+
+def test_eco_case_files_current():
+    if arguments.skip_files:
+        return
+    for builder in make_cases.ECO_BUILDERS:
+        case = make_cases.simulate(builder(), lanes=(4,))
+        folder = os.path.join(make_cases.CASES, case.folder)
+        for name, text in make_cases.case_files(case).items():
+            path = os.path.join(folder, name)
+            assert os.path.exists(path), path + " is missing"
+            with open(path) as handle:
+                assert handle.read() == text, path + " differs from the model"
+
+
 TESTS = [
     test_tables,
     test_passthrough_latency,
@@ -187,6 +256,10 @@ TESTS = [
     test_overflow_windows,
     test_pair_labels,
     test_case_files_current,
+    test_eco_single_pulses,
+    test_eco_release_cases,
+    test_eco_crowds,
+    test_eco_case_files_current,
 ]
 
 
