@@ -176,6 +176,42 @@ def resolution():
     return Case("resolution", 1800, pulse_train(rng, 0, centres), RESOLUTION_SEED + 1)
 
 
+def lanes_crowd():
+    # one lane: the second pulse overflows for want of it, and the crowd's window merges with its own
+    rng = random.Random(11001)
+    pulses = [Pulse(0, 400, 900, 4.0, 0.1), Pulse(0, 650, 850, -6.0, 0.7)]
+    carriers = rng.sample(range(-19, 20), 5)
+    pulses += [Pulse(0, 900 + 70 * index, rng.uniform(*AMPLITUDE), carriers[index], rng.random())
+               for index in range(5)]
+    return Case("lanes_crowd", 1800, pulses, 11002, lane_mask=0x1)
+
+
+# reports the bench holds in the full report FIFO ahead of the dropped one
+FIFO_DEPTH = 16
+LOST_CLEARANCE = 600
+
+
+def records_crowd():
+    # No record at all. Sixteen reports come ahead of the crowd's, so that the bench can hold the
+    # report FIFO full when it is written, and the first pulse after the crowd starts within the
+    # 64 samples that the unresolved span adds, so that it merges only with that span.
+    rng = random.Random(12001)
+    pulses = pulse_train(rng, 0, [330])
+    for channel in (1, 2, 3):
+        pulses += pulse_train(rng, channel, [150 + 8 * channel + 200 * index for index in range(5)])
+    carriers = rng.sample(range(-19, 20), 5)
+    pulses += [Pulse(0, 820 + 70 * index, rng.uniform(*AMPLITUDE), carriers[index], rng.random())
+               for index in range(5)]
+    pulses += pulse_train(rng, 0, [1710, 1890])
+    return Case("records_crowd", 2610, pulses, 12002, record_limit=0)
+
+
+def pair_margin():
+    # a pulse 240 samples after one twice as strong, kept by the shift of 9 and flagged by 8
+    pulses = [Pulse(1, 400, 650, -13.0, 0.04), Pulse(1, 640, 325, -5.0, 0.11)]
+    return Case("pair_margin", 1400, pulses, 13002)
+
+
 def eco1(builder):
     def build():
         case = builder()
@@ -276,6 +312,19 @@ def residue_samples(case, channel):
     return count
 
 
+def blanked_runs(case, channel):
+    runs = []
+    for g, line in enumerate(case.result.outputs):
+        if not line[4] or (case.first_channel + g) % 4 != channel:
+            continue
+        m = g // 4
+        if runs and runs[-1][1] == m - 1:
+            runs[-1] = (runs[-1][0], m)
+        else:
+            runs.append((m, m))
+    return runs
+
+
 def cancelled_overlap(case):
     # the testbench makes the same measurement on the block's output
     clean = clean_stimulus(case)
@@ -364,7 +413,7 @@ def check_case(case):
         # the testbench, not the model, judges these against the requirement
         assert largest_overlap(pulse_spans(case)) == len(case.pulses), name
         assert len({pulse.offset_mhz for pulse in case.pulses}) == len(case.pulses), name
-    if name != "overflow" and name not in CROWDED_CASES:
+    if name != "overflow" and name not in CROWDED_CASES + LIMITED_CROWDS:
         assert result.overflow_count == 0 and blanked == 0, name
     assert result.sum_saturations == 0, name
 
@@ -375,6 +424,26 @@ def check_case(case):
     elif name == "resolution":
         assert len(result.reports) == len(case.pulses) and result.overlap == RESOLUTION_LIVE, name
         assert cancelled_overlap(case) == RESOLUTION_LIVE, name
+    elif case.eco and name == "lanes_crowd":
+        lane_limited = [peak for peak in result.peaks if peak.overflow and not peak.unresolved]
+        assert len(lane_limited) == 1 and len(unresolved) == 1 and result.overflow_count == 2, name
+        window = blanked_runs(case, 0)
+        assert window == [(lane_limited[0].start, unresolved[0].start + 639 + pcu_model.UNRESOLVED_EXTENSION)], name
+        assert residue_samples(case, 0) == 0, name
+    elif case.eco and name == "records_crowd":
+        assert all(peak.overflow for peak in result.peaks) and len(unresolved) == 1, name
+        dropped = result.reports.index(next(report for report in result.reports if report.unresolved))
+        assert dropped == FIFO_DEPTH, name
+        assert result.reports[dropped + 1].slot - result.reports[dropped].slot >= LOST_CLEARANCE, name
+        after = min(peak.start for peak in result.peaks if peak.channel == 0 and peak.p > unresolved[0].p)
+        assert unresolved[0].start + 639 + pcu_model.BLANK_MERGE < after <= unresolved[0].start + 703 + pcu_model.BLANK_MERGE, name
+        for channel in range(4):
+            assert residue_samples(case, channel) == 0, (name, channel)
+    elif name == "pair_margin":
+        assert len(result.peaks) == 2 and not unresolved and result.overlap == 2, name
+        assert any((peak.coherence >> (pcu_model.UNRESOLVED_SHIFT - 1)) > peak.amp * peak.amp
+                   for peak in result.peaks), name
+        assert cancelled_overlap(case) == 2 and residue_samples(case, 1) == 0, name
     assert all(report.unresolved == 0 for report in result.reports if not report.overflow), name
     if not case.eco:
         assert not unresolved, name
@@ -417,10 +486,14 @@ def check_single_lanes(case, lanes):
 
 CROWDED_CASES = ("eight_pulses", "nine_pulses")
 
+# crowds that meet a lane or record limit
+LIMITED_CROWDS = ("lanes_crowd", "records_crowd")
+
 BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eight_pulses, nine_pulses,
             resolution]
 
-ECO_BUILDERS = [eco1(eight_pulses), eco1(nine_pulses), eco1(resolution)]
+ECO_BUILDERS = [eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
+                eco1(pair_margin)]
 
 
 def summary(case):

@@ -232,6 +232,45 @@ def test_eco_crowds():
         assert blanked == set(range(first, last + 1)), case.name
 
 
+def test_eco_limited_crowds():
+    release = make_cases.simulate(make_cases.lanes_crowd(), lanes=(4,))
+    case = make_cases.simulate(make_cases.eco1(make_cases.lanes_crowd)(), lanes=(4,))
+    assert release.result.overflow_count == 1 and make_cases.residue_samples(release, 0) == 279
+    assert case.result.overflow_count == 2 and make_cases.residue_samples(case, 0) == 0
+    assert make_cases.blanked_runs(case, 0) == [(328, 1471)], make_cases.blanked_runs(case, 0)
+    assert [report.words()[0] >> 25 for report in case.result.reports] == [0, 0, 1]
+
+    case = make_cases.simulate(make_cases.eco1(make_cases.records_crowd)(), lanes=(4,))
+    result = case.result
+    assert result.overflow_count == len(result.reports) == 19
+    assert [index for index, report in enumerate(result.reports) if report.unresolved] == [16]
+    assert make_cases.blanked_runs(case, 0) == [(8, 647), (688, 2215)], make_cases.blanked_runs(case, 0)
+
+    # release 1.2 ends the crowd's window 64 samples earlier and starts another
+    released = pcu_model.run(case.stimulus, case.config, 4)
+    blanked = {g // 4 for g, line in enumerate(released.outputs) if line[4] and line[1] == 0}
+    assert 1327 in blanked and 1392 in blanked and not blanked & set(range(1328, 1392))
+
+
+def test_eco_pair_margin():
+    case = make_cases.simulate(make_cases.eco1(make_cases.pair_margin)(), lanes=(4,))
+    release = pcu_model.run(case.stimulus, case.config, 4)
+    assert case.result.outputs == release.outputs
+    assert [r.words() for r in case.result.reports] == [r.words() for r in release.reports]
+    ratios = sorted(coherence_ratio(peak) for peak in case.result.peaks)
+    assert 0.5 < ratios[-1] < 0.7, ratios
+
+    # one step less of shift flags the weaker pulse
+    shift = pcu_model.UNRESOLVED_SHIFT
+    pcu_model.UNRESOLVED_SHIFT = shift - 1
+    try:
+        result = pcu_model.run(case.stimulus, case.config, 4, eco=True)
+    finally:
+        pcu_model.UNRESOLVED_SHIFT = shift
+    assert [peak.unresolved for peak in result.peaks] == [False, True]
+    assert result.overflow_count == 1 and result.outputs != case.result.outputs
+
+
 def test_eco_case_files_current():
     if arguments.skip_files:
         return
@@ -259,6 +298,8 @@ TESTS = [
     test_eco_single_pulses,
     test_eco_release_cases,
     test_eco_crowds,
+    test_eco_limited_crowds,
+    test_eco_pair_margin,
     test_eco_case_files_current,
 ]
 
