@@ -81,7 +81,7 @@ FAST_KIT_FILES := $(FAST_LIB) $(MACRO_FAST_LIBS)
 FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(GCELL_SIZE) $(COLUMN_CORRIDOR) $(RECORD_DENSITY) $(LANE_DENSITY) \
     $(ESTIMATOR_DENSITY) $(PAIR_TEST_DENSITY) $(SITE)
 
-.PHONY: all synth floorplan place picture cts route eco final final-picture fast-corner slow-corner records layer-rc check-floorplan \
+.PHONY: all synth floorplan place picture cts route repair final final-picture fast-corner slow-corner records layer-rc check-floorplan \
     check-floorplan-rejects clean FORCE
 .DELETE_ON_ERROR:
 
@@ -93,7 +93,7 @@ place: $(BUILD)/place.odb
 picture: $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
+repair: $(BUILD)/eco.odb
 final: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 final-picture: $(BUILD)/final.png
 fast-corner: $(REPORTS)/cts_fast.txt $(REPORTS)/route_fast.txt $(REPORTS)/eco_fast.txt
@@ -254,6 +254,7 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/test.mk
+include scripts/eco.mk
 include scripts/views.mk
 include scripts/scan_shift.mk
 include tools/xcheck.mk

@@ -1,0 +1,513 @@
+--- a/tb/pcu_tb.sv
++++ b/tb/pcu_tb.sv
+@@ -922,8 +922,11 @@
+   int counters_order_errors = 0;
+   int counters_overflow_total = 0;
+   int counters_order_total = 0;
++  int counters_lost = 0;
+ 
+-  task automatic check_counters(input int overflows, input int order_errors, input int overflow_total, input int order_total);
++  task automatic check_counters(input int overflows, input int order_errors, input int overflow_total, input int order_total,
++                                input int lost = 0);
++    counters_lost = lost;
+     counters_overflows = overflows;
+     counters_order_errors = order_errors;
+     counters_overflow_total = overflow_total;
+@@ -939,11 +942,12 @@
+       wait (counters_request);
+       ahb_check("OVERFLOW_COUNT", ADDR_OVERFLOW_COUNT, counters_overflow_total & 32'hFFFF);
+       ahb_check("ORDER_COUNT", ADDR_ORDER_COUNT, counters_order_total & 32'hFFFF);
+-      ahb_check("LOST_COUNT", ADDR_LOST_COUNT, 32'd0);
++      ahb_check("LOST_COUNT", ADDR_LOST_COUNT, counters_lost & 32'hFF);
+       read_status(status);
+       if (status[12:8] != 5'd0)
+         fail($sformatf("report FIFO holds %0d reports after the last was read", status[12:8]));
+-      wanted = (counters_overflows != 0 ? IRQ_OVERFLOW : 32'd0) | (counters_order_errors != 0 ? IRQ_ORDER : 32'd0);
++      wanted = (counters_overflows != 0 ? IRQ_OVERFLOW : 32'd0) | (counters_order_errors != 0 ? IRQ_ORDER : 32'd0) |
++               (counters_lost != 0 ? IRQ_LOST : 32'd0);
+       ahb_check("IRQ_STATUS", ADDR_IRQ_STATUS, wanted);
+       check_irq(wanted != 0, "with every source enabled");
+       ahb_write(ADDR_IRQ_STATUS, IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
+@@ -1004,6 +1008,7 @@
+ 
+   // pulses at the output against the clean stream
+   int case_cancelled = 0;
++  bit cancelled [MAX_PULSES];
+   bit crowd_check = 1;
+ 
+   function automatic int pulse_channel(input int index);
+@@ -1129,7 +1134,6 @@
+ 
+   function automatic void measure_pulses();
+     bit checked [MAX_PULSES];
+-    bit cancelled [MAX_PULSES];
+     int slot;
+     int residual;
+     int worst;
+@@ -1186,6 +1190,127 @@
+       check_crowd(checked, 0, 1, record_capacity, "records");
+   endfunction
+ 
++  // samples of the listed pulse spans that are neither cancelled nor zeroed and flagged
++  int case_uncovered = 0;
++  int case_flagged = 0;
++
++  function automatic void count_uncovered();
++    int first;
++    int last;
++    int slot;
++    bit covered;
++    case_uncovered = 0;
++    case_flagged = 0;
++    for (int channel = 0; channel < 4; channel++) begin
++      first = -1;
++      last = -1;
++      for (int index = 0; index < case_pulses; index++) begin
++        if (!pulse_checked(index) || pulse_channel(index) != channel)
++          continue;
++        if (first < 0 || pulse_first(index) < first)
++          first = pulse_first(index);
++        if (pulse_last(index) > last)
++          last = pulse_last(index);
++      end
++      for (int sample = first; sample <= last && first >= 0; sample++) begin
++        covered = 0;
++        for (int index = 0; index < case_pulses; index++)
++          if (pulse_checked(index) && pulse_channel(index) == channel &&
++              pulse_first(index) <= sample && sample <= pulse_last(index))
++            covered = 1;
++        slot = sample_slot(channel, sample);
++        if (!covered || expected[slot][27] !== 1'b1)
++          continue;
++        if (observed[slot][0] === 1'b1) begin
++          case_flagged++;
++          if (observed[slot][24:1] !== 24'd0)
++            case_uncovered++;
++        end else if (observed[slot][0] !== 1'b0 || slot_residual(slot) > residual_limit) begin
++          case_uncovered++;
++        end
++      end
++    end
++    $display("case %s: %0d samples of the pulse spans flagged, %0d neither cancelled within %0d nor zeroed and flagged",
++             case_name, case_flagged, case_uncovered, residual_limit);
++    if (case_uncovered > 0)
++      fail($sformatf("case %s: %0d samples of the pulse spans are neither cancelled nor zeroed and flagged", case_name, case_uncovered));
++  endfunction
++
++  // records that no report of the case bound keep their reset value
++  task automatic check_unbound_records();
++    bit bound [16];
++    int checked;
++    foreach (bound[index])
++      bound[index] = 0;
++    for (int index = 0; index < case_reports; index++)
++      if (!report_words[3 * index][20])
++        bound[report_words[3 * index][24:21]] = 1;
++    checked = 0;
++    for (int index = 0; index < 16; index++) begin
++      if (bound[index])
++        continue;
++      ahb_write(ADDR_RECORD_SELECT, index);
++      wait_status_set(STATUS_RECORD_READY, "a record read");
++      transfers_clear();
++      transfer_add(0, ADDR_RECORD0, 32'd0);
++      transfer_add(0, ADDR_RECORD1, 32'd0);
++      transfer_add(0, ADDR_RECORD2, 32'd0);
++      ahb_run();
++      expect_okay_all("record read");
++      expect_equal($sformatf("case %s: unbound record %0d", case_name, index),
++                   {transfer_rdata[2], transfer_rdata[1], transfer_rdata[0]}, 96'd0);
++      checked++;
++    end
++    $display("unbound records checked: %0d", checked);
++  endtask
++
++  // The first unresolved report from the 17th on finds the FIFO full: reading stops 16 reports
++  // before it and resumes once it is dropped, so the rest must arrive in order without it.
++  localparam int FIFO_DEPTH = 16;
++  localparam int LOST_SETTLE = 128;
++  localparam int LOST_CLEARANCE = 400;
++
++  bit case_fifo_hold = 0;
++  int case_lost = 0;
++
++  function automatic int held_report();
++    for (int index = FIFO_DEPTH; index < case_reports; index++)
++      if (report_words[3 * index][25])
++        return index;
++    return -1;
++  endfunction
++
++  task automatic hold_fifo_full(input int dropped);
++    logic [31:0] status;
++    logic [31:0] value;
++    int resume;
++    resume = report_bind_slot(dropped) + LOST_SETTLE;
++    if (dropped + 1 < case_reports && report_bind_slot(dropped + 1) < resume + LOST_CLEARANCE)
++      fail($sformatf("case %s: report %0d is bound too soon after the dropped report %0d", case_name, dropped + 1, dropped));
++    if (report_bind_slot(dropped) - report_bind_slot(dropped - 1) >= 96) begin
++      report_reader((report_bind_slot(dropped - 1) + report_bind_slot(dropped)) / 2);
++      read_status(status);
++      if (status[12:8] != 5'(FIFO_DEPTH))
++        fail($sformatf("case %s: report FIFO holds %0d reports before report %0d, expected %0d", case_name, status[12:8], dropped, FIFO_DEPTH));
++      ahb_check("LOST_COUNT before the report that finds the FIFO full", ADDR_LOST_COUNT, 32'd0);
++    end
++    report_reader(resume);
++    if (reports_read != dropped - FIFO_DEPTH)
++      fail($sformatf("case %s: %0d reports read before the FIFO was held, expected %0d", case_name, reports_read, dropped - FIFO_DEPTH));
++    read_status(status);
++    if (status[12:8] != 5'(FIFO_DEPTH))
++      fail($sformatf("case %s: report FIFO holds %0d reports after report %0d, expected %0d", case_name, status[12:8], dropped, FIFO_DEPTH));
++    ahb_check("LOST_COUNT after the report that found the FIFO full", ADDR_LOST_COUNT, 32'd1);
++    ahb_read(ADDR_IRQ_STATUS, value);
++    if (!value[3])
++      fail($sformatf("case %s: IRQ_STATUS %h without LOST after a report was dropped", case_name, value));
++    reader_limit = dropped;
++    report_reader(UNTIL_EMPTY);
++    report_match = dropped + 1;
++    reader_limit = MAX_REPORTS;
++    $display("case %s: report FIFO held full, report %0d dropped", case_name, dropped);
++  endtask
++
+   // streams the loaded case with reports read as they come, then checks counts, counters and records
+   bit case_request = 0;
+   bit case_after_sample_reset = 0;
+@@ -1204,9 +1329,14 @@
+     logic [31:0] word0;
+     logic [31:0] word1;
+     logic [31:0] word2;
++    int dropped;
+     forever begin
+       wait (case_request);
+-      reader_start(1, MAX_REPORTS);
++      dropped = case_fifo_hold ? held_report() : -1;
++      if (case_fifo_hold && dropped < 0)
++        fail($sformatf("case %s has no unresolved report after the first %0d", case_name, FIFO_DEPTH));
++      case_lost = dropped >= 0;
++      reader_start(1, dropped >= 0 ? dropped - FIFO_DEPTH : MAX_REPORTS);
+       stream_start(case_lines);
+       if (case_after_sample_reset) begin
+         // nothing of the stream before the reset may be left in the FIFO
+@@ -1221,12 +1351,14 @@
+           fail($sformatf("report %h %h %h read after the sample reset, before any was bound", transfer_rdata[0], transfer_rdata[1], transfer_rdata[2]));
+         ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT | IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
+       end
++      if (dropped >= 0)
++        hold_fifo_full(dropped);
+       report_reader(UNTIL_CHECKED);
+       drain_reports();
+       if (report_match != case_reports)
+         fail($sformatf("case %s: %0d reports read, %0d expected", case_name, report_match, case_reports));
+       check_counters(case_config[CFG_OVERFLOWS], case_config[CFG_ORDER_ERRORS],
+-                     case_overflows_before + case_config[CFG_OVERFLOWS], case_order_before + case_config[CFG_ORDER_ERRORS]);
++                     case_overflows_before + case_config[CFG_OVERFLOWS], case_order_before + case_config[CFG_ORDER_ERRORS], case_lost);
+       check_records();
+       measure_pulses();
+       $display("case %s: %0d slots checked, %0d valid, %0d blanked, %0d reports", case_name, check_count, valid_outputs, blank_outputs, report_match);
+@@ -1241,12 +1373,14 @@
+       $display("FIGURE latency_cycles %0d", latency_first);
+   endtask
+ 
+-  task automatic run_case(input string name);
++  task automatic run_case(input string name, input bit fifo_hold = 0);
+     reset_both();
+     load_case(name);
+     program_config();
+     ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT | IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
++    case_fifo_hold = fifo_hold;
+     stream_and_check();
++    case_fifo_hold = 0;
+     print_latency();
+   endtask
+ 
+@@ -1330,10 +1464,12 @@
+   endfunction
+ 
+   // one command a cycle; read data is checked three edges after the edge that captured it
+-  task automatic bist_run();
++  task automatic bist_run(input bit from_now = 0);
+     for (int step = 0; step < command_total + 4; step++) begin
+-      @(posedge sample_clk);
+-      #(DRIVE_DELAY);
++      if (step > 0 || !from_now) begin
++        @(posedge sample_clk);
++        #(DRIVE_DELAY);
++      end
+       if (bist_ready !== 1'b1)
+         fail("bist_ready fell during the BIST test");
+       if (step >= 4 && command_check[step - 4]) begin
+@@ -1370,19 +1506,83 @@
+       fail("workload not bit-exact and unflagged, overlapping_pulses not reported");
+   endtask
+ 
+-  // eight and nine overlapping pulses in one channel
+-  // The outputs are held bit-exact to the reference, and the count of pulses cancelled is measured.
+-  // The lane and record check is off: the detector does not resolve these pulses, and the
+-  // specification gives unresolved pulses one replica and no flag (Limits of the design).
++  // eight and nine overlapping pulses in one channel, then crowds at a lane or record limit and a
++  // resolved pair near the criterion
++  // Each crowded case leaves its peaks unresolved, so the lane and record check applies and every
++  // sample of the listed spans must be cancelled or zeroed and flagged.
+   task automatic test_crowd();
++    string crowded [2];
++    string limited [3];
+     int best;
+-    crowd_check = 0;
+-    run_case("eight_pulses");
+-    best = case_cancelled;
+-    run_case("nine_pulses");
+-    if (case_cancelled > best)
+-      best = case_cancelled;
++    int uncovered;
++    crowded = '{"eco1/eight_pulses", "eco1/nine_pulses"};
++    crowd_check = 1;
++    best = 0;
++    uncovered = 0;
++    foreach (crowded[index]) begin
++      run_case(crowded[index]);
++      if (case_cancelled > best)
++        best = case_cancelled;
++      count_uncovered();
++      uncovered += case_uncovered;
++      check_unbound_records();
++    end
++
++    // the records case holds the report FIFO full
++    limited = '{"eco1/lanes_crowd", "eco1/records_crowd", "eco1/pair_margin"};
++    foreach (limited[index]) begin
++      run_case(limited[index], limited[index] == "eco1/records_crowd");
++      count_uncovered();
++      uncovered += case_uncovered;
++      check_unbound_records();
++    end
+     $display("FIGURE overlapping_pulses_per_channel %0d", best);
++    $display("FIGURE uncancelled_unflagged_samples %0d", uncovered);
++    test_resolution();
++  endtask
++
++  // most pulses of one channel live at once with every one cancelled, and their closest spacing
++  task automatic test_resolution();
++    int best;
++    int chosen;
++    int overlap;
++    int spacing;
++    int distance;
++    run_case("eco1/resolution");
++    best = 0;
++    chosen = -1;
++    for (int index = 0; index < case_pulses; index++) begin
++      if (!cancelled[index])
++        continue;
++      overlap = 0;
++      for (int other = 0; other < case_pulses; other++)
++        if (cancelled[other] && pulse_channel(other) == pulse_channel(index) &&
++            pulse_first(other) <= pulse_first(index) && pulse_first(index) <= pulse_last(other))
++          overlap++;
++      if (overlap > best) begin
++        best = overlap;
++        chosen = index;
++      end
++    end
++    spacing = 0;
++    for (int index = 0; index < case_pulses && chosen >= 0; index++)
++      for (int other = 0; other < case_pulses; other++) begin
++        if (other == index || !cancelled[index] || !cancelled[other] ||
++            pulse_channel(index) != pulse_channel(chosen) || pulse_channel(other) != pulse_channel(chosen) ||
++            pulse_first(index) > pulse_first(chosen) || pulse_first(chosen) > pulse_last(index) ||
++            pulse_first(other) > pulse_first(chosen) || pulse_first(chosen) > pulse_last(other))
++          continue;
++        distance = pulse_first(other) - pulse_first(index);
++        if (distance > 0 && (spacing == 0 || distance < spacing))
++          spacing = distance;
++      end
++    if (chosen >= 0)
++      $display("case %s: %0d cancelled pulses live at once in channel %0d, %0d samples apart at the closest",
++               case_name, best, pulse_channel(chosen), spacing);
++    if (best != case_cancelled || best != case_config[CFG_OVERLAP])
++      fail($sformatf("case %s: %0d cancelled pulses live at once in one channel, the model gives %0d",
++                     case_name, best, case_config[CFG_OVERLAP]));
++    $display("FIGURE resolved_pulses_per_channel %0d", best);
+   endtask
+ 
+   task automatic test_overflow();
+@@ -1885,6 +2085,180 @@
+     idle_mode = IDLE_ZERO;
+     stream_and_check(overflows_before, order_before);
+     print_latency();
++    test_bist_resets();
++  endtask
++
++  // sample resets during BIST
++  localparam int RESET_HOLD_EDGES = 12;
++  localparam int REENTRY_READY_EDGE = 8;
++
++  task automatic bist_idle();
++    bist_men = 1'b0;
++    bist_wen = 1'b0;
++    bist_ren = 1'b0;
++  endtask
++
++  localparam int HOLD_NONE = 0;
++  localparam int HOLD_FIRST = 1;
++  localparam int HOLD_LAST = 2;
++
++  // a write and its read-back twice on one SRAM, with the write that stays on the pins through a
++  // reset last before it or first after it
++  function automatic void build_reset_program(input int select, input int seed, input int hold);
++    logic [63:0] ones;
++    ones = 64'hFFFF_FFFF_FFFF_FFFF;
++    command_total = 0;
++    if (hold == HOLD_FIRST) begin
++      command_add(select, 1, 1, 0, 8'h5A, bist_pattern(select, 8'h5A, 60), ones);
++      command_add(select, 1, 0, 1, 8'h5A, 64'd0, 64'd0);
++    end
++    command_add(select, 1, 1, 0, 8'h3C, bist_pattern(select, 8'h3C, seed), ones);
++    command_add(select, 1, 0, 1, 8'h3C, 64'd0, 64'd0);
++    command_add(select, 1, 1, 0, 8'hC3, bist_pattern(select, 8'hC3, seed), ones);
++    command_add(select, 1, 0, 1, 8'hC3, 64'd0, 64'd0);
++    if (hold == HOLD_LAST)
++      command_add(select, 1, 1, 0, 8'h5A, bist_pattern(select, 8'h5A, 60), ones);
++  endfunction
++
++  // asserted at the current time, held, and released just after an edge
++  task automatic sample_reset_in_bist(input string phase, input bit enable_after, input bit keep_pins = 0);
++    sample_rst_n = 1'b0;
++    idle_mode = IDLE_VALID_LOW;
++    if (!keep_pins)
++      bist_idle();
++    #(OUTPUT_DELAY);
++    if (bist_ready !== 1'b0 || bist_dout !== 64'd0)
++      fail($sformatf("sample reset %s: bist_ready %b, bist_dout %h just after the reset fell, expected 0 and 0", phase, bist_ready, bist_dout));
++    for (int edge_count = 1; edge_count <= RESET_HOLD_EDGES; edge_count++) begin
++      @(posedge sample_clk);
++      #(DRIVE_DELAY);
++      if (bist_ready !== 1'b0 || bist_dout !== 64'd0)
++        fail($sformatf("sample reset %s: bist_ready %b, bist_dout %h at edge %0d of the reset", phase, bist_ready, bist_dout, edge_count));
++    end
++    bist_enable = enable_after;
++    sample_rst_n = 1'b1;
++  endtask
++
++  // bist_enable stays high through the release; the first command goes out in the first cycle of bist_ready
++  task automatic bist_reenter(input string phase, input int select, input int seed, input bit held);
++    int ready_edge;
++    ready_edge = 0;
++    for (int edge_count = 1; edge_count <= REENTRY_READY_EDGE + 16 && ready_edge == 0; edge_count++) begin
++      @(posedge sample_clk);
++      #(DRIVE_DELAY);
++      if (bist_ready === 1'b1)
++        ready_edge = edge_count;
++      else if (bist_ready !== 1'b0)
++        fail($sformatf("sample reset %s: bist_ready is %b after the release", phase, bist_ready));
++    end
++    if (ready_edge == 0) begin
++      fail($sformatf("sample reset %s: bist_ready not high %0d edges after the release", phase, REENTRY_READY_EDGE + 16));
++      finish_run();
++    end
++    if (ready_edge != REENTRY_READY_EDGE)
++      fail($sformatf("sample reset %s: bist_ready rose after edge %0d from the release, expected %0d", phase, ready_edge, REENTRY_READY_EDGE));
++    build_reset_program(select, seed, held ? HOLD_FIRST : HOLD_NONE);
++    bist_reads = 0;
++    bist_run(1);
++    if (bist_reads != (held ? 3 : 2))
++      fail($sformatf("sample reset %s: %0d BIST reads checked after re-entry", phase, bist_reads));
++  endtask
++
++  // commands from the current drive point, then idle edges, then the reset offset ns after the last edge
++  task automatic bist_reset_in_test(input string phase, input int select, input int seed, input bit hold,
++                                    input int idle_edges, input real offset);
++    int last_step;
++    build_reset_program(select, seed, hold ? HOLD_LAST : HOLD_NONE);
++    last_step = command_total + idle_edges;
++    for (int step = 0; step <= last_step; step++) begin
++      if (step > 0) begin
++        @(posedge sample_clk);
++        #(DRIVE_DELAY);
++      end
++      if (bist_ready !== 1'b1)
++        fail($sformatf("sample reset %s: bist_ready fell before the reset", phase));
++      if (step >= 4 && step - 4 < command_total && command_check[step - 4] && bist_dout !== command_read[step - 4])
++        fail($sformatf("sample reset %s: BIST read of SRAM %0d address 0x%02h before the reset: expected %h, bist_dout %h",
++                       phase, command_select[step - 4], command_addr[step - 4], command_read[step - 4], bist_dout));
++      if (step < command_total) begin
++        bist_select = command_select[step];
++        bist_men = command_men[step];
++        bist_wen = command_wen[step];
++        bist_ren = command_ren[step];
++        bist_addr = command_addr[step];
++        bist_din = command_din[step];
++        bist_mask = command_mask[step];
++      end else if (!hold) begin
++        bist_idle();
++      end
++    end
++    if (offset > DRIVE_DELAY)
++      #(offset - DRIVE_DELAY);
++    sample_reset_in_bist(phase, 1'b1, hold);
++    bist_reenter(phase, select, seed + 1, hold);
++  endtask
++
++  // BIST requested, then the reset after the edge that sampled bist_enable and later ones
++  task automatic bist_reset_in_entry(input int phase_edges, input int select, input int seed);
++    string phase;
++    phase = $sformatf("in entry, %0d edges after bist_enable was sampled", phase_edges);
++    bist_enable = 1'b1;
++    repeat (phase_edges + 1) @(posedge sample_clk);
++    #(DRIVE_DELAY);
++    if (bist_ready !== 1'b0)
++      fail($sformatf("sample reset %s: bist_ready already high", phase));
++    sample_reset_in_bist(phase, 1'b1);
++    bist_reenter(phase, select, seed, 0);
++  endtask
++
++  // BIST left, and the reset after the edge that sampled bist_enable low and later ones
++  task automatic bist_reset_in_exit(input int phase_edges);
++    string phase;
++    phase = $sformatf("in exit, %0d edges after bist_enable was sampled low", phase_edges);
++    bist_enable = 1'b0;
++    repeat (phase_edges + 1) @(posedge sample_clk);
++    #(DRIVE_DELAY);
++    sample_reset_in_bist(phase, 1'b0);
++  endtask
++
++  task automatic bist_stays_down(input string phase, input int edges);
++    for (int edge_count = 1; edge_count <= edges; edge_count++) begin
++      @(posedge sample_clk);
++      #(DRIVE_DELAY);
++      if (bist_ready !== 1'b0)
++        fail($sformatf("sample reset %s: bist_ready %b at edge %0d after the release with bist_enable low", phase, bist_ready, edge_count));
++    end
++  endtask
++
++  // each phase of BIST meets a sample reset; the last, in exit, restarts the stream of restart
++  task automatic test_bist_resets();
++    idle_mode = IDLE_VALID_LOW;
++    for (int phase_edges = 0; phase_edges < 3; phase_edges++) begin
++      wait_sample_cycles(16);
++      bist_reset_in_entry(phase_edges, phase_edges, 16 + 4 * phase_edges);
++      if (phase_edges == 0) begin
++        bist_reset_in_test("in test, SRAM access due in the cycle of the reset", 3, 32, 1, 0, DRIVE_DELAY);
++        bist_reset_in_test("in test, SRAM access at the edge before the reset", 8, 36, 0, 1, DRIVE_DELAY);
++        bist_reset_in_test("in test, no access for five edges", 5, 40, 0, 5, 3.5);
++      end
++      if (phase_edges == 2) begin
++        load_case("restart");
++        ahb_write(ADDR_IRQ_STATUS, IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
++      end
++      wait_sample_cycles(4);
++      bist_reset_in_exit(phase_edges);
++      if (phase_edges < 2)
++        bist_stays_down($sformatf("in exit, %0d edges after bist_enable was sampled low", phase_edges), 16);
++    end
++
++    // samples from the third edge after the release
++    idle_mode = IDLE_ZERO;
++    drive_junk(1);
++    @(posedge sample_clk);
++    #(DRIVE_DELAY);
++    drive_junk(2);
++    stream_and_check(0, 0, 1);
++    print_latency();
+   endtask
+ 
+   // restart once for every lane, with that lane alone serving all four channels

@@ -1,0 +1,646 @@
+# functional ECO on the final database of the frozen design
+# The plan that flow/eco_cones.py writes adds the changed logic's cells and reconnects the changed
+# registers. Spare gates stand in for new gates of their kind where one lies near, the logic that
+# no longer drives anything is swept, and only the new cells are legalized. The nets whose pins
+# changed are routed again, and every other wire stays.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fences.tcl]
+
+set ::clock_tree_built 1
+read_db $env(ECO_START_DB)
+read_sdc $env(SDC)
+source $::layer_rc_file
+set block [block_of]
+set reports $env(REPORTS)
+set log [open $reports/eco_patch.txt w]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set removed_fill 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fillers} {
+        odb::dbInst_destroy $inst
+        incr removed_fill
+    }
+}
+puts $log "fill cells taken out: $removed_fill"
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+proc instance_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc is_register {master} {
+    regexp {^sg13g2_(s?df|dl|slgcp|lgcp|sighold)} [$master getName]
+}
+
+proc is_kept {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [is_register $master] || [string match spare_* [$inst getName]] ||
+          [regexp {^sg13g2_(fill|decap|antenna)} [$master getName]] || [$inst isDoNotTouch]}
+}
+
+proc loads_of {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            incr loads
+        }
+    }
+    expr {$loads + [llength [$net getBTerms]]}
+}
+
+proc is_dead {inst} {
+    if {[is_kept $inst]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [loads_of $net] > 0} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# what stands before the edits
+set before_insts [dict create]
+set already_dead [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [instance_state $inst]
+    if {[is_dead $inst]} {
+        dict set already_dead [$inst getName] 1
+    }
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+}
+puts $log "cells that drove nothing before the edits: [dict size $already_dead]"
+
+global_route -start_incremental
+
+# Reset and tree nets are don't-touch, which bars any edit of their pins, so the mark is lifted
+# for the edit and set again afterwards.
+set untouched {}
+proc free_net {net} {
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend ::untouched [$net getName]
+    }
+}
+
+proc pin_disconnect {iterm} {
+    free_net [$iterm getNet]
+    $iterm disconnect
+}
+
+proc pin_connect {iterm net} {
+    free_net $net
+    $iterm connect $net
+}
+
+# plan
+set new_cells {}
+set renamed 0
+set removed_registers {}
+set deferred {}
+set pin_edits {}
+set output_edits {}
+
+proc eco_cell {name master connections} {
+    lappend ::new_cells [list $name $master $connections 0]
+}
+
+proc eco_register {name master connections} {
+    lappend ::new_cells [list $name $master $connections 1]
+}
+
+proc eco_pin {inst pin ref} {
+    lappend ::pin_edits [list $inst $pin $ref]
+}
+
+proc eco_output {port ref} {
+    lappend ::output_edits [list $port $ref]
+}
+
+proc eco_remove {inst} {
+    lappend ::removed_registers $inst
+}
+
+proc eco_rename {old new} {
+    set inst [$::block findInst $old]
+    if {$inst eq "NULL"} {
+        error "eco_patch: no register $old to rename"
+    }
+    $inst rename $new
+    incr ::renamed
+}
+
+source $env(ECO_PLAN)
+
+proc net_named {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+    }
+    return $net
+}
+
+# the net that a reference names, or "" where it waits for the cell's place
+proc resolve {ref} {
+    set kind [lindex $ref 0]
+    switch -- $kind {
+        new {
+            return [net_named [lindex $ref 1]]
+        }
+        driver {
+            lassign $ref kind name pin fallback
+            set inst [$::block findInst $name]
+            if {$inst ne "NULL"} {
+                set iterm [$inst findITerm $pin]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    set net [net_named "${name}_$pin"]
+                    pin_connect $iterm $net
+                }
+                return $net
+            }
+            set net [$::block findNet $fallback]
+            if {$net eq "NULL"} {
+                error "eco_patch: neither $name nor net $fallback stands"
+            }
+            return $net
+        }
+        port {
+            set bterm [$::block findBTerm [lindex $ref 1]]
+            set net [$bterm getNet]
+            # an input's own net drives only its port buffer
+            set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+            if {[llength $loads] == 1 && [regexp {^sg13g2_buf} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+            }
+            return $net
+        }
+        open {
+            return "NULL"
+        }
+        default {
+            return ""
+        }
+    }
+}
+
+set created {}
+set pending {}
+set driven {}
+foreach cell $new_cells {
+    lassign $cell name master_name connections register
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco_patch: no cell $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+        error "eco_patch: $name already stands"
+    }
+    lappend created $inst
+    foreach {pin ref} $connections {
+        set net [resolve $ref]
+        if {$net eq ""} {
+            lappend pending [list $inst $pin $ref]
+        } elseif {$net ne "NULL"} {
+            pin_connect [$inst findITerm $pin] $net
+            if {[lindex $ref 0] eq "driver"} {
+                lappend driven [list $inst $pin]
+            }
+        }
+    }
+}
+
+foreach edit $pin_edits {
+    lassign $edit name pin ref
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_patch: no cell $name to reconnect"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [resolve $ref]
+    if {$net eq ""} {
+        pin_disconnect $iterm
+        lappend pending [list $inst $pin $ref]
+    } else {
+        pin_disconnect $iterm
+        if {$net ne "NULL"} {
+            pin_connect $iterm $net
+            if {[lindex $ref 0] eq "driver"} {
+                lappend driven [list $inst $pin]
+            }
+        }
+    }
+}
+
+foreach edit $output_edits {
+    lassign $edit port ref
+    set bterm [$block findBTerm $port]
+    set net [resolve $ref]
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+        set iterm [[$driver getInst] findITerm A]
+        pin_disconnect $iterm
+        pin_connect $iterm $net
+    } else {
+        error "eco_patch: output $port has no port buffer"
+    }
+}
+
+# places of the new cells: the mean of the cells that drive them and that they drive
+set located [dict create]
+foreach inst $created {
+    dict set located $inst ""
+}
+proc place_of {inst} {
+    if {[dict exists $::located $inst]} {
+        return [dict get $::located $inst]
+    }
+    return [centre_of $inst]
+}
+for {set pass 0} {$pass < 100} {incr pass} {
+    set open 0
+    set progress 0
+    foreach inst $created {
+        if {[dict get $located $inst] ne ""} {
+            continue
+        }
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set others [lmap other [$net getITerms] { if {[$other isInputSignal]} { set other } else { continue } }]
+            } else {
+                set others [lmap other [$net getITerms] { if {[$other isOutputSignal]} { set other } else { continue } }]
+            }
+            foreach other $others {
+                set place [place_of [$other getInst]]
+                if {$place ne ""} {
+                    lassign $place other_x other_y
+                    incr x $other_x
+                    incr y $other_y
+                    incr count
+                }
+            }
+            if {[$iterm isInputSignal] && [llength $others] == 0 && [llength [$net getBTerms]]} {
+                set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set located $inst [list [expr {$x / $count}] [expr {$y / $count}]]
+            incr progress
+        } else {
+            incr open
+        }
+    }
+    if {!$open || !$progress} {
+        break
+    }
+}
+if {$open} {
+    error "eco_patch: $open new cells have no placed neighbour"
+}
+
+# A reused net that repair has buffered since synthesis is taken from the buffer nearest the new
+# load. At the root of the reset tree, a new load in the BIST corner had slowed every recovery path
+# by 0.25 ns.
+proc buffered_copies {net} {
+    set nets [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && $output ni $nets} {
+                lappend nets $output
+                lappend queue $output
+            }
+        }
+    }
+    return $nets
+}
+
+proc driver_place {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    return [place_of [$driver getInst]]
+}
+
+set retargeted 0
+foreach item $driven {
+    lassign $item inst pin
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    lassign [place_of $inst] x y
+    set best $net
+    set best_distance ""
+    foreach copy [buffered_copies $net] {
+        set place [driver_place $copy]
+        if {$place eq ""} {
+            continue
+        }
+        lassign $place copy_x copy_y
+        set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $copy
+            set best_distance $distance
+        }
+    }
+    if {$best ne $net} {
+        pin_disconnect $iterm
+        pin_connect $iterm $best
+        incr retargeted
+    }
+}
+
+# clock, reset and tie connections, by place
+set fanout_limit 8
+set ties 0
+foreach item $pending {
+    lassign $item inst pin ref
+    lassign [place_of $inst] x y
+    set iterm [$inst findITerm $pin]
+    switch -- [lindex $ref 0] {
+        sibling {
+            set best ""
+            set best_distance 0
+            set best_full ""
+            set best_full_distance 0
+            foreach {other other_pin} [lindex $ref 1] {
+                set other_inst [$block findInst $other]
+                if {$other_inst eq "NULL"} {
+                    continue
+                }
+                set net [[$other_inst findITerm $other_pin] getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                lassign [centre_of $other_inst] other_x other_y
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {[loads_of $net] < $fanout_limit} {
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $net
+                        set best_distance $distance
+                    }
+                } elseif {$best_full eq "" || $distance < $best_full_distance} {
+                    set best_full $net
+                    set best_full_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                set best $best_full
+            }
+            if {$best eq ""} {
+                set best [resolve [lindex $ref 2]]
+            }
+            pin_connect $iterm $best
+        }
+        tie {
+            lassign $ref kind master_name tie_pin
+            # the net is named apart from its cell, which sign-off's extraction needs
+            set name "[$inst getName]_${pin}_tie"
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            pin_connect [$tie findITerm $tie_pin] $net
+            pin_connect $iterm $net
+            lappend created $tie
+            dict set located $tie [list $x $y]
+            incr ties
+        }
+        default {
+            error "eco_patch: reference $ref"
+        }
+    }
+}
+
+# spare gates near their place stand in for new gates of their kind
+set spare_reach [dbu $env(SPARE_REACH)]
+set spares [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0]
+    if {$output ne "" && [$output getNet] eq "NULL"} {
+        dict lappend spares $master [list $inst {*}[centre_of $inst]]
+    }
+}
+set used_spares {}
+set kept_created {}
+foreach inst $created {
+    set master [[$inst getMaster] getName]
+    if {[is_register [$inst getMaster]] || ![dict exists $spares $master]} {
+        lappend kept_created $inst
+        continue
+    }
+    lassign [place_of $inst] x y
+    set best ""
+    set best_distance $spare_reach
+    set index 0
+    foreach candidate [dict get $spares $master] {
+        lassign $candidate spare spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance < $best_distance && $spare ni $used_spares} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        lappend kept_created $inst
+        continue
+    }
+    $best setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set spare_iterm [$best findITerm [[$iterm getMTerm] getName]]
+        pin_disconnect $spare_iterm
+        pin_disconnect $iterm
+        pin_connect $spare_iterm $net
+    }
+    lappend used_spares $best
+    dict unset located $inst
+    odb::dbInst_destroy $inst
+}
+set created $kept_created
+
+# registers that the changed RTL lacks; a scan flop's chain is closed round it
+foreach name $removed_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_patch: no register $name to remove"
+    }
+    set scan_in [$inst findITerm SCD]
+    set output [$inst findITerm Q]
+    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                pin_disconnect $iterm
+                pin_connect $iterm [$scan_in getNet]
+            }
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+
+# logic that no longer drives anything
+set swept 0
+set sweep_names {}
+while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $already_dead [$inst getName]] && [is_dead $inst]} {
+            lappend dead $inst
+        }
+    }
+    if {![llength $dead]} {
+        break
+    }
+    foreach inst $dead {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+        lappend sweep_names [$inst getName]
+        odb::dbInst_destroy $inst
+        incr swept
+        foreach net $nets {
+            # antenna diodes on a net with no other pins go with it
+            set rest [$net getITerms]
+            if {[llength [$net getBTerms]] == 0 && [llength [lmap iterm $rest {
+                    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { continue } else { set iterm } }]] == 0} {
+                foreach iterm $rest {
+                    odb::dbInst_destroy [$iterm getInst]
+                    incr swept
+                }
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+}
+set file [open $reports/eco_swept.txt w]
+puts $file [join [lsort $sweep_names] \n]
+close $file
+
+puts $log "registers renamed: $renamed"
+puts $log "registers removed: [llength $removed_registers]"
+puts $log "cells added: [llength $created] (tie cells among them: $ties)"
+puts $log "new loads moved from a buffered net's root to a buffer near them: $retargeted"
+puts $log "spare gates used: [llength $used_spares]"
+puts $log "cells swept: $swept"
+
+# Only the new cells are legalized, from the places found above. Cells join a fence only from
+# inside it.
+foreach inst $created {
+    set master [$inst getMaster]
+    lassign [place_of $inst] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+settle_fences 0.0
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved_far 0
+foreach inst $created {
+    lassign [place_of $inst] x y
+    lassign [centre_of $inst] placed_x placed_y
+    set distance [expr {abs($placed_x - $x) + abs($placed_y - $y)}]
+    if {$distance > $moved_far} {
+        set moved_far $distance
+    }
+}
+puts $log [format "largest move of a new cell in legalizing: %.1f um" [microns $moved_far]]
+
+# nets whose pins changed lose their wires
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts $log "nets routed again: $rerouted"
+foreach name [lsort -unique $untouched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
+
+global_route -end_incremental -congestion_report_file $reports/eco_patch_congestion.rpt
+repair_antennas sg13g2_antennanp -ratio_margin 30
+set_thread_count $env(ROUTE_THREADS)
+detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1
+write_stage route
+write_def $env(BUILD)/route.def
+
+set violations 0
+if {[file exists $reports/eco_patch_drc.rpt]} {
+    set file [open $reports/eco_patch_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts $log "router violations: $violations"
+close $log

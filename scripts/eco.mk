@@ -1,0 +1,87 @@
+# ECO 1 on the final database of release 1.2
+# The RTL and testbench changes are patches in eco/, applied to a copy. The changed RTL is
+# synthesized, its new logic is brought into the base's final database, and the ECO level then takes
+# the base's repair, finish, view and check stages in a make of its own, with its build folder,
+# RTL and sign-off configuration.
+
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_REGISTERS := eco/registers.txt
+ECO_PLAN := $(ECO_BUILD)/eco_plan.tcl
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_SIGNOFF_OUT := build/signoff
+
+# The ECO's routed database comes from the patch stage here, so the level's own make must never
+# rebuild it from the base's stages.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_CONFIG) \
+    SCAN_CHAINS=$(REPORTS)/scan_chains.txt -o $(ECO_BUILD)/route.odb -o $(ECO_BUILD)/route.def
+
+.PHONY: eco eco-source eco-route eco-function eco-test eco-signoff eco-views
+
+# The level's own make takes the base's rules alone.
+ifndef ECO_LEVEL
+
+$(ECO_BUILD) $(ECO_BUILD)/reports $(ECO_BUILD)/logs:
+	mkdir -p $@
+
+# patched copy of the RTL and the testbench
+$(ECO_BUILD)/source.sum: FORCE | $(ECO_BUILD)
+	$(call input_hash,$(sort $(wildcard rtl/* tb/*)) $(ECO_PATCHES),$(ECO_PATCHES))
+
+$(ECO_SOURCE)/applied: $(ECO_BUILD)/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -R rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+eco-source: $(ECO_SOURCE)/applied
+
+# synthesis of the changed RTL, by the base's rule
+$(ECO_BUILD)/synth.v: $(ECO_SOURCE)/applied FORCE
+	$(ECO_MAKE) $@
+
+# the changed registers' cones, as cells and connections to add to the base's final database
+$(ECO_PLAN): $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/final.v $(ECO_REGISTERS) flow/eco_cones.py | $(ECO_BUILD)/reports
+	python3 flow/eco_cones.py $(BUILD)/synth.v $(ECO_BUILD)/synth.v --liberty $(SLOW_LIB) $(MACRO_SLOW_LIBS) \
+	    --standing $(BUILD)/final.v --registers $(ECO_REGISTERS) --plan $@.tmp --summary $(ECO_BUILD)/reports/eco_plan.txt
+	mv $@.tmp $@
+
+$(ECO_BUILD)/patch.sum: FORCE | $(ECO_PLAN) $(BUILD)/final.def $(ECO_BUILD)/logs
+	$(call input_hash,$(ECO_PLAN) $(BUILD)/finish.odb flow/eco_patch.tcl flow/fences.tcl $(LAYOUT_FILES),$(SPARE_REACH) $(ROUTE_THREADS) $(PNR_VERSION))
+
+# The layout's extraction of the old route would be taken as current, so it goes with it.
+$(ECO_BUILD)/route.odb $(ECO_BUILD)/route.def &: $(ECO_BUILD)/patch.sum
+	rm -rf $(ECO_BUILD)/route_rc
+	BUILD=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports ECO_START_DB=$(BUILD)/finish.odb ECO_PLAN=$(ECO_PLAN) \
+	    $(call run_layout_logged,flow/eco_patch.tcl,$(ECO_BUILD)/logs/eco_patch.log)
+
+eco-route: $(ECO_BUILD)/route.odb
+
+# the base to its final database, then the ECO to its own
+eco: final
+	$(MAKE) --no-print-directory eco-route
+	$(ECO_MAKE) $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
+
+# the patched testbench on the patched RTL
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF_OUT)/eco_function
+
+# the ECO's routed design, timed at both corners on sign-off's extraction, with the base's checks
+eco-test: eco
+	$(ECO_MAKE) records $(ECO_BUILD)/reports/eco_slow.txt $(ECO_BUILD)/reports/eco_fast.txt
+	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco
+	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v
+	$(ECO_MAKE) equiv-final
+
+eco-views:
+	$(ECO_MAKE) views check-views check-views-rejects
+
+eco-signoff: eco-test
+	$(ECO_MAKE) xcheck
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/$(DESIGN)_eco
+	$(MAKE) --no-print-directory eco-views
+
+endif
