@@ -629,7 +629,46 @@ foreach name [lsort -unique $untouched] {
     }
 }
 
+file delete $reports/eco_patch_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/eco_patch_congestion.rpt
+
+# tracks over capacity on the incremental global routes, all and over the record file
+proc inside {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set record_boxes {}
+foreach box [[$block findRegion records] getBoundaries] {
+    lappend record_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set overflow 0
+set record_overflow 0
+set worst_overflow 0
+if {[file exists $reports/eco_patch_congestion.rpt]} {
+    set file [open $reports/eco_patch_congestion.rpt]
+    foreach line [split [read $file] \n] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            set pending $tracks
+        } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            incr overflow $pending
+            set worst_overflow [expr {max($worst_overflow, $pending)}]
+            if {[inside $record_boxes [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]} {
+                incr record_overflow $pending
+            }
+        }
+    }
+    close $file
+}
+set file [open $reports/route_overflow.txt w]
+puts $file "global-route overflow over the record file: $record_overflow tracks"
+puts $file "global-route overflow: $overflow tracks, at most $worst_overflow on one gcell edge"
+close $file
+puts $log "global-route overflow: $overflow tracks, $record_overflow over the record file"
 repair_antennas sg13g2_antennanp -ratio_margin 30
 set_thread_count $env(ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1
@@ -644,3 +683,7 @@ if {[file exists $reports/eco_patch_drc.rpt]} {
 }
 puts $log "router violations: $violations"
 close $log
+set file [open $reports/eco_patch_timing.txt w]
+puts $file "router violations: $violations"
+close $file
+check_antennas -report_file $reports/eco_patch_antennas.txt

@@ -2,10 +2,11 @@ import os
 import re
 import sys
 
-# usage: check_routed.py REPORTS LOGS PENDING STAGE
+# usage: check_routed.py REPORTS LOGS PENDING STAGE [--no-slack]
 # Fails on global-route overflow before detailed routing, a router violation, an antenna violation
 # or negative slack at either corner of the routed design after STAGE (route or eco), unless
-# signoff/pending lists it under its key. A missing report fails too.
+# signoff/pending lists it under its key. A missing report fails too. --no-slack leaves the two
+# corners out, for a stage that is routed but not yet extracted, and says so.
 
 
 def read(path):
@@ -23,6 +24,7 @@ def figure(text, pattern, path):
 
 def main():
     reports, logs, pending_path, stage = sys.argv[1:5]
+    check_slack = "--no-slack" not in sys.argv[5:]
     pending = set(line.split()[0] for line in read(pending_path).splitlines() if line.strip())
     findings = []
 
@@ -54,7 +56,7 @@ def main():
     if nets > 0 or pins > 0:
         findings.append(("routed-antennas", "%d net and %d pin antenna violations" % (nets, pins)))
 
-    for corner in ("slow", "fast"):
+    for corner in ("slow", "fast") if check_slack else ():
         path = os.path.join(reports, "%s_%s.txt" % (stage, corner))
         text = read(path)
         setup = figure(text, r"^worst slack max (-?[\d.]+)", path)
@@ -65,6 +67,8 @@ def main():
         if hold < 0:
             findings.append(("routed-hold-%s" % corner, "hold %.3f ns at the %s corner" % (hold, corner)))
 
+    if not check_slack:
+        print("slack not checked: %s is not extracted here, and make signoff times it" % stage)
     print("router violations %d, antenna violations %d" % (violations, nets + pins))
     failed = 0
     for key, text in findings:

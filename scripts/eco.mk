@@ -18,7 +18,7 @@ ECO_SIGNOFF_OUT := build/signoff
 ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_CONFIG) \
     SCAN_CHAINS=$(REPORTS)/scan_chains.txt -o $(ECO_BUILD)/route.odb -o $(ECO_BUILD)/route.def
 
-.PHONY: eco eco-source eco-route eco-function eco-test eco-signoff eco-views
+.PHONY: eco eco-source eco-route eco-route-check eco-function eco-test eco-signoff eco-views
 
 # The level's own make takes the base's rules alone.
 ifndef ECO_LEVEL
@@ -59,6 +59,10 @@ $(ECO_BUILD)/route.odb $(ECO_BUILD)/route.def &: $(ECO_BUILD)/patch.sum
 	    $(call run_layout_logged,flow/eco_patch.tcl,$(ECO_BUILD)/logs/eco_patch.log)
 
 eco-route: $(ECO_BUILD)/route.odb
+
+# the patch stage's routes, before the ECO level is extracted and timed
+eco-route-check: eco-route
+	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco_patch --no-slack
 
 # the base to its final database, then the ECO to its own
 eco: final
