@@ -330,7 +330,7 @@
    endtask
  
    task automatic test_overflow();
-@@ -1885,6 +2085,180 @@
+@@ -1885,6 +2085,206 @@
      idle_mode = IDLE_ZERO;
      stream_and_check(overflows_before, order_before);
      print_latency();
@@ -388,8 +388,8 @@
 +    sample_rst_n = 1'b1;
 +  endtask
 +
-+  // bist_enable stays high through the release; the first command goes out in the first cycle of bist_ready
-+  task automatic bist_reenter(input string phase, input int select, input int seed, input bit held);
++  // bist_enable stays high through the release, and the edge count stops in the first cycle of bist_ready
++  task automatic bist_ready_after_release(input string phase, input int ready_wanted);
 +    int ready_edge;
 +    ready_edge = 0;
 +    for (int edge_count = 1; edge_count <= REENTRY_READY_EDGE + 16 && ready_edge == 0; edge_count++) begin
@@ -404,8 +404,13 @@
 +      fail($sformatf("sample reset %s: bist_ready not high %0d edges after the release", phase, REENTRY_READY_EDGE + 16));
 +      finish_run();
 +    end
-+    if (ready_edge != REENTRY_READY_EDGE)
-+      fail($sformatf("sample reset %s: bist_ready rose after edge %0d from the release, expected %0d", phase, ready_edge, REENTRY_READY_EDGE));
++    if (ready_edge != ready_wanted)
++      fail($sformatf("sample reset %s: bist_ready rose after edge %0d from the release, expected %0d", phase, ready_edge, ready_wanted));
++  endtask
++
++  // the first command goes out in the first cycle of bist_ready
++  task automatic bist_reenter(input string phase, input int select, input int seed, input bit held);
++    bist_ready_after_release(phase, REENTRY_READY_EDGE);
 +    build_reset_program(select, seed, held ? HOLD_FIRST : HOLD_NONE);
 +    bist_reads = 0;
 +    bist_run(1);
@@ -508,6 +513,27 @@
 +    drive_junk(2);
 +    stream_and_check(0, 0, 1);
 +    print_latency();
++    bist_in_test_mode();
++  endtask
++
++  // With test_mode high the reset synchronizers are bypassed and the sequencer takes sample_rst_n
++  // directly, so bist_enable is sampled at the first edge after the release and not the fifth.
++  localparam int TEST_MODE_READY_EDGE = 4;
++
++  task automatic bist_in_test_mode();
++    string phase;
++    phase = "with test_mode high";
++    wait_sample_cycles(16);
++    test_mode = 1'b1;
++    sample_reset_in_bist(phase, 1'b1);
++    bist_ready_after_release(phase, TEST_MODE_READY_EDGE);
++
++    // exit, then test_mode falls while reset_both holds both resets
++    bist_enable = 1'b0;
++    wait_sample_cycles(4);
++    if (bist_ready !== 1'b0)
++      fail("bist_ready still high four cycles after bist_enable fell with test_mode high");
++    reset_both();
    endtask
  
    // restart once for every lane, with that lane alone serving all four channels

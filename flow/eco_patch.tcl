@@ -42,6 +42,12 @@ proc instance_state {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
+# Names of the synthesized netlist keep their brackets escaped in the database, and a new name must
+# be stored alike, or the DEF reads them as bus bits and sign-off's extraction loses the nets.
+proc stored_name {name} {
+    string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
 proc is_register {master} {
     regexp {^sg13g2_(s?df|dl|slgcp|lgcp|sighold)} [$master getName]
 }
@@ -149,7 +155,7 @@ proc eco_rename {old new} {
     if {$inst eq "NULL"} {
         error "eco_patch: no register $old to rename"
     }
-    $inst rename $new
+    $inst rename [stored_name $new]
     incr ::renamed
 }
 
@@ -158,7 +164,7 @@ source $env(ECO_PLAN)
 proc net_named {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [stored_name $name]]
     }
     return $net
 }
@@ -216,7 +222,7 @@ foreach cell $new_cells {
     if {$master eq "NULL"} {
         error "eco_patch: no cell $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [stored_name $name]]
     if {$inst eq "NULL"} {
         error "eco_patch: $name already stands"
     }
@@ -439,8 +445,8 @@ foreach item $pending {
             lassign $ref kind master_name tie_pin
             # the net is named apart from its cell, which sign-off's extraction needs
             set name "[$inst getName]_${pin}_tie"
-            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-            set net [odb::dbNet_create $block ${name}_net]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] [stored_name $name]]
+            set net [odb::dbNet_create $block [stored_name ${name}_net]]
             pin_connect [$tie findITerm $tie_pin] $net
             pin_connect $iterm $net
             lappend created $tie
