@@ -410,8 +410,6 @@ foreach item $pending {
         sibling {
             set best ""
             set best_distance 0
-            set best_full ""
-            set best_full_distance 0
             foreach {other other_pin} [lindex $ref 1] {
                 set other_inst [$block findInst $other]
                 if {$other_inst eq "NULL"} {
@@ -423,18 +421,10 @@ foreach item $pending {
                 }
                 lassign [centre_of $other_inst] other_x other_y
                 set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-                if {[loads_of $net] < $fanout_limit} {
-                    if {$best eq "" || $distance < $best_distance} {
-                        set best $net
-                        set best_distance $distance
-                    }
-                } elseif {$best_full eq "" || $distance < $best_full_distance} {
-                    set best_full $net
-                    set best_full_distance $distance
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
                 }
-            }
-            if {$best eq ""} {
-                set best $best_full
             }
             if {$best eq ""} {
                 set best [resolve [lindex $ref 2]]
@@ -458,6 +448,62 @@ foreach item $pending {
         }
     }
 }
+
+# A tree leaf that took new loads past the kit's fanout limit is split: its buffer or inverter is
+# copied beside each group of loads, on the same input, and the level above is split in turn.
+set copies 0
+proc split_net {net} {
+    if {[loads_of $net] <= $::fanout_limit} {
+        return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]} {
+        error "eco_patch: net [$net getName] drives [loads_of $net] loads from [$master getName], which cannot be copied"
+    }
+    set input [[$source findITerm A] getNet]
+    set output_pin [[$driver getMTerm] getName]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list $iterm {*}[place_of [$iterm getInst]]]
+        }
+    }
+    set groups [halve $sinks $::fanout_limit]
+    foreach group [lrange $groups 1 end] {
+        set name [stored_name "[$source getName]_eco1_$::copies"]
+        set copy [odb::dbInst_create $::block $master $name]
+        set copy_net [odb::dbNet_create $::block ${name}_net]
+        $copy_net setSigType [$net getSigType]
+        pin_connect [$copy findITerm A] $input
+        pin_connect [$copy findITerm $output_pin] $copy_net
+        set x 0
+        set y 0
+        foreach sink $group {
+            lassign $sink iterm sink_x sink_y
+            pin_disconnect $iterm
+            pin_connect $iterm $copy_net
+            incr x $sink_x
+            incr y $sink_y
+        }
+        dict set ::located $copy [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        lappend ::created $copy
+        incr ::copies
+    }
+    split_net $input
+}
+
+foreach item $pending {
+    lassign $item inst pin ref
+    if {[lindex $ref 0] eq "sibling"} {
+        split_net [[$inst findITerm $pin] getNet]
+    }
+}
+puts $log "tree buffers copied for new loads: $copies"
 
 # spare gates near their place stand in for new gates of their kind
 set spare_reach [dbu $env(SPARE_REACH)]
