@@ -154,4 +154,96 @@ the testbench runs (``+test=NAME``) and run names are records in runs/.
        case, and the specification states that a sample reset during BIST
        may break the guard.
      - a simulation of ``pcu_bist`` with the kit's SRAM model; no testbench
-       run resets in mid-BIST
+       run resets in mid-BIST in release 1.2. ECO 1 fixes it (E7).
+
+ECO 1
+=====
+
+The specification and plan of ECO 1 were reviewed before its RTL was
+written, by working the cases below through them with the reference model
+and the release RTL. Rows E1 to E8 are the faults found. The cases that
+showed none are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The criterion depends on the noise. A detection on noise alone is
+       unresolved in 33 of 40 draws at 8 LSB rms and 37 of 40 at 32 LSB
+       rms, and at 32 LSB rms 17 of 40 pulses of 80 LSB are. Each flag
+       zeroes 704 samples. The margins were derived at 2 LSB rms only.
+     - medium
+     - None in the RTL. The specification states the flag rates and that
+       ``THRESHOLD`` must keep detections on noise rare (Limits of the
+       criterion).
+     - model figures in the specification; no testbench case
+   * - E2
+     - A pulse that clips the input is flagged: ``rho`` 0.61 at 3,500 LSB,
+       and 16 of 30 pulses at 5,000 LSB.
+     - low
+     - None in the RTL. Stated in the specification.
+     - model figures in the specification
+   * - E3
+     - A crowd that starts inside the estimate window of a bound pulse
+       spoils that pulse's replica: 81 samples neither cancelled nor
+       flagged, up to 470 LSB (533 in release 1.2).
+     - medium
+     - None possible: at the bind the output is already at ``p - 324``.
+       Stated in the specification.
+     - model figures in the specification; no testbench case
+   * - E4
+     - The squarer step as planned, ``{product[23:12] + (product[0] ? factor
+       : 0), product[11:1]}``, keeps its carry only through an unsized
+       zero, and the usual lint fix drops it, giving a wrong ``A * A`` for
+       1,635 of 4,096 values.
+     - low
+     - The RTL writes the 13-bit sum out.
+     - ``crowd`` (bit-exact against the model); ECO mutants
+   * - E5
+     - No case makes the criterion meet a lane or record overflow, or a
+       full report FIFO, so a fault in the window merge or the report drop
+       for an unresolved peak would pass.
+     - medium
+     - Cases ``eco1/lanes_crowd`` (one lane), ``eco1/records_crowd``
+       (no record, FIFO held full) and ``eco1/pair_margin`` (a pair that a
+       shift of 8 would flag).
+     - ``crowd``
+   * - E6
+     - An unresolved peak that also found no lane or record reports as one
+       that found them.
+     - low
+     - The interface description states that ``UNRESOLVED`` says nothing
+       about resources.
+     - interface description
+   * - E7
+     - With ``sample_clk`` stopped for the whole reset, the draft's
+       sentence that the reset holds the enables low after the change of
+       ``A_BIST_EN`` is wrong; the idle cycles then come from ``bist_ready``
+       and the stream's first access at the ninth edge.
+     - low
+     - The specification says so.
+     - ``bist`` (resets in every BIST phase, with the clock running)
+   * - E8
+     - The two flip-flops of the BIST sequencer's reset synchronizer, and
+       the registers ECO 1 adds to the estimator, are off the scan chains.
+     - low
+     - Stated in the specification. The routed database's chains stay as
+       they are.
+     - scan shift simulation on the ECO's netlist
+
+Cases worked without a fault: a crowd after a bound pulse outside its
+estimate window; a crowd inside a replica span that the detector merges;
+the merge rule after an unresolved window; the binder's record and lane
+allocation and report fields on an unresolved peak; a sample reset 1 ns
+after each edge of BIST entry, in test with a read at the edge before, in
+the same cycle and with none, and after each edge of exit; the first
+access after the reset ends; the word widths of ``XR`` and ``A * A``; the
+schedule from ``freq_write`` to the bind; the AHB view of ``REPORT0`` bit
+25.
+

@@ -362,6 +362,32 @@ for the buses that they share with ``pcu``. ``sample_in_*`` faces the front
 end at the west end and ``sample_out_*`` the correlator towards the east
 end, so the top-level buses route straight.
 
+ECO 1
+=====
+
+ECO 1 is built on release 1.2's final database by ``make eco``, into
+build/pcu_eco. Its views are written by the same rules as the base's, into
+build/pcu_eco/views, with the same file names, and ``make signoff`` checks
+them as it checks the base's. The ECO level is the hand-off once its
+sign-off run has passed as the README states; the base's views stay as the
+record of release 1.2.
+
+At the ports ECO 1 keeps every pin, its place and layer, the outline, the
+supply straps and the constraints. What a chip sees change is listed in the
+interface description (ECO 1 at the ports): ``sample_out_blank`` is also
+raised over the span of an unresolved pulse group, ``OVERFLOW_COUNT`` and
+the ``OVERFLOW`` interrupt count such groups, ``REPORT0`` bit 25 marks
+their reports, and after a sample reset ``bist_enable`` is taken two edges
+later than in release 1.2. Software that treats an overflow report as a
+flagged pulse needs no change. Software that wants to tell an unresolved
+group from a missing resource reads bit 25.
+
+The timing models and the port budgets of the ECO level come from its own
+layout, so a top built with release 1.2's views is timed again with the
+ECO's. The ECO adds registers that are not on the scan chains (the
+block specification, ECO 1), so the chains and their lengths are those of
+release 1.2.
+
 Not checked
 ===========
 
@@ -371,6 +397,7 @@ Not checked
   its drop to the block's pins are not analysed here.
 - The block is not signed off. Eight overlapping pulses in one channel
   (requirement 4) stay open in the sign-off's pending list.
-- A sample reset during BIST can break the SRAM's guard on ``A_BIST_EN``.
-  Only the contents are at stake, and they are undefined after BIST anyway.
+- In release 1.2 a sample reset during BIST can break the SRAM's guard on
+  ``A_BIST_EN``. Only the contents are at stake, and they are undefined
+  after BIST anyway. ECO 1 keeps the guard.
 - No timing is given for changes of ``scan_enable`` and ``test_mode``.

@@ -413,3 +413,36 @@ Resets seen at the ports
    * - ``bist_enable`` rises, then falls
      - ``bist_ready`` follows after the sequencer; the stream restarts as
        after a sample reset, with the configuration kept
+
+ECO 1 at the ports
+==================
+
+ECO 1 keeps every port, its timing and the register map of release 1.2,
+with the changes below (block specification, ECO 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - ECO 1
+   * - ``sample_out_blank``
+     - 1 over the span ``s`` to ``s + 639`` of a peak that finds no
+       context, record or lane slot
+     - also 1 over ``s`` to ``s + 703`` of a peak found unresolved
+   * - ``OVERFLOW_COUNT``, ``IRQ_STATUS.OVERFLOW``
+     - overflowed peaks
+     - overflowed and unresolved peaks
+   * - ``REPORT0`` bit 25
+     - 0
+     - ``UNRESOLVED``, 1 when the peak was found unresolved; it says
+       nothing about whether a record or lane slot was free
+   * - ``bist_enable`` after ``sample_rst_n`` rises
+     - sampled from the third edge, ``bist_ready`` after the sixth
+     - sampled from the fifth edge, ``bist_ready`` after the eighth
+   * - a sample reset during BIST
+     - ``A_BIST_EN`` falls at once, possibly within a cycle of an SRAM
+       access
+     - ``bist_ready`` and ``bist_dout`` fall at once, ``A_BIST_EN`` two or
+       three edges later, with every SRAM idle a cycle either side
+

@@ -703,6 +703,307 @@ of SRAMs. That asks for a core of 2.582 / 0.62 = 4.165 mm2. The die is a
 The core edges lie on the site and row grid (0.48 um and 3.78 um), which
 takes the core 0.1% below the area asked for.
 
+ECO 1
+=====
+
+ECO 1 is a functional change made on the routed database of release 1.2.
+It flags the pulse groups that the canceller cannot resolve, and keeps the
+SRAM BIST guard through a sample reset. The ports, the pin order, the
+outline and the latency are those of release 1.2. The sections below
+describe the block with ECO 1; everything not named here is unchanged.
+
+Unresolved pulse groups
+-----------------------
+
+When the pulses of one channel lie closer together than the detector's
+resolution, the detector finds fewer peaks than pulses. The window of such a
+peak holds several pulses on different carriers, so pass 1 returns a
+frequency that belongs to none of them, and the template in pass 2 finds
+almost nothing at that frequency. Release 1.2 gives such a peak a replica
+of nearly zero amplitude and no flag. ECO 1 compares the magnitude of the
+lagged autocorrelation of pass 1 with the square of the amplitude of
+pass 2, and handles a peak whose window holds much more than its fitted
+pulse as an overflow, so that its channel is zeroed and flagged.
+
+Criterion
+~~~~~~~~~
+
+The CORDIC of pass 1 ends with the magnitude of ``R`` in ``x`` (see
+`Pass 1, frequency`_ and `CORDIC`_). Call this final ``x`` of pass 1
+``XR``. It includes the CORDIC gain ``K``. When pass 2 ends, the peak is
+unresolved if::
+
+  (XR >> 9) > A * A
+
+where ``A`` is the 12-bit amplitude of pass 2 after its saturation. Both
+sides are unsigned and the comparison is strict. A peak that found no
+context has no estimate and is never unresolved.
+
+``|R|`` never exceeds the energy of the window, which is at most
+``256 * 2 * 2047^2 < 2^31``. ``XR`` is therefore below ``K * 2^31 < 2^32``,
+so bits 35 to 32 of ``XR`` are zero and only ``XR[31:9]`` (23 bits) is
+kept.
+``A * A`` is at most 16,769,025 and needs 24 bits.
+
+For a clean Gaussian pulse of amplitude ``A``, ``|R|`` is the energy of the
+pulse in the window, ``sqrt(pi) * sigma * A^2 = 107.8 A^2``, so
+``XR = 177.5 A^2``. A pulse alone gives the ratio
+``rho = (XR >> 9) / A^2`` of about 0.347, and the peak is unresolved when
+``rho`` is above 1, that is, when the window holds about 2.9 times the
+energy of its fitted pulse. The ratio does not depend on the carrier, or
+on the amplitude of a pulse that stands well above the noise and below
+the input's full scale (see `Limits of the criterion`_).
+
+Threshold and margin
+~~~~~~~~~~~~~~~~~~~~
+
+The shift of 9 was set from the reference model with the noise of the
+committed cases (2 LSB rms in I and Q). The margin is ``-10 log10 rho`` of
+the extreme peak of each population, so a positive margin keeps the
+replica and a negative one flags the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Population
+     - Peaks
+     - Extreme ``rho``
+     - Margin (dB)
+   * - single pulses, offsets from -20 to 20 MHz in steps of 0.5 MHz and
+       plus or minus 0.45 MHz, amplitudes 80 to 2,000 LSB
+     - 664
+     - 0.363 (highest)
+     - +4.4
+   * - ``workload``, ``offsets``, ``rate``, ``overflow``, ``pairs``,
+       ``gaps``, ``quiet`` and ``restart``
+     - 118
+     - 0.477 (highest, ``rate``)
+     - +3.2
+   * - ``resolution``
+     - 4
+     - 0.470 (highest)
+     - +3.3
+   * - pulse pairs 248 to 624 samples apart
+     - 3,600
+     - 0.507 (highest)
+     - +2.9
+   * - ``eight_pulses`` and ``nine_pulses``
+     - 4
+     - 2,780 (lowest)
+     - -34.4
+   * - unresolved pairs 40 to 140 samples apart
+     - 56
+     - 3,426 (lowest)
+     - -35.3
+
+The pairs have carriers on the 1 MHz grid with differences of 0 to 38 MHz
+in steps of 2 MHz, a first amplitude of 500 to 1,000 LSB and amplitude
+ratios of 1, 1.5 and 2 in either order. Below 248 samples the detector
+often finds one peak for both pulses, and the estimate of the weaker pulse
+of a resolved pair can fail. Of the 3,926 peaks of the pairs 168 to 624
+samples apart that release 1.2 cancels, 7 are unresolved. All of them are
+the weaker pulse, 216 to 240 samples after one twice as strong, with an
+amplitude estimate of 1 to 178 LSB, and release 1.2 leaves 202 to 251 LSB
+there, inside the 256 LSB limit of the verification plan only because the
+pulse itself is weak. The highest ``rho`` of the other peaks is 0.979.
+
+Groups of 3 to 9 pulses 40 to 140 samples apart, on distinct carriers of
+the 1 MHz grid and with amplitudes of 500 to 1,000 LSB, give 645 peaks, of
+which 631 are unresolved. 95% of them have ``rho`` above 3.3. The 14 peaks
+that are kept have ``rho`` from 0.26 to 0.99 (see `Limits of the criterion`_).
+
+Handling of an unresolved peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An unresolved peak is bound at input sample ``p + 700`` like any other peak
+and overflows there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource or output
+     - Unresolved peak
+   * - record and lane slot
+     - none taken, so the peak's replica is never synthesized
+   * - blanking window
+     - updated as for an overflow, with the span ``s = p - 320`` to
+       ``s + 703``
+   * - ``OVERFLOW_COUNT`` and the ``OVERFLOW`` interrupt status
+     - incremented and set as for an overflow
+   * - report
+     - overflow 1, record 0, the estimated frequency and amplitude, and
+       ``UNRESOLVED`` = 1
+   * - report FIFO
+     - one entry, written and dropped when full exactly as any report
+
+The merge rule of `Overflow`_ applies unchanged. When the window's end is at
+least ``s - 16`` the end moves to the new span's end, otherwise the window
+becomes the new span. Every other report has ``UNRESOLVED`` = 0, including
+an overflow for a missing record, lane or context.
+
+The span of an unresolved peak reaches 64 samples beyond the replica span.
+In ``nine_pulses`` the last pulse lies 256 samples after the last peak and
+stays above 256 LSB up to 33 samples past ``s + 639``. The extension is
+smaller than the dead time of 168 samples, so the next peak of the channel
+ends its own span at least 104 samples later and a merge never moves the
+window's end back. The start of the span cannot move earlier, because at the
+bind the output stream is at sample ``p - 324`` of the channel.
+
+The change to the register map is one field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+   * - ``REPORT0``
+     - 25
+     - ``UNRESOLVED``, 1 when the peak was found unresolved
+
+Results
+~~~~~~~
+
+A sample counts against a case when it lies in the pulse spans of its
+channel and is neither zeroed and flagged nor within 256 LSB of the clean
+stream, as in the verification plan (Overlapping pulses in one channel).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.2
+     - ECO 1
+   * - ``eight_pulses``
+     - 732 samples, none flagged
+     - 0 samples, 1,056 flagged, 2 overflows
+   * - ``nine_pulses``
+     - 772 samples, none flagged
+     - 0 samples, 944 flagged, 2 overflows
+   * - ``resolution`` (4 pulses 168 samples apart, all cancelled, largest
+       residual 211 LSB)
+     - 0 samples, none flagged
+     - identical to release 1.2
+   * - every other committed case
+     - as in the verification plan
+     - output and reports identical to release 1.2
+
+The peaks of ``eight_pulses`` have amplitudes of 2 LSB and ``rho`` of 99,381
+and 112,054. Those of ``nine_pulses`` have amplitudes of 17 and 0 LSB and
+``rho`` of 2,780 and 321,890. Without the extension of the span,
+``nine_pulses`` leaves 30 samples from 1,088 to 1,120.
+
+Limits of the criterion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``|R|`` adds the pulses of a window as vectors, each turned by its own
+  carrier's phase step. Pulses whose carriers differ by about half the
+  sample rate (20.46 MHz) cancel in ``R``, so ``XR`` can fall to the level
+  of the fitted pulse. Of the 645 peaks of the groups above, 14 are kept
+  for this reason or because the group was resolved. Of the 392 groups, 55
+  still leave samples that are neither cancelled nor flagged (5,352
+  samples against 231,701 in release 1.2), 9 of them with a kept peak.
+  Of the 447 pairs 168 to 216 samples apart that the detector merges into
+  one peak, 249 are flagged. Most of the others have an amplitude ratio
+  of 2, and their carriers are either the same or about 20 MHz apart.
+- Pulses from one transponder share a carrier. When the detector merges
+  them, ``R`` adds in phase and the template still fits, so the peak keeps
+  its replica without a flag (``rho`` of 0.44 for four pulses 100 or 140
+  samples apart). In ``rate`` the pulses next to the missed peaks still
+  leave up to 984 LSB unflagged, and a train of four pulses 168 to 184
+  samples apart from one transponder was merged in 25 of 40 draws without
+  a flag.
+- The span starts at ``p - 320``. A group that reaches further before its
+  first peak is not flagged there.
+- A burst of gaps in a window removes lag products as well as template
+  energy. The bursts of up to 48 samples in ``gaps`` leave ``rho`` at 0.38
+  or less, and 48 and 72 gaps centred on a pulse give 0.60 and 0.85, so a
+  gap burst alone does not flag a pulse.
+- The ratio depends on the pulse's level against the noise. With the
+  committed cases' noise of 2 LSB rms, a peak on noise alone has
+  ``XR >> 9`` and ``A`` of 0 and keeps a replica of zero amplitude. With
+  8 and 32 LSB rms, such a peak is unresolved in 33 and 37 of 40 draws
+  (median ``rho`` 4 to 7), and at 32 LSB rms 17 of 40 pulses of 80 LSB and
+  3 of 40 of 128 LSB are unresolved. Each of them zeroes and flags 704
+  samples of its channel and counts an overflow, so ``THRESHOLD`` must keep
+  detections on noise rare, as it must in release 1.2.
+- A pulse that clips the input is no longer Gaussian. ``rho`` reaches 0.37
+  at 2,895 LSB and 0.61 at 3,500 LSB, and at 5,000 LSB 16 of 30 pulses are
+  unresolved. A clipped pulse cannot be cancelled by a linear replica in
+  any case.
+- A crowd that begins within the estimate window of a pulse already bound
+  spoils that pulse's estimate, and only the crowd is flagged. A pulse of
+  993 LSB at sample 800 followed by five pulses 70 samples apart from
+  sample 1,000 leaves 81 samples (693 to 783) neither cancelled nor
+  flagged, up to 470 LSB, where release 1.2 leaves 533. The flag cannot
+  reach back, because at the bind the output is at sample ``p - 324``.
+- ``UNRESOLVED`` says nothing about resources. An unresolved peak that
+  would also have found no lane or record reports exactly as one that
+  would have found them.
+
+BIST through a sample reset
+---------------------------
+
+In release 1.2 a sample reset asserted just after a BIST access clears
+``A_BIST_EN`` at once, within the cycle that the SRAM datasheet forbids
+(`SRAM BIST`_). With ECO 1 the sequencer takes the reset two edges late.
+
+A sample reset keeps the SRAMs idle around every change of ``A_BIST_EN``.
+Its assertion clears ``bist_ready``, the boundary registers, the read
+capture registers and ``bist_dout`` at once, so ``A_MEN`` and
+``A_BIST_MEN`` fall on all nine SRAMs in the cycle in which
+``sample_rst_n`` falls. The sequencer, which holds the BIST state,
+``A_BIST_EN`` and the hold of the sample path, takes its reset through a
+two-stage synchronizer of its own. It runs on for the first edge after
+``sample_rst_n`` falls and is cleared just after the second (the third if
+the synchronizer's first stage resolves late). An entry or exit already in
+progress therefore continues with its own idle cycles until then.
+``A_BIST_EN`` changes only just after a rising edge of ``sample_clk``, at
+least one idle cycle after the last access that can precede the reset.
+While the clock runs, the reset holds both enables low for the cycles after
+the change. If the clock stops for the whole reset, ``A_BIST_EN`` changes
+just after the second edge after the release, and the cycles after it are
+idle because ``bist_ready`` is low and the stream's first delay-line access
+comes at the ninth edge after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - After ``sample_rst_n`` falls
+   * - ``bist_ready``, ``A_MEN``, ``A_BIST_MEN``
+     - low at once
+   * - ``bist_dout``
+     - 0 at once
+   * - ``A_BIST_EN``
+     - low after the second or third rising edge of ``sample_clk``, and
+       low by the second rising edge after ``sample_rst_n`` rises if the
+       clock does not run during the reset
+   * - BIST command or read in progress
+     - lost
+   * - SRAM contents
+     - undefined, as after any BIST session
+
+A BIST session that a sample reset interrupts must be started again from
+entry. The sample path restarts as after any sample reset.
+
+The sequencer leaves reset two edges after the rest of the sample domain,
+so ``bist_enable`` is sampled from the fifth rising edge of ``sample_clk``
+after ``sample_rst_n`` rises. If ``bist_enable`` is high at that edge,
+entry starts there and ``bist_ready`` rises after the eighth edge. The
+reset needs no clock edge while ``sample_rst_n`` is low to keep the guard,
+because ``A_BIST_EN`` falls before any SRAM access that can follow the
+release.
+
+In scan test, with ``test_mode`` high, the sequencer is reset from
+``sample_rst_n`` directly, like every other sample-domain register.
+
+The sequencer's synchronizer (``u_bist.u_reset_delay``) and the registers
+that ECO 1 adds to the estimator are not on the scan chains, because the
+change is made on the routed database, whose chains stay as they are.
+Their logic is tested by the testbench and proved equal to the RTL, and
+the stuck-at faults behind them are not reached by scan.
+
 Limits of the design
 ====================
 
@@ -710,7 +1011,8 @@ Limits of the design
   amplitudes are close. Eight overlapping pulses in one channel, which
   would have to lie within 15.6 us of each other, are never resolved, so a
   channel never uses more than four lane slots from resolved pulses. Pulses
-  that are not resolved get one replica and are not flagged.
+  that are not resolved get one replica and are not flagged in release
+  1.2. ECO 1 flags most such groups (`Unresolved pulse groups`_).
 - Requirement 4's eight overlapping pulses in one channel are therefore not
   met. Three ways of telling such pulses apart by carrier were modelled
   (runs 013 to 015). Only resolution on demand, which correlates windows of
