@@ -330,7 +330,7 @@
    endtask
  
    task automatic test_overflow();
-@@ -1885,6 +2085,206 @@
+@@ -1885,6 +2085,213 @@
      idle_mode = IDLE_ZERO;
      stream_and_check(overflows_before, order_before);
      print_latency();
@@ -525,6 +525,13 @@
 +    phase = "with test_mode high";
 +    wait_sample_cycles(16);
 +    test_mode = 1'b1;
++    sample_reset_in_bist(phase, 1'b1);
++    bist_ready_after_release(phase, TEST_MODE_READY_EDGE);
++
++    // a second reset with the SRAMs in test: the sequencer leaves test with the reset, so
++    // bist_ready comes back on the same edge as from functional mode, and not at the first edge
++    phase = "with test_mode high, in test";
++    wait_sample_cycles(4);
 +    sample_reset_in_bist(phase, 1'b1);
 +    bist_ready_after_release(phase, TEST_MODE_READY_EDGE);
 +
