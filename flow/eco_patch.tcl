@@ -48,6 +48,12 @@ proc stored_name {name} {
     string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
 }
 
+proc report_slacks {file title} {
+    puts $file $title
+    puts $file [format "  setup worst %7.3f ns, total %9.3f ns" \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+}
+
 proc is_register {master} {
     regexp {^sg13g2_(s?df|dl|slgcp|lgcp|sighold)} [$master getName]
 }
@@ -338,6 +344,86 @@ if {$open} {
     error "eco_patch: $open new cells have no placed neighbour"
 }
 
+# The first places take the mean of the neighbours placed so far, so a chain of new cells bunches
+# at one end. Each new cell is then drawn to every cell and port that it shares a net with, each
+# net weighted by one over its other pins, with standing cells and ports held, until the places
+# settle: a cone between distant registers then lies along the line between them. Clock and reset
+# pins, and nets wider than a cluster, draw a cell only towards their driver.
+proc refine_places {sweeps} {
+    set links [dict create]
+    foreach inst $::created {
+        set list {}
+        if {[info exists ::anchored] && [dict exists $::anchored $inst]} {
+            dict set links $inst $list
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] in {CLK RESET_B SET_B}} {
+                continue
+            }
+            set others [lmap other [$net getITerms] { if {[$other getInst] eq $inst} { continue } else { set other } }]
+            set pins [expr {[llength $others] + [llength [$net getBTerms]]}]
+            if {$pins == 0} {
+                continue
+            }
+            if {$pins > 16} {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [$driver getInst] ne $inst} {
+                    lappend list [list inst [$driver getInst]] [expr {1.0 / $pins}]
+                }
+                continue
+            }
+            set weight [expr {1.0 / $pins}]
+            foreach other $others {
+                lappend list [list inst [$other getInst]] $weight
+            }
+            foreach bterm [$net getBTerms] {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                lappend list [list port [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $weight
+            }
+        }
+        dict set links $inst $list
+    }
+    set last_shift 0
+    for {set sweep 0} {$sweep < $sweeps} {incr sweep} {
+        set shift 0
+        foreach inst $::created {
+            set sum_x 0.0
+            set sum_y 0.0
+            set sum_weight 0.0
+            foreach {other weight} [dict get $links $inst] {
+                if {[lindex $other 0] eq "port"} {
+                    lassign $other - other_x other_y
+                } else {
+                    set place [place_of [lindex $other 1]]
+                    if {$place eq ""} {
+                        continue
+                    }
+                    lassign $place other_x other_y
+                }
+                set sum_x [expr {$sum_x + $weight * $other_x}]
+                set sum_y [expr {$sum_y + $weight * $other_y}]
+                set sum_weight [expr {$sum_weight + $weight}]
+            }
+            if {$sum_weight == 0} {
+                continue
+            }
+            lassign [place_of $inst] x y
+            set new_x [expr {round($sum_x / $sum_weight)}]
+            set new_y [expr {round($sum_y / $sum_weight)}]
+            set shift [expr {max($shift, abs($new_x - $x) + abs($new_y - $y))}]
+            dict set ::located $inst [list $new_x $new_y]
+        }
+        set last_shift $shift
+    }
+    return $last_shift
+}
+puts $log [format "first places refined: largest shift in the last sweep %.1f um" [microns [refine_places 40]]]
+
 # A reused net that repair has buffered since synthesis is taken from the buffer nearest the new
 # load. At the root of the reset tree, a new load in the BIST corner had slowed every recovery path
 # by 0.25 ns.
@@ -452,6 +538,7 @@ foreach item $pending {
 # A tree leaf that took new loads past the kit's fanout limit is split: its buffer or inverter is
 # copied beside each group of loads, on the same input, and the level above is split in turn.
 set copies 0
+set anchored [dict create]
 proc split_net {net} {
     if {[loads_of $net] <= $::fanout_limit} {
         return
@@ -491,6 +578,7 @@ proc split_net {net} {
             incr y $sink_y
         }
         dict set ::located $copy [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        dict set ::anchored $copy 1
         lappend ::created $copy
         incr ::copies
     }
@@ -505,8 +593,9 @@ foreach item $pending {
 }
 puts $log "tree buffers copied for new loads: $copies"
 
-# spare gates near their place stand in for new gates of their kind
-set spare_reach [dbu $env(SPARE_REACH)]
+# A spare gate stands in for a new gate of its kind only where it lies within the ECO's own reach
+# of that gate's place, since a spare is the weakest size and the detour to it is wire on the path.
+set spare_reach [dbu $env(ECO_SPARE_REACH)]
 set spares [dict create]
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} {
@@ -558,6 +647,7 @@ foreach inst $created {
     odb::dbInst_destroy $inst
 }
 set created $kept_created
+puts $log [format "places refined round the spares used: largest shift in the last sweep %.1f um" [microns [refine_places 20]]]
 
 # registers that the changed RTL lacks; a scan flop's chain is closed round it
 foreach name $removed_registers {
@@ -658,6 +748,60 @@ foreach inst $created {
     }
 }
 puts $log [format "largest move of a new cell in legalizing: %.1f um" [microns $moved_far]]
+
+# The new logic is repaired before routing, on the placement's estimate: long new wires get
+# buffers and slow new cells larger sizes. Standing cells, and nets whose pins did not change,
+# are held, so nothing of the start moves or changes size.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before $inst 1
+}
+estimate_parasitics -placement
+report_slacks $log "new logic on the placement's estimate, slow corner, before its repair"
+repair_design
+repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -max_passes 10 -repair_tns 100
+set repaired {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $placed_before $inst]} {
+        lappend repaired $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+estimate_parasitics -placement
+report_slacks $log "new logic on the placement's estimate, slow corner, after its repair"
+puts $log "cells added by that repair: [llength $repaired]"
 
 # nets whose pins changed lose their wires
 set rerouted 0

@@ -12,6 +12,9 @@ ECO_REGISTERS := eco/registers.txt
 ECO_PLAN := $(ECO_BUILD)/eco_plan.tcl
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_SIGNOFF_OUT := build/signoff
+# A spare gate stands in for a new one only within this reach of the new gate's place (um): a spare
+# is of the weakest size, and the detour to it is wire on the path.
+ECO_SPARE_REACH := 30
 
 # The ECO's routed database comes from the patch stage here, so the level's own make must never
 # rebuild it from the base's stages.
@@ -50,7 +53,7 @@ $(ECO_PLAN): $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/final.v $(ECO_REGIST
 	mv $@.tmp $@
 
 $(ECO_BUILD)/patch.sum: FORCE | $(ECO_PLAN) $(BUILD)/final.def $(ECO_BUILD)/logs
-	$(call input_hash,$(ECO_PLAN) $(BUILD)/finish.odb flow/eco_patch.tcl flow/fences.tcl $(LAYOUT_FILES),$(SPARE_REACH) $(ROUTE_THREADS) $(PNR_VERSION))
+	$(call input_hash,$(ECO_PLAN) $(BUILD)/finish.odb flow/eco_patch.tcl flow/fences.tcl $(LAYOUT_FILES),$(ECO_SPARE_REACH) $(ECO_SETUP_MARGIN) $(ROUTE_THREADS) $(PNR_VERSION))
 
 # The layout's extraction of the old route would be taken as current, so it goes with it.
 $(ECO_BUILD)/route.odb $(ECO_BUILD)/route.def &: $(ECO_BUILD)/patch.sum
