@@ -5,6 +5,17 @@ PICTURE_TOOL := openroad
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
 
+# The ECO level's repairs may trade more area for period than laypnr's default (PNR_AREA_PER_PERIOD,
+# the environment's form of set_opt_config -area_per_period): an ECO's added area counts for
+# little, and at the default the repair of the ECO's routed layout stopped 0.17 ns short, with
+# its further steps judged not worth their area. The setting counts as part of the tool's version
+# in the ECO stages' inputs.
+ECO_PNR_SETTINGS := PNR_AREA_PER_PERIOD=20
+ifdef ECO_LEVEL
+export PNR_AREA_PER_PERIOD := 20
+PNR_VERSION := $(PNR_VERSION) $(ECO_PNR_SETTINGS)
+endif
+
 # synthesis, settings in the environment
 define run_synthesis
 $(SYNTH_TOOL) --run-record $(REPORTS)/synth.run.json tools/synth.tcl
