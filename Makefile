@@ -73,7 +73,7 @@ export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB 
     MACRO_LEFS MACRO_SLOW_LIBS FAST_LIB MACRO_FAST_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
     CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO GCELL_SIZE COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PAIR_TEST_DENSITY PLACE_DENSITY \
     PORT_REGION_DENSITY REGION_GAP HELD_ROWS SPARE_LATTICE SPARE_REACH \
-    ROUTE_THREADS ECO_SETUP_MARGIN ECO_SPARE_REACH UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
+    ROUTE_THREADS ECO_SETUP_MARGIN ECO_SPARE_REACH ECO_PATCH_MARGIN ECO_CELLS UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
 
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 LAYOUT_FILES := flow/common.tcl flow/layer_rc.tcl $(SDC) $(KIT_FILES)
@@ -164,6 +164,9 @@ $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route.spef &: $(BUILD)/route.sum
 # The ECO repairs against the parasitics that sign-off extracts from the routed layout, because the
 # flow's own extraction read about half their resistance (run 010).
 ECO_PARASITICS := $(BUILD)/route_rc/parasitics
+# the repair stage's script and the files that it reads; the ECO level names its own
+REPAIR_SCRIPT ?= flow/eco.tcl
+REPAIR_INPUTS ?= $(REPAIR_SCRIPT)
 SLOW_RC_CORNER := slow_1p08V_125C
 FAST_RC_CORNER := fast_1p32V_m40C
 export ECO_PARASITICS SLOW_RC_CORNER FAST_RC_CORNER
@@ -180,10 +183,10 @@ $(FINAL_PARASITICS)/$(SLOW_RC_CORNER).spef $(FINAL_PARASITICS)/$(FAST_RC_CORNER)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/final_rc > $(LOGS)/final_rc.log 2>&1
 
 $(BUILD)/eco.sum: FORCE | $(BUILD)/route.odb $(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef
-	$(call input_hash,$(BUILD)/route.odb $(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef $(ECO_PARASITICS)/$(FAST_RC_CORNER).spef flow/eco.tcl flow/fences.tcl $(LAYOUT_FILES) $(FAST_KIT_FILES),$(DONT_USE) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(PNR_VERSION))
+	$(call input_hash,$(BUILD)/route.odb $(ECO_PARASITICS)/$(SLOW_RC_CORNER).spef $(ECO_PARASITICS)/$(FAST_RC_CORNER).spef $(REPAIR_INPUTS) flow/fences.tcl $(LAYOUT_FILES) $(FAST_KIT_FILES),$(DONT_USE) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(PNR_VERSION))
 
 $(BUILD)/eco.odb $(BUILD)/eco.spef &: $(BUILD)/eco.sum
-	$(call run_layout,flow/eco.tcl,eco)
+	$(call run_layout,$(REPAIR_SCRIPT),eco)
 
 $(BUILD)/finish.sum: FORCE | $(BUILD)/eco.odb
 	$(call input_hash,$(BUILD)/eco.odb flow/finish.tcl $(LAYOUT_FILES),$(PNR_VERSION))

@@ -5,6 +5,7 @@
 # changed are routed again, and every other wire stays.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set ::clock_tree_built 1
 read_db $env(ECO_START_DB)
@@ -494,22 +495,32 @@ foreach item $pending {
     set iterm [$inst findITerm $pin]
     switch -- [lindex $ref 0] {
         sibling {
+            # A register is taken before a clock gate: a gate's clock pin hangs on the level
+            # above the leaves, and a flop put there was clocked 1 ns before its neighbours.
             set best ""
             set best_distance 0
-            foreach {other other_pin} [lindex $ref 1] {
-                set other_inst [$block findInst $other]
-                if {$other_inst eq "NULL"} {
-                    continue
+            foreach gates {0 1} {
+                foreach {other other_pin} [lindex $ref 1] {
+                    set other_inst [$block findInst $other]
+                    if {$other_inst eq "NULL"} {
+                        continue
+                    }
+                    if {[regexp {lgcp} [[$other_inst getMaster] getName]] != $gates} {
+                        continue
+                    }
+                    set net [[$other_inst findITerm $other_pin] getNet]
+                    if {$net eq "NULL"} {
+                        continue
+                    }
+                    lassign [centre_of $other_inst] other_x other_y
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $net
+                        set best_distance $distance
+                    }
                 }
-                set net [[$other_inst findITerm $other_pin] getNet]
-                if {$net eq "NULL"} {
-                    continue
-                }
-                lassign [centre_of $other_inst] other_x other_y
-                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
+                if {$best ne ""} {
+                    break
                 }
             }
             if {$best eq ""} {
@@ -566,6 +577,9 @@ proc split_net {net} {
         set copy [odb::dbInst_create $::block $master $name]
         set copy_net [odb::dbNet_create $::block ${name}_net]
         $copy_net setSigType [$net getSigType]
+        if {[$net getName] in $::untouched} {
+            lappend ::untouched [$copy_net getName]
+        }
         pin_connect [$copy findITerm A] $input
         pin_connect [$copy findITerm $output_pin] $copy_net
         set x 0
@@ -749,9 +763,19 @@ foreach inst $created {
 }
 puts $log [format "largest move of a new cell in legalizing: %.1f um" [microns $moved_far]]
 
+# Clock and reset tree nets get their don't-touch mark back, copies included.
+foreach name [lsort -unique $untouched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
+
 # The new logic is repaired before routing, on the placement's estimate: long new wires get
-# buffers and slow new cells larger sizes. Standing cells, and nets whose pins did not change,
-# are held, so nothing of the start moves or changes size.
+# buffers and slow new cells larger sizes. Standing cells, tree nets and nets whose pins did not
+# change are held, so nothing of the start moves or changes size. Setup is repaired to a margin
+# that covers the estimate's distance from sign-off's extraction of the routed new logic (0.27 ns
+# on the worst path of the engines' squarer in the first try with this repair).
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $before_insts [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -770,6 +794,7 @@ foreach net [$block getNets] {
         lappend held_nets $net
     }
 }
+set held_nets [concat $held_nets [hold_nets [reset_tree_nets $block]]]
 set placed_before [dict create]
 foreach inst [$block getInsts] {
     dict set placed_before $inst 1
@@ -777,7 +802,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_slacks $log "new logic on the placement's estimate, slow corner, before its repair"
 repair_design
-repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin $env(ECO_PATCH_MARGIN) -max_passes 10 -repair_tns 100
 set repaired {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -818,12 +843,6 @@ foreach net [$block getNets] {
     }
 }
 puts $log "nets routed again: $rerouted"
-foreach name [lsort -unique $untouched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        $net setDoNotTouch 1
-    }
-}
 
 file delete $reports/eco_patch_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/eco_patch_congestion.rpt
@@ -865,11 +884,31 @@ puts $file "global-route overflow over the record file: $record_overflow tracks"
 puts $file "global-route overflow: $overflow tracks, at most $worst_overflow on one gcell edge"
 close $file
 puts $log "global-route overflow: $overflow tracks, $record_overflow over the record file"
+# The diodes' legalization would shift cells of the start by a site or two, so those are locked.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 repair_antennas sg13g2_antennanp -ratio_margin 30
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 set_thread_count $env(ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1
 write_stage route
 write_def $env(BUILD)/route.def
+
+# the cells that ECO 1 added, which the ECO level's repair may change
+set file [open $reports/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $before_insts [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        puts $file [$inst getName]
+    }
+}
+close $file
 
 set violations 0
 if {[file exists $reports/eco_patch_drc.rpt]} {

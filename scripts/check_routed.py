@@ -2,11 +2,12 @@ import os
 import re
 import sys
 
-# usage: check_routed.py REPORTS LOGS PENDING STAGE [--no-slack]
+# usage: check_routed.py REPORTS LOGS PENDING STAGE [--no-slack] [--key-prefix PREFIX]
 # Fails on global-route overflow before detailed routing, a router violation, an antenna violation
 # or negative slack at either corner of the routed design after STAGE (route or eco), unless
 # signoff/pending lists it under its key. A missing report fails too. --no-slack leaves the two
-# corners out, for a stage that is routed but not yet extracted, and says so.
+# corners out, for a stage that is routed but not yet extracted, and says so. --key-prefix puts
+# PREFIX before every key, so that the ECO level's findings are listed apart from the base's.
 
 
 def read(path):
@@ -24,7 +25,11 @@ def figure(text, pattern, path):
 
 def main():
     reports, logs, pending_path, stage = sys.argv[1:5]
-    check_slack = "--no-slack" not in sys.argv[5:]
+    options = sys.argv[5:]
+    check_slack = "--no-slack" not in options
+    prefix = ""
+    if "--key-prefix" in options:
+        prefix = options[options.index("--key-prefix") + 1]
     pending = set(line.split()[0] for line in read(pending_path).splitlines() if line.strip())
     findings = []
 
@@ -72,6 +77,7 @@ def main():
     print("router violations %d, antenna violations %d" % (violations, nets + pins))
     failed = 0
     for key, text in findings:
+        key = prefix + key
         if key in pending:
             print("listed: %s, %s" % (key, text))
         else:

@@ -15,10 +15,14 @@ ECO_SIGNOFF_OUT := build/signoff
 # A spare gate stands in for a new one only within this reach of the new gate's place (um): a spare
 # is of the weakest size, and the detour to it is wire on the path.
 ECO_SPARE_REACH := 30
+# setup margin of the patch stage's repair on the placement's estimate (ns)
+ECO_PATCH_MARGIN := 0.3
 
 # The ECO's routed database comes from the patch stage here, so the level's own make must never
 # rebuild it from the base's stages.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_CONFIG) \
+    REPAIR_SCRIPT=flow/eco_close.tcl REPAIR_INPUTS="flow/eco_close.tcl flow/eco_common.tcl" \
+    ECO_CELLS=$(ECO_BUILD)/reports/eco_cells.txt \
     SCAN_CHAINS=$(REPORTS)/scan_chains.txt -o $(ECO_BUILD)/route.odb -o $(ECO_BUILD)/route.def
 
 .PHONY: eco eco-source eco-route eco-route-check eco-function eco-test eco-signoff eco-views
@@ -53,19 +57,19 @@ $(ECO_PLAN): $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/final.v $(ECO_REGIST
 	mv $@.tmp $@
 
 $(ECO_BUILD)/patch.sum: FORCE | $(ECO_PLAN) $(BUILD)/final.def $(ECO_BUILD)/logs
-	$(call input_hash,$(ECO_PLAN) $(BUILD)/finish.odb flow/eco_patch.tcl flow/fences.tcl $(LAYOUT_FILES),$(ECO_SPARE_REACH) $(ECO_SETUP_MARGIN) $(ROUTE_THREADS) $(PNR_VERSION))
+	$(call input_hash,$(ECO_PLAN) $(BUILD)/finish.odb flow/eco_patch.tcl flow/eco_common.tcl flow/fences.tcl $(LAYOUT_FILES),$(ECO_SPARE_REACH) $(ECO_PATCH_MARGIN) $(ROUTE_THREADS) $(PNR_VERSION) $(ECO_PNR_SETTINGS))
 
 # The layout's extraction of the old route would be taken as current, so it goes with it.
 $(ECO_BUILD)/route.odb $(ECO_BUILD)/route.def &: $(ECO_BUILD)/patch.sum
 	rm -rf $(ECO_BUILD)/route_rc
-	BUILD=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports ECO_START_DB=$(BUILD)/finish.odb ECO_PLAN=$(ECO_PLAN) \
+	BUILD=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports ECO_START_DB=$(BUILD)/finish.odb ECO_PLAN=$(ECO_PLAN) $(ECO_PNR_SETTINGS) \
 	    $(call run_layout_logged,flow/eco_patch.tcl,$(ECO_BUILD)/logs/eco_patch.log)
 
 eco-route: $(ECO_BUILD)/route.odb
 
 # the patch stage's routes, before the ECO level is extracted and timed
 eco-route-check: eco-route
-	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco_patch --no-slack
+	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco_patch --no-slack --key-prefix eco-
 
 # the base to its final database, then the ECO to its own
 eco: final
@@ -79,7 +83,7 @@ eco-function: eco-source
 # the ECO's routed design, timed at both corners on sign-off's extraction, with the base's checks
 eco-test: eco
 	$(ECO_MAKE) records $(ECO_BUILD)/reports/eco_slow.txt $(ECO_BUILD)/reports/eco_fast.txt
-	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco
+	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco --key-prefix eco-
 	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v
 	$(ECO_MAKE) equiv-final
 

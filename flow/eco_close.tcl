@@ -1,0 +1,177 @@
+# timing closure of ECO 1 on the patched, routed database
+# As the base's repair stage, on the parasitics that sign-off extracts from the patch stage's
+# routed layout, at its slow and fast corners, with one difference: every cell of the start
+# database is held, neither resized nor moved, so that only the cells that ECO 1 added change.
+# The patch stage lists those cells. Only the nets whose pins change or whose cells move are routed
+# again.
+set both_corners 1
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+
+set ::clock_tree_built 1
+read_stage route
+set reports $env(REPORTS)
+set block [block_of]
+read_spef -corner slow [file join $env(ECO_PARASITICS) $env(SLOW_RC_CORNER).spef]
+read_spef -corner fast [file join $env(ECO_PARASITICS) $env(FAST_RC_CORNER).spef]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_dont_use [lsearch -all -inline -not $env(DONT_USE) sg13g2_dlygate*]
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+proc instance_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc report_slacks {file title} {
+    puts $file $title
+    foreach {check name} {max setup min hold} {
+        puts $file [format "  %-5s worst %7.3f ns, total %9.3f ns" $name \
+            [expr {[sta::worst_slack_cmd $check] * 1e9}] [expr {[sta::total_negative_slack_cmd $check] * 1e9}]]
+    }
+}
+
+set log [open $reports/eco.txt w]
+report_slacks $log "before the repair, sign-off's extraction, worse of slow and fast"
+
+set added [dict create]
+set file [open $env(ECO_CELLS)]
+foreach name [split [read $file] \n] {
+    if {$name ne ""} {
+        dict set added $name 1
+    }
+}
+close $file
+
+# what stands before the edits; the start's cells are held
+set before_insts [dict create]
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set before_insts $name [instance_state $inst]
+    if {![dict exists $added $name] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+}
+set held_nets [hold_nets [reset_tree_nets $block]]
+puts $log "cells held: [llength $held]; cells that ECO 1 added: [dict size $added]; reset tree nets held: [llength $held_nets]"
+
+global_route -start_incremental
+
+# timing repair, with the scan enable free and the same hold margins as the base's stages
+unset_case_analysis [get_ports $env(SCAN_ENABLE)]
+tighten_port_hold 0.05
+set srams [get_cells -filter "ref_name == $env(DELAY_MACRO) || ref_name == $env(HISTORY_MACRO)" *]
+set_clock_uncertainty -hold 0.15 [get_pins -of_objects $srams -filter "name =~ *CLK"]
+repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+repair_design
+repair_timing -hold -hold_margin 0.03
+
+# Only the ECO's cells and the repair's are legalized; every start cell is locked meanwhile.
+settle_fences 0.0
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name] && \
+            (![dict exists $added $name] || [dict get $before_insts $name] eq [instance_state $inst])} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# nets whose pins changed, or whose cells were resized or moved, lose their wires
+set moved [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [instance_state $inst]} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts $log "cells new, changed or moved: [dict size $moved]; nets routed again: $rerouted"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The diodes' legalization would shift cells of the start by a site or two, so those are locked.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]] && \
+            [dict exists $before_insts [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+repair_antennas sg13g2_antennanp -ratio_margin 30
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set_thread_count $env(ROUTE_THREADS)
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set_case_analysis 0 [get_ports $env(SCAN_ENABLE)]
+write_stage eco
+
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set file [open $reports/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts $log "router violations: $violations"
+check_antennas -report_file $reports/eco_antennas.txt
+
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $env(BUILD)/eco.spef
+read_corner_spef $env(BUILD)/eco.spef
+report_slacks $log "after the repair, the flow's own extraction, worse of slow and fast"
+close $log
