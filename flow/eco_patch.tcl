@@ -799,8 +799,12 @@ set placed_before [dict create]
 foreach inst [$block getInsts] {
     dict set placed_before $inst 1
 }
+# Recovery paths read up to 0.2 ns worse on the placement's estimate of the routed reset trees than
+# on sign-off's extraction, and the trees are held, so the repair would stop on them: it works on
+# data paths alone, and the ECO level's repair times recovery on sign-off's extraction.
+set sta_recovery_removal_checks_enabled 0
 estimate_parasitics -placement
-report_slacks $log "new logic on the placement's estimate, slow corner, before its repair"
+report_slacks $log "new logic on the placement's estimate, slow corner, data paths, before its repair"
 repair_design
 repair_timing -setup -setup_margin $env(ECO_PATCH_MARGIN) -max_passes 10 -repair_tns 100
 set repaired {}
@@ -825,7 +829,8 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 estimate_parasitics -placement
-report_slacks $log "new logic on the placement's estimate, slow corner, after its repair"
+report_slacks $log "new logic on the placement's estimate, slow corner, data paths, after its repair"
+set sta_recovery_removal_checks_enabled 1
 puts $log "cells added by that repair: [llength $repaired]"
 
 # nets whose pins changed lose their wires

@@ -16,7 +16,7 @@ ECO_SIGNOFF_OUT := build/signoff
 # is of the weakest size, and the detour to it is wire on the path.
 ECO_SPARE_REACH := 30
 # setup margin of the patch stage's repair on the placement's estimate (ns)
-ECO_PATCH_MARGIN := 0.3
+ECO_PATCH_MARGIN := 0.8
 
 # The ECO's routed database comes from the patch stage here, so the level's own make must never
 # rebuild it from the base's stages.
