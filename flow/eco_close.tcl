@@ -55,109 +55,197 @@ foreach name [split [read $file] \n] {
 }
 close $file
 
-# what stands before the edits; the start's cells are held
-set before_insts [dict create]
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set before_insts $name [instance_state $inst]
-    if {![dict exists $added $name] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
+# One round of repair: setup, hold, slew and capacitance, then legalizing of the changed cells
+# with every other cell locked, and routing of the nets that changed. Cells of the start are held
+# throughout; cells added by the patch stage or an earlier round may change.
+proc repair_round {round {edits ""}} {
+    global block added log env reports
+    set before_insts [dict create]
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set before_insts $name [instance_state $inst]
+        if {![dict exists $added $name] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
     }
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set before_nets [$net getName] [net_pins $net]
+    set before_nets [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set before_nets [$net getName] [net_pins $net]
+        }
     }
+    set held_nets [hold_nets [reset_tree_nets $block]]
+    puts $log "round $round: cells held [llength $held], cells that may change [dict size $added], reset tree nets held [llength $held_nets]"
+
+    global_route -start_incremental
+    if {$edits ne ""} {
+        $edits
+    }
+
+    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -max_passes 10 -repair_tns 100
+    repair_timing -hold -hold_margin 0.03
+    repair_design
+    repair_timing -hold -hold_margin 0.03
+
+    # Only the changed cells and the repair's new ones are legalized; every other cell is locked.
+    # The repair shifts the neighbours of a cell that it makes larger, so a cell of the start that
+    # it shifted goes back to its place first.
+    settle_fences 0.0
+    set locked {}
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_insts $name] && ![dict exists $added $name] && \
+                [dict get $before_insts $name] ne [instance_state $inst]} {
+            lassign [dict get $before_insts $name] master x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr restored
+        }
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name] && \
+                (![dict exists $added $name] || [dict get $before_insts $name] eq [instance_state $inst])} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts $log "round $round: cells of the start that the repair had shifted, put back: $restored"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+
+    # nets whose pins changed, or whose cells were resized or moved, lose their wires
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [instance_state $inst]} {
+            dict set moved $name 1
+        }
+        if {![dict exists $before_insts $name]} {
+            dict set added $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $moved [[$iterm getInst] getName]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+    }
+    puts $log "round $round: cells new, changed or moved [dict size $moved]; nets routed again $rerouted"
+
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+    # The diodes' legalization would shift cells of the start by a site or two, so those are locked.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $before_insts [$inst getName]]} {
+            dict set added [$inst getName] 1
+        }
+    }
+    set_thread_count $env(ROUTE_THREADS)
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
-set held_nets [hold_nets [reset_tree_nets $block]]
-puts $log "cells held: [llength $held]; cells that ECO 1 added: [dict size $added]; reset tree nets held: [llength $held_nets]"
 
-global_route -start_incremental
-
+# The first round works on sign-off's extraction of the patch stage's routes. The post-route repair
+# can only size where it cannot buffer, and the first try ended 9 ps short on one comparator, so a
+# second round works on the flow's own extraction of the first round's routes, which read 20 ps
+# worse than sign-off's on that path.
 # timing repair, with the scan enable free and the same hold margins as the base's stages
 unset_case_analysis [get_ports $env(SCAN_ENABLE)]
 tighten_port_hold 0.05
 set srams [get_cells -filter "ref_name == $env(DELAY_MACRO) || ref_name == $env(HISTORY_MACRO)" *]
 set_clock_uncertainty -hold 0.15 [get_pins -of_objects $srams -filter "name =~ *CLK"]
-repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -max_passes 10 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
-repair_design
-repair_timing -hold -hold_margin 0.03
+repair_round 1
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $env(BUILD)/eco.spef
+read_corner_spef $env(BUILD)/eco.spef
+report_slacks $log "after round 1, the flow's own extraction, worse of slow and fast"
 
-# Only the ECO's cells and the repair's are legalized; every start cell is locked meanwhile.
-settle_fences 0.0
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name] && \
-            (![dict exists $added $name] || [dict get $before_insts $name] eq [instance_state $inst])} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst $held {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-
-# nets whose pins changed, or whose cells were resized or moved, lose their wires
-set moved [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [instance_state $inst]} {
-        dict set moved $name 1
-    }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $moved [[$iterm getInst] getName]]} {
-                set touched 1
-                break
-            }
+# Useful skew for what round 1 left: a register that ECO 1 added and that still misses setup takes
+# its clock through a buffer of its own, if the paths that it launches have the slack to give. The
+# new registers hang on the nearest leaf of their clock, which can be some 0.3 ns earlier than the
+# gated leaves of the registers that launch into them.
+proc skew_late_registers {} {
+    global block added log
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set count 0
+    foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set pin [get_property $path endpoint]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
         }
-    }
-    if {$touched} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set inst [$block findInst [stored_name [get_name $cell]]]
+        if {$inst eq "NULL" || ![dict exists $added [$inst getName]]} {
+            continue
         }
-        incr rerouted
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        set launched [find_timing_paths -from $cell -path_delay max]
+        set out_slack [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1.0}]
+        # a buffer and its wire delay the clock by about 0.1 ns at the slow corner
+        if {$out_slack < 0.25} {
+            puts $log [format "useful skew: %s misses by %.3f ns, but its own paths have only %.3f ns" [get_full_name $pin] [expr {-$slack}] $out_slack]
+            continue
+        }
+        set name [stored_name "[$inst getName]_eco1_skew"]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set leaf [$clock getNet]
+        [$buffer findITerm A] connect $leaf
+        $clock disconnect
+        $clock connect $net
+        [$buffer findITerm X] connect $net
+        set box [$inst getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        dict set added [$buffer getName] 1
+        incr count
+        puts $log [format "useful skew: %s misses by %.3f ns; its clock goes through %s" [get_full_name $pin] [expr {-$slack}] $name]
     }
+    puts $log "useful skew: $count clock buffers"
 }
-puts $log "cells new, changed or moved: [dict size $moved]; nets routed again: $rerouted"
+repair_round 2 skew_late_registers
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-# The diodes' legalization would shift cells of the start by a site or two, so those are locked.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]] && \
-            [dict exists $before_insts [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-repair_antennas sg13g2_antennanp -ratio_margin 30
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-set_thread_count $env(ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set_case_analysis 0 [get_ports $env(SCAN_ENABLE)]
 write_stage eco
 

@@ -1,5 +1,11 @@
 # procedures that the ECO's patch and repair stages share
 
+# Names of the synthesized netlist keep their brackets escaped in the database, and a new name must
+# be stored alike, or the DEF reads them as bus bits and sign-off's extraction loses the nets.
+proc stored_name {name} {
+    string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
 # The reset trees: every net that reaches a reset or set pin through buffers and inverters only,
 # from the pins back to the first other driver. Repair must not buffer them: a buffer that it adds
 # to a long reset wire leaves the wire as it was and adds its own delay, and repeated rounds had

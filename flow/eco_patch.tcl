@@ -43,11 +43,6 @@ proc instance_state {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
-# Names of the synthesized netlist keep their brackets escaped in the database, and a new name must
-# be stored alike, or the DEF reads them as bus bits and sign-off's extraction loses the nets.
-proc stored_name {name} {
-    string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
-}
 
 proc report_slacks {file title} {
     puts $file $title
@@ -497,9 +492,47 @@ foreach item $pending {
         sibling {
             # A register is taken before a clock gate: a gate's clock pin hangs on the level
             # above the leaves, and a flop put there was clocked 1 ns before its neighbours.
+            # A reset pin takes the nearest leaf with room, if one lies within 100 um more than
+            # the nearest: a copy of a full reset leaf loads the level above it, and the copies
+            # had slowed the recovery paths of the lanes by 0.1 ns.
             set best ""
             set best_distance 0
+            if {$pin in {RESET_B SET_B}} {
+                set nearest ""
+                foreach {other other_pin} [lindex $ref 1] {
+                    set other_inst [$block findInst $other]
+                    if {$other_inst eq "NULL" || [[$other_inst findITerm $other_pin] getNet] eq "NULL"} {
+                        continue
+                    }
+                    lassign [centre_of $other_inst] other_x other_y
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$nearest eq "" || $distance < $nearest} {
+                        set nearest $distance
+                    }
+                }
+                if {$nearest ne ""} {
+                    foreach {other other_pin} [lindex $ref 1] {
+                        set other_inst [$block findInst $other]
+                        if {$other_inst eq "NULL"} {
+                            continue
+                        }
+                        set net [[$other_inst findITerm $other_pin] getNet]
+                        if {$net eq "NULL" || [loads_of $net] >= $fanout_limit} {
+                            continue
+                        }
+                        lassign [centre_of $other_inst] other_x other_y
+                        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                        if {$distance <= $nearest + [dbu 100] && ($best eq "" || $distance < $best_distance)} {
+                            set best $net
+                            set best_distance $distance
+                        }
+                    }
+                }
+            }
             foreach gates {0 1} {
+                if {$best ne ""} {
+                    break
+                }
                 foreach {other other_pin} [lindex $ref 1] {
                     set other_inst [$block findInst $other]
                     if {$other_inst eq "NULL"} {
@@ -547,7 +580,7 @@ foreach item $pending {
 }
 
 # A tree leaf that took new loads past the kit's fanout limit is split: its buffer or inverter is
-# copied beside each group of loads, on the same input, and the level above is split in turn.
+# copied beside each group of new loads, on the same input, and the level above is split in turn.
 set copies 0
 set anchored [dict create]
 proc split_net {net} {
@@ -565,14 +598,18 @@ proc split_net {net} {
     }
     set input [[$source findITerm A] getNet]
     set output_pin [[$driver getMTerm] getName]
+    # The start's sinks stay on their buffer, so that its tree keeps its shape, and the new sinks
+    # go to copies.
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![dict exists $::before_insts [[$iterm getInst] getName]]} {
             lappend sinks [list $iterm {*}[place_of [$iterm getInst]]]
         }
     }
-    set groups [halve $sinks $::fanout_limit]
-    foreach group [lrange $groups 1 end] {
+    if {![llength $sinks]} {
+        error "eco_patch: net [$net getName] drives [loads_of $net] loads of the start, over the fanout limit"
+    }
+    foreach group [halve $sinks $::fanout_limit] {
         set name [stored_name "[$source getName]_eco1_$::copies"]
         set copy [odb::dbInst_create $::block $master $name]
         set copy_net [odb::dbNet_create $::block ${name}_net]
@@ -797,7 +834,7 @@ foreach net [$block getNets] {
 set held_nets [concat $held_nets [hold_nets [reset_tree_nets $block]]]
 set placed_before [dict create]
 foreach inst [$block getInsts] {
-    dict set placed_before $inst 1
+    dict set placed_before $inst [instance_state $inst]
 }
 # Recovery paths read up to 0.2 ns worse on the placement's estimate of the routed reset trees than
 # on sign-off's extraction, and the trees are held, so the repair would stop on them: it works on
@@ -807,16 +844,30 @@ estimate_parasitics -placement
 report_slacks $log "new logic on the placement's estimate, slow corner, data paths, before its repair"
 repair_design
 repair_timing -setup -setup_margin $env(ECO_PATCH_MARGIN) -max_passes 10 -repair_tns 100
+# The repair shifts the neighbours of a cell that it makes larger. A cell of the start goes back
+# to its place, and the cells that the repair added or changed are legalized round it.
 set repaired {}
 set locked {}
+set restored 0
 foreach inst [$block getInsts] {
     if {![dict exists $placed_before $inst]} {
         lappend repaired $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] ne [instance_state $inst]} {
+        lassign [dict get $before_insts $name] master x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && ([dict exists $before_insts $name] || \
+            [dict get $placed_before $inst] eq [instance_state $inst])} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
+puts $log "cells of the start that the repair had shifted, put back: $restored"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
