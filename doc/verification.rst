@@ -337,6 +337,90 @@ module's inputs are free there. Each reading says why the block is argued
 not to give the inputs of its module's difference. None of these
 differences was turned into a trace at the block's ports.
 
+ECO 1
+=====
+
+ECO 1 changes the RTL and the testbench by patches (eco/rtl.patch and
+eco/tb.patch) that make applies to a copy of rtl/ and tb/ in the ECO's
+build folder; the files in rtl/ and tb/ stay those of release 1.2. The
+patched testbench keeps every run of the table above and changes two:
+
+- ``crowd`` runs ``eco1/eight_pulses`` and ``eco1/nine_pulses`` with the
+  lane and record check on, then ``eco1/lanes_crowd`` (one lane),
+  ``eco1/records_crowd`` (no free record, report FIFO held full, so report
+  16 is dropped) and ``eco1/pair_margin`` (a 2:1 pair 240 samples apart
+  that a shift of 8 in the criterion would flag). In each case every
+  sample of a pulse span must be cancelled within 256 LSB or zeroed and
+  flagged; the run prints ``FIGURE uncancelled_unflagged_samples``, the sum
+  over the five cases. It then runs ``eco1/resolution``, four pulses of
+  one channel, and prints ``FIGURE resolved_pulses_per_channel``: the most
+  pulses of one channel live at once with every one cancelled, and their
+  closest spacing.
+- ``bist`` resets the sample domain in each phase of BIST: in entry 0, 1
+  and 2 edges after ``bist_enable`` is sampled; in test with an SRAM
+  access due in the cycle of the reset, with one at the edge before and
+  with none for five edges; and in exit 0, 1 and 2 edges after
+  ``bist_enable`` is sampled low. The SRAM wrapper's guard assertion is
+  live throughout. After each reset in entry or test it checks that
+  ``bist_ready`` rises after the eighth edge from the release and that
+  a write and read-back go through at once; after the last reset it
+  streams ``restart`` from the third edge after the release. With
+  ``test_mode`` high it resets once from functional mode and once with the
+  SRAMs in test, and expects ``bist_ready`` after the fourth edge both
+  times.
+
+The case files are written by model/make_cases.py from the reference
+model with the ECO's criterion (tests/cases/eco1); model/test_model.py
+checks them, and shows that every committed case without a crowd gives the
+same output and reports bit for bit with the criterion as without it, as
+in releases 1.1 and 1.2.
+
+Results of run 023 (``make eco-function``, the sign-off checks of the RTL
+and testbench on the patched copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.2 RTL
+     - ECO 1 RTL
+   * - ``eco1/eight_pulses``
+     - 732 samples neither cancelled nor flagged
+     - 0; 1,056 samples zeroed and flagged
+   * - ``eco1/nine_pulses``
+     - 772
+     - 0; 944 flagged
+   * - ``eco1/lanes_crowd``
+     - not run
+     - 0; 1,144 flagged
+   * - ``eco1/records_crowd``
+     - not run
+     - 0; 6,012 flagged, report 16 dropped with the FIFO full
+   * - ``eco1/pair_margin``
+     - not run
+     - 0; both pulses cancelled, largest residual 174 LSB, none flagged
+   * - ``eco1/resolution``
+     - not run
+     - 4 pulses live at once in channel 0, 168 samples apart, all
+       cancelled (largest residual 211 LSB)
+
+The release 1.2 figures are those of its ``crowd`` run (`Overlapping pulses
+in one channel`_). All twelve runs pass on the patched RTL. The figure that
+requirement 4 asks for, eight overlapping pulses cancelled in one channel,
+stays 0: ECO 1 flags the crowd, it does not cancel it.
+
+The planted fault of the test-mode arm (the sequencer's reset held high
+with ``test_mode`` high), the one survivor of the first mutant check on the
+patched RTL that lay in the patch, fails the second test-mode reset:
+``bist_ready`` rises after the first edge from the release, not the fourth.
+In run 023 the coverage check passes with 99.9% of lines and 99.5% of
+branches, and the mutant check with 28 of the 30 mutants drawn and 17 of
+the 20 in control logic caught. The five survivors are five of the seven
+argued in `Coverage and mutants`_ (lane 5's clock enable, ``group_im``
+without reset, the queue's ``release_context``, lane 4's
+``replica_valid`` and the engine's ``spare[1]`` write); none lies in the
+patch.
+
 Known weaknesses
 ================
 
@@ -358,3 +442,11 @@ Known weaknesses
   proved equal to the RTL with scan held off, and the scan shift passed on
   all 16 chains of the final netlist. Runs 008 and 009 had the same
   results on the trial core.
+- ECO 1: the criterion's limits found in the review of the ECO (design
+  review E1, noise; E2, clipping; E3, a crowd inside a bound pulse's
+  estimate window, 81 samples) have model figures in the specification and
+  no testbench case. Of 645 peaks in random crowded groups on the model, 14
+  escape the criterion (specification, Limits of the criterion).
+- ECO 1: the registers that it adds (245) and the BIST sequencer's reset
+  synchronizer are off the scan chains, so the stuck-at faults behind them
+  are not reached by scan.
