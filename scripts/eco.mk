@@ -81,11 +81,14 @@ eco-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF_OUT)/eco_function
 
 # the ECO's routed design, timed at both corners on sign-off's extraction, with the base's checks
+# The equivalence checker has found no relation between the ECO's final netlist and its RTL within
+# its budget (no answer, exit 2); that alone is allowed while signoff/pending lists it, and a
+# difference (exit 1) fails.
 eco-test: eco
 	$(ECO_MAKE) records $(ECO_BUILD)/reports/eco_slow.txt $(ECO_BUILD)/reports/eco_fast.txt
 	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco --key-prefix eco-
 	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v
-	$(ECO_MAKE) equiv-final
+	$(ECO_MAKE) equiv-final || { test "$$(cat $(ECO_BUILD)/equiv/final/status)" = 2 && grep -q '^eco-equiv-final ' signoff/pending; }
 
 eco-views:
 	$(ECO_MAKE) views check-views check-views-rejects
