@@ -305,10 +305,10 @@ which run 004 chose against the congestion map.
 
 Every stage takes its layer and via RC from flow/layer_rc.tcl, which is
 fitted to sign-off's extraction of a routed layout (run 017). After
-detailed routing an ECO stage repairs setup to 0.05 ns and hold to 0.03 ns
-on the parasitics that sign-off extracts from the routed layout, then slew
-and capacitance behind its hold cells. The ECO moves no cell that it does
-not change and reroutes only the nets that it touches.
+detailed routing a repair stage (flow/eco.tcl) repairs setup to 0.05 ns
+and hold to 0.03 ns on the parasitics that sign-off extracts from the
+routed layout, then slew and capacitance behind its hold cells. It moves no
+cell that it does not change and reroutes only the nets that it touches.
 
 Clocking
 ========
@@ -347,3 +347,80 @@ with no buffer driving more than eight loads and every leaf within 200 um.
 ``scan_enable`` gets such a
 tree after the clock trees are built, because the tree builder moves clock
 gates to their registers.
+
+ECO 1
+=====
+
+ECO 1 is made on release 1.2's final database: the outline, pins, power
+grid, fences, regions and every cell of that database stay where they are,
+and the ECO's cells go on free sites (block specification, ECO 1).
+``make eco`` builds the base to its final database, then the ECO's stages
+in build/pcu_eco:
+
+- the patched RTL is synthesized by the base's rule (102,344 cells against
+  101,157 for the release RTL);
+- flow/eco_cones.py compares the two synthesized netlists by structure,
+  from the changed registers and ports that eco/registers.txt names, and
+  plans the cells to add and the connections to make: 1,618 cells of logic
+  and 245 registers, with 535 nets of the final database reused;
+- the patch stage (flow/eco_patch.tcl) brings them into the final
+  database, places and repairs them, and routes the nets that changed;
+- the ECO level's repair stage (flow/eco_close.tcl) closes setup and hold
+  on the parasitics that sign-off extracts from that routed layout, and the
+  base's finishing, view and check rules then run on the ECO's build folder.
+
+Before the RTL patch was written, the plan put the change at 1,040 to
+1,210 cells. The ECO's sign-off configuration holds the cells that it adds
+to twice the upper end, 2,420.
+
+Placement
+---------
+
+The patch stage takes out the fill and creates the cells and connections.
+Each new cell is first put at the mean of the placed cells that drive it or
+that it drives, then 40 sweeps move every new cell to the weighted mean of
+all the cells and ports that it shares a net with, each net weighted by one
+over its other pins, with the standing cells held; a cone between far
+registers then lies along the line between them. A spare gate of the same
+kind stands in for a new gate only within 30 um of its place
+(``ECO_SPARE_REACH``): spares are of the weakest size, and the detour to one
+is wire on the path. The first try took spares within the floorplan
+check's 150 um, used 151 of them, and met -4.556 ns before repair.
+
+A new register takes its clock from the leaf of the nearest register of
+its clock in the synthesized netlist, never from a clock gate's pin, which
+hangs on the level above (a flop put there was clocked 1 ns early). Its
+reset takes the nearest leaf of its reset tree that has room, within
+100 um more than the nearest leaf. A clock or reset leaf that then drives
+more than eight loads keeps the start's sinks, and copies of its buffer on
+the same input take the new sinks, up the tree as far as needed; the tree's
+cells of the start keep their drivers and sinks. The logic that the changed
+registers no longer read is removed. Only the new cells are legalized, with
+every cell of the start locked.
+
+Repair
+------
+
+The new logic is repaired before routing on the placement's estimate. The
+cells of the start, the reset trees and the nets whose pins did not change
+are held; recovery checks are left out, because the held reset trees read
+up to 0.2 ns worse there than on sign-off's extraction and stopped the
+repair; and setup is repaired to a margin of 0.8 ns
+(``ECO_PATCH_MARGIN``), which covers the estimate's distance from sign-off's
+extraction of the routed new logic: 0.77 ns on the squarer of channel 3's
+engine in one try, where the estimator's fence is full and the routes
+detour. The repair shifts the neighbours of a cell that it makes larger, so
+a cell of the start that it shifted goes back to its place and the changed
+cells are legalized round it. The nets whose pins changed lose their wires,
+global routing runs on them incrementally, antenna diodes go in with the
+start's cells locked, and the router finishes the nets.
+
+The ECO level's repair stage works as the base's, on sign-off's extraction
+at both corners, but holds every cell of the start, neither resized nor
+moved, and the reset trees, whose buffers repair had otherwise strung up to
+nine in series (1.4 ns on the record file's recovery paths). A second round
+works on the flow's own extraction of the first round's routes, and may
+clock a late new register through a buffer of its own where the paths that
+the register launches have 0.25 ns to spare.
+
+The tries, the fixes between them and the release's figures are in run 023.
