@@ -249,18 +249,29 @@ def main():
         for net in list(graph.driver) + list(graph.loads):
             graph.signature(net, shared)
 
-    # Repair took out some of the synthesized cells, mostly buffers and inverters, so only a net
-    # whose driver still stands in the start database can be reused; a driving cell is preferred
-    # to a buffer.
-    standing = set()
-    for match in re.finditer(r"^\s+\w+\s+(\\\S+|[\w$]+)\s*\(", open(args.standing).read(), re.M):
-        name = match.group(1)
-        standing.add(name[1:] if name.startswith("\\") else name)
+    # Repair took out some of the synthesized cells and rebuilt logic round others: it may move an
+    # inverter so that a cell of the synthesized name drives the complement, as a try of ECO 1
+    # found, which wired one enable of the estimator inverted. So a net is reused only where the
+    # cell and pin that drive it in the start's synthesis drive, in the start database, a net of
+    # the same structure; a driving cell is preferred to a buffer.
+    standing = Graph(Netlist(args.standing), library)
+    standing_output = {}
+    for net, driver in standing.driver.items():
+        if driver[0] == "cell":
+            standing_output[(driver[1], driver[2])] = net
     start_net = {}
+    refused = 0
     for net in list(start.driver) + list(start.loads):
         driver = start.driver.get(net)
-        if driver is None or (driver[0] == "cell" and driver[1] not in standing):
+        if driver is None:
             continue
+        if driver[0] == "cell":
+            standing_net = standing_output.get((driver[1], driver[2]))
+            if standing_net is None:
+                continue
+            if standing.signature(standing_net, shared) != start.signature(net, shared):
+                refused += 1
+                continue
         rank = 1 if driver[0] == "cell" and re.match(r"sg13g2_(buf|dlygate)", start.netlist.cells[driver[1]][0]) else 0
         signature = start.signature(net, shared)
         if signature not in start_net or rank < start_net[signature][0]:
@@ -442,6 +453,7 @@ def main():
         file.write(f"registers renamed: {len(renamed)}\n")
         file.write(f"cells added: {len(new_cells)}\n")
         file.write(f"start nets reused: {len(reused)}\n")
+        file.write(f"start nets whose structure repair changed, not reused: {refused}\n")
         for master in sorted(masters):
             file.write(f"  {master:28s} {masters[master]}\n")
         for name, master, _, _ in new_registers:

@@ -25,7 +25,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 BUILD=$(ECO_BUILD) RTL_FILES
     ECO_CELLS=$(ECO_BUILD)/reports/eco_cells.txt \
     SCAN_CHAINS=$(REPORTS)/scan_chains.txt -o $(ECO_BUILD)/route.odb -o $(ECO_BUILD)/route.def
 
-.PHONY: eco eco-source eco-route eco-route-check eco-function eco-test eco-signoff eco-views
+.PHONY: eco eco-source eco-route eco-route-check eco-cone-check eco-cone-check-rejects eco-function eco-test eco-signoff eco-views
 
 # The level's own make takes the base's rules alone.
 ifndef ECO_LEVEL
@@ -67,8 +67,29 @@ $(ECO_BUILD)/route.odb $(ECO_BUILD)/route.def &: $(ECO_BUILD)/patch.sum
 
 eco-route: $(ECO_BUILD)/route.odb
 
+# The ECO's netlists against the resynthesized patched netlist, register by register, by random
+# patterns (scripts/eco_cone_check.py); the project's equivalence proof of the ECO gives no answer
+# (signoff/pending), and this check stands in for it. A try of ECO 1 that wired an enable inverted
+# showed two registers different here.
+ECO_CONE_CHECK = python3 scripts/eco_cone_check.py $(subst $(space),$(comma),$(strip $(SLOW_LIB) $(MACRO_SLOW_LIBS))) \
+    $(ECO_BUILD)/synth.v $(1) --skip-port scan_out --patterns 256
+
+$(ECO_BUILD)/route.v: $(ECO_BUILD)/route.odb flow/write_netlist.tcl
+	NETLIST_DB=$(ECO_BUILD)/route.odb NETLIST_OUT=$@ $(call run_layout_logged,flow/write_netlist.tcl,$(ECO_BUILD)/logs/route_netlist.log)
+
+eco-cone-check: $(ECO_BUILD)/route.v
+	$(call ECO_CONE_CHECK,$(ECO_BUILD)/route.v)
+
+# The check must find the NAND2 cells of the new logic turned into NOR2 cells. (With the first one
+# alone it found no difference in 256 patterns: that cell's cone was masked.)
+eco-cone-check-rejects: $(ECO_BUILD)/route.v
+	python3 -c 'import re,sys; t=open(sys.argv[1]).read(); n=re.sub(r"(?m)^(\s*)sg13g2_nand2_1(\s+\S*eco1__)", r"\1sg13g2_nor2_1\2", t); assert n != t; open(sys.argv[2], "w").write(n)' \
+	    $(ECO_BUILD)/route.v $(ECO_BUILD)/route_broken.v
+	! $(call ECO_CONE_CHECK,$(ECO_BUILD)/route_broken.v)
+	@echo "eco_cone_check rejected $(ECO_BUILD)/route_broken.v"
+
 # the patch stage's routes, before the ECO level is extracted and timed
-eco-route-check: eco-route
+eco-route-check: eco-route eco-cone-check eco-cone-check-rejects
 	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco_patch --no-slack --key-prefix eco-
 
 # the base to its final database, then the ECO to its own
@@ -88,6 +109,7 @@ eco-test: eco
 	$(ECO_MAKE) records $(ECO_BUILD)/reports/eco_slow.txt $(ECO_BUILD)/reports/eco_fast.txt
 	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco --key-prefix eco-
 	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v
+	$(call ECO_CONE_CHECK,$(ECO_BUILD)/final.v)
 	$(ECO_MAKE) equiv-final || { test "$$(cat $(ECO_BUILD)/equiv/final/status)" = 2 && grep -q '^eco-equiv-final ' signoff/pending; }
 
 eco-views:
