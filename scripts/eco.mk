@@ -68,9 +68,9 @@ $(ECO_BUILD)/route.odb $(ECO_BUILD)/route.def &: $(ECO_BUILD)/patch.sum
 eco-route: $(ECO_BUILD)/route.odb
 
 # The ECO's netlists against the resynthesized patched netlist, register by register, by random
-# patterns (scripts/eco_cone_check.py); the project's equivalence proof of the ECO gives no answer
-# (signoff/pending), and this check stands in for it. A try of ECO 1 that wired an enable inverted
-# showed two registers different here.
+# patterns (scripts/eco_cone_check.py), in CI on the patch stage's netlist, where the equivalence
+# proof of the final netlist does not run. A try of ECO 1 that wired an enable inverted showed two
+# registers different here, and the proof gave no answer on it.
 ECO_CONE_CHECK = python3 scripts/eco_cone_check.py $(subst $(space),$(comma),$(strip $(SLOW_LIB) $(MACRO_SLOW_LIBS))) \
     $(ECO_BUILD)/synth.v $(1) --skip-port scan_out --patterns 256
 
@@ -102,15 +102,12 @@ eco-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF_OUT)/eco_function
 
 # the ECO's routed design, timed at both corners on sign-off's extraction, with the base's checks
-# The equivalence checker has found no relation between the ECO's final netlist and its RTL within
-# its budget (no answer, exit 2); that alone is allowed while signoff/pending lists it, and a
-# difference (exit 1) fails.
 eco-test: eco
 	$(ECO_MAKE) records $(ECO_BUILD)/reports/eco_slow.txt $(ECO_BUILD)/reports/eco_fast.txt
 	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco --key-prefix eco-
 	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v
 	$(call ECO_CONE_CHECK,$(ECO_BUILD)/final.v)
-	$(ECO_MAKE) equiv-final || { test "$$(cat $(ECO_BUILD)/equiv/final/status)" = 2 && grep -q '^eco-equiv-final ' signoff/pending; }
+	$(ECO_MAKE) equiv-final
 
 eco-views:
 	$(ECO_MAKE) views check-views check-views-rejects
