@@ -361,8 +361,12 @@ in build/pcu_eco:
   101,157 for the release RTL);
 - flow/eco_cones.py compares the two synthesized netlists by structure,
   from the changed registers and ports that eco/registers.txt names, and
-  plans the cells to add and the connections to make: 1,618 cells of logic
-  and 245 registers, with 535 nets of the final database reused;
+  plans the cells to add and the connections to make: 1,662 cells of logic
+  and 245 registers, with 530 nets of the final database reused. A net is
+  reused only where the cell that drives it in release 1.2's synthesis
+  drives, in the final database, a net of the same structure: repair had
+  rebuilt logic round some cells so that they drive the complement, and a
+  try that reused such a net wired an enable inverted (run 023);
 - the patch stage (flow/eco_patch.tcl) brings them into the final
   database, places and repairs them, and routes the nets that changed;
 - the ECO level's repair stage (flow/eco_close.tcl) closes setup and hold

@@ -368,9 +368,9 @@ ECO 1
 ECO 1 is built on release 1.2's final database by ``make eco``, into
 build/pcu_eco. Its views are written by the same rules as the base's, into
 build/pcu_eco/views, with the same file names, and ``make signoff`` checks
-them as it checks the base's. The ECO level is the hand-off once its
-sign-off run has passed as the README states; the base's views stay as the
-record of release 1.2.
+them as it checks the base's. From release 1.3 the ECO level is the
+hand-off, with the sign-off state that the README gives; the base's views
+stay as the record of release 1.2.
 
 At the ports ECO 1 keeps every pin, its place and layer, the outline, the
 supply straps and the constraints. What a chip sees change is listed in the

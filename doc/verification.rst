@@ -421,6 +421,27 @@ without reset, the queue's ``release_context``, lane 4's
 ``replica_valid`` and the engine's ``spare[1]`` write); none lies in the
 patch.
 
+The ECO's netlists
+------------------
+
+The patch stage's netlist and the ECO's final netlist are compared with
+the resynthesized patched netlist by scripts/eco_cone_check.py: every
+register's next state and every output port but the scan outputs is
+evaluated through the cells' Liberty functions on 256 random patterns, the
+same patterns in both netlists, and any difference fails. It is no proof,
+and it runs in CI on the patch stage's netlist. In the ECO's build of run
+023 it found two registers different, ``bind_unresolved`` and channel 1's
+``verdict_context``: the plan had reused a net of release 1.2's
+synthesis whose driving cell, after repair had rebuilt the logic round it,
+drives the complement, so both registers took an inverted engine enable.
+The sign-off workload run on that final netlist read 0 from ``REPORT2``
+and missed replicas, and the project's equivalence proof gave no answer on
+it (1,800 s). The plan now reuses a start net only where the start
+database drives it with the synthesized structure; the check then found no
+difference, found 154 with the new logic's NAND2 cells turned into NOR2
+cells (``make eco-cone-check-rejects``), and the equivalence proof of the
+final netlist passed.
+
 Known weaknesses
 ================
 
