@@ -256,10 +256,23 @@ if {[file exists $reports/eco_drc.rpt]} {
     close $file
 }
 puts $log "router violations: $violations"
-check_antennas -report_file $reports/eco_antennas.txt
 
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $env(BUILD)/eco.spef
 read_corner_spef $env(BUILD)/eco.spef
 report_slacks $log "after the repair, the flow's own extraction, worse of slow and fast"
 close $log
+
+# the reports that the base's repair stage writes, which the routed check reads
+report_design_area > $reports/eco_area.txt
+set file [open $reports/eco_timing.txt w]
+puts $file "router violations: $violations"
+close $file
+report_worst_slack -max -digits 3 >> $reports/eco_timing.txt
+report_tns -digits 3 >> $reports/eco_timing.txt
+report_worst_slack -min -digits 3 >> $reports/eco_timing.txt
+report_clock_skew -digits 3 >> $reports/eco_timing.txt
+report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $reports/eco_timing.txt
+report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $reports/eco_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv.txt
+check_antennas -report_file $reports/eco_antennas.txt
