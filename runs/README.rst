@@ -241,3 +241,14 @@ overflow in tracks, total and over the record file's region.
      - 0 (DRC and LVS clean)
      - 1.979 (1.935 without spares)
      - 022-release.rst
+   * - 023
+     - ECO 1 on release 1.2's final database, and ``make signoff`` of both
+       levels, release 1.3 (base SIGNOFF OPEN as run 022; ECO SIGNOFF OPEN,
+       28 passed, goals open: per-channel overlap and the ECO's added cells)
+     - +0.033 (ECO, sign-off)
+     - 0
+     - +0.048 (ECO, sign-off)
+     - ECO: 11 / 0 on its incremental route; base 36 / 9
+     - 0 (DRC and LVS clean)
+     - 2.009 (ECO, with spares)
+     - 023-eco-release.rst

@@ -17,3 +17,23 @@ pcu,setup_slack_ns,0.034906
 pcu,synth_cells,101148
 pcu,timed_endpoints,139169
 pcu,wire_length_um,9.81123e+06
+pcu_eco,bench_latency_cycles,4128
+pcu_eco,bench_overlapping_pulses,16
+pcu_eco,bench_overlapping_pulses_per_channel,0
+pcu_eco,bench_resolved_pulses_per_channel,4
+pcu_eco,bench_samples_per_cycle,1
+pcu_eco,bench_uncancelled_unflagged_samples,0
+pcu_eco,cell_area_um2,2.00942e+06
+pcu_eco,core_area_um2,4.16178e+06
+pcu_eco,die_area_um2,4.805e+06
+pcu_eco,excepted_endpoints,30780
+pcu_eco,exceptions,24
+pcu_eco,hold_slack_ns,0.047609
+pcu_eco,latency_spread_cycles,0
+pcu_eco,max_delays_ns,6.1
+pcu_eco,period_ns,6.1094
+pcu_eco,power_mw,86.3518
+pcu_eco,setup_slack_ns,0.033346
+pcu_eco,synth_cells,102335
+pcu_eco,timed_endpoints,140635
+pcu_eco,wire_length_um,1.00553e+07
