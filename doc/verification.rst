@@ -416,7 +416,8 @@ patched RTL that lay in the patch, fails the second test-mode reset:
 In run 023 the coverage check passes with 99.9% of lines and 99.5% of
 branches, and the mutant check with 28 of the 30 mutants drawn and 17 of
 the 20 in control logic caught; the ECO's sign-off run of the release drew
-again and caught 28 of 30 and 16 of 20. The five survivors are five of the seven
+again and caught 28 of 30 and 16 of 20, and that of run 024 caught 28 of
+30 and 17 of 20, with the same survivors. The five survivors are five of the seven
 argued in `Coverage and mutants`_ (lane 5's clock enable, ``group_im``
 without reset, the queue's ``release_context``, lane 4's
 ``replica_valid`` and the engine's ``spare[1]`` write); none lies in the

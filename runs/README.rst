@@ -252,3 +252,15 @@ overflow in tracks, total and over the record file's region.
      - 0 (DRC and LVS clean)
      - 2.009 (ECO, with spares)
      - 023-eco-release.rst
+   * - 024
+     - ``make signoff`` of release 1.3 (275380f) from a clean clone, from
+       start to end (both levels as run 023; all views and view checks
+       passed); eight tries at the ECO's added cells, none under 2,420
+       with setup met (best met: 2,449)
+     - +0.033 (ECO, sign-off)
+     - 0
+     - +0.048 (ECO, sign-off)
+     - ECO: 11 / 0 on its incremental route; base 36 / 9
+     - 0 (DRC and LVS clean)
+     - 2.009 (ECO, with spares)
+     - 024-release-run.rst
