@@ -20,6 +20,12 @@ figures that it wrote to runs/signoff.csv equal those committed with run
 023, row for row, and so do the stage reports read below: the clean
 rebuild repeats run 023's layouts.
 
+A first start, from a clean clone of the later commit cbf60c2 (the same
+build inputs), was killed by the machine's out-of-memory killer in the
+base's sign-off run, while three of the tries below extracted parasitics
+beside it; the run recorded here started afresh, with nothing else of
+size running until its sign-off runs had ended.
+
 - Base (signoff/pcu.toml): SIGNOFF OPEN, 27 checks passed, open: goals,
   the per-channel overlap of requirement 4. Setup +0.035 ns at the slow
   corner, hold +0.064 ns at the fast corner, power 85.2 mW, IR drop 0.12%,
