@@ -7,7 +7,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pcu_model
-from pulses import Pulse, channel_streams, interleave
+from pulses import Pulse, channel_streams, interleave, quantize
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -31,7 +31,7 @@ OFFSET_RANGE = 19.0
 
 class Case:
     def __init__(self, name, samples, pulses, seed, lane_mask=LANE_MASK, record_limit=RECORD_LIMIT,
-                 first_channel=0, lanes=0):
+                 first_channel=0, lanes=0, threshold=THRESHOLD, noise=NOISE_RMS, bursts=()):
         self.name = name
         self.folder = name
         self.eco = False
@@ -42,14 +42,41 @@ class Case:
         self.record_limit = record_limit
         self.first_channel = first_channel
         self.lanes = lanes
-        self.config = pcu_model.Config(3, THRESHOLD, ALPHA, lane_mask, record_limit)
+        self.noise = noise
+        self.bursts = bursts
+        self.config = pcu_model.Config(3, threshold, ALPHA, lane_mask, record_limit)
         self.stimulus = None
         self.result = None
 
 
+class Burst:
+    def __init__(self, channel, first, length, noise):
+        self.channel = channel
+        self.first = first
+        self.last = first + length - 1
+        self.noise = noise
+
+
+def burst_streams(case, rng):
+    streams = []
+    for channel in range(4):
+        levels = [case.noise] * case.samples
+        for burst in case.bursts:
+            if burst.channel == channel:
+                levels[burst.first:burst.last + 1] = [burst.noise] * (burst.last - burst.first + 1)
+        streams.append([(quantize(rng.gauss(0.0, level)), quantize(rng.gauss(0.0, level))) for level in levels])
+    return streams
+
+
+def case_streams(case, pulses, rng):
+    if case.bursts:
+        assert not pulses, case.name
+        return burst_streams(case, rng)
+    return channel_streams(case.samples, pulses, case.noise, rng)
+
+
 def build_stimulus(case, rng):
-    streams = channel_streams(case.samples, case.pulses, NOISE_RMS, rng)
-    return interleave(streams, case.first_channel)
+    return interleave(case_streams(case, case.pulses, rng), case.first_channel)
 
 
 def random_pulse(rng, channel, centre, amplitude=AMPLITUDE, offset=None):
@@ -212,6 +239,73 @@ def pair_margin():
     return Case("pair_margin", 1400, pulses, 13002)
 
 
+# Draws of ECO 1's criterion against noise, ten a channel in all four channels, each spaced from
+# the next so that no estimate window holds two draws
+DRAWS = 10
+DRAW_SPACING = 384
+DRAW_STAGGER = 96
+FIRST_DRAW = 288
+DRAW_TAIL = 768
+
+
+def draw_centres(channel):
+    return [FIRST_DRAW + DRAW_STAGGER * channel + DRAW_SPACING * index for index in range(DRAWS)]
+
+
+# A burst of noise one window and 64 samples long on the 2 LSB floor, with THRESHOLD at about 0.8
+# of the correlator's mean on that noise, so that the detector fires once in every burst.
+NOISE_BURST = 320
+
+
+def noise_draws(name, noise, threshold, seed):
+    bursts = [Burst(channel, centre - NOISE_BURST // 2, NOISE_BURST, noise)
+              for channel in range(4) for centre in draw_centres(channel)]
+    samples = draw_centres(3)[-1] + DRAW_TAIL
+    return Case(name, samples, [], seed, threshold=threshold, bursts=bursts)
+
+
+def noise_8():
+    return noise_draws("noise_8", 8.0, 160, 14101)
+
+
+def noise_32():
+    return noise_draws("noise_32", 32.0, 640, 14201)
+
+
+# pulses on 32 LSB rms of noise, which the detector does not fire on at the committed THRESHOLD
+WEAK_PULSE_NOISE = 32.0
+
+
+def weak_pulses(name, amplitude, seed):
+    rng = random.Random(seed)
+    pulses = []
+    for channel in range(4):
+        for centre in draw_centres(channel):
+            offset = rng.uniform(-OFFSET_RANGE, OFFSET_RANGE)
+            pulses.append(Pulse(channel, centre + rng.randrange(8), amplitude, offset, rng.random()))
+    samples = draw_centres(3)[-1] + DRAW_TAIL
+    return Case(name, samples, pulses, seed + 1, noise=WEAK_PULSE_NOISE)
+
+
+def weak_pulses_80():
+    return weak_pulses("weak_pulses_80", 80, 14301)
+
+
+def weak_pulses_128():
+    return weak_pulses("weak_pulses_128", 128, 14401)
+
+
+def bound_crowd():
+    # A crowd that begins inside the estimate window of a pulse bound before it. The seed is the first
+    # from 14001 at which that pulse keeps its replica, as in the specification's example.
+    rng = random.Random(14003)
+    pulses = [Pulse(0, 800, 993, rng.uniform(-OFFSET_RANGE, OFFSET_RANGE), rng.random())]
+    carriers = rng.sample(range(-19, 20), 5)
+    pulses += [Pulse(0, 1000 + 70 * index, rng.uniform(*AMPLITUDE), carriers[index], rng.random())
+               for index in range(5)]
+    return Case("bound_crowd", 2000, pulses, 14004)
+
+
 def eco1(builder):
     def build():
         case = builder()
@@ -266,8 +360,8 @@ def hex_text(words, digits):
 def clean_stimulus(case):
     # the stimulus less each pulse as quantized into it, so that gaps, order errors and forced
     # codes stay in place
-    with_pulses = channel_streams(case.samples, case.pulses, NOISE_RMS, random.Random(case.seed))
-    without = channel_streams(case.samples, [], NOISE_RMS, random.Random(case.seed))
+    with_pulses = case_streams(case, case.pulses, random.Random(case.seed))
+    without = case_streams(case, [], random.Random(case.seed))
     lines = []
     for g, (valid, channel, i, q) in enumerate(case.stimulus):
         slot_channel = (case.first_channel + g) % 4
@@ -413,7 +507,7 @@ def check_case(case):
         # the testbench, not the model, judges these against the requirement
         assert largest_overlap(pulse_spans(case)) == len(case.pulses), name
         assert len({pulse.offset_mhz for pulse in case.pulses}) == len(case.pulses), name
-    if name != "overflow" and name not in CROWDED_CASES + LIMITED_CROWDS:
+    if name != "overflow" and name not in CROWDED_CASES + LIMITED_CROWDS + CRITERION_LIMITS:
         assert result.overflow_count == 0 and blanked == 0, name
     assert result.sum_saturations == 0, name
 
@@ -444,6 +538,30 @@ def check_case(case):
         assert any((peak.coherence >> (pcu_model.UNRESOLVED_SHIFT - 1)) > peak.amp * peak.amp
                    for peak in result.peaks), name
         assert cancelled_overlap(case) == 2 and residue_samples(case, 1) == 0, name
+    elif name in NOISE_CASES:
+        # one detection in every burst, whose estimate window holds no sample of another burst
+        assert len(result.peaks) == len(case.bursts), name
+        for burst in case.bursts:
+            peaks = [peak for peak in result.peaks
+                     if peak.channel == burst.channel and burst.first <= peak.p <= burst.last]
+            assert len(peaks) == 1 and peaks[0].context, (name, burst.channel, burst.first)
+            first = peaks[0].p - pcu_model.WINDOW_HALF
+            last = peaks[0].p + pcu_model.WINDOW_HALF - 1
+            assert not any(other is not burst and other.channel == burst.channel
+                           and other.first <= last and first <= other.last
+                           for other in case.bursts), (name, burst.channel, burst.first)
+    elif name in WEAK_PULSE_CASES:
+        # one detection at every pulse and none on the noise
+        assert len(result.peaks) == len(case.pulses), name
+        for pulse in case.pulses:
+            peaks = [peak for peak in result.peaks
+                     if peak.channel == pulse.channel and abs(peak.p - pulse.centre) <= 2 * pcu_model.DECIMATION]
+            assert len(peaks) == 1 and peaks[0].context, (name, pulse.channel, pulse.centre)
+    elif case.eco and name == "bound_crowd":
+        # the first pulse keeps a replica that the crowd spoils, and only the crowd is flagged
+        assert not result.peaks[0].overflow and len(result.peaks) > 1, name
+        assert all(peak.unresolved for peak in result.peaks[1:]), name
+        assert residue_samples(case, 0) > 0, name
     assert all(report.unresolved == 0 for report in result.reports if not report.overflow), name
     if not case.eco:
         assert not unresolved, name
@@ -489,11 +607,17 @@ CROWDED_CASES = ("eight_pulses", "nine_pulses")
 # crowds that meet a lane or record limit
 LIMITED_CROWDS = ("lanes_crowd", "records_crowd")
 
+# limits of ECO 1's criterion, with detections on noise alone, weak pulses and a crowd next to a bound pulse
+NOISE_CASES = ("noise_8", "noise_32")
+WEAK_PULSE_CASES = ("weak_pulses_80", "weak_pulses_128")
+CRITERION_LIMITS = NOISE_CASES + WEAK_PULSE_CASES + ("bound_crowd",)
+
 BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eight_pulses, nine_pulses,
             resolution]
 
 ECO_BUILDERS = [eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
-                eco1(pair_margin)]
+                eco1(pair_margin), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
+                eco1(bound_crowd)]
 
 
 def summary(case):

@@ -271,6 +271,37 @@ def test_eco_pair_margin():
     assert result.overflow_count == 1 and result.outputs != case.result.outputs
 
 
+def test_eco_criterion_limits():
+    # unresolved of 40 draws, and the median ratio of the noise cases' detections
+    flagged = {"noise_8": (38, 4.0), "noise_32": (39, 7.9), "weak_pulses_80": (20, None), "weak_pulses_128": (2, None)}
+    for builder in (make_cases.noise_8, make_cases.noise_32, make_cases.weak_pulses_80, make_cases.weak_pulses_128):
+        case = make_cases.simulate(make_cases.eco1(builder)(), lanes=(4,))
+        result = case.result
+        count, ratio = flagged[case.name]
+        unresolved = [peak for peak in result.peaks if peak.unresolved]
+        assert len(result.peaks) == 40 and len(unresolved) == count, (case.name, len(unresolved))
+        assert result.overflow_count == count, case.name
+        if ratio is not None:
+            ratios = sorted(coherence_ratio(peak) for peak in result.peaks)
+            assert round((ratios[19] + ratios[20]) / 2, 1) == ratio, (case.name, ratios[19:21])
+
+    # the bound pulse's replica is the same in release 1.2, which also leaves the crowd
+    case = make_cases.simulate(make_cases.eco1(make_cases.bound_crowd)(), lanes=(4,))
+    assert make_cases.residue_samples(case, 0) == 61
+    assert make_cases.blanked_runs(case, 0) == [(752, 1623)], make_cases.blanked_runs(case, 0)
+    clean = make_cases.clean_stimulus(case)
+    residuals = {}
+    for m in range(case.pulses[0].centre - pcu_model.REPLICA_LEAD, 752):
+        line = case.result.outputs[4 * m]
+        residuals[m] = max(abs(line[2] - clean[4 * m][2]), abs(line[3] - clean[4 * m][3]))
+    loose = [m for m, value in residuals.items() if value > make_cases.RESIDUAL_LIMIT]
+    assert len(loose) == 61 and (loose[0], loose[-1]) == (686, 751), (len(loose), loose[:1], loose[-1:])
+    assert max(residuals.values()) == 599, max(residuals.values())
+    release = make_cases.simulate(make_cases.bound_crowd(), lanes=(4,))
+    assert make_cases.residue_samples(release, 0) == 621
+    assert release.result.peaks[0].amp == case.result.peaks[0].amp == 699
+
+
 def test_eco_case_files_current():
     if arguments.skip_files:
         return
@@ -300,6 +331,7 @@ TESTS = [
     test_eco_crowds,
     test_eco_limited_crowds,
     test_eco_pair_margin,
+    test_eco_criterion_limits,
     test_eco_case_files_current,
 ]
 
