@@ -175,14 +175,17 @@ showed none are listed after the table.
      - Covered by
    * - E1
      - The criterion depends on the noise. A detection on noise alone is
-       unresolved in 33 of 40 draws at 8 LSB rms and 37 of 40 at 32 LSB
-       rms, and at 32 LSB rms 17 of 40 pulses of 80 LSB are. Each flag
-       zeroes 704 samples. The margins were derived at 2 LSB rms only.
+       unresolved in 38 of 40 draws at 8 LSB rms and 39 of 40 at 32 LSB
+       rms, and at 32 LSB rms 20 of 40 pulses of 80 LSB and 2 of 40 of
+       128 LSB are. Each flag zeroes 704 samples. The margins were derived
+       at 2 LSB rms only.
      - medium
      - None in the RTL. The specification states the flag rates and that
        ``THRESHOLD`` must keep detections on noise rare (Limits of the
        criterion).
-     - model figures in the specification; no testbench case
+     - ``overflow``: cases ``eco1/noise_8``, ``eco1/noise_32``,
+       ``eco1/weak_pulses_80`` and ``eco1/weak_pulses_128``, bit-exact,
+       each with its count of unresolved reports held to the model's
    * - E2
      - A pulse that clips the input is flagged: ``rho`` 0.61 at 3,500 LSB,
        and 16 of 30 pulses at 5,000 LSB.
@@ -191,12 +194,14 @@ showed none are listed after the table.
      - model figures in the specification
    * - E3
      - A crowd that starts inside the estimate window of a bound pulse
-       spoils that pulse's replica: 81 samples neither cancelled nor
-       flagged, up to 470 LSB (533 in release 1.2).
+       spoils that pulse's replica: 61 samples neither cancelled nor
+       flagged, up to 599 LSB, in ``eco1/bound_crowd``.
      - medium
      - None possible: at the bind the output is already at ``p - 324``.
        Stated in the specification.
-     - model figures in the specification; no testbench case
+     - ``crowd``: case ``eco1/bound_crowd``, bit-exact, its 61 samples
+       held to the model's and counted in ``uncancelled_unflagged_samples``,
+       so the ECO level misses its goal of 0 on that figure
    * - E4
      - The squarer step as planned, ``{product[23:12] + (product[0] ? factor
        : 0), product[11:1]}``, keeps its carry only through an unsized

@@ -921,22 +921,35 @@ Limits of the criterion
   gap burst alone does not flag a pulse.
 - The ratio depends on the pulse's level against the noise. With the
   committed cases' noise of 2 LSB rms, a peak on noise alone has
-  ``XR >> 9`` and ``A`` of 0 and keeps a replica of zero amplitude. With
-  8 and 32 LSB rms, such a peak is unresolved in 33 and 37 of 40 draws
-  (median ``rho`` 4 to 7), and at 32 LSB rms 17 of 40 pulses of 80 LSB and
-  3 of 40 of 128 LSB are unresolved. Each of them zeroes and flags 704
-  samples of its channel and counts an overflow, so ``THRESHOLD`` must keep
-  detections on noise rare, as it must in release 1.2.
+  ``XR >> 9`` and ``A`` of 0 and keeps a replica of zero amplitude.
+  ``eco1/noise_8`` and ``eco1/noise_32`` each hold 40 draws of noise alone,
+  ten in each channel, as bursts of 8 or 32 LSB rms noise 320 samples long
+  and 384 samples apart on the 2 LSB floor. ``THRESHOLD`` is 160 and 640,
+  about 0.8 of the correlator's mean on that noise, so every burst gives
+  one peak, and no estimate window holds samples of two bursts. Of the 40
+  peaks, 38 and 39 are unresolved (median ``rho`` 4.0 and 7.9).
+  ``eco1/weak_pulses_80`` and ``eco1/weak_pulses_128`` each hold 40 pulses
+  of 80 or 128 LSB, ten in each channel and 384 samples apart, on 32 LSB
+  rms of noise, with ``THRESHOLD`` at 1,000, which the noise alone does
+  not reach. Of the 40 pulses, 20 of 80 LSB and 2 of 128 LSB are
+  unresolved. Each unresolved peak zeroes and flags 704 samples of its
+  channel and counts an overflow, so ``THRESHOLD`` must keep detections on
+  noise rare, as it must in release 1.2.
 - A pulse that clips the input is no longer Gaussian. ``rho`` reaches 0.37
   at 2,895 LSB and 0.61 at 3,500 LSB, and at 5,000 LSB 16 of 30 pulses are
   unresolved. A clipped pulse cannot be cancelled by a linear replica in
   any case.
 - A crowd that begins within the estimate window of a pulse already bound
-  spoils that pulse's estimate, and only the crowd is flagged. A pulse of
-  993 LSB at sample 800 followed by five pulses 70 samples apart from
-  sample 1,000 leaves 81 samples (693 to 783) neither cancelled nor
-  flagged, up to 470 LSB, where release 1.2 leaves 533. The flag cannot
-  reach back, because at the bind the output is at sample ``p - 324``.
+  can spoil that pulse's estimate while only the crowd is flagged. In
+  ``eco1/bound_crowd``, a pulse of 993 LSB at sample 800 of channel 0
+  followed by five pulses 70 samples apart from sample 1,000, the first
+  pulse keeps a replica of amplitude 699 and the crowd's two peaks are
+  flagged from sample 752 on. The 61 samples between 686 and 751 that are
+  neither cancelled nor flagged differ from the clean stream by up to
+  599 LSB. Release 1.2 gives the first pulse the same replica, and since
+  it does not flag the crowd it leaves 621 samples of the case's spans
+  neither cancelled nor flagged. The flag cannot reach back, because at
+  the bind the output is at sample ``p - 324``.
 - ``UNRESOLVED`` says nothing about resources. An unresolved peak that
   would also have found no lane or record reports exactly as one that
   would have found them.

@@ -81,7 +81,7 @@ The bench holds twelve runs, the most that the sign-off bench check takes,
 so the crowded cases share the ``crowd`` run. All twelve runs pass. The
 sign-off bench check takes about 45 s with the build.
 
-``model/test_model.py`` holds ten checks of the model itself, and fails on
+``model/test_model.py`` holds 17 checks of the model itself, and fails on
 a wrong latency, a wrong overlap count or an edited case file.
 
 Overlapping pulses in one channel
@@ -343,19 +343,32 @@ ECO 1
 ECO 1 changes the RTL and the testbench by patches (eco/rtl.patch and
 eco/tb.patch) that make applies to a copy of rtl/ and tb/ in the ECO's
 build folder; the files in rtl/ and tb/ stay those of release 1.2. The
-patched testbench keeps every run of the table above and changes two:
+patched testbench keeps every run of the table above and changes three:
 
 - ``crowd`` runs ``eco1/eight_pulses`` and ``eco1/nine_pulses`` with the
   lane and record check on, then ``eco1/lanes_crowd`` (one lane),
   ``eco1/records_crowd`` (no free record, report FIFO held full, so report
-  16 is dropped) and ``eco1/pair_margin`` (a 2:1 pair 240 samples apart
-  that a shift of 8 in the criterion would flag). In each case every
-  sample of a pulse span must be cancelled within 256 LSB or zeroed and
-  flagged; the run prints ``FIGURE uncancelled_unflagged_samples``, the sum
-  over the five cases. It then runs ``eco1/resolution``, four pulses of
-  one channel, and prints ``FIGURE resolved_pulses_per_channel``: the most
-  pulses of one channel live at once with every one cancelled, and their
-  closest spacing.
+  16 is dropped), ``eco1/pair_margin`` (a 2:1 pair 240 samples apart
+  that a shift of 8 in the criterion would flag) and ``eco1/bound_crowd``
+  (a crowd inside the estimate window of a bound pulse). In each case but
+  the last every sample of a pulse span must be cancelled within 256 LSB
+  or zeroed and flagged. In ``eco1/bound_crowd`` the samples that are
+  neither must be exactly those of the model's output, because the
+  specification states that the crowd's flag cannot reach them (Limits of
+  the criterion). The run prints ``FIGURE uncancelled_unflagged_samples``,
+  the sum over the six cases. It then runs ``eco1/resolution``, four
+  pulses of one channel, and prints ``FIGURE resolved_pulses_per_channel``:
+  the most pulses of one channel live at once with every one cancelled,
+  and their closest spacing.
+- ``overflow`` runs, after its own case, ``eco1/noise_8`` and
+  ``eco1/noise_32`` (40 detections on noise alone each) and
+  ``eco1/weak_pulses_80`` and ``eco1/weak_pulses_128`` (40 pulses of 80
+  or 128 LSB on 32 LSB rms of noise each), bit-exact. For each case it
+  counts the reports read with ``UNRESOLVED`` = 1, fails unless the count
+  equals that of the case's expected reports, and prints it as
+  ``FIGURE unresolved_flags_noise_8``, ``unresolved_flags_noise_32``,
+  ``unresolved_flags_weak_pulses_80`` or
+  ``unresolved_flags_weak_pulses_128``.
 - ``bist`` resets the sample domain in each phase of BIST: in entry 0, 1
   and 2 edges after ``bist_enable`` is sampled; in test with an SRAM
   access due in the cycle of the reset, with one at the edge before and
@@ -423,6 +436,54 @@ without reset, the queue's ``release_context``, lane 4's
 ``replica_valid`` and the engine's ``spare[1]`` write); none lies in the
 patch.
 
+The cases of design review rows E1 and E3 were added after run 023. The
+sign-off bench check on the patched RTL with them gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Figure
+     - Result
+   * - ``eco1/noise_8``
+     - ``overflow``
+     - ``unresolved_flags_noise_8``
+     - 38 of 40 detections unresolved
+   * - ``eco1/noise_32``
+     - ``overflow``
+     - ``unresolved_flags_noise_32``
+     - 39 of 40
+   * - ``eco1/weak_pulses_80``
+     - ``overflow``
+     - ``unresolved_flags_weak_pulses_80``
+     - 20 of 40 pulses unresolved
+   * - ``eco1/weak_pulses_128``
+     - ``overflow``
+     - ``unresolved_flags_weak_pulses_128``
+     - 2 of 40
+   * - ``eco1/bound_crowd``
+     - ``crowd``
+     - ``uncancelled_unflagged_samples``
+     - 61 samples neither cancelled nor flagged, as in the model, and 848
+       flagged
+
+Every count equals the model's, and all twelve runs pass. The ``crowd``
+run's ``uncancelled_unflagged_samples`` is 61, all of it from
+``eco1/bound_crowd``, so the ECO level misses its goal of 0 on that
+figure. The simulated time of the twelve runs rose from 1,997 us to
+2,676 us (``overflow`` from 137 us to 735 us, ``crowd`` from 463 us to
+544 us). The bench check took about 20 s both before and after, because
+the runs go side by side and the build takes most of it. The coverage,
+mutant and gate-level checks were not run again with these cases.
+
+A copy of the cases with one expected word changed was run through the
+same testbench and patched RTL, built as the bench check builds them. With ``UNRESOLVED`` cleared in the first report of
+``eco1/noise_8``, ``overflow`` failed on that report and on the count
+(38 read, 37 expected). With sample 700 of ``eco1/bound_crowd`` expected
+zeroed and flagged, ``crowd`` failed on that slot and on the count of
+samples neither cancelled nor flagged (61 against 60).
+
 The ECO's netlists
 ------------------
 
@@ -465,11 +526,14 @@ Known weaknesses
   proved equal to the RTL with scan held off, and the scan shift passed on
   all 16 chains of the final netlist. Runs 008 and 009 had the same
   results on the trial core.
-- ECO 1: the criterion's limits found in the review of the ECO (design
-  review E1, noise; E2, clipping; E3, a crowd inside a bound pulse's
-  estimate window, 81 samples) have model figures in the specification and
-  no testbench case. Of 645 peaks in random crowded groups on the model, 14
-  escape the criterion (specification, Limits of the criterion).
+- ECO 1: of the criterion's limits found in the review of the ECO,
+  clipping (design review E2) has model figures in the specification and
+  no testbench case. Noise (E1) and a crowd inside a bound pulse's
+  estimate window (E3) have cases in the ``overflow`` and ``crowd`` runs,
+  and E3's 61 samples miss the ECO level's goal on
+  ``uncancelled_unflagged_samples``. Of 645 peaks in random crowded groups
+  on the model, 14 escape the criterion (specification, Limits of the
+  criterion).
 - ECO 1: the registers that it adds (245) and the BIST sequencer's reset
   synchronizer are off the scan chains, so the stuck-at faults behind them
   are not reached by scan.

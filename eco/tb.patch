@@ -1,6 +1,31 @@
 --- a/tb/pcu_tb.sv
 +++ b/tb/pcu_tb.sv
-@@ -922,8 +922,11 @@
+@@ -809,6 +809,7 @@
+ 
+   // reports
+   int reports_read = 0;
++  int reports_unresolved = 0;
+   int report_match = 0;
+   bit reader_in_order = 1;
+   int reader_limit = MAX_REPORTS;
+@@ -835,6 +836,7 @@
+ 
+   function automatic void reader_start(input bit in_order, input int limit);
+     reports_read = 0;
++    reports_unresolved = 0;
+     report_match = 0;
+     reader_in_order = in_order;
+     reader_limit = limit;
+@@ -892,6 +894,8 @@
+         word1 = transfer_rdata[1];
+         word2 = transfer_rdata[2];
+         reports_read++;
++        if (word0[25] === 1'b1)
++          reports_unresolved++;
+         if (reader_in_order) begin
+           if (report_match >= case_reports)
+             fail($sformatf("case %s: report %0d (%h %h %h) beyond the %0d expected", case_name, report_match, word0, word1, word2, case_reports));
+@@ -922,8 +926,11 @@
    int counters_order_errors = 0;
    int counters_overflow_total = 0;
    int counters_order_total = 0;
@@ -13,7 +38,7 @@
      counters_overflows = overflows;
      counters_order_errors = order_errors;
      counters_overflow_total = overflow_total;
-@@ -939,11 +942,12 @@
+@@ -939,11 +946,12 @@
        wait (counters_request);
        ahb_check("OVERFLOW_COUNT", ADDR_OVERFLOW_COUNT, counters_overflow_total & 32'hFFFF);
        ahb_check("ORDER_COUNT", ADDR_ORDER_COUNT, counters_order_total & 32'hFFFF);
@@ -28,7 +53,7 @@
        ahb_check("IRQ_STATUS", ADDR_IRQ_STATUS, wanted);
        check_irq(wanted != 0, "with every source enabled");
        ahb_write(ADDR_IRQ_STATUS, IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
-@@ -1004,6 +1008,7 @@
+@@ -1004,6 +1012,7 @@
  
    // pulses at the output against the clean stream
    int case_cancelled = 0;
@@ -36,7 +61,37 @@
    bit crowd_check = 1;
  
    function automatic int pulse_channel(input int index);
-@@ -1129,7 +1134,6 @@
+@@ -1023,15 +1032,15 @@
+   endfunction
+ 
+   // larger of the I and Q differences from the clean sample
+-  function automatic int slot_residual(input int slot);
++  function automatic int word_residual(input logic [27:0] word, input int slot);
+     int output_i;
+     int output_q;
+     int clean_i;
+     int clean_q;
+     int residual_i;
+     int residual_q;
+-    output_i = $signed(observed[slot][24:13]);
+-    output_q = $signed(observed[slot][12:1]);
++    output_i = $signed(word[24:13]);
++    output_q = $signed(word[12:1]);
+     clean_i = $signed(clean[slot][23:12]);
+     clean_q = $signed(clean[slot][11:0]);
+     residual_i = output_i > clean_i ? output_i - clean_i : clean_i - output_i;
+@@ -1039,6 +1048,10 @@
+     return residual_i > residual_q ? residual_i : residual_q;
+   endfunction
+ 
++  function automatic int slot_residual(input int slot);
++    return word_residual(observed[slot], slot);
++  endfunction
++
+   // a pulse counts only when its whole span was checked in this stream
+   function automatic bit pulse_checked(input int index);
+     return pulse_first(index) >= 0 && pulse_first(index) <= pulse_last(index) &&
+@@ -1129,7 +1142,6 @@
  
    function automatic void measure_pulses();
      bit checked [MAX_PULSES];
@@ -44,7 +99,7 @@
      int slot;
      int residual;
      int worst;
-@@ -1186,6 +1190,127 @@
+@@ -1186,6 +1198,139 @@
        check_crowd(checked, 0, 1, record_capacity, "records");
    endfunction
  
@@ -52,13 +107,23 @@
 +  int case_uncovered = 0;
 +  int case_flagged = 0;
 +
-+  function automatic void count_uncovered();
++  function automatic bit word_uncovered(input logic [27:0] word, input int slot);
++    if (word[0] === 1'b1)
++      return word[24:1] !== 24'd0;
++    return word[0] !== 1'b0 || word_residual(word, slot) > residual_limit;
++  endfunction
++
++  // A case at a known limit of the criterion must leave exactly the samples that the model's output
++  // leaves, and any other case none.
++  function automatic void count_uncovered(input bit known_limit = 0);
 +    int first;
 +    int last;
 +    int slot;
++    int model_uncovered;
 +    bit covered;
 +    case_uncovered = 0;
 +    case_flagged = 0;
++    model_uncovered = 0;
 +    for (int channel = 0; channel < 4; channel++) begin
 +      first = -1;
 +      last = -1;
@@ -79,18 +144,20 @@
 +        slot = sample_slot(channel, sample);
 +        if (!covered || expected[slot][27] !== 1'b1)
 +          continue;
-+        if (observed[slot][0] === 1'b1) begin
++        if (observed[slot][0] === 1'b1)
 +          case_flagged++;
-+          if (observed[slot][24:1] !== 24'd0)
-+            case_uncovered++;
-+        end else if (observed[slot][0] !== 1'b0 || slot_residual(slot) > residual_limit) begin
++        if (word_uncovered(observed[slot], slot))
 +          case_uncovered++;
-+        end
++        if (word_uncovered(expected[slot][27:0], slot))
++          model_uncovered++;
 +      end
 +    end
 +    $display("case %s: %0d samples of the pulse spans flagged, %0d neither cancelled within %0d nor zeroed and flagged",
 +             case_name, case_flagged, case_uncovered, residual_limit);
-+    if (case_uncovered > 0)
++    if (known_limit && case_uncovered != model_uncovered)
++      fail($sformatf("case %s: %0d samples of the pulse spans are neither cancelled nor zeroed and flagged, the model leaves %0d",
++                     case_name, case_uncovered, model_uncovered));
++    else if (!known_limit && case_uncovered > 0)
 +      fail($sformatf("case %s: %0d samples of the pulse spans are neither cancelled nor zeroed and flagged", case_name, case_uncovered));
 +  endfunction
 +
@@ -172,7 +239,7 @@
    // streams the loaded case with reports read as they come, then checks counts, counters and records
    bit case_request = 0;
    bit case_after_sample_reset = 0;
-@@ -1204,9 +1329,14 @@
+@@ -1204,9 +1349,14 @@
      logic [31:0] word0;
      logic [31:0] word1;
      logic [31:0] word2;
@@ -188,7 +255,7 @@
        stream_start(case_lines);
        if (case_after_sample_reset) begin
          // nothing of the stream before the reset may be left in the FIFO
-@@ -1221,12 +1351,14 @@
+@@ -1221,12 +1371,14 @@
            fail($sformatf("report %h %h %h read after the sample reset, before any was bound", transfer_rdata[0], transfer_rdata[1], transfer_rdata[2]));
          ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT | IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
        end
@@ -204,7 +271,7 @@
        check_records();
        measure_pulses();
        $display("case %s: %0d slots checked, %0d valid, %0d blanked, %0d reports", case_name, check_count, valid_outputs, blank_outputs, report_match);
-@@ -1241,12 +1373,14 @@
+@@ -1241,12 +1393,14 @@
        $display("FIGURE latency_cycles %0d", latency_first);
    endtask
  
@@ -220,7 +287,7 @@
      print_latency();
    endtask
  
-@@ -1330,10 +1464,12 @@
+@@ -1330,10 +1484,12 @@
    endfunction
  
    // one command a cycle; read data is checked three edges after the edge that captured it
@@ -236,7 +303,7 @@
        if (bist_ready !== 1'b1)
          fail("bist_ready fell during the BIST test");
        if (step >= 4 && command_check[step - 4]) begin
-@@ -1370,19 +1506,83 @@
+@@ -1370,19 +1526,85 @@
        fail("workload not bit-exact and unflagged, overlapping_pulses not reported");
    endtask
  
@@ -244,13 +311,15 @@
 -  // The outputs are held bit-exact to the reference, and the count of pulses cancelled is measured.
 -  // The lane and record check is off: the detector does not resolve these pulses, and the
 -  // specification gives unresolved pulses one replica and no flag (Limits of the design).
-+  // eight and nine overlapping pulses in one channel, then crowds at a lane or record limit and a
-+  // resolved pair near the criterion
++  // eight and nine overlapping pulses in one channel, then crowds at a lane or record limit, a
++  // resolved pair near the criterion and a crowd inside a bound pulse's estimate window
 +  // Each crowded case leaves its peaks unresolved, so the lane and record check applies and every
-+  // sample of the listed spans must be cancelled or zeroed and flagged.
++  // sample of the listed spans must be cancelled or zeroed and flagged. The bound pulse keeps a
++  // replica that the crowd spoils, and the crowd's flag cannot reach back to it, so that case must
++  // leave the model's count of such samples, which count in the figure like any others.
    task automatic test_crowd();
 +    string crowded [2];
-+    string limited [3];
++    string limited [4];
      int best;
 -    crowd_check = 0;
 -    run_case("eight_pulses");
@@ -273,10 +342,10 @@
 +    end
 +
 +    // the records case holds the report FIFO full
-+    limited = '{"eco1/lanes_crowd", "eco1/records_crowd", "eco1/pair_margin"};
++    limited = '{"eco1/lanes_crowd", "eco1/records_crowd", "eco1/pair_margin", "eco1/bound_crowd"};
 +    foreach (limited[index]) begin
 +      run_case(limited[index], limited[index] == "eco1/records_crowd");
-+      count_uncovered();
++      count_uncovered(limited[index] == "eco1/bound_crowd");
 +      uncovered += case_uncovered;
 +      check_unbound_records();
 +    end
@@ -330,7 +399,41 @@
    endtask
  
    task automatic test_overflow();
-@@ -1885,6 +2085,213 @@
+@@ -1390,6 +1612,33 @@
+     if (case_config[CFG_OVERFLOWS] == 0 || blank_outputs == 0)
+       fail($sformatf("case overflow has %0d overflows and %0d blanked outputs, both must be nonzero",
+                      case_config[CFG_OVERFLOWS], blank_outputs));
++    test_noise();
++  endtask
++
++  // unresolved reports of the case as the model wrote them
++  function automatic int expected_unresolved();
++    int count;
++    count = 0;
++    for (int index = 0; index < case_reports; index++)
++      if (report_words[3 * index][25])
++        count++;
++    return count;
++  endfunction
++
++  // detections on noise alone and weak pulses on noise, where the criterion depends on the noise
++  task automatic test_noise();
++    string noisy [4];
++    string name;
++    noisy = '{"eco1/noise_8", "eco1/noise_32", "eco1/weak_pulses_80", "eco1/weak_pulses_128"};
++    foreach (noisy[index]) begin
++      run_case(noisy[index]);
++      check_unbound_records();
++      name = noisy[index].substr(5, noisy[index].len() - 1);
++      $display("case %s: %0d of %0d reports unresolved", case_name, reports_unresolved, report_match);
++      if (reports_unresolved != expected_unresolved())
++        fail($sformatf("case %s: %0d reports unresolved, the model gives %0d", case_name, reports_unresolved, expected_unresolved()));
++      $display("FIGURE unresolved_flags_%s %0d", name, reports_unresolved);
++    end
+   endtask
+ 
+   task automatic test_pairs();
+@@ -1885,6 +2134,213 @@
      idle_mode = IDLE_ZERO;
      stream_and_check(overflows_before, order_before);
      print_latency();
