@@ -73,7 +73,7 @@ export DESIGN LANES THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB 
     MACRO_LEFS MACRO_SLOW_LIBS FAST_LIB MACRO_FAST_LIBS SITE CLOCK_GATE_CELL DONT_USE RTL_FILES SDC PIN_ORDER SCAN_ENABLE \
     CORE_WIDTH CORE_MARGIN MACRO_CHANNEL MACRO_HALO GCELL_SIZE COLUMN_CORRIDOR RECORD_DENSITY LANE_DENSITY ESTIMATOR_DENSITY PAIR_TEST_DENSITY PLACE_DENSITY \
     PORT_REGION_DENSITY REGION_GAP HELD_ROWS SPARE_LATTICE SPARE_REACH \
-    ROUTE_THREADS ECO_SETUP_MARGIN ECO_SPARE_REACH ECO_PATCH_MARGIN ECO_CELLS UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
+    ROUTE_THREADS ECO_SETUP_MARGIN ECO_SPARE_REACH ECO_PATCH_MARGIN ECO_CHAIN_MARGIN ECO_CELLS UTILIZATION_LIMIT RECORD_DENSITY_LIMIT REGION_DENSITY_LIMIT
 
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 LAYOUT_FILES := flow/common.tcl flow/layer_rc.tcl $(SDC) $(KIT_FILES)
@@ -218,6 +218,15 @@ $(REPORTS)/eco_slow.txt: $(BUILD)/eco.odb $(FINAL_PARASITICS)/$(SLOW_RC_CORNER).
 
 $(REPORTS)/eco_fast.txt: $(BUILD)/eco.odb $(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef flow/corner.tcl flow/layer_rc.tcl $(FAST_KIT_FILES)
 	SIGNOFF_SPEF=$(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef CORNER=fast STAGE=eco $(call run_layout,flow/corner.tcl,eco_fast)
+
+# shift mode on sign-off's extraction, with the links that an ECO stitched into the chains
+$(REPORTS)/eco_shift_slow.txt: $(BUILD)/eco.odb $(FINAL_PARASITICS)/$(SLOW_RC_CORNER).spef flow/corner.tcl flow/layer_rc.tcl $(KIT_FILES) $(SCAN_LINKS)
+	SDC=constraints/$(DESIGN)_shift.sdc MODE=shift $(if $(SCAN_LINKS),SCAN_LINKS=$(SCAN_LINKS)) SIGNOFF_SPEF=$(FINAL_PARASITICS)/$(SLOW_RC_CORNER).spef \
+	    CORNER=slow STAGE=eco $(call run_layout,flow/corner.tcl,eco_shift_slow)
+
+$(REPORTS)/eco_shift_fast.txt: $(BUILD)/eco.odb $(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef flow/corner.tcl flow/layer_rc.tcl $(FAST_KIT_FILES) $(SCAN_LINKS)
+	SDC=constraints/$(DESIGN)_shift.sdc MODE=shift $(if $(SCAN_LINKS),SCAN_LINKS=$(SCAN_LINKS)) SIGNOFF_SPEF=$(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef \
+	    CORNER=fast STAGE=eco $(call run_layout,flow/corner.tcl,eco_shift_fast)
 
 # record-file paths and congestion on the routed design
 records: $(BUILD)/eco.odb $(FINAL_PARASITICS)/$(SLOW_RC_CORNER).spef $(FINAL_PARASITICS)/$(FAST_RC_CORNER).spef \

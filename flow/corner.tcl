@@ -62,6 +62,9 @@ proc worst_path_slack {args} {
 
 set reports $env(REPORTS)
 set output $reports/${stage}_$corner.txt
+if {[info exists env(MODE)]} {
+    set output $reports/${stage}_$env(MODE)_$corner.txt
+}
 set file [open $output w]
 puts $file [format "%-34s %10s %10s" sram read_slack hold_slack]
 foreach master [list $env(DELAY_MACRO) $env(HISTORY_MACRO)] {
@@ -84,3 +87,33 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $outp
 report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $output
 report_checks -path_delay max -digits 3 >> $output
 report_checks -path_delay min -digits 3 >> $output
+
+# the scan links that an ECO stitched: setup and hold at the scan input of the new register and
+# of the register after it
+if {[info exists env(SCAN_LINKS)]} {
+    set links [open $env(SCAN_LINKS)]
+    set file [open $output a]
+    puts $file "\nstitched scan links, worst slack at the scan input (ns)"
+    puts $file [format "%-70s %8s %8s %8s %8s" register setup_in hold_in setup_out hold_out]
+    set worst_hold ""
+    gets $links
+    while {[gets $links line] >= 0} {
+        lassign [split $line \t] register chain from to
+        set into [get_pins $register/SCD]
+        set out_of [get_pins $to/SCD]
+        set slacks [list [worst_path_slack -to $into -path_delay max] [worst_path_slack -to $into -path_delay min] \
+            [worst_path_slack -to $out_of -path_delay max] [worst_path_slack -to $out_of -path_delay min]]
+        puts $file [format "%-70s %8s %8s %8s %8s" $register {*}$slacks]
+        foreach slack [list [lindex $slacks 1] [lindex $slacks 3]] {
+            if {$slack eq "none"} {
+                error "corner: no hold path to a stitched scan input of $register"
+            }
+            if {$worst_hold eq "" || $slack < $worst_hold} {
+                set worst_hold $slack
+            }
+        }
+    }
+    puts $file "worst hold slack on a stitched link: $worst_hold ns"
+    close $file
+    close $links
+}

@@ -1,11 +1,13 @@
 # functional ECO on the final database of the frozen design
 # The plan that flow/eco_cones.py writes adds the changed logic's cells and reconnects the changed
 # registers. Spare gates stand in for new gates of their kind where one lies near, the logic that
-# no longer drives anything is swept, and only the new cells are legalized. The nets whose pins
-# changed are routed again, and every other wire stays.
+# no longer drives anything is swept, and only the new cells are legalized. New registers are scan
+# flip-flops, stitched into the chains once placed. The nets whose pins changed are routed again,
+# and every other wire stays.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] fences.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_stitch.tcl]
 
 set ::clock_tree_built 1
 read_db $env(ECO_START_DB)
@@ -218,8 +220,14 @@ proc resolve {ref} {
 set created {}
 set pending {}
 set driven {}
+# every new register is a scan flip-flop, stitched once it is placed
+set scan_registers {}
 foreach cell $new_cells {
     lassign $cell name master_name connections register
+    set scan [expr {$register && [dict exists $scan_twins $master_name]}]
+    if {$scan} {
+        set master_name [dict get $scan_twins $master_name]
+    }
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco_patch: no cell $master_name"
@@ -229,6 +237,10 @@ foreach cell $new_cells {
         error "eco_patch: $name already stands"
     }
     lappend created $inst
+    if {$scan} {
+        lappend scan_registers $inst
+        lappend pending [list $inst SCE {scan_enable}]
+    }
     foreach {pin ref} $connections {
         set net [resolve $ref]
         if {$net eq ""} {
@@ -481,168 +493,26 @@ foreach item $driven {
     }
 }
 
-# clock, reset and tie connections, by place
-set fanout_limit 8
+# tie cells for constant inputs, beside their loads
 set ties 0
 foreach item $pending {
     lassign $item inst pin ref
+    if {[lindex $ref 0] ne "tie"} {
+        continue
+    }
     lassign [place_of $inst] x y
     set iterm [$inst findITerm $pin]
-    switch -- [lindex $ref 0] {
-        sibling {
-            # A register is taken before a clock gate: a gate's clock pin hangs on the level
-            # above the leaves, and a flop put there was clocked 1 ns before its neighbours.
-            # A reset pin takes the nearest leaf with room, if one lies within 100 um more than
-            # the nearest: a copy of a full reset leaf loads the level above it, and the copies
-            # had slowed the recovery paths of the lanes by 0.1 ns.
-            set best ""
-            set best_distance 0
-            if {$pin in {RESET_B SET_B}} {
-                set nearest ""
-                foreach {other other_pin} [lindex $ref 1] {
-                    set other_inst [$block findInst $other]
-                    if {$other_inst eq "NULL" || [[$other_inst findITerm $other_pin] getNet] eq "NULL"} {
-                        continue
-                    }
-                    lassign [centre_of $other_inst] other_x other_y
-                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-                    if {$nearest eq "" || $distance < $nearest} {
-                        set nearest $distance
-                    }
-                }
-                if {$nearest ne ""} {
-                    foreach {other other_pin} [lindex $ref 1] {
-                        set other_inst [$block findInst $other]
-                        if {$other_inst eq "NULL"} {
-                            continue
-                        }
-                        set net [[$other_inst findITerm $other_pin] getNet]
-                        if {$net eq "NULL" || [loads_of $net] >= $fanout_limit} {
-                            continue
-                        }
-                        lassign [centre_of $other_inst] other_x other_y
-                        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-                        if {$distance <= $nearest + [dbu 100] && ($best eq "" || $distance < $best_distance)} {
-                            set best $net
-                            set best_distance $distance
-                        }
-                    }
-                }
-            }
-            foreach gates {0 1} {
-                if {$best ne ""} {
-                    break
-                }
-                foreach {other other_pin} [lindex $ref 1] {
-                    set other_inst [$block findInst $other]
-                    if {$other_inst eq "NULL"} {
-                        continue
-                    }
-                    if {[regexp {lgcp} [[$other_inst getMaster] getName]] != $gates} {
-                        continue
-                    }
-                    set net [[$other_inst findITerm $other_pin] getNet]
-                    if {$net eq "NULL"} {
-                        continue
-                    }
-                    lassign [centre_of $other_inst] other_x other_y
-                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-                    if {$best eq "" || $distance < $best_distance} {
-                        set best $net
-                        set best_distance $distance
-                    }
-                }
-                if {$best ne ""} {
-                    break
-                }
-            }
-            if {$best eq ""} {
-                set best [resolve [lindex $ref 2]]
-            }
-            pin_connect $iterm $best
-        }
-        tie {
-            lassign $ref kind master_name tie_pin
-            # the net is named apart from its cell, which sign-off's extraction needs
-            set name "[$inst getName]_${pin}_tie"
-            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] [stored_name $name]]
-            set net [odb::dbNet_create $block [stored_name ${name}_net]]
-            pin_connect [$tie findITerm $tie_pin] $net
-            pin_connect $iterm $net
-            lappend created $tie
-            dict set located $tie [list $x $y]
-            incr ties
-        }
-        default {
-            error "eco_patch: reference $ref"
-        }
-    }
+    lassign $ref kind master_name tie_pin
+    # the net is named apart from its cell, which sign-off's extraction needs
+    set name "[$inst getName]_${pin}_tie"
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] [stored_name $name]]
+    set net [odb::dbNet_create $block [stored_name ${name}_net]]
+    pin_connect [$tie findITerm $tie_pin] $net
+    pin_connect $iterm $net
+    lappend created $tie
+    dict set located $tie [list $x $y]
+    incr ties
 }
-
-# A tree leaf that took new loads past the kit's fanout limit is split: its buffer or inverter is
-# copied beside each group of new loads, on the same input, and the level above is split in turn.
-set copies 0
-set anchored [dict create]
-proc split_net {net} {
-    if {[loads_of $net] <= $::fanout_limit} {
-        return
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return
-    }
-    set source [$driver getInst]
-    set master [$source getMaster]
-    if {![regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]} {
-        error "eco_patch: net [$net getName] drives [loads_of $net] loads from [$master getName], which cannot be copied"
-    }
-    set input [[$source findITerm A] getNet]
-    set output_pin [[$driver getMTerm] getName]
-    # The start's sinks stay on their buffer, so that its tree keeps its shape, and the new sinks
-    # go to copies.
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![dict exists $::before_insts [[$iterm getInst] getName]]} {
-            lappend sinks [list $iterm {*}[place_of [$iterm getInst]]]
-        }
-    }
-    if {![llength $sinks]} {
-        error "eco_patch: net [$net getName] drives [loads_of $net] loads of the start, over the fanout limit"
-    }
-    foreach group [halve $sinks $::fanout_limit] {
-        set name [stored_name "[$source getName]_eco1_$::copies"]
-        set copy [odb::dbInst_create $::block $master $name]
-        set copy_net [odb::dbNet_create $::block ${name}_net]
-        $copy_net setSigType [$net getSigType]
-        if {[$net getName] in $::untouched} {
-            lappend ::untouched [$copy_net getName]
-        }
-        pin_connect [$copy findITerm A] $input
-        pin_connect [$copy findITerm $output_pin] $copy_net
-        set x 0
-        set y 0
-        foreach sink $group {
-            lassign $sink iterm sink_x sink_y
-            pin_disconnect $iterm
-            pin_connect $iterm $copy_net
-            incr x $sink_x
-            incr y $sink_y
-        }
-        dict set ::located $copy [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-        dict set ::anchored $copy 1
-        lappend ::created $copy
-        incr ::copies
-    }
-    split_net $input
-}
-
-foreach item $pending {
-    lassign $item inst pin ref
-    if {[lindex $ref 0] eq "sibling"} {
-        split_net [[$inst findITerm $pin] getNet]
-    }
-}
-puts $log "tree buffers copied for new loads: $copies"
 
 # A spare gate stands in for a new gate of its kind only where it lies within the ECO's own reach
 # of that gate's place, since a spare is the weakest size and the detour to it is wire on the path.
@@ -763,7 +633,6 @@ close $file
 
 puts $log "registers renamed: $renamed"
 puts $log "registers removed: [llength $removed_registers]"
-puts $log "cells added: [llength $created] (tie cells among them: $ties)"
 puts $log "new loads moved from a buffered net's root to a buffer near them: $retargeted"
 puts $log "spare gates used: [llength $used_spares]"
 puts $log "cells swept: $swept"
@@ -789,16 +658,285 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-set moved_far 0
+set moves {}
 foreach inst $created {
     lassign [place_of $inst] x y
     lassign [centre_of $inst] placed_x placed_y
-    set distance [expr {abs($placed_x - $x) + abs($placed_y - $y)}]
-    if {$distance > $moved_far} {
-        set moved_far $distance
+    lappend moves [list [expr {abs($placed_x - $x) + abs($placed_y - $y)}] [$inst getName] [[$inst getMaster] getName]]
+}
+set moves [lsort -integer -decreasing -index 0 $moves]
+puts $log [format "largest move of a new cell in legalizing: %.1f um" [microns [lindex $moves 0 0]]]
+foreach move [lrange $moves 0 4] {
+    puts $log [format "  %.1f um %s (%s)" [microns [lindex $move 0]] [lindex $move 1] [lindex $move 2]]
+}
+
+# The leaves of the clock, reset and scan-enable trees are chosen from the legalized places, since
+# legalizing moves a new register by up to a few hundred microns. Leaf copies and tie cells are
+# then legalized in turn, with every other cell locked.
+foreach inst $created {
+    dict set located $inst [centre_of $inst]
+}
+set legalized [llength $created]
+# scan-enable pins of the start's registers and clock gates, by grid square of 100 um
+set scan_enable_grid [dict create]
+foreach name [dict keys $before_insts] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set iterm [$inst findITerm SCE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [centre_of $inst] x y
+    dict lappend scan_enable_grid [list [expr {$x / [dbu 100]}] [expr {$y / [dbu 100]}]] $inst $x $y [$iterm getNet]
+}
+proc scan_enable_pins_near {x y} {
+    set column [expr {$x / [dbu 100]}]
+    set row [expr {$y / [dbu 100]}]
+    for {set reach 1} {$reach < 64} {incr reach} {
+        set found {}
+        for {set dx -$reach} {$dx <= $reach} {incr dx} {
+            for {set dy -$reach} {$dy <= $reach} {incr dy} {
+                set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                if {[dict exists $::scan_enable_grid $key]} {
+                    lappend found {*}[dict get $::scan_enable_grid $key]
+                }
+            }
+        }
+        if {[llength $found]} {
+            break
+        }
+    }
+    if {![llength $found]} {
+        error "eco_patch: no scan-enable pin near [microns $x] [microns $y]"
+    }
+    # one more ring, for the leaves with room a little further out
+    incr reach
+    set found {}
+    for {set dx -$reach} {$dx <= $reach} {incr dx} {
+        for {set dy -$reach} {$dy <= $reach} {incr dy} {
+            set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+            if {[dict exists $::scan_enable_grid $key]} {
+                lappend found {*}[dict get $::scan_enable_grid $key]
+            }
+        }
+    }
+    return $found
+}
+
+# clock, reset and scan-enable connections, by place
+set fanout_limit 8
+foreach item $pending {
+    lassign $item inst pin ref
+    lassign [place_of $inst] x y
+    set iterm [$inst findITerm $pin]
+    switch -- [lindex $ref 0] {
+        sibling {
+            # A register is taken before a clock gate: a gate's clock pin hangs on the level
+            # above the leaves, and a flop put there was clocked 1 ns before its neighbours.
+            # A reset pin takes the nearest leaf with room, if one lies within 100 um more than
+            # the nearest: a copy of a full reset leaf loads the level above it, and the copies
+            # had slowed the recovery paths of the lanes by 0.1 ns.
+            set best ""
+            set best_distance 0
+            if {$pin in {RESET_B SET_B}} {
+                set nearest ""
+                foreach {other other_pin} [lindex $ref 1] {
+                    set other_inst [$block findInst $other]
+                    if {$other_inst eq "NULL" || [[$other_inst findITerm $other_pin] getNet] eq "NULL"} {
+                        continue
+                    }
+                    lassign [centre_of $other_inst] other_x other_y
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$nearest eq "" || $distance < $nearest} {
+                        set nearest $distance
+                    }
+                }
+                if {$nearest ne ""} {
+                    foreach {other other_pin} [lindex $ref 1] {
+                        set other_inst [$block findInst $other]
+                        if {$other_inst eq "NULL"} {
+                            continue
+                        }
+                        set net [[$other_inst findITerm $other_pin] getNet]
+                        if {$net eq "NULL" || [loads_of $net] >= $fanout_limit} {
+                            continue
+                        }
+                        lassign [centre_of $other_inst] other_x other_y
+                        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                        if {$distance <= $nearest + [dbu 100] && ($best eq "" || $distance < $best_distance)} {
+                            set best $net
+                            set best_distance $distance
+                        }
+                    }
+                }
+            }
+            foreach gates {0 1} {
+                if {$best ne ""} {
+                    break
+                }
+                foreach {other other_pin} [lindex $ref 1] {
+                    set other_inst [$block findInst $other]
+                    if {$other_inst eq "NULL"} {
+                        continue
+                    }
+                    if {[regexp {lgcp} [[$other_inst getMaster] getName]] != $gates} {
+                        continue
+                    }
+                    set net [[$other_inst findITerm $other_pin] getNet]
+                    if {$net eq "NULL"} {
+                        continue
+                    }
+                    lassign [centre_of $other_inst] other_x other_y
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $net
+                        set best_distance $distance
+                    }
+                }
+                if {$best ne ""} {
+                    break
+                }
+            }
+            if {$best eq ""} {
+                set best [resolve [lindex $ref 2]]
+            }
+            pin_connect $iterm $best
+        }
+        scan_enable {
+            # the nearest leaf of the scan-enable tree with room, within 100 um more than the
+            # nearest leaf, else the nearest, which is then split
+            set best ""
+            set best_distance 0
+            set nearest ""
+            foreach {other other_x other_y net} [scan_enable_pins_near $x $y] {
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $net]
+                }
+            }
+            foreach {other other_x other_y net} [scan_enable_pins_near $x $y] {
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {[loads_of $net] < $fanout_limit && $distance <= [lindex $nearest 0] + [dbu 100] && \
+                        ($best eq "" || $distance < $best_distance)} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                set best [lindex $nearest 1]
+            }
+            pin_connect $iterm $best
+        }
+        tie {
+            # made before the spares were chosen
+        }
+        default {
+            error "eco_patch: reference $ref"
+        }
     }
 }
-puts $log [format "largest move of a new cell in legalizing: %.1f um" [microns $moved_far]]
+
+# A tree leaf that took new loads past the kit's fanout limit is split: its buffer or inverter is
+# copied beside each group of new loads, on the same input, and the level above is split in turn.
+set copies 0
+set anchored [dict create]
+proc split_net {net} {
+    if {[loads_of $net] <= $::fanout_limit} {
+        return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]} {
+        error "eco_patch: net [$net getName] drives [loads_of $net] loads from [$master getName], which cannot be copied"
+    }
+    set input [[$source findITerm A] getNet]
+    set output_pin [[$driver getMTerm] getName]
+    # The start's sinks stay on their buffer, so that its tree keeps its shape, and the new sinks
+    # go to copies.
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $::before_insts [[$iterm getInst] getName]]} {
+            lappend sinks [list $iterm {*}[place_of [$iterm getInst]]]
+        }
+    }
+    if {![llength $sinks]} {
+        error "eco_patch: net [$net getName] drives [loads_of $net] loads of the start, over the fanout limit"
+    }
+    foreach group [halve $sinks $::fanout_limit] {
+        set name [stored_name "[$source getName]_eco1_$::copies"]
+        set copy [odb::dbInst_create $::block $master $name]
+        set copy_net [odb::dbNet_create $::block ${name}_net]
+        $copy_net setSigType [$net getSigType]
+        if {[$net getName] in $::untouched} {
+            lappend ::untouched [$copy_net getName]
+        }
+        pin_connect [$copy findITerm A] $input
+        pin_connect [$copy findITerm $output_pin] $copy_net
+        set x 0
+        set y 0
+        foreach sink $group {
+            lassign $sink iterm sink_x sink_y
+            pin_disconnect $iterm
+            pin_connect $iterm $copy_net
+            incr x $sink_x
+            incr y $sink_y
+        }
+        dict set ::located $copy [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        dict set ::anchored $copy 1
+        lappend ::created $copy
+        incr ::copies
+    }
+    split_net $input
+}
+
+foreach item $pending {
+    lassign $item inst pin ref
+    if {[lindex $ref 0] in {sibling scan_enable}} {
+        split_net [[$inst findITerm $pin] getNet]
+    }
+}
+puts $log "tree buffers copied for new loads: $copies"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach inst [lrange $created $legalized end] {
+    set master [$inst getMaster]
+    lassign [place_of $inst] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+settle_fences 0.0
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts $log "cells added: [llength $created] (tie cells among them: $ties)"
+
+# new registers into the chains of their domains
+lassign [stitch_registers $block $scan_registers $env(ECO_CHAIN_MARGIN) $log] inserted longest
+puts $log [format "registers stitched: %d, longest new link %.1f um" [llength $inserted] [microns $longest]]
+set file [open $reports/eco_scan_links.txt w]
+puts $file [join {register chain from to link_um} \t]
+foreach link $inserted {
+    lassign $link inst from to port length
+    puts $file [join [list [$inst getName] $port [$from getName] [$to getName] [format %.1f [microns $length]]] \t]
+}
+close $file
+set file [open $reports/scan_chains.txt w]
+chain_report $file [walk_chains $block]
+close $file
 
 # Clock and reset tree nets get their don't-touch mark back, copies included.
 foreach name [lsort -unique $untouched] {

@@ -17,13 +17,18 @@ ECO_SIGNOFF_OUT := build/signoff
 ECO_SPARE_REACH := 30
 # setup margin of the patch stage's repair on the placement's estimate (ns)
 ECO_PATCH_MARGIN := 0.8
+# A chain takes new registers up to its domain's mean length plus this margin. At 25 the longest
+# chain is 1,077 flip-flops against 1,034 before, and the longest new link 472 um, against 714 um
+# for release 1.2's longest link. In a trial on release 1.3's places, five chains took every new
+# register without a limit (the longest 1,097), and with a margin of 10 links reached 920 um.
+ECO_CHAIN_MARGIN := 25
 
 # The ECO's routed database comes from the patch stage here, so the level's own make must never
 # rebuild it from the base's stages.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_CONFIG) \
     REPAIR_SCRIPT=flow/eco_close.tcl REPAIR_INPUTS="flow/eco_close.tcl flow/eco_common.tcl" \
     ECO_CELLS=$(ECO_BUILD)/reports/eco_cells.txt \
-    SCAN_CHAINS=$(REPORTS)/scan_chains.txt -o $(ECO_BUILD)/route.odb -o $(ECO_BUILD)/route.def
+    SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt SCAN_LINKS=$(ECO_BUILD)/reports/eco_scan_links.txt -o $(ECO_BUILD)/route.odb -o $(ECO_BUILD)/route.def
 
 .PHONY: eco eco-source eco-route eco-route-check eco-cone-check eco-cone-check-rejects eco-function eco-test eco-signoff eco-views
 
@@ -57,7 +62,7 @@ $(ECO_PLAN): $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/final.v $(ECO_REGIST
 	mv $@.tmp $@
 
 $(ECO_BUILD)/patch.sum: FORCE | $(ECO_PLAN) $(BUILD)/final.def $(ECO_BUILD)/logs
-	$(call input_hash,$(ECO_PLAN) $(BUILD)/finish.odb flow/eco_patch.tcl flow/eco_common.tcl flow/fences.tcl $(LAYOUT_FILES),$(ECO_SPARE_REACH) $(ECO_PATCH_MARGIN) $(ROUTE_THREADS) $(PNR_VERSION) $(ECO_PNR_SETTINGS))
+	$(call input_hash,$(ECO_PLAN) $(BUILD)/finish.odb flow/eco_patch.tcl flow/eco_common.tcl flow/eco_stitch.tcl flow/fences.tcl $(LAYOUT_FILES),$(ECO_SPARE_REACH) $(ECO_PATCH_MARGIN) $(ECO_CHAIN_MARGIN) $(ROUTE_THREADS) $(PNR_VERSION) $(ECO_PNR_SETTINGS))
 
 # The layout's extraction of the old route would be taken as current, so it goes with it.
 $(ECO_BUILD)/route.odb $(ECO_BUILD)/route.def &: $(ECO_BUILD)/patch.sum
@@ -88,9 +93,14 @@ eco-cone-check-rejects: $(ECO_BUILD)/route.v
 	! $(call ECO_CONE_CHECK,$(ECO_BUILD)/route_broken.v)
 	@echo "eco_cone_check rejected $(ECO_BUILD)/route_broken.v"
 
-# the patch stage's routes, before the ECO level is extracted and timed
+# a copy of the netlist with the first stitched register cut out of its chain must fail the shift
+ECO_SCAN_REJECT = SCAN_BREAK_LISTED=$(ECO_BUILD)/reports/eco_scan_links.txt \
+    SCAN_BROKEN_CHAIN=$$(awk -F'\t' 'NR == 2 { print $$2 }' $(ECO_BUILD)/reports/eco_scan_links.txt)
+
+# the patch stage's routes and chains, before the ECO level is extracted and timed
 eco-route-check: eco-route eco-cone-check eco-cone-check-rejects
 	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco_patch --no-slack --key-prefix eco-
+	$(ECO_MAKE) scan-shift scan-shift-rejects SCAN_NETLIST=$(ECO_BUILD)/route.v $(ECO_SCAN_REJECT)
 
 # the base to its final database, then the ECO to its own
 eco: final
@@ -103,9 +113,10 @@ eco-function: eco-source
 
 # the ECO's routed design, timed at both corners on sign-off's extraction, with the base's checks
 eco-test: eco
-	$(ECO_MAKE) records $(ECO_BUILD)/reports/eco_slow.txt $(ECO_BUILD)/reports/eco_fast.txt
+	$(ECO_MAKE) records $(ECO_BUILD)/reports/eco_slow.txt $(ECO_BUILD)/reports/eco_fast.txt \
+	    $(ECO_BUILD)/reports/eco_shift_slow.txt $(ECO_BUILD)/reports/eco_shift_fast.txt
 	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco --key-prefix eco-
-	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v
+	$(ECO_MAKE) scan-shift scan-shift-rejects SCAN_NETLIST=$(ECO_BUILD)/final.v $(ECO_SCAN_REJECT)
 	$(call ECO_CONE_CHECK,$(ECO_BUILD)/final.v)
 	$(ECO_MAKE) equiv-final
 

@@ -2,7 +2,9 @@ SCAN_NETLIST ?= $(BUILD)/place.v
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 SCAN_BUILD := $(BUILD)/scan_shift
 SCAN_MODELS := $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/macros.v
-SCAN_BROKEN_CHAIN := 0
+SCAN_BROKEN_CHAIN ?= 0
+# a list of stitched registers, the first of which is cut out of SCAN_BROKEN_CHAIN instead
+SCAN_BREAK_LISTED ?=
 
 .PHONY: scan-shift scan-shift-rejects
 
@@ -19,7 +21,7 @@ scan-shift: $(SCAN_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) | $(LOGS)
 
 # The simulation must reject a copy of the netlist with one chain broken, and only for that chain.
 scan-shift-rejects: $(SCAN_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) | $(LOGS)
-	python3 scripts/scan_shift.py --break-chain $(SCAN_BROKEN_CHAIN) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BUILD)/broken.v
+	python3 scripts/scan_shift.py --break-chain $(SCAN_BROKEN_CHAIN) $(if $(SCAN_BREAK_LISTED),--at-listed $(SCAN_BREAK_LISTED)) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BUILD)/broken.v
 	! $(call run_scan_shift,$(SCAN_BUILD)/broken.v,$(SCAN_CHAINS),$(SCAN_MODELS),scan_shift_broken)
 	grep -q "scan shift: 1 of 16 chains failed" $(LOGS)/scan_shift_broken.log
 	grep -Eq "scan shift: chain +$(SCAN_BROKEN_CHAIN) length +[0-9]+, [1-9]" $(LOGS)/scan_shift_broken.log

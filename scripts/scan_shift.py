@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a stitched netlist with one scan chain broken."""
+"""Copy a stitched netlist with one scan chain broken, at its first register or at a listed one."""
 
 import argparse
 import re
@@ -19,9 +19,20 @@ def first_register(report, chain):
     sys.exit(f"scan_shift: chain {chain} is not in {report}")
 
 
+def listed_register(links):
+    with open(links) as file:
+        lines = [line.split("\t") for line in file.read().splitlines()[1:] if line.strip()]
+    if not lines:
+        sys.exit(f"scan_shift: {links} lists no register")
+    name = lines[0][0].replace("\\", "")
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--break-chain", type=int, required=True, metavar="CHAIN")
+    parser.add_argument("--at-listed", metavar="LINKS",
+                        help="break at the first register of this list of stitched registers, in CHAIN")
     parser.add_argument("netlist")
     parser.add_argument("report")
     parser.add_argument("output")
@@ -38,17 +49,25 @@ def main():
         if "SCD" in pins:
             registers[match.group(2).strip()] = (match, pins)
         elif set(pins) == {"A", "X"}:
-            buffered[pins["X"]] = pins["A"]
+            buffered[pins["X"]] = (pins["A"], False)
+        elif set(pins) == {"A", "Y"} and match.group(1).startswith("sg13g2_inv_"):
+            buffered[pins["Y"]] = (pins["A"], True)
 
-    first = first_register(arguments.report, arguments.break_chain)
+    if arguments.at_listed:
+        first = listed_register(arguments.at_listed)
+    else:
+        first = first_register(arguments.report, arguments.break_chain)
     if first not in registers:
         sys.exit(f"scan_shift: no scan register {first} in {arguments.netlist}")
     first_match, first_pins = registers[first]
 
+    # the register output behind a scan input, through buffers and inverter pairs
     def source(net):
+        inverted = False
         while net in buffered and net != first_pins["Q"]:
-            net = buffered[net]
-        return net
+            net, inverting = buffered[net]
+            inverted ^= inverting
+        return None if inverted else net
 
     followers = [name for name, (_, pins) in registers.items() if source(pins["SCD"]) == first_pins["Q"]]
     if len(followers) != 1:
