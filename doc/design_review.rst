@@ -238,9 +238,13 @@ showed none are listed after the table.
      - The two flip-flops of the BIST sequencer's reset synchronizer, and
        the registers ECO 1 adds to the estimator, are off the scan chains.
      - low
-     - Stated in the specification. The routed database's chains stay as
-       they are.
-     - scan shift simulation on the ECO's netlist
+     - Release 1.3 stated it in the specification. From release 1.4 the
+       patch stage makes every new register a scan flip-flop and cuts it
+       into a chain of its clock domain (specification, Scan and clock
+       gating).
+     - scan shift simulation of the ECO's final netlist through all 16
+       chains at their new lengths, and its reject of a copy with the
+       first stitched register cut out (run 025)
 
 Cases worked without a fault: a crowd after a bound pulse outside its
 estimate window; a crowd inside a replica span that the detector merges;

@@ -391,16 +391,34 @@ kind stands in for a new gate only within 30 um of its place
 is wire on the path. The first try took spares within the floorplan
 check's 150 um, used 151 of them, and met -4.556 ns before repair.
 
-A new register takes its clock from the leaf of the nearest register of
-its clock in the synthesized netlist, never from a clock gate's pin, which
+The logic that the changed registers no longer read is removed. Only the
+new cells are legalized, with every cell of the start locked. From release
+1.4 a new register is a scan flip-flop, 35 sites wide against 27 for the
+flip-flop without scan, and the estimator's fence holds 255 gaps of that
+width before the ECO, so a register can move several hundred microns in
+legalizing (770 um at most in run 025).
+
+The trees' leaves are therefore chosen at the legalized places. A new
+register takes its clock from the leaf of the nearest register of its
+clock in the synthesized netlist, never from a clock gate's pin, which
 hangs on the level above (a flop put there was clocked 1 ns early). Its
-reset takes the nearest leaf of its reset tree that has room, within
-100 um more than the nearest leaf. A clock or reset leaf that then drives
+reset and its scan enable take the nearest leaf of their tree that has
+room, within 100 um more than the nearest leaf. A leaf that then drives
 more than eight loads keeps the start's sinks, and copies of its buffer on
 the same input take the new sinks, up the tree as far as needed; the tree's
-cells of the start keep their drivers and sinks. The logic that the changed
-registers no longer read is removed. Only the new cells are legalized, with
-every cell of the start locked.
+cells of the start keep their drivers and sinks. The copies are legalized
+last. With the leaves chosen before legalizing, a report FIFO register that
+had moved 245 um from its reset leaf left the leaf's other recovery paths
+0.029 ns short.
+
+Each new register is then cut into the scan chain of its clock domain
+where the detour is shortest, between two stitched registers, and a chain
+takes new registers up to the mean length of its domain plus 25
+(``ECO_CHAIN_MARGIN``). In a trial on release 1.3's places without that
+limit, the new registers went to nine of the 14 ``sample_clk`` chains and
+chain 7 grew from 1,034 to 1,097 flip-flops, and with a margin of 10 new
+links reached 920 um. With 25 the longest chain is 1,077 and the longest
+new link 472 um, where release 1.2's longest link is 714 um (run 025).
 
 Repair
 ------

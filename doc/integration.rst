@@ -311,24 +311,37 @@ synchronizer's first stage. ``scan_enable`` selects shift and also opens
 every clock gate, and it is distributed by a buffer tree built after the
 clock trees.
 
+ECO 1 cuts each register that it adds into a chain of its own clock
+domain, between two registers of release 1.2 that lie near it, so the
+ports, the first and the last register of every chain stay as they were.
+The order of every chain that took new registers changes, so the ECO level
+needs its own scan patterns, and the patterns of release 1.2 do not apply
+to it. build/pcu_eco/reports/scan_chains.txt gives the ECO level's chains
+and build/pcu_eco/reports/eco_scan_links.txt where each new register
+stands.
+
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Length (flip-flops)
+     - Release 1.2 (flip-flops)
+     - ECO 1 from release 1.4 (flip-flops)
    * - 0 to 13 (``scan_in[13:0]``, ``scan_out[13:0]``)
      - ``sample_clk``
      - 1,034 or 1,035
+     - 1,034 to 1,077
    * - 14 and 15 (``scan_in[15:14]``, ``scan_out[15:14]``)
      - ``fabric_clk``
      - 193 and 194
+     - 193 and 195
 
 Shift runs at 25 MHz on both clock pins, with ``scan_enable`` and
 ``test_mode`` high. The RTL holds ``scan_out`` low, since the chains are
-stitched after placement. In run 022 a shift simulation passed all 16
-chains of the final netlist, and rejected a copy with chain 0 broken. No
-spare flip-flop is on a chain.
+stitched after placement. A shift simulation passed all 16 chains of each
+level's final netlist, and rejected a copy with one chain broken (run 022
+for release 1.2, run 025 for the ECO level). No spare flip-flop is on a
+chain.
 
 Pins
 ====
@@ -384,9 +397,9 @@ group from a missing resource reads bit 25.
 
 The timing models and the port budgets of the ECO level come from its own
 layout, so a top built with release 1.2's views is timed again with the
-ECO's. The ECO adds registers that are not on the scan chains (the
-block specification, ECO 1), so the chains and their lengths are those of
-release 1.2.
+ECO's. From release 1.4 every register that the ECO adds is on a scan
+chain, and the chains of the ECO level are longer than release 1.2's (see
+Scan), so the hand-off level needs its own pattern set.
 
 Not checked
 ===========

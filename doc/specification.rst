@@ -674,6 +674,15 @@ synchronizers, so that both resets are controlled from their pins during
 test. The chains are stitched after placement, and ``scan_out`` is low in
 the RTL.
 
+A register that ECO 1 adds is a scan flip-flop too. The ECO's patch stage
+cuts it into the link between two stitched registers of its clock domain
+where the detour is shortest, so no chain changes its ports, its ends or
+its domain. A chain takes new registers up to the mean length of its
+domain's chains with them, plus 25 flip-flops. Its ``SCE`` pin takes the nearest leaf of the
+``scan_enable`` tree that drives fewer than eight loads, within 100 um
+more than the nearest leaf, and a full leaf is copied beside the new loads
+otherwise, as for the clock and reset leaves.
+
 Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``pcu_clock_gate``, test
 enable on ``scan_enable``) gate the lanes, the estimator contexts, the
 record entries and the AHB registers.
@@ -1012,10 +1021,9 @@ In scan test, with ``test_mode`` high, the sequencer is reset from
 ``sample_rst_n`` directly, like every other sample-domain register.
 
 The sequencer's synchronizer (``u_bist.u_reset_delay``) and the registers
-that ECO 1 adds to the estimator are not on the scan chains, because the
-change is made on the routed database, whose chains stay as they are.
-Their logic is tested by the testbench and proved equal to the RTL, and
-the stuck-at faults behind them are not reached by scan.
+that ECO 1 adds to the estimator, the binder and the report FIFO are on
+the scan chains from release 1.4 (Scan and clock gating). Release 1.3 left
+them off.
 
 Limits of the design
 ====================

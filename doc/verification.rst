@@ -505,6 +505,22 @@ difference, found 154 with the new logic's NAND2 cells turned into NOR2
 cells (``make eco-cone-check-rejects``), and the equivalence proof of the
 final netlist passed.
 
+Scan at the ECO level
+---------------------
+
+From release 1.4 every register of the ECO level is on a scan chain but
+the spare flip-flops, which stay off the chains for a metal-only change.
+The scan shift simulation (scripts/scan_shift.sv) shifts random bits
+through all 16 chains with ``scan_enable`` and ``test_mode`` high and
+compares each ``scan_out`` after as many edges as the chain report gives
+flip-flops. It runs on the patch stage's netlist in CI and on the final
+netlist in ``make signoff``, with the ECO's own chain report. A copy of
+the netlist in which the first register that the patch stage stitched
+swaps its scan input with the register after it, so that the chain loses
+it, must fail on that chain alone, and did in run 025. The simulation
+shows that every chain shifts at its reported length. It gives no fault
+coverage, and no pattern set was generated for either level.
+
 Known weaknesses
 ================
 
@@ -534,6 +550,3 @@ Known weaknesses
   ``uncancelled_unflagged_samples``. Of 645 peaks in random crowded groups
   on the model, 14 escape the criterion (specification, Limits of the
   criterion).
-- ECO 1: the registers that it adds (245) and the BIST sequencer's reset
-  synchronizer are off the scan chains, so the stuck-at faults behind them
-  are not reached by scan.

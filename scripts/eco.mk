@@ -19,8 +19,8 @@ ECO_SPARE_REACH := 30
 ECO_PATCH_MARGIN := 0.8
 # A chain takes new registers up to its domain's mean length plus this margin. At 25 the longest
 # chain is 1,077 flip-flops against 1,034 before, and the longest new link 472 um, against 714 um
-# for release 1.2's longest link. In a trial on release 1.3's places, five chains took every new
-# register without a limit (the longest 1,097), and with a margin of 10 links reached 920 um.
+# for release 1.2's longest link. In a trial on release 1.3's places without a limit, one chain
+# grew to 1,097, and with a margin of 10 new links reached 920 um.
 ECO_CHAIN_MARGIN := 25
 
 # The ECO's routed database comes from the patch stage here, so the level's own make must never
