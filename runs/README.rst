@@ -264,3 +264,16 @@ overflow in tracks, total and over the record file's region.
      - 0 (DRC and LVS clean)
      - 2.009 (ECO, with spares)
      - 024-release-run.rst
+   * - 025
+     - ECO 1's 245 registers stitched into the scan chains, leaves chosen
+       after legalizing; cases for review rows E1 and E3; ``make signoff``
+       of release 1.4 (bcf43a8) from a clean clone (base as run 022; ECO
+       SIGNOFF OPEN, 28 passed, goals open: per-channel overlap, the bound
+       crowd's 61 samples and the added cells, 2,594)
+     - +0.019 (ECO, sign-off)
+     - 0
+     - +0.029 (ECO, sign-off)
+     - ECO: 8 / 0 on its incremental route; base 36 / 9
+     - 0 (DRC and LVS clean)
+     - 2.014 (ECO, with spares)
+     - 025-eco-scan.rst
