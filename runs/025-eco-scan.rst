@@ -53,11 +53,11 @@ eco_scan_links.txt and scan_chains.txt).
      - 0 of 245
      - 245 of 245
    * - ``sample_clk`` chains (flip-flops)
-     - 1,034 or 1,035
-     - 1,034 to 1,077 (limit 1,077)
+     - 1,034 or 1,035, spread 1
+     - 1,034 to 1,077, spread 43 (limit 1,077)
    * - ``fabric_clk`` chains
-     - 193 and 194
-     - 193 and 195
+     - 193 and 194, spread 1
+     - 193 and 195, spread 2
    * - Registers inserted per chain
      - 
      - chain 2: 2, 3: 16, 4: 21, 5: 32, 6: 42, 7: 43, 8: 43, 9: 33,
