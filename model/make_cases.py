@@ -220,8 +220,8 @@ LOST_CLEARANCE = 600
 
 def records_crowd():
     # No record at all. Sixteen reports come ahead of the crowd's, so that the bench can hold the
-    # report FIFO full when it is written, and the first pulse after the crowd starts within the
-    # 64 samples that the unresolved span adds, so that it merges only with that span.
+    # report FIFO full when it is written, and the first pulse after the crowd starts past the
+    # crowd's replica span but inside its unresolved span, so that it merges only with the latter.
     rng = random.Random(12001)
     pulses = pulse_train(rng, 0, [330])
     for channel in (1, 2, 3):
@@ -304,6 +304,26 @@ def bound_crowd():
     pulses += [Pulse(0, 1000 + 70 * index, rng.uniform(*AMPLITUDE), carriers[index], rng.random())
                for index in range(5)]
     return Case("bound_crowd", 2000, pulses, 14004)
+
+
+# crowds whose detected peaks lie far inside the group, one at each edge
+EDGE_THRESHOLD = 500
+
+
+def leading_edge():
+    # the group begins 337 samples before its first peak
+    pulses = [Pulse(2, 1000 + 82 * index, amplitude, offset, phase) for index, (amplitude, offset, phase) in enumerate([
+        (997.6, 6, 0.558), (851.3, 11, 0.493), (969.0, 19, 0.824), (973.2, 10, 0.422),
+        (993.5, 5, 0.629), (898.1, 7, 0.082), (942.2, 8, 0.169), (921.0, 14, 0.134)])]
+    return Case("leading_edge", 2600, pulses, 15001, threshold=EDGE_THRESHOLD)
+
+
+def trailing_edge():
+    # the group ends 384 samples after its last peak
+    pulses = [Pulse(0, 1000 + 78 * index, amplitude, offset, phase) for index, (amplitude, offset, phase) in enumerate([
+        (937.5, -12, 0.958), (944.0, -6, 0.576), (911.0, 10, 0.776), (875.5, 16, 0.437), (931.5, 15, 0.519),
+        (905.1, 2, 0.250), (929.9, -13, 0.448), (880.2, 14, 0.339), (866.4, -18, 0.214)])]
+    return Case("trailing_edge", 2600, pulses, 15002, threshold=EDGE_THRESHOLD)
 
 
 def eco1(builder):
@@ -522,7 +542,7 @@ def check_case(case):
         lane_limited = [peak for peak in result.peaks if peak.overflow and not peak.unresolved]
         assert len(lane_limited) == 1 and len(unresolved) == 1 and result.overflow_count == 2, name
         window = blanked_runs(case, 0)
-        assert window == [(lane_limited[0].start, unresolved[0].start + 639 + pcu_model.UNRESOLVED_EXTENSION)], name
+        assert window == [(lane_limited[0].start, unresolved[0].p + pcu_model.UNRESOLVED_TAIL)], name
         assert residue_samples(case, 0) == 0, name
     elif case.eco and name == "records_crowd":
         assert all(peak.overflow for peak in result.peaks) and len(unresolved) == 1, name
@@ -530,7 +550,7 @@ def check_case(case):
         assert dropped == FIFO_DEPTH, name
         assert result.reports[dropped + 1].slot - result.reports[dropped].slot >= LOST_CLEARANCE, name
         after = min(peak.start for peak in result.peaks if peak.channel == 0 and peak.p > unresolved[0].p)
-        assert unresolved[0].start + 639 + pcu_model.BLANK_MERGE < after <= unresolved[0].start + 703 + pcu_model.BLANK_MERGE, name
+        assert unresolved[0].start + 639 + pcu_model.BLANK_MERGE < after <= unresolved[0].p + pcu_model.UNRESOLVED_TAIL, name
         for channel in range(4):
             assert residue_samples(case, channel) == 0, (name, channel)
     elif name == "pair_margin":
@@ -558,10 +578,10 @@ def check_case(case):
                      if peak.channel == pulse.channel and abs(peak.p - pulse.centre) <= 2 * pcu_model.DECIMATION]
             assert len(peaks) == 1 and peaks[0].context, (name, pulse.channel, pulse.centre)
     elif case.eco and name == "bound_crowd":
-        # the first pulse keeps a replica that the crowd spoils, and only the crowd is flagged
+        # the first pulse keeps a replica that the crowd spoils, and the crowd's flag covers it
         assert not result.peaks[0].overflow and len(result.peaks) > 1, name
         assert all(peak.unresolved for peak in result.peaks[1:]), name
-        assert residue_samples(case, 0) > 0, name
+        assert residue_samples(case, 0) == 0, name
     assert all(report.unresolved == 0 for report in result.reports if not report.overflow), name
     if not case.eco:
         assert not unresolved, name
@@ -602,7 +622,7 @@ def check_single_lanes(case, lanes):
             assert result.overflow_count == 0, case.name
 
 
-CROWDED_CASES = ("eight_pulses", "nine_pulses")
+CROWDED_CASES = ("eight_pulses", "nine_pulses", "leading_edge", "trailing_edge")
 
 # crowds that meet a lane or record limit
 LIMITED_CROWDS = ("lanes_crowd", "records_crowd")
@@ -617,7 +637,7 @@ BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eigh
 
 ECO_BUILDERS = [eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
                 eco1(pair_margin), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
-                eco1(bound_crowd)]
+                eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge)]
 
 
 def summary(case):

@@ -28,11 +28,13 @@ REPLICA_LEAD = 320
 REPLICA_LENGTH = 640
 BLANK_MERGE = 16
 
-# With ECO 1 a peak is unresolved when the pass-1 magnitude, shifted down by 9, exceeds A^2. Its
-# blanking reaches 64 samples past the replica span, less than the dead time, so that a later
-# overflow in the channel never moves the window's end back.
+# With ECO 1 a peak is unresolved when the pass-1 magnitude, shifted down by 9, exceeds A^2. The
+# verdict is written by p + 554, so the peak blanks its channel from p + 560 on, ahead of its bind:
+# from the next output sample, p - 463, to p + 639.
 UNRESOLVED_SHIFT = 9
-UNRESOLVED_EXTENSION = 64
+UNRESOLVED_DECISION = 560
+UNRESOLVED_LEAD = DELAY_SAMPLES - 1 - UNRESOLVED_DECISION
+UNRESOLVED_TAIL = 639
 
 CORDIC_WIDTH = 36
 CORDIC_STEPS = 24
@@ -317,6 +319,12 @@ class Pcu:
             if g >= DELAY_SLOTS:
                 result.outputs.append(self.output(state, c, n - DELAY_SAMPLES, result))
 
+            # an unresolved peak blanks from the next output sample on
+            if self.eco:
+                for peak in state.queue:
+                    if peak.p + UNRESOLVED_DECISION == n and peak.unresolved:
+                        self.blank(state, peak.p - UNRESOLVED_LEAD, peak.p + UNRESOLVED_TAIL)
+
         result.outputs = result.outputs[:len(stimulus)]
         return result
 
@@ -360,13 +368,14 @@ class Pcu:
             result.overflow_count += 1
             start = peak.start
             end = start + REPLICA_LENGTH - 1
-            if peak.unresolved:
-                end += UNRESOLVED_EXTENSION
-            window = state.window
-            if window is not None and window[1] >= start - BLANK_MERGE:
-                state.window = (window[0], end)
-            else:
-                state.window = (start, end)
+            if not self.eco:
+                window = state.window
+                if window is not None and window[1] >= start - BLANK_MERGE:
+                    state.window = (window[0], end)
+                else:
+                    state.window = (start, end)
+            elif not peak.unresolved:
+                self.blank(state, start, end)
         else:
             release = self.slot_of(peak.channel, peak.p + RELEASE_DELAY)
             record_free[record] = release
@@ -379,6 +388,15 @@ class Pcu:
 
         result.reports.append(Report(peak))
         result.last_bind_slot = g
+
+    def blank(self, state, start, end):
+        # ECO 1: an unresolved peak's window comes before the binds of earlier peaks, so a merge
+        # keeps the later end
+        window = state.window
+        if window is not None and window[1] >= start - BLANK_MERGE:
+            state.window = (window[0], max(window[1], end))
+        else:
+            state.window = (start, end)
 
     def output(self, state, channel, m, result):
         sample = state.samples[m]

@@ -227,8 +227,8 @@ def test_eco_crowds():
             assert report.words()[1:] == (peak.freq, peak.amp), case.name
             assert peak.lane is None, case.name
         blanked = {g // 4 for g, line in enumerate(result.outputs) if line[4]}
-        first = min(peak.start for peak in result.peaks)
-        last = max(peak.start for peak in result.peaks) + 639 + pcu_model.UNRESOLVED_EXTENSION
+        first = min(peak.p for peak in result.peaks) - pcu_model.UNRESOLVED_LEAD
+        last = max(peak.p for peak in result.peaks) + pcu_model.UNRESOLVED_TAIL
         assert blanked == set(range(first, last + 1)), case.name
 
 
@@ -237,16 +237,16 @@ def test_eco_limited_crowds():
     case = make_cases.simulate(make_cases.eco1(make_cases.lanes_crowd)(), lanes=(4,))
     assert release.result.overflow_count == 1 and make_cases.residue_samples(release, 0) == 279
     assert case.result.overflow_count == 2 and make_cases.residue_samples(case, 0) == 0
-    assert make_cases.blanked_runs(case, 0) == [(328, 1471)], make_cases.blanked_runs(case, 0)
+    assert make_cases.blanked_runs(case, 0) == [(328, 1727)], make_cases.blanked_runs(case, 0)
     assert [report.words()[0] >> 25 for report in case.result.reports] == [0, 0, 1]
 
     case = make_cases.simulate(make_cases.eco1(make_cases.records_crowd)(), lanes=(4,))
     result = case.result
     assert result.overflow_count == len(result.reports) == 19
     assert [index for index, report in enumerate(result.reports) if report.unresolved] == [16]
-    assert make_cases.blanked_runs(case, 0) == [(8, 647), (688, 2215)], make_cases.blanked_runs(case, 0)
+    assert make_cases.blanked_runs(case, 0) == [(8, 2215)], make_cases.blanked_runs(case, 0)
 
-    # release 1.2 ends the crowd's window 64 samples earlier and starts another
+    # release 1.2 ends the crowd's window earlier and starts another
     released = pcu_model.run(case.stimulus, case.config, 4)
     blanked = {g // 4 for g, line in enumerate(released.outputs) if line[4] and line[1] == 0}
     assert 1327 in blanked and 1392 in blanked and not blanked & set(range(1328, 1392))
@@ -285,21 +285,32 @@ def test_eco_criterion_limits():
             ratios = sorted(coherence_ratio(peak) for peak in result.peaks)
             assert round((ratios[19] + ratios[20]) / 2, 1) == ratio, (case.name, ratios[19:21])
 
-    # the bound pulse's replica is the same in release 1.2, which also leaves the crowd
+    # the bound pulse's replica is the same in release 1.2, which leaves the crowd too; with ECO 1 the
+    # crowd's flag covers the part of the bound pulse that its replica misses
     case = make_cases.simulate(make_cases.eco1(make_cases.bound_crowd)(), lanes=(4,))
-    assert make_cases.residue_samples(case, 0) == 61
-    assert make_cases.blanked_runs(case, 0) == [(752, 1623)], make_cases.blanked_runs(case, 0)
-    clean = make_cases.clean_stimulus(case)
-    residuals = {}
-    for m in range(case.pulses[0].centre - pcu_model.REPLICA_LEAD, 752):
-        line = case.result.outputs[4 * m]
-        residuals[m] = max(abs(line[2] - clean[4 * m][2]), abs(line[3] - clean[4 * m][3]))
-    loose = [m for m, value in residuals.items() if value > make_cases.RESIDUAL_LIMIT]
-    assert len(loose) == 61 and (loose[0], loose[-1]) == (686, 751), (len(loose), loose[:1], loose[-1:])
-    assert max(residuals.values()) == 599, max(residuals.values())
+    assert make_cases.residue_samples(case, 0) == 0
+    assert make_cases.blanked_runs(case, 0) == [(609, 1879)], make_cases.blanked_runs(case, 0)
     release = make_cases.simulate(make_cases.bound_crowd(), lanes=(4,))
     assert make_cases.residue_samples(release, 0) == 621
     assert release.result.peaks[0].amp == case.result.peaks[0].amp == 699
+    clean = make_cases.clean_stimulus(case)
+    loose = [m for m in range(686, 752)
+             if max(abs(release.result.outputs[4 * m][2] - clean[4 * m][2]),
+                    abs(release.result.outputs[4 * m][3] - clean[4 * m][3])) > make_cases.RESIDUAL_LIMIT]
+    assert len(loose) == 61, len(loose)
+
+
+def test_eco_crowd_edges():
+    # the groups reach 337 samples before the first peak and 384 after the last, past the span
+    # that the bind alone could blank
+    for builder, channel, runs in ((make_cases.leading_edge, 2, [(777, 2103)]),
+                                   (make_cases.trailing_edge, 0, [(633, 1975)])):
+        case = make_cases.simulate(make_cases.eco1(builder)(), lanes=(4, 7, 10))
+        release = make_cases.simulate(builder(), lanes=(4,))
+        assert all(peak.unresolved for peak in case.result.peaks), builder.__name__
+        assert make_cases.residue_samples(case, channel) == 0, builder.__name__
+        assert make_cases.residue_samples(release, channel) > 0, builder.__name__
+        assert make_cases.blanked_runs(case, channel) == runs, make_cases.blanked_runs(case, channel)
 
 
 def test_eco_case_files_current():
@@ -332,6 +343,7 @@ TESTS = [
     test_eco_limited_crowds,
     test_eco_pair_margin,
     test_eco_criterion_limits,
+    test_eco_crowd_edges,
     test_eco_case_files_current,
 ]
 
