@@ -82,7 +82,7 @@ FLOORPLAN_VARIABLES := $(CORE_WIDTH) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HAL
     $(ESTIMATOR_DENSITY) $(PAIR_TEST_DENSITY) $(SITE)
 
 .PHONY: all synth floorplan place picture cts route repair final final-picture fast-corner slow-corner records layer-rc check-floorplan \
-    check-floorplan-rejects clean FORCE
+    check-floorplan-rejects check-layers check-layers-rejects clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture final final-picture
@@ -261,6 +261,21 @@ check-floorplan-rejects: $(BUILD)/place.def
 	! CHECK_INPUT=$(BUILD)/spares_moved.def $(call run_layout,scripts/check_floorplan.tcl,check_floorplan_spares_moved)
 	grep -q '^FAIL  spare group within' $(LOGS)/check_floorplan_spares_moved.log
 	@echo "check_floorplan rejected $(BUILD)/spares_moved.def"
+
+# signal routing layers on the routed layout
+check-layers: $(BUILD)/route.def
+	LAYER_INPUT=$(BUILD)/route.def $(call run_layout,scripts/check_layers.tcl,check_layers)
+
+# The check must reject a copy of the routed layout with one signal wire moved up to TopMetal1, for that
+# fault alone.
+check-layers-rejects: $(BUILD)/route.def
+	awk '/^NETS / { nets = 1 } nets && !done && /^ +NEW Metal[1-5] \( -?[0-9]+ -?[0-9]+ \) \( [-0-9*]+ [-0-9*]+ \)$$/ \
+	    { sub(/NEW Metal[1-5]/, "NEW TopMetal1"); done = 1 } { print } END { exit !done }' $(BUILD)/route.def > $(BUILD)/raised.def
+	! LAYER_INPUT=$(BUILD)/raised.def $(call run_layout,scripts/check_layers.tcl,check_layers_raised)
+	grep -q '^FAIL  signal wires and vias on Metal5 or below (1 above, on 1 nets' $(LOGS)/check_layers_raised.log
+	grep -q '^1 failed' $(LOGS)/check_layers_raised.log
+	rm $(BUILD)/raised.def
+	@echo "check_layers rejected a copy of $(BUILD)/route.def with one signal wire on TopMetal1"
 
 clean:
 	rm -rf $(BUILD)

@@ -329,7 +329,8 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $misplaced] == 0}] "pin sides ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
 
-# layers, signals on Metal1 to Metal5 and nothing on TopMetal2
+# layers, signal pins on Metal5 or below and nothing on TopMetal2
+# The placed layout holds no signal wire, so check-layers holds the routed one to the signal layers.
 set tech [[ord::get_db] getTech]
 set top_signal [[$tech findLayer Metal5] getRoutingLevel]
 set high_pins 0
@@ -346,34 +347,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 result [expr {$high_pins == 0}] "signal pins on Metal5 or below ($high_pins above)"
-set high_wires 0
 set top_metal2 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
-                    incr top_metal2
-                }
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                incr top_metal2
             }
-        }
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
-            incr high_wires
         }
     }
 }
-result [expr {$high_wires == 0}] "signal wires on Metal5 or below ($high_wires above)"
 result [expr {$top_metal2 == 0}] "TopMetal2 left to the chip ($top_metal2 supply shapes on it)"
 result [expr {$supply >= 2}] "supply pins present ($supply)"
 

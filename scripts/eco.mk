@@ -97,9 +97,10 @@ eco-cone-check-rejects: $(ECO_BUILD)/route.v
 ECO_SCAN_REJECT = SCAN_BREAK_LISTED=$(ECO_BUILD)/reports/eco_scan_links.txt \
     SCAN_BROKEN_CHAIN=$$(awk -F'\t' 'NR == 2 { print $$2 }' $(ECO_BUILD)/reports/eco_scan_links.txt)
 
-# the patch stage's routes and chains, before the ECO level is extracted and timed
+# the patch stage's routes, layers and chains, before the ECO level is extracted and timed
 eco-route-check: eco-route eco-cone-check eco-cone-check-rejects
 	python3 scripts/check_routed.py $(ECO_BUILD)/reports $(ECO_BUILD)/logs signoff/pending eco_patch --no-slack --key-prefix eco-
+	$(ECO_MAKE) check-layers check-layers-rejects
 	$(ECO_MAKE) scan-shift scan-shift-rejects SCAN_NETLIST=$(ECO_BUILD)/route.v $(ECO_SCAN_REJECT)
 
 # the base to its final database, then the ECO to its own

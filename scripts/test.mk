@@ -18,6 +18,7 @@ test-function: xcheck xcheck-rejects
 test-flow: place check-floorplan check-floorplan-rejects scan-shift scan-shift-rejects equiv-synth equiv-place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 	$(MAKE) final records slow-corner fast-corner
+	$(MAKE) check-layers check-layers-rejects
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) equiv-final
 	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending eco
