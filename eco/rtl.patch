@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
---- a/rtl/pcu.sv	2026-12-21 09:52:25.863256664 +0000
-+++ b/rtl/pcu.sv	2026-12-21 09:53:32.276586543 +0000
+--- a/rtl/pcu.sv	2026-12-22 06:48:01.358784437 +0000
++++ b/rtl/pcu.sv	2026-12-22 06:48:01.361892707 +0000
 @@ -111,6 +111,8 @@
      .clk            (sample_clk),
      .rst_n          (rst_n),
@@ -10,7 +10,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bist_enable    (bist_enable),
      .bist_select    (bist_select),
      .bist_men       (bist_men),
-@@ -297,6 +299,7 @@
+@@ -297,9 +299,13 @@
    logic [15:0] bind_p;
    logic [1:0]  bind_label;
    logic        bind_no_context;
@@ -18,15 +18,28 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic [23:0] bind_freq;
    logic [11:0] bind_amp;
    logic [23:0] bind_phase;
-@@ -323,6 +326,7 @@
++  logic        early_valid;
++  logic [1:0]  early_channel;
++  logic [15:0] early_p;
+ 
+   pcu_estimator u_estimator (
+     .clk               (sample_clk),
+@@ -323,9 +329,13 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
 +    .bind_unresolved   (bind_unresolved),
      .bind_freq         (bind_freq),
      .bind_amp          (bind_amp),
-     .bind_phase        (bind_phase)
-@@ -338,7 +342,7 @@
+-    .bind_phase        (bind_phase)
++    .bind_phase        (bind_phase),
++    .early_valid       (early_valid),
++    .early_channel     (early_channel),
++    .early_p           (early_p)
+   );
+ 
+   // binder and record file
+@@ -338,7 +348,7 @@
    logic [1:0]             lane_bind_channel;
    logic [3:0]             lane_bind_record;
    logic                   report_valid;
@@ -35,7 +48,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic                   ovf_event;
    logic                   window_blank;
    logic [LANES-1:0][3:0]  lane_read_index;
-@@ -367,6 +371,7 @@
+@@ -367,9 +377,13 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -43,7 +56,13 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bind_freq         (bind_freq),
      .bind_amp          (bind_amp),
      .bind_phase        (bind_phase),
-@@ -480,7 +485,7 @@
++    .early_valid       (early_valid),
++    .early_channel     (early_channel),
++    .early_p           (early_p),
+     .cfg_lane_mask     (cfg_lane_mask),
+     .cfg_record_limit  (cfg_record_limit),
+     .record_active     (record_active),
+@@ -480,7 +494,7 @@
    logic [4:0]       record_limit;
    logic             update_request;
    logic             update_busy;
@@ -53,8 +72,8 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic             report_pending;
    logic             report_pop;
 diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
---- a/rtl/pcu_ahb.sv	2026-12-21 09:52:25.863449500 +0000
-+++ b/rtl/pcu_ahb.sv	2026-12-21 10:03:14.816738806 +0000
+--- a/rtl/pcu_ahb.sv	2026-12-22 06:48:01.358854368 +0000
++++ b/rtl/pcu_ahb.sv	2026-12-22 06:48:01.361189057 +0000
 @@ -30,7 +30,7 @@
    output logic             update_request,
    input  logic             update_busy,
@@ -91,9 +110,9 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
  
  endmodule
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
---- a/rtl/pcu_binder.sv	2026-12-21 09:52:25.863525222 +0000
-+++ b/rtl/pcu_binder.sv	2026-12-21 09:52:53.918304059 +0000
-@@ -16,6 +16,7 @@
+--- a/rtl/pcu_binder.sv	2026-12-22 06:48:01.358881339 +0000
++++ b/rtl/pcu_binder.sv	2026-12-22 06:48:01.361263937 +0000
+@@ -16,10 +16,16 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
    input  logic                  bind_no_context,
@@ -101,7 +120,16 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    input  logic [23:0]           bind_freq,
    input  logic [11:0]           bind_amp,
    input  logic [23:0]           bind_phase,
-@@ -40,7 +41,7 @@
+ 
++  // unresolved peak, ahead of its bind
++  input  logic                  early_valid,
++  input  logic [1:0]            early_channel,
++  input  logic [15:0]           early_p,
++
+   // configuration
+   input  logic [LANES-1:0]      cfg_lane_mask,
+   input  logic [4:0]            cfg_record_limit,
+@@ -40,7 +46,7 @@
  
    // report and overflow event
    output logic                  report_valid,
@@ -110,7 +138,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    output logic                  ovf_event,
  
    // blanking flag of the slot's output sample
-@@ -48,7 +49,6 @@
+@@ -48,10 +54,15 @@
  );
  
    localparam logic [15:0] REPLICA_LEAD = 16'd320;
@@ -118,7 +146,16 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    localparam logic [15:0] MERGE_LEAD = 16'd336;
    localparam logic [15:0] DELAY_SAMPLES = 16'd1024;
    localparam logic [15:0] WINDOW_HOLD = 16'd64;
-@@ -63,6 +63,7 @@
++  localparam logic [15:0] REPLICA_TAIL = 16'd319;
++
++  // an unresolved peak blanks from the next output sample, p - 463, to p + 639
++  localparam logic [15:0] UNRESOLVED_LEAD = 16'd463;
++  localparam logic [15:0] UNRESOLVED_MERGE_LEAD = 16'd479;
++  localparam logic [15:0] UNRESOLVED_TAIL = 16'd639;
+ 
+   // a new record is first read in slot p + 701, for output sample p - 323
+   localparam logic [23:0] FIRST_LEAD = 24'd323;
+@@ -63,6 +74,7 @@
    logic [15:0]          bound_p;
    logic [1:0]           bound_label;
    logic                 bound_no_context;
@@ -126,7 +163,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    logic [23:0]          bound_freq;
    logic [11:0]          bound_amp;
    logic [23:0]          bound_phase;
-@@ -152,6 +153,7 @@
+@@ -152,6 +164,7 @@
        bound_p <= '0;
        bound_label <= '0;
        bound_no_context <= 1'b0;
@@ -134,7 +171,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_freq <= '0;
        bound_amp <= '0;
        bound_phase <= '0;
-@@ -164,10 +166,11 @@
+@@ -164,10 +177,11 @@
        bound_p <= bind_p;
        bound_label <= bind_label;
        bound_no_context <= bind_no_context;
@@ -147,7 +184,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_record <= record_pick;
        bound_lane <= lane_pick;
      end
-@@ -222,6 +225,7 @@
+@@ -222,6 +236,7 @@
    assign report_valid = bound_valid;
    assign ovf_event = bound_valid && bound_overflow;
    assign report_data = {
@@ -155,35 +192,64 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
      bound_no_context ? 12'd0 : bound_amp,
      bound_no_context ? 24'd0 : bound_freq,
      bound_overflow ? 4'd0 : bound_record,
-@@ -263,10 +267,14 @@
+@@ -263,12 +278,26 @@
    logic [3:0]  window_live;
    logic [3:0]  window_started;
  
 -  logic bind_update;
 -  logic merge;
+-
+-  assign bind_update = bound_valid && bound_overflow;
 +  logic        bind_update;
 +  logic        merge;
-+  logic [15:0] replica_tail;
- 
-+  // The span of an unresolved peak ends 64 samples later (383 instead of
-+  // 319), which takes bit 6 alone.
-   assign bind_update = bound_valid && bound_overflow;
-+  assign replica_tail = {9'd2, bound_unresolved, 6'd63};
++  logic        bind_later;
++  logic        early_merge;
++  logic        early_later;
++  logic [15:0] bind_end;
++  logic [15:0] early_end;
++
++  // An unresolved peak sets its window at p + 561 and takes no part in its bind. Its window can
++  // come before the bind of an earlier peak, so a merge keeps the later end.
++  assign bind_update = bound_valid && bound_overflow && !bound_unresolved;
++  assign bind_end = bound_p + REPLICA_TAIL;
    assign merge = window_live[bound_channel]
                   && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
++  assign bind_later = signed'(bind_end - window_end[bound_channel]) > 16'sd0;
++
++  assign early_end = early_p + UNRESOLVED_TAIL;
++  assign early_merge = window_live[early_channel]
++                       && signed'(window_end[early_channel] - (early_p - UNRESOLVED_MERGE_LEAD)) >= 16'sd0;
++  assign early_later = signed'(early_end - window_end[early_channel]) > 16'sd0;
  
-@@ -302,7 +310,7 @@
+   logic [15:0] check_start;
+   logic [15:0] check_end;
+@@ -302,11 +331,22 @@
            window_live[c] <= 1'b0;
            window_started[c] <= 1'b0;
          end else if (bind_update && bound_channel == 2'(c)) begin
 -          window_end[c] <= bound_p + REPLICA_TAIL;
-+          window_end[c] <= bound_p + replica_tail;
            if (!merge) begin
              window_start[c] <= bound_p - REPLICA_LEAD;
++            window_end[c] <= bind_end;
++            window_live[c] <= 1'b1;
++            window_started[c] <= 1'b0;
++          end else if (bind_later) begin
++            window_end[c] <= bind_end;
++          end
++        end else if (early_valid && early_channel == 2'(c)) begin
++          if (!early_merge) begin
++            window_start[c] <= early_p - UNRESOLVED_LEAD;
++            window_end[c] <= early_end;
              window_live[c] <= 1'b1;
+             window_started[c] <= 1'b0;
++          end else if (early_later) begin
++            window_end[c] <= early_end;
+           end
+         end else if (check_live && check2_channel == 2'(c)) begin
+           if (check_at_start) begin
 diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
---- a/rtl/pcu_bist.sv	2026-12-21 09:52:25.863604037 +0000
-+++ b/rtl/pcu_bist.sv	2026-12-21 09:53:32.275861394 +0000
+--- a/rtl/pcu_bist.sv	2026-12-22 06:48:01.358906556 +0000
++++ b/rtl/pcu_bist.sv	2026-12-22 06:48:01.361294004 +0000
 @@ -1,6 +1,8 @@
  module pcu_bist (
    input  logic        clk,
@@ -244,8 +310,8 @@ diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
    end
  
 diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
---- a/rtl/pcu_cordic.sv	2026-12-21 09:52:25.863802814 +0000
-+++ b/rtl/pcu_cordic.sv	2026-12-21 09:52:29.144454091 +0000
+--- a/rtl/pcu_cordic.sv	2026-12-22 06:48:01.358969424 +0000
++++ b/rtl/pcu_cordic.sv	2026-12-22 06:48:01.361312128 +0000
 @@ -12,7 +12,8 @@
  
    output logic               done,
@@ -265,17 +331,31 @@ diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
 +
  endmodule
 diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
---- a/rtl/pcu_est_channel.sv	2026-12-21 09:52:25.863985430 +0000
-+++ b/rtl/pcu_est_channel.sv	2026-12-21 09:57:12.118262651 +0000
-@@ -22,6 +22,7 @@
+--- a/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.359042641 +0000
++++ b/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.361358334 +0000
+@@ -7,6 +7,7 @@
+   input  logic        slot_strobe,
+   input  logic [15:0] bind_target,
+   input  logic [15:0] take_target,
++  input  logic [15:0] early_target,
+ 
+   input  logic        push,
+   input  logic [15:0] push_p,
+@@ -22,9 +23,12 @@
    output logic [15:0] bind_p,
    output logic [1:0]  bind_label,
    output logic        bind_no_context,
 +  output logic        bind_unresolved,
    output logic [23:0] bind_freq,
    output logic [11:0] bind_amp,
-   output logic [23:0] bind_phase
-@@ -36,6 +37,9 @@
+-  output logic [23:0] bind_phase
++  output logic [23:0] bind_phase,
++
++  output logic        early_strobe
+ );
+ 
+   logic        job_valid;
+@@ -36,6 +40,9 @@
    logic        result_write;
    logic [23:0] est_angle;
    logic [11:0] est_amp;
@@ -285,7 +365,15 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
  
    pcu_est_queue u_queue (
      .clk             (clk),
-@@ -53,6 +57,9 @@
+@@ -45,6 +52,7 @@
+     .slot_strobe     (slot_strobe),
+     .bind_target     (bind_target),
+     .take_target     (take_target),
++    .early_target    (early_target),
+     .push            (push),
+     .push_p          (push_p),
+     .push_label      (push_label),
+@@ -53,6 +61,9 @@
      .result_write    (result_write),
      .est_angle       (est_angle),
      .est_amp         (est_amp),
@@ -295,15 +383,20 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
      .job_valid       (job_valid),
      .job_p           (job_p),
      .job_freq        (job_freq),
-@@ -60,6 +67,7 @@
+@@ -60,9 +71,11 @@
      .bind_p          (bind_p),
      .bind_label      (bind_label),
      .bind_no_context (bind_no_context),
 +    .bind_unresolved (bind_unresolved),
      .bind_freq       (bind_freq),
      .bind_amp        (bind_amp),
-     .bind_phase      (bind_phase)
-@@ -88,6 +96,9 @@
+-    .bind_phase      (bind_phase)
++    .bind_phase      (bind_phase),
++    .early_strobe    (early_strobe)
+   );
+ 
+   // engine clock gate
+@@ -88,6 +101,9 @@
      .result_write  (result_write),
      .angle         (est_angle),
      .amplitude     (est_amp),
@@ -314,8 +407,8 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
      .rd_word       (rd_word),
      .rd_grant      (rd_grant),
 diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
---- a/rtl/pcu_est_context.sv	2026-12-21 09:52:25.864039779 +0000
-+++ b/rtl/pcu_est_context.sv	2026-12-21 09:52:42.629906638 +0000
+--- a/rtl/pcu_est_context.sv	2026-12-22 06:48:01.359069552 +0000
++++ b/rtl/pcu_est_context.sv	2026-12-22 06:48:01.361404792 +0000
 @@ -8,10 +8,13 @@
    input  logic [23:0] freq_in,
    input  logic [11:0] amp_in,
@@ -345,8 +438,8 @@ diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
 +
  endmodule
 diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
---- a/rtl/pcu_est_engine.sv	2026-12-21 09:52:25.864156852 +0000
-+++ b/rtl/pcu_est_engine.sv	2026-12-21 10:00:50.492946093 +0000
+--- a/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.359112522 +0000
++++ b/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.361419429 +0000
 @@ -13,6 +13,9 @@
    output logic        result_write,
    output logic [23:0] angle,
@@ -444,9 +537,17 @@ diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
 +
  endmodule
 diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
---- a/rtl/pcu_est_queue.sv	2026-12-21 09:52:25.864221764 +0000
-+++ b/rtl/pcu_est_queue.sv	2026-12-21 09:57:12.119557637 +0000
-@@ -17,6 +17,9 @@
+--- a/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.359149231 +0000
++++ b/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.361466678 +0000
+@@ -7,6 +7,7 @@
+   input  logic        slot_strobe,
+   input  logic [15:0] bind_target,
+   input  logic [15:0] take_target,
++  input  logic [15:0] early_target,
+ 
+   input  logic        push,
+   input  logic [15:0] push_p,
+@@ -17,6 +18,9 @@
    input  logic        result_write,
    input  logic [23:0] est_angle,
    input  logic [11:0] est_amp,
@@ -456,15 +557,21 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    output logic        job_valid,
    output logic [9:0]  job_p,
    output logic [23:0] job_freq,
-@@ -25,6 +28,7 @@
+@@ -25,9 +29,12 @@
    output logic [15:0] bind_p,
    output logic [1:0]  bind_label,
    output logic        bind_no_context,
 +  output logic        bind_unresolved,
    output logic [23:0] bind_freq,
    output logic [11:0] bind_amp,
-   output logic [23:0] bind_phase
-@@ -47,6 +51,8 @@
+-  output logic [23:0] bind_phase
++  output logic [23:0] bind_phase,
++
++  output logic        early_strobe
+ );
+ 
+   // time stamps
+@@ -47,6 +54,8 @@
    logic [23:0] context_freq  [2];
    logic [11:0] context_amp   [2];
    logic [23:0] context_phase [2];
@@ -473,7 +580,7 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
  
    // slot events
    logic       bind_hit;
-@@ -217,17 +223,20 @@
+@@ -217,17 +226,20 @@
      end
  
      pcu_est_context u_context (
@@ -505,7 +612,7 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
      );
    end
  
-@@ -241,6 +250,18 @@
+@@ -241,6 +253,43 @@
      end
    end
  
@@ -521,10 +628,35 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
 +
 +  assign square_factor = context_amp[verdict_context];
 +
++  // unresolved verdict, acted on ahead of the bind
++  // The engine writes the verdict by p + 554, before this look at p + 561.
++  logic [1:0] early_match;
++  logic       early_hit;
++  logic       early_wait;
++
++  for (genvar c = 0; c < 2; c++) begin : g_early
++    assign early_match[c] = busy[c] && context_unresolved[c] && (entry_p[context_entry[c]] == early_target);
++  end
++
++  assign early_hit = slot_strobe && (early_match != 2'b00);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      early_wait   <= 1'b0;
++      early_strobe <= 1'b0;
++    end else if (path_clear) begin
++      early_wait   <= 1'b0;
++      early_strobe <= 1'b0;
++    end else begin
++      early_wait   <= early_hit;
++      early_strobe <= early_wait;
++    end
++  end
++
    // bind request, zero estimate without a context
    logic head_context;
  
-@@ -249,6 +270,7 @@
+@@ -249,6 +298,7 @@
    assign bind_p          = entry_p[head];
    assign bind_label      = entry_label[head];
    assign bind_no_context = !head_owned;
@@ -533,17 +665,68 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    assign bind_amp        = head_owned ? context_amp[head_context] : 12'd0;
    assign bind_phase      = head_owned ? context_phase[head_context] : 24'd0;
 diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
---- a/rtl/pcu_estimator.sv	2026-12-21 09:52:25.864355164 +0000
-+++ b/rtl/pcu_estimator.sv	2026-12-21 09:52:48.503605811 +0000
-@@ -24,6 +24,7 @@
+--- a/rtl/pcu_estimator.sv	2026-12-22 06:48:01.359198113 +0000
++++ b/rtl/pcu_estimator.sv	2026-12-22 06:48:01.361510199 +0000
+@@ -24,19 +24,26 @@
    output logic [15:0]      bind_p,
    output logic [1:0]       bind_label,
    output logic             bind_no_context,
 +  output logic             bind_unresolved,
    output logic [23:0]      bind_freq,
    output logic [11:0]      bind_amp,
-   output logic [23:0]      bind_phase
-@@ -78,6 +79,7 @@
+-  output logic [23:0]      bind_phase
++  output logic [23:0]      bind_phase,
++
++  output logic             early_valid,
++  output logic [1:0]       early_channel,
++  output logic [15:0]      early_p
+ );
+ 
+   // slot and detection registers
+-  // The targets are the time stamps whose take (p + 400) or bind (p + 700)
+-  // falls on the channel's next slot, four cycles ahead. Deciding one slot
+-  // early leaves three cycles to act and register the bind request.
++  // The targets are the time stamps whose take (p + 400), unresolved window
++  // (p + 561) or bind (p + 700) falls on the channel's next slot, four cycles
++  // ahead. Deciding one slot early leaves three cycles to act and register
++  // the request.
+   logic        slot_seen;
+   logic [1:0]  slot_seen_channel;
+   logic [15:0] bind_target;
+   logic [15:0] take_target;
++  logic [15:0] early_target;
+   logic        det_seen;
+   logic [1:0]  det_seen_channel;
+   logic [15:0] det_seen_p;
+@@ -48,6 +55,7 @@
+       slot_seen_channel <= '0;
+       bind_target       <= '0;
+       take_target       <= '0;
++      early_target      <= '0;
+       det_seen          <= 1'b0;
+       det_seen_channel  <= '0;
+       det_seen_p        <= '0;
+@@ -57,6 +65,7 @@
+       slot_seen_channel <= '0;
+       bind_target       <= '0;
+       take_target       <= '0;
++      early_target      <= '0;
+       det_seen          <= 1'b0;
+       det_seen_channel  <= '0;
+       det_seen_p        <= '0;
+@@ -66,6 +75,7 @@
+       slot_seen_channel <= slot_channel;
+       bind_target       <= slot_index - 16'd699;
+       take_target       <= slot_index - 16'd399;
++      early_target      <= slot_index - 16'd560;
+       det_seen          <= det_valid;
+       det_seen_channel  <= det_channel;
+       det_seen_p        <= det_p;
+@@ -75,9 +85,11 @@
+ 
+   // channels
+   logic [3:0]        strobe;
++  logic [3:0]        early_strobe;
    logic [3:0][15:0]  channel_p;
    logic [3:0][1:0]   channel_label;
    logic [3:0]        channel_no_context;
@@ -551,15 +734,28 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    logic [3:0][23:0]  channel_freq;
    logic [3:0][11:0]  channel_amp;
    logic [3:0][23:0]  channel_phase;
-@@ -103,6 +105,7 @@
+@@ -91,6 +103,7 @@
+       .slot_strobe     (slot_seen && (slot_seen_channel == 2'(c))),
+       .bind_target     (bind_target),
+       .take_target     (take_target),
++      .early_target    (early_target),
+       .push            (det_seen && (det_seen_channel == 2'(c))),
+       .push_p          (det_seen_p),
+       .push_label      (det_seen_label),
+@@ -103,9 +116,11 @@
        .bind_p          (channel_p[c]),
        .bind_label      (channel_label[c]),
        .bind_no_context (channel_no_context[c]),
 +      .bind_unresolved (channel_unresolved[c]),
        .bind_freq       (channel_freq[c]),
        .bind_amp        (channel_amp[c]),
-       .bind_phase      (channel_phase[c])
-@@ -114,6 +117,7 @@
+-      .bind_phase      (channel_phase[c])
++      .bind_phase      (channel_phase[c]),
++      .early_strobe    (early_strobe[c])
+     );
+   end
+ 
+@@ -114,6 +129,7 @@
    logic [15:0] merged_p;
    logic [1:0]  merged_label;
    logic        merged_no_context;
@@ -567,7 +763,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    logic [23:0] merged_freq;
    logic [11:0] merged_amp;
    logic [23:0] merged_phase;
-@@ -123,6 +127,7 @@
+@@ -123,6 +139,7 @@
      merged_p          = '0;
      merged_label      = '0;
      merged_no_context = 1'b0;
@@ -575,7 +771,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
      merged_freq       = '0;
      merged_amp        = '0;
      merged_phase      = '0;
-@@ -132,6 +137,7 @@
+@@ -132,6 +149,7 @@
          merged_p          = merged_p | channel_p[c];
          merged_label      = merged_label | channel_label[c];
          merged_no_context = merged_no_context | channel_no_context[c];
@@ -583,7 +779,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
          merged_freq       = merged_freq | channel_freq[c];
          merged_amp        = merged_amp | channel_amp[c];
          merged_phase      = merged_phase | channel_phase[c];
-@@ -146,6 +152,7 @@
+@@ -146,6 +164,7 @@
        bind_p          <= '0;
        bind_label      <= '0;
        bind_no_context <= 1'b0;
@@ -591,7 +787,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        bind_freq       <= '0;
        bind_amp        <= '0;
        bind_phase      <= '0;
-@@ -155,6 +162,7 @@
+@@ -155,6 +174,7 @@
        bind_p          <= '0;
        bind_label      <= '0;
        bind_no_context <= 1'b0;
@@ -599,7 +795,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        bind_freq       <= '0;
        bind_amp        <= '0;
        bind_phase      <= '0;
-@@ -164,6 +172,7 @@
+@@ -164,10 +184,48 @@
        bind_p          <= merged_p;
        bind_label      <= merged_label;
        bind_no_context <= merged_no_context;
@@ -607,9 +803,86 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        bind_freq       <= merged_freq;
        bind_amp        <= merged_amp;
        bind_phase      <= merged_phase;
+     end
+   end
+ 
++  // unresolved peak ahead of its bind, at most one channel a cycle
++  // The strobe comes two cycles after the look at the target, whose value is carried along.
++  logic [15:0] early_seen_p;
++  logic [15:0] early_wait_p;
++  logic [1:0]  early_merged_channel;
++
++  always_comb begin
++    early_merged_channel = '0;
++    for (int c = 0; c < 4; c++) begin
++      if (early_strobe[c]) begin
++        early_merged_channel = early_merged_channel | 2'(c);
++      end
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      early_seen_p  <= '0;
++      early_wait_p  <= '0;
++      early_valid   <= 1'b0;
++      early_channel <= '0;
++      early_p       <= '0;
++    end else if (path_clear) begin
++      early_seen_p  <= '0;
++      early_wait_p  <= '0;
++      early_valid   <= 1'b0;
++      early_channel <= '0;
++      early_p       <= '0;
++    end else begin
++      early_seen_p  <= early_target;
++      early_wait_p  <= early_seen_p;
++      early_valid   <= early_strobe != 4'd0;
++      early_channel <= early_merged_channel;
++      early_p       <= early_wait_p;
++    end
++  end
++
+ endmodule
+diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
+--- a/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.359364074 +0000
++++ b/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.361697721 +0000
+@@ -195,6 +195,21 @@
+     end
+   end
+ 
++  // The peak was decided a cycle before peak_valid, with the configuration of that cycle. A load
++  // between the two must not reach the pair test of this peak.
++  logic [15:0] decided_threshold;
++  logic [7:0]  decided_alpha;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      decided_threshold <= '0;
++      decided_alpha <= '0;
++    end else begin
++      decided_threshold <= cfg_threshold;
++      decided_alpha <= cfg_alpha;
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       pending <= 4'd0;
+@@ -216,8 +231,8 @@
+         pending_y[peak_channel] <= peak_y;
+         pending_noise[peak_channel] <= noise[peak_channel][21:6];
+         pending_history[peak_channel] <= peak_history;
+-        pending_threshold[peak_channel] <= cfg_threshold;
+-        pending_alpha[peak_channel] <= cfg_alpha;
++        pending_threshold[peak_channel] <= decided_threshold;
++        pending_alpha[peak_channel] <= decided_alpha;
+       end
+     end
+   end
 diff -ruN a/rtl/pcu_report_fifo.sv b/rtl/pcu_report_fifo.sv
---- a/rtl/pcu_report_fifo.sv	2026-12-21 09:52:25.865147575 +0000
-+++ b/rtl/pcu_report_fifo.sv	2026-12-21 09:52:53.918595141 +0000
+--- a/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.359431420 +0000
++++ b/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.361546006 +0000
 @@ -1,5 +1,5 @@
  module pcu_report_fifo #(
 -  parameter int WIDTH = 61
