@@ -132,7 +132,9 @@ the testbench runs (``+test=NAME``) and run names are records in runs/.
        reset. The other domain's reset is synchronized, and that domain's
        end is cleared synchronously. The configuration is sent again after
        a reset of either domain.
-     - ``sample_reset``, ``fabric_reset``; sign-off crossings check
+     - ``sample_reset`` and ``fabric_reset`` show each reset alone, with no
+       configuration update or record read in progress. Nothing covers the
+       race itself (verification plan, Known weaknesses).
    * - S3
      - A transfer in the first cycle after ``fabric_rst_n`` rises is lost
        while the address registers are still held by the synchronizer,

@@ -224,9 +224,12 @@ Register map
 
 All registers are 32 bits wide at word addresses. Only 32-bit transfers
 (``ahb_hsize`` = 2) to word-aligned addresses are legal. Any other size or
-alignment ends in a two-cycle ERROR response and changes nothing. Reads of
-unmapped addresses return 0, and writes to them are ignored with an OKAY
-response. Fields not listed read as 0.
+alignment ends in a two-cycle ERROR response and changes nothing. Every
+read takes one wait state and every write none, except as
+`Requests that meet`_ and `Resets seen at the ports`_ give. Writes to RO
+registers are ignored with an OKAY response. Reads of unmapped addresses
+return 0, and writes to them are ignored with an OKAY response. Fields not
+listed read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +279,8 @@ response. Fields not listed read as 0.
      - RO
      - 
      - bit 0 ``UPDATE_BUSY``, bit 1 ``SAMPLE_DOWN``, bit 2
-       ``RECORD_READY``, bits 12:8 report FIFO level (0 to 16)
+       ``RECORD_READY``, bits 12:8 report FIFO level (0 to 16).
+       ``RECORD_READY`` is 1 after either reset.
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C
@@ -341,8 +345,9 @@ response. Fields not listed read as 0.
      - bits 95:64 of the captured record
 
 ``ahb_irq`` is high when any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set
-in both. ``OVERFLOW``, ``ORDER`` and ``LOST`` are set when the
-corresponding counter, as seen in the fabric domain, changes. While
+in both. It is registered and follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one
+``fabric_clk`` cycle later. ``OVERFLOW``, ``ORDER`` and ``LOST`` are set when
+the corresponding counter, as seen in the fabric domain, changes. While
 ``SAMPLE_DOWN`` is 1 the counters read 0 and set no status bit.
 
 Reading ``REPORT0`` to ``REPORT2`` with the FIFO empty returns 0, and
@@ -409,10 +414,16 @@ Resets seen at the ports
    * - ``fabric_rst_n`` rises
      - registers at reset values; a transfer in the first cycle completes
        (with wait states); the reset configuration is sent to the sample
-       domain
+       domain. ``UPDATE_BUSY`` reads 1 from the release until the reset
+       configuration lands.
    * - ``bist_enable`` rises, then falls
      - ``bist_ready`` follows after the sequencer; the stream restarts as
        after a sample reset, with the configuration kept
+
+A record read that a sample reset interrupts ends with ``RECORD_READY`` 1.
+``RECORD0`` to ``RECORD2`` then hold the previous capture if the reset came
+before the capture, the new capture if the fabric side copied it first, and
+an undefined value otherwise.
 
 ECO 1 at the ports
 ==================

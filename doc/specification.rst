@@ -111,7 +111,8 @@ The sample index ``n`` of a slot is ``g / 4`` (integer division), so the four
 slots of a round share one index. Sample indices are kept modulo 65,536,
 and every comparison of two indices (peak spacing, bind and release
 samples, blanking windows) is made on their difference modulo 65,536, read
-as a signed 16-bit number. The rules below hold for any stream length.
+as a signed 16-bit number. An event more than 32,767 samples old counts as
+past. The rules below hold for any stream length.
 
 A slot is one of three kinds.
 
@@ -138,10 +139,11 @@ Delay-line word format and gaps
 -------------------------------
 
 A delay-line word holds two consecutive samples of one channel, 24 bits each
-(I in the upper 12 bits). There is no room for a valid bit, so the I code
--2,048 marks a gap. An accepted sample whose I is -2,048 is stored with I
-set to -2,047. Every gap pattern is therefore carried, at the cost of one
-LSB on the most negative I code. Detection and estimation see the clamped
+(I in the upper 12 bits). Sample ``2w`` is in bits 47:24 and sample
+``2w + 1`` in bits 23:0. There is no room for a valid bit, so the I code
+-2,048 marks a gap. A gap is stored as I = -2,048 and Q = 0. An accepted
+sample whose I is -2,048 is stored with I set to -2,047. Every gap pattern
+is therefore carried, at the cost of one LSB on the most negative I code. Detection and estimation see the clamped
 value, and read a gap as I = Q = 0.
 
 Latency
@@ -240,7 +242,8 @@ all of the following hold:
 - ``q >= 32``, so that the filter and the estimator window hold only stream
   samples;
 - ``q >= q_last + 21``, where ``q_last`` is the channel's previous peak. This
-  dead time of 21 decimated samples (4.1 us) is the detector's resolution.
+  dead time of 21 decimated samples (4.1 us) is the least spacing of two
+  peaks.
 
 The peak's sample index, its time stamp, is ``p = 8q - 120``. The offset
 of 120 is the filter's group delay of 15.5 decimated samples less the 3.5
@@ -419,6 +422,8 @@ Record format
 
 When a lane processes output sample ``m`` of its record, the phase field
 holds ``(phi + (m - p) * f) mod 2^24`` and the position field ``m - s``.
+Every record reads as 0 after a sample reset, and from BIST entry until it
+is bound.
 
 Record file ports
 -----------------
@@ -491,9 +496,9 @@ A peak overflows when it finds no free context at ``p + 400`` or no free
 record or lane slot at ``p + 700``. Its channel is then zeroed and flagged
 over the pulse's span, output samples ``s`` to ``s + 639``. Each channel
 keeps one blanking window ``[start, end]``. When a peak with start ``s``
-overflows and the window's end is at least ``s - 16``, the window's end
-moves to ``s + 639``. Otherwise the window becomes ``[s, s + 639]``. The
-window is updated at the bind, in the slot of input sample ``p + 700``, and
+overflows and the window's end is at least ``s - 16``, whether or not the
+window has closed, the window's end moves to ``s + 639``. Otherwise the
+window becomes ``[s, s + 639]``. The window is updated at the bind, in the slot of input sample ``p + 700``, and
 output sample ``m`` of the channel is judged against the window as it
 stands after the bind slot of input sample ``m + 1024``. A window closes
 once its end has passed, so an old window never blanks again when the
@@ -602,6 +607,11 @@ in ``LOST_COUNT``. While ``STATUS.SAMPLE_DOWN`` is 1, AHB accesses
 to sample-domain resources (``UPDATE``, ``REPORT0`` to ``REPORT2``,
 ``RECORD_SELECT``, ``RECORD0`` to ``RECORD2``) end in an ERROR response.
 
+A record read that a sample reset interrupts ends with ``RECORD_READY`` 1.
+``RECORD0`` to ``RECORD2`` then hold the previous capture if the reset came
+before the capture, the new capture if the fabric side copied it first, and
+an undefined value otherwise.
+
 A fabric reset alone also flushes the report FIFO, returns the
 configuration registers to their reset values, and sends them again to the
 sample domain. A configuration update that a fabric reset interrupts may
@@ -616,8 +626,10 @@ address-phase registers are reset directly from ``fabric_rst_n``, which
 rises synchronously, a transfer whose address phase is in the first cycle
 after ``fabric_rst_n`` rises is captured. Its data phase is extended with
 wait states until the rest of the slave leaves reset and the synchronized
-state of the sample domain is known, four cycles in all, and then completes
-normally. Every other read takes one wait state.
+state of the sample domain is known, and then completes normally. A
+transfer whose address phase is in the first cycle after the release gets
+four wait states. One in the second, third or fourth cycle completes in the
+same cycle as that one. Every other read takes one wait state.
 
 After a sample reset, samples are accepted from the third rising edge of
 ``sample_clk`` after ``sample_rst_n`` rises (see `Slots and channels`_). The
@@ -645,8 +657,8 @@ and the selected one is driven on ``bist_dout`` by edge ``E + 3``. The
 SRAM's clock-to-output of 5.33 ns at the slow corner leaves no room for the
 nine-way selection in the cycle of the read. ``bist_select`` values 0 to 7 are the delay-line SRAMs
 ``u_delay_line.u_bank_K`` and 8 is the history SRAM. Other values select
-none. The 48-bit SRAMs use the low 48 bits of data and mask, and their read
-data is zero-extended. ``A_BIST_CLK`` is ``sample_clk``.
+none, and ``bist_dout`` keeps its value. The 48-bit SRAMs use the low 48
+bits of data and mask, and their read data is zero-extended. ``A_BIST_CLK`` is ``sample_clk``.
 
 Exit: when ``bist_enable`` is sampled low, ``bist_ready`` falls, the
 sequencer holds both enables low for one cycle, drops ``A_BIST_EN``, holds
@@ -655,12 +667,18 @@ reset. The delay-line and history contents are invalid after BIST, so the
 channel phase is acquired again from the next valid sample, the time-stamp
 queues, contexts, records, blanking windows and lane slots are cleared, and
 the output is invalid until ``L`` cycles after the first accepted sample.
-The configuration is kept.
+The counters, the report FIFO and the configuration are kept. Samples are
+accepted from the fourth rising edge after the one that samples
+``bist_enable`` low.
 
-While BIST is active, ``sample_in`` is ignored and ``sample_out_valid`` is
-low. A sample reset during BIST drops ``A_BIST_EN`` at once, which may
-fall within a cycle of an SRAM access, against the datasheet's guard. The
-SRAM contents are then undefined, as after any BIST session.
+While BIST is active, ``sample_in`` is ignored, ``sample_out_valid`` is low
+and the other sample outputs are zero. ``bist_enable`` is sampled only in
+functional mode, in the last cycle of entry and in test, so an entry or exit
+in progress completes. A fall during entry leads to the exit without raising
+``bist_ready``, and a rise during exit starts a new entry after it. A sample
+reset during BIST drops ``A_BIST_EN`` at once, which may fall within a cycle
+of an SRAM access, against the datasheet's guard. The SRAM contents are then
+undefined, as after any BIST session.
 
 Scan and clock gating
 =====================
@@ -889,8 +907,8 @@ stream, as in the verification plan (Overlapping pulses in one channel).
    * - ``nine_pulses``
      - 772 samples, none flagged
      - 0 samples, 944 flagged, 2 overflows
-   * - ``resolution`` (4 pulses 168 samples apart, all cancelled, largest
-       residual 211 LSB)
+   * - ``resolution`` (4 pulses 168 samples apart with one phase at every
+       centre, all cancelled, largest residual 211 LSB)
      - 0 samples, none flagged
      - identical to release 1.2
    * - every other committed case
@@ -901,6 +919,19 @@ The peaks of ``eight_pulses`` have amplitudes of 2 LSB and ``rho`` of 99,381
 and 112,054. Those of ``nine_pulses`` have amplitudes of 17 and 0 LSB and
 ``rho`` of 2,780 and 321,890. Without the extension of the span,
 ``nine_pulses`` leaves 30 samples from 1,088 to 1,120.
+
+The pulses of ``resolution`` share one phase at every centre, and its
+carrier of -5.50 MHz leaves neighbouring pulses 0.07 turn from opposite
+phase halfway between them, so the dip between them is deep enough for the
+detector. model/phase_draws.py draws 100 trains of four equal pulses of 700
+LSB, 168 samples apart on one random carrier in one channel, and runs them
+with ECO 1. With one phase at every centre, 26 trains give four peaks and
+are cancelled, exactly those in which every neighbour is within 0.09 turn of
+opposite phase halfway between them. The other 74 leave samples up to 696
+LSB from the clean stream, unflagged. With independent phases no train is
+resolved. They give two peaks in 70 draws, three in 29 and one in 1. None is
+flagged, and every train leaves samples neither cancelled nor flagged, up to
+712 LSB from the clean stream.
 
 Limits of the criterion
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -177,6 +177,13 @@ gives the same largest overlap in every case, while 192 LSB would give 1 in
 ``workload``. The overflow case itself passes the check, with 40 samples
 flagged where the four pulses of channel 0 exceed its three lanes.
 
+The pulses of ``workload`` share one phase at every centre of a channel.
+model/phase_draws.py makes the same measurement on 200 draws shaped like
+``workload`` but with a phase of its own for every pulse, with ECO 1's
+model. All 16 pulses are cancelled in 11 draws, the median draw cancels 9,
+and the least cancelled in a draw is 1. The detector finds all 16 peaks in
+58 draws, and no sample of any draw is flagged.
+
 The measurement and the check were run on altered case files as well:
 
 .. list-table::
@@ -414,8 +421,10 @@ and testbench on the patched copy):
      - 0; both pulses cancelled, largest residual 174 LSB, none flagged
    * - ``eco1/resolution``
      - not run
-     - 4 pulses live at once in channel 0, 168 samples apart, all
-       cancelled (largest residual 211 LSB)
+     - 4 pulses live at once in channel 0, 168 samples apart with one phase
+       at every centre, all cancelled (largest residual 211 LSB); with
+       independent phases no such train is resolved (block specification,
+       ECO 1, Results)
 
 The release 1.2 figures are those of its ``crowd`` run (`Overlapping pulses
 in one channel`_). All twelve runs pass on the patched RTL. The figure that
@@ -533,10 +542,13 @@ Known weaknesses
   channel, and no sample of either crowded case is flagged.
   model/requirement_eight.py checks the requirement on the model and fails
   the same way. signoff/pending lists both.
-- The race between a reset of one domain and a capture in progress in the
-  other (design review S2) cannot be shown in a zero-delay simulation. The
-  structure is checked by sign-off's crossings check, which passed on the
-  routed layouts of runs 009 and 010.
+- Nothing covers the race between a reset of one domain and a capture in
+  progress in the other (design review S2). A zero-delay simulation cannot
+  show it, and sign-off's crossings check does not judge reset-domain
+  crossings. The runs that reset one domain alone (``sample_reset``,
+  ``fabric_reset``, ``first_access`` and the resets of ``bist``) do so with
+  no configuration update or record read in progress. The specification
+  states the outcome for the record read (Clock-domain crossings).
 - Record reads over AHB check the static fields only. Phase, position and
   the active bit depend on the capture cycle and are not checked.
 - On the routed layout of run 010, on the fixed outline, the sign-off
