@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
 --- a/rtl/pcu.sv	2026-12-22 06:48:01.358784437 +0000
-+++ b/rtl/pcu.sv	2026-12-22 06:48:01.361892707 +0000
++++ b/rtl/pcu.sv	2026-12-22 06:56:20.804031474 +0000
 @@ -111,6 +111,8 @@
      .clk            (sample_clk),
      .rst_n          (rst_n),
@@ -10,7 +10,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bist_enable    (bist_enable),
      .bist_select    (bist_select),
      .bist_men       (bist_men),
-@@ -297,9 +299,13 @@
+@@ -297,9 +299,15 @@
    logic [15:0] bind_p;
    logic [1:0]  bind_label;
    logic        bind_no_context;
@@ -20,11 +20,13 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic [23:0] bind_phase;
 +  logic        early_valid;
 +  logic [1:0]  early_channel;
-+  logic [15:0] early_p;
++  logic [15:0] early_start;
++  logic [15:0] early_merge_start;
++  logic [15:0] early_end;
  
    pcu_estimator u_estimator (
      .clk               (sample_clk),
-@@ -323,9 +329,13 @@
+@@ -323,9 +331,15 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -35,11 +37,13 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
 +    .bind_phase        (bind_phase),
 +    .early_valid       (early_valid),
 +    .early_channel     (early_channel),
-+    .early_p           (early_p)
++    .early_start       (early_start),
++    .early_merge_start (early_merge_start),
++    .early_end         (early_end)
    );
  
    // binder and record file
-@@ -338,7 +348,7 @@
+@@ -338,7 +352,7 @@
    logic [1:0]             lane_bind_channel;
    logic [3:0]             lane_bind_record;
    logic                   report_valid;
@@ -48,7 +52,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic                   ovf_event;
    logic                   window_blank;
    logic [LANES-1:0][3:0]  lane_read_index;
-@@ -367,9 +377,13 @@
+@@ -367,9 +381,15 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -58,11 +62,13 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bind_phase        (bind_phase),
 +    .early_valid       (early_valid),
 +    .early_channel     (early_channel),
-+    .early_p           (early_p),
++    .early_start       (early_start),
++    .early_merge_start (early_merge_start),
++    .early_end         (early_end),
      .cfg_lane_mask     (cfg_lane_mask),
      .cfg_record_limit  (cfg_record_limit),
      .record_active     (record_active),
-@@ -480,7 +494,7 @@
+@@ -480,7 +500,7 @@
    logic [4:0]       record_limit;
    logic             update_request;
    logic             update_busy;
@@ -73,7 +79,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic             report_pop;
 diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
 --- a/rtl/pcu_ahb.sv	2026-12-22 06:48:01.358854368 +0000
-+++ b/rtl/pcu_ahb.sv	2026-12-22 06:48:01.361189057 +0000
++++ b/rtl/pcu_ahb.sv	2026-12-22 06:56:20.803410329 +0000
 @@ -30,7 +30,7 @@
    output logic             update_request,
    input  logic             update_busy,
@@ -111,8 +117,8 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
  endmodule
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 --- a/rtl/pcu_binder.sv	2026-12-22 06:48:01.358881339 +0000
-+++ b/rtl/pcu_binder.sv	2026-12-22 06:48:01.361263937 +0000
-@@ -16,10 +16,16 @@
++++ b/rtl/pcu_binder.sv	2026-12-22 06:56:20.803474459 +0000
+@@ -16,10 +16,18 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
    input  logic                  bind_no_context,
@@ -124,12 +130,14 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  // unresolved peak, ahead of its bind
 +  input  logic                  early_valid,
 +  input  logic [1:0]            early_channel,
-+  input  logic [15:0]           early_p,
++  input  logic [15:0]           early_start,
++  input  logic [15:0]           early_merge_start,
++  input  logic [15:0]           early_end,
 +
    // configuration
    input  logic [LANES-1:0]      cfg_lane_mask,
    input  logic [4:0]            cfg_record_limit,
-@@ -40,7 +46,7 @@
+@@ -40,7 +48,7 @@
  
    // report and overflow event
    output logic                  report_valid,
@@ -138,7 +146,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    output logic                  ovf_event,
  
    // blanking flag of the slot's output sample
-@@ -48,10 +54,15 @@
+@@ -48,10 +56,10 @@
  );
  
    localparam logic [15:0] REPLICA_LEAD = 16'd320;
@@ -147,15 +155,10 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    localparam logic [15:0] DELAY_SAMPLES = 16'd1024;
    localparam logic [15:0] WINDOW_HOLD = 16'd64;
 +  localparam logic [15:0] REPLICA_TAIL = 16'd319;
-+
-+  // an unresolved peak blanks from the next output sample, p - 463, to p + 639
-+  localparam logic [15:0] UNRESOLVED_LEAD = 16'd463;
-+  localparam logic [15:0] UNRESOLVED_MERGE_LEAD = 16'd479;
-+  localparam logic [15:0] UNRESOLVED_TAIL = 16'd639;
  
    // a new record is first read in slot p + 701, for output sample p - 323
    localparam logic [23:0] FIRST_LEAD = 24'd323;
-@@ -63,6 +74,7 @@
+@@ -63,6 +71,7 @@
    logic [15:0]          bound_p;
    logic [1:0]           bound_label;
    logic                 bound_no_context;
@@ -163,7 +166,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    logic [23:0]          bound_freq;
    logic [11:0]          bound_amp;
    logic [23:0]          bound_phase;
-@@ -152,6 +164,7 @@
+@@ -152,6 +161,7 @@
        bound_p <= '0;
        bound_label <= '0;
        bound_no_context <= 1'b0;
@@ -171,7 +174,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_freq <= '0;
        bound_amp <= '0;
        bound_phase <= '0;
-@@ -164,10 +177,11 @@
+@@ -164,10 +174,11 @@
        bound_p <= bind_p;
        bound_label <= bind_label;
        bound_no_context <= bind_no_context;
@@ -184,7 +187,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_record <= record_pick;
        bound_lane <= lane_pick;
      end
-@@ -222,6 +236,7 @@
+@@ -222,6 +233,7 @@
    assign report_valid = bound_valid;
    assign ovf_event = bound_valid && bound_overflow;
    assign report_data = {
@@ -192,7 +195,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
      bound_no_context ? 12'd0 : bound_amp,
      bound_no_context ? 24'd0 : bound_freq,
      bound_overflow ? 4'd0 : bound_record,
-@@ -263,12 +278,26 @@
+@@ -263,12 +275,47 @@
    logic [3:0]  window_live;
    logic [3:0]  window_started;
  
@@ -203,10 +206,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  logic        bind_update;
 +  logic        merge;
 +  logic        bind_later;
-+  logic        early_merge;
-+  logic        early_later;
 +  logic [15:0] bind_end;
-+  logic [15:0] early_end;
 +
 +  // An unresolved peak sets its window at p + 561 and takes no part in its bind. Its window can
 +  // come before the bind of an earlier peak, so a merge keeps the later end.
@@ -216,14 +216,38 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
                   && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
 +  assign bind_later = signed'(bind_end - window_end[bound_channel]) > 16'sd0;
 +
-+  assign early_end = early_p + UNRESOLVED_TAIL;
-+  assign early_merge = window_live[early_channel]
-+                       && signed'(window_end[early_channel] - (early_p - UNRESOLVED_MERGE_LEAD)) >= 16'sd0;
-+  assign early_later = signed'(early_end - window_end[early_channel]) > 16'sd0;
++  // unresolved request, registered here after the wire from the estimator
++  logic        early_seen;
++  logic [1:0]  early_seen_channel;
++  logic [15:0] early_seen_start;
++  logic [15:0] early_seen_merge_start;
++  logic [15:0] early_seen_end;
++  logic        early_merge;
++  logic        early_later;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      early_seen             <= 1'b0;
++      early_seen_channel     <= '0;
++      early_seen_start       <= '0;
++      early_seen_merge_start <= '0;
++      early_seen_end         <= '0;
++    end else begin
++      early_seen             <= early_valid && !path_clear;
++      early_seen_channel     <= early_channel;
++      early_seen_start       <= early_start;
++      early_seen_merge_start <= early_merge_start;
++      early_seen_end         <= early_end;
++    end
++  end
++
++  assign early_merge = window_live[early_seen_channel]
++                       && signed'(window_end[early_seen_channel] - early_seen_merge_start) >= 16'sd0;
++  assign early_later = signed'(early_seen_end - window_end[early_seen_channel]) > 16'sd0;
  
    logic [15:0] check_start;
    logic [15:0] check_end;
-@@ -302,11 +331,22 @@
+@@ -302,11 +349,22 @@
            window_live[c] <= 1'b0;
            window_started[c] <= 1'b0;
          end else if (bind_update && bound_channel == 2'(c)) begin
@@ -236,20 +260,20 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +          end else if (bind_later) begin
 +            window_end[c] <= bind_end;
 +          end
-+        end else if (early_valid && early_channel == 2'(c)) begin
++        end else if (early_seen && early_seen_channel == 2'(c)) begin
 +          if (!early_merge) begin
-+            window_start[c] <= early_p - UNRESOLVED_LEAD;
-+            window_end[c] <= early_end;
++            window_start[c] <= early_seen_start;
++            window_end[c] <= early_seen_end;
              window_live[c] <= 1'b1;
              window_started[c] <= 1'b0;
 +          end else if (early_later) begin
-+            window_end[c] <= early_end;
++            window_end[c] <= early_seen_end;
            end
          end else if (check_live && check2_channel == 2'(c)) begin
            if (check_at_start) begin
 diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
 --- a/rtl/pcu_bist.sv	2026-12-22 06:48:01.358906556 +0000
-+++ b/rtl/pcu_bist.sv	2026-12-22 06:48:01.361294004 +0000
++++ b/rtl/pcu_bist.sv	2026-12-22 06:56:20.803496010 +0000
 @@ -1,6 +1,8 @@
  module pcu_bist (
    input  logic        clk,
@@ -311,7 +335,7 @@ diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
  
 diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
 --- a/rtl/pcu_cordic.sv	2026-12-22 06:48:01.358969424 +0000
-+++ b/rtl/pcu_cordic.sv	2026-12-22 06:48:01.361312128 +0000
++++ b/rtl/pcu_cordic.sv	2026-12-22 06:56:20.803521277 +0000
 @@ -12,7 +12,8 @@
  
    output logic               done,
@@ -332,7 +356,7 @@ diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
  endmodule
 diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
 --- a/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.359042641 +0000
-+++ b/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.361358334 +0000
++++ b/rtl/pcu_est_channel.sv	2026-12-22 06:56:20.803576060 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -408,7 +432,7 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
      .rd_grant      (rd_grant),
 diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
 --- a/rtl/pcu_est_context.sv	2026-12-22 06:48:01.359069552 +0000
-+++ b/rtl/pcu_est_context.sv	2026-12-22 06:48:01.361404792 +0000
++++ b/rtl/pcu_est_context.sv	2026-12-22 06:56:20.803618269 +0000
 @@ -8,10 +8,13 @@
    input  logic [23:0] freq_in,
    input  logic [11:0] amp_in,
@@ -439,7 +463,7 @@ diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
  endmodule
 diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
 --- a/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.359112522 +0000
-+++ b/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.361419429 +0000
++++ b/rtl/pcu_est_engine.sv	2026-12-22 06:56:20.803635431 +0000
 @@ -13,6 +13,9 @@
    output logic        result_write,
    output logic [23:0] angle,
@@ -538,7 +562,7 @@ diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
  endmodule
 diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
 --- a/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.359149231 +0000
-+++ b/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.361466678 +0000
++++ b/rtl/pcu_est_queue.sv	2026-12-22 06:56:20.803673122 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -666,8 +690,8 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    assign bind_phase      = head_owned ? context_phase[head_context] : 24'd0;
 diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 --- a/rtl/pcu_estimator.sv	2026-12-22 06:48:01.359198113 +0000
-+++ b/rtl/pcu_estimator.sv	2026-12-22 06:48:01.361510199 +0000
-@@ -24,19 +24,26 @@
++++ b/rtl/pcu_estimator.sv	2026-12-22 06:56:20.803691006 +0000
+@@ -24,19 +24,28 @@
    output logic [15:0]      bind_p,
    output logic [1:0]       bind_label,
    output logic             bind_no_context,
@@ -679,7 +703,9 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 +
 +  output logic             early_valid,
 +  output logic [1:0]       early_channel,
-+  output logic [15:0]      early_p
++  output logic [15:0]      early_start,
++  output logic [15:0]      early_merge_start,
++  output logic [15:0]      early_end
  );
  
    // slot and detection registers
@@ -698,7 +724,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    logic        det_seen;
    logic [1:0]  det_seen_channel;
    logic [15:0] det_seen_p;
-@@ -48,6 +55,7 @@
+@@ -48,6 +57,7 @@
        slot_seen_channel <= '0;
        bind_target       <= '0;
        take_target       <= '0;
@@ -706,7 +732,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        det_seen          <= 1'b0;
        det_seen_channel  <= '0;
        det_seen_p        <= '0;
-@@ -57,6 +65,7 @@
+@@ -57,6 +67,7 @@
        slot_seen_channel <= '0;
        bind_target       <= '0;
        take_target       <= '0;
@@ -714,7 +740,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        det_seen          <= 1'b0;
        det_seen_channel  <= '0;
        det_seen_p        <= '0;
-@@ -66,6 +75,7 @@
+@@ -66,6 +77,7 @@
        slot_seen_channel <= slot_channel;
        bind_target       <= slot_index - 16'd699;
        take_target       <= slot_index - 16'd399;
@@ -722,7 +748,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        det_seen          <= det_valid;
        det_seen_channel  <= det_channel;
        det_seen_p        <= det_p;
-@@ -75,9 +85,11 @@
+@@ -75,9 +87,11 @@
  
    // channels
    logic [3:0]        strobe;
@@ -734,7 +760,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    logic [3:0][23:0]  channel_freq;
    logic [3:0][11:0]  channel_amp;
    logic [3:0][23:0]  channel_phase;
-@@ -91,6 +103,7 @@
+@@ -91,6 +105,7 @@
        .slot_strobe     (slot_seen && (slot_seen_channel == 2'(c))),
        .bind_target     (bind_target),
        .take_target     (take_target),
@@ -742,7 +768,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        .push            (det_seen && (det_seen_channel == 2'(c))),
        .push_p          (det_seen_p),
        .push_label      (det_seen_label),
-@@ -103,9 +116,11 @@
+@@ -103,9 +118,11 @@
        .bind_p          (channel_p[c]),
        .bind_label      (channel_label[c]),
        .bind_no_context (channel_no_context[c]),
@@ -755,7 +781,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
      );
    end
  
-@@ -114,6 +129,7 @@
+@@ -114,6 +131,7 @@
    logic [15:0] merged_p;
    logic [1:0]  merged_label;
    logic        merged_no_context;
@@ -763,7 +789,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    logic [23:0] merged_freq;
    logic [11:0] merged_amp;
    logic [23:0] merged_phase;
-@@ -123,6 +139,7 @@
+@@ -123,6 +141,7 @@
      merged_p          = '0;
      merged_label      = '0;
      merged_no_context = 1'b0;
@@ -771,7 +797,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
      merged_freq       = '0;
      merged_amp        = '0;
      merged_phase      = '0;
-@@ -132,6 +149,7 @@
+@@ -132,6 +151,7 @@
          merged_p          = merged_p | channel_p[c];
          merged_label      = merged_label | channel_label[c];
          merged_no_context = merged_no_context | channel_no_context[c];
@@ -779,7 +805,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
          merged_freq       = merged_freq | channel_freq[c];
          merged_amp        = merged_amp | channel_amp[c];
          merged_phase      = merged_phase | channel_phase[c];
-@@ -146,6 +164,7 @@
+@@ -146,6 +166,7 @@
        bind_p          <= '0;
        bind_label      <= '0;
        bind_no_context <= 1'b0;
@@ -787,7 +813,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        bind_freq       <= '0;
        bind_amp        <= '0;
        bind_phase      <= '0;
-@@ -155,6 +174,7 @@
+@@ -155,6 +176,7 @@
        bind_p          <= '0;
        bind_label      <= '0;
        bind_no_context <= 1'b0;
@@ -795,7 +821,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        bind_freq       <= '0;
        bind_amp        <= '0;
        bind_phase      <= '0;
-@@ -164,10 +184,48 @@
+@@ -164,10 +186,56 @@
        bind_p          <= merged_p;
        bind_label      <= merged_label;
        bind_no_context <= merged_no_context;
@@ -807,46 +833,54 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    end
  
 +  // unresolved peak ahead of its bind, at most one channel a cycle
-+  // The strobe comes two cycles after the look at the target, whose value is carried along.
++  // The strobe comes two cycles after the look at the target, whose span is worked out meanwhile.
++  // The request leaves unregistered and the binder registers it, so the wire between gets a cycle.
++  localparam logic [15:0] UNRESOLVED_LEAD = 16'd463;
++  localparam logic [15:0] UNRESOLVED_TAIL = 16'd639;
++  localparam logic [15:0] MERGE_GAP = 16'd16;
++
 +  logic [15:0] early_seen_p;
-+  logic [15:0] early_wait_p;
-+  logic [1:0]  early_merged_channel;
++  logic [15:0] early_wait_start;
++  logic [15:0] early_wait_merge_start;
++  logic [15:0] early_wait_end;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      early_seen_p           <= '0;
++      early_wait_start       <= '0;
++      early_wait_merge_start <= '0;
++      early_wait_end         <= '0;
++    end else if (path_clear) begin
++      early_seen_p           <= '0;
++      early_wait_start       <= '0;
++      early_wait_merge_start <= '0;
++      early_wait_end         <= '0;
++    end else begin
++      early_seen_p           <= early_target;
++      early_wait_start       <= early_seen_p - UNRESOLVED_LEAD;
++      early_wait_merge_start <= early_seen_p - (UNRESOLVED_LEAD + MERGE_GAP);
++      early_wait_end         <= early_seen_p + UNRESOLVED_TAIL;
++    end
++  end
 +
 +  always_comb begin
-+    early_merged_channel = '0;
++    early_channel = '0;
 +    for (int c = 0; c < 4; c++) begin
 +      if (early_strobe[c]) begin
-+        early_merged_channel = early_merged_channel | 2'(c);
++        early_channel = early_channel | 2'(c);
 +      end
 +    end
 +  end
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      early_seen_p  <= '0;
-+      early_wait_p  <= '0;
-+      early_valid   <= 1'b0;
-+      early_channel <= '0;
-+      early_p       <= '0;
-+    end else if (path_clear) begin
-+      early_seen_p  <= '0;
-+      early_wait_p  <= '0;
-+      early_valid   <= 1'b0;
-+      early_channel <= '0;
-+      early_p       <= '0;
-+    end else begin
-+      early_seen_p  <= early_target;
-+      early_wait_p  <= early_seen_p;
-+      early_valid   <= early_strobe != 4'd0;
-+      early_channel <= early_merged_channel;
-+      early_p       <= early_wait_p;
-+    end
-+  end
++  assign early_valid       = early_strobe != 4'd0;
++  assign early_start       = early_wait_start;
++  assign early_merge_start = early_wait_merge_start;
++  assign early_end         = early_wait_end;
 +
  endmodule
 diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
 --- a/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.359364074 +0000
-+++ b/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.361697721 +0000
++++ b/rtl/pcu_pair_test.sv	2026-12-22 06:56:20.803845255 +0000
 @@ -195,6 +195,21 @@
      end
    end
@@ -882,7 +916,7 @@ diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
    end
 diff -ruN a/rtl/pcu_report_fifo.sv b/rtl/pcu_report_fifo.sv
 --- a/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.359431420 +0000
-+++ b/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.361546006 +0000
++++ b/rtl/pcu_report_fifo.sv	2026-12-22 06:56:20.803722695 +0000
 @@ -1,5 +1,5 @@
  module pcu_report_fifo #(
 -  parameter int WIDTH = 61
