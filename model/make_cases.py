@@ -326,6 +326,23 @@ def trailing_edge():
     return Case("trailing_edge", 2600, pulses, 15002, threshold=EDGE_THRESHOLD)
 
 
+# A train of one transponder's pulses 491 samples (61 decimated samples) apart on channel 0, so that
+# every pulse after the first passes the pair test on the one before it. Each of those is one trial
+# of the bench's sweep of a configuration update across its peak's decision.
+UPDATE_TRIALS = 76
+UPDATE_FIRST = 160
+UPDATE_AMPLITUDE = 1000
+UPDATE_THRESHOLD = 400
+
+
+def pair_update():
+    rng = random.Random(16001)
+    offset = rng.uniform(-OFFSET_RANGE, OFFSET_RANGE)
+    centres = [UPDATE_FIRST + PAIR_SPACINGS[0] * index for index in range(UPDATE_TRIALS + 1)]
+    pulses = [Pulse(0, centre, UPDATE_AMPLITUDE, offset, rng.random()) for centre in centres]
+    return Case("pair_update", centres[-1] + pcu_model.BIND_DELAY + 64, pulses, 16002, threshold=UPDATE_THRESHOLD)
+
+
 def eco1(builder):
     def build():
         case = builder()
@@ -577,6 +594,12 @@ def check_case(case):
             peaks = [peak for peak in result.peaks
                      if peak.channel == pulse.channel and abs(peak.p - pulse.centre) <= 2 * pcu_model.DECIMATION]
             assert len(peaks) == 1 and peaks[0].context, (name, pulse.channel, pulse.centre)
+    elif name == "pair_update":
+        # a peak on every pulse, each after the first labelled 1 by the one before it
+        assert len(result.peaks) == len(case.pulses), name
+        for peak, pulse in zip(result.peaks, case.pulses):
+            assert abs(peak.p - pulse.centre) <= pcu_model.DECIMATION, (name, pulse.centre, peak.p)
+        assert [peak.label for peak in result.peaks] == [0] + [1] * (len(result.peaks) - 1), name
     elif case.eco and name == "bound_crowd":
         # the first pulse keeps a replica that the crowd spoils, and the crowd's flag covers it
         assert not result.peaks[0].overflow and len(result.peaks) > 1, name
@@ -637,7 +660,7 @@ BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eigh
 
 ECO_BUILDERS = [eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
                 eco1(pair_margin), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
-                eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge)]
+                eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge), eco1(pair_update)]
 
 
 def summary(case):
