@@ -1,6 +1,64 @@
 --- a/tb/pcu_tb.sv
 +++ b/tb/pcu_tb.sv
-@@ -809,6 +809,7 @@
+@@ -146,6 +146,7 @@
+ 
+   // clocks
+   real sample_period = 6.1094;
++  int sample_edge = 0;
+ 
+   initial begin
+     sample_clk = 1'b0;
+@@ -156,17 +157,30 @@
+     end
+   end
+ 
++  // A run can hold fabric_clk low from its next falling edge and raise it a fixed time after a
++  // chosen sample edge, so that the two clocks meet in the same phase every time it does.
++  localparam real FABRIC_RESTART_DELAY = 1.0;
++
++  int fabric_restart_edge = -1;
++  bit fabric_restart_late = 0;
++
+   initial begin
+     fabric_clk = 1'b0;
+     #2.345;
+     forever begin
+       #(FABRIC_PERIOD / 2.0);
+       fabric_clk = ~fabric_clk;
++      if (fabric_clk == 1'b0 && fabric_restart_edge >= 0) begin
++        if (sample_edge >= fabric_restart_edge)
++          fabric_restart_late = 1;
++        wait (sample_edge >= fabric_restart_edge);
++        #(FABRIC_RESTART_DELAY);
++        fabric_restart_edge = -1;
++        fabric_clk = 1'b1;
++      end
+     end
+   end
+ 
+-  int sample_edge = 0;
+-
+   always @(posedge sample_clk) sample_edge = sample_edge + 1;
+ 
+   // failures and the end of a run
+@@ -395,6 +409,7 @@
+   bit stream_request = 0;
+   bit stream_stop = 0;
+   bit stream_done = 1;
++  bit stream_output_checked = 1;
+ 
+   task automatic drive_sample(input logic [31:0] word);
+     sample_in_valid = word[26];
+@@ -432,7 +447,7 @@
+         if (line == 0) begin
+           stream_start_edge = sample_edge + 1;
+           check_base = stream_start_edge + LATENCY;
+-          check_count = case_lines;
++          check_count = stream_output_checked ? case_lines : 0;
+           stream_started = 1;
+           latency_seen = 0;
+           valid_outputs = 0;
+@@ -809,6 +824,7 @@
  
    // reports
    int reports_read = 0;
@@ -8,7 +66,7 @@
    int report_match = 0;
    bit reader_in_order = 1;
    int reader_limit = MAX_REPORTS;
-@@ -835,6 +836,7 @@
+@@ -835,6 +851,7 @@
  
    function automatic void reader_start(input bit in_order, input int limit);
      reports_read = 0;
@@ -16,7 +74,7 @@
      report_match = 0;
      reader_in_order = in_order;
      reader_limit = limit;
-@@ -892,6 +894,8 @@
+@@ -892,6 +909,8 @@
          word1 = transfer_rdata[1];
          word2 = transfer_rdata[2];
          reports_read++;
@@ -25,7 +83,7 @@
          if (reader_in_order) begin
            if (report_match >= case_reports)
              fail($sformatf("case %s: report %0d (%h %h %h) beyond the %0d expected", case_name, report_match, word0, word1, word2, case_reports));
-@@ -922,8 +926,11 @@
+@@ -922,8 +941,11 @@
    int counters_order_errors = 0;
    int counters_overflow_total = 0;
    int counters_order_total = 0;
@@ -38,7 +96,7 @@
      counters_overflows = overflows;
      counters_order_errors = order_errors;
      counters_overflow_total = overflow_total;
-@@ -939,11 +946,12 @@
+@@ -939,11 +961,12 @@
        wait (counters_request);
        ahb_check("OVERFLOW_COUNT", ADDR_OVERFLOW_COUNT, counters_overflow_total & 32'hFFFF);
        ahb_check("ORDER_COUNT", ADDR_ORDER_COUNT, counters_order_total & 32'hFFFF);
@@ -53,7 +111,7 @@
        ahb_check("IRQ_STATUS", ADDR_IRQ_STATUS, wanted);
        check_irq(wanted != 0, "with every source enabled");
        ahb_write(ADDR_IRQ_STATUS, IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
-@@ -1004,6 +1012,7 @@
+@@ -1004,6 +1027,7 @@
  
    // pulses at the output against the clean stream
    int case_cancelled = 0;
@@ -61,7 +119,7 @@
    bit crowd_check = 1;
  
    function automatic int pulse_channel(input int index);
-@@ -1023,15 +1032,15 @@
+@@ -1023,15 +1047,15 @@
    endfunction
  
    // larger of the I and Q differences from the clean sample
@@ -80,7 +138,7 @@
      clean_i = $signed(clean[slot][23:12]);
      clean_q = $signed(clean[slot][11:0]);
      residual_i = output_i > clean_i ? output_i - clean_i : clean_i - output_i;
-@@ -1039,6 +1048,10 @@
+@@ -1039,6 +1063,10 @@
      return residual_i > residual_q ? residual_i : residual_q;
    endfunction
  
@@ -91,7 +149,7 @@
    // a pulse counts only when its whole span was checked in this stream
    function automatic bit pulse_checked(input int index);
      return pulse_first(index) >= 0 && pulse_first(index) <= pulse_last(index) &&
-@@ -1129,7 +1142,6 @@
+@@ -1129,7 +1157,6 @@
  
    function automatic void measure_pulses();
      bit checked [MAX_PULSES];
@@ -99,7 +157,7 @@
      int slot;
      int residual;
      int worst;
-@@ -1186,6 +1198,139 @@
+@@ -1186,6 +1213,130 @@
        check_crowd(checked, 0, 1, record_capacity, "records");
    endfunction
  
@@ -113,17 +171,13 @@
 +    return word[0] !== 1'b0 || word_residual(word, slot) > residual_limit;
 +  endfunction
 +
-+  // A case at a known limit of the criterion must leave exactly the samples that the model's output
-+  // leaves, and any other case none.
-+  function automatic void count_uncovered(input bit known_limit = 0);
++  function automatic void count_uncovered();
 +    int first;
 +    int last;
 +    int slot;
-+    int model_uncovered;
 +    bit covered;
 +    case_uncovered = 0;
 +    case_flagged = 0;
-+    model_uncovered = 0;
 +    for (int channel = 0; channel < 4; channel++) begin
 +      first = -1;
 +      last = -1;
@@ -148,16 +202,11 @@
 +          case_flagged++;
 +        if (word_uncovered(observed[slot], slot))
 +          case_uncovered++;
-+        if (word_uncovered(expected[slot][27:0], slot))
-+          model_uncovered++;
 +      end
 +    end
 +    $display("case %s: %0d samples of the pulse spans flagged, %0d neither cancelled within %0d nor zeroed and flagged",
 +             case_name, case_flagged, case_uncovered, residual_limit);
-+    if (known_limit && case_uncovered != model_uncovered)
-+      fail($sformatf("case %s: %0d samples of the pulse spans are neither cancelled nor zeroed and flagged, the model leaves %0d",
-+                     case_name, case_uncovered, model_uncovered));
-+    else if (!known_limit && case_uncovered > 0)
++    if (case_uncovered > 0)
 +      fail($sformatf("case %s: %0d samples of the pulse spans are neither cancelled nor zeroed and flagged", case_name, case_uncovered));
 +  endfunction
 +
@@ -239,7 +288,7 @@
    // streams the loaded case with reports read as they come, then checks counts, counters and records
    bit case_request = 0;
    bit case_after_sample_reset = 0;
-@@ -1204,9 +1349,14 @@
+@@ -1204,9 +1355,14 @@
      logic [31:0] word0;
      logic [31:0] word1;
      logic [31:0] word2;
@@ -255,7 +304,7 @@
        stream_start(case_lines);
        if (case_after_sample_reset) begin
          // nothing of the stream before the reset may be left in the FIFO
-@@ -1221,12 +1371,14 @@
+@@ -1221,12 +1377,14 @@
            fail($sformatf("report %h %h %h read after the sample reset, before any was bound", transfer_rdata[0], transfer_rdata[1], transfer_rdata[2]));
          ahb_write(ADDR_IRQ_ENABLE, IRQ_REPORT | IRQ_OVERFLOW | IRQ_ORDER | IRQ_LOST);
        end
@@ -271,7 +320,7 @@
        check_records();
        measure_pulses();
        $display("case %s: %0d slots checked, %0d valid, %0d blanked, %0d reports", case_name, check_count, valid_outputs, blank_outputs, report_match);
-@@ -1241,12 +1393,14 @@
+@@ -1241,12 +1399,14 @@
        $display("FIGURE latency_cycles %0d", latency_first);
    endtask
  
@@ -287,7 +336,7 @@
      print_latency();
    endtask
  
-@@ -1330,10 +1484,12 @@
+@@ -1330,10 +1490,12 @@
    endfunction
  
    // one command a cycle; read data is checked three edges after the edge that captured it
@@ -303,7 +352,7 @@
        if (bist_ready !== 1'b1)
          fail("bist_ready fell during the BIST test");
        if (step >= 4 && command_check[step - 4]) begin
-@@ -1370,19 +1526,85 @@
+@@ -1370,19 +1532,85 @@
        fail("workload not bit-exact and unflagged, overlapping_pulses not reported");
    endtask
  
@@ -311,14 +360,14 @@
 -  // The outputs are held bit-exact to the reference, and the count of pulses cancelled is measured.
 -  // The lane and record check is off: the detector does not resolve these pulses, and the
 -  // specification gives unresolved pulses one replica and no flag (Limits of the design).
-+  // eight and nine overlapping pulses in one channel, then crowds at a lane or record limit, a
-+  // resolved pair near the criterion and a crowd inside a bound pulse's estimate window
++  // eight and nine overlapping pulses in one channel and two crowds that reach far before their first
++  // peak or after their last, then crowds at a lane or record limit, a resolved pair near the
++  // criterion and a crowd inside a bound pulse's estimate window
 +  // Each crowded case leaves its peaks unresolved, so the lane and record check applies and every
 +  // sample of the listed spans must be cancelled or zeroed and flagged. The bound pulse keeps a
-+  // replica that the crowd spoils, and the crowd's flag cannot reach back to it, so that case must
-+  // leave the model's count of such samples, which count in the figure like any others.
++  // replica that the crowd spoils, and the crowd's window, set ahead of its bind, must cover it.
    task automatic test_crowd();
-+    string crowded [2];
++    string crowded [4];
 +    string limited [4];
      int best;
 -    crowd_check = 0;
@@ -328,7 +377,7 @@
 -    if (case_cancelled > best)
 -      best = case_cancelled;
 +    int uncovered;
-+    crowded = '{"eco1/eight_pulses", "eco1/nine_pulses"};
++    crowded = '{"eco1/eight_pulses", "eco1/nine_pulses", "eco1/leading_edge", "eco1/trailing_edge"};
 +    crowd_check = 1;
 +    best = 0;
 +    uncovered = 0;
@@ -345,7 +394,7 @@
 +    limited = '{"eco1/lanes_crowd", "eco1/records_crowd", "eco1/pair_margin", "eco1/bound_crowd"};
 +    foreach (limited[index]) begin
 +      run_case(limited[index], limited[index] == "eco1/records_crowd");
-+      count_uncovered(limited[index] == "eco1/bound_crowd");
++      count_uncovered();
 +      uncovered += case_uncovered;
 +      check_unbound_records();
 +    end
@@ -399,7 +448,7 @@
    endtask
  
    task automatic test_overflow();
-@@ -1390,6 +1612,33 @@
+@@ -1390,6 +1618,33 @@
      if (case_config[CFG_OVERFLOWS] == 0 || blank_outputs == 0)
        fail($sformatf("case overflow has %0d overflows and %0d blanked outputs, both must be nonzero",
                       case_config[CFG_OVERFLOWS], blank_outputs));
@@ -433,7 +482,194 @@
    endtask
  
    task automatic test_pairs();
-@@ -1885,6 +2134,213 @@
+@@ -1404,6 +1659,186 @@
+       fail("case pairs has no labelled report");
+   endtask
+ 
++  // A configuration update meets a peak's decision. Every pulse of eco1/pair_update after the first
++  // is one trial: THRESHOLD 0xFFFF and UPDATE go out at a moment that steps one sample cycle a
++  // trial, and the case's THRESHOLD and UPDATE follow once the decision has passed. A peak found
++  // before the update lands keeps the configuration it was found with, so its report must be the
++  // model's, label included.
++  // The peak's correlator value is complete with input sample p + 135, and the specification puts
++  // its detection at about p + 143. With a decimated sample to spare, the decision falls in slots
++  // 4p + 541 to 4p + 604 of the peak's channel. The update lands 10 to 17 cycles after the edge that
++  // restarts the fabric clock: UPDATE's data phase ends three fabric cycles later, the request may
++  // take two more to rise, and it then passes a two-stage synchronizer. Restart edges from slot
++  // 4p + 522 to 4p + 597 therefore put the update ahead of any such decision in the first trials and
++  // after it in the last.
++  localparam int UPDATE_SWEEP_FIRST = 522;
++  localparam int UPDATE_SWEEP_TRIALS = 76;
++  localparam int UPDATE_RESTORE = 640;
++  localparam int UPDATE_RESTART_LEAD = 12;
++  localparam int UPDATE_READ_MARGIN = 64;
++  localparam int UPDATE_RELEASE = 1344;
++
++  logic [31:0] update_word0 [MAX_REPORTS];
++  logic [31:0] update_word1 [MAX_REPORTS];
++  logic [31:0] update_word2 [MAX_REPORTS];
++  int update_reads = 0;
++
++  // reports as they come, until the FIFO is empty after a given sample edge
++  task automatic update_read_reports(input int until_edge);
++    logic [31:0] status;
++    forever begin
++      read_status(status);
++      if (status[12:8] != 5'd0 && update_reads < MAX_REPORTS) begin
++        transfers_clear();
++        transfer_add(0, ADDR_REPORT0, 32'd0);
++        transfer_add(0, ADDR_REPORT1, 32'd0);
++        transfer_add(0, ADDR_REPORT2, 32'd0);
++        ahb_run();
++        expect_okay_all("report read");
++        update_word0[update_reads] = transfer_rdata[0];
++        update_word1[update_reads] = transfer_rdata[1];
++        update_word2[update_reads] = transfer_rdata[2];
++        update_reads++;
++      end else if (sample_edge >= until_edge) begin
++        break;
++      end else begin
++        repeat (4) @(posedge fabric_clk);
++      end
++    end
++  endtask
++
++  task automatic test_pair_update();
++    bit found [MAX_REPORTS];
++    int release_slot [16];
++    int restart;
++    int base;
++    int next;
++    int model;
++    int record;
++    int records;
++    logic [31:0] wanted;
++    int with_report;
++    int without_report;
++    int first_found;
++    int last_lost;
++    reset_both();
++    load_case("eco1/pair_update");
++    if (case_reports != UPDATE_SWEEP_TRIALS + 1) begin
++      fail($sformatf("case %s has %0d reports, the sweep needs %0d", case_name, case_reports, UPDATE_SWEEP_TRIALS + 1));
++      finish_run();
++    end
++    program_config();
++
++    // the output is not the model's once a peak is lost
++    idle_mode = IDLE_NONE;
++    stream_output_checked = 0;
++    update_reads = 0;
++    stream_start(case_lines);
++    wait (lines_driven > 0);
++    for (int trial = 0; trial < UPDATE_SWEEP_TRIALS; trial++) begin
++      base = stream_start_edge + sample_slot(report_words[3 * trial + 3][17:16], report_words[3 * trial + 3][15:0]);
++      restart = base + UPDATE_SWEEP_FIRST + trial;
++
++      // the update from a restarted fabric clock
++      wait (sample_edge >= restart - UPDATE_RESTART_LEAD);
++      fabric_restart_edge = restart;
++      wait (fabric_restart_edge < 0);
++      #(DRIVE_DELAY);
++      if (fabric_restart_late) begin
++        fail($sformatf("trial %0d: the fabric clock was restarted after sample edge %0d", trial, restart));
++        finish_run();
++      end
++      transfers_clear();
++      transfer_add(1, ADDR_THRESHOLD, 32'hFFFF);
++      transfer_add(1, ADDR_UPDATE, 32'd1);
++      ahb_run(1);
++      expect_okay_all("configuration update in the sweep");
++      wait_status_clear(STATUS_UPDATE_BUSY, "the update of a trial");
++
++      // the case's THRESHOLD again, for the next pulse
++      wait (sample_edge >= base + UPDATE_RESTORE);
++      transfers_clear();
++      transfer_add(1, ADDR_THRESHOLD, case_config[CFG_THRESHOLD]);
++      transfer_add(1, ADDR_UPDATE, 32'd1);
++      ahb_run();
++      expect_okay_all("configuration restored in the sweep");
++      wait_status_clear(STATUS_UPDATE_BUSY, "the update that restores THRESHOLD");
++      if (trial + 1 < UPDATE_SWEEP_TRIALS)
++        update_read_reports(stream_start_edge + sample_slot(report_words[3 * trial + 6][17:16], report_words[3 * trial + 6][15:0]) +
++                            UPDATE_SWEEP_FIRST + trial + 1 - UPDATE_RESTART_LEAD - UPDATE_READ_MARGIN);
++    end
++    wait (stream_done);
++    update_read_reports(stream_start_edge + report_bind_slot(case_reports - 1) + UPDATE_READ_MARGIN);
++
++    // each report against the model's peak of its time stamp, with the record that the binds of
++    // the peaks found leave free
++    foreach (found[index])
++      found[index] = 0;
++    foreach (release_slot[index])
++      release_slot[index] = 0;
++    records = case_config[CFG_RECORD_LIMIT] > 16 ? 16 : case_config[CFG_RECORD_LIMIT];
++    next = 0;
++    for (int index = 0; index < update_reads; index++) begin
++      model = -1;
++      for (int candidate = next; candidate < case_reports && model < 0; candidate++)
++        if (update_word0[index][17:0] === report_words[3 * candidate][17:0])
++          model = candidate;
++      if (model < 0) begin
++        fail($sformatf("case %s: report %h %h %h matches no peak of the model from report %0d on", case_name,
++                       update_word0[index], update_word1[index], update_word2[index], next));
++        continue;
++      end
++      next = model + 1;
++      found[model] = 1;
++      record = 0;
++      while (record < records && report_bind_slot(model) < release_slot[record])
++        record++;
++      if (record < records)
++        release_slot[record] = sample_slot(report_words[3 * model][17:16], report_words[3 * model][15:0] + UPDATE_RELEASE);
++      wanted = report_words[3 * model];
++      wanted[24:21] = 4'(record);
++      if (update_word0[index][19:18] !== wanted[19:18])
++        fail($sformatf("case %s: the peak at %0d reads label %0d where THRESHOLD %0d and ALPHA 0x%02h give %0d", case_name,
++                       wanted[15:0], update_word0[index][19:18], case_config[CFG_THRESHOLD], case_config[CFG_ALPHA], wanted[19:18]));
++      else if (update_word0[index] !== wanted || update_word1[index] !== report_words[3 * model + 1] ||
++               update_word2[index] !== report_words[3 * model + 2])
++        fail($sformatf("case %s: expected %h %h %h for the peak at %0d, read %h %h %h", case_name, wanted,
++                       report_words[3 * model + 1], report_words[3 * model + 2], wanted[15:0],
++                       update_word0[index], update_word1[index], update_word2[index]));
++    end
++    if (!found[0])
++      fail($sformatf("case %s: no report of the first peak, at %0d", case_name, report_words[0][15:0]));
++
++    // the sweep must straddle the decision, once
++    with_report = 0;
++    without_report = 0;
++    first_found = -1;
++    last_lost = -1;
++    for (int trial = 0; trial < UPDATE_SWEEP_TRIALS; trial++) begin
++      $display("trial %0d: update from slot 4p + %0d of the peak at %0d, %s", trial, UPDATE_SWEEP_FIRST + trial,
++               report_words[3 * trial + 3][15:0], found[trial + 1] ? "reported" : "not reported");
++      if (found[trial + 1]) begin
++        with_report++;
++        if (first_found < 0)
++          first_found = trial;
++      end else begin
++        without_report++;
++        last_lost = trial;
++      end
++    end
++    $display("case %s: update swept over slots 4p + %0d to 4p + %0d, %0d trials, %0d without the peak's report, %0d with it",
++             case_name, UPDATE_SWEEP_FIRST, UPDATE_SWEEP_FIRST + UPDATE_SWEEP_TRIALS - 1, UPDATE_SWEEP_TRIALS, without_report, with_report);
++    if (with_report == 0 || without_report == 0)
++      fail($sformatf("case %s: the sweep does not straddle the decision (%0d trials with the report, %0d without)",
++                     case_name, with_report, without_report));
++    else if (last_lost > first_found)
++      fail($sformatf("case %s: a peak is lost in trial %0d after one was found in trial %0d", case_name, last_lost, first_found));
++    ahb_check("OVERFLOW_COUNT", ADDR_OVERFLOW_COUNT, 32'd0);
++    ahb_check("LOST_COUNT", ADDR_LOST_COUNT, 32'd0);
++    stream_output_checked = 1;
++    print_latency();
++  endtask
++
+   task automatic test_gaps();
+     int gap_outputs;
+     run_case("gaps");
+@@ -1885,6 +2320,213 @@
      idle_mode = IDLE_ZERO;
      stream_and_check(overflows_before, order_before);
      print_latency();
@@ -647,3 +883,27 @@
    endtask
  
    // restart once for every lane, with that lane alone serving all four channels
+@@ -1908,8 +2550,9 @@
+   int selected = -1;
+ 
+   initial begin : dispatcher
+-    string runs [12];
+-    runs = '{"workload", "offsets", "rate", "overflow", "pairs", "gaps", "sample_reset", "fabric_reset", "first_access", "bist", "lanes", "crowd"};
++    string runs [13];
++    runs = '{"workload", "offsets", "rate", "overflow", "pairs", "gaps", "sample_reset", "fabric_reset", "first_access", "bist", "lanes", "crowd",
++             "pair_update"};
+     drive_defaults();
+     void'($value$plusargs("test=%s", test));
+     $display("run %s, sample clock %0.4f ns", test, sample_period);
+@@ -1999,4 +2642,11 @@
+     end_of_run();
+   end
+ 
++  initial begin : run_pair_update
++    wait (selected == 12);
++    test_pairs();
++    test_pair_update();
++    end_of_run();
++  end
++
+ endmodule
