@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
 --- a/rtl/pcu.sv	2026-12-22 06:48:01.358784437 +0000
-+++ b/rtl/pcu.sv	2026-12-22 06:56:20.804031474 +0000
++++ b/rtl/pcu.sv	2026-12-22 07:04:48.978844177 +0000
 @@ -111,6 +111,8 @@
      .clk            (sample_clk),
      .rst_n          (rst_n),
@@ -10,7 +10,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bist_enable    (bist_enable),
      .bist_select    (bist_select),
      .bist_men       (bist_men),
-@@ -297,9 +299,15 @@
+@@ -297,9 +299,11 @@
    logic [15:0] bind_p;
    logic [1:0]  bind_label;
    logic        bind_no_context;
@@ -19,14 +19,10 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic [11:0] bind_amp;
    logic [23:0] bind_phase;
 +  logic        early_valid;
-+  logic [1:0]  early_channel;
-+  logic [15:0] early_start;
-+  logic [15:0] early_merge_start;
-+  logic [15:0] early_end;
  
    pcu_estimator u_estimator (
      .clk               (sample_clk),
-@@ -323,9 +331,15 @@
+@@ -323,9 +327,11 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -35,15 +31,11 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bind_amp          (bind_amp),
 -    .bind_phase        (bind_phase)
 +    .bind_phase        (bind_phase),
-+    .early_valid       (early_valid),
-+    .early_channel     (early_channel),
-+    .early_start       (early_start),
-+    .early_merge_start (early_merge_start),
-+    .early_end         (early_end)
++    .early_valid       (early_valid)
    );
  
    // binder and record file
-@@ -338,7 +352,7 @@
+@@ -338,7 +344,7 @@
    logic [1:0]             lane_bind_channel;
    logic [3:0]             lane_bind_record;
    logic                   report_valid;
@@ -52,7 +44,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic                   ovf_event;
    logic                   window_blank;
    logic [LANES-1:0][3:0]  lane_read_index;
-@@ -367,9 +381,15 @@
+@@ -367,9 +373,11 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -61,14 +53,10 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bind_amp          (bind_amp),
      .bind_phase        (bind_phase),
 +    .early_valid       (early_valid),
-+    .early_channel     (early_channel),
-+    .early_start       (early_start),
-+    .early_merge_start (early_merge_start),
-+    .early_end         (early_end),
      .cfg_lane_mask     (cfg_lane_mask),
      .cfg_record_limit  (cfg_record_limit),
      .record_active     (record_active),
-@@ -480,7 +500,7 @@
+@@ -480,7 +488,7 @@
    logic [4:0]       record_limit;
    logic             update_request;
    logic             update_busy;
@@ -79,7 +67,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic             report_pop;
 diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
 --- a/rtl/pcu_ahb.sv	2026-12-22 06:48:01.358854368 +0000
-+++ b/rtl/pcu_ahb.sv	2026-12-22 06:56:20.803410329 +0000
++++ b/rtl/pcu_ahb.sv	2026-12-22 07:04:48.978257667 +0000
 @@ -30,7 +30,7 @@
    output logic             update_request,
    input  logic             update_busy,
@@ -117,8 +105,8 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
  endmodule
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 --- a/rtl/pcu_binder.sv	2026-12-22 06:48:01.358881339 +0000
-+++ b/rtl/pcu_binder.sv	2026-12-22 06:56:20.803474459 +0000
-@@ -16,10 +16,18 @@
++++ b/rtl/pcu_binder.sv	2026-12-22 07:04:48.978302852 +0000
+@@ -16,10 +16,14 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
    input  logic                  bind_no_context,
@@ -127,17 +115,13 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    input  logic [11:0]           bind_amp,
    input  logic [23:0]           bind_phase,
  
-+  // unresolved peak, ahead of its bind
++  // unresolved peak, the cycle before its channel's slot at p + 561
 +  input  logic                  early_valid,
-+  input  logic [1:0]            early_channel,
-+  input  logic [15:0]           early_start,
-+  input  logic [15:0]           early_merge_start,
-+  input  logic [15:0]           early_end,
 +
    // configuration
    input  logic [LANES-1:0]      cfg_lane_mask,
    input  logic [4:0]            cfg_record_limit,
-@@ -40,7 +48,7 @@
+@@ -40,7 +44,7 @@
  
    // report and overflow event
    output logic                  report_valid,
@@ -146,7 +130,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    output logic                  ovf_event,
  
    // blanking flag of the slot's output sample
-@@ -48,10 +56,10 @@
+@@ -48,10 +52,14 @@
  );
  
    localparam logic [15:0] REPLICA_LEAD = 16'd320;
@@ -155,6 +139,10 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    localparam logic [15:0] DELAY_SAMPLES = 16'd1024;
    localparam logic [15:0] WINDOW_HOLD = 16'd64;
 +  localparam logic [15:0] REPLICA_TAIL = 16'd319;
++
++  // an unresolved peak's span, from the next output sample to p + 639
++  localparam logic [15:0] UNRESOLVED_TAIL = 16'd78;
++  localparam logic [15:0] RECENT_GAP = 16'd15;
  
    // a new record is first read in slot p + 701, for output sample p - 323
    localparam logic [23:0] FIRST_LEAD = 24'd323;
@@ -166,7 +154,16 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    logic [23:0]          bound_freq;
    logic [11:0]          bound_amp;
    logic [23:0]          bound_phase;
-@@ -152,6 +161,7 @@
+@@ -70,6 +79,8 @@
+   logic [3:0]           bound_record;
+   logic [LANES-1:0]     bound_lane;
+   logic                 bound_success;
++  logic [15:0]          bound_merge_start;
++  logic [15:0]          bound_end;
+ 
+   // record write, two cycles after the bind
+   logic                 write_valid;
+@@ -152,24 +163,30 @@
        bound_p <= '0;
        bound_label <= '0;
        bound_no_context <= 1'b0;
@@ -174,7 +171,14 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_freq <= '0;
        bound_amp <= '0;
        bound_phase <= '0;
-@@ -164,10 +174,11 @@
+       bound_overflow <= 1'b0;
+       bound_record <= '0;
+       bound_lane <= '0;
++      bound_merge_start <= '0;
++      bound_end <= '0;
+     end else begin
+       bound_valid <= bind_valid && !path_clear;
+       bound_channel <= bind_channel;
        bound_p <= bind_p;
        bound_label <= bind_label;
        bound_no_context <= bind_no_context;
@@ -186,8 +190,12 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +      bound_overflow <= bind_no_context || bind_unresolved || !record_found || !lane_found;
        bound_record <= record_pick;
        bound_lane <= lane_pick;
++      bound_merge_start <= bind_p - MERGE_LEAD;
++      bound_end <= bind_p + REPLICA_TAIL;
      end
-@@ -222,6 +233,7 @@
+   end
+ 
+@@ -222,6 +239,7 @@
    assign report_valid = bound_valid;
    assign ovf_event = bound_valid && bound_overflow;
    assign report_data = {
@@ -195,85 +203,128 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
      bound_no_context ? 12'd0 : bound_amp,
      bound_no_context ? 24'd0 : bound_freq,
      bound_overflow ? 4'd0 : bound_record,
-@@ -263,12 +275,47 @@
+@@ -238,6 +256,7 @@
+   logic        check2_valid;
+   logic [1:0]  check2_channel;
+   logic [15:0] check2_m;
++  logic [15:0] check2_recent;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -247,6 +266,7 @@
+       check2_valid <= 1'b0;
+       check2_channel <= '0;
+       check2_m <= '0;
++      check2_recent <= '0;
+     end else begin
+       check1_valid <= slot_valid && !path_clear;
+       check1_channel <= slot_channel;
+@@ -254,6 +274,7 @@
+       check2_valid <= check1_valid && !path_clear;
+       check2_channel <= check1_channel;
+       check2_m <= check1_m;
++      check2_recent <= check1_m - RECENT_GAP;
+     end
+   end
+ 
+@@ -262,13 +283,39 @@
+   logic [15:0] window_end [4];
    logic [3:0]  window_live;
    logic [3:0]  window_started;
++  logic [3:0]  window_recent;
  
 -  logic bind_update;
 -  logic merge;
--
--  assign bind_update = bound_valid && bound_overflow;
-+  logic        bind_update;
-+  logic        merge;
-+  logic        bind_later;
-+  logic [15:0] bind_end;
-+
 +  // An unresolved peak sets its window at p + 561 and takes no part in its bind. Its window can
-+  // come before the bind of an earlier peak, so a merge keeps the later end.
-+  assign bind_update = bound_valid && bound_overflow && !bound_unresolved;
-+  assign bind_end = bound_p + REPLICA_TAIL;
-   assign merge = window_live[bound_channel]
-                  && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
-+  assign bind_later = signed'(bind_end - window_end[bound_channel]) > 16'sd0;
++  // come before the bind of an earlier peak, so a bind's merge keeps the later end.
++  logic       bind_update;
++  logic [3:0] bind_merge;
++  logic [3:0] bind_later;
 +
-+  // unresolved request, registered here after the wire from the estimator
++  assign bind_update = bound_valid && bound_overflow && !bound_unresolved;
++
++  for (genvar c = 0; c < 4; c++) begin : g_bind_compare
++    assign bind_merge[c] = window_live[c] && signed'(window_end[c] - bound_merge_start) >= 16'sd0;
++    assign bind_later[c] = signed'(bound_end - window_end[c]) > 16'sd0;
++  end
+ 
+-  assign bind_update = bound_valid && bound_overflow;
+-  assign merge = window_live[bound_channel]
+-                 && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
++  // The unresolved request lands in the slot of sample p + 561, so the span starts at that slot's
++  // output sample and ends 78 samples past its input sample. Its end is later than any the window
++  // can hold. The window merges when its end reached the previous output sample less 15, as the
++  // channel's last check found, and no update of the channel comes between.
 +  logic        early_seen;
-+  logic [1:0]  early_seen_channel;
-+  logic [15:0] early_seen_start;
-+  logic [15:0] early_seen_merge_start;
-+  logic [15:0] early_seen_end;
-+  logic        early_merge;
-+  logic        early_later;
++  logic [15:0] early_start;
++  logic [15:0] early_end;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      early_seen             <= 1'b0;
-+      early_seen_channel     <= '0;
-+      early_seen_start       <= '0;
-+      early_seen_merge_start <= '0;
-+      early_seen_end         <= '0;
++      early_seen <= 1'b0;
 +    end else begin
-+      early_seen             <= early_valid && !path_clear;
-+      early_seen_channel     <= early_channel;
-+      early_seen_start       <= early_start;
-+      early_seen_merge_start <= early_merge_start;
-+      early_seen_end         <= early_end;
++      early_seen <= early_valid && !path_clear;
 +    end
 +  end
 +
-+  assign early_merge = window_live[early_seen_channel]
-+                       && signed'(window_end[early_seen_channel] - early_seen_merge_start) >= 16'sd0;
-+  assign early_later = signed'(early_seen_end - window_end[early_seen_channel]) > 16'sd0;
++  assign early_start = slot_index - DELAY_SAMPLES;
++  assign early_end = slot_index + UNRESOLVED_TAIL;
  
    logic [15:0] check_start;
    logic [15:0] check_end;
-@@ -302,11 +349,22 @@
+@@ -276,6 +323,7 @@
+   logic        check_at_start;
+   logic        check_inside;
+   logic        check_expire;
++  logic        check_recent;
+ 
+   assign check_start = window_start[check2_channel];
+   assign check_end = window_end[check2_channel];
+@@ -283,6 +331,7 @@
+   assign check_at_start = check2_m == check_start;
+   assign check_inside = (window_started[check2_channel] || check_at_start)
+                         && signed'(check_end - check2_m) >= 16'sd0;
++  assign check_recent = signed'(check_end - check2_recent) >= 16'sd0;
+ 
+   // a window is dropped 64 samples after its end. it must outlive the merge distance, and it must
+   // go before the 16-bit comparisons wrap.
+@@ -295,6 +344,7 @@
+         window_end[c] <= '0;
+         window_live[c] <= 1'b0;
+         window_started[c] <= 1'b0;
++        window_recent[c] <= 1'b0;
+       end
+     end else begin
+       for (int c = 0; c < 4; c++) begin
+@@ -302,13 +352,23 @@
            window_live[c] <= 1'b0;
            window_started[c] <= 1'b0;
          end else if (bind_update && bound_channel == 2'(c)) begin
 -          window_end[c] <= bound_p + REPLICA_TAIL;
-           if (!merge) begin
+-          if (!merge) begin
++          if (!bind_merge[c]) begin
              window_start[c] <= bound_p - REPLICA_LEAD;
-+            window_end[c] <= bind_end;
++            window_end[c] <= bound_end;
 +            window_live[c] <= 1'b1;
 +            window_started[c] <= 1'b0;
-+          end else if (bind_later) begin
-+            window_end[c] <= bind_end;
++          end else if (bind_later[c]) begin
++            window_end[c] <= bound_end;
 +          end
-+        end else if (early_seen && early_seen_channel == 2'(c)) begin
-+          if (!early_merge) begin
-+            window_start[c] <= early_seen_start;
-+            window_end[c] <= early_seen_end;
++        end else if (early_seen && slot_channel == 2'(c)) begin
++          window_end[c] <= early_end;
++          if (!(window_live[c] && window_recent[c])) begin
++            window_start[c] <= early_start;
              window_live[c] <= 1'b1;
              window_started[c] <= 1'b0;
-+          end else if (early_later) begin
-+            window_end[c] <= early_seen_end;
            end
          end else if (check_live && check2_channel == 2'(c)) begin
++          window_recent[c] <= check_recent;
            if (check_at_start) begin
+             window_started[c] <= 1'b1;
+           end
 diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
 --- a/rtl/pcu_bist.sv	2026-12-22 06:48:01.358906556 +0000
-+++ b/rtl/pcu_bist.sv	2026-12-22 06:56:20.803496010 +0000
++++ b/rtl/pcu_bist.sv	2026-12-22 07:04:48.978324202 +0000
 @@ -1,6 +1,8 @@
  module pcu_bist (
    input  logic        clk,
@@ -335,7 +386,7 @@ diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
  
 diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
 --- a/rtl/pcu_cordic.sv	2026-12-22 06:48:01.358969424 +0000
-+++ b/rtl/pcu_cordic.sv	2026-12-22 06:56:20.803521277 +0000
++++ b/rtl/pcu_cordic.sv	2026-12-22 07:04:48.978341134 +0000
 @@ -12,7 +12,8 @@
  
    output logic               done,
@@ -356,7 +407,7 @@ diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
  endmodule
 diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
 --- a/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.359042641 +0000
-+++ b/rtl/pcu_est_channel.sv	2026-12-22 06:56:20.803576060 +0000
++++ b/rtl/pcu_est_channel.sv	2026-12-22 07:04:48.978385907 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -432,7 +483,7 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
      .rd_grant      (rd_grant),
 diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
 --- a/rtl/pcu_est_context.sv	2026-12-22 06:48:01.359069552 +0000
-+++ b/rtl/pcu_est_context.sv	2026-12-22 06:56:20.803618269 +0000
++++ b/rtl/pcu_est_context.sv	2026-12-22 07:04:48.978420943 +0000
 @@ -8,10 +8,13 @@
    input  logic [23:0] freq_in,
    input  logic [11:0] amp_in,
@@ -463,7 +514,7 @@ diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
  endmodule
 diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
 --- a/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.359112522 +0000
-+++ b/rtl/pcu_est_engine.sv	2026-12-22 06:56:20.803635431 +0000
++++ b/rtl/pcu_est_engine.sv	2026-12-22 07:04:48.978437073 +0000
 @@ -13,6 +13,9 @@
    output logic        result_write,
    output logic [23:0] angle,
@@ -562,7 +613,7 @@ diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
  endmodule
 diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
 --- a/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.359149231 +0000
-+++ b/rtl/pcu_est_queue.sv	2026-12-22 06:56:20.803673122 +0000
++++ b/rtl/pcu_est_queue.sv	2026-12-22 07:04:48.978472570 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -690,8 +741,8 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    assign bind_phase      = head_owned ? context_phase[head_context] : 24'd0;
 diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 --- a/rtl/pcu_estimator.sv	2026-12-22 06:48:01.359198113 +0000
-+++ b/rtl/pcu_estimator.sv	2026-12-22 06:56:20.803691006 +0000
-@@ -24,19 +24,28 @@
++++ b/rtl/pcu_estimator.sv	2026-12-22 07:04:48.978490414 +0000
+@@ -24,19 +24,24 @@
    output logic [15:0]      bind_p,
    output logic [1:0]       bind_label,
    output logic             bind_no_context,
@@ -701,11 +752,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 -  output logic [23:0]      bind_phase
 +  output logic [23:0]      bind_phase,
 +
-+  output logic             early_valid,
-+  output logic [1:0]       early_channel,
-+  output logic [15:0]      early_start,
-+  output logic [15:0]      early_merge_start,
-+  output logic [15:0]      early_end
++  output logic             early_valid
  );
  
    // slot and detection registers
@@ -724,7 +771,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    logic        det_seen;
    logic [1:0]  det_seen_channel;
    logic [15:0] det_seen_p;
-@@ -48,6 +57,7 @@
+@@ -48,6 +53,7 @@
        slot_seen_channel <= '0;
        bind_target       <= '0;
        take_target       <= '0;
@@ -732,7 +779,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        det_seen          <= 1'b0;
        det_seen_channel  <= '0;
        det_seen_p        <= '0;
-@@ -57,6 +67,7 @@
+@@ -57,6 +63,7 @@
        slot_seen_channel <= '0;
        bind_target       <= '0;
        take_target       <= '0;
@@ -740,7 +787,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        det_seen          <= 1'b0;
        det_seen_channel  <= '0;
        det_seen_p        <= '0;
-@@ -66,6 +77,7 @@
+@@ -66,6 +73,7 @@
        slot_seen_channel <= slot_channel;
        bind_target       <= slot_index - 16'd699;
        take_target       <= slot_index - 16'd399;
@@ -748,7 +795,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        det_seen          <= det_valid;
        det_seen_channel  <= det_channel;
        det_seen_p        <= det_p;
-@@ -75,9 +87,11 @@
+@@ -75,9 +83,11 @@
  
    // channels
    logic [3:0]        strobe;
@@ -760,7 +807,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    logic [3:0][23:0]  channel_freq;
    logic [3:0][11:0]  channel_amp;
    logic [3:0][23:0]  channel_phase;
-@@ -91,6 +105,7 @@
+@@ -91,6 +101,7 @@
        .slot_strobe     (slot_seen && (slot_seen_channel == 2'(c))),
        .bind_target     (bind_target),
        .take_target     (take_target),
@@ -768,7 +815,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        .push            (det_seen && (det_seen_channel == 2'(c))),
        .push_p          (det_seen_p),
        .push_label      (det_seen_label),
-@@ -103,9 +118,11 @@
+@@ -103,9 +114,11 @@
        .bind_p          (channel_p[c]),
        .bind_label      (channel_label[c]),
        .bind_no_context (channel_no_context[c]),
@@ -781,7 +828,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
      );
    end
  
-@@ -114,6 +131,7 @@
+@@ -114,6 +127,7 @@
    logic [15:0] merged_p;
    logic [1:0]  merged_label;
    logic        merged_no_context;
@@ -789,7 +836,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    logic [23:0] merged_freq;
    logic [11:0] merged_amp;
    logic [23:0] merged_phase;
-@@ -123,6 +141,7 @@
+@@ -123,6 +137,7 @@
      merged_p          = '0;
      merged_label      = '0;
      merged_no_context = 1'b0;
@@ -797,7 +844,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
      merged_freq       = '0;
      merged_amp        = '0;
      merged_phase      = '0;
-@@ -132,6 +151,7 @@
+@@ -132,6 +147,7 @@
          merged_p          = merged_p | channel_p[c];
          merged_label      = merged_label | channel_label[c];
          merged_no_context = merged_no_context | channel_no_context[c];
@@ -805,7 +852,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
          merged_freq       = merged_freq | channel_freq[c];
          merged_amp        = merged_amp | channel_amp[c];
          merged_phase      = merged_phase | channel_phase[c];
-@@ -146,6 +166,7 @@
+@@ -146,6 +162,7 @@
        bind_p          <= '0;
        bind_label      <= '0;
        bind_no_context <= 1'b0;
@@ -813,7 +860,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        bind_freq       <= '0;
        bind_amp        <= '0;
        bind_phase      <= '0;
-@@ -155,6 +176,7 @@
+@@ -155,6 +172,7 @@
        bind_p          <= '0;
        bind_label      <= '0;
        bind_no_context <= 1'b0;
@@ -821,7 +868,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        bind_freq       <= '0;
        bind_amp        <= '0;
        bind_phase      <= '0;
-@@ -164,10 +186,56 @@
+@@ -164,10 +182,16 @@
        bind_p          <= merged_p;
        bind_label      <= merged_label;
        bind_no_context <= merged_no_context;
@@ -832,55 +879,15 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
      end
    end
  
-+  // unresolved peak ahead of its bind, at most one channel a cycle
-+  // The strobe comes two cycles after the look at the target, whose span is worked out meanwhile.
-+  // The request leaves unregistered and the binder registers it, so the wire between gets a cycle.
-+  localparam logic [15:0] UNRESOLVED_LEAD = 16'd463;
-+  localparam logic [15:0] UNRESOLVED_TAIL = 16'd639;
-+  localparam logic [15:0] MERGE_GAP = 16'd16;
-+
-+  logic [15:0] early_seen_p;
-+  logic [15:0] early_wait_start;
-+  logic [15:0] early_wait_merge_start;
-+  logic [15:0] early_wait_end;
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      early_seen_p           <= '0;
-+      early_wait_start       <= '0;
-+      early_wait_merge_start <= '0;
-+      early_wait_end         <= '0;
-+    end else if (path_clear) begin
-+      early_seen_p           <= '0;
-+      early_wait_start       <= '0;
-+      early_wait_merge_start <= '0;
-+      early_wait_end         <= '0;
-+    end else begin
-+      early_seen_p           <= early_target;
-+      early_wait_start       <= early_seen_p - UNRESOLVED_LEAD;
-+      early_wait_merge_start <= early_seen_p - (UNRESOLVED_LEAD + MERGE_GAP);
-+      early_wait_end         <= early_seen_p + UNRESOLVED_TAIL;
-+    end
-+  end
-+
-+  always_comb begin
-+    early_channel = '0;
-+    for (int c = 0; c < 4; c++) begin
-+      if (early_strobe[c]) begin
-+        early_channel = early_channel | 2'(c);
-+      end
-+    end
-+  end
-+
-+  assign early_valid       = early_strobe != 4'd0;
-+  assign early_start       = early_wait_start;
-+  assign early_merge_start = early_wait_merge_start;
-+  assign early_end         = early_wait_end;
++  // unresolved peak ahead of its bind
++  // The request leaves unregistered, in the cycle before the channel's slot, and the binder
++  // registers it, so the wire between gets a cycle.
++  assign early_valid = early_strobe != 4'd0;
 +
  endmodule
 diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
 --- a/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.359364074 +0000
-+++ b/rtl/pcu_pair_test.sv	2026-12-22 06:56:20.803845255 +0000
++++ b/rtl/pcu_pair_test.sv	2026-12-22 07:04:48.978671262 +0000
 @@ -195,6 +195,21 @@
      end
    end
@@ -916,7 +923,7 @@ diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
    end
 diff -ruN a/rtl/pcu_report_fifo.sv b/rtl/pcu_report_fifo.sv
 --- a/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.359431420 +0000
-+++ b/rtl/pcu_report_fifo.sv	2026-12-22 06:56:20.803722695 +0000
++++ b/rtl/pcu_report_fifo.sv	2026-12-22 07:04:48.978554394 +0000
 @@ -1,5 +1,5 @@
  module pcu_report_fifo #(
 -  parameter int WIDTH = 61
