@@ -36,6 +36,7 @@ set records [registers_named {^u_records\.}]
 set entries [registers_named {^u_records\.g_entry\\?\[}]
 set lanes [registers_named {^g_lane\\?\[}]
 set firsts [registers_named {^g_lane\\?\[\d+\\?\]\.u_lane\.first_}]
+set indexes [registers_named {^g_lane\\?\[\d+\\?\]\.u_lane\.read_index\\?\[}]
 set period [get_property [get_clocks sample_clk] period]
 
 # One section a path kind: the registers at each end, the worst endpoints, the count that miss and
@@ -49,6 +50,7 @@ proc section {title corner from to} {
     }
     set missed 0
     set worst ""
+    set ends {}
     foreach path $paths {
         set slack [get_property $path slack]
         if {$slack < 0} {
@@ -57,27 +59,41 @@ proc section {title corner from to} {
         if {$worst eq "" || $slack < [get_property $worst slack]} {
             set worst $path
         }
+        lappend ends [get_property $path endpoint]
     }
+    set worst_slack [get_property $worst slack]
     lappend lines [format "  %d start registers, %d end registers, %d endpoints timed, %d missing the cycle" \
         [llength $from] [llength $to] [llength $paths] $missed]
-    lappend lines [format "  worst slack %.3f ns at %s" [get_property $worst slack] \
-        [get_full_name [get_property $worst endpoint]]]
-    with_output_to_variable ends { report_checks -corner $corner -from $from -to $to -path_delay max -group_path_count 10 -format end -digits 3 }
+    lappend lines [format "  worst slack %.3f ns at %s" $worst_slack [get_full_name [get_property $worst endpoint]]]
+    with_output_to_variable ends_text { report_checks -corner $corner -from $from -to $to -path_delay max -group_path_count 10 -format end -digits 3 }
     with_output_to_variable full { report_checks -corner $corner -from $from -to $to -path_delay max -digits 3 }
-    lappend lines $ends $full
-    return [list $missed [join $lines \n]]
+    lappend lines $ends_text $full
+    return [list $missed $worst_slack $ends [join $lines \n]]
 }
 
+# The read starts at the lane's registered index, runs through the record file's select and returns
+# to the lane, so it is timed in two legs: from the record registers (data) and from the index
+# registers (index). The index leg ends at the first registers that the data leg reaches, since the
+# index also loads first_index directly, without the select.
 set read_missed 0
 set write_missed 0
 set texts {}
+set summary {}
 foreach corner {slow fast} {
-    lassign [section "record read to the lanes' first registers" $corner $records $firsts] missed text
+    lassign [section "record read from the record registers to the lanes' first registers (data leg)" $corner $records $firsts] \
+        missed data_slack loaded text
     incr read_missed $missed
     lappend texts $text
-    lassign [section "lane write-back to the record entries" $corner $lanes $entries] missed text
+    lassign [section "record read from the lanes' index registers through the select (index leg)" $corner $indexes $loaded] \
+        missed index_slack index_ends text
+    incr read_missed $missed
+    lappend texts $text
+    lassign [section "lane write-back to the record entries" $corner $lanes $entries] missed write_slack write_ends text
     incr write_missed $missed
     lappend texts $text
+    set read_slack [expr {min($data_slack, $index_slack)}]
+    lappend summary [format "  %s corner: read %+.3f ns (data leg %+.3f ns, index leg %+.3f ns), write-back %+.3f ns" \
+        $corner $read_slack $data_slack $index_slack $write_slack]
 }
 
 if {![file exists $overflow_report]} {
@@ -92,6 +108,8 @@ if {![regexp {over the record file: (\d+) tracks} $overflow_text -> record_overf
 
 set file [open $output w]
 puts $file "sample_clk period $period ns, 5% derate, sign-off's parasitics of the final layout\n"
+puts $file "worst slack of the read path, the worse of its two legs, and of the write-back path"
+puts $file "[join $summary \n]\n"
 puts $file [join $texts \n]
 puts $file "global route over the record file's region"
 puts $file "  $overflow_text"
@@ -100,4 +118,5 @@ close $file
 if {$read_missed || $write_missed} {
     error "records: $read_missed read and $write_missed write-back endpoints miss one cycle, see $output"
 }
+puts [join $summary \n]
 puts "records: read and write-back paths meet one cycle, $record_overflow overflow tracks over the record file"
