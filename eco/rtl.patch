@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
 --- a/rtl/pcu.sv	2026-12-22 06:48:01.358784437 +0000
-+++ b/rtl/pcu.sv	2026-12-22 07:04:48.978844177 +0000
++++ b/rtl/pcu.sv	2026-12-22 07:12:10.547939564 +0000
 @@ -111,6 +111,8 @@
      .clk            (sample_clk),
      .rst_n          (rst_n),
@@ -67,7 +67,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic             report_pop;
 diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
 --- a/rtl/pcu_ahb.sv	2026-12-22 06:48:01.358854368 +0000
-+++ b/rtl/pcu_ahb.sv	2026-12-22 07:04:48.978257667 +0000
++++ b/rtl/pcu_ahb.sv	2026-12-22 07:12:10.547375757 +0000
 @@ -30,7 +30,7 @@
    output logic             update_request,
    input  logic             update_busy,
@@ -105,7 +105,7 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
  endmodule
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 --- a/rtl/pcu_binder.sv	2026-12-22 06:48:01.358881339 +0000
-+++ b/rtl/pcu_binder.sv	2026-12-22 07:04:48.978302852 +0000
++++ b/rtl/pcu_binder.sv	2026-12-22 07:12:10.547418126 +0000
 @@ -16,10 +16,14 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
@@ -154,16 +154,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    logic [23:0]          bound_freq;
    logic [11:0]          bound_amp;
    logic [23:0]          bound_phase;
-@@ -70,6 +79,8 @@
-   logic [3:0]           bound_record;
-   logic [LANES-1:0]     bound_lane;
-   logic                 bound_success;
-+  logic [15:0]          bound_merge_start;
-+  logic [15:0]          bound_end;
- 
-   // record write, two cycles after the bind
-   logic                 write_valid;
-@@ -152,24 +163,30 @@
+@@ -152,6 +161,7 @@
        bound_p <= '0;
        bound_label <= '0;
        bound_no_context <= 1'b0;
@@ -171,14 +162,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_freq <= '0;
        bound_amp <= '0;
        bound_phase <= '0;
-       bound_overflow <= 1'b0;
-       bound_record <= '0;
-       bound_lane <= '0;
-+      bound_merge_start <= '0;
-+      bound_end <= '0;
-     end else begin
-       bound_valid <= bind_valid && !path_clear;
-       bound_channel <= bind_channel;
+@@ -164,10 +174,11 @@
        bound_p <= bind_p;
        bound_label <= bind_label;
        bound_no_context <= bind_no_context;
@@ -190,12 +174,8 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +      bound_overflow <= bind_no_context || bind_unresolved || !record_found || !lane_found;
        bound_record <= record_pick;
        bound_lane <= lane_pick;
-+      bound_merge_start <= bind_p - MERGE_LEAD;
-+      bound_end <= bind_p + REPLICA_TAIL;
      end
-   end
- 
-@@ -222,6 +239,7 @@
+@@ -222,6 +233,7 @@
    assign report_valid = bound_valid;
    assign ovf_event = bound_valid && bound_overflow;
    assign report_data = {
@@ -203,31 +183,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
      bound_no_context ? 12'd0 : bound_amp,
      bound_no_context ? 24'd0 : bound_freq,
      bound_overflow ? 4'd0 : bound_record,
-@@ -238,6 +256,7 @@
-   logic        check2_valid;
-   logic [1:0]  check2_channel;
-   logic [15:0] check2_m;
-+  logic [15:0] check2_recent;
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -247,6 +266,7 @@
-       check2_valid <= 1'b0;
-       check2_channel <= '0;
-       check2_m <= '0;
-+      check2_recent <= '0;
-     end else begin
-       check1_valid <= slot_valid && !path_clear;
-       check1_channel <= slot_channel;
-@@ -254,6 +274,7 @@
-       check2_valid <= check1_valid && !path_clear;
-       check2_channel <= check1_channel;
-       check2_m <= check1_m;
-+      check2_recent <= check1_m - RECENT_GAP;
-     end
-   end
- 
-@@ -262,13 +283,39 @@
+@@ -262,13 +274,43 @@
    logic [15:0] window_end [4];
    logic [3:0]  window_live;
    logic [3:0]  window_started;
@@ -237,11 +193,15 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 -  logic merge;
 +  // An unresolved peak sets its window at p + 561 and takes no part in its bind. Its window can
 +  // come before the bind of an earlier peak, so a bind's merge keeps the later end.
-+  logic       bind_update;
-+  logic [3:0] bind_merge;
-+  logic [3:0] bind_later;
++  logic        bind_update;
++  logic [15:0] bound_merge_start;
++  logic [15:0] bound_end;
++  logic [3:0]  bind_merge;
++  logic [3:0]  bind_later;
 +
 +  assign bind_update = bound_valid && bound_overflow && !bound_unresolved;
++  assign bound_merge_start = bound_p - MERGE_LEAD;
++  assign bound_end = bound_p + REPLICA_TAIL;
 +
 +  for (genvar c = 0; c < 4; c++) begin : g_bind_compare
 +    assign bind_merge[c] = window_live[c] && signed'(window_end[c] - bound_merge_start) >= 16'sd0;
@@ -272,7 +232,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
  
    logic [15:0] check_start;
    logic [15:0] check_end;
-@@ -276,6 +323,7 @@
+@@ -276,6 +318,7 @@
    logic        check_at_start;
    logic        check_inside;
    logic        check_expire;
@@ -280,15 +240,15 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
  
    assign check_start = window_start[check2_channel];
    assign check_end = window_end[check2_channel];
-@@ -283,6 +331,7 @@
+@@ -283,6 +326,7 @@
    assign check_at_start = check2_m == check_start;
    assign check_inside = (window_started[check2_channel] || check_at_start)
                          && signed'(check_end - check2_m) >= 16'sd0;
-+  assign check_recent = signed'(check_end - check2_recent) >= 16'sd0;
++  assign check_recent = signed'(check_end - (check2_m - RECENT_GAP)) >= 16'sd0;
  
    // a window is dropped 64 samples after its end. it must outlive the merge distance, and it must
    // go before the 16-bit comparisons wrap.
-@@ -295,6 +344,7 @@
+@@ -295,6 +339,7 @@
          window_end[c] <= '0;
          window_live[c] <= 1'b0;
          window_started[c] <= 1'b0;
@@ -296,7 +256,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        end
      end else begin
        for (int c = 0; c < 4; c++) begin
-@@ -302,13 +352,23 @@
+@@ -302,13 +347,23 @@
            window_live[c] <= 1'b0;
            window_started[c] <= 1'b0;
          end else if (bind_update && bound_channel == 2'(c)) begin
@@ -324,7 +284,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
            end
 diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
 --- a/rtl/pcu_bist.sv	2026-12-22 06:48:01.358906556 +0000
-+++ b/rtl/pcu_bist.sv	2026-12-22 07:04:48.978324202 +0000
++++ b/rtl/pcu_bist.sv	2026-12-22 07:12:10.547436912 +0000
 @@ -1,6 +1,8 @@
  module pcu_bist (
    input  logic        clk,
@@ -386,7 +346,7 @@ diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
  
 diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
 --- a/rtl/pcu_cordic.sv	2026-12-22 06:48:01.358969424 +0000
-+++ b/rtl/pcu_cordic.sv	2026-12-22 07:04:48.978341134 +0000
++++ b/rtl/pcu_cordic.sv	2026-12-22 07:12:10.547455447 +0000
 @@ -12,7 +12,8 @@
  
    output logic               done,
@@ -407,7 +367,7 @@ diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
  endmodule
 diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
 --- a/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.359042641 +0000
-+++ b/rtl/pcu_est_channel.sv	2026-12-22 07:04:48.978385907 +0000
++++ b/rtl/pcu_est_channel.sv	2026-12-22 07:12:10.547509047 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -483,7 +443,7 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
      .rd_grant      (rd_grant),
 diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
 --- a/rtl/pcu_est_context.sv	2026-12-22 06:48:01.359069552 +0000
-+++ b/rtl/pcu_est_context.sv	2026-12-22 07:04:48.978420943 +0000
++++ b/rtl/pcu_est_context.sv	2026-12-22 07:12:10.547545275 +0000
 @@ -8,10 +8,13 @@
    input  logic [23:0] freq_in,
    input  logic [11:0] amp_in,
@@ -514,7 +474,7 @@ diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
  endmodule
 diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
 --- a/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.359112522 +0000
-+++ b/rtl/pcu_est_engine.sv	2026-12-22 07:04:48.978437073 +0000
++++ b/rtl/pcu_est_engine.sv	2026-12-22 07:12:10.547560684 +0000
 @@ -13,6 +13,9 @@
    output logic        result_write,
    output logic [23:0] angle,
@@ -613,7 +573,7 @@ diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
  endmodule
 diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
 --- a/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.359149231 +0000
-+++ b/rtl/pcu_est_queue.sv	2026-12-22 07:04:48.978472570 +0000
++++ b/rtl/pcu_est_queue.sv	2026-12-22 07:12:10.547596311 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -741,7 +701,7 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    assign bind_phase      = head_owned ? context_phase[head_context] : 24'd0;
 diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 --- a/rtl/pcu_estimator.sv	2026-12-22 06:48:01.359198113 +0000
-+++ b/rtl/pcu_estimator.sv	2026-12-22 07:04:48.978490414 +0000
++++ b/rtl/pcu_estimator.sv	2026-12-22 07:12:10.547634492 +0000
 @@ -24,19 +24,24 @@
    output logic [15:0]      bind_p,
    output logic [1:0]       bind_label,
@@ -887,7 +847,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
  endmodule
 diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
 --- a/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.359364074 +0000
-+++ b/rtl/pcu_pair_test.sv	2026-12-22 07:04:48.978671262 +0000
++++ b/rtl/pcu_pair_test.sv	2026-12-22 07:12:10.547781308 +0000
 @@ -195,6 +195,21 @@
      end
    end
@@ -923,7 +883,7 @@ diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
    end
 diff -ruN a/rtl/pcu_report_fifo.sv b/rtl/pcu_report_fifo.sv
 --- a/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.359431420 +0000
-+++ b/rtl/pcu_report_fifo.sv	2026-12-22 07:04:48.978554394 +0000
++++ b/rtl/pcu_report_fifo.sv	2026-12-22 07:12:10.547667113 +0000
 @@ -1,5 +1,5 @@
  module pcu_report_fifo #(
 -  parameter int WIDTH = 61
