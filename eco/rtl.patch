@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
 --- a/rtl/pcu.sv	2026-12-22 06:48:01.358784437 +0000
-+++ b/rtl/pcu.sv	2026-12-22 07:12:10.547939564 +0000
++++ b/rtl/pcu.sv	2026-12-22 07:19:28.642906585 +0000
 @@ -111,6 +111,8 @@
      .clk            (sample_clk),
      .rst_n          (rst_n),
@@ -67,7 +67,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic             report_pop;
 diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
 --- a/rtl/pcu_ahb.sv	2026-12-22 06:48:01.358854368 +0000
-+++ b/rtl/pcu_ahb.sv	2026-12-22 07:12:10.547375757 +0000
++++ b/rtl/pcu_ahb.sv	2026-12-22 07:19:28.641968957 +0000
 @@ -30,7 +30,7 @@
    output logic             update_request,
    input  logic             update_busy,
@@ -105,7 +105,7 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
  endmodule
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 --- a/rtl/pcu_binder.sv	2026-12-22 06:48:01.358881339 +0000
-+++ b/rtl/pcu_binder.sv	2026-12-22 07:12:10.547418126 +0000
++++ b/rtl/pcu_binder.sv	2026-12-22 07:19:28.642045200 +0000
 @@ -16,10 +16,14 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
@@ -183,14 +183,12 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
      bound_no_context ? 12'd0 : bound_amp,
      bound_no_context ? 24'd0 : bound_freq,
      bound_overflow ? 4'd0 : bound_record,
-@@ -262,13 +274,43 @@
+@@ -262,13 +274,48 @@
    logic [15:0] window_end [4];
    logic [3:0]  window_live;
    logic [3:0]  window_started;
 +  logic [3:0]  window_recent;
- 
--  logic bind_update;
--  logic merge;
++
 +  // An unresolved peak sets its window at p + 561 and takes no part in its bind. Its window can
 +  // come before the bind of an earlier peak, so a bind's merge keeps the later end.
 +  logic        bind_update;
@@ -199,18 +197,22 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  logic [3:0]  bind_merge;
 +  logic [3:0]  bind_later;
 +
++  // The bind's merge limit and end are worked out a cycle ahead, beside bound_p. They are read
++  // only with bound_valid, so they need no reset and load no reset leaf.
++  always_ff @(posedge clk) begin
++    bound_merge_start <= bind_p - MERGE_LEAD;
++    bound_end <= bind_p + REPLICA_TAIL;
++  end
++
 +  assign bind_update = bound_valid && bound_overflow && !bound_unresolved;
-+  assign bound_merge_start = bound_p - MERGE_LEAD;
-+  assign bound_end = bound_p + REPLICA_TAIL;
 +
 +  for (genvar c = 0; c < 4; c++) begin : g_bind_compare
 +    assign bind_merge[c] = window_live[c] && signed'(window_end[c] - bound_merge_start) >= 16'sd0;
 +    assign bind_later[c] = signed'(bound_end - window_end[c]) > 16'sd0;
 +  end
  
--  assign bind_update = bound_valid && bound_overflow;
--  assign merge = window_live[bound_channel]
--                 && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
+-  logic bind_update;
+-  logic merge;
 +  // The unresolved request lands in the slot of sample p + 561, so the span starts at that slot's
 +  // output sample and ends 78 samples past its input sample. Its end is later than any the window
 +  // can hold. The window merges when its end reached the previous output sample less 15, as the
@@ -218,7 +220,10 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  logic        early_seen;
 +  logic [15:0] early_start;
 +  logic [15:0] early_end;
-+
+ 
+-  assign bind_update = bound_valid && bound_overflow;
+-  assign merge = window_live[bound_channel]
+-                 && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      early_seen <= 1'b0;
@@ -232,7 +237,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
  
    logic [15:0] check_start;
    logic [15:0] check_end;
-@@ -276,6 +318,7 @@
+@@ -276,6 +323,7 @@
    logic        check_at_start;
    logic        check_inside;
    logic        check_expire;
@@ -240,7 +245,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
  
    assign check_start = window_start[check2_channel];
    assign check_end = window_end[check2_channel];
-@@ -283,6 +326,7 @@
+@@ -283,6 +331,7 @@
    assign check_at_start = check2_m == check_start;
    assign check_inside = (window_started[check2_channel] || check_at_start)
                          && signed'(check_end - check2_m) >= 16'sd0;
@@ -248,7 +253,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
  
    // a window is dropped 64 samples after its end. it must outlive the merge distance, and it must
    // go before the 16-bit comparisons wrap.
-@@ -295,6 +339,7 @@
+@@ -295,6 +344,7 @@
          window_end[c] <= '0;
          window_live[c] <= 1'b0;
          window_started[c] <= 1'b0;
@@ -256,7 +261,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        end
      end else begin
        for (int c = 0; c < 4; c++) begin
-@@ -302,13 +347,23 @@
+@@ -302,13 +352,23 @@
            window_live[c] <= 1'b0;
            window_started[c] <= 1'b0;
          end else if (bind_update && bound_channel == 2'(c)) begin
@@ -284,7 +289,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
            end
 diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
 --- a/rtl/pcu_bist.sv	2026-12-22 06:48:01.358906556 +0000
-+++ b/rtl/pcu_bist.sv	2026-12-22 07:12:10.547436912 +0000
++++ b/rtl/pcu_bist.sv	2026-12-22 07:19:28.642085005 +0000
 @@ -1,6 +1,8 @@
  module pcu_bist (
    input  logic        clk,
@@ -346,7 +351,7 @@ diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
  
 diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
 --- a/rtl/pcu_cordic.sv	2026-12-22 06:48:01.358969424 +0000
-+++ b/rtl/pcu_cordic.sv	2026-12-22 07:12:10.547455447 +0000
++++ b/rtl/pcu_cordic.sv	2026-12-22 07:19:28.642119860 +0000
 @@ -12,7 +12,8 @@
  
    output logic               done,
@@ -367,7 +372,7 @@ diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
  endmodule
 diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
 --- a/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.359042641 +0000
-+++ b/rtl/pcu_est_channel.sv	2026-12-22 07:12:10.547509047 +0000
++++ b/rtl/pcu_est_channel.sv	2026-12-22 07:19:28.642197305 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -443,7 +448,7 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
      .rd_grant      (rd_grant),
 diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
 --- a/rtl/pcu_est_context.sv	2026-12-22 06:48:01.359069552 +0000
-+++ b/rtl/pcu_est_context.sv	2026-12-22 07:12:10.547545275 +0000
++++ b/rtl/pcu_est_context.sv	2026-12-22 07:19:28.642260885 +0000
 @@ -8,10 +8,13 @@
    input  logic [23:0] freq_in,
    input  logic [11:0] amp_in,
@@ -474,7 +479,7 @@ diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
  endmodule
 diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
 --- a/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.359112522 +0000
-+++ b/rtl/pcu_est_engine.sv	2026-12-22 07:12:10.547560684 +0000
++++ b/rtl/pcu_est_engine.sv	2026-12-22 07:19:28.642292744 +0000
 @@ -13,6 +13,9 @@
    output logic        result_write,
    output logic [23:0] angle,
@@ -573,7 +578,7 @@ diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
  endmodule
 diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
 --- a/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.359149231 +0000
-+++ b/rtl/pcu_est_queue.sv	2026-12-22 07:12:10.547596311 +0000
++++ b/rtl/pcu_est_queue.sv	2026-12-22 07:19:28.642360762 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -701,7 +706,7 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    assign bind_phase      = head_owned ? context_phase[head_context] : 24'd0;
 diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 --- a/rtl/pcu_estimator.sv	2026-12-22 06:48:01.359198113 +0000
-+++ b/rtl/pcu_estimator.sv	2026-12-22 07:12:10.547634492 +0000
++++ b/rtl/pcu_estimator.sv	2026-12-22 07:19:28.642392852 +0000
 @@ -24,19 +24,24 @@
    output logic [15:0]      bind_p,
    output logic [1:0]       bind_label,
@@ -847,30 +852,26 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
  endmodule
 diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
 --- a/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.359364074 +0000
-+++ b/rtl/pcu_pair_test.sv	2026-12-22 07:12:10.547781308 +0000
-@@ -195,6 +195,21 @@
++++ b/rtl/pcu_pair_test.sv	2026-12-22 07:19:28.642621250 +0000
+@@ -195,6 +195,17 @@
      end
    end
  
 +  // The peak was decided a cycle before peak_valid, with the configuration of that cycle. A load
-+  // between the two must not reach the pair test of this peak.
++  // between the two must not reach the pair test of this peak. The copy is read only with
++  // peak_valid, so it needs no reset.
 +  logic [15:0] decided_threshold;
 +  logic [7:0]  decided_alpha;
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      decided_threshold <= '0;
-+      decided_alpha <= '0;
-+    end else begin
-+      decided_threshold <= cfg_threshold;
-+      decided_alpha <= cfg_alpha;
-+    end
++  always_ff @(posedge clk) begin
++    decided_threshold <= cfg_threshold;
++    decided_alpha <= cfg_alpha;
 +  end
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        pending <= 4'd0;
-@@ -216,8 +231,8 @@
+@@ -216,8 +227,8 @@
          pending_y[peak_channel] <= peak_y;
          pending_noise[peak_channel] <= noise[peak_channel][21:6];
          pending_history[peak_channel] <= peak_history;
@@ -883,7 +884,7 @@ diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
    end
 diff -ruN a/rtl/pcu_report_fifo.sv b/rtl/pcu_report_fifo.sv
 --- a/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.359431420 +0000
-+++ b/rtl/pcu_report_fifo.sv	2026-12-22 07:12:10.547667113 +0000
++++ b/rtl/pcu_report_fifo.sv	2026-12-22 07:19:28.642445020 +0000
 @@ -1,5 +1,5 @@
  module pcu_report_fifo #(
 -  parameter int WIDTH = 61
