@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
 --- a/rtl/pcu.sv	2026-12-22 06:48:01.358784437 +0000
-+++ b/rtl/pcu.sv	2026-12-22 07:19:28.642906585 +0000
++++ b/rtl/pcu.sv	2026-12-22 07:29:46.391862886 +0000
 @@ -111,6 +111,8 @@
      .clk            (sample_clk),
      .rst_n          (rst_n),
@@ -67,7 +67,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic             report_pop;
 diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
 --- a/rtl/pcu_ahb.sv	2026-12-22 06:48:01.358854368 +0000
-+++ b/rtl/pcu_ahb.sv	2026-12-22 07:19:28.641968957 +0000
++++ b/rtl/pcu_ahb.sv	2026-12-22 07:29:46.391000108 +0000
 @@ -30,7 +30,7 @@
    output logic             update_request,
    input  logic             update_busy,
@@ -105,7 +105,7 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
  endmodule
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 --- a/rtl/pcu_binder.sv	2026-12-22 06:48:01.358881339 +0000
-+++ b/rtl/pcu_binder.sv	2026-12-22 07:19:28.642045200 +0000
++++ b/rtl/pcu_binder.sv	2026-12-22 07:29:46.390928313 +0000
 @@ -16,10 +16,14 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
@@ -130,23 +130,20 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    output logic                  ovf_event,
  
    // blanking flag of the slot's output sample
-@@ -48,10 +52,14 @@
+@@ -48,10 +52,10 @@
  );
  
    localparam logic [15:0] REPLICA_LEAD = 16'd320;
 -  localparam logic [15:0] REPLICA_TAIL = 16'd319;
-   localparam logic [15:0] MERGE_LEAD = 16'd336;
+-  localparam logic [15:0] MERGE_LEAD = 16'd336;
    localparam logic [15:0] DELAY_SAMPLES = 16'd1024;
    localparam logic [15:0] WINDOW_HOLD = 16'd64;
 +  localparam logic [15:0] REPLICA_TAIL = 16'd319;
-+
-+  // an unresolved peak's span, from the next output sample to p + 639
 +  localparam logic [15:0] UNRESOLVED_TAIL = 16'd78;
-+  localparam logic [15:0] RECENT_GAP = 16'd15;
  
    // a new record is first read in slot p + 701, for output sample p - 323
    localparam logic [23:0] FIRST_LEAD = 24'd323;
-@@ -63,6 +71,7 @@
+@@ -63,6 +67,7 @@
    logic [15:0]          bound_p;
    logic [1:0]           bound_label;
    logic                 bound_no_context;
@@ -154,7 +151,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    logic [23:0]          bound_freq;
    logic [11:0]          bound_amp;
    logic [23:0]          bound_phase;
-@@ -152,6 +161,7 @@
+@@ -152,6 +157,7 @@
        bound_p <= '0;
        bound_label <= '0;
        bound_no_context <= 1'b0;
@@ -162,7 +159,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_freq <= '0;
        bound_amp <= '0;
        bound_phase <= '0;
-@@ -164,10 +174,11 @@
+@@ -164,10 +170,11 @@
        bound_p <= bind_p;
        bound_label <= bind_label;
        bound_no_context <= bind_no_context;
@@ -175,7 +172,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_record <= record_pick;
        bound_lane <= lane_pick;
      end
-@@ -222,6 +233,7 @@
+@@ -222,6 +229,7 @@
    assign report_valid = bound_valid;
    assign ovf_event = bound_valid && bound_overflow;
    assign report_data = {
@@ -183,97 +180,85 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
      bound_no_context ? 12'd0 : bound_amp,
      bound_no_context ? 24'd0 : bound_freq,
      bound_overflow ? 4'd0 : bound_record,
-@@ -262,13 +274,48 @@
-   logic [15:0] window_end [4];
+@@ -263,12 +271,26 @@
    logic [3:0]  window_live;
    logic [3:0]  window_started;
-+  logic [3:0]  window_recent;
-+
-+  // An unresolved peak sets its window at p + 561 and takes no part in its bind. Its window can
-+  // come before the bind of an earlier peak, so a bind's merge keeps the later end.
-+  logic        bind_update;
-+  logic [15:0] bound_merge_start;
-+  logic [15:0] bound_end;
-+  logic [3:0]  bind_merge;
-+  logic [3:0]  bind_later;
-+
-+  // The bind's merge limit and end are worked out a cycle ahead, beside bound_p. They are read
-+  // only with bound_valid, so they need no reset and load no reset leaf.
-+  always_ff @(posedge clk) begin
-+    bound_merge_start <= bind_p - MERGE_LEAD;
-+    bound_end <= bind_p + REPLICA_TAIL;
-+  end
-+
-+  assign bind_update = bound_valid && bound_overflow && !bound_unresolved;
-+
-+  for (genvar c = 0; c < 4; c++) begin : g_bind_compare
-+    assign bind_merge[c] = window_live[c] && signed'(window_end[c] - bound_merge_start) >= 16'sd0;
-+    assign bind_later[c] = signed'(bound_end - window_end[c]) > 16'sd0;
-+  end
  
 -  logic bind_update;
 -  logic merge;
-+  // The unresolved request lands in the slot of sample p + 561, so the span starts at that slot's
-+  // output sample and ends 78 samples past its input sample. Its end is later than any the window
-+  // can hold. The window merges when its end reached the previous output sample less 15, as the
-+  // channel's last check found, and no update of the channel comes between.
++  // An unresolved peak sets its window in the slot of sample p + 561, a cycle ahead of that slot's
++  // bind, and takes no part in its own bind. Its span runs from that slot's output sample to 78
++  // samples past its input sample, later than any end the window can hold.
 +  logic        early_seen;
++  logic        early_last;
 +  logic [15:0] early_start;
 +  logic [15:0] early_end;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      early_seen <= 1'b0;
++      early_last <= 1'b0;
++    end else begin
++      early_seen <= early_valid && !path_clear;
++      early_last <= early_seen && !path_clear;
++    end
++  end
  
 -  assign bind_update = bound_valid && bound_overflow;
 -  assign merge = window_live[bound_channel]
 -                 && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      early_seen <= 1'b0;
-+    end else begin
-+      early_seen <= early_valid && !path_clear;
-+    end
-+  end
-+
 +  assign early_start = slot_index - DELAY_SAMPLES;
 +  assign early_end = slot_index + UNRESOLVED_TAIL;
  
    logic [15:0] check_start;
    logic [15:0] check_end;
-@@ -276,6 +323,7 @@
-   logic        check_at_start;
-   logic        check_inside;
-   logic        check_expire;
-+  logic        check_recent;
- 
-   assign check_start = window_start[check2_channel];
-   assign check_end = window_end[check2_channel];
-@@ -283,6 +331,7 @@
-   assign check_at_start = check2_m == check_start;
-   assign check_inside = (window_started[check2_channel] || check_at_start)
-                         && signed'(check_end - check2_m) >= 16'sd0;
-+  assign check_recent = signed'(check_end - (check2_m - RECENT_GAP)) >= 16'sd0;
- 
-   // a window is dropped 64 samples after its end. it must outlive the merge distance, and it must
+@@ -288,6 +310,33 @@
    // go before the 16-bit comparisons wrap.
-@@ -295,6 +344,7 @@
-         window_end[c] <= '0;
-         window_live[c] <= 1'b0;
-         window_started[c] <= 1'b0;
-+        window_recent[c] <= 1'b0;
-       end
-     end else begin
+   assign check_expire = check2_m == check_end + WINDOW_HOLD;
+ 
++  // Merges are judged at each check of the channel against its next slot: only that slot's
++  // unresolved request can change the window before the slot's bind, and the bind then merges and
++  // keeps the request's end. Against output sample m, the request merges when the end is at least
++  // m - 15, and a bind merges when it is at least m - 11 and moves it when it is below m + 644.
++  // The flags are read only with a live window, so they need no reset.
++  localparam logic [15:0] RECENT_GAP = 16'd15;
++  localparam logic [15:0] NEAR_GAP = 16'd11;
++  localparam logic [15:0] BEHIND_LEAD = 16'd644;
++
++  logic [3:0] window_recent;
++  logic [3:0] window_near;
++  logic [3:0] window_behind;
++
++  always_ff @(posedge clk) begin
++    for (int c = 0; c < 4; c++) begin
++      if (check2_valid && check2_channel == 2'(c)) begin
++        window_recent[c] <= signed'(check_end - (check2_m - RECENT_GAP)) >= 16'sd0;
++        window_near[c] <= signed'(check_end - (check2_m - NEAR_GAP)) >= 16'sd0;
++        window_behind[c] <= signed'(check2_m + BEHIND_LEAD - check_end) > 16'sd0;
++      end
++    end
++  end
++
++  logic bind_update;
++
++  assign bind_update = bound_valid && bound_overflow && !bound_unresolved;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
        for (int c = 0; c < 4; c++) begin
-@@ -302,13 +352,23 @@
+@@ -302,9 +351,18 @@
            window_live[c] <= 1'b0;
            window_started[c] <= 1'b0;
          end else if (bind_update && bound_channel == 2'(c)) begin
 -          window_end[c] <= bound_p + REPLICA_TAIL;
 -          if (!merge) begin
-+          if (!bind_merge[c]) begin
++          if (!(early_last || (window_live[c] && window_near[c]))) begin
              window_start[c] <= bound_p - REPLICA_LEAD;
-+            window_end[c] <= bound_end;
++            window_end[c] <= bound_p + REPLICA_TAIL;
 +            window_live[c] <= 1'b1;
 +            window_started[c] <= 1'b0;
-+          end else if (bind_later[c]) begin
-+            window_end[c] <= bound_end;
++          end else if (!early_last && window_behind[c]) begin
++            window_end[c] <= bound_p + REPLICA_TAIL;
 +          end
 +        end else if (early_seen && slot_channel == 2'(c)) begin
 +          window_end[c] <= early_end;
@@ -282,14 +267,9 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
              window_live[c] <= 1'b1;
              window_started[c] <= 1'b0;
            end
-         end else if (check_live && check2_channel == 2'(c)) begin
-+          window_recent[c] <= check_recent;
-           if (check_at_start) begin
-             window_started[c] <= 1'b1;
-           end
 diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
 --- a/rtl/pcu_bist.sv	2026-12-22 06:48:01.358906556 +0000
-+++ b/rtl/pcu_bist.sv	2026-12-22 07:19:28.642085005 +0000
++++ b/rtl/pcu_bist.sv	2026-12-22 07:29:46.391067304 +0000
 @@ -1,6 +1,8 @@
  module pcu_bist (
    input  logic        clk,
@@ -351,7 +331,7 @@ diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
  
 diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
 --- a/rtl/pcu_cordic.sv	2026-12-22 06:48:01.358969424 +0000
-+++ b/rtl/pcu_cordic.sv	2026-12-22 07:19:28.642119860 +0000
++++ b/rtl/pcu_cordic.sv	2026-12-22 07:29:46.391099835 +0000
 @@ -12,7 +12,8 @@
  
    output logic               done,
@@ -372,7 +352,7 @@ diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
  endmodule
 diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
 --- a/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.359042641 +0000
-+++ b/rtl/pcu_est_channel.sv	2026-12-22 07:19:28.642197305 +0000
++++ b/rtl/pcu_est_channel.sv	2026-12-22 07:29:46.391190815 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -448,7 +428,7 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
      .rd_grant      (rd_grant),
 diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
 --- a/rtl/pcu_est_context.sv	2026-12-22 06:48:01.359069552 +0000
-+++ b/rtl/pcu_est_context.sv	2026-12-22 07:19:28.642260885 +0000
++++ b/rtl/pcu_est_context.sv	2026-12-22 07:29:46.391249966 +0000
 @@ -8,10 +8,13 @@
    input  logic [23:0] freq_in,
    input  logic [11:0] amp_in,
@@ -479,7 +459,7 @@ diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
  endmodule
 diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
 --- a/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.359112522 +0000
-+++ b/rtl/pcu_est_engine.sv	2026-12-22 07:19:28.642292744 +0000
++++ b/rtl/pcu_est_engine.sv	2026-12-22 07:29:46.391276446 +0000
 @@ -13,6 +13,9 @@
    output logic        result_write,
    output logic [23:0] angle,
@@ -578,7 +558,7 @@ diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
  endmodule
 diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
 --- a/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.359149231 +0000
-+++ b/rtl/pcu_est_queue.sv	2026-12-22 07:19:28.642360762 +0000
++++ b/rtl/pcu_est_queue.sv	2026-12-22 07:29:46.391340296 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -706,7 +686,7 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    assign bind_phase      = head_owned ? context_phase[head_context] : 24'd0;
 diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 --- a/rtl/pcu_estimator.sv	2026-12-22 06:48:01.359198113 +0000
-+++ b/rtl/pcu_estimator.sv	2026-12-22 07:19:28.642392852 +0000
++++ b/rtl/pcu_estimator.sv	2026-12-22 07:29:46.391369931 +0000
 @@ -24,19 +24,24 @@
    output logic [15:0]      bind_p,
    output logic [1:0]       bind_label,
@@ -852,7 +832,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
  endmodule
 diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
 --- a/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.359364074 +0000
-+++ b/rtl/pcu_pair_test.sv	2026-12-22 07:19:28.642621250 +0000
++++ b/rtl/pcu_pair_test.sv	2026-12-22 07:29:46.391595214 +0000
 @@ -195,6 +195,17 @@
      end
    end
@@ -884,7 +864,7 @@ diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
    end
 diff -ruN a/rtl/pcu_report_fifo.sv b/rtl/pcu_report_fifo.sv
 --- a/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.359431420 +0000
-+++ b/rtl/pcu_report_fifo.sv	2026-12-22 07:19:28.642445020 +0000
++++ b/rtl/pcu_report_fifo.sv	2026-12-22 07:29:46.391425786 +0000
 @@ -1,5 +1,5 @@
  module pcu_report_fifo #(
 -  parameter int WIDTH = 61
