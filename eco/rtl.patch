@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
 --- a/rtl/pcu.sv	2026-12-22 06:48:01.358784437 +0000
-+++ b/rtl/pcu.sv	2026-12-22 07:29:46.391862886 +0000
++++ b/rtl/pcu.sv	2026-12-22 08:00:47.395126802 +0000
 @@ -111,6 +111,8 @@
      .clk            (sample_clk),
      .rst_n          (rst_n),
@@ -67,7 +67,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic             report_pop;
 diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
 --- a/rtl/pcu_ahb.sv	2026-12-22 06:48:01.358854368 +0000
-+++ b/rtl/pcu_ahb.sv	2026-12-22 07:29:46.391000108 +0000
++++ b/rtl/pcu_ahb.sv	2026-12-22 08:00:47.393636988 +0000
 @@ -30,7 +30,7 @@
    output logic             update_request,
    input  logic             update_busy,
@@ -105,7 +105,7 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
  endmodule
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 --- a/rtl/pcu_binder.sv	2026-12-22 06:48:01.358881339 +0000
-+++ b/rtl/pcu_binder.sv	2026-12-22 07:29:46.390928313 +0000
++++ b/rtl/pcu_binder.sv	2026-12-22 08:00:47.393502956 +0000
 @@ -16,10 +16,14 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
@@ -269,7 +269,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
            end
 diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
 --- a/rtl/pcu_bist.sv	2026-12-22 06:48:01.358906556 +0000
-+++ b/rtl/pcu_bist.sv	2026-12-22 07:29:46.391067304 +0000
++++ b/rtl/pcu_bist.sv	2026-12-22 08:00:47.393691069 +0000
 @@ -1,6 +1,8 @@
  module pcu_bist (
    input  logic        clk,
@@ -331,7 +331,7 @@ diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
  
 diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
 --- a/rtl/pcu_cordic.sv	2026-12-22 06:48:01.358969424 +0000
-+++ b/rtl/pcu_cordic.sv	2026-12-22 07:29:46.391099835 +0000
++++ b/rtl/pcu_cordic.sv	2026-12-22 08:00:47.393741694 +0000
 @@ -12,7 +12,8 @@
  
    output logic               done,
@@ -352,12 +352,12 @@ diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
  endmodule
 diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
 --- a/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.359042641 +0000
-+++ b/rtl/pcu_est_channel.sv	2026-12-22 07:29:46.391190815 +0000
++++ b/rtl/pcu_est_channel.sv	2026-12-22 08:00:47.393875074 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
    input  logic [15:0] take_target,
-+  input  logic [15:0] early_target,
++  input  logic [8:0]  early_target,
  
    input  logic        push,
    input  logic [15:0] push_p,
@@ -428,7 +428,7 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
      .rd_grant      (rd_grant),
 diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
 --- a/rtl/pcu_est_context.sv	2026-12-22 06:48:01.359069552 +0000
-+++ b/rtl/pcu_est_context.sv	2026-12-22 07:29:46.391249966 +0000
++++ b/rtl/pcu_est_context.sv	2026-12-22 08:00:47.393994298 +0000
 @@ -8,10 +8,13 @@
    input  logic [23:0] freq_in,
    input  logic [11:0] amp_in,
@@ -459,7 +459,7 @@ diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
  endmodule
 diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
 --- a/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.359112522 +0000
-+++ b/rtl/pcu_est_engine.sv	2026-12-22 07:29:46.391276446 +0000
++++ b/rtl/pcu_est_engine.sv	2026-12-22 08:00:47.394056505 +0000
 @@ -13,6 +13,9 @@
    output logic        result_write,
    output logic [23:0] angle,
@@ -558,12 +558,12 @@ diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
  endmodule
 diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
 --- a/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.359149231 +0000
-+++ b/rtl/pcu_est_queue.sv	2026-12-22 07:29:46.391340296 +0000
++++ b/rtl/pcu_est_queue.sv	2026-12-22 08:00:47.394163615 +0000
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
    input  logic [15:0] take_target,
-+  input  logic [15:0] early_target,
++  input  logic [8:0]  early_target,
  
    input  logic        push,
    input  logic [15:0] push_p,
@@ -632,7 +632,7 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
      );
    end
  
-@@ -241,6 +253,43 @@
+@@ -241,6 +253,49 @@
      end
    end
  
@@ -649,13 +649,19 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
 +  assign square_factor = context_amp[verdict_context];
 +
 +  // unresolved verdict, acted on ahead of the bind
-+  // The engine writes the verdict by p + 554, before this look at p + 561.
++  // The engine writes the verdict by p + 554, before this look at p + 561. A context holds a
++  // peak from p + 400 to p + 700, so nine bits of the time stamp tell the held peaks apart.
++  logic [3:0] entry_early;
 +  logic [1:0] early_match;
 +  logic       early_hit;
 +  logic       early_wait;
 +
++  for (genvar e = 0; e < 4; e++) begin : g_entry_early
++    assign entry_early[e] = entry_p[e][8:0] == early_target;
++  end
++
 +  for (genvar c = 0; c < 2; c++) begin : g_early
-+    assign early_match[c] = busy[c] && context_unresolved[c] && (entry_p[context_entry[c]] == early_target);
++    assign early_match[c] = busy[c] && context_unresolved[c] && entry_early[context_entry[c]];
 +  end
 +
 +  assign early_hit = slot_strobe && (early_match != 2'b00);
@@ -676,7 +682,7 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    // bind request, zero estimate without a context
    logic head_context;
  
-@@ -249,6 +298,7 @@
+@@ -249,6 +304,7 @@
    assign bind_p          = entry_p[head];
    assign bind_label      = entry_label[head];
    assign bind_no_context = !head_owned;
@@ -686,7 +692,7 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    assign bind_phase      = head_owned ? context_phase[head_context] : 24'd0;
 diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 --- a/rtl/pcu_estimator.sv	2026-12-22 06:48:01.359198113 +0000
-+++ b/rtl/pcu_estimator.sv	2026-12-22 07:29:46.391369931 +0000
++++ b/rtl/pcu_estimator.sv	2026-12-22 08:00:47.394213950 +0000
 @@ -24,19 +24,24 @@
    output logic [15:0]      bind_p,
    output logic [1:0]       bind_label,
@@ -712,7 +718,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
    logic [1:0]  slot_seen_channel;
    logic [15:0] bind_target;
    logic [15:0] take_target;
-+  logic [15:0] early_target;
++  logic [8:0]  early_target;
    logic        det_seen;
    logic [1:0]  det_seen_channel;
    logic [15:0] det_seen_p;
@@ -736,7 +742,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
        slot_seen_channel <= slot_channel;
        bind_target       <= slot_index - 16'd699;
        take_target       <= slot_index - 16'd399;
-+      early_target      <= slot_index - 16'd560;
++      early_target      <= 9'(slot_index - 16'd560);
        det_seen          <= det_valid;
        det_seen_channel  <= det_channel;
        det_seen_p        <= det_p;
@@ -832,7 +838,7 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
  endmodule
 diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
 --- a/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.359364074 +0000
-+++ b/rtl/pcu_pair_test.sv	2026-12-22 07:29:46.391595214 +0000
++++ b/rtl/pcu_pair_test.sv	2026-12-22 08:00:47.394620172 +0000
 @@ -195,6 +195,17 @@
      end
    end
@@ -864,7 +870,7 @@ diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
    end
 diff -ruN a/rtl/pcu_report_fifo.sv b/rtl/pcu_report_fifo.sv
 --- a/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.359431420 +0000
-+++ b/rtl/pcu_report_fifo.sv	2026-12-22 07:29:46.391425786 +0000
++++ b/rtl/pcu_report_fifo.sv	2026-12-22 08:00:47.394303127 +0000
 @@ -1,5 +1,5 @@
  module pcu_report_fifo #(
 -  parameter int WIDTH = 61

@@ -735,16 +735,20 @@ foreach item $pending {
         sibling {
             # A register is taken before a clock gate: a gate's clock pin hangs on the level
             # above the leaves, and a flop put there was clocked 1 ns before its neighbours.
-            # A reset pin takes the nearest leaf with room, if one lies within 100 um more than
-            # the nearest: a copy of a full reset leaf loads the level above it, and the copies
-            # had slowed the recovery paths of the lanes by 0.1 ns.
+            # Clock and reset pins take the nearest leaf with room, if one lies within 100 um more
+            # than the nearest: a copy of a full leaf loads the level above it. The reset copies
+            # had slowed the recovery paths of the lanes by 0.1 ns, and a clock copy for a single
+            # register, on a branch buffer of drive 2, made base paths launched below it miss.
             set best ""
             set best_distance 0
-            if {$pin in {RESET_B SET_B}} {
+            if {$pin in {RESET_B SET_B CLK}} {
                 set nearest ""
                 foreach {other other_pin} [lindex $ref 1] {
                     set other_inst [$block findInst $other]
                     if {$other_inst eq "NULL" || [[$other_inst findITerm $other_pin] getNet] eq "NULL"} {
+                        continue
+                    }
+                    if {$pin eq "CLK" && [regexp {lgcp} [[$other_inst getMaster] getName]]} {
                         continue
                     }
                     lassign [centre_of $other_inst] other_x other_y
@@ -757,6 +761,9 @@ foreach item $pending {
                     foreach {other other_pin} [lindex $ref 1] {
                         set other_inst [$block findInst $other]
                         if {$other_inst eq "NULL"} {
+                            continue
+                        }
+                        if {$pin eq "CLK" && [regexp {lgcp} [[$other_inst getMaster] getName]]} {
                             continue
                         }
                         set net [[$other_inst findITerm $other_pin] getNet]
