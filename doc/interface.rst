@@ -440,7 +440,7 @@ with the changes below (block specification, ECO 1).
    * - ``sample_out_blank``
      - 1 over the span ``s`` to ``s + 639`` of a peak that finds no
        context, record or lane slot
-     - also 1 over ``s`` to ``s + 703`` of a peak found unresolved
+     - also 1 over ``p - 463`` to ``p + 639`` of a peak found unresolved
    * - ``OVERFLOW_COUNT``, ``IRQ_STATUS.OVERFLOW``
      - overflowed peaks
      - overflowed and unresolved peaks
@@ -448,6 +448,10 @@ with the changes below (block specification, ECO 1).
      - 0
      - ``UNRESOLVED``, 1 when the peak was found unresolved; it says
        nothing about whether a record or lane slot was free
+   * - pair label after a configuration update
+     - the new ``THRESHOLD`` and ``ALPHA`` if they are loaded in the cycle
+       after the peak's decision
+     - always those with which the peak was found
    * - ``bist_enable`` after ``sample_rst_n`` rises
      - sampled from the third edge, ``bist_ready`` after the sixth
      - sampled from the fifth edge, ``bist_ready`` after the eighth

@@ -292,6 +292,8 @@ decimated samples (12, 30 and 36 us), in that order, the test passes when::
 
 The label is 1, 2 or 3 for the first delay that passes, and 0 when none
 does. ``ALPHA`` is the constant false-alarm factor in steps of 1/16.
+``THRESHOLD`` and ``ALPHA`` are the values with which the detector found the
+peak, even when a new configuration is loaded before the test runs.
 
 Estimator
 =========
@@ -734,8 +736,10 @@ ECO 1
 =====
 
 ECO 1 is a functional change made on the routed database of release 1.2.
-It flags the pulse groups that the canceller cannot resolve, and keeps the
-SRAM BIST guard through a sample reset. The ports, the pin order, the
+It flags the pulse groups that the canceller cannot resolve, keeps the
+SRAM BIST guard through a sample reset, and makes the pair test use the
+configuration with which its peak was found (`Pair test`_), which release
+1.2 took one cycle later. The ports, the pin order, the
 outline and the latency are those of release 1.2. The sections below
 describe the block with ECO 1; everything not named here is unchanged.
 
@@ -842,8 +846,12 @@ that are kept have ``rho`` from 0.26 to 0.99 (see `Limits of the criterion`_).
 Handling of an unresolved peak
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An unresolved peak is bound at input sample ``p + 700`` like any other peak
-and overflows there:
+The verdict of the criterion is known when pass 2 ends, by input sample
+``p + 554``. An unresolved peak sets its channel's blanking window in the
+slot of input sample ``p + 561``, ahead of that slot's bind, with the span
+``p - 463`` to ``p + 639``. Its start is the first output sample judged
+after that slot's update. The peak is then bound at ``p + 700`` like any
+other peak and overflows there:
 
 .. list-table::
    :header-rows: 1
@@ -853,28 +861,32 @@ and overflows there:
    * - record and lane slot
      - none taken, so the peak's replica is never synthesized
    * - blanking window
-     - updated as for an overflow, with the span ``s = p - 320`` to
-       ``s + 703``
+     - set at ``p + 561`` with the span ``p - 463`` to ``p + 639``, and not
+       changed at the bind
    * - ``OVERFLOW_COUNT`` and the ``OVERFLOW`` interrupt status
-     - incremented and set as for an overflow
+     - incremented and set at the bind, as for an overflow
    * - report
      - overflow 1, record 0, the estimated frequency and amplitude, and
        ``UNRESOLVED`` = 1
    * - report FIFO
      - one entry, written and dropped when full exactly as any report
 
-The merge rule of `Overflow`_ applies unchanged. When the window's end is at
-least ``s - 16`` the end moves to the new span's end, otherwise the window
-becomes the new span. Every other report has ``UNRESOLVED`` = 0, including
-an overflow for a missing record, lane or context.
+The merge rule of `Overflow`_ applies to both kinds of span, with one
+change. When the window's end is at least 16 samples before the new span's
+start, the end moves to the later of its own and the new span's end,
+otherwise the window becomes the new span. An unresolved peak's window can
+come before the bind of an earlier peak of the channel, whose span ends
+earlier. Every other report has ``UNRESOLVED`` = 0, including an overflow
+for a missing record, lane or context, and only those overflows change the
+window at the bind.
 
-The span of an unresolved peak reaches 64 samples beyond the replica span.
-In ``nine_pulses`` the last pulse lies 256 samples after the last peak and
-stays above 256 LSB up to 33 samples past ``s + 639``. The extension is
-smaller than the dead time of 168 samples, so the next peak of the channel
-ends its own span at least 104 samples later and a merge never moves the
-window's end back. The start of the span cannot move earlier, because at the
-bind the output stream is at sample ``p - 324`` of the channel.
+The span reaches 143 samples further back and 256 further on than the
+replica span. The detector's peaks of a crowd lie inside the group, and the
+group reaches beyond them on either side: in ``eco1/leading_edge`` it begins
+337 samples before the first peak, and in ``eco1/trailing_edge`` it ends 384
+samples after the last. The start cannot move earlier, because at
+``p + 561`` the output stream is at sample ``p - 463``. The end covers the
+random crowds of model/crowd_edges.py (`Limits of the criterion`_).
 
 The change to the register map is one field:
 
@@ -903,10 +915,16 @@ stream, as in the verification plan (Overlapping pulses in one channel).
      - ECO 1
    * - ``eight_pulses``
      - 732 samples, none flagged
-     - 0 samples, 1,056 flagged, 2 overflows
+     - 0 samples, 1,214 flagged, 2 overflows
    * - ``nine_pulses``
      - 772 samples, none flagged
-     - 0 samples, 944 flagged, 2 overflows
+     - 0 samples, 1,264 flagged, 2 overflows
+   * - ``eco1/leading_edge`` (eight pulses 82 samples apart)
+     - all 8 pulses neither cancelled nor flagged
+     - 0 samples, 1,117 flagged, 2 overflows
+   * - ``eco1/trailing_edge`` (nine pulses 78 samples apart)
+     - all 9 pulses neither cancelled nor flagged
+     - 0 samples, 1,264 flagged, 2 overflows
    * - ``resolution`` (4 pulses 168 samples apart with one phase at every
        centre, all cancelled, largest residual 211 LSB)
      - 0 samples, none flagged
@@ -917,8 +935,7 @@ stream, as in the verification plan (Overlapping pulses in one channel).
 
 The peaks of ``eight_pulses`` have amplitudes of 2 LSB and ``rho`` of 99,381
 and 112,054. Those of ``nine_pulses`` have amplitudes of 17 and 0 LSB and
-``rho`` of 2,780 and 321,890. Without the extension of the span,
-``nine_pulses`` leaves 30 samples from 1,088 to 1,120.
+``rho`` of 2,780 and 321,890.
 
 The pulses of ``resolution`` share one phase at every centre, and its
 carrier of -5.50 MHz leaves neighbouring pulses 0.07 turn from opposite
@@ -940,9 +957,7 @@ Limits of the criterion
   carrier's phase step. Pulses whose carriers differ by about half the
   sample rate (20.46 MHz) cancel in ``R``, so ``XR`` can fall to the level
   of the fitted pulse. Of the 645 peaks of the groups above, 14 are kept
-  for this reason or because the group was resolved. Of the 392 groups, 55
-  still leave samples that are neither cancelled nor flagged (5,352
-  samples against 231,701 in release 1.2), 9 of them with a kept peak.
+  for this reason or because the group was resolved.
   Of the 447 pairs 168 to 216 samples apart that the detector merges into
   one peak, 249 are flagged. Most of the others have an amplitude ratio
   of 2, and their carriers are either the same or about 20 MHz apart.
@@ -953,8 +968,15 @@ Limits of the criterion
   leave up to 984 LSB unflagged, and a train of four pulses 168 to 184
   samples apart from one transponder was merged in 25 of 40 draws without
   a flag.
-- The span starts at ``p - 320``. A group that reaches further before its
-  first peak is not flagged there.
+- The span starts at ``p - 463``. A group that reaches further before its
+  first unresolved peak is not flagged there. model/crowd_edges.py draws
+  300 crowds of eight pulses 82 samples or nine pulses 78 samples apart, on
+  distinct carriers of the 1 MHz grid, with amplitudes of 850 to 1,000 LSB
+  and ``THRESHOLD`` at 500. At ``LANES`` 4, 7 and 10 alike, 8 of them leave
+  samples neither cancelled nor flagged (480 in all, up to 1,742 LSB from
+  the clean stream), all before the first peak, where its group begins more
+  than 463 samples earlier or its first peak keeps a replica that the rest
+  of the crowd spoils. Release 1.2 leaves such samples in all 300.
 - A burst of gaps in a window removes lag products as well as template
   energy. The bursts of up to 48 samples in ``gaps`` leave ``rho`` at 0.38
   or less, and 48 and 72 gaps centred on a pulse give 0.60 and 0.85, so a
@@ -980,16 +1002,16 @@ Limits of the criterion
   unresolved. A clipped pulse cannot be cancelled by a linear replica in
   any case.
 - A crowd that begins within the estimate window of a pulse already bound
-  can spoil that pulse's estimate while only the crowd is flagged. In
+  can spoil that pulse's estimate while only the crowd is flagged. The
+  crowd's span covers the spoiled replica only from its own start on. In
   ``eco1/bound_crowd``, a pulse of 993 LSB at sample 800 of channel 0
   followed by five pulses 70 samples apart from sample 1,000, the first
   pulse keeps a replica of amplitude 699 and the crowd's two peaks are
-  flagged from sample 752 on. The 61 samples between 686 and 751 that are
-  neither cancelled nor flagged differ from the clean stream by up to
-  599 LSB. Release 1.2 gives the first pulse the same replica, and since
-  it does not flag the crowd it leaves 621 samples of the case's spans
-  neither cancelled nor flagged. The flag cannot reach back, because at
-  the bind the output is at sample ``p - 324``.
+  flagged from sample 609 on. That covers the 61 samples from 686 to 751
+  that the replica leaves up to 599 LSB from the clean stream, so no
+  sample of the case's spans is neither cancelled nor flagged. Release 1.2
+  gives the first pulse the same replica, and since it does not flag the
+  crowd it leaves 621 such samples.
 - ``UNRESOLVED`` says nothing about resources. An unresolved peak that
   would also have found no lane or record reports exactly as one that
   would have found them.

@@ -81,7 +81,7 @@ The bench holds twelve runs, the most that the sign-off bench check takes,
 so the crowded cases share the ``crowd`` run. All twelve runs pass. The
 sign-off bench check takes about 45 s with the build.
 
-``model/test_model.py`` holds 17 checks of the model itself, and fails on
+``model/test_model.py`` holds 18 checks of the model itself, and fails on
 a wrong latency, a wrong overlap count or an edited case file.
 
 Overlapping pulses in one channel
@@ -350,23 +350,35 @@ ECO 1
 ECO 1 changes the RTL and the testbench by patches (eco/rtl.patch and
 eco/tb.patch) that make applies to a copy of rtl/ and tb/ in the ECO's
 build folder; the files in rtl/ and tb/ stay those of release 1.2. The
-patched testbench keeps every run of the table above and changes three:
+patched testbench keeps every run of the table above but ``pairs``, whose
+case ``pair_update`` runs first, and changes four:
 
-- ``crowd`` runs ``eco1/eight_pulses`` and ``eco1/nine_pulses`` with the
-  lane and record check on, then ``eco1/lanes_crowd`` (one lane),
-  ``eco1/records_crowd`` (no free record, report FIFO held full, so report
-  16 is dropped), ``eco1/pair_margin`` (a 2:1 pair 240 samples apart
-  that a shift of 8 in the criterion would flag) and ``eco1/bound_crowd``
-  (a crowd inside the estimate window of a bound pulse). In each case but
-  the last every sample of a pulse span must be cancelled within 256 LSB
-  or zeroed and flagged. In ``eco1/bound_crowd`` the samples that are
-  neither must be exactly those of the model's output, because the
-  specification states that the crowd's flag cannot reach them (Limits of
-  the criterion). The run prints ``FIGURE uncancelled_unflagged_samples``,
-  the sum over the six cases. It then runs ``eco1/resolution``, four
-  pulses of one channel, and prints ``FIGURE resolved_pulses_per_channel``:
-  the most pulses of one channel live at once with every one cancelled,
-  and their closest spacing.
+- ``crowd`` runs ``eco1/eight_pulses``, ``eco1/nine_pulses``,
+  ``eco1/leading_edge`` and ``eco1/trailing_edge`` with the lane and record
+  check on, then ``eco1/lanes_crowd`` (one lane), ``eco1/records_crowd`` (no
+  free record, report FIFO held full, so report 16 is dropped),
+  ``eco1/pair_margin`` (a 2:1 pair 240 samples apart that a shift of 8 in
+  the criterion would flag) and ``eco1/bound_crowd`` (a crowd inside the
+  estimate window of a bound pulse). ``eco1/leading_edge`` and
+  ``eco1/trailing_edge`` are crowds whose groups reach 337 samples before
+  the first peak and 384 after the last. In every case each sample of a
+  pulse span must be cancelled within 256 LSB or zeroed and flagged. The
+  run prints ``FIGURE uncancelled_unflagged_samples``, the sum over the
+  eight cases. It then runs ``eco1/resolution``, four pulses of one
+  channel, and prints ``FIGURE resolved_pulses_per_channel``: the most
+  pulses of one channel live at once with every one cancelled, and their
+  closest spacing.
+- ``pair_update`` streams ``pairs`` as before, then ``eco1/pair_update``, a
+  train of pulses 491 samples apart on channel 0 with ``THRESHOLD`` 400,
+  whose every peak after the first is labelled 1. For each peak it writes
+  ``THRESHOLD`` 0xFFFF and ``UPDATE`` one sample cycle later than for the
+  peak before, 76 consecutive cycles from slot ``4p + 522``, with the
+  fabric clock restarted 1 ns after a chosen sample edge, and writes 400
+  back before the next pulse. Every report must equal the model's, and a
+  reported peak must carry the label that ``THRESHOLD`` 400 and ``ALPHA``
+  0x40 give. The run fails unless both outcomes occur, with every lost
+  peak before every reported one. 46 trials lose the peak and 30 report
+  it.
 - ``overflow`` runs, after its own case, ``eco1/noise_8`` and
   ``eco1/noise_32`` (40 detections on noise alone each) and
   ``eco1/weak_pulses_80`` and ``eco1/weak_pulses_128`` (40 pulses of 80
@@ -393,10 +405,12 @@ The case files are written by model/make_cases.py from the reference
 model with the ECO's criterion (tests/cases/eco1); model/test_model.py
 checks them, and shows that every committed case without a crowd gives the
 same output and reports bit for bit with the criterion as without it, as
-in releases 1.1 and 1.2.
+in releases 1.1 and 1.2. The early window of an unresolved peak relies on
+the verdict being written by ``p + 554``; a later verdict would change the
+blanked samples of every crowded case, which the bit-exact comparison
+catches.
 
-Results of run 023 (``make eco-function``, the sign-off checks of the RTL
-and testbench on the patched copy):
+Results of the sign-off bench check on the patched RTL (run 026):
 
 .. list-table::
    :header-rows: 1
@@ -406,95 +420,64 @@ and testbench on the patched copy):
      - ECO 1 RTL
    * - ``eco1/eight_pulses``
      - 732 samples neither cancelled nor flagged
-     - 0; 1,056 samples zeroed and flagged
+     - 0; 1,214 samples zeroed and flagged
    * - ``eco1/nine_pulses``
      - 772
-     - 0; 944 flagged
+     - 0; 1,264 flagged
+   * - ``eco1/leading_edge``
+     - not run
+     - 0; 1,117 flagged
+   * - ``eco1/trailing_edge``
+     - not run
+     - 0; 1,264 flagged
    * - ``eco1/lanes_crowd``
      - not run
-     - 0; 1,144 flagged
+     - 0; 1,172 flagged
    * - ``eco1/records_crowd``
      - not run
-     - 0; 6,012 flagged, report 16 dropped with the FIFO full
+     - 0; 6,052 flagged, report 16 dropped with the FIFO full
    * - ``eco1/pair_margin``
      - not run
      - 0; both pulses cancelled, largest residual 174 LSB, none flagged
+   * - ``eco1/bound_crowd``
+     - not run
+     - 0; 991 flagged
    * - ``eco1/resolution``
      - not run
      - 4 pulses live at once in channel 0, 168 samples apart with one phase
        at every centre, all cancelled (largest residual 211 LSB); with
        independent phases no such train is resolved (block specification,
        ECO 1, Results)
+   * - ``eco1/noise_8``, ``eco1/noise_32``
+     - not run
+     - 38 and 39 of 40 detections unresolved
+       (``unresolved_flags_noise_8``, ``unresolved_flags_noise_32``)
+   * - ``eco1/weak_pulses_80``, ``eco1/weak_pulses_128``
+     - not run
+     - 20 and 2 of 40 pulses unresolved
+   * - ``eco1/pair_update``
+     - not run
+     - every reported peak labelled 1
 
 The release 1.2 figures are those of its ``crowd`` run (`Overlapping pulses
-in one channel`_). All twelve runs pass on the patched RTL. The figure that
-requirement 4 asks for, eight overlapping pulses cancelled in one channel,
-stays 0: ECO 1 flags the crowd, it does not cancel it.
+in one channel`_). Every count equals the model's, and all twelve runs
+pass on the patched RTL. The figure that requirement 4 asks for, eight
+overlapping pulses cancelled in one channel, stays 0: ECO 1 flags the
+crowd, it does not cancel it.
+
+On the patched RTL of release 1.4, whose pair test took ``THRESHOLD`` and
+``ALPHA`` a cycle after the peak's decision and whose unresolved windows
+were set at the bind, ``pair_update`` failed on one trial (a peak reported
+with label 0) and ``crowd`` left 17, 1 and 61 samples neither cancelled nor
+flagged in ``eco1/leading_edge``, ``eco1/trailing_edge`` and
+``eco1/bound_crowd``. A copy of the cases with one expected word changed
+was run through the same testbench and patched RTL: with ``UNRESOLVED``
+cleared in the first report of ``eco1/noise_8``, ``overflow`` failed on
+that report and on the count.
 
 The planted fault of the test-mode arm (the sequencer's reset held high
-with ``test_mode`` high), the one survivor of the first mutant check on the
-patched RTL that lay in the patch, fails the second test-mode reset:
-``bist_ready`` rises after the first edge from the release, not the fourth.
-In run 023 the coverage check passes with 99.9% of lines and 99.5% of
-branches, and the mutant check with 28 of the 30 mutants drawn and 17 of
-the 20 in control logic caught; the ECO's sign-off run of the release drew
-again and caught 28 of 30 and 16 of 20, and that of run 024 caught 28 of
-30 and 17 of 20, with the same survivors. The five survivors are five of the seven
-argued in `Coverage and mutants`_ (lane 5's clock enable, ``group_im``
-without reset, the queue's ``release_context``, lane 4's
-``replica_valid`` and the engine's ``spare[1]`` write); none lies in the
-patch.
-
-The cases of design review rows E1 and E3 were added after run 023. The
-sign-off bench check on the patched RTL with them gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Run
-     - Figure
-     - Result
-   * - ``eco1/noise_8``
-     - ``overflow``
-     - ``unresolved_flags_noise_8``
-     - 38 of 40 detections unresolved
-   * - ``eco1/noise_32``
-     - ``overflow``
-     - ``unresolved_flags_noise_32``
-     - 39 of 40
-   * - ``eco1/weak_pulses_80``
-     - ``overflow``
-     - ``unresolved_flags_weak_pulses_80``
-     - 20 of 40 pulses unresolved
-   * - ``eco1/weak_pulses_128``
-     - ``overflow``
-     - ``unresolved_flags_weak_pulses_128``
-     - 2 of 40
-   * - ``eco1/bound_crowd``
-     - ``crowd``
-     - ``uncancelled_unflagged_samples``
-     - 61 samples neither cancelled nor flagged, as in the model, and 848
-       flagged
-
-Every count equals the model's, and all twelve runs pass. The ``crowd``
-run's ``uncancelled_unflagged_samples`` is 61, all of it from
-``eco1/bound_crowd``, so the ECO level misses its goal of 0 on that
-figure. The simulated time of the twelve runs rose from 1,997 us to
-2,676 us (``overflow`` from 137 us to 735 us, ``crowd`` from 463 us to
-544 us). The bench check took about 20 s both before and after, because
-the runs go side by side and the build takes most of it. With these cases
-the ECO level's sign-off run of run 025 gave line and branch coverage of
-99.9% and 99.5%, caught 28 of 30 mutants and 17 of 20 in control logic,
-and passed the gate-level runs on the synthesized and final netlists.
-
-A copy of the cases with one expected word changed was run through the
-same testbench and patched RTL, built as the bench check builds them.
-With ``UNRESOLVED`` cleared in the first report of
-``eco1/noise_8``, ``overflow`` failed on that report and on the count
-(38 read, 37 expected). With sample 700 of ``eco1/bound_crowd`` expected
-zeroed and flagged, ``crowd`` failed on that slot and on the count of
-samples neither cancelled nor flagged (61 against 60).
+with ``test_mode`` high) fails the second test-mode reset: ``bist_ready``
+rises after the first edge from the release, not the fourth.
 
 The ECO's netlists
 ------------------
