@@ -326,6 +326,35 @@ def trailing_edge():
     return Case("trailing_edge", 2600, pulses, 15002, threshold=EDGE_THRESHOLD)
 
 
+def listed_crowd(name, channel, rows, seed):
+    pulses = [Pulse(channel, centre, amplitude, offset, phase) for centre, amplitude, offset, phase in rows]
+    return Case(name, 2600, pulses, seed, threshold=EDGE_THRESHOLD)
+
+
+def crowd_start():
+    # one unresolved peak, 384 samples after the first pulse: the group begins before its window can
+    return listed_crowd("crowd_start", 0, [
+        (1000, 885.8, 0, 0.992), (1078, 855.9, 17, 0.978), (1156, 919.2, 2, 0.827), (1234, 965.1, 12, 0.729),
+        (1312, 972.8, 9, 0.863), (1390, 991.1, 4, 0.453), (1468, 982.3, 19, 0.913), (1546, 979.2, -10, 0.706),
+        (1624, 979.1, 16, 0.675)], 31101)
+
+
+def crowd_kept():
+    # the first peak passes the criterion and is bound, the second is unresolved
+    return listed_crowd("crowd_kept", 0, [
+        (1000, 972.4, -1, 0.300), (1078, 944.9, 7, 0.565), (1156, 855.3, 2, 0.508), (1234, 999.4, -3, 0.842),
+        (1312, 908.9, 18, 0.070), (1390, 880.5, 6, 0.939), (1468, 854.4, -5, 0.883), (1546, 921.5, 19, 0.608),
+        (1624, 921.6, -13, 0.248)], 31102)
+
+
+def crowd_lone():
+    # the group's only peak passes the criterion
+    return listed_crowd("crowd_lone", 2, [
+        (1000, 942.9, -9, 0.680), (1078, 877.4, 18, 0.313), (1156, 870.2, -13, 0.219), (1234, 939.6, 8, 0.557),
+        (1312, 943.6, 3, 0.605), (1390, 930.0, 17, 0.672), (1468, 990.2, -10, 0.659), (1546, 898.8, 2, 0.069),
+        (1624, 867.2, -14, 0.684)], 31103)
+
+
 # A train of one transponder's pulses 491 samples (61 decimated samples) apart on channel 0, so that
 # every pulse after the first passes the pair test on the one before it. Each of those is one trial
 # of the bench's sweep of a configuration update across its peak's decision.
@@ -544,14 +573,20 @@ def check_case(case):
         # the testbench, not the model, judges these against the requirement
         assert largest_overlap(pulse_spans(case)) == len(case.pulses), name
         assert len({pulse.offset_mhz for pulse in case.pulses}) == len(case.pulses), name
-    if name != "overflow" and name not in CROWDED_CASES + LIMITED_CROWDS + CRITERION_LIMITS:
-        assert result.overflow_count == 0 and blanked == 0, name
+    if name != "overflow" and name not in CROWDED_CASES + LIMITED_CROWDS + CRITERION_LIMITS + LISTED_CROWDS:
+        # with ECO 1 the rate case's last pulses of channels 0 and 3, which the detector misses, are
+        # zeroed and flagged
+        assert result.overflow_count == 0 and (blanked == 0) != (case.eco and name == "rate"), name
     assert result.sum_saturations == 0, name
 
     unresolved = [peak for peak in result.peaks if peak.unresolved]
     if case.eco and name in CROWDED_CASES:
         assert unresolved == result.peaks and result.overflow_count == len(unresolved), name
         assert residue_samples(case, case.pulses[0].channel) == 0, name
+    elif case.eco and name in LISTED_CROWDS:
+        assert residue_samples(case, case.pulses[0].channel) == 0, name
+    elif case.eco and name == "rate":
+        assert [blanked_runs(case, channel) for channel in range(4)] == [[(2920, 3280)], [], [], [(2952, 3312)]], name
     elif name == "resolution":
         assert len(result.reports) == len(case.pulses) and result.overlap == RESOLUTION_LIVE, name
         assert cancelled_overlap(case) == RESOLUTION_LIVE, name
@@ -647,6 +682,9 @@ def check_single_lanes(case, lanes):
 
 CROWDED_CASES = ("eight_pulses", "nine_pulses", "leading_edge", "trailing_edge")
 
+# crowds whose peaks do not explain their correlator runs
+LISTED_CROWDS = ("crowd_start", "crowd_kept", "crowd_lone")
+
 # crowds that meet a lane or record limit
 LIMITED_CROWDS = ("lanes_crowd", "records_crowd")
 
@@ -658,9 +696,10 @@ CRITERION_LIMITS = NOISE_CASES + WEAK_PULSE_CASES + ("bound_crowd",)
 BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eight_pulses, nine_pulses,
             resolution]
 
-ECO_BUILDERS = [eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
+ECO_BUILDERS = [eco1(rate), eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
                 eco1(pair_margin), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
-                eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge), eco1(pair_update)]
+                eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge), eco1(pair_update),
+                eco1(crowd_start), eco1(crowd_kept), eco1(crowd_lone)]
 
 
 def summary(case):

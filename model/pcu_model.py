@@ -36,6 +36,17 @@ UNRESOLVED_DECISION = 560
 UNRESOLVED_LEAD = DELAY_SAMPLES - 1 - UNRESOLVED_DECISION
 UNRESOLVED_TAIL = 639
 
+# With ECO 1 a run of the correlator at or above THRESHOLD is checked against its peaks. A peak q
+# explains q - W to q + W, where W is the half-width of a lone pulse's run at y[q] / THRESHOLD
+# rounded up to a power of two: ceil(sigma / 8 * sqrt(2) * sqrt(2 ln 2^(j + 1))). A stretch more
+# than CROWD_SLACK beyond what the peaks explain is blanked from the run's last peak (or its start)
+# to its next peak (or its end), in a crowd window of its own.
+CROWD_REACH = (13, 18, 22, 26, 29, 32, 34, 36, 38, 41, 42, 44, 46, 48, 50, 51)
+CROWD_SLACK = 3
+CROWD_OPEN = CROWD_SLACK + CROWD_REACH[-1] + 2
+CROWD_JOIN = 896
+CROWD_APPLY = 18
+
 CORDIC_WIDTH = 36
 CORDIC_STEPS = 24
 
@@ -109,6 +120,14 @@ class Channel:
         self.busy_contexts = 0
         self.window = None
         self.replicas = []
+        # ECO 1 crowd check: the run, its last peak or start, what its peaks explain, whether the
+        # stretch past that is open, the crowd window, and stretches waiting to reach it
+        self.run = False
+        self.anchor = 0
+        self.explained = 0
+        self.open = False
+        self.crowd = None
+        self.stretches = []
 
 
 class Result:
@@ -181,6 +200,14 @@ def pair_label(correlator, q, noise_level, threshold, alpha):
         if earlier >= threshold and correlator[q] * earlier > limit:
             return label
     return 0
+
+
+def crowd_reach(y, threshold):
+    ratio = 0
+    for shift in range(1, 16):
+        if y >= threshold << shift:
+            ratio = shift
+    return CROWD_REACH[ratio]
 
 
 def cordic(x, y):
@@ -299,6 +326,10 @@ class Pcu:
             if n % DECIMATION == DECIMATION - 1:
                 self.front_end(state, c, result)
 
+            # ECO 1: a crowd's stretch reaches its window CROWD_APPLY samples after its decimation group
+            while state.stretches and state.stretches[0][0] == n:
+                self.join_crowd(state, *state.stretches.pop(0)[1:])
+
             # bind at p + 700, which releases its context
             if state.queue and state.queue[0].p + BIND_DELAY == n:
                 peak = state.queue.pop(0)
@@ -337,6 +368,7 @@ class Pcu:
         state.correlator.append(y)
         state.noise_level = noise_update(state.noise_level, y)
 
+        peak_q = None
         if config.detect and is_peak(state.correlator, k, state.last_peak, config.threshold):
             q = k - 1
             label = pair_label(state.correlator, q, state.noise_level, config.threshold, config.alpha)
@@ -345,6 +377,48 @@ class Pcu:
             peak = Peak(channel, q, label)
             state.queue.append(peak)
             result.peaks.append(peak)
+            peak_q = q
+        if self.eco:
+            self.crowd_check(state, k, y, peak_q)
+
+    def crowd_check(self, state, k, y, peak_q):
+        config = self.config
+        stretch = None
+        if state.run and peak_q is not None:
+            q = peak_q
+            reach = crowd_reach(state.correlator[q], config.threshold)
+            if q - reach - state.explained > CROWD_SLACK or state.open:
+                stretch = [state.anchor, q]
+            state.open = False
+            state.anchor = q
+            state.explained = max(state.explained, q + reach)
+        above = config.detect and y >= config.threshold
+        if not state.run:
+            if above:
+                state.run = True
+                state.anchor = k
+                state.explained = k - 1
+                state.open = False
+        elif not above:
+            if k - 1 - state.explained > CROWD_SLACK or state.open:
+                stretch = [stretch[0] if stretch else state.anchor, k - 1]
+            state.run = False
+            state.open = False
+        else:
+            if k - state.explained > CROWD_OPEN:
+                state.open = True
+            if state.open:
+                stretch = [stretch[0] if stretch else state.anchor, k]
+        if stretch:
+            state.stretches.append((DECIMATION * k + DECIMATION - 1 + CROWD_APPLY,
+                                    DECIMATION * stretch[0] - PEAK_OFFSET, DECIMATION * stretch[1] - PEAK_OFFSET))
+
+    def join_crowd(self, state, start, end):
+        crowd = state.crowd
+        if crowd is not None and crowd[1] >= end - CROWD_JOIN:
+            state.crowd = (min(crowd[0], start), max(crowd[1], end))
+        else:
+            state.crowd = (start, end)
 
     def slot_of(self, channel, n):
         return CHANNELS * n + (channel - self.first_channel) % CHANNELS
@@ -407,6 +481,9 @@ class Pcu:
             return (1, channel, sample[0], sample[1], 0)
         window = state.window
         if window is not None and window[0] <= m <= window[1]:
+            return (1, channel, 0, 0, 1)
+        crowd = state.crowd
+        if crowd is not None and crowd[0] <= m <= crowd[1]:
             return (1, channel, 0, 0, 1)
 
         total_i = 0

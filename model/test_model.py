@@ -203,7 +203,14 @@ def test_eco_release_cases():
             continue
         case = make_cases.simulate(builder(), lanes=(4,))
         result = pcu_model.run(case.stimulus, case.config, case.lanes or 4, eco=True)
-        assert result.outputs == case.result.outputs, case.name
+        if case.name == "rate":
+            # the crowd check zeroes and flags the last pulses of channels 0 and 3, which the
+            # detector misses; every other output sample is release 1.2's
+            changed = [g for g, (ours, theirs) in enumerate(zip(result.outputs, case.result.outputs))
+                       if ours != theirs]
+            assert changed and all(result.outputs[g][4] for g in changed), case.name
+        else:
+            assert result.outputs == case.result.outputs, case.name
         assert [r.words() for r in result.reports] == [r.words() for r in case.result.reports], case.name
         ratios = [coherence_ratio(peak) for peak in result.peaks if peak.context]
         assert max(ratios) <= 0.5, (case.name, max(ratios))
@@ -230,6 +237,55 @@ def test_eco_crowds():
         first = min(peak.p for peak in result.peaks) - pcu_model.UNRESOLVED_LEAD
         last = max(peak.p for peak in result.peaks) + pcu_model.UNRESOLVED_TAIL
         assert blanked == set(range(first, last + 1)), case.name
+
+
+def lone_pulse_stretches(amplitudes, threshold):
+    # stretches that the crowd check sends for lone pulses on 2 LSB rms noise
+    rng = random.Random(31)
+    config = pcu_model.Config(control=3, threshold=threshold)
+    count = 0
+    for amplitude in amplitudes:
+        pulse = Pulse(rng.randrange(4), 1000 + rng.randrange(8), amplitude, rng.uniform(-19, 19), rng.random())
+        stimulus = interleave(channel_streams(2000, [pulse], 2.0, rng))
+        model = pcu_model.Pcu(config, 4, eco=True)
+        sent = []
+        join = model.join_crowd
+        model.join_crowd = lambda state, start, end: (sent.append((start, end)), join(state, start, end))
+        model.run(stimulus)
+        count += len(sent)
+    return count
+
+
+def test_eco_crowd_check():
+    # the half-widths are those of a lone pulse's correlator run, from sigma
+    sigma = 3.5 / (2 * math.sqrt(2 * math.log(2))) * 40.92
+    reach = tuple(math.ceil(sigma / 8 * math.sqrt(2) * math.sqrt(2 * math.log(2 ** (j + 1)))) for j in range(16))
+    assert reach == pcu_model.CROWD_REACH, reach
+    assert pcu_model.crowd_reach(999, 500) == 13 and pcu_model.crowd_reach(1000, 500) == 18
+    assert pcu_model.crowd_reach(65535, 1) == 51
+
+    # lone pulses from just above THRESHOLD to full scale send nothing
+    amplitudes = [60, 90, 150, 300, 600, 1200, 2000]
+    assert lone_pulse_stretches(amplitudes, 400) == 0
+    # and the check fails when the half-widths are 8 decimated samples too small
+    saved = pcu_model.CROWD_REACH
+    pcu_model.CROWD_REACH = tuple(value - 8 for value in saved)
+    try:
+        assert lone_pulse_stretches(amplitudes, 400) > 0
+    finally:
+        pcu_model.CROWD_REACH = saved
+
+    # the three kinds of crowd that ECO 1's criterion alone leaves
+    residue = {"crowd_start": 15, "crowd_kept": 154, "crowd_lone": 770}
+    for builder in (make_cases.crowd_start, make_cases.crowd_kept, make_cases.crowd_lone):
+        case = make_cases.simulate(make_cases.eco1(builder)(), lanes=(4,))
+        channel = case.pulses[0].channel
+        assert make_cases.residue_samples(case, channel) == 0, case.name
+        without = pcu_model.Pcu(case.config, 4, eco=True)
+        without.join_crowd = lambda state, start, end: None
+        case.result = without.run(case.stimulus)
+        assert make_cases.residue_samples(case, channel) == residue[case.name], \
+            (case.name, make_cases.residue_samples(case, channel))
 
 
 def test_eco_limited_crowds():
@@ -340,6 +396,7 @@ TESTS = [
     test_eco_single_pulses,
     test_eco_release_cases,
     test_eco_crowds,
+    test_eco_crowd_check,
     test_eco_limited_crowds,
     test_eco_pair_margin,
     test_eco_criterion_limits,
