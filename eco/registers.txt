@@ -10,3 +10,15 @@ u_binder.window_started*
 u_pair_test.pending_threshold*
 u_pair_test.pending_alpha*
 ahb_hrdata[25]
+u_binder.window_blank*
+u_binder.crowd_start*
+u_binder.crowd_end*
+u_binder.crowd_live*
+u_front.run_live*
+u_front.run_open*
+u_front.run_anchor*
+u_front.run_explained*
+u_front.crowd_valid*
+u_front.crowd_channel*
+u_front.crowd_first*
+u_front.crowd_last*

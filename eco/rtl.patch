@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
---- a/rtl/pcu.sv	2026-12-22 06:48:01.358784437 +0000
-+++ b/rtl/pcu.sv	2026-12-22 08:00:47.395126802 +0000
+--- a/rtl/pcu.sv
++++ b/rtl/pcu.sv
 @@ -111,6 +111,8 @@
      .clk            (sample_clk),
      .rst_n          (rst_n),
@@ -10,7 +10,31 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bist_enable    (bist_enable),
      .bist_select    (bist_select),
      .bist_men       (bist_men),
-@@ -297,9 +299,11 @@
+@@ -232,6 +234,10 @@
+   logic [1:0]  det_channel;
+   logic [15:0] det_p;
+   logic [1:0]  det_label;
++  logic        crowd_valid;
++  logic [1:0]  crowd_channel;
++  logic [12:0] crowd_first;
++  logic [12:0] crowd_last;
+ 
+   pcu_front u_front (
+     .clk           (sample_clk),
+@@ -259,7 +265,11 @@
+     .det_valid     (det_valid),
+     .det_channel   (det_channel),
+     .det_p         (det_p),
+-    .det_label     (det_label)
++    .det_label     (det_label),
++    .crowd_valid   (crowd_valid),
++    .crowd_channel (crowd_channel),
++    .crowd_first   (crowd_first),
++    .crowd_last    (crowd_last)
+   );
+ 
+   pcu_pair_test u_pair_test (
+@@ -297,9 +307,11 @@
    logic [15:0] bind_p;
    logic [1:0]  bind_label;
    logic        bind_no_context;
@@ -22,7 +46,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
  
    pcu_estimator u_estimator (
      .clk               (sample_clk),
-@@ -323,9 +327,11 @@
+@@ -323,9 +335,11 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -35,7 +59,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    );
  
    // binder and record file
-@@ -338,7 +344,7 @@
+@@ -338,7 +352,7 @@
    logic [1:0]             lane_bind_channel;
    logic [3:0]             lane_bind_record;
    logic                   report_valid;
@@ -44,7 +68,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic                   ovf_event;
    logic                   window_blank;
    logic [LANES-1:0][3:0]  lane_read_index;
-@@ -367,9 +373,11 @@
+@@ -367,9 +381,15 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -53,10 +77,14 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bind_amp          (bind_amp),
      .bind_phase        (bind_phase),
 +    .early_valid       (early_valid),
++    .crowd_valid       (crowd_valid),
++    .crowd_channel     (crowd_channel),
++    .crowd_first       (crowd_first),
++    .crowd_last        (crowd_last),
      .cfg_lane_mask     (cfg_lane_mask),
      .cfg_record_limit  (cfg_record_limit),
      .record_active     (record_active),
-@@ -480,7 +488,7 @@
+@@ -480,7 +500,7 @@
    logic [4:0]       record_limit;
    logic             update_request;
    logic             update_busy;
@@ -66,8 +94,8 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic             report_pending;
    logic             report_pop;
 diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
---- a/rtl/pcu_ahb.sv	2026-12-22 06:48:01.358854368 +0000
-+++ b/rtl/pcu_ahb.sv	2026-12-22 08:00:47.393636988 +0000
+--- a/rtl/pcu_ahb.sv
++++ b/rtl/pcu_ahb.sv
 @@ -30,7 +30,7 @@
    output logic             update_request,
    input  logic             update_busy,
@@ -104,9 +132,9 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
  
  endmodule
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
---- a/rtl/pcu_binder.sv	2026-12-22 06:48:01.358881339 +0000
-+++ b/rtl/pcu_binder.sv	2026-12-22 08:00:47.393502956 +0000
-@@ -16,10 +16,14 @@
+--- a/rtl/pcu_binder.sv
++++ b/rtl/pcu_binder.sv
+@@ -16,10 +16,20 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
    input  logic                  bind_no_context,
@@ -118,10 +146,16 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  // unresolved peak, the cycle before its channel's slot at p + 561
 +  input  logic                  early_valid,
 +
++  // a crowd's stretch, in decimated samples
++  input  logic                  crowd_valid,
++  input  logic [1:0]            crowd_channel,
++  input  logic [12:0]           crowd_first,
++  input  logic [12:0]           crowd_last,
++
    // configuration
    input  logic [LANES-1:0]      cfg_lane_mask,
    input  logic [4:0]            cfg_record_limit,
-@@ -40,7 +44,7 @@
+@@ -40,7 +50,7 @@
  
    // report and overflow event
    output logic                  report_valid,
@@ -130,7 +164,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    output logic                  ovf_event,
  
    // blanking flag of the slot's output sample
-@@ -48,10 +52,10 @@
+@@ -48,10 +58,10 @@
  );
  
    localparam logic [15:0] REPLICA_LEAD = 16'd320;
@@ -143,7 +177,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
  
    // a new record is first read in slot p + 701, for output sample p - 323
    localparam logic [23:0] FIRST_LEAD = 24'd323;
-@@ -63,6 +67,7 @@
+@@ -63,6 +73,7 @@
    logic [15:0]          bound_p;
    logic [1:0]           bound_label;
    logic                 bound_no_context;
@@ -151,7 +185,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    logic [23:0]          bound_freq;
    logic [11:0]          bound_amp;
    logic [23:0]          bound_phase;
-@@ -152,6 +157,7 @@
+@@ -152,6 +163,7 @@
        bound_p <= '0;
        bound_label <= '0;
        bound_no_context <= 1'b0;
@@ -159,7 +193,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_freq <= '0;
        bound_amp <= '0;
        bound_phase <= '0;
-@@ -164,10 +170,11 @@
+@@ -164,10 +176,11 @@
        bound_p <= bind_p;
        bound_label <= bind_label;
        bound_no_context <= bind_no_context;
@@ -172,7 +206,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_record <= record_pick;
        bound_lane <= lane_pick;
      end
-@@ -222,6 +229,7 @@
+@@ -222,6 +235,7 @@
    assign report_valid = bound_valid;
    assign ovf_event = bound_valid && bound_overflow;
    assign report_data = {
@@ -180,7 +214,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
      bound_no_context ? 12'd0 : bound_amp,
      bound_no_context ? 24'd0 : bound_freq,
      bound_overflow ? 4'd0 : bound_record,
-@@ -263,12 +271,26 @@
+@@ -263,12 +277,26 @@
    logic [3:0]  window_live;
    logic [3:0]  window_started;
  
@@ -212,7 +246,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
  
    logic [15:0] check_start;
    logic [15:0] check_end;
-@@ -288,6 +310,33 @@
+@@ -288,6 +316,33 @@
    // go before the 16-bit comparisons wrap.
    assign check_expire = check2_m == check_end + WINDOW_HOLD;
  
@@ -246,7 +280,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        for (int c = 0; c < 4; c++) begin
-@@ -302,9 +351,18 @@
+@@ -302,9 +357,18 @@
            window_live[c] <= 1'b0;
            window_started[c] <= 1'b0;
          end else if (bind_update && bound_channel == 2'(c)) begin
@@ -267,9 +301,75 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
              window_live[c] <= 1'b1;
              window_started[c] <= 1'b0;
            end
+@@ -320,11 +384,64 @@
+     end
+   end
+ 
++  // Crowd windows, one a channel beside the window above. A stretch joins the channel's crowd
++  // window when the window's end is at least its end - 896, which holds for every window that the
++  // output has not passed, and replaces it otherwise. A crowd window is dropped 1,024 samples after
++  // its end, when no later stretch can join it any more.
++  localparam logic [15:0] CROWD_OFFSET = 16'd120;
++  localparam logic [15:0] CROWD_JOIN = 16'd896;
++  localparam logic [15:0] CROWD_HOLD = 16'd1024;
++
++  logic [15:0] crowd_start [4];
++  logic [15:0] crowd_end [4];
++  logic [3:0]  crowd_live;
++  logic [15:0] stretch_start;
++  logic [15:0] stretch_end;
++  logic        crowd_inside;
++
++  assign stretch_start = {crowd_first, 3'd0} - CROWD_OFFSET;
++  assign stretch_end = {crowd_last, 3'd0} - CROWD_OFFSET;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      for (int c = 0; c < 4; c++) begin
++        crowd_start[c] <= '0;
++        crowd_end[c] <= '0;
++      end
++      crowd_live <= '0;
++    end else if (path_clear) begin
++      crowd_live <= '0;
++    end else begin
++      for (int c = 0; c < 4; c++) begin
++        if (crowd_valid && crowd_channel == 2'(c)) begin
++          if (crowd_live[c] && signed'(crowd_end[c] - (stretch_end - CROWD_JOIN)) >= 16'sd0) begin
++            if (signed'(stretch_start - crowd_start[c]) < 16'sd0) begin
++              crowd_start[c] <= stretch_start;
++            end
++            if (signed'(stretch_end - crowd_end[c]) > 16'sd0) begin
++              crowd_end[c] <= stretch_end;
++            end
++          end else begin
++            crowd_start[c] <= stretch_start;
++            crowd_end[c] <= stretch_end;
++            crowd_live[c] <= 1'b1;
++          end
++        end else if (check2_valid && check2_channel == 2'(c) && check2_m == crowd_end[c] + CROWD_HOLD) begin
++          crowd_live[c] <= 1'b0;
++        end
++      end
++    end
++  end
++
++  assign crowd_inside = crowd_live[check2_channel]
++                        && signed'(check2_m - crowd_start[check2_channel]) >= 16'sd0
++                        && signed'(crowd_end[check2_channel] - check2_m) >= 16'sd0;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       window_blank <= 1'b0;
+     end else begin
+-      window_blank <= check_live && check_inside && !path_clear;
++      window_blank <= check2_valid && ((check_live && check_inside) || crowd_inside) && !path_clear;
+     end
+   end
+ 
 diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
---- a/rtl/pcu_bist.sv	2026-12-22 06:48:01.358906556 +0000
-+++ b/rtl/pcu_bist.sv	2026-12-22 08:00:47.393691069 +0000
+--- a/rtl/pcu_bist.sv
++++ b/rtl/pcu_bist.sv
 @@ -1,6 +1,8 @@
  module pcu_bist (
    input  logic        clk,
@@ -330,8 +430,8 @@ diff -ruN a/rtl/pcu_bist.sv b/rtl/pcu_bist.sv
    end
  
 diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
---- a/rtl/pcu_cordic.sv	2026-12-22 06:48:01.358969424 +0000
-+++ b/rtl/pcu_cordic.sv	2026-12-22 08:00:47.393741694 +0000
+--- a/rtl/pcu_cordic.sv
++++ b/rtl/pcu_cordic.sv
 @@ -12,7 +12,8 @@
  
    output logic               done,
@@ -351,8 +451,8 @@ diff -ruN a/rtl/pcu_cordic.sv b/rtl/pcu_cordic.sv
 +
  endmodule
 diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
---- a/rtl/pcu_est_channel.sv	2026-12-22 06:48:01.359042641 +0000
-+++ b/rtl/pcu_est_channel.sv	2026-12-22 08:00:47.393875074 +0000
+--- a/rtl/pcu_est_channel.sv
++++ b/rtl/pcu_est_channel.sv
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -427,8 +527,8 @@ diff -ruN a/rtl/pcu_est_channel.sv b/rtl/pcu_est_channel.sv
      .rd_word       (rd_word),
      .rd_grant      (rd_grant),
 diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
---- a/rtl/pcu_est_context.sv	2026-12-22 06:48:01.359069552 +0000
-+++ b/rtl/pcu_est_context.sv	2026-12-22 08:00:47.393994298 +0000
+--- a/rtl/pcu_est_context.sv
++++ b/rtl/pcu_est_context.sv
 @@ -8,10 +8,13 @@
    input  logic [23:0] freq_in,
    input  logic [11:0] amp_in,
@@ -458,8 +558,8 @@ diff -ruN a/rtl/pcu_est_context.sv b/rtl/pcu_est_context.sv
 +
  endmodule
 diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
---- a/rtl/pcu_est_engine.sv	2026-12-22 06:48:01.359112522 +0000
-+++ b/rtl/pcu_est_engine.sv	2026-12-22 08:00:47.394056505 +0000
+--- a/rtl/pcu_est_engine.sv
++++ b/rtl/pcu_est_engine.sv
 @@ -13,6 +13,9 @@
    output logic        result_write,
    output logic [23:0] angle,
@@ -557,8 +657,8 @@ diff -ruN a/rtl/pcu_est_engine.sv b/rtl/pcu_est_engine.sv
 +
  endmodule
 diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
---- a/rtl/pcu_est_queue.sv	2026-12-22 06:48:01.359149231 +0000
-+++ b/rtl/pcu_est_queue.sv	2026-12-22 08:00:47.394163615 +0000
+--- a/rtl/pcu_est_queue.sv
++++ b/rtl/pcu_est_queue.sv
 @@ -7,6 +7,7 @@
    input  logic        slot_strobe,
    input  logic [15:0] bind_target,
@@ -691,8 +791,8 @@ diff -ruN a/rtl/pcu_est_queue.sv b/rtl/pcu_est_queue.sv
    assign bind_amp        = head_owned ? context_amp[head_context] : 12'd0;
    assign bind_phase      = head_owned ? context_phase[head_context] : 24'd0;
 diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
---- a/rtl/pcu_estimator.sv	2026-12-22 06:48:01.359198113 +0000
-+++ b/rtl/pcu_estimator.sv	2026-12-22 08:00:47.394213950 +0000
+--- a/rtl/pcu_estimator.sv
++++ b/rtl/pcu_estimator.sv
 @@ -24,19 +24,24 @@
    output logic [15:0]      bind_p,
    output logic [1:0]       bind_label,
@@ -836,9 +936,148 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 +  assign early_valid = early_strobe != 4'd0;
 +
  endmodule
+diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
+--- a/rtl/pcu_front.sv
++++ b/rtl/pcu_front.sv
+@@ -30,7 +30,13 @@
+   output logic        det_valid,
+   output logic [1:0]  det_channel,
+   output logic [15:0] det_p,
+-  output logic [1:0]  det_label
++  output logic [1:0]  det_label,
++
++  // a stretch of a correlator run that the run's peaks do not explain, in decimated samples
++  output logic        crowd_valid,
++  output logic [1:0]  crowd_channel,
++  output logic [12:0] crowd_first,
++  output logic [12:0] crowd_last
+ );
+ 
+   localparam logic [4:0]  DEAD_TIME = 5'd21;
+@@ -268,5 +274,120 @@
+       end
+     end
+   end
++
++  // Crowd check. A run is a stretch of the channel's correlator at or above THRESHOLD. A peak q
++  // explains its run from q - W to q + W, where W is the half-width of a lone pulse's run, from
++  // y[q] / THRESHOLD in powers of two. A stretch more than CROWD_SLACK beyond what the peaks explain
++  // is sent from the run's last peak (or its start) to the next peak (or its end).
++  localparam logic [12:0] CROWD_SLACK = 13'd3;
++  localparam logic [12:0] CROWD_REACH = 13'd53;
++
++  logic [3:0]       run_live;
++  logic [3:0]       run_open;
++  logic [3:0][12:0] run_anchor;
++  logic [3:0][12:0] run_explained;
++
++  logic [3:0]       ratio;
++  logic [12:0]      reach;
++  logic [12:0]      peak_k;
++  logic             run_peak;
++  logic             run_above;
++  logic             lead_open;
++  logic [12:0]      explained_now;
++  logic [12:0]      anchor_now;
++  logic             open_now;
++  logic             tail_open;
++
++  always_comb begin
++    ratio = 4'd0;
++    for (int i = 1; i < 16; i++) begin
++      if ({15'd0, candidate} >= ({15'd0, cfg_threshold} << i)) begin
++        ratio = 4'(i);
++      end
++    end
++  end
++
++  always_comb begin
++    case (ratio)
++      4'd0:    reach = 13'd13;
++      4'd1:    reach = 13'd18;
++      4'd2:    reach = 13'd22;
++      4'd3:    reach = 13'd26;
++      4'd4:    reach = 13'd29;
++      4'd5:    reach = 13'd32;
++      4'd6:    reach = 13'd34;
++      4'd7:    reach = 13'd36;
++      4'd8:    reach = 13'd38;
++      4'd9:    reach = 13'd41;
++      4'd10:   reach = 13'd42;
++      4'd11:   reach = 13'd44;
++      4'd12:   reach = 13'd46;
++      4'd13:   reach = 13'd48;
++      4'd14:   reach = 13'd50;
++      default: reach = 13'd51;
++    endcase
++  end
++
++  assign peak_k = y_k - 13'd1;
++  assign run_peak = is_peak && run_live[y_channel];
++  assign run_above = cfg_detect && y_value >= cfg_threshold;
++  assign lead_open = run_peak && (run_open[y_channel]
++                     || signed'(peak_k - reach - run_explained[y_channel]) > signed'(CROWD_SLACK));
++  assign explained_now = (run_peak && signed'(peak_k + reach - run_explained[y_channel]) > 13'sd0)
++                         ? peak_k + reach : run_explained[y_channel];
++  assign anchor_now = run_peak ? peak_k : run_anchor[y_channel];
++  assign open_now = (run_open[y_channel] && !run_peak)
++                    || signed'(y_k - explained_now) > signed'(CROWD_SLACK + CROWD_REACH);
++  assign tail_open = (run_open[y_channel] && !run_peak)
++                     || signed'(peak_k - explained_now) > signed'(CROWD_SLACK);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      run_live <= '0;
++      run_open <= '0;
++      run_anchor <= '0;
++      run_explained <= '0;
++      crowd_valid <= 1'b0;
++      crowd_channel <= 2'd0;
++      crowd_first <= 13'd0;
++      crowd_last <= 13'd0;
++    end else if (path_clear) begin
++      run_live <= '0;
++      run_open <= '0;
++      run_anchor <= '0;
++      run_explained <= '0;
++      crowd_valid <= 1'b0;
++      crowd_channel <= 2'd0;
++      crowd_first <= 13'd0;
++      crowd_last <= 13'd0;
++    end else begin
++      crowd_valid <= 1'b0;
++      if (y_valid) begin
++        crowd_channel <= y_channel;
++        crowd_first <= lead_open ? run_anchor[y_channel] : anchor_now;
++        if (!run_live[y_channel]) begin
++          if (run_above) begin
++            run_live[y_channel] <= 1'b1;
++            run_open[y_channel] <= 1'b0;
++            run_anchor[y_channel] <= y_k;
++            run_explained[y_channel] <= y_k - 13'd1;
++          end
++        end else if (!run_above) begin
++          run_live[y_channel] <= 1'b0;
++          run_open[y_channel] <= 1'b0;
++          crowd_valid <= lead_open || tail_open;
++          crowd_last <= peak_k;
++        end else begin
++          run_open[y_channel] <= open_now;
++          run_anchor[y_channel] <= anchor_now;
++          // a run far past its explained end is open until its next peak, so the end can stay
++          // close behind and the 13-bit differences never wrap
++          run_explained[y_channel] <= open_now ? y_k - CROWD_SLACK - CROWD_REACH - 13'd1 : explained_now;
++          crowd_valid <= lead_open || open_now;
++          crowd_last <= (open_now || !run_peak) ? y_k : peak_k;
++        end
++      end
++    end
++  end
+ 
+ endmodule
 diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
---- a/rtl/pcu_pair_test.sv	2026-12-22 06:48:01.359364074 +0000
-+++ b/rtl/pcu_pair_test.sv	2026-12-22 08:00:47.394620172 +0000
+--- a/rtl/pcu_pair_test.sv
++++ b/rtl/pcu_pair_test.sv
 @@ -195,6 +195,17 @@
      end
    end
@@ -869,8 +1108,8 @@ diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
      end
    end
 diff -ruN a/rtl/pcu_report_fifo.sv b/rtl/pcu_report_fifo.sv
---- a/rtl/pcu_report_fifo.sv	2026-12-22 06:48:01.359431420 +0000
-+++ b/rtl/pcu_report_fifo.sv	2026-12-22 08:00:47.394303127 +0000
+--- a/rtl/pcu_report_fifo.sv
++++ b/rtl/pcu_report_fifo.sv
 @@ -1,5 +1,5 @@
  module pcu_report_fifo #(
 -  parameter int WIDTH = 61

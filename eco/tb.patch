@@ -1,3 +1,4 @@
+diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
 --- a/tb/pcu_tb.sv
 +++ b/tb/pcu_tb.sv
 @@ -146,6 +146,7 @@
@@ -352,7 +353,7 @@
        if (bist_ready !== 1'b1)
          fail("bist_ready fell during the BIST test");
        if (step >= 4 && command_check[step - 4]) begin
-@@ -1370,19 +1532,85 @@
+@@ -1370,19 +1532,95 @@
        fail("workload not bit-exact and unflagged, overlapping_pulses not reported");
    endtask
  
@@ -369,6 +370,7 @@
    task automatic test_crowd();
 +    string crowded [4];
 +    string limited [4];
++    string spread [3];
      int best;
 -    crowd_check = 0;
 -    run_case("eight_pulses");
@@ -397,6 +399,15 @@
 +      count_uncovered();
 +      uncovered += case_uncovered;
 +      check_unbound_records();
++    end
++
++    // crowds that reach before their only unresolved peak's window, that keep a bound first peak, or
++    // whose only peak is kept: every sample of their spans must still be cancelled or zeroed and flagged
++    spread = '{"eco1/crowd_start", "eco1/crowd_kept", "eco1/crowd_lone"};
++    foreach (spread[index]) begin
++      run_case(spread[index]);
++      count_uncovered();
++      uncovered += case_uncovered;
 +    end
      $display("FIGURE overlapping_pulses_per_channel %0d", best);
 +    $display("FIGURE uncancelled_unflagged_samples %0d", uncovered);
@@ -448,7 +459,7 @@
    endtask
  
    task automatic test_overflow();
-@@ -1390,6 +1618,33 @@
+@@ -1390,6 +1628,33 @@
      if (case_config[CFG_OVERFLOWS] == 0 || blank_outputs == 0)
        fail($sformatf("case overflow has %0d overflows and %0d blanked outputs, both must be nonzero",
                       case_config[CFG_OVERFLOWS], blank_outputs));
@@ -482,7 +493,7 @@
    endtask
  
    task automatic test_pairs();
-@@ -1404,6 +1659,186 @@
+@@ -1404,6 +1669,186 @@
        fail("case pairs has no labelled report");
    endtask
  
@@ -669,7 +680,7 @@
    task automatic test_gaps();
      int gap_outputs;
      run_case("gaps");
-@@ -1885,6 +2320,213 @@
+@@ -1885,6 +2330,213 @@
      idle_mode = IDLE_ZERO;
      stream_and_check(overflows_before, order_before);
      print_latency();
@@ -883,7 +894,7 @@
    endtask
  
    // restart once for every lane, with that lane alone serving all four channels
-@@ -1908,8 +2550,9 @@
+@@ -1908,8 +2560,9 @@
    int selected = -1;
  
    initial begin : dispatcher
@@ -895,7 +906,16 @@
      drive_defaults();
      void'($value$plusargs("test=%s", test));
      $display("run %s, sample clock %0.4f ns", test, sample_period);
-@@ -1999,4 +2642,11 @@
+@@ -1941,7 +2594,7 @@
+ 
+   initial begin : run_rate
+     wait (selected == 2);
+-    run_case("rate");
++    run_case("eco1/rate");
+     end_of_run();
+   end
+ 
+@@ -1999,4 +2652,11 @@
      end_of_run();
    end
  
