@@ -46,6 +46,7 @@ CROWD_SLACK = 3
 CROWD_OPEN = CROWD_SLACK + CROWD_REACH[-1] + 2
 CROWD_JOIN = 896
 CROWD_APPLY = 18
+CROWD_BACK = 127
 
 CORDIC_WIDTH = 36
 CORDIC_STEPS = 24
@@ -298,6 +299,8 @@ class Pcu:
         self.config = config
         self.lanes = lanes
         self.eco = eco
+        # set to a list to collect how far each run's checked stretches reach past what its peaks explain
+        self.crowd_excess = None
 
     def run(self, stimulus, tail_slots=DELAY_SLOTS):
         assert stimulus[0][0] == 1, "the first line must carry a sample"
@@ -387,6 +390,7 @@ class Pcu:
         if state.run and peak_q is not None:
             q = peak_q
             reach = crowd_reach(state.correlator[q], config.threshold)
+            self.note_excess(q - reach - state.explained)
             if q - reach - state.explained > CROWD_SLACK or state.open:
                 stretch = [state.anchor, q]
             state.open = False
@@ -400,6 +404,7 @@ class Pcu:
                 state.explained = k - 1
                 state.open = False
         elif not above:
+            self.note_excess(k - 1 - state.explained)
             if k - 1 - state.explained > CROWD_SLACK or state.open:
                 stretch = [stretch[0] if stretch else state.anchor, k - 1]
             state.run = False
@@ -410,8 +415,14 @@ class Pcu:
             if state.open:
                 stretch = [stretch[0] if stretch else state.anchor, k]
         if stretch:
+            # the start is kept at most CROWD_BACK decimated samples back, where the output has passed it
+            first = max(stretch[0], k - CROWD_BACK)
             state.stretches.append((DECIMATION * k + DECIMATION - 1 + CROWD_APPLY,
-                                    DECIMATION * stretch[0] - PEAK_OFFSET, DECIMATION * stretch[1] - PEAK_OFFSET))
+                                    DECIMATION * first - PEAK_OFFSET, DECIMATION * stretch[1] - PEAK_OFFSET))
+
+    def note_excess(self, excess):
+        if self.crowd_excess is not None:
+            self.crowd_excess.append(excess)
 
     def join_crowd(self, state, start, end):
         crowd = state.crowd
