@@ -16,9 +16,10 @@ u_binder.crowd_end*
 u_binder.crowd_live*
 u_front.run_live*
 u_front.run_open*
-u_front.run_anchor*
-u_front.run_explained*
+u_front.run_back*
+u_front.run_ahead*
 u_front.crowd_valid*
 u_front.crowd_channel*
-u_front.crowd_first*
-u_front.crowd_last*
+u_front.crowd_k*
+u_front.crowd_back*
+u_front.crowd_previous*

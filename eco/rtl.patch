@@ -10,18 +10,19 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bist_enable    (bist_enable),
      .bist_select    (bist_select),
      .bist_men       (bist_men),
-@@ -232,6 +234,10 @@
+@@ -232,6 +234,11 @@
    logic [1:0]  det_channel;
    logic [15:0] det_p;
    logic [1:0]  det_label;
 +  logic        crowd_valid;
 +  logic [1:0]  crowd_channel;
-+  logic [12:0] crowd_first;
-+  logic [12:0] crowd_last;
++  logic [12:0] crowd_k;
++  logic [6:0]  crowd_back;
++  logic        crowd_previous;
  
    pcu_front u_front (
      .clk           (sample_clk),
-@@ -259,7 +265,11 @@
+@@ -259,7 +266,12 @@
      .det_valid     (det_valid),
      .det_channel   (det_channel),
      .det_p         (det_p),
@@ -29,12 +30,13 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
 +    .det_label     (det_label),
 +    .crowd_valid   (crowd_valid),
 +    .crowd_channel (crowd_channel),
-+    .crowd_first   (crowd_first),
-+    .crowd_last    (crowd_last)
++    .crowd_k       (crowd_k),
++    .crowd_back    (crowd_back),
++    .crowd_previous (crowd_previous)
    );
  
    pcu_pair_test u_pair_test (
-@@ -297,9 +307,11 @@
+@@ -297,9 +309,11 @@
    logic [15:0] bind_p;
    logic [1:0]  bind_label;
    logic        bind_no_context;
@@ -46,7 +48,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
  
    pcu_estimator u_estimator (
      .clk               (sample_clk),
-@@ -323,9 +335,11 @@
+@@ -323,9 +337,11 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -59,7 +61,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    );
  
    // binder and record file
-@@ -338,7 +352,7 @@
+@@ -338,7 +354,7 @@
    logic [1:0]             lane_bind_channel;
    logic [3:0]             lane_bind_record;
    logic                   report_valid;
@@ -68,7 +70,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic                   ovf_event;
    logic                   window_blank;
    logic [LANES-1:0][3:0]  lane_read_index;
-@@ -367,9 +381,15 @@
+@@ -367,9 +383,16 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -79,12 +81,13 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
 +    .early_valid       (early_valid),
 +    .crowd_valid       (crowd_valid),
 +    .crowd_channel     (crowd_channel),
-+    .crowd_first       (crowd_first),
-+    .crowd_last        (crowd_last),
++    .crowd_k           (crowd_k),
++    .crowd_back        (crowd_back),
++    .crowd_previous    (crowd_previous),
      .cfg_lane_mask     (cfg_lane_mask),
      .cfg_record_limit  (cfg_record_limit),
      .record_active     (record_active),
-@@ -480,7 +500,7 @@
+@@ -480,7 +503,7 @@
    logic [4:0]       record_limit;
    logic             update_request;
    logic             update_busy;
@@ -134,7 +137,7 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 --- a/rtl/pcu_binder.sv
 +++ b/rtl/pcu_binder.sv
-@@ -16,10 +16,20 @@
+@@ -16,10 +16,21 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
    input  logic                  bind_no_context,
@@ -149,13 +152,14 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  // a crowd's stretch, in decimated samples
 +  input  logic                  crowd_valid,
 +  input  logic [1:0]            crowd_channel,
-+  input  logic [12:0]           crowd_first,
-+  input  logic [12:0]           crowd_last,
++  input  logic [12:0]           crowd_k,
++  input  logic [6:0]            crowd_back,
++  input  logic                  crowd_previous,
 +
    // configuration
    input  logic [LANES-1:0]      cfg_lane_mask,
    input  logic [4:0]            cfg_record_limit,
-@@ -40,7 +50,7 @@
+@@ -40,7 +51,7 @@
  
    // report and overflow event
    output logic                  report_valid,
@@ -164,7 +168,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    output logic                  ovf_event,
  
    // blanking flag of the slot's output sample
-@@ -48,10 +58,10 @@
+@@ -48,10 +59,10 @@
  );
  
    localparam logic [15:0] REPLICA_LEAD = 16'd320;
@@ -177,7 +181,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
  
    // a new record is first read in slot p + 701, for output sample p - 323
    localparam logic [23:0] FIRST_LEAD = 24'd323;
-@@ -63,6 +73,7 @@
+@@ -63,6 +74,7 @@
    logic [15:0]          bound_p;
    logic [1:0]           bound_label;
    logic                 bound_no_context;
@@ -185,7 +189,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    logic [23:0]          bound_freq;
    logic [11:0]          bound_amp;
    logic [23:0]          bound_phase;
-@@ -152,6 +163,7 @@
+@@ -152,6 +164,7 @@
        bound_p <= '0;
        bound_label <= '0;
        bound_no_context <= 1'b0;
@@ -193,7 +197,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_freq <= '0;
        bound_amp <= '0;
        bound_phase <= '0;
-@@ -164,10 +176,11 @@
+@@ -164,10 +177,11 @@
        bound_p <= bind_p;
        bound_label <= bind_label;
        bound_no_context <= bind_no_context;
@@ -206,7 +210,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_record <= record_pick;
        bound_lane <= lane_pick;
      end
-@@ -222,6 +235,7 @@
+@@ -222,6 +236,7 @@
    assign report_valid = bound_valid;
    assign ovf_event = bound_valid && bound_overflow;
    assign report_data = {
@@ -214,7 +218,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
      bound_no_context ? 12'd0 : bound_amp,
      bound_no_context ? 24'd0 : bound_freq,
      bound_overflow ? 4'd0 : bound_record,
-@@ -263,12 +277,26 @@
+@@ -263,12 +278,26 @@
    logic [3:0]  window_live;
    logic [3:0]  window_started;
  
@@ -227,7 +231,10 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  logic        early_last;
 +  logic [15:0] early_start;
 +  logic [15:0] early_end;
-+
+ 
+-  assign bind_update = bound_valid && bound_overflow;
+-  assign merge = window_live[bound_channel]
+-                 && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      early_seen <= 1'b0;
@@ -237,16 +244,13 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +      early_last <= early_seen && !path_clear;
 +    end
 +  end
- 
--  assign bind_update = bound_valid && bound_overflow;
--  assign merge = window_live[bound_channel]
--                 && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
++
 +  assign early_start = slot_index - DELAY_SAMPLES;
 +  assign early_end = slot_index + UNRESOLVED_TAIL;
  
    logic [15:0] check_start;
    logic [15:0] check_end;
-@@ -288,6 +316,33 @@
+@@ -288,6 +317,33 @@
    // go before the 16-bit comparisons wrap.
    assign check_expire = check2_m == check_end + WINDOW_HOLD;
  
@@ -280,7 +284,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        for (int c = 0; c < 4; c++) begin
-@@ -302,9 +357,18 @@
+@@ -302,9 +358,18 @@
            window_live[c] <= 1'b0;
            window_started[c] <= 1'b0;
          end else if (bind_update && bound_channel == 2'(c)) begin
@@ -301,27 +305,41 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
              window_live[c] <= 1'b1;
              window_started[c] <= 1'b0;
            end
-@@ -320,11 +384,64 @@
+@@ -320,11 +385,69 @@
      end
    end
  
-+  // Crowd windows, one a channel beside the window above. A stretch joins the channel's crowd
-+  // window when the window's end is at least its end - 896, which holds for every window that the
-+  // output has not passed, and replaces it otherwise. A crowd window is dropped 1,024 samples after
-+  // its end, when no later stretch can join it any more.
-+  localparam logic [15:0] CROWD_OFFSET = 16'd120;
-+  localparam logic [15:0] CROWD_JOIN = 16'd896;
++  // Crowd windows, one a channel beside the window above, kept as decimated sample d for output
++  // sample 8d: a stretch from decimated sample a to b spans 8a - 120 to 8b - 120. A stretch joins the
++  // channel's crowd window when the window's end is at least its end - 896, which holds for every
++  // window that the output has not passed, and replaces it otherwise. A crowd window is dropped 1,024
++  // samples after its end, when no later stretch can join it any more.
++  localparam logic [12:0] CROWD_OFFSET = 13'd15;
++  localparam logic [12:0] CROWD_JOIN = 13'd112;
 +  localparam logic [15:0] CROWD_HOLD = 16'd1024;
 +
-+  logic [15:0] crowd_start [4];
-+  logic [15:0] crowd_end [4];
++  logic [12:0] crowd_start [4];
++  logic [12:0] crowd_end [4];
 +  logic [3:0]  crowd_live;
-+  logic [15:0] stretch_start;
-+  logic [15:0] stretch_end;
++  logic [12:0] stretch_start;
++  logic [12:0] stretch_end;
++  logic [12:0] joined_start;
++  logic [12:0] joined_end;
++  logic        stretch_joins;
++  logic [15:0] check_crowd_start;
++  logic [15:0] check_crowd_end;
 +  logic        crowd_inside;
 +
-+  assign stretch_start = {crowd_first, 3'd0} - CROWD_OFFSET;
-+  assign stretch_end = {crowd_last, 3'd0} - CROWD_OFFSET;
++  assign stretch_start = crowd_k - 13'(crowd_back) - CROWD_OFFSET;
++  assign stretch_end = crowd_k - 13'(crowd_previous) - CROWD_OFFSET;
++  assign stretch_joins = crowd_live[crowd_channel]
++                         && signed'(crowd_end[crowd_channel] - (stretch_end - CROWD_JOIN)) >= 13'sd0;
++  assign joined_start = (stretch_joins && signed'(crowd_start[crowd_channel] - stretch_start) < 13'sd0)
++                        ? crowd_start[crowd_channel] : stretch_start;
++  assign joined_end = (stretch_joins && signed'(crowd_end[crowd_channel] - stretch_end) > 13'sd0)
++                      ? crowd_end[crowd_channel] : stretch_end;
++  assign check_crowd_start = {crowd_start[check2_channel], 3'd0};
++  assign check_crowd_end = {crowd_end[check2_channel], 3'd0};
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -335,19 +353,10 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +    end else begin
 +      for (int c = 0; c < 4; c++) begin
 +        if (crowd_valid && crowd_channel == 2'(c)) begin
-+          if (crowd_live[c] && signed'(crowd_end[c] - (stretch_end - CROWD_JOIN)) >= 16'sd0) begin
-+            if (signed'(stretch_start - crowd_start[c]) < 16'sd0) begin
-+              crowd_start[c] <= stretch_start;
-+            end
-+            if (signed'(stretch_end - crowd_end[c]) > 16'sd0) begin
-+              crowd_end[c] <= stretch_end;
-+            end
-+          end else begin
-+            crowd_start[c] <= stretch_start;
-+            crowd_end[c] <= stretch_end;
-+            crowd_live[c] <= 1'b1;
-+          end
-+        end else if (check2_valid && check2_channel == 2'(c) && check2_m == crowd_end[c] + CROWD_HOLD) begin
++          crowd_start[c] <= joined_start;
++          crowd_end[c] <= joined_end;
++          crowd_live[c] <= 1'b1;
++        end else if (check2_valid && check2_channel == 2'(c) && check2_m == check_crowd_end + CROWD_HOLD) begin
 +          crowd_live[c] <= 1'b0;
 +        end
 +      end
@@ -355,8 +364,8 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  end
 +
 +  assign crowd_inside = crowd_live[check2_channel]
-+                        && signed'(check2_m - crowd_start[check2_channel]) >= 16'sd0
-+                        && signed'(crowd_end[check2_channel] - check2_m) >= 16'sd0;
++                        && signed'(check2_m - check_crowd_start) >= 16'sd0
++                        && signed'(check_crowd_end - check2_m) >= 16'sd0;
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -939,136 +948,158 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 --- a/rtl/pcu_front.sv
 +++ b/rtl/pcu_front.sv
-@@ -30,7 +30,13 @@
+@@ -30,7 +30,15 @@
    output logic        det_valid,
    output logic [1:0]  det_channel,
    output logic [15:0] det_p,
 -  output logic [1:0]  det_label
 +  output logic [1:0]  det_label,
 +
-+  // a stretch of a correlator run that the run's peaks do not explain, in decimated samples
++  // a stretch of a correlator run that the run's peaks do not explain: decimated samples k - back to
++  // k, or to k - 1 when previous is 1
 +  output logic        crowd_valid,
 +  output logic [1:0]  crowd_channel,
-+  output logic [12:0] crowd_first,
-+  output logic [12:0] crowd_last
++  output logic [12:0] crowd_k,
++  output logic [6:0]  crowd_back,
++  output logic        crowd_previous
  );
  
    localparam logic [4:0]  DEAD_TIME = 5'd21;
-@@ -268,5 +274,120 @@
+@@ -268,5 +276,140 @@
        end
      end
    end
 +
 +  // Crowd check. A run is a stretch of the channel's correlator at or above THRESHOLD. A peak q
-+  // explains its run from q - W to q + W, where W is the half-width of a lone pulse's run, from
-+  // y[q] / THRESHOLD in powers of two. A stretch more than CROWD_SLACK beyond what the peaks explain
-+  // is sent from the run's last peak (or its start) to the next peak (or its end).
-+  localparam logic [12:0] CROWD_SLACK = 13'd3;
-+  localparam logic [12:0] CROWD_REACH = 13'd53;
++  // explains its run from q - W to q + W, where W is the half-width of a lone pulse's run, from the
++  // doublings of THRESHOLD below y[q]. A stretch more than 3 decimated samples past what the peaks
++  // explain is sent from the run's last peak (or its start) to its next peak (or its end). Each
++  // channel keeps its run's start or last peak as a distance behind the next k, at most 127, and the
++  // end that its peaks explain as an offset from the next k, from -58 to 50.
++  localparam logic [6:0] FAR_BACK = 7'd127;
++  localparam logic [6:0] OPEN_AHEAD = 7'h47;    // -57
 +
-+  logic [3:0]       run_live;
-+  logic [3:0]       run_open;
-+  logic [3:0][12:0] run_anchor;
-+  logic [3:0][12:0] run_explained;
++  logic [3:0]      run_live;
++  logic [3:0]      run_open;
++  logic [3:0][6:0] run_back;
++  logic [3:0][6:0] run_ahead;
 +
-+  logic [3:0]       ratio;
-+  logic [12:0]      reach;
-+  logic [12:0]      peak_k;
-+  logic             run_peak;
-+  logic             run_above;
-+  logic             lead_open;
-+  logic [12:0]      explained_now;
-+  logic [12:0]      anchor_now;
-+  logic             open_now;
-+  logic             tail_open;
++  logic [3:0]  y_top;
++  logic [3:0]  t_top;
++  logic [3:0]  doublings;
++  logic [3:0]  ratio;
++  logic [6:0]  reach;
++  logic        run_peak;
++  logic        run_above;
++  logic [6:0]  ahead_now;
++  logic [6:0]  ahead_peak;
++  logic [6:0]  back_now;
++  logic        lead_open;
++  logic        open_now;
++  logic        tail_open;
 +
 +  always_comb begin
-+    ratio = 4'd0;
++    y_top = 4'd0;
++    t_top = 4'd0;
 +    for (int i = 1; i < 16; i++) begin
-+      if ({15'd0, candidate} >= ({15'd0, cfg_threshold} << i)) begin
-+        ratio = 4'(i);
-+      end
++      if (candidate[i]) y_top = 4'(i);
++      if (cfg_threshold[i]) t_top = 4'(i);
++    end
++  end
++
++  // the largest j from 0 to 15 with y[q] >= THRESHOLD * 2^j; y[q] >= THRESHOLD at a peak
++  assign doublings = y_top - t_top;
++  always_comb begin
++    if (cfg_threshold == 16'd0) begin
++      ratio = 4'd15;
++    end else if (y_top <= t_top) begin
++      ratio = 4'd0;
++    end else if (candidate >= (cfg_threshold << doublings)) begin
++      ratio = doublings;
++    end else begin
++      ratio = doublings - 4'd1;
 +    end
 +  end
 +
 +  always_comb begin
 +    case (ratio)
-+      4'd0:    reach = 13'd13;
-+      4'd1:    reach = 13'd18;
-+      4'd2:    reach = 13'd22;
-+      4'd3:    reach = 13'd26;
-+      4'd4:    reach = 13'd29;
-+      4'd5:    reach = 13'd32;
-+      4'd6:    reach = 13'd34;
-+      4'd7:    reach = 13'd36;
-+      4'd8:    reach = 13'd38;
-+      4'd9:    reach = 13'd41;
-+      4'd10:   reach = 13'd42;
-+      4'd11:   reach = 13'd44;
-+      4'd12:   reach = 13'd46;
-+      4'd13:   reach = 13'd48;
-+      4'd14:   reach = 13'd50;
-+      default: reach = 13'd51;
++      4'd0:    reach = 7'd13;
++      4'd1:    reach = 7'd18;
++      4'd2:    reach = 7'd22;
++      4'd3:    reach = 7'd26;
++      4'd4:    reach = 7'd29;
++      4'd5:    reach = 7'd32;
++      4'd6:    reach = 7'd34;
++      4'd7:    reach = 7'd36;
++      4'd8:    reach = 7'd38;
++      4'd9:    reach = 7'd41;
++      4'd10:   reach = 7'd42;
++      4'd11:   reach = 7'd44;
++      4'd12:   reach = 7'd46;
++      4'd13:   reach = 7'd48;
++      4'd14:   reach = 7'd50;
++      default: reach = 7'd51;
 +    endcase
 +  end
 +
-+  assign peak_k = y_k - 13'd1;
++  // offsets from k: the peak q = k - 1 starts at -1 - W and explains to W - 1
 +  assign run_peak = is_peak && run_live[y_channel];
 +  assign run_above = cfg_detect && y_value >= cfg_threshold;
 +  assign lead_open = run_peak && (run_open[y_channel]
-+                     || signed'(peak_k - reach - run_explained[y_channel]) > signed'(CROWD_SLACK));
-+  assign explained_now = (run_peak && signed'(peak_k + reach - run_explained[y_channel]) > 13'sd0)
-+                         ? peak_k + reach : run_explained[y_channel];
-+  assign anchor_now = run_peak ? peak_k : run_anchor[y_channel];
-+  assign open_now = (run_open[y_channel] && !run_peak)
-+                    || signed'(y_k - explained_now) > signed'(CROWD_SLACK + CROWD_REACH);
-+  assign tail_open = (run_open[y_channel] && !run_peak)
-+                     || signed'(peak_k - explained_now) > signed'(CROWD_SLACK);
++                     || signed'({run_ahead[y_channel][6], run_ahead[y_channel]} + {1'b0, reach}) < -8'sd4);
++  assign ahead_peak = reach - 7'd1;
++  assign ahead_now = (run_peak && signed'(ahead_peak) > signed'(run_ahead[y_channel]))
++                     ? ahead_peak : run_ahead[y_channel];
++  assign back_now = run_peak ? 7'd1 : run_back[y_channel];
++  assign open_now = (run_open[y_channel] && !run_peak) || signed'(ahead_now) < -7'sd56;
++  assign tail_open = (run_open[y_channel] && !run_peak) || signed'(ahead_now) < -7'sd4;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      run_live <= '0;
 +      run_open <= '0;
-+      run_anchor <= '0;
-+      run_explained <= '0;
++      run_back <= '0;
++      run_ahead <= '0;
 +      crowd_valid <= 1'b0;
 +      crowd_channel <= 2'd0;
-+      crowd_first <= 13'd0;
-+      crowd_last <= 13'd0;
++      crowd_k <= 13'd0;
++      crowd_back <= 7'd0;
++      crowd_previous <= 1'b0;
 +    end else if (path_clear) begin
 +      run_live <= '0;
 +      run_open <= '0;
-+      run_anchor <= '0;
-+      run_explained <= '0;
++      run_back <= '0;
++      run_ahead <= '0;
 +      crowd_valid <= 1'b0;
 +      crowd_channel <= 2'd0;
-+      crowd_first <= 13'd0;
-+      crowd_last <= 13'd0;
++      crowd_k <= 13'd0;
++      crowd_back <= 7'd0;
++      crowd_previous <= 1'b0;
 +    end else begin
 +      crowd_valid <= 1'b0;
 +      if (y_valid) begin
 +        crowd_channel <= y_channel;
-+        crowd_first <= lead_open ? run_anchor[y_channel] : anchor_now;
++        crowd_k <= y_k;
++        crowd_back <= lead_open ? run_back[y_channel] : back_now;
 +        if (!run_live[y_channel]) begin
 +          if (run_above) begin
 +            run_live[y_channel] <= 1'b1;
 +            run_open[y_channel] <= 1'b0;
-+            run_anchor[y_channel] <= y_k;
-+            run_explained[y_channel] <= y_k - 13'd1;
++            run_back[y_channel] <= 7'd1;
++            run_ahead[y_channel] <= -7'sd2;
 +          end
 +        end else if (!run_above) begin
 +          run_live[y_channel] <= 1'b0;
 +          run_open[y_channel] <= 1'b0;
 +          crowd_valid <= lead_open || tail_open;
-+          crowd_last <= peak_k;
++          crowd_previous <= 1'b1;
 +        end else begin
 +          run_open[y_channel] <= open_now;
-+          run_anchor[y_channel] <= anchor_now;
-+          // a run far past its explained end is open until its next peak, so the end can stay
-+          // close behind and the 13-bit differences never wrap
-+          run_explained[y_channel] <= open_now ? y_k - CROWD_SLACK - CROWD_REACH - 13'd1 : explained_now;
++          run_back[y_channel] <= (back_now == FAR_BACK) ? FAR_BACK : back_now + 7'd1;
++          // an open stretch stays open until the next peak, so the offset can stay at -57
++          run_ahead[y_channel] <= (open_now ? OPEN_AHEAD : ahead_now) - 7'd1;
 +          crowd_valid <= lead_open || open_now;
-+          crowd_last <= (open_now || !run_peak) ? y_k : peak_k;
++          crowd_previous <= !open_now && run_peak;
 +        end
 +      end
 +    end
