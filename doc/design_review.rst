@@ -179,8 +179,9 @@ showed none are listed after the table.
      - The criterion depends on the noise. A detection on noise alone is
        unresolved in 38 of 40 draws at 8 LSB rms and 39 of 40 at 32 LSB
        rms, and at 32 LSB rms 20 of 40 pulses of 80 LSB and 2 of 40 of
-       128 LSB are. Each flag zeroes 704 samples. The margins were derived
-       at 2 LSB rms only.
+       128 LSB are. Each flag zeroes 1,103 samples, and the crowd check
+       also flags runs that the noise leaves unexplained. The margins were
+       derived at 2 LSB rms only.
      - medium
      - None in the RTL. The specification states the flag rates and that
        ``THRESHOLD`` must keep detections on noise rare (Limits of the
@@ -196,14 +197,15 @@ showed none are listed after the table.
      - model figures in the specification
    * - E3
      - A crowd that starts inside the estimate window of a bound pulse
-       spoils that pulse's replica: 61 samples neither cancelled nor
-       flagged, up to 599 LSB, in ``eco1/bound_crowd``.
+       spoils that pulse's replica: with the window set at the bind, 61
+       samples neither cancelled nor flagged, up to 599 LSB, in
+       ``eco1/bound_crowd``.
      - medium
-     - None possible: at the bind the output is already at ``p - 324``.
-       Stated in the specification.
-     - ``crowd``: case ``eco1/bound_crowd``, bit-exact, its 61 samples
-       held to the model's and counted in ``uncancelled_unflagged_samples``,
-       so the ECO level misses its goal of 0 on that figure
+     - The unresolved window is set at ``p + 561`` from ``p - 463``, which
+       covers the spoiled samples (specification, Limits of the
+       criterion).
+     - ``crowd``: case ``eco1/bound_crowd``, bit-exact, no sample neither
+       cancelled nor flagged
    * - E4
      - The squarer step as planned, ``{product[23:12] + (product[0] ? factor
        : 0), product[11:1]}``, keeps its carry only through an unsized
@@ -247,6 +249,19 @@ showed none are listed after the table.
      - scan shift simulation of the ECO's final netlist through all 16
        chains at their new lengths, and its reject of a copy with the
        first stitched register cut out (run 025)
+   * - E9
+     - The criterion judges each peak alone, by ``p + 554``, and flags
+       around that peak. A crowd whose group reaches before ``p - 463``, or
+       whose first peak is kept, or whose only peak is kept, leaves samples
+       neither cancelled nor flagged: 28 of 1,000 random crowds of eight or
+       nine pulses.
+     - high
+     - The crowd check flags each stretch of a correlator run that the
+       run's peaks do not explain, in a crowd window of its own
+       (specification, Crowd check).
+     - ``crowd``: cases ``eco1/crowd_start``, ``eco1/crowd_kept`` and
+       ``eco1/crowd_lone``, bit-exact, none with a sample neither cancelled
+       nor flagged; model/crowd_check.py on 1,000 crowds
 
 Cases worked without a fault: a crowd after a bound pulse outside its
 estimate window; a crowd inside a replica span that the detector merges;

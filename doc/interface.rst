@@ -440,7 +440,9 @@ with the changes below (block specification, ECO 1).
    * - ``sample_out_blank``
      - 1 over the span ``s`` to ``s + 639`` of a peak that finds no
        context, record or lane slot
-     - also 1 over ``p - 463`` to ``p + 639`` of a peak found unresolved
+     - also 1 over ``p - 463`` to ``p + 639`` of a peak found unresolved,
+       and over each stretch of a correlator run that its peaks do not
+       explain, with no report and no count (crowd check)
    * - ``OVERFLOW_COUNT``, ``IRQ_STATUS.OVERFLOW``
      - overflowed peaks
      - overflowed and unresolved peaks

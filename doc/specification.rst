@@ -736,7 +736,9 @@ ECO 1
 =====
 
 ECO 1 is a functional change made on the routed database of release 1.2.
-It flags the pulse groups that the canceller cannot resolve, keeps the
+It flags the pulse groups that the canceller cannot resolve, by the
+estimator's verdict on each peak and by a check of each correlator run
+against its peaks, keeps the
 SRAM BIST guard through a sample reset, and makes the pair test use the
 configuration with which its peak was found (`Pair test`_), which release
 1.2 took one cycle later. The ports, the pin order, the
@@ -872,21 +874,67 @@ other peak and overflows there:
      - one entry, written and dropped when full exactly as any report
 
 The merge rule of `Overflow`_ applies to both kinds of span, with one
-change. When the window's end is at least 16 samples before the new span's
-start, the end moves to the later of its own and the new span's end,
-otherwise the window becomes the new span. An unresolved peak's window can
+change. When the window's end is at least ``s - 16``, where ``s`` is the new
+span's start, the end moves to the later of its own and the new span's end.
+Otherwise the window becomes the new span. An unresolved peak's window can
 come before the bind of an earlier peak of the channel, whose span ends
 earlier. Every other report has ``UNRESOLVED`` = 0, including an overflow
 for a missing record, lane or context, and only those overflows change the
 window at the bind.
 
 The span reaches 143 samples further back and 256 further on than the
-replica span. The detector's peaks of a crowd lie inside the group, and the
-group reaches beyond them on either side: in ``eco1/leading_edge`` it begins
-337 samples before the first peak, and in ``eco1/trailing_edge`` it ends 384
-samples after the last. The start cannot move earlier, because at
-``p + 561`` the output stream is at sample ``p - 463``. The end covers the
-random crowds of model/crowd_edges.py (`Limits of the criterion`_).
+replica span. Its start cannot move earlier, because at ``p + 561`` the
+output stream is at sample ``p - 463``. A crowd's peaks lie inside the
+group, and the group can reach further back, keep a peak that passes the
+criterion, or have no unresolved peak at all. The crowd check below flags
+such groups from the correlator.
+
+Crowd check
+~~~~~~~~~~~
+
+A run is a stretch of a channel's decimated samples ``k`` with ``DETECT``
+= 1 and ``y[k] >= THRESHOLD``. A peak ``q`` of a run explains it from
+``q - W`` to ``q + W``, where ``W`` is the half-width of a lone pulse's run
+at the peak's height. With ``j`` the largest value from 0 to 15 for which
+``y[q] >= THRESHOLD * 2^j`` (15 when ``THRESHOLD`` is 0)::
+
+  W = ceil(sigma / 8 * sqrt(2) * sqrt(2 * ln 2^(j + 1)))
+
+  j  0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+  W  13  18  22  26  29  32  34  36  38  41  42  44  46  48  50  51
+
+Each channel keeps its run's anchor ``A``, the run's start and then its
+latest peak, and ``E``, the end that the run's peaks explain, ``k0 - 1``
+at the run's start ``k0``. When ``y[k]`` is known, in this order:
+
+- a peak ``q = k - 1`` of a live run sends the stretch ``A`` to ``q`` when
+  ``q - W - E > 3`` or the stretch is open. Then ``A = q``,
+  ``E = max(E, q + W)`` and the stretch is closed;
+- when ``y[k]`` is below ``THRESHOLD``, the run ends and sends ``A`` to
+  ``k - 1`` when ``k - 1 - E > 3`` or the stretch is open;
+- otherwise, once ``k - E > 56`` the stretch is open, since no later peak
+  can explain ``E + 4``, and each ``k`` sends ``A`` to ``k`` until the
+  next peak or the run's end.
+
+What one ``k`` sends is one stretch, from its earliest to its latest
+decimated sample, and its start is at most 127 decimated samples before
+``k``. A stretch from ``a`` to ``b`` spans output samples ``8a - 120`` to
+``8b - 120`` of its channel. It reaches the channel's crowd window in the
+slot of input sample ``8k + 25``, ahead of that slot's bind. When the
+window's end is at least ``8b - 120 - 896`` the window spans both,
+otherwise it becomes the stretch. The crowd window blanks beside the
+window of `Overflow`_, counts no overflow, writes no report and is dropped
+1,024 samples after its end. An output sample in either window is zeroed
+and flagged.
+
+The half-widths hold for a lone pulse at any carrier, so a lone pulse or a
+resolved pair sends nothing. model/crowd_check.py draws 400 lone pulses of
+80 to 2,000 LSB and 400 pairs 248 to 624 samples apart (the pair
+population of `Threshold and margin`_), at ``THRESHOLD`` 100, 400, 500 and
+1,000, on 2 LSB rms noise. No draw sends a stretch, and the largest excess
+``q - W - E`` or ``k - 1 - E`` is 1, against 3. A run that a peak starts
+more than 3 decimated samples after its explained start, or that ends as
+much after its explained end, is sent.
 
 The change to the register map is one field:
 
@@ -925,6 +973,24 @@ stream, as in the verification plan (Overlapping pulses in one channel).
    * - ``eco1/trailing_edge`` (nine pulses 78 samples apart)
      - all 9 pulses neither cancelled nor flagged
      - 0 samples, 1,264 flagged, 2 overflows
+   * - ``eco1/crowd_start`` (nine pulses 78 samples apart, one unresolved
+       peak 384 samples after the first pulse)
+     - all 9 pulses neither cancelled nor flagged
+     - 0 samples, 1,144 flagged, 1 overflow (15 samples without the crowd
+       window)
+   * - ``eco1/crowd_kept`` (nine pulses, the first peak kept)
+     - all 9 pulses neither cancelled nor flagged
+     - 0 samples, 1,152 flagged, 1 overflow (154 samples without the crowd
+       window)
+   * - ``eco1/crowd_lone`` (nine pulses, one peak, kept)
+     - all 9 pulses neither cancelled nor flagged
+     - 0 samples, 1,041 flagged, no overflow (770 samples without the crowd
+       window)
+   * - ``eco1/rate`` (16 pulses 180 samples apart in each channel)
+     - the last pulses of channels 0 and 3, missed by the detector, not
+       flagged
+     - channels 0 and 3 zeroed and flagged over output samples 2,920 to
+       3,280 and 2,952 to 3,312; reports identical
    * - ``resolution`` (4 pulses 168 samples apart with one phase at every
        centre, all cancelled, largest residual 211 LSB)
      - 0 samples, none flagged
@@ -944,11 +1010,12 @@ detector. model/phase_draws.py draws 100 trains of four equal pulses of 700
 LSB, 168 samples apart on one random carrier in one channel, and runs them
 with ECO 1. With one phase at every centre, 26 trains give four peaks and
 are cancelled, exactly those in which every neighbour is within 0.09 turn of
-opposite phase halfway between them. The other 74 leave samples up to 696
-LSB from the clean stream, unflagged. With independent phases no train is
-resolved. They give two peaks in 70 draws, three in 29 and one in 1. None is
-flagged, and every train leaves samples neither cancelled nor flagged, up to
-712 LSB from the clean stream.
+opposite phase halfway between them. Of the other 74, 48 leave samples
+neither cancelled nor flagged, up to 675 LSB from the clean stream. With
+independent phases no train is resolved. They give two peaks in 70 draws,
+three in 29 and one in 1, no peak is unresolved, and 85 trains leave
+samples neither cancelled nor flagged, up to 703 LSB from the clean
+stream. The others are zeroed and flagged by the crowd check.
 
 Limits of the criterion
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -964,19 +1031,27 @@ Limits of the criterion
 - Pulses from one transponder share a carrier. When the detector merges
   them, ``R`` adds in phase and the template still fits, so the peak keeps
   its replica without a flag (``rho`` of 0.44 for four pulses 100 or 140
-  samples apart). In ``rate`` the pulses next to the missed peaks still
-  leave up to 984 LSB unflagged, and a train of four pulses 168 to 184
-  samples apart from one transponder was merged in 25 of 40 draws without
-  a flag.
-- The span starts at ``p - 463``. A group that reaches further before its
-  first unresolved peak is not flagged there. model/crowd_edges.py draws
-  300 crowds of eight pulses 82 samples or nine pulses 78 samples apart, on
-  distinct carriers of the 1 MHz grid, with amplitudes of 850 to 1,000 LSB
-  and ``THRESHOLD`` at 500. At ``LANES`` 4, 7 and 10 alike, 8 of them leave
-  samples neither cancelled nor flagged (480 in all, up to 1,742 LSB from
-  the clean stream), all before the first peak, where its group begins more
-  than 463 samples earlier or its first peak keeps a replica that the rest
-  of the crowd spoils. Release 1.2 leaves such samples in all 300.
+  samples apart). In ``eco1/rate`` the crowd check flags the last pulses of
+  channels 0 and 3, which the detector misses, but the pulses next to the
+  other missed peaks still leave up to 858 LSB unflagged, and a train of
+  four pulses 168 to 184 samples apart from one transponder was merged in
+  25 of 40 draws without a flag.
+- The unresolved span starts at ``p - 463``, and a crowd that reaches
+  further back, keeps a peak that passes the criterion, or has no
+  unresolved peak is flagged by the crowd check alone. model/crowd_check.py
+  draws 1,000 crowds of eight pulses 82 samples or nine pulses 78 samples
+  apart, on distinct carriers of the 1 MHz grid, with amplitudes of 850 to
+  1,000 LSB and ``THRESHOLD`` at 500. Without the crowd windows, 28 of them
+  leave samples neither cancelled nor flagged (5,651 in all, up to 1,861 LSB
+  from the clean stream); with them, none. Release 1.2 leaves such samples
+  in all 1,000. The check needs the crowd's run to reach at least 4
+  decimated samples past what its peaks explain, and each of the 1,000
+  reaches at least 4. model/crowd_edges.py runs 300 such crowds at
+  ``LANES`` 4, 7 and 10 with identical outputs, and none leaves such a
+  sample.
+- The crowd check judges the run's shape, not the pulses' carriers. Pulses
+  that the detector merges into one peak whose half-width covers the run
+  are not flagged by it.
 - A burst of gaps in a window removes lag products as well as template
   energy. The bursts of up to 48 samples in ``gaps`` leave ``rho`` at 0.38
   or less, and 48 and 72 gaps centred on a pulse give 0.60 and 0.85, so a
@@ -994,8 +1069,11 @@ Limits of the criterion
   of 80 or 128 LSB, ten in each channel and 384 samples apart, on 32 LSB
   rms of noise, with ``THRESHOLD`` at 1,000, which the noise alone does
   not reach. Of the 40 pulses, 20 of 80 LSB and 2 of 128 LSB are
-  unresolved. Each unresolved peak zeroes and flags 704 samples of its
-  channel and counts an overflow, so ``THRESHOLD`` must keep detections on
+  unresolved. In ``eco1/weak_pulses_128`` the noise also leaves runs that
+  the peaks do not explain, and the crowd check zeroes and flags them: the
+  case blanks 8,623 samples against 2,206 without the crowd windows. Each
+  unresolved peak zeroes and flags 1,103 samples of its channel and counts
+  an overflow, so ``THRESHOLD`` must keep detections on
   noise rare, as it must in release 1.2.
 - A pulse that clips the input is no longer Gaussian. ``rho`` reaches 0.37
   at 2,895 LSB and 0.61 at 3,500 LSB, and at 5,000 LSB 16 of 30 pulses are
@@ -1086,7 +1164,8 @@ Limits of the design
   would have to lie within 15.6 us of each other, are never resolved, so a
   channel never uses more than four lane slots from resolved pulses. Pulses
   that are not resolved get one replica and are not flagged in release
-  1.2. ECO 1 flags most such groups (`Unresolved pulse groups`_).
+  1.2. ECO 1 flags most such groups (`Unresolved pulse groups`_, `Crowd
+  check`_).
 - Requirement 4's eight overlapping pulses in one channel are therefore not
   met. Three ways of telling such pulses apart by carrier were modelled
   (runs 013 to 015). Only resolution on demand, which correlates windows of

@@ -442,6 +442,13 @@ Results of the sign-off bench check on the patched RTL (run 026):
    * - ``eco1/bound_crowd``
      - not run
      - 0; 991 flagged
+   * - ``eco1/crowd_start``, ``eco1/crowd_kept``, ``eco1/crowd_lone``
+     - not run
+     - 0; 1,144, 1,152 and 1,041 flagged
+   * - ``eco1/rate``
+     - ``rate``: the last pulses of channels 0 and 3 not flagged
+     - those pulses zeroed and flagged, 722 samples; reports as in
+       ``rate``
    * - ``eco1/resolution``
      - not run
      - 4 pulses live at once in channel 0, 168 samples apart with one phase
@@ -454,7 +461,8 @@ Results of the sign-off bench check on the patched RTL (run 026):
        (``unresolved_flags_noise_8``, ``unresolved_flags_noise_32``)
    * - ``eco1/weak_pulses_80``, ``eco1/weak_pulses_128``
      - not run
-     - 20 and 2 of 40 pulses unresolved
+     - 20 and 2 of 40 pulses unresolved; 14,235 and 8,623 samples
+       zeroed and flagged
    * - ``eco1/pair_update``
      - not run
      - every reported peak labelled 1
@@ -470,7 +478,10 @@ On the patched RTL of release 1.4, whose pair test took ``THRESHOLD`` and
 were set at the bind, ``pair_update`` failed on one trial (a peak reported
 with label 0) and ``crowd`` left 17, 1 and 61 samples neither cancelled nor
 flagged in ``eco1/leading_edge``, ``eco1/trailing_edge`` and
-``eco1/bound_crowd``. A copy of the cases with one expected word changed
+``eco1/bound_crowd``. On the patched RTL without the crowd check,
+``crowd`` fails on ``eco1/crowd_start`` (an output sample at slot 3,200
+unflagged where the model zeroes and flags it) and ``rate`` fails on
+``eco1/rate``. A copy of the cases with one expected word changed
 was run through the same testbench and patched RTL: with ``UNRESOLVED``
 cleared in the first report of ``eco1/noise_8``, ``overflow`` failed on
 that report and on the count.
@@ -544,7 +555,9 @@ Known weaknesses
   clipping (design review E2) has model figures in the specification and
   no testbench case. Noise (E1) and a crowd inside a bound pulse's
   estimate window (E3) have cases in the ``overflow`` and ``crowd`` runs,
-  and E3's 61 samples miss the ECO level's goal on
-  ``uncancelled_unflagged_samples``. Of 645 peaks in random crowded groups
-  on the model, 14 escape the criterion (specification, Limits of the
-  criterion).
+  and ``eco1/bound_crowd`` leaves no sample neither cancelled nor flagged.
+  Of 645 peaks in random crowded groups on the model, 14 escape the
+  criterion, and the crowd check flags each of the 1,000 random crowds of
+  model/crowd_check.py. Pulses that the detector merges into one peak
+  whose half-width covers their run escape both (``eco1/rate``, up to 858
+  LSB; specification, Limits of the criterion).
