@@ -920,7 +920,7 @@ What one ``k`` sends is one stretch, from its earliest to its latest
 decimated sample, and its start is at most 127 decimated samples before
 ``k``. A stretch from ``a`` to ``b`` spans output samples ``8a - 120`` to
 ``8b - 120`` of its channel. It reaches the channel's crowd window in the
-slot of input sample ``8k + 25``, ahead of that slot's bind. When the
+slot of input sample ``8k + 18``, ahead of that slot's bind. When the
 window's end is at least ``8b - 120 - 896`` the window spans both,
 otherwise it becomes the stretch. The crowd window blanks beside the
 window of `Overflow`_, counts no overflow, writes no report and is dropped

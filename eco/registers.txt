@@ -11,9 +11,6 @@ u_pair_test.pending_threshold*
 u_pair_test.pending_alpha*
 ahb_hrdata[25]
 u_binder.window_blank*
-u_binder.crowd_start*
-u_binder.crowd_end*
-u_binder.crowd_live*
 u_front.run_live*
 u_front.run_open*
 u_front.run_back*
@@ -23,3 +20,9 @@ u_front.crowd_channel*
 u_front.crowd_k*
 u_front.crowd_back*
 u_front.crowd_previous*
+u_binder.crowd_seen*
+u_front.crowd_start*
+u_front.crowd_end*
+u_front.crowd_live*
+u_front.crowd_blank*
+u_front.check_*

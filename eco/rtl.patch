@@ -10,33 +10,25 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bist_enable    (bist_enable),
      .bist_select    (bist_select),
      .bist_men       (bist_men),
-@@ -232,6 +234,11 @@
+@@ -232,6 +234,7 @@
    logic [1:0]  det_channel;
    logic [15:0] det_p;
    logic [1:0]  det_label;
-+  logic        crowd_valid;
-+  logic [1:0]  crowd_channel;
-+  logic [12:0] crowd_k;
-+  logic [6:0]  crowd_back;
-+  logic        crowd_previous;
++  logic        crowd_blank;
  
    pcu_front u_front (
      .clk           (sample_clk),
-@@ -259,7 +266,12 @@
+@@ -259,7 +262,8 @@
      .det_valid     (det_valid),
      .det_channel   (det_channel),
      .det_p         (det_p),
 -    .det_label     (det_label)
 +    .det_label     (det_label),
-+    .crowd_valid   (crowd_valid),
-+    .crowd_channel (crowd_channel),
-+    .crowd_k       (crowd_k),
-+    .crowd_back    (crowd_back),
-+    .crowd_previous (crowd_previous)
++    .crowd_blank   (crowd_blank)
    );
  
    pcu_pair_test u_pair_test (
-@@ -297,9 +309,11 @@
+@@ -297,9 +301,11 @@
    logic [15:0] bind_p;
    logic [1:0]  bind_label;
    logic        bind_no_context;
@@ -48,7 +40,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
  
    pcu_estimator u_estimator (
      .clk               (sample_clk),
-@@ -323,9 +337,11 @@
+@@ -323,9 +329,11 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -61,7 +53,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    );
  
    // binder and record file
-@@ -338,7 +354,7 @@
+@@ -338,7 +346,7 @@
    logic [1:0]             lane_bind_channel;
    logic [3:0]             lane_bind_record;
    logic                   report_valid;
@@ -70,7 +62,7 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
    logic                   ovf_event;
    logic                   window_blank;
    logic [LANES-1:0][3:0]  lane_read_index;
-@@ -367,9 +383,16 @@
+@@ -367,9 +375,12 @@
      .bind_p            (bind_p),
      .bind_label        (bind_label),
      .bind_no_context   (bind_no_context),
@@ -79,15 +71,11 @@ diff -ruN a/rtl/pcu.sv b/rtl/pcu.sv
      .bind_amp          (bind_amp),
      .bind_phase        (bind_phase),
 +    .early_valid       (early_valid),
-+    .crowd_valid       (crowd_valid),
-+    .crowd_channel     (crowd_channel),
-+    .crowd_k           (crowd_k),
-+    .crowd_back        (crowd_back),
-+    .crowd_previous    (crowd_previous),
++    .crowd_blank       (crowd_blank),
      .cfg_lane_mask     (cfg_lane_mask),
      .cfg_record_limit  (cfg_record_limit),
      .record_active     (record_active),
-@@ -480,7 +503,7 @@
+@@ -480,7 +491,7 @@
    logic [4:0]       record_limit;
    logic             update_request;
    logic             update_busy;
@@ -137,7 +125,7 @@ diff -ruN a/rtl/pcu_ahb.sv b/rtl/pcu_ahb.sv
 diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 --- a/rtl/pcu_binder.sv
 +++ b/rtl/pcu_binder.sv
-@@ -16,10 +16,21 @@
+@@ -16,10 +16,17 @@
    input  logic [15:0]           bind_p,
    input  logic [1:0]            bind_label,
    input  logic                  bind_no_context,
@@ -149,17 +137,13 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  // unresolved peak, the cycle before its channel's slot at p + 561
 +  input  logic                  early_valid,
 +
-+  // a crowd's stretch, in decimated samples
-+  input  logic                  crowd_valid,
-+  input  logic [1:0]            crowd_channel,
-+  input  logic [12:0]           crowd_k,
-+  input  logic [6:0]            crowd_back,
-+  input  logic                  crowd_previous,
++  // the slot's sample lies in its channel's crowd window, a cycle after the slot
++  input  logic                  crowd_blank,
 +
    // configuration
    input  logic [LANES-1:0]      cfg_lane_mask,
    input  logic [4:0]            cfg_record_limit,
-@@ -40,7 +51,7 @@
+@@ -40,7 +47,7 @@
  
    // report and overflow event
    output logic                  report_valid,
@@ -168,7 +152,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    output logic                  ovf_event,
  
    // blanking flag of the slot's output sample
-@@ -48,10 +59,10 @@
+@@ -48,10 +55,10 @@
  );
  
    localparam logic [15:0] REPLICA_LEAD = 16'd320;
@@ -181,7 +165,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
  
    // a new record is first read in slot p + 701, for output sample p - 323
    localparam logic [23:0] FIRST_LEAD = 24'd323;
-@@ -63,6 +74,7 @@
+@@ -63,6 +70,7 @@
    logic [15:0]          bound_p;
    logic [1:0]           bound_label;
    logic                 bound_no_context;
@@ -189,7 +173,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    logic [23:0]          bound_freq;
    logic [11:0]          bound_amp;
    logic [23:0]          bound_phase;
-@@ -152,6 +164,7 @@
+@@ -152,6 +160,7 @@
        bound_p <= '0;
        bound_label <= '0;
        bound_no_context <= 1'b0;
@@ -197,7 +181,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_freq <= '0;
        bound_amp <= '0;
        bound_phase <= '0;
-@@ -164,10 +177,11 @@
+@@ -164,10 +173,11 @@
        bound_p <= bind_p;
        bound_label <= bind_label;
        bound_no_context <= bind_no_context;
@@ -210,7 +194,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
        bound_record <= record_pick;
        bound_lane <= lane_pick;
      end
-@@ -222,6 +236,7 @@
+@@ -222,6 +232,7 @@
    assign report_valid = bound_valid;
    assign ovf_event = bound_valid && bound_overflow;
    assign report_data = {
@@ -218,7 +202,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
      bound_no_context ? 12'd0 : bound_amp,
      bound_no_context ? 24'd0 : bound_freq,
      bound_overflow ? 4'd0 : bound_record,
-@@ -263,12 +278,26 @@
+@@ -263,12 +274,26 @@
    logic [3:0]  window_live;
    logic [3:0]  window_started;
  
@@ -231,10 +215,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  logic        early_last;
 +  logic [15:0] early_start;
 +  logic [15:0] early_end;
- 
--  assign bind_update = bound_valid && bound_overflow;
--  assign merge = window_live[bound_channel]
--                 && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      early_seen <= 1'b0;
@@ -244,13 +225,16 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +      early_last <= early_seen && !path_clear;
 +    end
 +  end
-+
+ 
+-  assign bind_update = bound_valid && bound_overflow;
+-  assign merge = window_live[bound_channel]
+-                 && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
 +  assign early_start = slot_index - DELAY_SAMPLES;
 +  assign early_end = slot_index + UNRESOLVED_TAIL;
  
    logic [15:0] check_start;
    logic [15:0] check_end;
-@@ -288,6 +317,33 @@
+@@ -288,6 +313,33 @@
    // go before the 16-bit comparisons wrap.
    assign check_expire = check2_m == check_end + WINDOW_HOLD;
  
@@ -284,7 +268,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        for (int c = 0; c < 4; c++) begin
-@@ -302,9 +358,18 @@
+@@ -302,9 +354,18 @@
            window_live[c] <= 1'b0;
            window_started[c] <= 1'b0;
          end else if (bind_update && bound_channel == 2'(c)) begin
@@ -305,74 +289,27 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
              window_live[c] <= 1'b1;
              window_started[c] <= 1'b0;
            end
-@@ -320,11 +385,69 @@
+@@ -320,11 +381,22 @@
      end
    end
  
-+  // Crowd windows, one a channel beside the window above, kept as decimated sample d for output
-+  // sample 8d: a stretch from decimated sample a to b spans 8a - 120 to 8b - 120. A stretch joins the
-+  // channel's crowd window when the window's end is at least its end - 896, which holds for every
-+  // window that the output has not passed, and replaces it otherwise. A crowd window is dropped 1,024
-+  // samples after its end, when no later stretch can join it any more.
-+  localparam logic [12:0] CROWD_OFFSET = 13'd15;
-+  localparam logic [12:0] CROWD_JOIN = 13'd112;
-+  localparam logic [15:0] CROWD_HOLD = 16'd1024;
-+
-+  logic [12:0] crowd_start [4];
-+  logic [12:0] crowd_end [4];
-+  logic [3:0]  crowd_live;
-+  logic [12:0] stretch_start;
-+  logic [12:0] stretch_end;
-+  logic [12:0] joined_start;
-+  logic [12:0] joined_end;
-+  logic        stretch_joins;
-+  logic [15:0] check_crowd_start;
-+  logic [15:0] check_crowd_end;
-+  logic        crowd_inside;
-+
-+  assign stretch_start = crowd_k - 13'(crowd_back) - CROWD_OFFSET;
-+  assign stretch_end = crowd_k - 13'(crowd_previous) - CROWD_OFFSET;
-+  assign stretch_joins = crowd_live[crowd_channel]
-+                         && signed'(crowd_end[crowd_channel] - (stretch_end - CROWD_JOIN)) >= 13'sd0;
-+  assign joined_start = (stretch_joins && signed'(crowd_start[crowd_channel] - stretch_start) < 13'sd0)
-+                        ? crowd_start[crowd_channel] : stretch_start;
-+  assign joined_end = (stretch_joins && signed'(crowd_end[crowd_channel] - stretch_end) > 13'sd0)
-+                      ? crowd_end[crowd_channel] : stretch_end;
-+  assign check_crowd_start = {crowd_start[check2_channel], 3'd0};
-+  assign check_crowd_end = {crowd_end[check2_channel], 3'd0};
++  // The crowd windows' flag of the slot, from the front end, two cycles after the slot as the check
++  logic crowd_seen;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      for (int c = 0; c < 4; c++) begin
-+        crowd_start[c] <= '0;
-+        crowd_end[c] <= '0;
-+      end
-+      crowd_live <= '0;
-+    end else if (path_clear) begin
-+      crowd_live <= '0;
++      crowd_seen <= 1'b0;
 +    end else begin
-+      for (int c = 0; c < 4; c++) begin
-+        if (crowd_valid && crowd_channel == 2'(c)) begin
-+          crowd_start[c] <= joined_start;
-+          crowd_end[c] <= joined_end;
-+          crowd_live[c] <= 1'b1;
-+        end else if (check2_valid && check2_channel == 2'(c) && check2_m == check_crowd_end + CROWD_HOLD) begin
-+          crowd_live[c] <= 1'b0;
-+        end
-+      end
++      crowd_seen <= crowd_blank && !path_clear;
 +    end
 +  end
-+
-+  assign crowd_inside = crowd_live[check2_channel]
-+                        && signed'(check2_m - check_crowd_start) >= 16'sd0
-+                        && signed'(check_crowd_end - check2_m) >= 16'sd0;
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        window_blank <= 1'b0;
      end else begin
 -      window_blank <= check_live && check_inside && !path_clear;
-+      window_blank <= check2_valid && ((check_live && check_inside) || crowd_inside) && !path_clear;
++      window_blank <= check2_valid && ((check_live && check_inside) || crowd_seen) && !path_clear;
      end
    end
  
@@ -948,28 +885,38 @@ diff -ruN a/rtl/pcu_estimator.sv b/rtl/pcu_estimator.sv
 diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 --- a/rtl/pcu_front.sv
 +++ b/rtl/pcu_front.sv
-@@ -30,7 +30,15 @@
+@@ -30,7 +30,11 @@
    output logic        det_valid,
    output logic [1:0]  det_channel,
    output logic [15:0] det_p,
 -  output logic [1:0]  det_label
 +  output logic [1:0]  det_label,
 +
-+  // a stretch of a correlator run that the run's peaks do not explain: decimated samples k - back to
-+  // k, or to k - 1 when previous is 1
-+  output logic        crowd_valid,
-+  output logic [1:0]  crowd_channel,
-+  output logic [12:0] crowd_k,
-+  output logic [6:0]  crowd_back,
-+  output logic        crowd_previous
++  // the slot's output sample (slot_index - 1024) lies in its channel's crowd window, a cycle after
++  // the slot
++  output logic        crowd_blank
  );
  
    localparam logic [4:0]  DEAD_TIME = 5'd21;
-@@ -268,5 +276,140 @@
-       end
+@@ -71,6 +75,14 @@
+   logic [3:0][15:0] pending_p;
+ 
+   logic             is_peak;
++
++  // a stretch of a correlator run that the run's peaks do not explain: decimated samples k - back to
++  // k, or to k - 1 when previous is 1
++  logic             crowd_valid;
++  logic [1:0]       crowd_channel;
++  logic [12:0]      crowd_k;
++  logic [6:0]       crowd_back;
++  logic             crowd_previous;
+   logic [15:0]      candidate;
+   logic [7:0]       count_now;
+   logic [15:0]      peak_p;
+@@ -269,4 +281,226 @@
      end
    end
-+
+ 
 +  // Crowd check. A run is a stretch of the channel's correlator at or above THRESHOLD. A peak q
 +  // explains its run from q - W to q + W, where W is the half-width of a lone pulse's run, from the
 +  // doublings of THRESHOLD below y[q]. A stretch more than 3 decimated samples past what the peaks
@@ -1042,17 +989,43 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    endcase
 +  end
 +
++  // The check takes a cycle to the state of a channel: its inputs are registered first, with the
++  // THRESHOLD of the cycle in which y[k] is known, and the state is read and written a cycle later.
++  logic        check_valid;
++  logic [1:0]  check_channel;
++  logic [12:0] check_k;
++  logic        check_peak;
++  logic        check_above;
++  logic [6:0]  check_reach;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      check_valid <= 1'b0;
++    end else begin
++      check_valid <= y_valid && !path_clear;
++    end
++  end
++
++  // read only with check_valid, so they need no reset
++  always_ff @(posedge clk) begin
++    check_channel <= y_channel;
++    check_k <= y_k;
++    check_peak <= is_peak;
++    check_above <= cfg_detect && y_value >= cfg_threshold;
++    check_reach <= reach;
++  end
++
 +  // offsets from k: the peak q = k - 1 starts at -1 - W and explains to W - 1
-+  assign run_peak = is_peak && run_live[y_channel];
-+  assign run_above = cfg_detect && y_value >= cfg_threshold;
-+  assign lead_open = run_peak && (run_open[y_channel]
-+                     || signed'({run_ahead[y_channel][6], run_ahead[y_channel]} + {1'b0, reach}) < -8'sd4);
-+  assign ahead_peak = reach - 7'd1;
-+  assign ahead_now = (run_peak && signed'(ahead_peak) > signed'(run_ahead[y_channel]))
-+                     ? ahead_peak : run_ahead[y_channel];
-+  assign back_now = run_peak ? 7'd1 : run_back[y_channel];
-+  assign open_now = (run_open[y_channel] && !run_peak) || signed'(ahead_now) < -7'sd56;
-+  assign tail_open = (run_open[y_channel] && !run_peak) || signed'(ahead_now) < -7'sd4;
++  assign run_peak = check_peak && run_live[check_channel];
++  assign run_above = check_above;
++  assign lead_open = run_peak && (run_open[check_channel]
++                     || signed'({run_ahead[check_channel][6], run_ahead[check_channel]} + {1'b0, check_reach}) < -8'sd4);
++  assign ahead_peak = check_reach - 7'd1;
++  assign ahead_now = (run_peak && signed'(ahead_peak) > signed'(run_ahead[check_channel]))
++                     ? ahead_peak : run_ahead[check_channel];
++  assign back_now = run_peak ? 7'd1 : run_back[check_channel];
++  assign open_now = (run_open[check_channel] && !run_peak) || signed'(ahead_now) < -7'sd56;
++  assign tail_open = (run_open[check_channel] && !run_peak) || signed'(ahead_now) < -7'sd4;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -1077,34 +1050,95 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +      crowd_previous <= 1'b0;
 +    end else begin
 +      crowd_valid <= 1'b0;
-+      if (y_valid) begin
-+        crowd_channel <= y_channel;
-+        crowd_k <= y_k;
-+        crowd_back <= lead_open ? run_back[y_channel] : back_now;
-+        if (!run_live[y_channel]) begin
++      if (check_valid) begin
++        crowd_channel <= check_channel;
++        crowd_k <= check_k;
++        crowd_back <= lead_open ? run_back[check_channel] : back_now;
++        if (!run_live[check_channel]) begin
 +          if (run_above) begin
-+            run_live[y_channel] <= 1'b1;
-+            run_open[y_channel] <= 1'b0;
-+            run_back[y_channel] <= 7'd1;
-+            run_ahead[y_channel] <= -7'sd2;
++            run_live[check_channel] <= 1'b1;
++            run_open[check_channel] <= 1'b0;
++            run_back[check_channel] <= 7'd1;
++            run_ahead[check_channel] <= -7'sd2;
 +          end
 +        end else if (!run_above) begin
-+          run_live[y_channel] <= 1'b0;
-+          run_open[y_channel] <= 1'b0;
++          run_live[check_channel] <= 1'b0;
++          run_open[check_channel] <= 1'b0;
 +          crowd_valid <= lead_open || tail_open;
 +          crowd_previous <= 1'b1;
 +        end else begin
-+          run_open[y_channel] <= open_now;
-+          run_back[y_channel] <= (back_now == FAR_BACK) ? FAR_BACK : back_now + 7'd1;
++          run_open[check_channel] <= open_now;
++          run_back[check_channel] <= (back_now == FAR_BACK) ? FAR_BACK : back_now + 7'd1;
 +          // an open stretch stays open until the next peak, so the offset can stay at -57
-+          run_ahead[y_channel] <= (open_now ? OPEN_AHEAD : ahead_now) - 7'd1;
++          run_ahead[check_channel] <= (open_now ? OPEN_AHEAD : ahead_now) - 7'd1;
 +          crowd_valid <= lead_open || open_now;
 +          crowd_previous <= !open_now && run_peak;
 +        end
 +      end
 +    end
 +  end
- 
++
++  // Crowd windows, one a channel, kept as decimated sample d for output sample 8d: a stretch from
++  // decimated sample a to b spans 8a - 120 to 8b - 120. A stretch joins the channel's crowd window
++  // when the window's end is at least its end - 896, which holds for every window that the output
++  // has not passed, and replaces it otherwise. A crowd window is dropped 1,024 samples after its
++  // end, when no later stretch can join it any more.
++  localparam logic [12:0] CROWD_OFFSET = 13'd15;
++  localparam logic [12:0] CROWD_JOIN = 13'd112;
++  localparam logic [15:0] CROWD_HOLD = 16'd1024;
++  localparam logic [15:0] DELAY_SAMPLES = 16'd1024;
++
++  logic [12:0] crowd_start [4];
++  logic [12:0] crowd_end [4];
++  logic [3:0]  crowd_live;
++  logic [12:0] stretch_start;
++  logic [12:0] stretch_end;
++  logic [12:0] joined_start;
++  logic [12:0] joined_end;
++  logic        stretch_joins;
++  logic [15:0] slot_m;
++  logic [15:0] slot_crowd_start;
++  logic [15:0] slot_crowd_end;
++
++  assign stretch_start = crowd_k - 13'(crowd_back) - CROWD_OFFSET;
++  assign stretch_end = crowd_k - 13'(crowd_previous) - CROWD_OFFSET;
++  assign stretch_joins = crowd_live[crowd_channel]
++                         && signed'(crowd_end[crowd_channel] - (stretch_end - CROWD_JOIN)) >= 13'sd0;
++  assign joined_start = (stretch_joins && signed'(crowd_start[crowd_channel] - stretch_start) < 13'sd0)
++                        ? crowd_start[crowd_channel] : stretch_start;
++  assign joined_end = (stretch_joins && signed'(crowd_end[crowd_channel] - stretch_end) > 13'sd0)
++                      ? crowd_end[crowd_channel] : stretch_end;
++  assign slot_m = slot_index - DELAY_SAMPLES;
++  assign slot_crowd_start = {crowd_start[slot_channel], 3'd0};
++  assign slot_crowd_end = {crowd_end[slot_channel], 3'd0};
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      for (int c = 0; c < 4; c++) begin
++        crowd_start[c] <= '0;
++        crowd_end[c] <= '0;
++      end
++      crowd_live <= '0;
++      crowd_blank <= 1'b0;
++    end else if (path_clear) begin
++      crowd_live <= '0;
++      crowd_blank <= 1'b0;
++    end else begin
++      for (int c = 0; c < 4; c++) begin
++        if (crowd_valid && crowd_channel == 2'(c)) begin
++          crowd_start[c] <= joined_start;
++          crowd_end[c] <= joined_end;
++          crowd_live[c] <= 1'b1;
++        end else if (slot_valid && slot_channel == 2'(c) && slot_m == slot_crowd_end + CROWD_HOLD) begin
++          crowd_live[c] <= 1'b0;
++        end
++      end
++      crowd_blank <= slot_valid && crowd_live[slot_channel]
++                     && signed'(slot_m - slot_crowd_start) >= 16'sd0
++                     && signed'(slot_crowd_end - slot_m) >= 16'sd0;
++    end
++  end
++
  endmodule
 diff -ruN a/rtl/pcu_pair_test.sv b/rtl/pcu_pair_test.sv
 --- a/rtl/pcu_pair_test.sv
