@@ -646,12 +646,74 @@ foreach inst $created {
     $inst setPlacementStatus PLACED
 }
 settle_fences 0.0
+# A new cell of a unit that a fence does not hold stays out of that fence: the binder's crowd
+# windows, placed between the front end and the binder, took the estimator's fence, whose rows then
+# had no gap as wide as a scan flip-flop (35 sites) left for 22 of its new registers. The front
+# end's fence is full where its correlator's registers sit, beside the history SRAM, and its new
+# cells were legalized up to 1,120 um away inside it or, kept out of it, up to 815 um away. In the
+# pair test's fence just below, a band under the history SRAM, they left 10,400 tracks of global
+# overflow. Its gates join the estimator's fence below that, which had 113,000 free sites, and its
+# registers the pair test's, whose rows hold 1,738 gaps as wide as a scan flip-flop against the
+# estimator's 371, which the estimator's own new registers need.
+set fence_units [dict create]
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        if {[dict exists $before_insts [$inst getName]]} {
+            dict set fence_units [$group getName] [lindex [split [$inst getName] .] 0] 1
+        }
+    }
+}
+set estimator_group [$block findGroup estimator]
+set pair_test_group [$block findGroup pair_test]
+set freed_cells 0
+set front_cells 0
+foreach inst $created {
+    set group [$inst getGroup]
+    set name [$inst getName]
+    if {[string match u_front.* $name]} {
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        if {[is_register [$inst getMaster]]} {
+            $pair_test_group addInst $inst
+        } else {
+            $estimator_group addInst $inst
+        }
+        incr front_cells
+    } elseif {$group ne "NULL" && [string first . $name] > 0
+              && ![dict exists $fence_units [$group getName] [lindex [split $name .] 0]]} {
+        $group removeInst $inst
+        incr freed_cells
+    }
+}
+puts $log "new cells of the front end placed in the estimator's fence, their registers in the pair test's: $front_cells"
+puts $log "new cells kept out of fences that do not hold their unit: $freed_cells"
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+# The new registers are legalized first, with the new gates unplaced, so that the gates do not
+# take the few gaps as wide as a scan flip-flop: the front end's fence had 374 of them before the
+# ECO, and 48 of its 88 new registers found none after the gates (1,565 of them in the front end).
+set gates {}
+foreach inst $created {
+    if {![is_register [$inst getMaster]]} {
+        lappend gates $inst
+        $inst setPlacementStatus UNPLACED
+    }
+}
+detailed_placement
+foreach inst $created {
+    if {[is_register [$inst getMaster]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach inst $gates {
+    $inst setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst $locked {
