@@ -357,12 +357,12 @@ and the ECO's cells go on free sites (block specification, ECO 1).
 ``make eco`` builds the base to its final database, then the ECO's stages
 in build/pcu_eco:
 
-- the patched RTL is synthesized by the base's rule (102,344 cells against
-  101,157 for the release RTL);
+- the patched RTL is synthesized by the base's rule (104,989 cells against
+  101,148 for the release RTL, run 026);
 - flow/eco_cones.py compares the two synthesized netlists by structure,
   from the changed registers and ports that eco/registers.txt names, and
-  plans the cells to add and the connections to make: 1,662 cells of logic
-  and 245 registers, with 530 nets of the final database reused. A net is
+  plans the cells to add and the connections to make: 4,887 cells, 523 of
+  them registers, with 1,201 nets of the final database reused (run 026). A net is
   reused only where the cell that drives it in release 1.2's synthesis
   drives, in the final database, a net of the same structure: repair had
   rebuilt logic round some cells so that they drive the complement, and a
@@ -392,11 +392,24 @@ is wire on the path. The first try took spares within the floorplan
 check's 150 um, used 151 of them, and met -4.556 ns before repair.
 
 The logic that the changed registers no longer read is removed. Only the
-new cells are legalized, with every cell of the start locked. From release
-1.4 a new register is a scan flip-flop, 35 sites wide against 27 for the
-flip-flop without scan, and the estimator's fence holds 255 gaps of that
-width before the ECO, so a register can move several hundred microns in
-legalizing (770 um at most in run 025).
+new cells are legalized, with every cell of the start locked. A new
+register is a scan flip-flop, 35 sites wide against 27 for the flip-flop
+without scan. Before the ECO the front end's fence holds 374 gaps of that
+width, the estimator's 371 and the pair test's 1,738, so the new registers
+are legalized first, with the new gates unplaced, and the gates after them.
+
+A new cell joins the fence that it lands in only if that fence holds its
+unit; the binder has no fence, and its new cells had filled the
+estimator's. With the crowd check the front end adds about 2,100 cells
+next to its correlator, where its fence is full: there its new cells were
+legalized up to 1,120 um away, and kept out of all fences its registers
+moved 815 um and the incremental global route ended 5,444 tracks over. Its
+gates therefore join the estimator's fence and its registers the pair
+test's, just below (run 026). The largest move in legalizing is then
+1,055 um, an estimator register, and the patch stage's global route ends
+2,989 tracks over, none over the record file; the router finishes clean.
+The crowd windows' join paths in the front end stay 6.1 ns late after the
+repair stage (open, signoff/pending).
 
 The trees' leaves are therefore chosen at the legalized places. A new
 register takes its clock from the leaf of the nearest register of its

@@ -561,3 +561,10 @@ Known weaknesses
   model/crowd_check.py. Pulses that the detector merges into one peak
   whose half-width covers their run escape both (``eco1/rate``, up to 858
   LSB; specification, Limits of the criterion).
+- ECO 1's crowd check: the slot in which a stretch reaches its window
+  (input sample ``8k + 18``) was measured on the RTL with a printed trace
+  that is not committed. No committed case sends a stretch whose start the
+  output has already passed when it arrives, so a one-slot error there
+  would pass every run. A stretch start saturated 127 decimated samples
+  back and a crowd window held for 32,768 samples or more are not
+  exercised either.

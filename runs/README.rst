@@ -277,3 +277,16 @@ overflow in tracks, total and over the record file's region.
      - 0 (DRC and LVS clean)
      - 2.014 (ECO, with spares)
      - 025-eco-scan.rst
+   * - 026
+     - ECO 1 with the pair test's configuration at its decision, the
+       unresolved window at ``p + 561`` and the crowd check; twelve layout
+       tries, the kept one with the front end's new cells in the
+       estimator's and pair test's fences; ``make signoff`` in the
+       development build
+     - -6.130 (ECO, flow's extraction after repair)
+     - -832.0
+     - +0.031 (ECO, flow's extraction)
+     - ECO: 2,989 / 0 on its incremental route; base 36 / 9
+     - 0 (router)
+     - 2.729 (ECO, design area with the SRAMs, flow report)
+     - 026-crowd-check.rst
