@@ -132,10 +132,17 @@ registered before the compare), which this run did not try.
   and +3.889 ns at fast on the leg from the lanes' index registers (data
   leg +2.218 and +4.573 ns), write-back +0.636 and +4.002 ns. Every view
   check passed and every reject failed on its bad input.
-- ECO level: the run extracted the ECO's final layout and went on to its
-  corner reports; its sign-off run had not started when release 1.5 was
-  committed, and it did not run. The figures of the ECO level are those of
-  the flow's repair stage above.
+- ECO level: on sign-off's extraction of the ECO's final layout the
+  corner reports give setup -6.229 ns at the slow corner and +1.563 ns at
+  the fast, hold +0.039 and +0.024 ns; the routed check lists the slow
+  setup and the overflow (signoff/pending). The scan shift passed all 16
+  chains of the final netlist (``sample_clk`` chains up to 1,097) and
+  rejected a copy with chain 15 broken; the random cone comparison of the
+  final netlist with the resynthesized one found no difference on 15,390
+  registers and 128 output ports. The equivalence of the final netlist to the patched RTL was proved
+  (eqcheck, exit 0). The run was stopped two minutes into the ECO level's
+  sign-off run, which would have ended past the session's landing time; no
+  figure of it is used.
 
 Review of the RTL checks on the patched RTL (``signoff run
 signoff/pcu_eco.toml --only bench,coverage,mutants``, on the patch before
