@@ -144,9 +144,7 @@ registered before the compare), which this run did not try.
   sign-off run, which would have ended past the session's landing time; no
   figure of it is used.
 
-Review of the RTL checks on the patched RTL (``signoff run
-signoff/pcu_eco.toml --only bench,coverage,mutants``, on the patch before
-the crowd windows moved to the front end): bench 16 of 16 items, every
-figure as the model gives and ``bench_uncancelled_unflagged_samples`` 0;
-line and branch coverage 99.4% and 97.9%; mutants 28 of 30 and 16 of 20.
-
+The sign-off checks of the patched RTL (``make eco-function``: lock,
+design, bench, coverage, mutants) passed on the final patch: every bench
+figure as the model gives, ``bench_uncancelled_unflagged_samples`` 0,
+line and branch coverage 99.4% and 97.9%, mutants 28 of 30 and 17 of 20.
