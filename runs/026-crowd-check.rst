@@ -140,8 +140,8 @@ registered before the compare), which this run did not try.
   rejected a copy with chain 15 broken; the random cone comparison of the
   final netlist with the resynthesized one found no difference on 15,390
   registers and 128 output ports. The equivalence of the final netlist to the patched RTL was proved
-  (eqcheck, exit 0). The run was stopped two minutes into the ECO level's
-  sign-off run, which would have ended past the session's landing time; no
+  (the equivalence checker, exit 0). The run was stopped two minutes into the ECO level's
+  sign-off run, which would have ended after the release had to be committed; no
   figure of it is used.
 
 The sign-off checks of the patched RTL (``make eco-function``: lock,
