@@ -15,12 +15,9 @@ u_front.run_live*
 u_front.run_open*
 u_front.run_back*
 u_front.run_ahead*
-u_front.crowd_valid*
-u_front.crowd_channel*
-u_front.crowd_k*
-u_front.crowd_back*
-u_front.crowd_previous*
-u_binder.crowd_seen*
+u_front.state_*
+u_front.stretch_*
+u_front.crowd_slot_*
 u_front.crowd_start*
 u_front.crowd_end*
 u_front.crowd_live*

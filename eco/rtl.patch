@@ -137,7 +137,7 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
 +  // unresolved peak, the cycle before its channel's slot at p + 561
 +  input  logic                  early_valid,
 +
-+  // the slot's sample lies in its channel's crowd window, a cycle after the slot
++  // the slot's sample lies in its channel's crowd window, two cycles after the slot as the check
 +  input  logic                  crowd_blank,
 +
    // configuration
@@ -289,27 +289,12 @@ diff -ruN a/rtl/pcu_binder.sv b/rtl/pcu_binder.sv
              window_live[c] <= 1'b1;
              window_started[c] <= 1'b0;
            end
-@@ -320,11 +381,22 @@
-     end
-   end
- 
-+  // The crowd windows' flag of the slot, from the front end, two cycles after the slot as the check
-+  logic crowd_seen;
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      crowd_seen <= 1'b0;
-+    end else begin
-+      crowd_seen <= crowd_blank && !path_clear;
-+    end
-+  end
-+
-   always_ff @(posedge clk or negedge rst_n) begin
+@@ -324,7 +385,7 @@
      if (!rst_n) begin
        window_blank <= 1'b0;
      end else begin
 -      window_blank <= check_live && check_inside && !path_clear;
-+      window_blank <= check2_valid && ((check_live && check_inside) || crowd_seen) && !path_clear;
++      window_blank <= check2_valid && ((check_live && check_inside) || crowd_blank) && !path_clear;
      end
    end
  
@@ -892,28 +877,21 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 -  output logic [1:0]  det_label
 +  output logic [1:0]  det_label,
 +
-+  // the slot's output sample (slot_index - 1024) lies in its channel's crowd window, a cycle after
-+  // the slot
++  // the slot's output sample (slot_index - 1024) lies in its channel's crowd window, two cycles
++  // after the slot
 +  output logic        crowd_blank
  );
  
    localparam logic [4:0]  DEAD_TIME = 5'd21;
-@@ -71,6 +75,14 @@
+@@ -71,6 +75,7 @@
    logic [3:0][15:0] pending_p;
  
    logic             is_peak;
 +
-+  // a stretch of a correlator run that the run's peaks do not explain: decimated samples k - back to
-+  // k, or to k - 1 when previous is 1
-+  logic             crowd_valid;
-+  logic [1:0]       crowd_channel;
-+  logic [12:0]      crowd_k;
-+  logic [6:0]       crowd_back;
-+  logic             crowd_previous;
    logic [15:0]      candidate;
    logic [7:0]       count_now;
    logic [15:0]      peak_p;
-@@ -269,4 +281,226 @@
+@@ -269,4 +274,287 @@
      end
    end
  
@@ -931,40 +909,50 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic [3:0][6:0] run_back;
 +  logic [3:0][6:0] run_ahead;
 +
-+  logic [3:0]  y_top;
-+  logic [3:0]  t_top;
-+  logic [3:0]  doublings;
-+  logic [3:0]  ratio;
-+  logic [6:0]  reach;
-+  logic        run_peak;
-+  logic        run_above;
-+  logic [6:0]  ahead_now;
-+  logic [6:0]  ahead_peak;
-+  logic [6:0]  back_now;
-+  logic        lead_open;
-+  logic        open_now;
-+  logic        tail_open;
++  // The check runs in three stages after y[k] is known, and a stretch that it sends joins the
++  // channel's crowd window in a fourth. A channel's y[k] come at least 32 cycles apart, so the
++  // stages never hold two checks of one channel, and each reads the state that the last check of
++  // its channel wrote (asserted below).
++  //  1. The inputs are registered, with the THRESHOLD of the cycle in which y[k] is known, and the
++  //     doublings of THRESHOLD below y[q] as a thermometer code: bit j is y[q] >= THRESHOLD * 2^j.
++  //  2. The channel's run state and the half-width W of the peak are read.
++  //  3. The run state is written back, and a stretch is sent as its start, its end and its end less
++  //     the join distance, in decimated samples of the output, with the channel's crowd window.
++  logic        check_valid;
++  logic [1:0]  check_channel;
++  logic [12:0] check_k;
++  logic        check_peak;
++  logic        check_above;
++  logic [15:1] check_doubled;
 +
-+  always_comb begin
-+    y_top = 4'd0;
-+    t_top = 4'd0;
-+    for (int i = 1; i < 16; i++) begin
-+      if (candidate[i]) y_top = 4'(i);
-+      if (cfg_threshold[i]) t_top = 4'(i);
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      check_valid <= 1'b0;
++    end else begin
++      check_valid <= y_valid && !path_clear;
 +    end
 +  end
 +
-+  // the largest j from 0 to 15 with y[q] >= THRESHOLD * 2^j; y[q] >= THRESHOLD at a peak
-+  assign doublings = y_top - t_top;
++  // read only with check_valid, so they need no reset
++  always_ff @(posedge clk) begin
++    check_channel <= y_channel;
++    check_k <= y_k;
++    check_peak <= is_peak;
++    check_above <= cfg_detect && y_value >= cfg_threshold;
++    // y[q] >= THRESHOLD * 2^j exactly when floor(y[q] / 2^j) >= THRESHOLD
++    for (int j = 1; j < 16; j++) begin
++      check_doubled[j] <= (candidate >> j) >= cfg_threshold;
++    end
++  end
++
++  // W from the largest j from 0 to 15 with y[q] >= THRESHOLD * 2^j, which is 15 when THRESHOLD is 0
++  logic [3:0] ratio;
++  logic [6:0] reach;
++
 +  always_comb begin
-+    if (cfg_threshold == 16'd0) begin
-+      ratio = 4'd15;
-+    end else if (y_top <= t_top) begin
-+      ratio = 4'd0;
-+    end else if (candidate >= (cfg_threshold << doublings)) begin
-+      ratio = doublings;
-+    end else begin
-+      ratio = doublings - 4'd1;
++    ratio = 4'd0;
++    for (int j = 1; j < 16; j++) begin
++      if (check_doubled[j]) ratio = 4'(j);
 +    end
 +  end
 +
@@ -989,43 +977,78 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    endcase
 +  end
 +
-+  // The check takes a cycle to the state of a channel: its inputs are registered first, with the
-+  // THRESHOLD of the cycle in which y[k] is known, and the state is read and written a cycle later.
-+  logic        check_valid;
-+  logic [1:0]  check_channel;
-+  logic [12:0] check_k;
-+  logic        check_peak;
-+  logic        check_above;
-+  logic [6:0]  check_reach;
++  logic        state_valid;
++  logic [1:0]  state_channel;
++  logic [12:0] state_k;
++  logic        state_peak;
++  logic        state_above;
++  logic        state_live;
++  logic        state_open;
++  logic [6:0]  state_back;
++  logic [6:0]  state_ahead;
++  logic [6:0]  state_reach;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      check_valid <= 1'b0;
++      state_valid <= 1'b0;
 +    end else begin
-+      check_valid <= y_valid && !path_clear;
++      state_valid <= check_valid && !path_clear;
 +    end
 +  end
 +
-+  // read only with check_valid, so they need no reset
++  // read only with state_valid, so they need no reset
 +  always_ff @(posedge clk) begin
-+    check_channel <= y_channel;
-+    check_k <= y_k;
-+    check_peak <= is_peak;
-+    check_above <= cfg_detect && y_value >= cfg_threshold;
-+    check_reach <= reach;
++    state_channel <= check_channel;
++    state_k <= check_k;
++    state_peak <= check_peak;
++    state_above <= check_above;
++    state_live <= run_live[check_channel];
++    state_open <= run_open[check_channel];
++    state_back <= run_back[check_channel];
++    state_ahead <= run_ahead[check_channel];
++    state_reach <= reach;
 +  end
 +
 +  // offsets from k: the peak q = k - 1 starts at -1 - W and explains to W - 1
-+  assign run_peak = check_peak && run_live[check_channel];
-+  assign run_above = check_above;
-+  assign lead_open = run_peak && (run_open[check_channel]
-+                     || signed'({run_ahead[check_channel][6], run_ahead[check_channel]} + {1'b0, check_reach}) < -8'sd4);
-+  assign ahead_peak = check_reach - 7'd1;
-+  assign ahead_now = (run_peak && signed'(ahead_peak) > signed'(run_ahead[check_channel]))
-+                     ? ahead_peak : run_ahead[check_channel];
-+  assign back_now = run_peak ? 7'd1 : run_back[check_channel];
-+  assign open_now = (run_open[check_channel] && !run_peak) || signed'(ahead_now) < -7'sd56;
-+  assign tail_open = (run_open[check_channel] && !run_peak) || signed'(ahead_now) < -7'sd4;
++  logic        run_peak;
++  logic [6:0]  ahead_now;
++  logic [6:0]  ahead_peak;
++  logic [6:0]  back_now;
++  logic [6:0]  back_sent;
++  logic        lead_open;
++  logic        open_now;
++  logic        tail_open;
++  logic        end_previous;
++
++  assign run_peak = state_peak && state_live;
++  assign lead_open = run_peak && (state_open
++                     || signed'({state_ahead[6], state_ahead} + {1'b0, state_reach}) < -8'sd4);
++  assign ahead_peak = state_reach - 7'd1;
++  assign ahead_now = (run_peak && signed'(ahead_peak) > signed'(state_ahead))
++                     ? ahead_peak : state_ahead;
++  assign back_now = run_peak ? 7'd1 : state_back;
++  assign back_sent = lead_open ? state_back : back_now;
++  assign open_now = (state_open && !run_peak) || signed'(ahead_now) < -7'sd56;
++  assign tail_open = (state_open && !run_peak) || signed'(ahead_now) < -7'sd4;
++  // a stretch ends at k - 1 when the run ends or a peak closes it, and at k otherwise
++  assign end_previous = !state_above || (!open_now && run_peak);
++
++  // A stretch from decimated sample a to b spans output samples 8a - 120 to 8b - 120, kept as
++  // decimated samples a - 15 to b - 15. It joins the channel's crowd window when the window's end
++  // is at least its end - 112 (896 samples), which holds for every window that the output has not
++  // passed, and replaces it otherwise.
++  localparam logic [12:0] CROWD_OFFSET = 13'd15;
++  localparam logic [12:0] CROWD_JOIN = 13'd112;
++
++  // crowd windows, one a channel, kept as decimated sample d for output sample 8d
++  logic [12:0] crowd_start [4];
++  logic [12:0] crowd_end [4];
++  logic [3:0]  crowd_live;
++  logic        stretch_valid;
++  logic [1:0]  stretch_channel;
++  logic [12:0] stretch_start;
++  logic [12:0] stretch_end;
++  logic [12:0] stretch_limit;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -1033,84 +1056,99 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +      run_open <= '0;
 +      run_back <= '0;
 +      run_ahead <= '0;
-+      crowd_valid <= 1'b0;
-+      crowd_channel <= 2'd0;
-+      crowd_k <= 13'd0;
-+      crowd_back <= 7'd0;
-+      crowd_previous <= 1'b0;
++      stretch_valid <= 1'b0;
 +    end else if (path_clear) begin
 +      run_live <= '0;
 +      run_open <= '0;
 +      run_back <= '0;
 +      run_ahead <= '0;
-+      crowd_valid <= 1'b0;
-+      crowd_channel <= 2'd0;
-+      crowd_k <= 13'd0;
-+      crowd_back <= 7'd0;
-+      crowd_previous <= 1'b0;
++      stretch_valid <= 1'b0;
 +    end else begin
-+      crowd_valid <= 1'b0;
-+      if (check_valid) begin
-+        crowd_channel <= check_channel;
-+        crowd_k <= check_k;
-+        crowd_back <= lead_open ? run_back[check_channel] : back_now;
-+        if (!run_live[check_channel]) begin
-+          if (run_above) begin
-+            run_live[check_channel] <= 1'b1;
-+            run_open[check_channel] <= 1'b0;
-+            run_back[check_channel] <= 7'd1;
-+            run_ahead[check_channel] <= -7'sd2;
++      stretch_valid <= 1'b0;
++      if (state_valid) begin
++        if (!state_live) begin
++          if (state_above) begin
++            run_live[state_channel] <= 1'b1;
++            run_open[state_channel] <= 1'b0;
++            run_back[state_channel] <= 7'd1;
++            run_ahead[state_channel] <= -7'sd2;
 +          end
-+        end else if (!run_above) begin
-+          run_live[check_channel] <= 1'b0;
-+          run_open[check_channel] <= 1'b0;
-+          crowd_valid <= lead_open || tail_open;
-+          crowd_previous <= 1'b1;
++        end else if (!state_above) begin
++          run_live[state_channel] <= 1'b0;
++          run_open[state_channel] <= 1'b0;
++          stretch_valid <= lead_open || tail_open;
 +        end else begin
-+          run_open[check_channel] <= open_now;
-+          run_back[check_channel] <= (back_now == FAR_BACK) ? FAR_BACK : back_now + 7'd1;
++          run_open[state_channel] <= open_now;
++          run_back[state_channel] <= (back_now == FAR_BACK) ? FAR_BACK : back_now + 7'd1;
 +          // an open stretch stays open until the next peak, so the offset can stay at -57
-+          run_ahead[check_channel] <= (open_now ? OPEN_AHEAD : ahead_now) - 7'd1;
-+          crowd_valid <= lead_open || open_now;
-+          crowd_previous <= !open_now && run_peak;
++          run_ahead[state_channel] <= (open_now ? OPEN_AHEAD : ahead_now) - 7'd1;
++          stretch_valid <= lead_open || open_now;
 +        end
 +      end
 +    end
 +  end
 +
-+  // Crowd windows, one a channel, kept as decimated sample d for output sample 8d: a stretch from
-+  // decimated sample a to b spans 8a - 120 to 8b - 120. A stretch joins the channel's crowd window
-+  // when the window's end is at least its end - 896, which holds for every window that the output
-+  // has not passed, and replaces it otherwise. A crowd window is dropped 1,024 samples after its
-+  // end, when no later stretch can join it any more.
-+  localparam logic [12:0] CROWD_OFFSET = 13'd15;
-+  localparam logic [12:0] CROWD_JOIN = 13'd112;
++  // the channel's crowd window, read with the stretch
++  logic [12:0] window_start;
++  logic [12:0] window_end;
++
++  // read only with stretch_valid, so they need no reset
++  always_ff @(posedge clk) begin
++    window_start <= crowd_start[state_channel];
++    window_end <= crowd_end[state_channel];
++    stretch_channel <= state_channel;
++    stretch_start <= state_k - 13'(back_sent) - CROWD_OFFSET;
++    stretch_end <= state_k - 13'(end_previous) - CROWD_OFFSET;
++    stretch_limit <= state_k - 13'(end_previous) - (CROWD_OFFSET + CROWD_JOIN);
++  end
++
++  // Stage 2 reads the run state that stage 3 writes, and stage 3 the crowd window that the join
++  // writes, so no two adjacent stages may hold checks of one channel.
++  property one_check_per_channel;
++    @(posedge clk) disable iff (!rst_n)
++      !(check_valid && state_valid && check_channel == state_channel)
++      && !(state_valid && stretch_valid && state_channel == stretch_channel);
++  endproperty
++
++  assert property (one_check_per_channel)
++    else $error("two checks of one channel in adjacent stages of the crowd check");
++
++  // A crowd window is dropped 1,024 samples after its end, when no later stretch can join it any
++  // more. The slot is registered first, and the flag leaves two cycles after the slot.
 +  localparam logic [15:0] CROWD_HOLD = 16'd1024;
 +  localparam logic [15:0] DELAY_SAMPLES = 16'd1024;
 +
-+  logic [12:0] crowd_start [4];
-+  logic [12:0] crowd_end [4];
-+  logic [3:0]  crowd_live;
-+  logic [12:0] stretch_start;
-+  logic [12:0] stretch_end;
 +  logic [12:0] joined_start;
 +  logic [12:0] joined_end;
 +  logic        stretch_joins;
-+  logic [15:0] slot_m;
++  logic        crowd_slot_valid;
++  logic [1:0]  crowd_slot_channel;
++  logic [15:0] crowd_slot_m;
 +  logic [15:0] slot_crowd_start;
 +  logic [15:0] slot_crowd_end;
 +
-+  assign stretch_start = crowd_k - 13'(crowd_back) - CROWD_OFFSET;
-+  assign stretch_end = crowd_k - 13'(crowd_previous) - CROWD_OFFSET;
-+  assign stretch_joins = crowd_live[crowd_channel]
-+                         && signed'(crowd_end[crowd_channel] - (stretch_end - CROWD_JOIN)) >= 13'sd0;
-+  assign joined_start = (stretch_joins && signed'(crowd_start[crowd_channel] - stretch_start) < 13'sd0)
-+                        ? crowd_start[crowd_channel] : stretch_start;
-+  assign joined_end = (stretch_joins && signed'(crowd_end[crowd_channel] - stretch_end) > 13'sd0)
-+                      ? crowd_end[crowd_channel] : stretch_end;
-+  assign slot_m = slot_index - DELAY_SAMPLES;
-+  assign slot_crowd_start = {crowd_start[slot_channel], 3'd0};
-+  assign slot_crowd_end = {crowd_end[slot_channel], 3'd0};
++  assign stretch_joins = crowd_live[stretch_channel]
++                         && signed'(window_end - stretch_limit) >= 13'sd0;
++  assign joined_start = (stretch_joins && signed'(window_start - stretch_start) < 13'sd0)
++                        ? window_start : stretch_start;
++  assign joined_end = (stretch_joins && signed'(window_end - stretch_end) > 13'sd0)
++                      ? window_end : stretch_end;
++  assign slot_crowd_start = {crowd_start[crowd_slot_channel], 3'd0};
++  assign slot_crowd_end = {crowd_end[crowd_slot_channel], 3'd0};
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      crowd_slot_valid <= 1'b0;
++    end else begin
++      crowd_slot_valid <= slot_valid && !path_clear;
++    end
++  end
++
++  // read only with crowd_slot_valid, so they need no reset
++  always_ff @(posedge clk) begin
++    crowd_slot_channel <= slot_channel;
++    crowd_slot_m <= slot_index - DELAY_SAMPLES;
++  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -1125,17 +1163,18 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +      crowd_blank <= 1'b0;
 +    end else begin
 +      for (int c = 0; c < 4; c++) begin
-+        if (crowd_valid && crowd_channel == 2'(c)) begin
++        if (stretch_valid && stretch_channel == 2'(c)) begin
 +          crowd_start[c] <= joined_start;
 +          crowd_end[c] <= joined_end;
 +          crowd_live[c] <= 1'b1;
-+        end else if (slot_valid && slot_channel == 2'(c) && slot_m == slot_crowd_end + CROWD_HOLD) begin
++        end else if (crowd_slot_valid && crowd_slot_channel == 2'(c)
++                     && crowd_slot_m == {crowd_end[c], 3'd0} + CROWD_HOLD) begin
 +          crowd_live[c] <= 1'b0;
 +        end
 +      end
-+      crowd_blank <= slot_valid && crowd_live[slot_channel]
-+                     && signed'(slot_m - slot_crowd_start) >= 16'sd0
-+                     && signed'(slot_crowd_end - slot_m) >= 16'sd0;
++      crowd_blank <= crowd_slot_valid && crowd_live[crowd_slot_channel]
++                     && signed'(crowd_slot_m - slot_crowd_start) >= 16'sd0
++                     && signed'(slot_crowd_end - crowd_slot_m) >= 16'sd0;
 +    end
 +  end
 +
