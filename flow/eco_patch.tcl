@@ -698,10 +698,17 @@ foreach inst [$block getInsts] {
 # The new registers are legalized first, with the new gates unplaced, so that the gates do not
 # take the few gaps as wide as a scan flip-flop: the front end's fence had 374 of them before the
 # ECO, and 48 of its 88 new registers found none after the gates (1,565 of them in the front end).
+# The other units' new gates come next and the front end's last, so that the front end's gates,
+# which fill the estimator's fence, do not push the estimator's own gates away from their cones.
 set gates {}
+set front_gates {}
 foreach inst $created {
     if {![is_register [$inst getMaster]]} {
-        lappend gates $inst
+        if {[string match u_front.* [$inst getName]]} {
+            lappend front_gates $inst
+        } else {
+            lappend gates $inst
+        }
         $inst setPlacementStatus UNPLACED
     }
 }
@@ -713,6 +720,14 @@ foreach inst $created {
     }
 }
 foreach inst $gates {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $gates {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+foreach inst $front_gates {
     $inst setPlacementStatus PLACED
 }
 detailed_placement
