@@ -8,11 +8,12 @@ PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
 # The ECO level's repairs may trade more area for period than laypnr's default (PNR_AREA_PER_PERIOD,
 # the environment's form of set_opt_config -area_per_period): an ECO's added area counts for
 # little, and at the default the repair of the ECO's routed layout stopped 0.17 ns short, with
-# its further steps judged not worth their area. The setting counts as part of the tool's version
-# in the ECO stages' inputs.
-ECO_PNR_SETTINGS := PNR_AREA_PER_PERIOD=20
+# its further steps judged not worth their area. At 20 the repair of the crowd check's layout took
+# back every step at -2.98 ns; 30 is the top of the range that laypnr suggests. The setting counts
+# as part of the tool's version in the ECO stages' inputs.
+ECO_PNR_SETTINGS := PNR_AREA_PER_PERIOD=30
 ifdef ECO_LEVEL
-export PNR_AREA_PER_PERIOD := 20
+export PNR_AREA_PER_PERIOD := 30
 PNR_VERSION := $(PNR_VERSION) $(ECO_PNR_SETTINGS)
 endif
 
