@@ -719,6 +719,25 @@ foreach inst $created {
         lappend locked $inst
     }
 }
+# The gates' places were found with the registers at theirs, which legalizing moved by up to a few
+# hundred microns: the front end's registers went up into the pair test's band, and its gates
+# stayed 300 to 450 um below them. The gates are drawn again to the legalized registers.
+set register_places [dict create]
+set anchored [dict create]
+foreach inst $created {
+    if {[is_register [$inst getMaster]]} {
+        dict set register_places $inst [place_of $inst]
+        dict set anchored $inst 1
+        dict set located $inst [centre_of $inst]
+    }
+}
+puts $log [format "gates refined round the legalized registers: largest shift in the last sweep %.1f um" \
+    [microns [refine_places 40]]]
+foreach inst [concat $gates $front_gates] {
+    set master [$inst getMaster]
+    lassign [place_of $inst] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
 foreach inst $gates {
     $inst setPlacementStatus PLACED
 }
@@ -737,7 +756,11 @@ foreach inst $locked {
 check_placement -verbose
 set moves {}
 foreach inst $created {
-    lassign [place_of $inst] x y
+    if {[dict exists $register_places $inst]} {
+        lassign [dict get $register_places $inst] x y
+    } else {
+        lassign [place_of $inst] x y
+    }
     lassign [centre_of $inst] placed_x placed_y
     lappend moves [list [expr {abs($placed_x - $x) + abs($placed_y - $y)}] [$inst getName] [[$inst getMaster] getName]]
 }
