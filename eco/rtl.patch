@@ -891,7 +891,7 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
    logic [15:0]      candidate;
    logic [7:0]       count_now;
    logic [15:0]      peak_p;
-@@ -269,4 +274,287 @@
+@@ -269,4 +274,304 @@
      end
    end
  
@@ -987,6 +987,14 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic [6:0]  state_back;
 +  logic [6:0]  state_ahead;
 +  logic [6:0]  state_reach;
++  // the compares of the explained end with W, made on the state as read
++  logic        state_lead_far;   // the peak's start lies more than 3 past the explained end
++  logic        state_beyond;     // the peak explains past the explained end
++  logic        state_far_open;   // the explained end lies more than 56 behind k
++  logic        state_far_tail;   // the explained end lies more than 4 behind k
++  logic [6:0]  ahead_read;
++
++  assign ahead_read = run_ahead[check_channel];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -1005,8 +1013,12 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    state_live <= run_live[check_channel];
 +    state_open <= run_open[check_channel];
 +    state_back <= run_back[check_channel];
-+    state_ahead <= run_ahead[check_channel];
++    state_ahead <= ahead_read;
 +    state_reach <= reach;
++    state_lead_far <= signed'({ahead_read[6], ahead_read} + {1'b0, reach}) < -8'sd4;
++    state_beyond <= signed'(reach - 7'd1) > signed'(ahead_read);
++    state_far_open <= signed'(ahead_read) < -7'sd56;
++    state_far_tail <= signed'(ahead_read) < -7'sd4;
 +  end
 +
 +  // offsets from k: the peak q = k - 1 starts at -1 - W and explains to W - 1
@@ -1021,15 +1033,14 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic        end_previous;
 +
 +  assign run_peak = state_peak && state_live;
-+  assign lead_open = run_peak && (state_open
-+                     || signed'({state_ahead[6], state_ahead} + {1'b0, state_reach}) < -8'sd4);
++  assign lead_open = run_peak && (state_open || state_lead_far);
 +  assign ahead_peak = state_reach - 7'd1;
-+  assign ahead_now = (run_peak && signed'(ahead_peak) > signed'(state_ahead))
-+                     ? ahead_peak : state_ahead;
++  assign ahead_now = (run_peak && state_beyond) ? ahead_peak : state_ahead;
 +  assign back_now = run_peak ? 7'd1 : state_back;
 +  assign back_sent = lead_open ? state_back : back_now;
-+  assign open_now = (state_open && !run_peak) || signed'(ahead_now) < -7'sd56;
-+  assign tail_open = (state_open && !run_peak) || signed'(ahead_now) < -7'sd4;
++  // W - 1 is 12 or more, so only the explained end as read can lie 4 or 56 behind k
++  assign open_now = (state_open && !run_peak) || (!(run_peak && state_beyond) && state_far_open);
++  assign tail_open = (state_open && !run_peak) || (!(run_peak && state_beyond) && state_far_tail);
 +  // a stretch ends at k - 1 when the run ends or a peak closes it, and at k otherwise
 +  assign end_previous = !state_above || (!open_now && run_peak);
 +
@@ -1114,7 +1125,8 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    else $error("two checks of one channel in adjacent stages of the crowd check");
 +
 +  // A crowd window is dropped 1,024 samples after its end, when no later stretch can join it any
-+  // more. The slot is registered first, and the flag leaves two cycles after the slot.
++  // more, a cycle after the slot that finds it unless a stretch comes to it in that slot. The slot
++  // is registered first, and the flag leaves two cycles after the slot.
 +  localparam logic [15:0] CROWD_HOLD = 16'd1024;
 +  localparam logic [15:0] DELAY_SAMPLES = 16'd1024;
 +
@@ -1126,6 +1138,7 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic [15:0] crowd_slot_m;
 +  logic [15:0] slot_crowd_start;
 +  logic [15:0] slot_crowd_end;
++  logic [3:0]  crowd_drop;
 +
 +  assign stretch_joins = crowd_live[stretch_channel]
 +                         && signed'(window_end - stretch_limit) >= 13'sd0;
@@ -1157,18 +1170,22 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +        crowd_end[c] <= '0;
 +      end
 +      crowd_live <= '0;
++      crowd_drop <= '0;
 +      crowd_blank <= 1'b0;
 +    end else if (path_clear) begin
 +      crowd_live <= '0;
++      crowd_drop <= '0;
 +      crowd_blank <= 1'b0;
 +    end else begin
 +      for (int c = 0; c < 4; c++) begin
++        crowd_drop[c] <= crowd_slot_valid && crowd_slot_channel == 2'(c)
++                         && crowd_slot_m == {crowd_end[c], 3'd0} + CROWD_HOLD
++                         && !(stretch_valid && stretch_channel == 2'(c));
 +        if (stretch_valid && stretch_channel == 2'(c)) begin
 +          crowd_start[c] <= joined_start;
 +          crowd_end[c] <= joined_end;
 +          crowd_live[c] <= 1'b1;
-+        end else if (crowd_slot_valid && crowd_slot_channel == 2'(c)
-+                     && crowd_slot_m == {crowd_end[c], 3'd0} + CROWD_HOLD) begin
++        end else if (crowd_drop[c]) begin
 +          crowd_live[c] <= 1'b0;
 +        end
 +      end
