@@ -891,7 +891,7 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
    logic [15:0]      candidate;
    logic [7:0]       count_now;
    logic [15:0]      peak_p;
-@@ -269,4 +274,304 @@
+@@ -269,4 +274,323 @@
      end
    end
  
@@ -915,9 +915,9 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  // its channel wrote (asserted below).
 +  //  1. The inputs are registered, with the THRESHOLD of the cycle in which y[k] is known, and the
 +  //     doublings of THRESHOLD below y[q] as a thermometer code: bit j is y[q] >= THRESHOLD * 2^j.
-+  //  2. The channel's run state and the half-width W of the peak are read.
-+  //  3. The run state is written back, and a stretch is sent as its start, its end and its end less
-+  //     the join distance, in decimated samples of the output, with the channel's crowd window.
++  //  2. The channel's run state, its crowd window and the half-width W of the peak are read.
++  //  3. The run state is written back, and a stretch is sent as its start and end, in decimated
++  //     samples of the output, with whether it joins the channel's window and starts after it.
 +  logic        check_valid;
 +  logic [1:0]  check_channel;
 +  logic [12:0] check_k;
@@ -977,6 +977,11 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    endcase
 +  end
 +
++  // crowd windows, one a channel, kept as decimated sample d for output sample 8d
++  logic [12:0] crowd_start [4];
++  logic [12:0] crowd_end [4];
++  logic [3:0]  crowd_live;
++
 +  logic        state_valid;
 +  logic [1:0]  state_channel;
 +  logic [12:0] state_k;
@@ -992,6 +997,8 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic        state_beyond;     // the peak explains past the explained end
 +  logic        state_far_open;   // the explained end lies more than 56 behind k
 +  logic        state_far_tail;   // the explained end lies more than 4 behind k
++  logic [12:0] state_window_start;
++  logic [12:0] state_window_end;
 +  logic [6:0]  ahead_read;
 +
 +  assign ahead_read = run_ahead[check_channel];
@@ -1019,6 +1026,8 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    state_beyond <= signed'(reach - 7'd1) > signed'(ahead_read);
 +    state_far_open <= signed'(ahead_read) < -7'sd56;
 +    state_far_tail <= signed'(ahead_read) < -7'sd4;
++    state_window_start <= crowd_start[check_channel];
++    state_window_end <= crowd_end[check_channel];
 +  end
 +
 +  // offsets from k: the peak q = k - 1 starts at -1 - W and explains to W - 1
@@ -1026,7 +1035,6 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic [6:0]  ahead_now;
 +  logic [6:0]  ahead_peak;
 +  logic [6:0]  back_now;
-+  logic [6:0]  back_sent;
 +  logic        lead_open;
 +  logic        open_now;
 +  logic        tail_open;
@@ -1037,7 +1045,6 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  assign ahead_peak = state_reach - 7'd1;
 +  assign ahead_now = (run_peak && state_beyond) ? ahead_peak : state_ahead;
 +  assign back_now = run_peak ? 7'd1 : state_back;
-+  assign back_sent = lead_open ? state_back : back_now;
 +  // W - 1 is 12 or more, so only the explained end as read can lie 4 or 56 behind k
 +  assign open_now = (state_open && !run_peak) || (!(run_peak && state_beyond) && state_far_open);
 +  assign tail_open = (state_open && !run_peak) || (!(run_peak && state_beyond) && state_far_tail);
@@ -1051,15 +1058,33 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  localparam logic [12:0] CROWD_OFFSET = 13'd15;
 +  localparam logic [12:0] CROWD_JOIN = 13'd112;
 +
-+  // crowd windows, one a channel, kept as decimated sample d for output sample 8d
-+  logic [12:0] crowd_start [4];
-+  logic [12:0] crowd_end [4];
-+  logic [3:0]  crowd_live;
 +  logic        stretch_valid;
 +  logic [1:0]  stretch_channel;
 +  logic [12:0] stretch_start;
 +  logic [12:0] stretch_end;
-+  logic [12:0] stretch_limit;
++  logic        stretch_near;       // the window's end is at least the stretch's end - 112
++  logic        stretch_later;      // the window starts before the stretch
++  logic [12:0] stretch_window_start;
++
++  // Each sum is formed for both choices of the stretch's start (its run's start or last peak, or
++  // the peak at k - 1) and end (k or k - 1), and the choice is made last.
++  logic        back_from_state;
++  logic [12:0] start_back;
++  logic [12:0] start_peak;
++  logic [12:0] end_now;
++  logic [12:0] near_now;
++  logic [12:0] near_previous;
++  logic [12:0] later_back;
++  logic [12:0] later_peak;
++
++  assign back_from_state = lead_open || !run_peak;
++  assign start_back = state_k - 13'(state_back) - CROWD_OFFSET;
++  assign start_peak = state_k - 13'd1 - CROWD_OFFSET;
++  assign end_now = state_k - CROWD_OFFSET;
++  assign near_now = state_window_end - end_now + CROWD_JOIN;
++  assign near_previous = state_window_end - start_peak + CROWD_JOIN;
++  assign later_back = state_window_start - start_back;
++  assign later_peak = state_window_start - start_peak;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -1099,25 +1124,22 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    end
 +  end
 +
-+  // the channel's crowd window, read with the stretch
-+  logic [12:0] window_start;
-+  logic [12:0] window_end;
-+
 +  // read only with stretch_valid, so they need no reset
 +  always_ff @(posedge clk) begin
-+    window_start <= crowd_start[state_channel];
-+    window_end <= crowd_end[state_channel];
 +    stretch_channel <= state_channel;
-+    stretch_start <= state_k - 13'(back_sent) - CROWD_OFFSET;
-+    stretch_end <= state_k - 13'(end_previous) - CROWD_OFFSET;
-+    stretch_limit <= state_k - 13'(end_previous) - (CROWD_OFFSET + CROWD_JOIN);
++    stretch_start <= back_from_state ? start_back : start_peak;
++    stretch_end <= end_previous ? start_peak : end_now;
++    stretch_near <= signed'(end_previous ? near_previous : near_now) >= 13'sd0;
++    stretch_later <= signed'(back_from_state ? later_back : later_peak) < 13'sd0;
++    stretch_window_start <= state_window_start;
 +  end
 +
-+  // Stage 2 reads the run state that stage 3 writes, and stage 3 the crowd window that the join
-+  // writes, so no two adjacent stages may hold checks of one channel.
++  // Stage 2 reads the run state that stage 3 writes, and the crowd window that the join writes,
++  // so no stage may hold a check of a channel whose check is one or two stages ahead.
 +  property one_check_per_channel;
 +    @(posedge clk) disable iff (!rst_n)
 +      !(check_valid && state_valid && check_channel == state_channel)
++      && !(check_valid && stretch_valid && check_channel == stretch_channel)
 +      && !(state_valid && stretch_valid && state_channel == stretch_channel);
 +  endproperty
 +
@@ -1131,7 +1153,6 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  localparam logic [15:0] DELAY_SAMPLES = 16'd1024;
 +
 +  logic [12:0] joined_start;
-+  logic [12:0] joined_end;
 +  logic        stretch_joins;
 +  logic        crowd_slot_valid;
 +  logic [1:0]  crowd_slot_channel;
@@ -1140,12 +1161,10 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic [15:0] slot_crowd_end;
 +  logic [3:0]  crowd_drop;
 +
-+  assign stretch_joins = crowd_live[stretch_channel]
-+                         && signed'(window_end - stretch_limit) >= 13'sd0;
-+  assign joined_start = (stretch_joins && signed'(window_start - stretch_start) < 13'sd0)
-+                        ? window_start : stretch_start;
-+  assign joined_end = (stretch_joins && signed'(window_end - stretch_end) > 13'sd0)
-+                      ? window_end : stretch_end;
++  // A channel's stretches come with growing k, so a window's end is never past the next
++  // stretch's end, and the joined window ends where the stretch does.
++  assign stretch_joins = crowd_live[stretch_channel] && stretch_near;
++  assign joined_start = (stretch_joins && stretch_later) ? stretch_window_start : stretch_start;
 +  assign slot_crowd_start = {crowd_start[crowd_slot_channel], 3'd0};
 +  assign slot_crowd_end = {crowd_end[crowd_slot_channel], 3'd0};
 +
@@ -1183,7 +1202,7 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +                         && !(stretch_valid && stretch_channel == 2'(c));
 +        if (stretch_valid && stretch_channel == 2'(c)) begin
 +          crowd_start[c] <= joined_start;
-+          crowd_end[c] <= joined_end;
++          crowd_end[c] <= stretch_end;
 +          crowd_live[c] <= 1'b1;
 +        end else if (crowd_drop[c]) begin
 +          crowd_live[c] <= 1'b0;
