@@ -891,7 +891,7 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
    logic [15:0]      candidate;
    logic [7:0]       count_now;
    logic [15:0]      peak_p;
-@@ -269,4 +274,323 @@
+@@ -269,4 +274,326 @@
      end
    end
  
@@ -1066,8 +1066,8 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic        stretch_later;      // the window starts before the stretch
 +  logic [12:0] stretch_window_start;
 +
-+  // Each sum is formed for both choices of the stretch's start (its run's start or last peak, or
-+  // the peak at k - 1) and end (k or k - 1), and the choice is made last.
++  // Each sum and its sign are formed for both choices of the stretch's start (its run's start or
++  // last peak, or the peak at k - 1) and end (k or k - 1), and the choice is made last.
 +  logic        back_from_state;
 +  logic [12:0] start_back;
 +  logic [12:0] start_peak;
@@ -1129,8 +1129,8 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    stretch_channel <= state_channel;
 +    stretch_start <= back_from_state ? start_back : start_peak;
 +    stretch_end <= end_previous ? start_peak : end_now;
-+    stretch_near <= signed'(end_previous ? near_previous : near_now) >= 13'sd0;
-+    stretch_later <= signed'(back_from_state ? later_back : later_peak) < 13'sd0;
++    stretch_near <= end_previous ? signed'(near_previous) >= 13'sd0 : signed'(near_now) >= 13'sd0;
++    stretch_later <= back_from_state ? signed'(later_back) < 13'sd0 : signed'(later_peak) < 13'sd0;
 +    stretch_window_start <= state_window_start;
 +  end
 +
@@ -1157,16 +1157,20 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic        crowd_slot_valid;
 +  logic [1:0]  crowd_slot_channel;
 +  logic [15:0] crowd_slot_m;
-+  logic [15:0] slot_crowd_start;
-+  logic [15:0] slot_crowd_end;
++  logic [3:0]  slot_inside;
 +  logic [3:0]  crowd_drop;
 +
 +  // A channel's stretches come with growing k, so a window's end is never past the next
 +  // stretch's end, and the joined window ends where the stretch does.
 +  assign stretch_joins = crowd_live[stretch_channel] && stretch_near;
 +  assign joined_start = (stretch_joins && stretch_later) ? stretch_window_start : stretch_start;
-+  assign slot_crowd_start = {crowd_start[crowd_slot_channel], 3'd0};
-+  assign slot_crowd_end = {crowd_end[crowd_slot_channel], 3'd0};
++  // the slot's output sample against each channel's window, the channel chosen last
++  always_comb begin
++    for (int c = 0; c < 4; c++) begin
++      slot_inside[c] = signed'(crowd_slot_m - {crowd_start[c], 3'd0}) >= 16'sd0
++                       && signed'({crowd_end[c], 3'd0} - crowd_slot_m) >= 16'sd0;
++    end
++  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -1209,8 +1213,7 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +        end
 +      end
 +      crowd_blank <= crowd_slot_valid && crowd_live[crowd_slot_channel]
-+                     && signed'(crowd_slot_m - slot_crowd_start) >= 16'sd0
-+                     && signed'(slot_crowd_end - crowd_slot_m) >= 16'sd0;
++                     && slot_inside[crowd_slot_channel];
 +    end
 +  end
 +
