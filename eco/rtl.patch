@@ -891,7 +891,7 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
    logic [15:0]      candidate;
    logic [7:0]       count_now;
    logic [15:0]      peak_p;
-@@ -269,4 +274,326 @@
+@@ -269,4 +274,337 @@
      end
    end
  
@@ -915,7 +915,8 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  // its channel wrote (asserted below).
 +  //  1. The inputs are registered, with the THRESHOLD of the cycle in which y[k] is known, and the
 +  //     doublings of THRESHOLD below y[q] as a thermometer code: bit j is y[q] >= THRESHOLD * 2^j.
-+  //  2. The channel's run state, its crowd window and the half-width W of the peak are read.
++  //  2. The channel's run state, its crowd window and the half-width W of the peak are read,
++  //     with the compares of the explained end with W and of the window with the stretch.
 +  //  3. The run state is written back, and a stretch is sent as its start and end, in decimated
 +  //     samples of the output, with whether it joins the channel's window and starts after it.
 +  logic        check_valid;
@@ -977,6 +978,13 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    endcase
 +  end
 +
++  // A stretch from decimated sample a to b spans output samples 8a - 120 to 8b - 120, kept as
++  // decimated samples a - 15 to b - 15. It joins the channel's crowd window when the window's end
++  // is at least its end - 112 (896 samples), which holds for every window that the output has not
++  // passed, and replaces it otherwise.
++  localparam logic [12:0] CROWD_OFFSET = 13'd15;
++  localparam logic [12:0] CROWD_JOIN = 13'd112;
++
 +  // crowd windows, one a channel, kept as decimated sample d for output sample 8d
 +  logic [12:0] crowd_start [4];
 +  logic [12:0] crowd_end [4];
@@ -998,10 +1006,27 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic        state_far_open;   // the explained end lies more than 56 behind k
 +  logic        state_far_tail;   // the explained end lies more than 4 behind k
 +  logic [12:0] state_window_start;
-+  logic [12:0] state_window_end;
++  // the join's compares of the channel's window with the stretch, for both choices of the
++  // stretch's end (k or k - 1) and start (its run's start or last peak, or the peak at k - 1)
++  logic        state_near_now;
++  logic        state_near_previous;
++  logic        state_later_back;
++  logic        state_later_peak;
 +  logic [6:0]  ahead_read;
++  logic [6:0]  back_read;
++  logic [12:0] window_start_read;
++  logic [12:0] window_end_read;
++  logic [12:0] read_start_back;
++  logic [12:0] read_start_peak;
++  logic [12:0] read_end_now;
 +
 +  assign ahead_read = run_ahead[check_channel];
++  assign back_read = run_back[check_channel];
++  assign window_start_read = crowd_start[check_channel];
++  assign window_end_read = crowd_end[check_channel];
++  assign read_start_back = check_k - 13'(back_read) - CROWD_OFFSET;
++  assign read_start_peak = check_k - 13'd1 - CROWD_OFFSET;
++  assign read_end_now = check_k - CROWD_OFFSET;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -1019,15 +1044,18 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    state_above <= check_above;
 +    state_live <= run_live[check_channel];
 +    state_open <= run_open[check_channel];
-+    state_back <= run_back[check_channel];
++    state_back <= back_read;
 +    state_ahead <= ahead_read;
 +    state_reach <= reach;
 +    state_lead_far <= signed'({ahead_read[6], ahead_read} + {1'b0, reach}) < -8'sd4;
 +    state_beyond <= signed'(reach - 7'd1) > signed'(ahead_read);
 +    state_far_open <= signed'(ahead_read) < -7'sd56;
 +    state_far_tail <= signed'(ahead_read) < -7'sd4;
-+    state_window_start <= crowd_start[check_channel];
-+    state_window_end <= crowd_end[check_channel];
++    state_window_start <= window_start_read;
++    state_near_now <= signed'(window_end_read - read_end_now + CROWD_JOIN) >= 13'sd0;
++    state_near_previous <= signed'(window_end_read - read_start_peak + CROWD_JOIN) >= 13'sd0;
++    state_later_back <= signed'(window_start_read - read_start_back) < 13'sd0;
++    state_later_peak <= signed'(window_start_read - read_start_peak) < 13'sd0;
 +  end
 +
 +  // offsets from k: the peak q = k - 1 starts at -1 - W and explains to W - 1
@@ -1051,12 +1079,6 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  // a stretch ends at k - 1 when the run ends or a peak closes it, and at k otherwise
 +  assign end_previous = !state_above || (!open_now && run_peak);
 +
-+  // A stretch from decimated sample a to b spans output samples 8a - 120 to 8b - 120, kept as
-+  // decimated samples a - 15 to b - 15. It joins the channel's crowd window when the window's end
-+  // is at least its end - 112 (896 samples), which holds for every window that the output has not
-+  // passed, and replaces it otherwise.
-+  localparam logic [12:0] CROWD_OFFSET = 13'd15;
-+  localparam logic [12:0] CROWD_JOIN = 13'd112;
 +
 +  logic        stretch_valid;
 +  logic [1:0]  stretch_channel;
@@ -1066,25 +1088,17 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic        stretch_later;      // the window starts before the stretch
 +  logic [12:0] stretch_window_start;
 +
-+  // Each sum and its sign are formed for both choices of the stretch's start (its run's start or
-+  // last peak, or the peak at k - 1) and end (k or k - 1), and the choice is made last.
++  // Each sum is formed for both choices of the stretch's start and end, and the choice is made
++  // last.
 +  logic        back_from_state;
 +  logic [12:0] start_back;
 +  logic [12:0] start_peak;
 +  logic [12:0] end_now;
-+  logic [12:0] near_now;
-+  logic [12:0] near_previous;
-+  logic [12:0] later_back;
-+  logic [12:0] later_peak;
 +
 +  assign back_from_state = lead_open || !run_peak;
 +  assign start_back = state_k - 13'(state_back) - CROWD_OFFSET;
 +  assign start_peak = state_k - 13'd1 - CROWD_OFFSET;
 +  assign end_now = state_k - CROWD_OFFSET;
-+  assign near_now = state_window_end - end_now + CROWD_JOIN;
-+  assign near_previous = state_window_end - start_peak + CROWD_JOIN;
-+  assign later_back = state_window_start - start_back;
-+  assign later_peak = state_window_start - start_peak;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -1129,8 +1143,8 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +    stretch_channel <= state_channel;
 +    stretch_start <= back_from_state ? start_back : start_peak;
 +    stretch_end <= end_previous ? start_peak : end_now;
-+    stretch_near <= end_previous ? signed'(near_previous) >= 13'sd0 : signed'(near_now) >= 13'sd0;
-+    stretch_later <= back_from_state ? signed'(later_back) < 13'sd0 : signed'(later_peak) < 13'sd0;
++    stretch_near <= end_previous ? state_near_previous : state_near_now;
++    stretch_later <= back_from_state ? state_later_back : state_later_peak;
 +    stretch_window_start <= state_window_start;
 +  end
 +
@@ -1157,20 +1171,16 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +  logic        crowd_slot_valid;
 +  logic [1:0]  crowd_slot_channel;
 +  logic [15:0] crowd_slot_m;
-+  logic [3:0]  slot_inside;
++  logic [15:0] slot_crowd_start;
++  logic [15:0] slot_crowd_end;
 +  logic [3:0]  crowd_drop;
 +
 +  // A channel's stretches come with growing k, so a window's end is never past the next
 +  // stretch's end, and the joined window ends where the stretch does.
 +  assign stretch_joins = crowd_live[stretch_channel] && stretch_near;
 +  assign joined_start = (stretch_joins && stretch_later) ? stretch_window_start : stretch_start;
-+  // the slot's output sample against each channel's window, the channel chosen last
-+  always_comb begin
-+    for (int c = 0; c < 4; c++) begin
-+      slot_inside[c] = signed'(crowd_slot_m - {crowd_start[c], 3'd0}) >= 16'sd0
-+                       && signed'({crowd_end[c], 3'd0} - crowd_slot_m) >= 16'sd0;
-+    end
-+  end
++  assign slot_crowd_start = {crowd_start[crowd_slot_channel], 3'd0};
++  assign slot_crowd_end = {crowd_end[crowd_slot_channel], 3'd0};
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -1213,7 +1223,8 @@ diff -ruN a/rtl/pcu_front.sv b/rtl/pcu_front.sv
 +        end
 +      end
 +      crowd_blank <= crowd_slot_valid && crowd_live[crowd_slot_channel]
-+                     && slot_inside[crowd_slot_channel];
++                     && signed'(crowd_slot_m - slot_crowd_start) >= 16'sd0
++                     && signed'(slot_crowd_end - crowd_slot_m) >= 16'sd0;
 +    end
 +  end
 +
