@@ -357,12 +357,12 @@ and the ECO's cells go on free sites (block specification, ECO 1).
 ``make eco`` builds the base to its final database, then the ECO's stages
 in build/pcu_eco:
 
-- the patched RTL is synthesized by the base's rule (104,989 cells against
-  101,148 for the release RTL, run 026);
+- the patched RTL is synthesized by the base's rule (105,087 cells against
+  101,148 for the release RTL, run 027);
 - flow/eco_cones.py compares the two synthesized netlists by structure,
   from the changed registers and ports that eco/registers.txt names, and
-  plans the cells to add and the connections to make: 4,887 cells, 523 of
-  them registers, with 1,201 nets of the final database reused (run 026). A net is
+  plans the cells to add and the connections to make: 4,930 cells, 635 of
+  them registers, with 1,204 nets of the final database reused (run 027). A net is
   reused only where the cell that drives it in release 1.2's synthesis
   drives, in the final database, a net of the same structure: repair had
   rebuilt logic round some cells so that they drive the complement, and a
@@ -396,20 +396,30 @@ new cells are legalized, with every cell of the start locked. A new
 register is a scan flip-flop, 35 sites wide against 27 for the flip-flop
 without scan. Before the ECO the front end's fence holds 374 gaps of that
 width, the estimator's 371 and the pair test's 1,738, so the new registers
-are legalized first, with the new gates unplaced, and the gates after them.
+are legalized first, with the new gates unplaced. Legalizing moves
+registers by up to a few hundred microns, so the gates are then drawn
+again, by 40 more sweeps, to the registers at their legal places. The
+other units' gates are legalized next, and the front end's gates last, so
+that these, which fill the estimator's fence, do not push the estimator's
+own gates from their cones.
 
 A new cell joins the fence that it lands in only if that fence holds its
 unit; the binder has no fence, and its new cells had filled the
-estimator's. With the crowd check the front end adds about 2,100 cells
+estimator's. With the crowd check the front end adds about 2,400 cells
 next to its correlator, where its fence is full: there its new cells were
 legalized up to 1,120 um away, and kept out of all fences its registers
 moved 815 um and the incremental global route ended 5,444 tracks over. Its
 gates therefore join the estimator's fence and its registers the pair
-test's, just below (run 026). The largest move in legalizing is then
-1,055 um, an estimator register, and the patch stage's global route ends
-2,989 tracks over, none over the record file; the router finishes clean.
-The crowd windows' join paths in the front end stay 6.1 ns late after the
-repair stage (open, signoff/pending).
+test's, just below (run 026). Found before the registers were legalized,
+the gates' places lay 300 to 450 um below the registers, which legalizing
+had moved up into the pair test's band; drawn again to the legalized
+registers they come up to the estimator's top rows, and on one RTL the
+patch stage's global route then ended 1,638 tracks over instead of 3,236
+(run 027). On the final RTL it ends 1,050 tracks over, none over the
+record file, the largest move in legalizing is 885 um, a register of the
+crowd windows, and the router finishes clean. The crowd check's stage registers stay up to
+1.108 ns late at the slow corner after the repair stage (open,
+signoff/pending).
 
 The trees' leaves are therefore chosen at the legalized places. A new
 register takes its clock from the leaf of the nearest register of its

@@ -410,7 +410,7 @@ the verdict being written by ``p + 554``; a later verdict would change the
 blanked samples of every crowded case, which the bit-exact comparison
 catches.
 
-Results of the sign-off bench check on the patched RTL (run 026):
+Results of the sign-off bench check on the patched RTL (runs 026 and 027, equal):
 
 .. list-table::
    :header-rows: 1
@@ -561,10 +561,23 @@ Known weaknesses
   model/crowd_check.py. Pulses that the detector merges into one peak
   whose half-width covers their run escape both (``eco1/rate``, up to 858
   LSB; specification, Limits of the criterion).
-- ECO 1's crowd check: the slot in which a stretch reaches its window
-  (input sample ``8k + 18``) was measured on the RTL with a printed trace
-  that is not committed. No committed case sends a stretch whose start the
-  output has already passed when it arrives, so a one-slot error there
-  would pass every run. A stretch start saturated 127 decimated samples
-  back and a crowd window held for 32,768 samples or more are not
-  exercised either.
+- The ECO level's mutant check (run 027) leaves five survivors: the
+  four of the base level's list in the lanes, the sum tree, the estimator
+  queue and the pair test, and in the crowd check ``state_live`` stuck at
+  1 in ``run_peak``. That one is equivalent by reading the RTL: the stage
+  that reads ``run_peak`` sends a stretch or changes the run's offsets
+  only in the branches where ``state_live`` is 1, and the stretch
+  registers that it writes in the other branch are read only with
+  ``stretch_valid``, which that branch leaves at 0. It was not put to the
+  equivalence checker.
+- ECO 1's crowd check runs in pipeline stages that rely on a channel's
+  ``y[k]`` coming at least 32 cycles apart. An assertion in the front end
+  (``one_check_per_channel``) fails when stages one or two apart hold
+  checks of one channel; it is live in every testbench run, and on a copy
+  whose first stage repeats each check it failed (run 027). The slot in
+  which a stretch reaches its window (input sample ``8k + 18``) was
+  measured on the RTL with a printed trace that is not committed, in runs
+  026 and 027. No committed case sends a stretch whose start the output
+  has already passed when it arrives, so a one-slot error there would pass
+  every run. A stretch start saturated 127 decimated samples back and a
+  crowd window held for 32,768 samples or more are not exercised either.

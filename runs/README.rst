@@ -290,3 +290,14 @@ overflow in tracks, total and over the record file's region.
      - 0 (router)
      - 2.729 (ECO, design area with the SRAMs, flow report)
      - 026-crowd-check.rst
+   * - 027
+     - ECO 1 with the crowd check in four register stages, eight layout
+       tries, the kept one with the new gates drawn again to the legalized
+       registers; ``make eco-signoff`` in the development build
+     - -1.108 (ECO, sign-off's extraction)
+     - -59.6
+     - +0.030 (ECO, fast corner, sign-off's extraction)
+     - ECO: 1,050 / 0 on its incremental route
+     - 0 (router)
+     - 2.731 (ECO, design area with the SRAMs, flow report)
+     - 027-crowd-pipeline.rst
