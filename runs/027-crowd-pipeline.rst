@@ -172,7 +172,12 @@ first round, -1.128 ns (total -59.5 ns) and hold +0.028 ns at the end.
   doc/verification.rst). runs/signoff.csv holds its figures.
 - The slack and clock misses were listed in signoff/pending while the
   run went on, and the verdict above is that of the list as the run began.
+  ``signoff run signoff/pcu_eco.toml --record`` again, with them listed:
+  SIGNOFF OPEN, 27 checks passed, open slack, clocks and goals, the same
+  figures (runs/signoff.csv unchanged by it); then ``make eco-views``, whose
+  view checks passed and whose rejects failed on their bad inputs.
 
 Local CI (``.ci/run`` on a clean clone with an empty HOME) passed on
 commit 5efeef7 in 56 min 41 s, side by side with the sign-off run; its
-ECO patch stage gave the same 1,050 tracks of overflow.
+ECO patch stage gave the same 1,050 tracks of overflow. It passed again
+on commit e01be99, which lists the misses in signoff/pending, in 55 min 13 s.
