@@ -353,7 +353,7 @@ diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
        if (bist_ready !== 1'b1)
          fail("bist_ready fell during the BIST test");
        if (step >= 4 && command_check[step - 4]) begin
-@@ -1370,19 +1532,95 @@
+@@ -1370,19 +1532,96 @@
        fail("workload not bit-exact and unflagged, overlapping_pulses not reported");
    endtask
  
@@ -370,7 +370,7 @@ diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
    task automatic test_crowd();
 +    string crowded [4];
 +    string limited [4];
-+    string spread [3];
++    string spread [5];
      int best;
 -    crowd_check = 0;
 -    run_case("eight_pulses");
@@ -402,8 +402,9 @@ diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
 +    end
 +
 +    // crowds that reach before their only unresolved peak's window, that keep a bound first peak, or
-+    // whose only peak is kept: every sample of their spans must still be cancelled or zeroed and flagged
-+    spread = '{"eco1/crowd_start", "eco1/crowd_kept", "eco1/crowd_lone"};
++    // whose only peak is kept, and crowds on one carrier whose peaks are all kept: every sample of
++    // their spans must still be cancelled or zeroed and flagged
++    spread = '{"eco1/crowd_start", "eco1/crowd_kept", "eco1/crowd_lone", "eco1/carrier_kept", "eco1/carrier_start"};
 +    foreach (spread[index]) begin
 +      run_case(spread[index]);
 +      count_uncovered();
@@ -459,7 +460,7 @@ diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
    endtask
  
    task automatic test_overflow();
-@@ -1390,6 +1628,33 @@
+@@ -1390,6 +1629,33 @@
      if (case_config[CFG_OVERFLOWS] == 0 || blank_outputs == 0)
        fail($sformatf("case overflow has %0d overflows and %0d blanked outputs, both must be nonzero",
                       case_config[CFG_OVERFLOWS], blank_outputs));
@@ -493,7 +494,7 @@ diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
    endtask
  
    task automatic test_pairs();
-@@ -1404,6 +1669,186 @@
+@@ -1404,9 +1670,189 @@
        fail("case pairs has no labelled report");
    endtask
  
@@ -679,8 +680,12 @@ diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
 +
    task automatic test_gaps();
      int gap_outputs;
-     run_case("gaps");
-@@ -1885,6 +2330,213 @@
+-    run_case("gaps");
++    run_case("eco1/gaps");
+     gap_outputs = 0;
+     for (int line = 0; line < case_lines; line++)
+       if (!expected[line][27])
+@@ -1885,6 +2331,213 @@
      idle_mode = IDLE_ZERO;
      stream_and_check(overflows_before, order_before);
      print_latency();
@@ -894,7 +899,7 @@ diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
    endtask
  
    // restart once for every lane, with that lane alone serving all four channels
-@@ -1908,8 +2560,9 @@
+@@ -1908,8 +2561,9 @@
    int selected = -1;
  
    initial begin : dispatcher
@@ -906,7 +911,7 @@ diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
      drive_defaults();
      void'($value$plusargs("test=%s", test));
      $display("run %s, sample clock %0.4f ns", test, sample_period);
-@@ -1941,7 +2594,7 @@
+@@ -1941,7 +2595,7 @@
  
    initial begin : run_rate
      wait (selected == 2);
@@ -915,7 +920,7 @@ diff -ruN a/tb/pcu_tb.sv b/tb/pcu_tb.sv
      end_of_run();
    end
  
-@@ -1999,4 +2652,11 @@
+@@ -1999,4 +2653,11 @@
      end_of_run();
    end
  

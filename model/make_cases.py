@@ -358,6 +358,26 @@ def crowd_lone():
 # A train of one transponder's pulses 491 samples (61 decimated samples) apart on channel 0, so that
 # every pulse after the first passes the pair test on the one before it. Each of those is one trial
 # of the bench's sweep of a configuration update across its peak's decision.
+def one_carrier(name, channel, offset, rows, seed):
+    pulses = [Pulse(channel, centre, amplitude, offset, phase) for centre, amplitude, phase in rows]
+    return Case(name, 2600, pulses, seed, threshold=EDGE_THRESHOLD)
+
+
+def carrier_kept():
+    # eight pulses on one carrier: three peaks, each kept with a replica fitted to the merged pulses
+    return one_carrier("carrier_kept", 3, 9, [
+        (1000, 986.7, 0.155), (1082, 880.9, 0.088), (1164, 860.8, 0.610), (1246, 924.1, 0.574),
+        (1328, 863.2, 0.957), (1410, 907.4, 0.950), (1492, 942.6, 0.408), (1574, 961.8, 0.389)], 37101)
+
+
+def carrier_start():
+    # nine pulses on one carrier: three peaks kept, and the crowd check flags the run's start alone
+    return one_carrier("carrier_start", 3, 1, [
+        (1000, 983.8, 0.317), (1078, 914.0, 0.255), (1156, 855.6, 0.093), (1234, 932.2, 0.230),
+        (1312, 868.3, 0.832), (1390, 922.2, 0.060), (1468, 868.0, 0.912), (1546, 875.3, 0.156),
+        (1624, 965.7, 0.181)], 37102)
+
+
 UPDATE_TRIALS = 76
 UPDATE_FIRST = 160
 UPDATE_AMPLITUDE = 1000
@@ -575,8 +595,8 @@ def check_case(case):
         assert len({pulse.offset_mhz for pulse in case.pulses}) == len(case.pulses), name
     if name != "overflow" and name not in CROWDED_CASES + LIMITED_CROWDS + CRITERION_LIMITS + LISTED_CROWDS:
         # with ECO 1 the rate case's last pulses of channels 0 and 3, which the detector misses, are
-        # zeroed and flagged
-        assert result.overflow_count == 0 and (blanked == 0) != (case.eco and name == "rate"), name
+        # zeroed and flagged, and the residual check zeroes and flags samples of both cases
+        assert result.overflow_count == 0 and (blanked == 0) != (case.eco and name in ("rate", "gaps")), name
     assert result.sum_saturations == 0, name
 
     unresolved = [peak for peak in result.peaks if peak.unresolved]
@@ -586,7 +606,15 @@ def check_case(case):
     elif case.eco and name in LISTED_CROWDS:
         assert residue_samples(case, case.pulses[0].channel) == 0, name
     elif case.eco and name == "rate":
-        assert [blanked_runs(case, channel) for channel in range(4)] == [[(2920, 3280)], [], [], [(2952, 3312)]], name
+        # the crowd windows of channels 0 and 3, and the residual check's samples where merged pulses keep
+        # one replica
+        runs = [blanked_runs(case, channel) for channel in range(4)]
+        assert (2920, 3280) in runs[0] and (2952, 3312) in runs[3] and runs[1] == [], name
+        assert all(residue_samples(case, channel) == 0 for channel in range(4)), name
+    elif case.eco and name == "gaps":
+        # the residual check zeroes and flags the most negative I codes that fall in a replica, and no
+        # other sample
+        assert all(case.stimulus[g][2] == -2048 for g, line in enumerate(result.outputs) if line[4]), name
     elif name == "resolution":
         assert len(result.reports) == len(case.pulses) and result.overlap == RESOLUTION_LIVE, name
         assert cancelled_overlap(case) == RESOLUTION_LIVE, name
@@ -683,7 +711,7 @@ def check_single_lanes(case, lanes):
 CROWDED_CASES = ("eight_pulses", "nine_pulses", "leading_edge", "trailing_edge")
 
 # crowds whose peaks do not explain their correlator runs
-LISTED_CROWDS = ("crowd_start", "crowd_kept", "crowd_lone")
+LISTED_CROWDS = ("crowd_start", "crowd_kept", "crowd_lone", "carrier_kept", "carrier_start")
 
 # crowds that meet a lane or record limit
 LIMITED_CROWDS = ("lanes_crowd", "records_crowd")
@@ -696,10 +724,10 @@ CRITERION_LIMITS = NOISE_CASES + WEAK_PULSE_CASES + ("bound_crowd",)
 BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eight_pulses, nine_pulses,
             resolution]
 
-ECO_BUILDERS = [eco1(rate), eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
+ECO_BUILDERS = [eco1(rate), eco1(gaps), eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
                 eco1(pair_margin), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
                 eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge), eco1(pair_update),
-                eco1(crowd_start), eco1(crowd_kept), eco1(crowd_lone)]
+                eco1(crowd_start), eco1(crowd_kept), eco1(crowd_lone), eco1(carrier_kept), eco1(carrier_start)]
 
 
 def summary(case):

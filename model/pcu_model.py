@@ -48,6 +48,10 @@ CROWD_JOIN = 896
 CROWD_APPLY = 11
 CROWD_BACK = 127
 
+# With ECO 1 a cancelled sample that a bound replica covers and whose I or Q is still beyond
+# RESIDUAL_CHECK in magnitude is zeroed and flagged: the replicas do not explain the channel there.
+RESIDUAL_CHECK = 240
+
 CORDIC_WIDTH = 36
 CORDIC_STEPS = 24
 
@@ -508,6 +512,9 @@ class Pcu:
         if sum_i != total_i or sum_q != total_q:
             result.sum_saturations += 1
         out_i, out_q = output_sample(sample, sum_i, sum_q)
+        if (self.eco and any(peak.start <= m for peak in state.replicas)
+                and max(abs(out_i), abs(out_q)) > RESIDUAL_CHECK):
+            return (1, channel, 0, 0, 1)
         return (1, channel, out_i, out_q, 0)
 
 

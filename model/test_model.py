@@ -209,6 +209,11 @@ def test_eco_release_cases():
             changed = [g for g, (ours, theirs) in enumerate(zip(result.outputs, case.result.outputs))
                        if ours != theirs]
             assert changed and all(result.outputs[g][4] for g in changed), case.name
+        elif case.name == "gaps":
+            # the residual check zeroes and flags the most negative I codes that fall in a replica
+            changed = [g for g, (ours, theirs) in enumerate(zip(result.outputs, case.result.outputs))
+                       if ours != theirs]
+            assert changed and all(result.outputs[g][4] and case.stimulus[g][2] == -2048 for g in changed), case.name
         else:
             assert result.outputs == case.result.outputs, case.name
         assert [r.words() for r in result.reports] == [r.words() for r in case.result.reports], case.name
@@ -283,9 +288,38 @@ def test_eco_crowd_check():
         assert make_cases.residue_samples(case, channel) == 0, case.name
         without = pcu_model.Pcu(case.config, 4, eco=True)
         without.join_crowd = lambda state, start, end: None
-        case.result = without.run(case.stimulus)
+        case.result = without_residual_check(without, case.stimulus)
         assert make_cases.residue_samples(case, channel) == residue[case.name], \
             (case.name, make_cases.residue_samples(case, channel))
+
+
+def without_residual_check(model, stimulus):
+    saved = pcu_model.RESIDUAL_CHECK
+    pcu_model.RESIDUAL_CHECK = 1 << 12
+    try:
+        return model.run(stimulus)
+    finally:
+        pcu_model.RESIDUAL_CHECK = saved
+
+
+def test_eco_residual_check():
+    # crowds on one carrier keep every peak, with replicas fitted to the merged pulses; the residual
+    # check zeroes and flags what the replicas leave
+    residue = {"carrier_kept": 327, "carrier_start": 421}
+    for builder in (make_cases.carrier_kept, make_cases.carrier_start):
+        case = make_cases.simulate(make_cases.eco1(builder)(), lanes=(4,))
+        channel = case.pulses[0].channel
+        assert make_cases.residue_samples(case, channel) == 0, case.name
+        assert not any(peak.unresolved or peak.overflow for peak in case.result.peaks), case.name
+        case.result = without_residual_check(pcu_model.Pcu(case.config, 4, eco=True), case.stimulus)
+        assert make_cases.residue_samples(case, channel) == residue[case.name], \
+            (case.name, make_cases.residue_samples(case, channel))
+
+    # a sample beyond the limit is zeroed only where a replica covers it
+    config = pcu_model.Config(control=3, threshold=0xFFFF)
+    stimulus = [(1, g % 4, 1500, -1500) for g in range(4 * 1200)]
+    result = pcu_model.run(stimulus, config, 4, eco=True)
+    assert not any(line[4] for line in result.outputs)
 
 
 def test_eco_limited_crowds():
@@ -397,6 +431,7 @@ TESTS = [
     test_eco_release_cases,
     test_eco_crowds,
     test_eco_crowd_check,
+    test_eco_residual_check,
     test_eco_limited_crowds,
     test_eco_pair_margin,
     test_eco_criterion_limits,
