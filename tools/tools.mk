@@ -5,15 +5,14 @@ PICTURE_TOOL := openroad
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
 
-# The ECO level's repairs may trade more area for period than laypnr's default (PNR_AREA_PER_PERIOD,
-# the environment's form of set_opt_config -area_per_period): an ECO's added area counts for
-# little, and at the default the repair of the ECO's routed layout stopped 0.17 ns short, with
-# its further steps judged not worth their area. At 20 the repair of the crowd check's layout took
-# back every step at -2.98 ns; 30 is the top of the range that laypnr suggests. The setting counts
-# as part of the tool's version in the ECO stages' inputs.
-ECO_PNR_SETTINGS := PNR_AREA_PER_PERIOD=30
+# The ECO level's repairs may trade more area for period than laypnr's default: tools/eco_repair.tcl
+# sets set_opt_config -area_per_period, and the ECO's layout scripts source it through
+# ECO_REPAIR_SETTINGS. An earlier setting in the environment, PNR_AREA_PER_PERIOD, was not read by
+# laypnr: a database read with it set held no such setting. The file counts as part of the tool's
+# version in the ECO stages' inputs.
+export ECO_REPAIR_SETTINGS := $(abspath tools/eco_repair.tcl)
+ECO_PNR_SETTINGS := $(shell sha256sum tools/eco_repair.tcl | cut -c1-16)
 ifdef ECO_LEVEL
-export PNR_AREA_PER_PERIOD := 30
 PNR_VERSION := $(PNR_VERSION) $(ECO_PNR_SETTINGS)
 endif
 
