@@ -23,3 +23,11 @@ u_front.crowd_end*
 u_front.crowd_live*
 u_front.crowd_blank*
 u_front.check_*
+u_sum.pair_active*
+u_sum.group_active*
+u_sum.sum_active*
+u_output.active_delay*
+u_output.stage_checked*
+u_output.stage_i[1]*
+u_output.stage_q[1]*
+u_output.stage_blank[1]*

@@ -11,6 +11,10 @@ source [file join [file dirname [info script]] eco_common.tcl]
 
 set ::clock_tree_built 1
 read_stage route
+# the tools' settings for the ECO's repairs, where the make names them
+if {[info exists env(ECO_REPAIR_SETTINGS)]} {
+    source $env(ECO_REPAIR_SETTINGS)
+}
 set reports $env(REPORTS)
 set block [block_of]
 read_spef -corner slow [file join $env(ECO_PARASITICS) $env(SLOW_RC_CORNER).spef]

@@ -11,6 +11,10 @@ source [file join [file dirname [info script]] eco_stitch.tcl]
 
 set ::clock_tree_built 1
 read_db $env(ECO_START_DB)
+# the tools' settings for the ECO's repairs, where the make names them
+if {[info exists env(ECO_REPAIR_SETTINGS)]} {
+    source $env(ECO_REPAIR_SETTINGS)
+}
 read_sdc $env(SDC)
 source $::layer_rc_file
 set block [block_of]
@@ -1088,6 +1092,9 @@ set sta_recovery_removal_checks_enabled 0
 estimate_parasitics -placement
 report_slacks $log "new logic on the placement's estimate, slow corner, data paths, before its repair"
 repair_design
+# The setup repair is taken back when it costs hold slack, and a try with the residual check began
+# 0.25 ns short of hold on a new scan link: so hold is repaired first.
+repair_timing -hold -hold_margin 0.0
 repair_timing -setup -setup_margin $env(ECO_PATCH_MARGIN) -max_passes 10 -repair_tns 100
 # The repair shifts the neighbours of a cell that it makes larger. A cell of the start goes back
 # to its place, and the cells that the repair added or changed are legalized round it.

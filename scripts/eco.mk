@@ -67,7 +67,7 @@ $(ECO_BUILD)/patch.sum: FORCE | $(ECO_PLAN) $(BUILD)/final.def $(ECO_BUILD)/logs
 # The layout's extraction of the old route would be taken as current, so it goes with it.
 $(ECO_BUILD)/route.odb $(ECO_BUILD)/route.def &: $(ECO_BUILD)/patch.sum
 	rm -rf $(ECO_BUILD)/route_rc
-	BUILD=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports ECO_START_DB=$(BUILD)/finish.odb ECO_PLAN=$(ECO_PLAN) $(ECO_PNR_SETTINGS) \
+	BUILD=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports ECO_START_DB=$(BUILD)/finish.odb ECO_PLAN=$(ECO_PLAN) \
 	    $(call run_layout_logged,flow/eco_patch.tcl,$(ECO_BUILD)/logs/eco_patch.log)
 
 eco-route: $(ECO_BUILD)/route.odb

@@ -17,7 +17,8 @@ ADDED = [
     "u_binder.bound_unresolved*", "u_binder.early_*", "u_binder.window_recent*", "u_binder.window_near*",
     "u_binder.window_behind*", "u_pair_test.decided_*", "u_ahb.unresolved_read*", "u_bist.u_reset_delay.*",
     "u_report_fifo.g_entry*word*61*", "u_front.check_*", "u_front.state_*", "u_front.run_*",
-    "u_front.stretch_*", "u_front.crowd_*",
+    "u_front.stretch_*", "u_front.crowd_*", "u_sum.pair_active*", "u_sum.group_active*", "u_sum.sum_active*",
+    "u_output.active_delay*", "u_output.stage_checked*",
 ]
 
 
