@@ -262,6 +262,20 @@ showed none are listed after the table.
      - ``crowd``: cases ``eco1/crowd_start``, ``eco1/crowd_kept`` and
        ``eco1/crowd_lone``, bit-exact, none with a sample neither cancelled
        nor flagged; model/crowd_check.py on 1,000 crowds
+   * - E10
+     - Crowds whose pulses share one carrier, as from one transponder, pass
+       both the criterion and the crowd check: ``R`` adds in phase, the
+       template fits the merged pulses, and the tall merged peaks' half-widths
+       explain the run. Their replicas leave the pulses between the peaks:
+       665 of 1,000 random crowds of eight or nine pulses on one carrier
+       leave samples neither cancelled nor flagged.
+     - high
+     - The residual check zeroes and flags each cancelled sample that a
+       bound replica covers and whose I or Q is still beyond 240 LSB
+       (specification, Residual check).
+     - ``crowd``: cases ``eco1/carrier_kept`` and ``eco1/carrier_start``,
+       bit-exact, none with a sample neither cancelled nor flagged;
+       model/carrier_crowds.py on 1,300 crowds on one carrier
 
 Cases worked without a fault: a crowd after a bound pulse outside its
 estimate window; a crowd inside a replica span that the detector merges;

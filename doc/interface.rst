@@ -441,8 +441,10 @@ with the changes below (block specification, ECO 1).
      - 1 over the span ``s`` to ``s + 639`` of a peak that finds no
        context, record or lane slot
      - also 1 over ``p - 463`` to ``p + 639`` of a peak found unresolved,
-       and over each stretch of a correlator run that its peaks do not
-       explain, with no report and no count (crowd check)
+       over each stretch of a correlator run that its peaks do not
+       explain (crowd check), and on each cancelled sample that a bound
+       replica covers whose I or Q is still beyond 240 in magnitude
+       (residual check), the last two with no report and no count
    * - ``OVERFLOW_COUNT``, ``IRQ_STATUS.OVERFLOW``
      - overflowed peaks
      - overflowed and unresolved peaks

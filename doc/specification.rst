@@ -737,8 +737,8 @@ ECO 1
 
 ECO 1 is a functional change made on the routed database of release 1.2.
 It flags the pulse groups that the canceller cannot resolve, by the
-estimator's verdict on each peak and by a check of each correlator run
-against its peaks, keeps the
+estimator's verdict on each peak, by a check of each correlator run
+against its peaks and by a check of each cancelled sample's residual, keeps the
 SRAM BIST guard through a sample reset, and makes the pair test use the
 configuration with which its peak was found (`Pair test`_), which release
 1.2 took one cycle later. The ports, the pin order, the
@@ -936,6 +936,45 @@ population of `Threshold and margin`_), at ``THRESHOLD`` 100, 400, 500 and
 more than 3 decimated samples after its explained start, or that ends as
 much after its explained end, is sent.
 
+Residual check
+~~~~~~~~~~~~~~
+
+Pulses that share one carrier, as those of one transponder, add in phase
+in ``R`` and keep the template's fit, so the peaks of a crowd of them pass
+the criterion. Their merged humps are tall, so the half-widths of two or
+three peaks explain the whole run, and the crowd check sends nothing. Each
+peak then binds a replica fitted to the sum of several pulses, which leaves
+the pulses between the peaks in the output. ECO 1 therefore judges every
+sample that it cancels by what the replicas leave. When ``CANCEL`` is 1, an
+output sample outside both windows, which a bound replica covers (a lane's
+record of its channel is within its 640 positions), is zeroed and flagged
+when::
+
+  |sat12(((I << 3) - S_I + 4) >> 3)| > 240  or  |sat12(((Q << 3) - S_Q + 4) >> 3)| > 240
+
+The check counts no overflow and writes no report. Each lane gives the
+valid bit of its replica with the replica, the sum tree takes the OR of
+the lanes beside their sum, and the output stage compares the cancelled
+sample in its first result register and zeroes it in the second, so the
+latency is unchanged.
+
+The limit of 240 keeps 16 LSB, eight times the noise of the committed
+cases (2 LSB rms in I and Q), between a sample that leaves unflagged and
+the 256 LSB of the verification plan. The cancelled pulses of the committed
+cases leave at most 211 LSB (``workload``, ``resolution``), so their output
+is unchanged.
+
+model/carrier_crowds.py draws 1,000 crowds of eight pulses 82 samples or
+nine pulses 78 samples apart on one carrier a crowd, of the 1 MHz grid from
+-19 to +19 MHz, with amplitudes of 850 to 1,000 LSB and independent phases,
+at ``THRESHOLD`` 500 on 2 LSB rms noise. Without the residual check 665 of
+them leave samples neither cancelled nor flagged (172,196 samples, up to
+1,550 LSB from the clean stream); with it none, at ``LANES`` 4, 7 and 10
+with identical outputs. Of 300 crowds of 8 to 10 pulses 60 to 109 samples
+apart on one carrier, 203 leave such samples without the check and none
+with it. The 800 lone pulses and resolved pairs of model/crowd_check.py
+have no sample zeroed by it.
+
 The change to the register map is one field:
 
 .. list-table::
@@ -986,11 +1025,27 @@ stream, as in the verification plan (Overlapping pulses in one channel).
      - all 9 pulses neither cancelled nor flagged
      - 0 samples, 1,041 flagged, no overflow (770 samples without the crowd
        window)
+   * - ``eco1/carrier_kept`` (eight pulses 82 samples apart on +9 MHz,
+       three peaks, all kept)
+     - all 8 pulses neither cancelled nor flagged
+     - 0 samples, 329 flagged, no overflow (327 samples without the
+       residual check)
+   * - ``eco1/carrier_start`` (nine pulses 78 samples apart on +1 MHz,
+       three peaks, all kept)
+     - all 9 pulses neither cancelled nor flagged
+     - 0 samples, 742 flagged, no overflow (421 samples without the
+       residual check)
    * - ``eco1/rate`` (16 pulses 180 samples apart in each channel)
      - the last pulses of channels 0 and 3, missed by the detector, not
-       flagged
-     - channels 0 and 3 zeroed and flagged over output samples 2,920 to
-       3,280 and 2,952 to 3,312; reports identical
+       flagged, and the merged pulses beside other missed peaks
+     - 0 samples: channels 0 and 3 zeroed and flagged over output samples
+       2,920 to 3,280 and 2,952 to 3,312 by the crowd check, and 1,655
+       samples in all with the residual check (622 samples without it);
+       reports identical
+   * - ``eco1/gaps`` (``gaps`` with ECO 1)
+     - 0 samples, none flagged
+     - the 8 most negative I codes that fall in a replica zeroed and
+       flagged by the residual check; reports identical
    * - ``resolution`` (4 pulses 168 samples apart with one phase at every
        centre, all cancelled, largest residual 211 LSB)
      - 0 samples, none flagged
@@ -1010,12 +1065,13 @@ detector. model/phase_draws.py draws 100 trains of four equal pulses of 700
 LSB, 168 samples apart on one random carrier in one channel, and runs them
 with ECO 1. With one phase at every centre, 26 trains give four peaks and
 are cancelled, exactly those in which every neighbour is within 0.09 turn of
-opposite phase halfway between them. Of the other 74, 48 leave samples
-neither cancelled nor flagged, up to 675 LSB from the clean stream. With
-independent phases no train is resolved. They give two peaks in 70 draws,
-three in 29 and one in 1, no peak is unresolved, and 85 trains leave
-samples neither cancelled nor flagged, up to 703 LSB from the clean
-stream. The others are zeroed and flagged by the crowd check.
+opposite phase halfway between them. With independent phases no train is
+resolved. They give two peaks in 70 draws, three in 29 and one in 1, and
+no peak is unresolved. No train of either kind leaves a sample neither
+cancelled nor flagged: the residual check and the crowd check zero and
+flag what the replicas of the merged pulses leave, and the largest
+residual of a sample that leaves unflagged is 246 LSB from the clean
+stream.
 
 Limits of the criterion
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1031,18 +1087,19 @@ Limits of the criterion
 - Pulses from one transponder share a carrier. When the detector merges
   them, ``R`` adds in phase and the template still fits, so the peak keeps
   its replica without a flag (``rho`` of 0.44 for four pulses 100 or 140
-  samples apart). In ``eco1/rate`` the crowd check flags the last pulses of
-  channels 0 and 3, which the detector misses, but the pulses next to the
-  other missed peaks still leave up to 858 LSB unflagged, and a train of
-  four pulses 168 to 184 samples apart from one transponder was merged in
-  25 of 40 draws without a flag.
+  samples apart), and the half-widths of the tall merged peaks can explain
+  the whole run. Such pulses are zeroed and flagged only where the replicas
+  leave more than 240 LSB (`Residual check`_). In ``eco1/rate`` the crowd
+  check flags the last pulses of channels 0 and 3, which the detector
+  misses, and the residual check the pulses next to the other missed
+  peaks, which leave up to 858 LSB without it.
 - The unresolved span starts at ``p - 463``, and a crowd that reaches
   further back, keeps a peak that passes the criterion, or has no
   unresolved peak is flagged by the crowd check alone. model/crowd_check.py
   draws 1,000 crowds of eight pulses 82 samples or nine pulses 78 samples
   apart, on distinct carriers of the 1 MHz grid, with amplitudes of 850 to
-  1,000 LSB and ``THRESHOLD`` at 500. Without the crowd windows, 28 of them
-  leave samples neither cancelled nor flagged (5,651 in all, up to 1,861 LSB
+  1,000 LSB and ``THRESHOLD`` at 500. Without the crowd windows, 17 of them
+  leave samples neither cancelled nor flagged (1,298 in all, up to 1,679 LSB
   from the clean stream); with them, none. Release 1.2 leaves such samples
   in all 1,000. The check needs the crowd's run to reach at least 4
   decimated samples past what its peaks explain, and each of the 1,000
@@ -1051,7 +1108,17 @@ Limits of the criterion
   sample.
 - The crowd check judges the run's shape, not the pulses' carriers. Pulses
   that the detector merges into one peak whose half-width covers the run
-  are not flagged by it.
+  are not flagged by it, only by the residual check, which sees what the
+  replicas leave.
+- The residual check judges only samples that a bound replica covers, and
+  it cannot tell a pulse's residual from the stream without pulses. A
+  sample of that stream beyond 240 LSB inside a replica is zeroed: in
+  ``eco1/gaps`` the 8 most negative I codes that fall in a replica. Where
+  that stream exceeds 16 LSB, an unflagged sample can lie more than 256 LSB
+  from it. A pulse whose replica leaves 241 to 256 LSB somewhere, which the
+  verification plan counts as cancelled, is zeroed there: with independent
+  phases, 6 of 200 draws of the workload cancel all 16 pulses with ECO 1,
+  where release 1.2 cancels all 16 in 11 of them (model/phase_draws.py).
 - A burst of gaps in a window removes lag products as well as template
   energy. The bursts of up to 48 samples in ``gaps`` leave ``rho`` at 0.38
   or less, and 48 and 72 gaps centred on a pulse give 0.60 and 0.85, so a

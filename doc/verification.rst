@@ -404,8 +404,10 @@ case ``pair_update`` runs first, and changes four:
 The case files are written by model/make_cases.py from the reference
 model with the ECO's criterion (tests/cases/eco1); model/test_model.py
 checks them, and shows that every committed case without a crowd gives the
-same output and reports bit for bit with the criterion as without it, as
-in releases 1.1 and 1.2. The early window of an unresolved peak relies on
+same output and reports bit for bit with ECO 1 as without it, but
+``gaps``, whose most negative I codes inside a replica the residual check
+zeroes, and ``rate``, whose merged pulses the crowd and residual checks
+zero. The early window of an unresolved peak relies on
 the verdict being written by ``p + 554``; a later verdict would change the
 blanked samples of every crowded case, which the bit-exact comparison
 catches.
@@ -445,10 +447,18 @@ Results of the sign-off bench check on the patched RTL (runs 026 and 027, equal)
    * - ``eco1/crowd_start``, ``eco1/crowd_kept``, ``eco1/crowd_lone``
      - not run
      - 0; 1,144, 1,152 and 1,041 flagged
+   * - ``eco1/carrier_kept``, ``eco1/carrier_start``
+     - not run
+     - 0; 329 and 742 flagged, every peak kept
    * - ``eco1/rate``
      - ``rate``: the last pulses of channels 0 and 3 not flagged
-     - those pulses zeroed and flagged, 722 samples; reports as in
-       ``rate``
+     - those pulses zeroed and flagged by the crowd check, and the merged
+       pulses beside the other missed peaks by the residual check, 1,655
+       samples; reports as in ``rate``
+   * - ``eco1/gaps``
+     - ``gaps``: none flagged
+     - the 8 most negative I codes inside a replica zeroed and flagged by
+       the residual check; reports as in ``gaps``
    * - ``eco1/resolution``
      - not run
      - 4 pulses live at once in channel 0, 168 samples apart with one phase
@@ -478,7 +488,11 @@ On the patched RTL of release 1.4, whose pair test took ``THRESHOLD`` and
 were set at the bind, ``pair_update`` failed on one trial (a peak reported
 with label 0) and ``crowd`` left 17, 1 and 61 samples neither cancelled nor
 flagged in ``eco1/leading_edge``, ``eco1/trailing_edge`` and
-``eco1/bound_crowd``. On the patched RTL without the crowd check,
+``eco1/bound_crowd``. On the patched RTL of release 1.6, without the
+residual check, ``crowd`` fails on ``eco1/carrier_kept`` (output slot
+4,475 leaves unflagged with I -232 and Q 22 where the model zeroes and
+flags it) and ``rate`` on ``eco1/rate`` (slot 1,336). On the patched RTL
+without the crowd check,
 ``crowd`` fails on ``eco1/crowd_start`` (an output sample at slot 3,200
 unflagged where the model zeroes and flags it) and ``rate`` fails on
 ``eco1/rate``. A copy of the cases with one expected word changed
@@ -559,8 +573,12 @@ Known weaknesses
   Of 645 peaks in random crowded groups on the model, 14 escape the
   criterion, and the crowd check flags each of the 1,000 random crowds of
   model/crowd_check.py. Pulses that the detector merges into one peak
-  whose half-width covers their run escape both (``eco1/rate``, up to 858
-  LSB; specification, Limits of the criterion).
+  whose half-width covers their run escape both and are zeroed and flagged
+  by the residual check where their replicas leave more than 240 LSB
+  (``eco1/carrier_kept``, ``eco1/carrier_start``, ``eco1/rate``; 1,000
+  crowds on one carrier in model/carrier_crowds.py). A crowd's sample
+  outside every window and every bound replica is judged by none of the
+  three; no model draw left one.
 - The ECO level's mutant check (run 027) leaves five survivors: the
   four of the base level's list in the lanes, the sum tree, the estimator
   queue and the pair test, and in the crowd check ``state_live`` stuck at

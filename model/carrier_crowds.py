@@ -6,7 +6,9 @@ all on one carrier of the 1 MHz grid from -19 to +19 MHz, with amplitudes of 850
 independent uniform phases, on 2 LSB rms noise, at THRESHOLD 500. Each runs with ECO 1 at LANES 4, 7
 and 10, whose outputs must be identical, and with ECO 1 less its residual check at LANES 7. A draw
 fails when a sample of its pulse spans is neither zeroed and flagged nor within 256 LSB of the clean
-stream. A second population holds eight to ten pulses 60 to 109 samples apart on one carrier.
+stream. A second population holds eight to ten pulses 60 to 109 samples apart on one carrier. The
+lone pulses and resolved pairs of model/crowd_check.py run too, for the samples that the residual
+check zeroes among them.
 """
 import multiprocessing
 import os
@@ -15,6 +17,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import crowd_check
 import crowd_edges
 import make_cases
 import pcu_model
@@ -56,8 +59,29 @@ class WithoutCheck(pcu_model.Pcu):
             pcu_model.RESIDUAL_CHECK = saved
 
 
+class Counting(pcu_model.Pcu):
+    def output(self, state, channel, m, result):
+        line = super().output(state, channel, m, result)
+        if line[4] and (state.window is None or not state.window[0] <= m <= state.window[1]) \
+                and (state.crowd is None or not state.crowd[0] <= m <= state.crowd[1]):
+            self.residual_zeroed += 1
+        return line
+
+
+def quiet(index):
+    # the lone pulse or resolved pair of model/crowd_check.py, and the samples the residual check zeroes
+    case = crowd_check.quiet_case(index)
+    case.stimulus = make_cases.build_stimulus(case, random.Random(case.seed))
+    model = Counting(case.config, 8, True)
+    model.residual_zeroed = 0
+    model.run(case.stimulus)
+    return model.residual_zeroed
+
+
 def measure(job):
     population, index = job
+    if population == "quiet":
+        return population, index, quiet(index)
     outcome = []
     for check in (False, True):
         case = (draw if population == "draw" else spread)(index)
@@ -75,6 +99,7 @@ def measure(job):
 
 def main():
     jobs = [("draw", index) for index in range(DRAWS)] + [("spread", index) for index in range(SPREAD_DRAWS)]
+    jobs += [("quiet", index) for index in range(crowd_check.SINGLE_DRAWS + crowd_check.PAIR_DRAWS)]
     with multiprocessing.Pool(min(12, os.cpu_count() or 1)) as pool:
         outcomes = pool.map(measure, jobs)
 
@@ -87,6 +112,9 @@ def main():
             loose = [row[level] for row in rows if row[level][0]]
             print("  %-26s %4d crowds leave samples neither cancelled nor flagged, %d samples, up to %d LSB"
                   % (name, len(loose), sum(count for count, _ in loose), max((w for _, w in loose), default=0)))
+    zeroed = [outcome for name, _, outcome in outcomes if name == "quiet"]
+    print("lone pulses and pairs of model/crowd_check.py, %d draws: %d with a sample zeroed by the residual check,"
+          " %d samples" % (len(zeroed), sum(1 for count in zeroed if count), sum(zeroed)))
 
 
 if __name__ == "__main__":

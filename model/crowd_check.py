@@ -53,7 +53,7 @@ def measure_crowd(index):
     return outcome, max(model.crowd_excess)
 
 
-def quiet(index):
+def quiet_case(index):
     # a lone pulse (even index) or a resolved pair, 248 to 624 samples apart
     rng = random.Random(QUIET_SEED + index)
     channel = rng.randrange(4)
@@ -67,7 +67,12 @@ def quiet(index):
         other = max(-19, min(19, carrier + rng.choice((-1, 1)) * rng.choice(range(0, 39, 2))))
         pulses = [Pulse(channel, 1000, amplitude, carrier, rng.random()),
                   Pulse(channel, 1000 + rng.randrange(248, 625), amplitude * ratio, other, rng.random())]
-    case = make_cases.Case("quiet_%d" % index, 2400, pulses, QUIET_SEED + 5000 + index, threshold=threshold)
+    return make_cases.Case("quiet_%d" % index, 2400, pulses, QUIET_SEED + 5000 + index, threshold=threshold)
+
+
+def quiet(index):
+    case = quiet_case(index)
+    pulses = case.pulses
     case.stimulus = make_cases.build_stimulus(case, random.Random(case.seed))
     model = pcu_model.Pcu(case.config, 8, True)
     model.crowd_excess = []

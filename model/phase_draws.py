@@ -33,9 +33,9 @@ def workload_centres(channel):
     return [600 + 8 * channel + 200 * index for index in range(WORKLOAD_PULSES)]
 
 
-def run(case):
+def run(case, eco=True):
     case.stimulus = make_cases.build_stimulus(case, random.Random(case.seed))
-    case.result = pcu_model.run(case.stimulus, case.config, LANES, eco=True)
+    case.result = pcu_model.run(case.stimulus, case.config, LANES, eco=eco)
     assert case.result.last_bind_slot < len(case.stimulus), case.name
     return case
 
@@ -183,7 +183,9 @@ def workloads():
     peak_counts = collections.Counter()
     overflowed = 0
     example = None
+    release = 0
     for draw in range(WORKLOAD_DRAWS):
+        release += all(Measure(run(workload_case(draw), eco=False)).cancelled)
         case = run(workload_case(draw))
         assert make_cases.largest_overlap([(0,) + span[1:] for span in make_cases.pulse_spans(case)]) == total
         measure = Measure(case)
@@ -193,7 +195,7 @@ def workloads():
         if example is None and not all(measure.cancelled):
             example = (draw, case, measure)
 
-    print("draws cancelling all %d: %d of %d" % (total, histogram[total], WORKLOAD_DRAWS))
+    print("draws cancelling all %d: %d of %d (release 1.2: %d)" % (total, histogram[total], WORKLOAD_DRAWS, release))
     print("least cancelled in a draw: %d" % min(histogram))
     print("draws with an overflow or an unresolved peak: %d" % overflowed)
     print("peaks found: " + ", ".join("%d in %d draws" % (count, peak_counts[count])
