@@ -750,10 +750,17 @@ foreach inst $gates {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+# The front end's new gates are legalized with two sites of padding on each side: without it they
+# lay packed under the history SRAM, where the global route of a try with the residual check ended
+# 5,774 tracks over, against none in the lower half of the core.
 foreach inst $front_gates {
     $inst setPlacementStatus PLACED
 }
+set padded [get_cells [lmap inst $front_gates { string map {[ \\[ ] \\]} [$inst getName] }]]
+puts $log "front end's new gates padded in legalizing: [llength $padded] of [llength $front_gates]"
+set_placement_padding -instances $padded -left 2 -right 2
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -1091,7 +1098,11 @@ foreach inst [$block getInsts] {
 set sta_recovery_removal_checks_enabled 0
 estimate_parasitics -placement
 report_slacks $log "new logic on the placement's estimate, slow corner, data paths, before its repair"
-repair_design
+# The repairs use the flow's cells less the weakest inverter and buffer, and buffer new wires over
+# 500 um: on sign-off's extraction of a try with the residual check, the worst path ran through
+# three inverters of drive 1 that this repair had put on wires of 0.19 to 0.25 pF, 1.4 to 1.8 ns each.
+set_dont_use [concat $env(DONT_USE) sg13g2_inv_1 sg13g2_buf_1]
+repair_design -max_wire_length 500
 # Hold is the repair stage's, on sign-off's extraction at the fast corner, so it is not timed here:
 # the setup repair is taken back when it costs hold slack, and in the first tries with the residual
 # check it was taken back twice, at -0.229 and -0.265 ns, for a miss of 0.25 ns on the estimate at
