@@ -206,7 +206,9 @@ report_slacks $log "after round 1, the flow's own extraction, worse of slow and 
 # gated leaves of the registers that launch into them.
 proc skew_late_registers {} {
     global block added log
-    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    # drive 4: a buffer of drive 2 on the register's clock pin left 160 to 190 ps of slew at the
+    # typical corner, against the limit of 150 ps
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
     set count 0
     foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
         set slack [get_property $path slack]

@@ -986,9 +986,16 @@ proc split_net {net} {
     if {![llength $sinks]} {
         error "eco_patch: net [$net getName] drives [loads_of $net] loads of the start, over the fanout limit"
     }
-    foreach group [halve $sinks $::fanout_limit] {
+    # A copy drives its group with drive 4 at least, and a group lies within 200 um: copies of leaves
+    # of drive 2 reached 200 ps of slew at the typical corner over groups 300 to 600 um wide, against
+    # the limit of 150 ps.
+    set copy_master $master
+    if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [$master getName] -> kind drive] && $drive < 4} {
+        set copy_master [[ord::get_db] findMaster ${kind}_4]
+    }
+    foreach group [halve $sinks $::fanout_limit [dbu 200]] {
         set name [stored_name "[$source getName]_eco1_$::copies"]
-        set copy [odb::dbInst_create $::block $master $name]
+        set copy [odb::dbInst_create $::block $copy_master $name]
         set copy_net [odb::dbNet_create $::block ${name}_net]
         $copy_net setSigType [$net getSigType]
         if {[$net getName] in $::untouched} {
