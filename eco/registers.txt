@@ -31,3 +31,4 @@ u_output.stage_checked*
 u_output.stage_i[1]*
 u_output.stage_q[1]*
 u_output.stage_blank[1]*
+u_front.crowd_y_channel*
