@@ -750,15 +750,16 @@ foreach inst $gates {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-# The front end's new gates are legalized with two sites of padding on each side: without it they
+# The front end's new gates are legalized with four sites of padding on each side: without it they
 # lay packed under the history SRAM, where the global route of a try with the residual check ended
-# 5,774 tracks over, against none in the lower half of the core.
+# 5,774 tracks over, against none in the lower half of the core. With two sites it ended 4,117 and
+# 4,277 tracks over in two tries, with four 2,384 and 3,752, and the slow corner gained 0.5 ns.
 foreach inst $front_gates {
     $inst setPlacementStatus PLACED
 }
 set padded [get_cells [lmap inst $front_gates { string map {[ \\[ ] \\]} [$inst getName] }]]
 puts $log "front end's new gates padded in legalizing: [llength $padded] of [llength $front_gates]"
-set_placement_padding -instances $padded -left 2 -right 2
+set_placement_padding -instances $padded -left 4 -right 4
 detailed_placement
 set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
@@ -986,13 +987,10 @@ proc split_net {net} {
     if {![llength $sinks]} {
         error "eco_patch: net [$net getName] drives [loads_of $net] loads of the start, over the fanout limit"
     }
-    # A copy drives its group with drive 4 at least, and a group lies within 200 um: copies of leaves
-    # of drive 2 reached 200 ps of slew at the typical corner over groups 300 to 600 um wide, against
-    # the limit of 150 ps.
+    # A copy's group lies within 200 um: copies of leaves of drive 2 reached 200 ps of slew at the
+    # typical corner over groups 300 to 600 um wide, against the limit of 150 ps. Copies of drive 4
+    # loaded the level above them, and a base path under it lost 0.5 ns.
     set copy_master $master
-    if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [$master getName] -> kind drive] && $drive < 4} {
-        set copy_master [[ord::get_db] findMaster ${kind}_4]
-    }
     foreach group [halve $sinks $::fanout_limit [dbu 200]] {
         set name [stored_name "[$source getName]_eco1_$::copies"]
         set copy [odb::dbInst_create $::block $copy_master $name]
