@@ -987,11 +987,11 @@ proc split_net {net} {
     if {![llength $sinks]} {
         error "eco_patch: net [$net getName] drives [loads_of $net] loads of the start, over the fanout limit"
     }
-    # A copy's group lies within 200 um: copies of leaves of drive 2 reached 200 ps of slew at the
-    # typical corner over groups 300 to 600 um wide, against the limit of 150 ps. Copies of drive 4
-    # loaded the level above them, and a base path under it lost 0.5 ns.
+    # Copies keep their leaf's drive and take groups of up to eight sinks as they come. Copies of
+    # drive 4, and copies over groups held within 200 um, loaded the level above them, and the
+    # detector's path into peak_y, which the base meets, lost 0.5 to 1 ns under it.
     set copy_master $master
-    foreach group [halve $sinks $::fanout_limit [dbu 200]] {
+    foreach group [halve $sinks $::fanout_limit] {
         set name [stored_name "[$source getName]_eco1_$::copies"]
         set copy [odb::dbInst_create $::block $copy_master $name]
         set copy_net [odb::dbNet_create $::block ${name}_net]
