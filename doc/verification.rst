@@ -589,10 +589,13 @@ Known weaknesses
   ``stretch_valid``, which that branch leaves at 0. It was not put to the
   equivalence checker.
 - ECO 1's crowd check runs in pipeline stages that rely on a channel's
-  ``y[k]`` coming at least 32 cycles apart. An assertion in the front end
-  (``one_check_per_channel``) fails when stages one or two apart hold
-  checks of one channel; it is live in every testbench run, and on a copy
-  whose first stage repeats each check it failed (run 027). The slot in
+  ``y[k]`` coming at least 32 cycles apart: the first stage reads the
+  channel's run state and crowd window, which the third stage and the join
+  write. An assertion in the front end (``one_check_per_channel``) fails
+  when a ``y[k]`` or a stage meets a check of its channel in a later stage;
+  it is live in every testbench run, and on a copy whose first stage
+  repeats each check it fired 241 times in the ``workload`` run, which
+  exited 1. The slot in
   which a stretch reaches its window (input sample ``8k + 18``) was
   measured on the RTL with a printed trace that is not committed, in runs
   026 and 027. No committed case sends a stretch whose start the output
