@@ -357,12 +357,12 @@ and the ECO's cells go on free sites (block specification, ECO 1).
 ``make eco`` builds the base to its final database, then the ECO's stages
 in build/pcu_eco:
 
-- the patched RTL is synthesized by the base's rule (105,087 cells against
-  101,148 for the release RTL, run 027);
+- the patched RTL is synthesized by the base's rule (105,420 cells against
+  101,148 for the release RTL, run 028);
 - flow/eco_cones.py compares the two synthesized netlists by structure,
   from the changed registers and ports that eco/registers.txt names, and
-  plans the cells to add and the connections to make: 4,930 cells, 635 of
-  them registers, with 1,204 nets of the final database reused (run 027). A net is
+  plans the cells to add and the connections to make: 5,102 cells, 805 of
+  them registers, with 1,232 nets of the final database reused (run 028). A net is
   reused only where the cell that drives it in release 1.2's synthesis
   drives, in the final database, a net of the same structure: repair had
   rebuilt logic round some cells so that they drive the complement, and a
@@ -413,13 +413,18 @@ gates therefore join the estimator's fence and its registers the pair
 test's, just below (run 026). Found before the registers were legalized,
 the gates' places lay 300 to 450 um below the registers, which legalizing
 had moved up into the pair test's band; drawn again to the legalized
-registers they come up to the estimator's top rows, and on one RTL the
-patch stage's global route then ended 1,638 tracks over instead of 3,236
-(run 027). On the final RTL it ends 1,050 tracks over, none over the
-record file, the largest move in legalizing is 885 um, a register of the
-crowd windows, and the router finishes clean. The crowd check's stage registers stay up to
-1.108 ns late at the slow corner after the repair stage (open,
-signoff/pending).
+registers they come up to the estimator's top rows (run 027). There they
+lay packed under the history SRAM, and with the residual check the patch
+stage's global route ended 5,774 tracks over in that band, against none in
+the lower half of the core, and the repair stage's router left 78 shorts.
+The front end's gates are therefore legalized with four sites of padding
+on each side: with two the route ended 4,117 and 4,277 tracks over in two
+tries, with four 2,384 and 3,752, and six found no room (run 028).
+On the final RTL the patch stage's global route ends 2,540 tracks over,
+none over the record file, the largest move in legalizing is 725 um, and
+the router finishes clean. After the repair stage the detector's
+``peak_y`` registers, whose path release 1.2 meets, stay 0.373 ns late at
+the slow corner (open, signoff/pending).
 
 The trees' leaves are therefore chosen at the legalized places. A new
 register takes its clock from the leaf of the nearest register of its
@@ -429,7 +434,9 @@ reset and its scan enable take the nearest leaf of their tree that has
 room, within 100 um more than the nearest leaf. A leaf that then drives
 more than eight loads keeps the start's sinks, and copies of its buffer on
 the same input take the new sinks, up the tree as far as needed; the tree's
-cells of the start keep their drivers and sinks. The copies are legalized
+cells of the start keep their drivers and sinks. Copies of a larger drive,
+or over groups held within 200 um, loaded the level above them, and the
+detector's path into ``peak_y`` under it lost 0.5 to 1 ns (run 028). The copies are legalized
 last. With the leaves chosen before legalizing, a report FIFO register that
 had moved 245 um from its reset leaf left the leaf's other recovery paths
 0.029 ns short.
@@ -454,7 +461,13 @@ repair; and setup is repaired to a margin of 0.8 ns
 (``ECO_PATCH_MARGIN``), which covers the estimate's distance from sign-off's
 extraction of the routed new logic: 0.77 ns on the squarer of channel 3's
 engine in one try, where the estimator's fence is full and the routes
-detour. The repair shifts the neighbours of a cell that it makes larger, so
+detour. Hold is not timed in that repair, which the tool takes back when
+it costs hold slack: twice in run 028, for a 0.25 ns miss on the estimate
+at the scan input of a register that no edit touched, which left the new
+logic 5.9 ns short. The repair uses the flow's cells less the weakest
+inverter and buffer, and buffers new wires over 500 um: it had put inverters
+of drive 1 on wires of 0.19 to 0.25 pF. Its price of area against period is
+set in the design by the tools' settings (tools/README.rst). The repair shifts the neighbours of a cell that it makes larger, so
 a cell of the start that it shifted goes back to its place and the changed
 cells are legalized round it. The nets whose pins changed lose their wires,
 global routing runs on them incrementally, antenna diodes go in with the

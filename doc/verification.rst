@@ -412,7 +412,7 @@ the verdict being written by ``p + 554``; a later verdict would change the
 blanked samples of every crowded case, which the bit-exact comparison
 catches.
 
-Results of the sign-off bench check on the patched RTL (runs 026 and 027, equal):
+Results of the sign-off bench check on the patched RTL (run 028):
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +579,7 @@ Known weaknesses
   crowds on one carrier in model/carrier_crowds.py). A crowd's sample
   outside every window and every bound replica is judged by none of the
   three; no model draw left one.
-- The ECO level's mutant check (run 027) leaves five survivors: the
+- The ECO level's mutant check of run 027 left five survivors: the
   four of the base level's list in the lanes, the sum tree, the estimator
   queue and the pair test, and in the crowd check ``state_live`` stuck at
   1 in ``run_peak``. That one is equivalent by reading the RTL: the stage

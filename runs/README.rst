@@ -301,3 +301,14 @@ overflow in tracks, total and over the record file's region.
      - 0 (router)
      - 2.731 (ECO, design area with the SRAMs, flow report)
      - 027-crowd-pipeline.rst
+   * - 028
+     - ECO 1 with the residual check, the repairs' area price set in the
+       design, fifteen layout tries, the kept one with padded front-end
+       gates; ``make eco-signoff`` in the development build
+     - -0.373 (ECO, sign-off's extraction)
+     - -19.2
+     - +0.025 (ECO, fast corner, sign-off's extraction)
+     - ECO: 2,540 / 0 on its incremental route
+     - 0 (router)
+     - 2.765 (ECO, design area with the SRAMs, flow report)
+     - 028-residual-check.rst

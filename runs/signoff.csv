@@ -27,17 +27,17 @@ pcu_eco,bench_unresolved_flags_noise_32,39
 pcu_eco,bench_unresolved_flags_noise_8,38
 pcu_eco,bench_unresolved_flags_weak_pulses_128,2
 pcu_eco,bench_unresolved_flags_weak_pulses_80,20
-pcu_eco,cell_area_um2,2.07118e+06
+pcu_eco,cell_area_um2,2.10462e+06
 pcu_eco,core_area_um2,4.16178e+06
 pcu_eco,die_area_um2,4.805e+06
-pcu_eco,excepted_endpoints,31180
+pcu_eco,excepted_endpoints,31186
 pcu_eco,exceptions,24
-pcu_eco,hold_slack_ns,0.029448
+pcu_eco,hold_slack_ns,0.025171
 pcu_eco,latency_spread_cycles,0
 pcu_eco,max_delays_ns,6.1
 pcu_eco,period_ns,6.1094
-pcu_eco,power_mw,90.8219
-pcu_eco,setup_slack_ns,-1.1073
-pcu_eco,synth_cells,105078
-pcu_eco,timed_endpoints,144307
-pcu_eco,wire_length_um,1.06903e+07
+pcu_eco,power_mw,93.1636
+pcu_eco,setup_slack_ns,-0.401672
+pcu_eco,synth_cells,105411
+pcu_eco,timed_endpoints,145336
+pcu_eco,wire_length_um,1.13237e+07
