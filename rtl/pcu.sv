@@ -111,6 +111,8 @@ module pcu #(
     .clk            (sample_clk),
     .rst_n          (rst_n),
     .scan_enable    (scan_enable),
+    .test_mode      (test_mode),
+    .reset_released (sample_released),
     .bist_enable    (bist_enable),
     .bist_select    (bist_select),
     .bist_men       (bist_men),
@@ -232,6 +234,7 @@ module pcu #(
   logic [1:0]  det_channel;
   logic [15:0] det_p;
   logic [1:0]  det_label;
+  logic        crowd_blank;
 
   pcu_front u_front (
     .clk           (sample_clk),
@@ -259,7 +262,8 @@ module pcu #(
     .det_valid     (det_valid),
     .det_channel   (det_channel),
     .det_p         (det_p),
-    .det_label     (det_label)
+    .det_label     (det_label),
+    .crowd_blank   (crowd_blank)
   );
 
   pcu_pair_test u_pair_test (
@@ -297,9 +301,11 @@ module pcu #(
   logic [15:0] bind_p;
   logic [1:0]  bind_label;
   logic        bind_no_context;
+  logic        bind_unresolved;
   logic [23:0] bind_freq;
   logic [11:0] bind_amp;
   logic [23:0] bind_phase;
+  logic        early_valid;
 
   pcu_estimator u_estimator (
     .clk               (sample_clk),
@@ -323,9 +329,11 @@ module pcu #(
     .bind_p            (bind_p),
     .bind_label        (bind_label),
     .bind_no_context   (bind_no_context),
+    .bind_unresolved   (bind_unresolved),
     .bind_freq         (bind_freq),
     .bind_amp          (bind_amp),
-    .bind_phase        (bind_phase)
+    .bind_phase        (bind_phase),
+    .early_valid       (early_valid)
   );
 
   // binder and record file
@@ -338,7 +346,7 @@ module pcu #(
   logic [1:0]             lane_bind_channel;
   logic [3:0]             lane_bind_record;
   logic                   report_valid;
-  logic [60:0]            report_data;
+  logic [61:0]            report_data;
   logic                   ovf_event;
   logic                   window_blank;
   logic [LANES-1:0][3:0]  lane_read_index;
@@ -367,9 +375,12 @@ module pcu #(
     .bind_p            (bind_p),
     .bind_label        (bind_label),
     .bind_no_context   (bind_no_context),
+    .bind_unresolved   (bind_unresolved),
     .bind_freq         (bind_freq),
     .bind_amp          (bind_amp),
     .bind_phase        (bind_phase),
+    .early_valid       (early_valid),
+    .crowd_blank       (crowd_blank),
     .cfg_lane_mask     (cfg_lane_mask),
     .cfg_record_limit  (cfg_record_limit),
     .record_active     (record_active),
@@ -413,6 +424,8 @@ module pcu #(
   // lanes and sum
   logic signed [LANES-1:0][15:0] replica_re;
   logic signed [LANES-1:0][15:0] replica_im;
+  logic [LANES-1:0]              replica_active;
+  logic                          sum_active;
   logic signed [17:0]            sum_i;
   logic signed [17:0]            sum_q;
 
@@ -436,7 +449,8 @@ module pcu #(
       .write_position (lane_write_position[lane]),
       .write_active   (lane_write_active[lane]),
       .replica_re     (replica_re[lane]),
-      .replica_im     (replica_im[lane])
+      .replica_im     (replica_im[lane]),
+      .replica_active (replica_active[lane])
     );
   end
 
@@ -447,8 +461,10 @@ module pcu #(
     .rst_n      (rst_n),
     .replica_re (replica_re),
     .replica_im (replica_im),
+    .replica_active (replica_active),
     .sum_i      (sum_i),
-    .sum_q      (sum_q)
+    .sum_q      (sum_q),
+    .sum_active (sum_active)
   );
 
   // output stage
@@ -460,6 +476,7 @@ module pcu #(
     .window_blank       (window_blank),
     .sum_i              (sum_i),
     .sum_q              (sum_q),
+    .sum_active         (sum_active),
     .dl_valid           (dl_valid),
     .dl_sample          (dl_sample),
     .dl_channel         (dl_channel),
@@ -480,7 +497,7 @@ module pcu #(
   logic [4:0]       record_limit;
   logic             update_request;
   logic             update_busy;
-  logic [60:0]      report_head;
+  logic [61:0]      report_head;
   logic [4:0]       report_level;
   logic             report_pending;
   logic             report_pop;

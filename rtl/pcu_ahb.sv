@@ -30,7 +30,7 @@ module pcu_ahb #(
   output logic             update_request,
   input  logic             update_busy,
 
-  input  logic [60:0]      report_head,
+  input  logic [61:0]      report_head,
   input  logic [4:0]       report_level,
   input  logic             report_pending,
   output logic             report_pop,
@@ -99,6 +99,7 @@ module pcu_ahb #(
   logic [31:0] read_data;
   logic [31:0] read_mux;
   logic        read_clk;
+  logic        unresolved_read;
 
   logic [3:0] irq_enable;
   logic [3:1] irq_sticky;
@@ -335,6 +336,16 @@ module pcu_ahb #(
     end
   end
 
-  assign ahb_hrdata = read_data;
+  // UNRESOLVED (REPORT0 bit 25) is captured on its own and ORed into the read
+  // data, so that the ECO leaves the read multiplexer as it was.
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unresolved_read <= 1'b0;
+    end else begin
+      unresolved_read <= (phase_addr == A_REPORT0) && report_head[61];
+    end
+  end
+
+  assign ahb_hrdata = read_data | {6'd0, unresolved_read, 25'd0};
 
 endmodule

@@ -16,9 +16,16 @@ module pcu_binder #(
   input  logic [15:0]           bind_p,
   input  logic [1:0]            bind_label,
   input  logic                  bind_no_context,
+  input  logic                  bind_unresolved,
   input  logic [23:0]           bind_freq,
   input  logic [11:0]           bind_amp,
   input  logic [23:0]           bind_phase,
+
+  // unresolved peak, the cycle before its channel's slot at p + 561
+  input  logic                  early_valid,
+
+  // the slot's sample lies in its channel's crowd window, two cycles after the slot as the check
+  input  logic                  crowd_blank,
 
   // configuration
   input  logic [LANES-1:0]      cfg_lane_mask,
@@ -40,7 +47,7 @@ module pcu_binder #(
 
   // report and overflow event
   output logic                  report_valid,
-  output logic [60:0]           report_data,
+  output logic [61:0]           report_data,
   output logic                  ovf_event,
 
   // blanking flag of the slot's output sample
@@ -48,10 +55,10 @@ module pcu_binder #(
 );
 
   localparam logic [15:0] REPLICA_LEAD = 16'd320;
-  localparam logic [15:0] REPLICA_TAIL = 16'd319;
-  localparam logic [15:0] MERGE_LEAD = 16'd336;
   localparam logic [15:0] DELAY_SAMPLES = 16'd1024;
   localparam logic [15:0] WINDOW_HOLD = 16'd64;
+  localparam logic [15:0] REPLICA_TAIL = 16'd319;
+  localparam logic [15:0] UNRESOLVED_TAIL = 16'd78;
 
   // a new record is first read in slot p + 701, for output sample p - 323
   localparam logic [23:0] FIRST_LEAD = 24'd323;
@@ -63,6 +70,7 @@ module pcu_binder #(
   logic [15:0]          bound_p;
   logic [1:0]           bound_label;
   logic                 bound_no_context;
+  logic                 bound_unresolved;
   logic [23:0]          bound_freq;
   logic [11:0]          bound_amp;
   logic [23:0]          bound_phase;
@@ -152,6 +160,7 @@ module pcu_binder #(
       bound_p <= '0;
       bound_label <= '0;
       bound_no_context <= 1'b0;
+      bound_unresolved <= 1'b0;
       bound_freq <= '0;
       bound_amp <= '0;
       bound_phase <= '0;
@@ -164,10 +173,11 @@ module pcu_binder #(
       bound_p <= bind_p;
       bound_label <= bind_label;
       bound_no_context <= bind_no_context;
+      bound_unresolved <= bind_unresolved;
       bound_freq <= bind_freq;
       bound_amp <= bind_amp;
       bound_phase <= bind_phase;
-      bound_overflow <= bind_no_context || !record_found || !lane_found;
+      bound_overflow <= bind_no_context || bind_unresolved || !record_found || !lane_found;
       bound_record <= record_pick;
       bound_lane <= lane_pick;
     end
@@ -222,6 +232,7 @@ module pcu_binder #(
   assign report_valid = bound_valid;
   assign ovf_event = bound_valid && bound_overflow;
   assign report_data = {
+    bound_unresolved,
     bound_no_context ? 12'd0 : bound_amp,
     bound_no_context ? 24'd0 : bound_freq,
     bound_overflow ? 4'd0 : bound_record,
@@ -263,12 +274,26 @@ module pcu_binder #(
   logic [3:0]  window_live;
   logic [3:0]  window_started;
 
-  logic bind_update;
-  logic merge;
+  // An unresolved peak sets its window in the slot of sample p + 561, a cycle ahead of that slot's
+  // bind, and takes no part in its own bind. Its span runs from that slot's output sample to 78
+  // samples past its input sample, later than any end the window can hold.
+  logic        early_seen;
+  logic        early_last;
+  logic [15:0] early_start;
+  logic [15:0] early_end;
 
-  assign bind_update = bound_valid && bound_overflow;
-  assign merge = window_live[bound_channel]
-                 && signed'(window_end[bound_channel] - (bound_p - MERGE_LEAD)) >= 16'sd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_seen <= 1'b0;
+      early_last <= 1'b0;
+    end else begin
+      early_seen <= early_valid && !path_clear;
+      early_last <= early_seen && !path_clear;
+    end
+  end
+
+  assign early_start = slot_index - DELAY_SAMPLES;
+  assign early_end = slot_index + UNRESOLVED_TAIL;
 
   logic [15:0] check_start;
   logic [15:0] check_end;
@@ -288,6 +313,33 @@ module pcu_binder #(
   // go before the 16-bit comparisons wrap.
   assign check_expire = check2_m == check_end + WINDOW_HOLD;
 
+  // Merges are judged at each check of the channel against its next slot: only that slot's
+  // unresolved request can change the window before the slot's bind, and the bind then merges and
+  // keeps the request's end. Against output sample m, the request merges when the end is at least
+  // m - 15, and a bind merges when it is at least m - 11 and moves it when it is below m + 644.
+  // The flags are read only with a live window, so they need no reset.
+  localparam logic [15:0] RECENT_GAP = 16'd15;
+  localparam logic [15:0] NEAR_GAP = 16'd11;
+  localparam logic [15:0] BEHIND_LEAD = 16'd644;
+
+  logic [3:0] window_recent;
+  logic [3:0] window_near;
+  logic [3:0] window_behind;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (check2_valid && check2_channel == 2'(c)) begin
+        window_recent[c] <= signed'(check_end - (check2_m - RECENT_GAP)) >= 16'sd0;
+        window_near[c] <= signed'(check_end - (check2_m - NEAR_GAP)) >= 16'sd0;
+        window_behind[c] <= signed'(check2_m + BEHIND_LEAD - check_end) > 16'sd0;
+      end
+    end
+  end
+
+  logic bind_update;
+
+  assign bind_update = bound_valid && bound_overflow && !bound_unresolved;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
@@ -302,9 +354,18 @@ module pcu_binder #(
           window_live[c] <= 1'b0;
           window_started[c] <= 1'b0;
         end else if (bind_update && bound_channel == 2'(c)) begin
-          window_end[c] <= bound_p + REPLICA_TAIL;
-          if (!merge) begin
+          if (!(early_last || (window_live[c] && window_near[c]))) begin
             window_start[c] <= bound_p - REPLICA_LEAD;
+            window_end[c] <= bound_p + REPLICA_TAIL;
+            window_live[c] <= 1'b1;
+            window_started[c] <= 1'b0;
+          end else if (!early_last && window_behind[c]) begin
+            window_end[c] <= bound_p + REPLICA_TAIL;
+          end
+        end else if (early_seen && slot_channel == 2'(c)) begin
+          window_end[c] <= early_end;
+          if (!(window_live[c] && window_recent[c])) begin
+            window_start[c] <= early_start;
             window_live[c] <= 1'b1;
             window_started[c] <= 1'b0;
           end
@@ -324,7 +385,7 @@ module pcu_binder #(
     if (!rst_n) begin
       window_blank <= 1'b0;
     end else begin
-      window_blank <= check_live && check_inside && !path_clear;
+      window_blank <= check2_valid && ((check_live && check_inside) || crowd_blank) && !path_clear;
     end
   end
 

@@ -1,6 +1,8 @@
 module pcu_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        reset_released,
   input  logic        scan_enable,
 
   input  logic        bist_enable,
@@ -41,6 +43,8 @@ module pcu_bist (
   state_t state;
   state_t state_next;
   logic   stopped;
+  logic   reset_delayed_n;
+  logic   sequencer_rst_n;
 
   logic        command_clk;
   logic [3:0]  select;
@@ -72,17 +76,36 @@ module pcu_bist (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The sequencer takes the reset two edges late, so that A_BIST_EN changes only after the
+  // reset has held every SRAM enable low for a full cycle. The delay samples the reset
+  // synchronizer's output, which equals rst_n outside scan test, so no reset net drives a D pin.
+  pcu_sync u_reset_delay (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (reset_released),
+    .q     (reset_delayed_n)
+  );
+
+  // scan test drives the reset from the pin
+  assign sequencer_rst_n = test_mode ? rst_n : reset_delayed_n;
+
+  always_ff @(posedge clk or negedge sequencer_rst_n) begin
+    if (!sequencer_rst_n) begin
       state        <= S_FUNCTIONAL;
       stopped      <= 1'b0;
       sram_bist_en <= 1'b0;
-      bist_ready   <= 1'b0;
     end else begin
       state        <= state_next;
       stopped      <= state_next != S_FUNCTIONAL;
       sram_bist_en <= state_next inside {S_ENTER_CHANGE, S_ENTER_AFTER, S_TEST, S_LEAVE_BEFORE};
-      bist_ready   <= state_next == S_TEST;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_ready <= 1'b0;
+    end else begin
+      bist_ready <= state_next == S_TEST;
     end
   end
 

@@ -12,7 +12,8 @@ module pcu_cordic (
 
   output logic               done,
   output logic        [23:0] angle,
-  output logic        [11:0] amplitude
+  output logic        [11:0] amplitude,
+  output logic        [22:0] magnitude
 );
 
   import pcu_tables_pkg::ATAN_TABLE;
@@ -192,5 +193,8 @@ module pcu_cordic (
   assign saturated = (x[35:28] != 8'd0) || y[27];
   assign amplitude = saturated ? 12'd4095 : y[26:15];
   assign angle     = z;
+
+  // |R| stays below 2^31, so x is below 2^32 after the gain
+  assign magnitude = x[31:9];
 
 endmodule

@@ -7,6 +7,7 @@ module pcu_est_channel (
   input  logic        slot_strobe,
   input  logic [15:0] bind_target,
   input  logic [15:0] take_target,
+  input  logic [8:0]  early_target,
 
   input  logic        push,
   input  logic [15:0] push_p,
@@ -22,9 +23,12 @@ module pcu_est_channel (
   output logic [15:0] bind_p,
   output logic [1:0]  bind_label,
   output logic        bind_no_context,
+  output logic        bind_unresolved,
   output logic [23:0] bind_freq,
   output logic [11:0] bind_amp,
-  output logic [23:0] bind_phase
+  output logic [23:0] bind_phase,
+
+  output logic        early_strobe
 );
 
   logic        job_valid;
@@ -36,6 +40,9 @@ module pcu_est_channel (
   logic        result_write;
   logic [23:0] est_angle;
   logic [11:0] est_amp;
+  logic [11:0] square_factor;
+  logic        verdict_write;
+  logic        est_unresolved;
 
   pcu_est_queue u_queue (
     .clk             (clk),
@@ -45,6 +52,7 @@ module pcu_est_channel (
     .slot_strobe     (slot_strobe),
     .bind_target     (bind_target),
     .take_target     (take_target),
+    .early_target    (early_target),
     .push            (push),
     .push_p          (push_p),
     .push_label      (push_label),
@@ -53,6 +61,9 @@ module pcu_est_channel (
     .result_write    (result_write),
     .est_angle       (est_angle),
     .est_amp         (est_amp),
+    .square_factor   (square_factor),
+    .verdict_write   (verdict_write),
+    .est_unresolved  (est_unresolved),
     .job_valid       (job_valid),
     .job_p           (job_p),
     .job_freq        (job_freq),
@@ -60,9 +71,11 @@ module pcu_est_channel (
     .bind_p          (bind_p),
     .bind_label      (bind_label),
     .bind_no_context (bind_no_context),
+    .bind_unresolved (bind_unresolved),
     .bind_freq       (bind_freq),
     .bind_amp        (bind_amp),
-    .bind_phase      (bind_phase)
+    .bind_phase      (bind_phase),
+    .early_strobe    (early_strobe)
   );
 
   // engine clock gate
@@ -88,6 +101,9 @@ module pcu_est_channel (
     .result_write  (result_write),
     .angle         (est_angle),
     .amplitude     (est_amp),
+    .square_factor (square_factor),
+    .verdict_write (verdict_write),
+    .unresolved    (est_unresolved),
     .rd_req        (rd_req),
     .rd_word       (rd_word),
     .rd_grant      (rd_grant),

@@ -8,10 +8,13 @@ module pcu_est_context (
   input  logic [23:0] freq_in,
   input  logic [11:0] amp_in,
   input  logic [23:0] phase_in,
+  input  logic        verdict_write,
+  input  logic        unresolved_in,
 
   output logic [23:0] freq,
   output logic [11:0] amp,
-  output logic [23:0] phase
+  output logic [23:0] phase,
+  output logic        unresolved
 );
 
   logic freq_clk;
@@ -46,6 +49,14 @@ module pcu_est_context (
     end else begin
       amp   <= amp_in;
       phase <= phase_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unresolved <= 1'b0;
+    end else if (verdict_write) begin
+      unresolved <= unresolved_in;
     end
   end
 

@@ -13,6 +13,9 @@ module pcu_est_engine (
   output logic        result_write,
   output logic [23:0] angle,
   output logic [11:0] amplitude,
+  input  logic [11:0] square_factor,
+  output logic        verdict_write,
+  output logic        unresolved,
 
   output logic        rd_req,
   output logic [8:0]  rd_word,
@@ -44,11 +47,18 @@ module pcu_est_engine (
   logic [23:0] theta;
   logic        prime;
 
+  logic [22:0] coherence;
+  logic [23:0] product;
+  logic [3:0]  square_step;
+  logic        squaring;
+  logic        square_done;
+
   logic        datapath_busy;
   logic        term_valid;
   logic [23:0] term_re;
   logic [23:0] term_im;
   logic        cordic_done;
+  logic [22:0] magnitude;
 
   // window p - 128 .. p + 127, one more word when p is odd
   logic [8:0] window_start;
@@ -69,7 +79,7 @@ module pcu_est_engine (
   assign sample     = word_half ? word[23:0] : word[47:24];
 
   assign job_accept   = (state == IDLE) && job_valid;
-  assign active       = state != IDLE;
+  assign active       = (state != IDLE) || squaring || square_done;
   assign freq_write   = (state == VECTOR) && cordic_done && !second_pass;
   assign result_write = (state == SCALE) && cordic_done;
 
@@ -281,7 +291,56 @@ module pcu_est_engine (
     .scale_start  (scale_start),
     .done         (cordic_done),
     .angle        (angle),
-    .amplitude    (amplitude)
+    .amplitude    (amplitude),
+    .magnitude    (magnitude)
   );
+
+  // lag magnitude of pass 1 against the amplitude squared
+  // x holds the magnitude only in the cycle of freq_write, because sum_reset clears it next.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coherence <= '0;
+    end else if (freq_write) begin
+      coherence <= magnitude;
+    end
+  end
+
+  // shift-add squarer, the multiplier shifts out of the low half
+  // The multiplicand is the amplitude as the context stored it with result_write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else if (result_write) begin
+      product <= {12'd0, amplitude};
+    end else begin
+      product <= {{1'b0, product[23:12]} + {1'b0, product[0] ? square_factor : 12'd0}, product[11:1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_step <= '0;
+      squaring    <= 1'b0;
+      square_done <= 1'b0;
+    end else if (path_clear) begin
+      square_step <= '0;
+      squaring    <= 1'b0;
+      square_done <= 1'b0;
+    end else begin
+      square_done <= squaring && (square_step == 4'd11);
+      if (result_write) begin
+        square_step <= '0;
+        squaring    <= 1'b1;
+      end else if (squaring) begin
+        square_step <= square_step + 4'd1;
+        if (square_step == 4'd11) begin
+          squaring <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign verdict_write = square_done;
+  assign unresolved    = {1'b0, coherence} > product;
 
 endmodule

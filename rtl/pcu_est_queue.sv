@@ -7,6 +7,7 @@ module pcu_est_queue (
   input  logic        slot_strobe,
   input  logic [15:0] bind_target,
   input  logic [15:0] take_target,
+  input  logic [8:0]  early_target,
 
   input  logic        push,
   input  logic [15:0] push_p,
@@ -17,6 +18,9 @@ module pcu_est_queue (
   input  logic        result_write,
   input  logic [23:0] est_angle,
   input  logic [11:0] est_amp,
+  output logic [11:0] square_factor,
+  input  logic        verdict_write,
+  input  logic        est_unresolved,
   output logic        job_valid,
   output logic [9:0]  job_p,
   output logic [23:0] job_freq,
@@ -25,9 +29,12 @@ module pcu_est_queue (
   output logic [15:0] bind_p,
   output logic [1:0]  bind_label,
   output logic        bind_no_context,
+  output logic        bind_unresolved,
   output logic [23:0] bind_freq,
   output logic [11:0] bind_amp,
-  output logic [23:0] bind_phase
+  output logic [23:0] bind_phase,
+
+  output logic        early_strobe
 );
 
   // time stamps
@@ -47,6 +54,8 @@ module pcu_est_queue (
   logic [23:0] context_freq  [2];
   logic [11:0] context_amp   [2];
   logic [23:0] context_phase [2];
+  logic [1:0]  context_unresolved;
+  logic        verdict_context;
 
   // slot events
   logic       bind_hit;
@@ -217,17 +226,20 @@ module pcu_est_queue (
     end
 
     pcu_est_context u_context (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_enable  (scan_enable),
-      .freq_write   (freq_write && (engine_context == c[0])),
-      .result_write (result_write && (engine_context == c[0])),
-      .freq_in      (est_angle),
-      .amp_in       (est_amp),
-      .phase_in     (est_angle),
-      .freq         (context_freq[c]),
-      .amp          (context_amp[c]),
-      .phase        (context_phase[c])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_enable   (scan_enable),
+      .freq_write    (freq_write && (engine_context == c[0])),
+      .result_write  (result_write && (engine_context == c[0])),
+      .freq_in       (est_angle),
+      .amp_in        (est_amp),
+      .phase_in      (est_angle),
+      .verdict_write (verdict_write && (verdict_context == c[0])),
+      .unresolved_in (est_unresolved),
+      .freq          (context_freq[c]),
+      .amp           (context_amp[c]),
+      .phase         (context_phase[c]),
+      .unresolved    (context_unresolved[c])
     );
   end
 
@@ -241,6 +253,49 @@ module pcu_est_queue (
     end
   end
 
+  // The verdict lands after the next job may have been accepted, so it keeps
+  // the context of its own result.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_context <= 1'b0;
+    end else if (result_write) begin
+      verdict_context <= engine_context;
+    end
+  end
+
+  assign square_factor = context_amp[verdict_context];
+
+  // unresolved verdict, acted on ahead of the bind
+  // The engine writes the verdict by p + 554, before this look at p + 561. A context holds a
+  // peak from p + 400 to p + 700, so nine bits of the time stamp tell the held peaks apart.
+  logic [3:0] entry_early;
+  logic [1:0] early_match;
+  logic       early_hit;
+  logic       early_wait;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry_early
+    assign entry_early[e] = entry_p[e][8:0] == early_target;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_early
+    assign early_match[c] = busy[c] && context_unresolved[c] && entry_early[context_entry[c]];
+  end
+
+  assign early_hit = slot_strobe && (early_match != 2'b00);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_wait   <= 1'b0;
+      early_strobe <= 1'b0;
+    end else if (path_clear) begin
+      early_wait   <= 1'b0;
+      early_strobe <= 1'b0;
+    end else begin
+      early_wait   <= early_hit;
+      early_strobe <= early_wait;
+    end
+  end
+
   // bind request, zero estimate without a context
   logic head_context;
 
@@ -249,6 +304,7 @@ module pcu_est_queue (
   assign bind_p          = entry_p[head];
   assign bind_label      = entry_label[head];
   assign bind_no_context = !head_owned;
+  assign bind_unresolved = head_owned && context_unresolved[head_context];
   assign bind_freq       = head_owned ? context_freq[head_context] : 24'd0;
   assign bind_amp        = head_owned ? context_amp[head_context] : 12'd0;
   assign bind_phase      = head_owned ? context_phase[head_context] : 24'd0;

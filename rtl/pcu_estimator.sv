@@ -24,19 +24,24 @@ module pcu_estimator (
   output logic [15:0]      bind_p,
   output logic [1:0]       bind_label,
   output logic             bind_no_context,
+  output logic             bind_unresolved,
   output logic [23:0]      bind_freq,
   output logic [11:0]      bind_amp,
-  output logic [23:0]      bind_phase
+  output logic [23:0]      bind_phase,
+
+  output logic             early_valid
 );
 
   // slot and detection registers
-  // The targets are the time stamps whose take (p + 400) or bind (p + 700)
-  // falls on the channel's next slot, four cycles ahead. Deciding one slot
-  // early leaves three cycles to act and register the bind request.
+  // The targets are the time stamps whose take (p + 400), unresolved window
+  // (p + 561) or bind (p + 700) falls on the channel's next slot, four cycles
+  // ahead. Deciding one slot early leaves three cycles to act and register
+  // the request.
   logic        slot_seen;
   logic [1:0]  slot_seen_channel;
   logic [15:0] bind_target;
   logic [15:0] take_target;
+  logic [8:0]  early_target;
   logic        det_seen;
   logic [1:0]  det_seen_channel;
   logic [15:0] det_seen_p;
@@ -48,6 +53,7 @@ module pcu_estimator (
       slot_seen_channel <= '0;
       bind_target       <= '0;
       take_target       <= '0;
+      early_target      <= '0;
       det_seen          <= 1'b0;
       det_seen_channel  <= '0;
       det_seen_p        <= '0;
@@ -57,6 +63,7 @@ module pcu_estimator (
       slot_seen_channel <= '0;
       bind_target       <= '0;
       take_target       <= '0;
+      early_target      <= '0;
       det_seen          <= 1'b0;
       det_seen_channel  <= '0;
       det_seen_p        <= '0;
@@ -66,6 +73,7 @@ module pcu_estimator (
       slot_seen_channel <= slot_channel;
       bind_target       <= slot_index - 16'd699;
       take_target       <= slot_index - 16'd399;
+      early_target      <= 9'(slot_index - 16'd560);
       det_seen          <= det_valid;
       det_seen_channel  <= det_channel;
       det_seen_p        <= det_p;
@@ -75,9 +83,11 @@ module pcu_estimator (
 
   // channels
   logic [3:0]        strobe;
+  logic [3:0]        early_strobe;
   logic [3:0][15:0]  channel_p;
   logic [3:0][1:0]   channel_label;
   logic [3:0]        channel_no_context;
+  logic [3:0]        channel_unresolved;
   logic [3:0][23:0]  channel_freq;
   logic [3:0][11:0]  channel_amp;
   logic [3:0][23:0]  channel_phase;
@@ -91,6 +101,7 @@ module pcu_estimator (
       .slot_strobe     (slot_seen && (slot_seen_channel == 2'(c))),
       .bind_target     (bind_target),
       .take_target     (take_target),
+      .early_target    (early_target),
       .push            (det_seen && (det_seen_channel == 2'(c))),
       .push_p          (det_seen_p),
       .push_label      (det_seen_label),
@@ -103,9 +114,11 @@ module pcu_estimator (
       .bind_p          (channel_p[c]),
       .bind_label      (channel_label[c]),
       .bind_no_context (channel_no_context[c]),
+      .bind_unresolved (channel_unresolved[c]),
       .bind_freq       (channel_freq[c]),
       .bind_amp        (channel_amp[c]),
-      .bind_phase      (channel_phase[c])
+      .bind_phase      (channel_phase[c]),
+      .early_strobe    (early_strobe[c])
     );
   end
 
@@ -114,6 +127,7 @@ module pcu_estimator (
   logic [15:0] merged_p;
   logic [1:0]  merged_label;
   logic        merged_no_context;
+  logic        merged_unresolved;
   logic [23:0] merged_freq;
   logic [11:0] merged_amp;
   logic [23:0] merged_phase;
@@ -123,6 +137,7 @@ module pcu_estimator (
     merged_p          = '0;
     merged_label      = '0;
     merged_no_context = 1'b0;
+    merged_unresolved = 1'b0;
     merged_freq       = '0;
     merged_amp        = '0;
     merged_phase      = '0;
@@ -132,6 +147,7 @@ module pcu_estimator (
         merged_p          = merged_p | channel_p[c];
         merged_label      = merged_label | channel_label[c];
         merged_no_context = merged_no_context | channel_no_context[c];
+        merged_unresolved = merged_unresolved | channel_unresolved[c];
         merged_freq       = merged_freq | channel_freq[c];
         merged_amp        = merged_amp | channel_amp[c];
         merged_phase      = merged_phase | channel_phase[c];
@@ -146,6 +162,7 @@ module pcu_estimator (
       bind_p          <= '0;
       bind_label      <= '0;
       bind_no_context <= 1'b0;
+      bind_unresolved <= 1'b0;
       bind_freq       <= '0;
       bind_amp        <= '0;
       bind_phase      <= '0;
@@ -155,6 +172,7 @@ module pcu_estimator (
       bind_p          <= '0;
       bind_label      <= '0;
       bind_no_context <= 1'b0;
+      bind_unresolved <= 1'b0;
       bind_freq       <= '0;
       bind_amp        <= '0;
       bind_phase      <= '0;
@@ -164,10 +182,16 @@ module pcu_estimator (
       bind_p          <= merged_p;
       bind_label      <= merged_label;
       bind_no_context <= merged_no_context;
+      bind_unresolved <= merged_unresolved;
       bind_freq       <= merged_freq;
       bind_amp        <= merged_amp;
       bind_phase      <= merged_phase;
     end
   end
+
+  // unresolved peak ahead of its bind
+  // The request leaves unregistered, in the cycle before the channel's slot, and the binder
+  // registers it, so the wire between gets a cycle.
+  assign early_valid = early_strobe != 4'd0;
 
 endmodule

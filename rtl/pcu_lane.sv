@@ -25,7 +25,9 @@ module pcu_lane (
 
   // replica sample
   output logic signed [15:0] replica_re,
-  output logic signed [15:0] replica_im
+  output logic signed [15:0] replica_im,
+  // ECO 1: the lane's replica covers this slot's sample
+  output logic               replica_active
 );
 
   import pcu_tables_pkg::*;
@@ -241,5 +243,7 @@ module pcu_lane (
       replica_im <= scale_sin_negative ? ~biased_im : biased_im;
     end
   end
+
+  assign replica_active = replica_valid;
 
 endmodule

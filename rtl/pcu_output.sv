@@ -10,6 +10,8 @@ module pcu_output (
   // synthesis sum, in cycle 8 of the lane slot
   input  logic signed [17:0] sum_i,
   input  logic signed [17:0] sum_q,
+  // ECO 1: a lane's replica covers the sample, with the sum
+  input  logic               sum_active,
 
   // delayed slot, in cycle 16 of the lane slot
   input  logic               dl_valid,
@@ -55,6 +57,7 @@ module pcu_output (
   logic               blank_delay [BLANK_STAGES];
   logic signed [17:0] sum_delay_i [SUM_STAGES];
   logic signed [17:0] sum_delay_q [SUM_STAGES];
+  logic               active_delay [SUM_STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,6 +85,15 @@ module pcu_output (
         sum_delay_i[k] <= sum_delay_i[k - 1];
         sum_delay_q[k] <= sum_delay_q[k - 1];
       end
+    end
+  end
+
+  // ECO 1: whether a replica covers the sample, aligned with the sum. No reset: it is read only with a
+  // sample in the slot, which the slot register's reset holds off until the stream reaches it.
+  always_ff @(posedge clk) begin
+    active_delay[0] <= sum_active;
+    for (int k = 1; k < SUM_STAGES; k++) begin
+      active_delay[k] <= active_delay[k - 1];
     end
   end
 
@@ -124,6 +136,27 @@ module pcu_output (
   logic [11:0] stage_q [RESULT_STAGES];
   logic        stage_blank [RESULT_STAGES];
 
+  // ECO 1: residual check. A cancelled sample that a replica covers and whose I or Q is still
+  // beyond RESIDUAL_LIMIT is zeroed and flagged in the second result stage.
+  localparam logic signed [11:0] RESIDUAL_LIMIT = 12'sd240;
+
+  function automatic logic beyond(input logic [11:0] value);
+    return signed'(value) > RESIDUAL_LIMIT || signed'(value) < -RESIDUAL_LIMIT;
+  endfunction
+
+  logic stage_checked;
+  logic residual_blank;
+
+  assign residual_blank = stage_checked && (beyond(stage_i[0]) || beyond(stage_q[0]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_checked <= 1'b0;
+    end else begin
+      stage_checked <= slot_sample && !slot_blank && cfg_cancel && active_delay[SUM_STAGES - 1];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < RESULT_STAGES; k++) begin
@@ -139,7 +172,12 @@ module pcu_output (
       stage_i[0] <= result_i;
       stage_q[0] <= result_q;
       stage_blank[0] <= slot_sample && slot_blank;
-      for (int k = 1; k < RESULT_STAGES; k++) begin
+      stage_valid[1] <= stage_valid[0] && !path_clear;
+      stage_channel[1] <= stage_channel[0];
+      stage_i[1] <= residual_blank ? 12'd0 : stage_i[0];
+      stage_q[1] <= residual_blank ? 12'd0 : stage_q[0];
+      stage_blank[1] <= stage_blank[0] || residual_blank;
+      for (int k = 2; k < RESULT_STAGES; k++) begin
         stage_valid[k] <= stage_valid[k - 1] && !path_clear;
         stage_channel[k] <= stage_channel[k - 1];
         stage_i[k] <= stage_i[k - 1];

@@ -195,6 +195,17 @@ module pcu_pair_test (
     end
   end
 
+  // The peak was decided a cycle before peak_valid, with the configuration of that cycle. A load
+  // between the two must not reach the pair test of this peak. The copy is read only with
+  // peak_valid, so it needs no reset.
+  logic [15:0] decided_threshold;
+  logic [7:0]  decided_alpha;
+
+  always_ff @(posedge clk) begin
+    decided_threshold <= cfg_threshold;
+    decided_alpha <= cfg_alpha;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 4'd0;
@@ -216,8 +227,8 @@ module pcu_pair_test (
         pending_y[peak_channel] <= peak_y;
         pending_noise[peak_channel] <= noise[peak_channel][21:6];
         pending_history[peak_channel] <= peak_history;
-        pending_threshold[peak_channel] <= cfg_threshold;
-        pending_alpha[peak_channel] <= cfg_alpha;
+        pending_threshold[peak_channel] <= decided_threshold;
+        pending_alpha[peak_channel] <= decided_alpha;
       end
     end
   end

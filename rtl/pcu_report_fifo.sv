@@ -1,5 +1,5 @@
 module pcu_report_fifo #(
-  parameter int WIDTH = 61
+  parameter int WIDTH = 62
 ) (
   input  logic             sample_clk,
   input  logic             sample_rst_n,

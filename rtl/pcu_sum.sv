@@ -6,9 +6,12 @@ module pcu_sum #(
 
   input  logic signed [LANES-1:0][15:0] replica_re,
   input  logic signed [LANES-1:0][15:0] replica_im,
+  input  logic [LANES-1:0]              replica_active,
 
   output logic signed [17:0]            sum_i,
-  output logic signed [17:0]            sum_q
+  output logic signed [17:0]            sum_q,
+  // ECO 1: a lane's replica covers the sample, aligned with the sum
+  output logic                          sum_active
 );
 
   localparam int PAIRS = (LANES + 1) / 2;
@@ -103,6 +106,28 @@ module pcu_sum #(
       sum_i <= sat18(total_re);
       sum_q <= sat18(total_im);
     end
+  end
+
+  // ECO 1: whether a lane's replica covers the sample, in the sum's three stages, lanes padded as
+  // above
+  logic [PAIRS*2-1:0]  lane_active;
+  logic [PAIRS-1:0]    pair_active;
+  logic [GROUPS*4-1:0] pair_padded_active;
+  logic [GROUPS-1:0]   group_active;
+
+  assign lane_active = (PAIRS * 2)'(replica_active);
+  assign pair_padded_active = (GROUPS * 4)'(pair_active);
+
+  // No reset: the output stage reads sum_active only with a sample in its slot, which its reset holds
+  // off until the stream reaches it, long after the lanes' reset has come through these stages.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PAIRS; k++) begin
+      pair_active[k] <= lane_active[2 * k] || lane_active[2 * k + 1];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_active[g] <= |pair_padded_active[4 * g +: 4];
+    end
+    sum_active <= |group_active;
   end
 
 endmodule
