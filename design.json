@@ -74,7 +74,7 @@
       "+test=offsets",
       "+test=rate",
       "+test=overflow",
-      "+test=pairs",
+      "+test=pair_update",
       "+test=gaps",
       "+test=sample_reset",
       "+test=fabric_reset",

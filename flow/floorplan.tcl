@@ -125,12 +125,12 @@ set estimator_right [expr {$east_column_edge - $env(MACRO_HALO) - $corridor}]
 
 # The pair test takes the band below the history macro, as wide as the estimator, and holds the
 # macro's capture and hold cells with it. Unfenced, it drifted into the corridor beside the west
-# column. The band is the macro's channel, or deeper where the pair test's own density needs it.
+# column. The band is PAIR_TEST_DEPTH deep, or deeper where the pair test's own density needs it.
 set pair_test [instances_named {^u_pair_test\.}]
 set pair_test_top [expr {$core_top - $history_height - $env(MACRO_HALO)}]
 set pair_test_cells [lmap inst $pair_test { expr {[[$inst getMaster] isBlock] ? [continue] : $inst} }]
 set pair_test_depth [expr {[cell_area $pair_test_cells] / $env(PAIR_TEST_DENSITY) / ($estimator_right - $estimator_left)}]
-set pair_test_depth [expr {max($channel - $env(MACRO_HALO), ceil($pair_test_depth / 0.42) * 0.42)}]
+set pair_test_depth [expr {max($env(PAIR_TEST_DEPTH), ceil($pair_test_depth / 0.42) * 0.42)}]
 set pair_test_bottom [expr {$pair_test_top - $pair_test_depth}]
 make_fence pair_test [list [list $estimator_left $pair_test_bottom $estimator_right $pair_test_top]] $pair_test
 

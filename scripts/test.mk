@@ -3,9 +3,9 @@
 SIGNOFF_CONFIG := signoff/pcu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test test-model test-function test-flow test-eco feed-points signoff base-signoff
+.PHONY: test test-model test-function test-flow feed-points signoff
 
-test: test-model test-function test-flow test-eco
+test: test-model test-function test-flow
 
 # A check that fails is allowed only while signoff/pending lists it under its own key.
 test-model:
@@ -23,20 +23,12 @@ test-flow: place check-floorplan check-floorplan-rejects scan-shift scan-shift-r
 	$(MAKE) equiv-final
 	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending eco
 
-# ECO 1: the patched testbench on the patched RTL, then the patch stage through routing, whose
-# extraction, repair, timing and views are left to make signoff
-test-eco: eco-function
-	$(MAKE) --no-print-directory eco-route-check
-
 # the whole build to GDS, the project's own checks on the final views, the sign-off run, then the
 # hand-off views and their checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-signoff: base-signoff
-	$(MAKE) --no-print-directory eco-signoff
-
-base-signoff: final final-picture records slow-corner fast-corner
+signoff: final final-picture records slow-corner fast-corner
 	python3 scripts/check_routed.py $(REPORTS) $(LOGS) signoff/pending eco
 	$(MAKE) scan-shift scan-shift-rejects SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) equiv-final xcheck

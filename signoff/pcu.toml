@@ -10,3 +10,7 @@ layout = "final"
 synth = "build/pcu/synth.v"
 def = "build/pcu/$layout.def"
 gds = "build/pcu/final.gds"
+
+[[goal]]
+figure = "bench_uncancelled_unflagged_samples"
+max = 0
