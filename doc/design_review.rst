@@ -242,13 +242,11 @@ showed none are listed after the table.
      - The two flip-flops of the BIST sequencer's reset synchronizer, and
        the registers ECO 1 adds to the estimator, are off the scan chains.
      - low
-     - Release 1.3 stated it in the specification. From release 1.4 the
-       patch stage makes every new register a scan flip-flop and cuts it
-       into a chain of its clock domain (specification, Scan and clock
-       gating).
-     - scan shift simulation of the ECO's final netlist through all 16
-       chains at their new lengths, and its reject of a copy with the
-       first stitched register cut out (run 025)
+     - Every register of ECO 1 is a scan flip-flop, stitched by location
+       with the rest of its clock domain's registers (specification, Scan
+       and clock gating).
+     - scan shift simulation of the final netlist through all 16 chains,
+       and its reject of a copy with one chain broken (run 029)
    * - E9
      - The criterion judges each peak alone, by ``p + 554``, and flags
        around that peak. A crowd whose group reaches before ``p - 463``, or

@@ -155,7 +155,7 @@ Regions
    * - Region
      - Cells
      - Target density
-     - Placed density (run 022)
+     - Placed density (run 029)
    * - Record file, a fence at the centre
      - ``u_records`` and the lanes' record read multiplexers
      - 0.43
@@ -167,21 +167,21 @@ Regions
    * - East lanes, a fence east of the record file
      - ``g_lane[3..6]``
      - 0.65
-     - 0.70
+     - 0.68
    * - Estimator, a fence across the width between the corridors, under
        the pair test's band
      - ``u_estimator``
      - 0.68
      - 0.70
-   * - Pair test, a fence in the history SRAM's channel band
+   * - Pair test, a fence in a band 100.8 um deep under the history SRAM
      - ``u_pair_test``
-     - 0.70, or the channel's depth
-     - 0.36
+     - 0.70, or the band's depth (``PAIR_TEST_DEPTH``)
+     - 0.52
    * - Output stage, a port region over the ``sample_out_*`` pins to the
        east end of the band along the south edge
      - ``u_output`` and the sum tree ``u_sum`` that feeds it
      - 0.75
-     - 0.76
+     - 0.78
    * - AHB slave, a port region over the ``ahb_*`` pins, west of the
        output stage
      - ``u_ahb``, ``u_report_fifo``, ``u_record_read``, ``u_cdc_config``
@@ -191,12 +191,12 @@ Regions
    * - Front end, a port region from the ``sample_in_*`` pins up the west
        corridor to both sides of the history SRAM
      - ``u_input`` and ``u_front``
-     - what the boxes give (0.60)
-     - 0.72
+     - what the boxes give (0.71)
+     - 0.79
    * - Rest of the core
      - everything else
      - 0.62 (placer target)
-     - 0.24, the channels kept out of global placement
+     - 0.25, the channels kept out of global placement
 
 The record file's read multiplexers load every record bit once a port, so
 its region is kept at a lower density. Synthesis names the lanes' record
@@ -214,7 +214,7 @@ um deep under the lanes and the record file, holds the output stage with
 its sum tree at the east end, from the first ``sample_out`` pin, and the
 AHB slave west of it, each sized from its own cells at 0.75. Left free, the
 sum tree went into the corridor beside the east column (run 021). The front
-end is 0.23 mm2 of cells, far more than the corner under the west column
+end is 0.28 mm2 of cells, far more than the corner under the west column
 holds, so its region follows the data from the ``sample_in`` pins: the
 corner under the west column and the band west of the AHB slave, the west
 column's lowest channel below the 12 rows that its SRAM's registers need
@@ -238,12 +238,22 @@ back before legalizing, with their units and every other cell that then
 stands in them, and every later stage joins a cell that lands in a region
 to it, as it does for the fences.
 
-The estimator is 35,412 cells (0.50 mm2), far more than a band under the
+The estimator is 37,104 cells (0.53 mm2), far more than a band under the
 history SRAM can hold, so its fence spans the width between the corridors
-below the history SRAM's channel, with the record file and the lanes
-between it and the band along the south edge. On the fixed outline the lanes run at 0.65 and the
-estimator at 0.68, and the south band is 120 um instead of the 220 um of
-the trial core, because the lanes needed that height.
+below the pair test's band, with the record file and the lanes between it
+and the band along the south edge. On the fixed outline the lanes run at
+0.65 and the estimator at 0.68, and the south band is 120 um instead of
+the 220 um of the trial core, because the lanes needed that height.
+
+ECO 1's logic is placed with its units: the crowd check in the front end's
+region, the residual check in the output stage's, and the new registers of
+the estimator and the pair test in their fences. It adds 2,266 cells to the front
+end (8,540 to 10,806) and 1,692 to the estimator. The pair test's
+band is 100.8 um deep (``PAIR_TEST_DEPTH``), which holds the pair test at
+0.52 with the history SRAM's capture and hold cells. At the SRAM channel's
+depth of 144 um the estimator's fence, deeper by ECO 1's registers, pushed
+the record file and the lanes south, and the west lanes' box under the west
+column took the front end's corner (run 029).
 
 Pins
 ====
@@ -272,29 +282,25 @@ straps. TopMetal2 is left to the chip.
 Congestion
 ==========
 
-.. image:: images/congestion_run022.png
+.. image:: images/congestion_run029.png
    :width: 600
-   :alt: global-route overflow of run 022
+   :alt: global-route overflow of run 029
 
-The map shows the overflowing global-route cells of run 022 after the route
+The map shows the overflowing global-route cells of run 029 after the route
 stage's repair, drawn by scripts/congestion_map.py from the congestion
 report and the final DEF: macros blue, overflow from yellow (one track) to
-red (five tracks or more). The global router ends 34 tracks over its
-adjusted capacity before that repair and 36 after, single tracks on 35
-gcell edges. 9 of them lie over the record file, six in one column at x
-1,814 um and three near its south edge, which the requirements' exit
-criterion asks to be none; release 1.1 (run 020) had none there, 14
-before the repair and 24 after, half on gcells that straddled the east
-column's inner edge. With the columns on gcell boundaries no gcell at a
-column's edge overflows; 11 tracks lie in the west corridor at the height
-of bank 3's bottom edge, where the front end's traffic passes the mouth of
-bank 3's channel, and 10 in the east corridor at the height of bank 5's
-bottom edge. Over the record file the figure ranged from 1 to 29 tracks
-among the tries of run 021 that differ only in small ways. The detailed
-router finishes without a violation. Run 018 ended 97 tracks over at the
-mouth of bank 5's channel; run 019 found the cause in the channels'
-contents and records the tries. The overflow is listed in signoff/pending,
-and the routed check fails on any that is not.
+red (five tracks or more). The global router ends 35 tracks over its
+adjusted capacity before that repair and 33 after, on 31 gcell edges, two
+tracks at most on one. 7 of them lie over the record file, which the
+requirements' exit criterion asks to be none; release 1.1 (run 020) had
+none there, release 1.2 (run 022) 9. Of the rest, 20 lie in the east
+corridor beside the east column (x 2,333 to 2,426 um, most at y 907 to
+1,209 um and 533 to 554 um), 4 in the west corridor (x 648 to 691 um) and
+2 in the band along the south edge under the record file. With the columns on gcell boundaries no gcell at a
+column's edge overflows. Over the record file the figure ranged from 1 to
+29 tracks among the tries of run 021 that differ only in small ways. The
+detailed router finishes without a violation. The overflow is listed in
+signoff/pending, and the routed check fails on any that is not.
 
 Routing
 =======
@@ -351,134 +357,10 @@ gates to their registers.
 ECO 1
 =====
 
-ECO 1 is made on release 1.2's final database: the outline, pins, power
-grid, fences, regions and every cell of that database stay where they are,
-and the ECO's cells go on free sites (block specification, ECO 1).
-``make eco`` builds the base to its final database, then the ECO's stages
-in build/pcu_eco:
-
-- the patched RTL is synthesized by the base's rule (105,420 cells against
-  101,148 for the release RTL, run 028);
-- flow/eco_cones.py compares the two synthesized netlists by structure,
-  from the changed registers and ports that eco/registers.txt names, and
-  plans the cells to add and the connections to make: 5,102 cells, 805 of
-  them registers, with 1,232 nets of the final database reused (run 028). A net is
-  reused only where the cell that drives it in release 1.2's synthesis
-  drives, in the final database, a net of the same structure: repair had
-  rebuilt logic round some cells so that they drive the complement, and a
-  try that reused such a net wired an enable inverted (run 023);
-- the patch stage (flow/eco_patch.tcl) brings them into the final
-  database, places and repairs them, and routes the nets that changed;
-- the ECO level's repair stage (flow/eco_close.tcl) closes setup and hold
-  on the parasitics that sign-off extracts from that routed layout, and the
-  base's finishing, view and check rules then run on the ECO's build folder.
-
-Before the RTL patch was written, the plan put the change at 1,040 to
-1,210 cells. The ECO's sign-off configuration holds the cells that it adds
-to twice the upper end, 2,420.
-
-Placement
----------
-
-The patch stage takes out the fill and creates the cells and connections.
-Each new cell is first put at the mean of the placed cells that drive it or
-that it drives, then 40 sweeps move every new cell to the weighted mean of
-all the cells and ports that it shares a net with, each net weighted by one
-over its other pins, with the standing cells held; a cone between far
-registers then lies along the line between them. A spare gate of the same
-kind stands in for a new gate only within 30 um of its place
-(``ECO_SPARE_REACH``): spares are of the weakest size, and the detour to one
-is wire on the path. The first try took spares within the floorplan
-check's 150 um, used 151 of them, and met -4.556 ns before repair.
-
-The logic that the changed registers no longer read is removed. Only the
-new cells are legalized, with every cell of the start locked. A new
-register is a scan flip-flop, 35 sites wide against 27 for the flip-flop
-without scan. Before the ECO the front end's fence holds 374 gaps of that
-width, the estimator's 371 and the pair test's 1,738, so the new registers
-are legalized first, with the new gates unplaced. Legalizing moves
-registers by up to a few hundred microns, so the gates are then drawn
-again, by 40 more sweeps, to the registers at their legal places. The
-other units' gates are legalized next, and the front end's gates last, so
-that these, which fill the estimator's fence, do not push the estimator's
-own gates from their cones.
-
-A new cell joins the fence that it lands in only if that fence holds its
-unit; the binder has no fence, and its new cells had filled the
-estimator's. With the crowd check the front end adds about 2,400 cells
-next to its correlator, where its fence is full: there its new cells were
-legalized up to 1,120 um away, and kept out of all fences its registers
-moved 815 um and the incremental global route ended 5,444 tracks over. Its
-gates therefore join the estimator's fence and its registers the pair
-test's, just below (run 026). Found before the registers were legalized,
-the gates' places lay 300 to 450 um below the registers, which legalizing
-had moved up into the pair test's band; drawn again to the legalized
-registers they come up to the estimator's top rows (run 027). There they
-lay packed under the history SRAM, and with the residual check the patch
-stage's global route ended 5,774 tracks over in that band, against none in
-the lower half of the core, and the repair stage's router left 78 shorts.
-The front end's gates are therefore legalized with four sites of padding
-on each side: with two the route ended 4,117 and 4,277 tracks over in two
-tries, with four 2,384 and 3,752, and six found no room (run 028).
-On the final RTL the patch stage's global route ends 2,540 tracks over,
-none over the record file, the largest move in legalizing is 725 um, and
-the router finishes clean. After the repair stage the detector's
-``peak_y`` registers, whose path release 1.2 meets, stay 0.373 ns late at
-the slow corner (open, signoff/pending).
-
-The trees' leaves are therefore chosen at the legalized places. A new
-register takes its clock from the leaf of the nearest register of its
-clock in the synthesized netlist, never from a clock gate's pin, which
-hangs on the level above (a flop put there was clocked 1 ns early). Its
-reset and its scan enable take the nearest leaf of their tree that has
-room, within 100 um more than the nearest leaf. A leaf that then drives
-more than eight loads keeps the start's sinks, and copies of its buffer on
-the same input take the new sinks, up the tree as far as needed; the tree's
-cells of the start keep their drivers and sinks. Copies of a larger drive,
-or over groups held within 200 um, loaded the level above them, and the
-detector's path into ``peak_y`` under it lost 0.5 to 1 ns (run 028). The copies are legalized
-last. With the leaves chosen before legalizing, a report FIFO register that
-had moved 245 um from its reset leaf left the leaf's other recovery paths
-0.029 ns short.
-
-Each new register is then cut into the scan chain of its clock domain
-where the detour is shortest, between two stitched registers, and a chain
-takes new registers up to the mean length of its domain plus 25
-(``ECO_CHAIN_MARGIN``). In a trial on release 1.3's places without that
-limit, the new registers went to nine of the 14 ``sample_clk`` chains and
-chain 7 grew from 1,034 to 1,097 flip-flops, and with a margin of 10 new
-links reached 920 um. With 25 the longest chain is 1,077 and the longest
-new link 472 um, where release 1.2's longest link is 714 um (run 025).
-
-Repair
-------
-
-The new logic is repaired before routing on the placement's estimate. The
-cells of the start, the reset trees and the nets whose pins did not change
-are held; recovery checks are left out, because the held reset trees read
-up to 0.2 ns worse there than on sign-off's extraction and stopped the
-repair; and setup is repaired to a margin of 0.8 ns
-(``ECO_PATCH_MARGIN``), which covers the estimate's distance from sign-off's
-extraction of the routed new logic: 0.77 ns on the squarer of channel 3's
-engine in one try, where the estimator's fence is full and the routes
-detour. Hold is not timed in that repair, which the tool takes back when
-it costs hold slack: twice in run 028, for a 0.25 ns miss on the estimate
-at the scan input of a register that no edit touched, which left the new
-logic 5.9 ns short. The repair uses the flow's cells less the weakest
-inverter and buffer, and buffers new wires over 500 um: it had put inverters
-of drive 1 on wires of 0.19 to 0.25 pF. Its price of area against period is
-set in the design by the tools' settings (tools/README.rst). The repair shifts the neighbours of a cell that it makes larger, so
-a cell of the start that it shifted goes back to its place and the changed
-cells are legalized round it. The nets whose pins changed lose their wires,
-global routing runs on them incrementally, antenna diodes go in with the
-start's cells locked, and the router finishes the nets.
-
-The ECO level's repair stage works as the base's, on sign-off's extraction
-at both corners, but holds every cell of the start, neither resized nor
-moved, and the reset trees, whose buffers repair had otherwise strung up to
-nine in series (1.4 ns on the record file's recovery paths). A second round
-works on the flow's own extraction of the first round's routes, and may
-clock a late new register through a buffer of its own where the paths that
-the register launches have 0.25 ns to spare.
-
-The tries, the fixes between them and the release's figures are in run 023.
+ECO 1's logic is laid out with the rest of the block by the flow, in one
+run from synthesis on the fixed outline (run 029), and its cells are placed
+with their units (`Regions`_). Up to release 1.7 ECO 1 was made on release
+1.2's routed database instead, with new cells on free sites and no start
+cell moved; the scripts of that ECO (flow/eco_*, scripts/eco.mk,
+scripts/eco_*.py, eco/ and signoff/pcu_eco.toml) stay in the tree and run
+at commit 5e0f8b8, which the README names. make and CI no longer build it.

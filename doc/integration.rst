@@ -8,7 +8,8 @@ TopMetal1, and TopMetal2 is left to the chip. Every bus leaves the south
 edge and the SRAM BIST port leaves the west edge. Figures in these notes
 are from the layout of run 020, release 1.1, built by ``make signoff``
 from a clean checkout, unless another run is named; release 1.2 (run 022)
-changes the placement inside the block and adds spare cells, and keeps
+changes the placement inside the block and adds spare cells, and release
+1.8 (run 029) adds ECO 1's logic and lays the block out again; both keep
 the outline, the pins, the supply straps and the constraints.
 
 Spare cells
@@ -298,8 +299,9 @@ Exit starts when ``bist_enable`` is sampled low:
    is invalid for the block's latency after the first accepted sample.
 
 The delay-line and history contents are undefined after BIST. A sample
-reset during BIST drops ``A_BIST_EN`` at once, possibly within a cycle of
-an SRAM access, which the SRAM datasheet forbids.
+reset during BIST stops the SRAM accesses at once and drops ``A_BIST_EN``
+two edges later, so the SRAMs are idle around the change (block
+specification, ECO 1, BIST through a sample reset).
 
 Scan
 ====
@@ -311,37 +313,32 @@ synchronizer's first stage. ``scan_enable`` selects shift and also opens
 every clock gate, and it is distributed by a buffer tree built after the
 clock trees.
 
-ECO 1 cuts each register that it adds into a chain of its own clock
-domain, between two registers of release 1.2 that lie near it, so the
-ports, the first and the last register of every chain stay as they were.
-The order of every chain that took new registers changes, so the ECO level
-needs its own scan patterns, and the patterns of release 1.2 do not apply
-to it. build/pcu_eco/reports/scan_chains.txt gives the ECO level's chains
-and build/pcu_eco/reports/eco_scan_links.txt where each new register
-stands.
+The chains of release 1.8 hold ECO 1's registers too and are stitched
+again by location, so every chain's order differs from release 1.2's and
+the block needs its own scan patterns. build/pcu/reports/scan_chains.txt
+gives each chain's length and its first and last register.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Release 1.2 (flip-flops)
-     - ECO 1 from release 1.4 (flip-flops)
+     - Release 1.2 (flip-flops, run 022)
+     - Release 1.8 (flip-flops, run 029)
    * - 0 to 13 (``scan_in[13:0]``, ``scan_out[13:0]``)
      - ``sample_clk``
      - 1,034 or 1,035
-     - 1,034 to 1,077
+     - 1,091 or 1,092
    * - 14 and 15 (``scan_in[15:14]``, ``scan_out[15:14]``)
      - ``fabric_clk``
      - 193 and 194
-     - 193 and 195
+     - 194 and 194
 
 Shift runs at 25 MHz on both clock pins, with ``scan_enable`` and
 ``test_mode`` high. The RTL holds ``scan_out`` low, since the chains are
-stitched after placement. A shift simulation passed all 16 chains of each
-level's final netlist, and rejected a copy with one chain broken (run 022
-for release 1.2, run 025 for the ECO level). No spare flip-flop is on a
-chain.
+stitched after placement. A shift simulation passed all 16 chains of the
+final netlist, and rejected a copy with one chain broken (run 029). No
+spare flip-flop is on a chain.
 
 Pins
 ====
@@ -378,28 +375,18 @@ end, so the top-level buses route straight.
 ECO 1
 =====
 
-ECO 1 is built on release 1.2's final database by ``make eco``, into
-build/pcu_eco. Its views are written by the same rules as the base's, into
-build/pcu_eco/views, with the same file names, and ``make signoff`` checks
-them as it checks the base's. From release 1.3 the ECO level is the
-hand-off, with the sign-off state that the README gives; the base's views
-stay as the record of release 1.2.
-
-At the ports ECO 1 keeps every pin, its place and layer, the outline, the
-supply straps and the constraints. What a chip sees change is listed in the
-interface description (ECO 1 at the ports): ``sample_out_blank`` is also
-raised over the span of an unresolved pulse group, ``OVERFLOW_COUNT`` and
-the ``OVERFLOW`` interrupt count such groups, ``REPORT0`` bit 25 marks
+ECO 1 keeps every pin, its place and layer, the outline, the supply straps
+and the constraints of release 1.2. What a chip sees change is listed in
+the interface description (ECO 1 at the ports): ``sample_out_blank`` is
+also raised over the span of an unresolved pulse group, a crowd and a
+sample that the residual check zeroes, ``OVERFLOW_COUNT`` and the
+``OVERFLOW`` interrupt count unresolved groups, ``REPORT0`` bit 25 marks
 their reports, and after a sample reset ``bist_enable`` is taken two edges
 later than in release 1.2. Software that treats an overflow report as a
 flagged pulse needs no change. Software that wants to tell an unresolved
-group from a missing resource reads bit 25.
-
-The timing models and the port budgets of the ECO level come from its own
-layout, so a top built with release 1.2's views is timed again with the
-ECO's. From release 1.4 every register that the ECO adds is on a scan
-chain, and the chains of the ECO level are longer than release 1.2's (see
-Scan), so the hand-off level needs its own pattern set.
+group from a missing resource reads bit 25. The timing models and the port
+budgets come from the layout of release 1.8, so a top built with release
+1.2's views is timed again with these.
 
 Not checked
 ===========
@@ -410,7 +397,4 @@ Not checked
   its drop to the block's pins are not analysed here.
 - The block is not signed off. Eight overlapping pulses in one channel
   (requirement 4) stay open in the sign-off's pending list.
-- In release 1.2 a sample reset during BIST can break the SRAM's guard on
-  ``A_BIST_EN``. Only the contents are at stake, and they are undefined
-  after BIST anyway. ECO 1 keeps the guard.
 - No timing is given for changes of ``scan_enable`` and ``test_mode``.

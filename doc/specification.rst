@@ -694,15 +694,6 @@ synchronizers, so that both resets are controlled from their pins during
 test. The chains are stitched after placement, and ``scan_out`` is low in
 the RTL.
 
-A register that ECO 1 adds is a scan flip-flop too. The ECO's patch stage
-cuts it into the link between two stitched registers of its clock domain
-where the detour is shortest, so no chain changes its ports, its ends or
-its domain. A chain takes new registers up to the mean length of its
-domain's chains with them, plus 25 flip-flops. Its ``SCE`` pin takes the nearest leaf of the
-``scan_enable`` tree that drives fewer than eight loads, within 100 um
-more than the nearest leaf, and a full leaf is copied beside the new loads
-otherwise, as for the clock and reset leaves.
-
 Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``pcu_clock_gate``, test
 enable on ``scan_enable``) gate the lanes, the estimator contexts, the
 record entries and the AHB registers.
@@ -735,8 +726,8 @@ takes the core 0.1% below the area asked for.
 ECO 1
 =====
 
-ECO 1 is a functional change made on the routed database of release 1.2.
-It flags the pulse groups that the canceller cannot resolve, by the
+ECO 1 is a functional change to the block of release 1.2, in the RTL and
+laid out with the rest of the block by the flow from release 1.8. It flags the pulse groups that the canceller cannot resolve, by the
 estimator's verdict on each peak, by a check of each correlator run
 against its peaks and by a check of each cancelled sample's residual, keeps the
 SRAM BIST guard through a sample reset, and makes the pair test use the
@@ -1119,6 +1110,16 @@ Limits of the criterion
   verification plan counts as cancelled, is zeroed there: with independent
   phases, 6 of 200 draws of the workload cancel all 16 pulses with ECO 1,
   where release 1.2 cancels all 16 in 11 of them (model/phase_draws.py).
+  It zeroes such samples also where every pulse is resolved and bound and
+  no window opens: of four pulses 208 samples apart on one carrier
+  (model/residual_resolved.py), output samples 1,100, 1,108 and 1,116 of
+  the channel are zeroed and flagged at 242 to 244 LSB without noise, and
+  3 to 6 samples in each of ten draws of 2 LSB rms noise. No limit on the output samples alone
+  mends this, since each sample carries the input's noise: over the draws
+  of model/residual_limits.py, the lowest output of a one-carrier crowd's
+  sample beyond 256 LSB from the clean stream is 251 LSB, and the highest
+  output of a sample in a draw whose spans stay within 256 LSB is 248 to
+  255 LSB. This limit of the design is open.
 - A burst of gaps in a window removes lag products as well as template
   energy. The bursts of up to 48 samples in ``gaps`` leave ``rho`` at 0.38
   or less, and 48 and 72 gaps centred on a pulse give 0.60 and 0.85, so a
@@ -1220,8 +1221,7 @@ In scan test, with ``test_mode`` high, the sequencer is reset from
 
 The sequencer's synchronizer (``u_bist.u_reset_delay``) and the registers
 that ECO 1 adds to the estimator, the binder and the report FIFO are on
-the scan chains from release 1.4 (Scan and clock gating). Release 1.3 left
-them off.
+the scan chains like every other register (`Scan and clock gating`_).
 
 Limits of the design
 ====================

@@ -347,11 +347,9 @@ differences was turned into a trace at the block's ports.
 ECO 1
 =====
 
-ECO 1 changes the RTL and the testbench by patches (eco/rtl.patch and
-eco/tb.patch) that make applies to a copy of rtl/ and tb/ in the ECO's
-build folder; the files in rtl/ and tb/ stay those of release 1.2. The
-patched testbench keeps every run of the table above but ``pairs``, whose
-case ``pair_update`` runs first, and changes four:
+ECO 1's changes to the RTL and the testbench are in rtl/ and tb/. The
+testbench keeps every run of the table above but ``pairs``, whose case
+``pair_update`` runs first, and changes four:
 
 - ``crowd`` runs ``eco1/eight_pulses``, ``eco1/nine_pulses``,
   ``eco1/leading_edge`` and ``eco1/trailing_edge`` with the lane and record
@@ -412,7 +410,7 @@ the verdict being written by ``p + 554``; a later verdict would change the
 blanked samples of every crowded case, which the bit-exact comparison
 catches.
 
-Results of the sign-off bench check on the patched RTL (run 028):
+Results of the sign-off bench check on the RTL (run 029):
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +477,7 @@ Results of the sign-off bench check on the patched RTL (run 028):
 
 The release 1.2 figures are those of its ``crowd`` run (`Overlapping pulses
 in one channel`_). Every count equals the model's, and all twelve runs
-pass on the patched RTL. The figure that requirement 4 asks for, eight
+pass on the RTL. The figure that requirement 4 asks for, eight
 overlapping pulses cancelled in one channel, stays 0: ECO 1 flags the
 crowd, it does not cancel it.
 
@@ -504,42 +502,21 @@ The planted fault of the test-mode arm (the sequencer's reset held high
 with ``test_mode`` high) fails the second test-mode reset: ``bist_ready``
 rises after the first edge from the release, not the fourth.
 
-The ECO's netlists
-------------------
+Netlists and scan
+-----------------
 
-The patch stage's netlist and the ECO's final netlist are compared with
-the resynthesized patched netlist by scripts/eco_cone_check.py: every
-register's next state and every output port but the scan outputs is
-evaluated through the cells' Liberty functions on 256 random patterns, the
-same patterns in both netlists, and any difference fails. It is no proof,
-and it runs in CI on the patch stage's netlist. In the ECO's build of run
-023 it found two registers different, ``bind_unresolved`` and channel 1's
-``verdict_context``: the plan had reused a net of release 1.2's
-synthesis whose driving cell, after repair had rebuilt the logic round it,
-drives the complement, so both registers took an inverted engine enable.
-The sign-off workload run on that final netlist read 0 from ``REPORT2``
-and missed replicas, and the project's equivalence proof gave no answer on
-it (1,800 s). The plan now reuses a start net only where the start
-database drives it with the synthesized structure; the check then found no
-difference, found 154 with the new logic's NAND2 cells turned into NOR2
-cells (``make eco-cone-check-rejects``), and the equivalence proof of the
-final netlist passed.
-
-Scan at the ECO level
----------------------
-
-From release 1.4 every register of the ECO level is on a scan chain but
-the spare flip-flops, which stay off the chains for a metal-only change.
-The scan shift simulation (scripts/scan_shift.sv) shifts random bits
-through all 16 chains with ``scan_enable`` and ``test_mode`` high and
-compares each ``scan_out`` after as many edges as the chain report gives
-flip-flops. It runs on the patch stage's netlist in CI and on the final
-netlist in ``make signoff``, with the ECO's own chain report. A copy of
-the netlist in which the first register that the patch stage stitched
-swaps its scan input with the register after it, so that the chain loses
-it, must fail on that chain alone, and did in run 025. The simulation
-shows that every chain shifts at its reported length. It gives no fault
-coverage, and no pattern set was generated for either level.
+The synthesized, placed and final netlists are proved equal to the RTL by
+the project's equivalence check with scan held off, and the scan shift
+simulation (scripts/scan_shift.sv) shifts random bits through all 16
+chains of the placed and the final netlist with ``scan_enable`` and
+``test_mode`` high, comparing each ``scan_out`` after as many edges as the
+chain report gives flip-flops; a copy of the netlist with one chain broken
+must fail on that chain alone. ECO 1's registers are stitched with the
+rest by location, as every register of the block is. Up to release 1.7 the
+ECO's netlists, made on release 1.2's database, were also compared with the
+resynthesized netlist by random patterns (scripts/eco_cone_check.py); that
+check belongs to the ECO scripts that run at commit 5e0f8b8. The scan
+simulation gives no fault coverage, and no pattern set was generated.
 
 Known weaknesses
 ================
