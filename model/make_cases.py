@@ -380,16 +380,30 @@ def carrier_start():
 
 UPDATE_TRIALS = 76
 UPDATE_FIRST = 160
-UPDATE_AMPLITUDE = 1000
-UPDATE_THRESHOLD = 400
+# Each peak's correlator value, about 14.5 times the amplitude, lies within 256 above THRESHOLD
+# (0x36B0), which is the delay at which the next peak finds it, so the label changes when bit 8, 11,
+# 14 or 15 of the threshold that labels the peak is that of the sweep's update (0xFFFF) and not the
+# case's.
+UPDATE_AMPLITUDE = 973
+UPDATE_THRESHOLD = 0x36B0
+UPDATE_MARGIN = 256
 
 
-def pair_update():
-    rng = random.Random(16001)
-    offset = rng.uniform(-OFFSET_RANGE, OFFSET_RANGE)
-    centres = [UPDATE_FIRST + PAIR_SPACINGS[0] * index for index in range(UPDATE_TRIALS + 1)]
-    pulses = [Pulse(0, centre, UPDATE_AMPLITUDE, offset, rng.random()) for centre in centres]
-    return Case("pair_update", centres[-1] + pcu_model.BIND_DELAY + 64, pulses, 16002, threshold=UPDATE_THRESHOLD)
+def pair_update_on(channel):
+    def build():
+        rng = random.Random(16001)
+        offset = rng.uniform(-OFFSET_RANGE, OFFSET_RANGE)
+        centres = [UPDATE_FIRST + PAIR_SPACINGS[0] * index for index in range(UPDATE_TRIALS + 1)]
+        pulses = [Pulse(channel, centre, UPDATE_AMPLITUDE, offset, rng.random()) for centre in centres]
+        return Case(build.__name__, centres[-1] + pcu_model.BIND_DELAY + 64, pulses, 16002 + 10 * channel,
+                    threshold=UPDATE_THRESHOLD)
+    build.__name__ = "pair_update" if channel == 0 else "pair_update_%d" % channel
+    return build
+
+
+# the sweep of a configuration update across a peak's decision, once in each channel
+PAIR_UPDATES = [pair_update_on(channel) for channel in range(4)]
+pair_update = PAIR_UPDATES[0]
 
 
 def eco1(builder):
@@ -549,6 +563,20 @@ def write_case(case):
             handle.write(text)
 
 
+class CorrelatorRecord(pcu_model.Pcu):
+    # the model, keeping each channel's correlator values
+    def front_end(self, state, channel, result):
+        self.correlators[channel] = state.correlator
+        return super().front_end(state, channel, result)
+
+
+def peak_correlator_values(case):
+    model = CorrelatorRecord(case.config, 7, case.eco)
+    model.correlators = {}
+    result = model.run(case.stimulus)
+    return [model.correlators[peak.channel][peak.q] for peak in result.peaks]
+
+
 def check_case(case):
     result = case.result
     slots = len(case.stimulus)
@@ -657,12 +685,16 @@ def check_case(case):
             peaks = [peak for peak in result.peaks
                      if peak.channel == pulse.channel and abs(peak.p - pulse.centre) <= 2 * pcu_model.DECIMATION]
             assert len(peaks) == 1 and peaks[0].context, (name, pulse.channel, pulse.centre)
-    elif name == "pair_update":
-        # a peak on every pulse, each after the first labelled 1 by the one before it
+    elif name.startswith("pair_update"):
+        # a peak on every pulse, each after the first labelled 1 by the one before it, whose correlator
+        # value lies within UPDATE_MARGIN above THRESHOLD
         assert len(result.peaks) == len(case.pulses), name
         for peak, pulse in zip(result.peaks, case.pulses):
             assert abs(peak.p - pulse.centre) <= pcu_model.DECIMATION, (name, pulse.centre, peak.p)
+            assert peak.channel == pulse.channel, name
         assert [peak.label for peak in result.peaks] == [0] + [1] * (len(result.peaks) - 1), name
+        values = peak_correlator_values(case)
+        assert all(0 <= value - UPDATE_THRESHOLD < UPDATE_MARGIN for value in values), (name, min(values), max(values))
     elif case.eco and name == "bound_crowd":
         # the first pulse keeps a replica that the crowd spoils, and the crowd's flag covers it
         assert not result.peaks[0].overflow and len(result.peaks) > 1, name
@@ -726,7 +758,7 @@ BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eigh
 
 ECO_BUILDERS = [eco1(rate), eco1(gaps), eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
                 eco1(pair_margin), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
-                eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge), eco1(pair_update),
+                eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge)] + [eco1(builder) for builder in PAIR_UPDATES] + [
                 eco1(crowd_start), eco1(crowd_kept), eco1(crowd_lone), eco1(carrier_kept), eco1(carrier_start)]
 
 

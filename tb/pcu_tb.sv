@@ -1670,11 +1670,14 @@ module pcu_tb;
       fail("case pairs has no labelled report");
   endtask
 
-  // A configuration update meets a peak's decision. Every pulse of eco1/pair_update after the first
-  // is one trial: THRESHOLD 0xFFFF and UPDATE go out at a moment that steps one sample cycle a
+  // A configuration update meets a peak's decision, in each channel: eco1/pair_update and
+  // eco1/pair_update_1 to _3 carry their pulses on channels 0 to 3. Every pulse of a case after the
+  // first is one trial: THRESHOLD 0xFFFF and UPDATE go out at a moment that steps one sample cycle a
   // trial, and the case's THRESHOLD and UPDATE follow once the decision has passed. A peak found
   // before the update lands keeps the configuration it was found with, so its report must be the
-  // model's, label included.
+  // model's, label included. The case's peaks lie within 256 above its THRESHOLD (0x36B0), so the
+  // label also changes when bit 8, 11, 14 or 15 of the threshold that labels a peak comes from the
+  // update.
   // The peak's correlator value is complete with input sample p + 135, and the specification puts
   // its detection at about p + 143. With a decimated sample to spare, the decision falls in slots
   // 4p + 541 to 4p + 604 of the peak's channel. The update lands 10 to 17 cycles after the edge that
@@ -1719,6 +1722,13 @@ module pcu_tb;
   endtask
 
   task automatic test_pair_update();
+    sweep_pair_update("eco1/pair_update");
+    sweep_pair_update("eco1/pair_update_1");
+    sweep_pair_update("eco1/pair_update_2");
+    sweep_pair_update("eco1/pair_update_3");
+  endtask
+
+  task automatic sweep_pair_update(input string name);
     bit found [MAX_REPORTS];
     int release_slot [16];
     int restart;
@@ -1733,7 +1743,7 @@ module pcu_tb;
     int first_found;
     int last_lost;
     reset_both();
-    load_case("eco1/pair_update");
+    load_case(name);
     if (case_reports != UPDATE_SWEEP_TRIALS + 1) begin
       fail($sformatf("case %s has %0d reports, the sweep needs %0d", case_name, case_reports, UPDATE_SWEEP_TRIALS + 1));
       finish_run();
