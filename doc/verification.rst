@@ -366,17 +366,24 @@ testbench keeps every run of the table above but ``pairs``, whose case
   channel, and prints ``FIGURE resolved_pulses_per_channel``: the most
   pulses of one channel live at once with every one cancelled, and their
   closest spacing.
-- ``pair_update`` streams ``pairs`` as before, then ``eco1/pair_update``, a
-  train of pulses 491 samples apart on channel 0 with ``THRESHOLD`` 400,
-  whose every peak after the first is labelled 1. For each peak it writes
+- ``pair_update`` streams ``pairs`` as before, then ``eco1/pair_update``
+  and ``eco1/pair_update_1`` to ``_3``, trains of 77 pulses of 973 LSB
+  491 samples apart on channels 0 to 3 with ``THRESHOLD`` 0x36B0, whose
+  every peak after the first is labelled 1. Every peak's correlator value
+  lies within 256 above ``THRESHOLD``, which model/make_cases.py checks, so
+  the label also changes when bit 8, 11, 14 or 15 of the threshold that
+  labels a peak comes from the update. For each peak it writes
   ``THRESHOLD`` 0xFFFF and ``UPDATE`` one sample cycle later than for the
   peak before, 76 consecutive cycles from slot ``4p + 522``, with the
-  fabric clock restarted 1 ns after a chosen sample edge, and writes 400
-  back before the next pulse. Every report must equal the model's, and a
-  reported peak must carry the label that ``THRESHOLD`` 400 and ``ALPHA``
-  0x40 give. The run fails unless both outcomes occur, with every lost
-  peak before every reported one. 46 trials lose the peak and 30 report
-  it.
+  fabric clock restarted 1 ns after a chosen sample edge, and writes the
+  case's ``THRESHOLD`` back before the next pulse. Every report must equal
+  the model's, and a reported peak must carry the label that the case's
+  ``THRESHOLD`` and ``ALPHA`` 0x40 give. The run fails unless both
+  outcomes occur in each train, with every lost peak before every reported
+  one. In each train 46 trials lose the peak and 30 report it. A copy of
+  the pair test that stores channel 2's ``THRESHOLD`` a cycle after the
+  decision fails on ``eco1/pair_update_2`` (a peak read with label 0 for
+  1), where the train on channel 0 alone passed.
 - ``overflow`` runs, after its own case, ``eco1/noise_8`` and
   ``eco1/noise_32`` (40 detections on noise alone each) and
   ``eco1/weak_pulses_80`` and ``eco1/weak_pulses_128`` (40 pulses of 80
@@ -471,9 +478,9 @@ Results of the sign-off bench check on the RTL (run 029):
      - not run
      - 20 and 2 of 40 pulses unresolved; 14,235 and 8,623 samples
        zeroed and flagged
-   * - ``eco1/pair_update``
+   * - ``eco1/pair_update``, ``eco1/pair_update_1`` to ``_3``
      - not run
-     - every reported peak labelled 1
+     - every reported peak labelled 1, in each channel
 
 The release 1.2 figures are those of its ``crowd`` run (`Overlapping pulses
 in one channel`_). Every count equals the model's, and all twelve runs
@@ -556,15 +563,36 @@ Known weaknesses
   crowds on one carrier in model/carrier_crowds.py). A crowd's sample
   outside every window and every bound replica is judged by none of the
   three; no model draw left one.
-- The ECO level's mutant check of run 027 left five survivors: the
-  four of the base level's list in the lanes, the sum tree, the estimator
-  queue and the pair test, and in the crowd check ``state_live`` stuck at
-  1 in ``run_peak``. That one is equivalent by reading the RTL: the stage
-  that reads ``run_peak`` sends a stretch or changes the run's offsets
-  only in the branches where ``state_live`` is 1, and the stretch
-  registers that it writes in the other branch are read only with
-  ``stretch_valid``, which that branch leaves at 0. It was not put to the
-  equivalence checker.
+- The residual check zeroes and flags cancelled samples where every pulse
+  is resolved and bound and no window opens. model/residual_resolved.py
+  runs four pulses 208 samples apart on one carrier at ``LANES`` 4, 7 and
+  10, without noise and on ten draws of 2 LSB rms noise, and fails in all
+  33 runs (3 to 6 samples zeroed at 237 to 244 LSB); with the residual
+  check left out of the model it passes. CI runs it as a listed miss, and
+  signoff/pending lists it (residual-check-cancelled). The case is not in
+  the testbench, whose runs compare the RTL with the model bit for bit and
+  pass on it. model/residual_limits.py finds no limit on the output samples
+  that meets the one-carrier crowds and the resolved pulses at once
+  (block specification, ECO 1, Limits of the criterion).
+- The mutant check of run 029 left five survivors: in the lanes
+  (``lane_enable`` stuck at 1), the sum tree (``group_im`` never reset)
+  and the estimator queue (``release_context`` inverted), which the base
+  level's list argues; in the crowd check ``state_live`` stuck at 1 in
+  ``run_peak``; and in the pair test bit 8 of channel 2's stored
+  ``THRESHOLD`` written in every cycle but the peak's. The ``state_live``
+  mutant is equivalent by reading the RTL: the stage that reads
+  ``run_peak`` sends a stretch or changes the run's offsets only in the
+  branches where ``state_live`` is 1, and the stretch registers that it
+  writes in the other branch are read only with ``stretch_valid``, which
+  that branch leaves at 0. It was not put to the equivalence checker. The
+  pair test's mutant takes the bit from the threshold of a later cycle,
+  which differs only when an update lands between the peak's decision and
+  the load of its labelling threshold. With the pair test idle that is the
+  cycle after the decision, where the sweep of ``pair_update`` cannot place
+  an update without losing the peak; it needs a peak whose labelling waits
+  for another channel's, which no case holds. The sweep in every channel,
+  with peaks within 256 of ``THRESHOLD``, did not catch it; the survivor
+  stays listed.
 - ECO 1's crowd check runs in pipeline stages that rely on a channel's
   ``y[k]`` coming at least 32 cycles apart: the first stage reads the
   channel's run state and crowd window, which the third stage and the join

@@ -312,3 +312,14 @@ overflow in tracks, total and over the record file's region.
      - 0 (router)
      - 2.765 (ECO, design area with the SRAMs, flow report)
      - 028-residual-check.rst
+   * - 029
+     - ECO 1 laid out with the block in one run of the flow on the fixed
+       outline, three tries, the kept one with the pair test's band 100.8
+       um deep; ``make signoff`` in the development build
+     - +0.152 (sign-off)
+     - 0
+     - +0.034 (fast corner, sign-off)
+     - 33 / 7
+     - 0
+     - 2.066 (standard cells, sign-off)
+     - 029-one-run-layout.rst
