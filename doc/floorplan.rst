@@ -253,7 +253,10 @@ band is 100.8 um deep (``PAIR_TEST_DEPTH``), which holds the pair test at
 0.52 with the history SRAM's capture and hold cells. At the SRAM channel's
 depth of 144 um the estimator's fence, deeper by ECO 1's registers, pushed
 the record file and the lanes south, and the west lanes' box under the west
-column took the front end's corner (run 029).
+column took the front end's corner (run 029). With ECO 1's cells the
+placed design fills 63.7% of the core, above the 62% at which the outline
+was fixed; the outline stays as it is, and signoff/pending lists the
+floorplan check's utilization item.
 
 Pins
 ====

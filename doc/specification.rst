@@ -726,15 +726,16 @@ takes the core 0.1% below the area asked for.
 ECO 1
 =====
 
-ECO 1 is a functional change to the block of release 1.2, in the RTL and
-laid out with the rest of the block by the flow from release 1.8. It flags the pulse groups that the canceller cannot resolve, by the
+ECO 1 is a functional change to the block of release 1.2, in the RTL and,
+from release 1.8, laid out with the rest of the block by the flow. It
+flags the pulse groups that the canceller cannot resolve, by the
 estimator's verdict on each peak, by a check of each correlator run
-against its peaks and by a check of each cancelled sample's residual, keeps the
-SRAM BIST guard through a sample reset, and makes the pair test use the
-configuration with which its peak was found (`Pair test`_), which release
-1.2 took one cycle later. The ports, the pin order, the
-outline and the latency are those of release 1.2. The sections below
-describe the block with ECO 1; everything not named here is unchanged.
+against its peaks and by a check of each cancelled sample's residual,
+keeps the SRAM BIST guard through a sample reset, and makes the pair test
+use the configuration with which its peak was found (`Pair test`_), which
+release 1.2 took one cycle later. The ports, the pin order, the outline
+and the latency are those of release 1.2. The sections below describe the
+block with ECO 1; everything not named here is unchanged.
 
 Unresolved pulse groups
 -----------------------
