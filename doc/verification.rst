@@ -369,7 +369,11 @@ testbench keeps every run of the table above but ``pairs``, whose case
 - ``pair_update`` streams ``pairs`` as before, then ``eco1/pair_update``
   and ``eco1/pair_update_1`` to ``_3``, trains of 77 pulses of 973 LSB
   491 samples apart on channels 0 to 3 with ``THRESHOLD`` 0x36B0, whose
-  every peak after the first is labelled 1. Every peak's correlator value
+  every peak after the first is labelled 1. In ``_1`` to ``_3`` a second
+  train on the channel before decides each of its peaks a cycle earlier,
+  so the pair test is still labelling that peak when the swept peak is
+  decided, and the swept peak's stored configuration waits. Every peak's
+  correlator value
   lies within 256 above ``THRESHOLD``, which model/make_cases.py checks, so
   the label also changes when bit 8, 11, 14 or 15 of the threshold that
   labels a peak comes from the update. For each peak it writes
@@ -380,10 +384,14 @@ testbench keeps every run of the table above but ``pairs``, whose case
   the model's, and a reported peak must carry the label that the case's
   ``THRESHOLD`` and ``ALPHA`` 0x40 give. The run fails unless both
   outcomes occur in each train, with every lost peak before every reported
-  one. In each train 46 trials lose the peak and 30 report it. A copy of
-  the pair test that stores channel 2's ``THRESHOLD`` a cycle after the
-  decision fails on ``eco1/pair_update_2`` (a peak read with label 0 for
-  1), where the train on channel 0 alone passed.
+  one. In each swept train 46 trials lose the peak and 30 report it. A
+  copy of the pair test that stores channel 2's ``THRESHOLD`` a cycle
+  after the decision fails on ``eco1/pair_update_2`` (a peak read with
+  label 0 for 1), where the train on channel 0 alone passed, and so does a
+  copy that writes bit 8 of channel 2's stored ``THRESHOLD`` in every
+  cycle but the peak's, which the trains without the second train left
+  passing. Channel 0 has no second train, since no channel decides a
+  cycle before it.
 - ``overflow`` runs, after its own case, ``eco1/noise_8`` and
   ``eco1/noise_32`` (40 detections on noise alone each) and
   ``eco1/weak_pulses_80`` and ``eco1/weak_pulses_128`` (40 pulses of 80
@@ -574,7 +582,7 @@ Known weaknesses
   pass on it. model/residual_limits.py finds no limit on the output samples
   that meets the one-carrier crowds and the resolved pulses at once
   (block specification, ECO 1, Limits of the criterion).
-- The mutant check of run 029 left five survivors: in the lanes
+- The first sign-off run of run 029 left five survivors: in the lanes
   (``lane_enable`` stuck at 1), the sum tree (``group_im`` never reset)
   and the estimator queue (``release_context`` inverted), which the base
   level's list argues; in the crowd check ``state_live`` stuck at 1 in
@@ -587,12 +595,9 @@ Known weaknesses
   that branch leaves at 0. It was not put to the equivalence checker. The
   pair test's mutant takes the bit from the threshold of a later cycle,
   which differs only when an update lands between the peak's decision and
-  the load of its labelling threshold. With the pair test idle that is the
-  cycle after the decision, where the sweep of ``pair_update`` cannot place
-  an update without losing the peak; it needs a peak whose labelling waits
-  for another channel's, which no case holds. The sweep in every channel,
-  with peaks within 256 of ``THRESHOLD``, did not catch it; the survivor
-  stays listed.
+  the load of its labelling threshold. The ``pair_update`` sweep with a
+  second train on the channel before now fails on it (above); the release
+  run's mutant check gives the survivors that remain (run 029).
 - ECO 1's crowd check runs in pipeline stages that rely on a channel's
   ``y[k]`` coming at least 32 cycles apart: the first stage reads the
   channel's run state and crowd window, which the third stage and the join

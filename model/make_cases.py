@@ -390,11 +390,18 @@ UPDATE_MARGIN = 256
 
 
 def pair_update_on(channel):
+    # From channel 1 on, a train on the channel before decides each peak a cycle earlier, so the pair
+    # test is still labelling that peak when the swept one is decided.
     def build():
         rng = random.Random(16001)
         offset = rng.uniform(-OFFSET_RANGE, OFFSET_RANGE)
         centres = [UPDATE_FIRST + PAIR_SPACINGS[0] * index for index in range(UPDATE_TRIALS + 1)]
-        pulses = [Pulse(channel, centre, UPDATE_AMPLITUDE, offset, rng.random()) for centre in centres]
+        pulses = []
+        companion = random.Random(16101 + channel)
+        for centre in centres:
+            if channel > 0:
+                pulses.append(Pulse(channel - 1, centre, UPDATE_AMPLITUDE, offset, companion.random()))
+            pulses.append(Pulse(channel, centre, UPDATE_AMPLITUDE, offset, rng.random()))
         return Case(build.__name__, centres[-1] + pcu_model.BIND_DELAY + 64, pulses, 16002 + 10 * channel,
                     threshold=UPDATE_THRESHOLD)
     build.__name__ = "pair_update" if channel == 0 else "pair_update_%d" % channel
@@ -692,7 +699,9 @@ def check_case(case):
         for peak, pulse in zip(result.peaks, case.pulses):
             assert abs(peak.p - pulse.centre) <= pcu_model.DECIMATION, (name, pulse.centre, peak.p)
             assert peak.channel == pulse.channel, name
-        assert [peak.label for peak in result.peaks] == [0] + [1] * (len(result.peaks) - 1), name
+        for channel in {pulse.channel for pulse in case.pulses}:
+            labels = [peak.label for peak in result.peaks if peak.channel == channel]
+            assert labels == [0] + [1] * (len(labels) - 1), (name, channel)
         values = peak_correlator_values(case)
         assert all(0 <= value - UPDATE_THRESHOLD < UPDATE_MARGIN for value in values), (name, min(values), max(values))
     elif case.eco and name == "bound_crowd":

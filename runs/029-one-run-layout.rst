@@ -167,6 +167,29 @@ The views were built, each view check passed (LEF, Liberty, and a top
 timing run against the block's own at the slow and fast corners), and
 each reject failed on its bad input.
 
+The pair test's survivor
+========================
+
+Of the five survivors of that run, four are known: three argued in the
+base level's list and the crowd check's ``state_live``. The fifth wrote
+bit 8 of channel 2's stored ``THRESHOLD`` in every cycle but the peak's::
+
+  survivor 110 (control): rtl/pcu_pair_test.sv:230: bit 2 of 'pending_threshold[peak_channel] <= decided_threshold' inverted as the condition of 'pending_threshold[peak_channel] <= decided_threshold', in the logic of u_pair_test.pending_threshold (Yosys's $bwmux, pin S, bit 40 of 64)
+
+The ``pair_update`` sweep ran on channel 0 alone, with ``THRESHOLD`` 400
+and peaks near 14,500, so neither a stored bit of another channel nor a
+change of bit 8 could show in a label. It now runs on every channel, with
+``THRESHOLD`` 0x36B0 and peaks within 256 above it, and from channel 1 on
+with a second train on the channel before, whose peaks keep the pair test
+busy when the swept peak is decided. On a copy of the RTL with that
+mutant the sweep without the second train passed and the sweep with it
+fails on ``eco1/pair_update_2``::
+
+  ERROR at 2905984.4 ns: case eco1/pair_update_2: the peak at 23240 reads label 0 where THRESHOLD 14000 and ALPHA 0x40 give 1
+
+A copy that stores channel 2's ``THRESHOLD`` a cycle after the decision
+fails there too, where the sweep on channel 0 alone passes.
+
 Release run
 ===========
 

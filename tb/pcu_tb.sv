@@ -1722,14 +1722,16 @@ module pcu_tb;
   endtask
 
   task automatic test_pair_update();
-    sweep_pair_update("eco1/pair_update");
-    sweep_pair_update("eco1/pair_update_1");
-    sweep_pair_update("eco1/pair_update_2");
-    sweep_pair_update("eco1/pair_update_3");
+    sweep_pair_update("eco1/pair_update", 0);
+    sweep_pair_update("eco1/pair_update_1", 1);
+    sweep_pair_update("eco1/pair_update_2", 2);
+    sweep_pair_update("eco1/pair_update_3", 3);
   endtask
 
-  task automatic sweep_pair_update(input string name);
+  task automatic sweep_pair_update(input string name, input int channel);
     bit found [MAX_REPORTS];
+    int sweep [MAX_REPORTS];
+    int sweeps;
     int release_slot [16];
     int restart;
     int base;
@@ -1744,8 +1746,15 @@ module pcu_tb;
     int last_lost;
     reset_both();
     load_case(name);
-    if (case_reports != UPDATE_SWEEP_TRIALS + 1) begin
-      fail($sformatf("case %s has %0d reports, the sweep needs %0d", case_name, case_reports, UPDATE_SWEEP_TRIALS + 1));
+
+    // the reports of the swept channel, one a trial after the first
+    sweeps = 0;
+    for (int index = 0; index < case_reports; index++)
+      if (report_words[3 * index][17:16] == 2'(channel))
+        sweep[sweeps++] = index;
+    if (sweeps != UPDATE_SWEEP_TRIALS + 1) begin
+      fail($sformatf("case %s has %0d reports on channel %0d, the sweep needs %0d", case_name, sweeps, channel,
+                     UPDATE_SWEEP_TRIALS + 1));
       finish_run();
     end
     program_config();
@@ -1757,7 +1766,7 @@ module pcu_tb;
     stream_start(case_lines);
     wait (lines_driven > 0);
     for (int trial = 0; trial < UPDATE_SWEEP_TRIALS; trial++) begin
-      base = stream_start_edge + sample_slot(report_words[3 * trial + 3][17:16], report_words[3 * trial + 3][15:0]);
+      base = stream_start_edge + sample_slot(report_words[3 * sweep[trial + 1]][17:16], report_words[3 * sweep[trial + 1]][15:0]);
       restart = base + UPDATE_SWEEP_FIRST + trial;
 
       // the update from a restarted fabric clock
@@ -1785,7 +1794,8 @@ module pcu_tb;
       expect_okay_all("configuration restored in the sweep");
       wait_status_clear(STATUS_UPDATE_BUSY, "the update that restores THRESHOLD");
       if (trial + 1 < UPDATE_SWEEP_TRIALS)
-        update_read_reports(stream_start_edge + sample_slot(report_words[3 * trial + 6][17:16], report_words[3 * trial + 6][15:0]) +
+        update_read_reports(stream_start_edge + sample_slot(report_words[3 * sweep[trial + 2]][17:16],
+                                                            report_words[3 * sweep[trial + 2]][15:0]) +
                             UPDATE_SWEEP_FIRST + trial + 1 - UPDATE_RESTART_LEAD - UPDATE_READ_MARGIN);
     end
     wait (stream_done);
@@ -1827,8 +1837,8 @@ module pcu_tb;
                        report_words[3 * model + 1], report_words[3 * model + 2], wanted[15:0],
                        update_word0[index], update_word1[index], update_word2[index]));
     end
-    if (!found[0])
-      fail($sformatf("case %s: no report of the first peak, at %0d", case_name, report_words[0][15:0]));
+    if (!found[sweep[0]])
+      fail($sformatf("case %s: no report of the first peak, at %0d", case_name, report_words[3 * sweep[0]][15:0]));
 
     // the sweep must straddle the decision, once
     with_report = 0;
@@ -1837,8 +1847,8 @@ module pcu_tb;
     last_lost = -1;
     for (int trial = 0; trial < UPDATE_SWEEP_TRIALS; trial++) begin
       $display("trial %0d: update from slot 4p + %0d of the peak at %0d, %s", trial, UPDATE_SWEEP_FIRST + trial,
-               report_words[3 * trial + 3][15:0], found[trial + 1] ? "reported" : "not reported");
-      if (found[trial + 1]) begin
+               report_words[3 * sweep[trial + 1]][15:0], found[sweep[trial + 1]] ? "reported" : "not reported");
+      if (found[sweep[trial + 1]]) begin
         with_report++;
         if (first_found < 0)
           first_found = trial;
