@@ -584,8 +584,8 @@ Known weaknesses
   (block specification, ECO 1, Limits of the criterion).
 - The first sign-off run of run 029 left five survivors: in the lanes
   (``lane_enable`` stuck at 1), the sum tree (``group_im`` never reset)
-  and the estimator queue (``release_context`` inverted), which the base
-  level's list argues; in the crowd check ``state_live`` stuck at 1 in
+  and the estimator queue (``release_context`` inverted), which the
+  survivors' table above argues; in the crowd check ``state_live`` stuck at 1 in
   ``run_peak``; and in the pair test bit 8 of channel 2's stored
   ``THRESHOLD`` written in every cycle but the peak's. The ``state_live``
   mutant is equivalent by reading the RTL: the stage that reads
