@@ -367,31 +367,32 @@ testbench keeps every run of the table above but ``pairs``, whose case
   pulses of one channel live at once with every one cancelled, and their
   closest spacing.
 - ``pair_update`` streams ``pairs`` as before, then ``eco1/pair_update``
-  and ``eco1/pair_update_1`` to ``_3``, trains of 77 pulses of 973 LSB
-  491 samples apart on channels 0 to 3 with ``THRESHOLD`` 0x36B0, whose
-  every peak after the first is labelled 1. In ``_1`` to ``_3`` a second
-  train on the channel before decides each of its peaks a cycle earlier,
-  so the pair test is still labelling that peak when the swept peak is
-  decided, and the swept peak's stored configuration waits. Every peak's
-  correlator value
-  lies within 256 above ``THRESHOLD``, which model/make_cases.py checks, so
-  the label also changes when bit 8, 11, 14 or 15 of the threshold that
-  labels a peak comes from the update. For each peak it writes
-  ``THRESHOLD`` 0xFFFF and ``UPDATE`` one sample cycle later than for the
-  peak before, 76 consecutive cycles from slot ``4p + 522``, with the
-  fabric clock restarted 1 ns after a chosen sample edge, and writes the
-  case's ``THRESHOLD`` back before the next pulse. Every report must equal
-  the model's, and a reported peak must carry the label that the case's
-  ``THRESHOLD`` and ``ALPHA`` 0x40 give. The run fails unless both
-  outcomes occur in each train, with every lost peak before every reported
-  one. In each swept train 46 trials lose the peak and 30 report it. A
-  copy of the pair test that stores channel 2's ``THRESHOLD`` a cycle
-  after the decision fails on ``eco1/pair_update_2`` (a peak read with
-  label 0 for 1), where the train on channel 0 alone passed, and so does a
-  copy that writes bit 8 of channel 2's stored ``THRESHOLD`` in every
-  cycle but the peak's, which the trains without the second train left
-  passing. Channel 0 has no second train, since no channel decides a
-  cycle before it.
+  and ``eco1/pair_update_1`` to ``_3``. Each sweeps a train of 77 pulses
+  of 973 LSB, 491 samples apart, on channels 0 to 3, beside trains of
+  1,000 LSB at the same centres on the channels before and after it, with
+  ``THRESHOLD`` 0x36B0; every peak after the first of its channel is
+  labelled 1. The train on the channel before decides each peak a cycle
+  earlier, so the pair test is still labelling it when the swept peak is
+  decided, and the one on the channel after decides a cycle later, so it
+  writes its own configuration while the swept peak waits. The swept
+  peaks' correlator values lie within 256 above ``THRESHOLD`` and the
+  others' above that, which model/make_cases.py checks. For each swept
+  peak the run writes ``THRESHOLD`` plus 256 and ``UPDATE`` one sample
+  cycle later than for the peak before, 76 consecutive cycles from slot
+  ``4p + 522``, with the fabric clock restarted 1 ns after a chosen sample
+  edge, and writes the case's ``THRESHOLD`` back before the next pulse.
+  The raised ``THRESHOLD`` stops the swept train's detection and not the
+  others'. Every report must equal the model's, and a reported peak must
+  carry the label that the case's ``THRESHOLD`` and ``ALPHA`` 0x40 give,
+  which a threshold of a later cycle changes to 0 for a swept peak. The
+  run fails unless both outcomes occur in each swept train, with every
+  lost peak before every reported one. In each 46 trials lose the peak and
+  30 report it. On copies of the pair test that store channel 2's
+  ``THRESHOLD`` a cycle after the decision, that write bit 8 of channel
+  2's stored ``THRESHOLD`` in every cycle but the peak's, or that write it
+  on every other channel's peak and not on its own, the run fails on
+  ``eco1/pair_update_2`` (a peak read with label 0 for 1). The sweep on
+  channel 0 alone, as before, passed the first two.
 - ``overflow`` runs, after its own case, ``eco1/noise_8`` and
   ``eco1/noise_32`` (40 detections on noise alone each) and
   ``eco1/weak_pulses_80`` and ``eco1/weak_pulses_128`` (40 pulses of 80
@@ -595,9 +596,10 @@ Known weaknesses
   that branch leaves at 0. It was not put to the equivalence checker. The
   pair test's mutant takes the bit from the threshold of a later cycle,
   which differs only when an update lands between the peak's decision and
-  the load of its labelling threshold. The ``pair_update`` sweep with a
-  second train on the channel before now fails on it (above); the release
-  run's mutant check gives the survivors that remain (run 029).
+  the load of its labelling threshold. The ``pair_update`` sweep with
+  trains on the channels before and after fails on it (above), and the
+  mutant check of the RTL and testbench of release 1.8 leaves the other
+  four: 28 of 30 caught and 18 of 20 in control logic (run 029).
 - ECO 1's crowd check runs in pipeline stages that rely on a channel's
   ``y[k]`` coming at least 32 cycles apart: the first stage reads the
   channel's run state and crowd window, which the third stage and the join

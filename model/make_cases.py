@@ -380,30 +380,37 @@ def carrier_start():
 
 UPDATE_TRIALS = 76
 UPDATE_FIRST = 160
-# Each peak's correlator value, about 14.5 times the amplitude, lies within 256 above THRESHOLD
-# (0x36B0), which is the delay at which the next peak finds it, so the label changes when bit 8, 11,
-# 14 or 15 of the threshold that labels the peak is that of the sweep's update (0xFFFF) and not the
-# case's.
+# The swept train's correlator peaks, about 14.5 times the amplitude, lie within UPDATE_RAISE above
+# THRESHOLD (0x36B0), which is where the next peak finds them, and the trains beside it lie above
+# THRESHOLD + UPDATE_RAISE. The sweep's update raises THRESHOLD by UPDATE_RAISE, which stops the
+# swept train's detection and not theirs, and a stored threshold of the wrong cycle labels the
+# swept peak 0.
 UPDATE_AMPLITUDE = 973
+UPDATE_NEIGHBOUR_AMPLITUDE = 1000
 UPDATE_THRESHOLD = 0x36B0
-UPDATE_MARGIN = 256
+UPDATE_RAISE = 256
 
 
 def pair_update_on(channel):
-    # From channel 1 on, a train on the channel before decides each peak a cycle earlier, so the pair
-    # test is still labelling that peak when the swept one is decided.
+    # The train on the channel before decides each peak a cycle earlier, so the pair test is still
+    # labelling it when the swept peak is decided; the train on the channel after decides a cycle
+    # later, and so writes its threshold while the swept peak waits.
     def build():
         rng = random.Random(16001)
         offset = rng.uniform(-OFFSET_RANGE, OFFSET_RANGE)
         centres = [UPDATE_FIRST + PAIR_SPACINGS[0] * index for index in range(UPDATE_TRIALS + 1)]
+        neighbours = random.Random(16101 + channel)
         pulses = []
-        companion = random.Random(16101 + channel)
         for centre in centres:
             if channel > 0:
-                pulses.append(Pulse(channel - 1, centre, UPDATE_AMPLITUDE, offset, companion.random()))
+                pulses.append(Pulse(channel - 1, centre, UPDATE_NEIGHBOUR_AMPLITUDE, offset, neighbours.random()))
             pulses.append(Pulse(channel, centre, UPDATE_AMPLITUDE, offset, rng.random()))
-        return Case(build.__name__, centres[-1] + pcu_model.BIND_DELAY + 64, pulses, 16002 + 10 * channel,
+            if channel < 3:
+                pulses.append(Pulse(channel + 1, centre, UPDATE_NEIGHBOUR_AMPLITUDE, offset, neighbours.random()))
+        case = Case(build.__name__, centres[-1] + pcu_model.BIND_DELAY + 64, pulses, 16002 + 10 * channel,
                     threshold=UPDATE_THRESHOLD)
+        case.swept = channel
+        return case
     build.__name__ = "pair_update" if channel == 0 else "pair_update_%d" % channel
     return build
 
@@ -693,8 +700,7 @@ def check_case(case):
                      if peak.channel == pulse.channel and abs(peak.p - pulse.centre) <= 2 * pcu_model.DECIMATION]
             assert len(peaks) == 1 and peaks[0].context, (name, pulse.channel, pulse.centre)
     elif name.startswith("pair_update"):
-        # a peak on every pulse, each after the first labelled 1 by the one before it, whose correlator
-        # value lies within UPDATE_MARGIN above THRESHOLD
+        # a peak on every pulse, each after the first of its channel labelled 1 by the one before it
         assert len(result.peaks) == len(case.pulses), name
         for peak, pulse in zip(result.peaks, case.pulses):
             assert abs(peak.p - pulse.centre) <= pcu_model.DECIMATION, (name, pulse.centre, peak.p)
@@ -703,7 +709,10 @@ def check_case(case):
             labels = [peak.label for peak in result.peaks if peak.channel == channel]
             assert labels == [0] + [1] * (len(labels) - 1), (name, channel)
         values = peak_correlator_values(case)
-        assert all(0 <= value - UPDATE_THRESHOLD < UPDATE_MARGIN for value in values), (name, min(values), max(values))
+        swept = [value for value, peak in zip(values, result.peaks) if peak.channel == case.swept]
+        beside = [value for value, peak in zip(values, result.peaks) if peak.channel != case.swept]
+        assert all(0 <= value - UPDATE_THRESHOLD < UPDATE_RAISE for value in swept), (name, min(swept), max(swept))
+        assert all(value >= UPDATE_THRESHOLD + UPDATE_RAISE for value in beside), (name, min(beside))
     elif case.eco and name == "bound_crowd":
         # the first pulse keeps a replica that the crowd spoils, and the crowd's flag covers it
         assert not result.peaks[0].overflow and len(result.peaks) > 1, name

@@ -179,13 +179,20 @@ bit 8 of channel 2's stored ``THRESHOLD`` in every cycle but the peak's::
 The ``pair_update`` sweep ran on channel 0 alone, with ``THRESHOLD`` 400
 and peaks near 14,500, so neither a stored bit of another channel nor a
 change of bit 8 could show in a label. It now runs on every channel, with
-``THRESHOLD`` 0x36B0 and peaks within 256 above it, and from channel 1 on
-with a second train on the channel before, whose peaks keep the pair test
-busy when the swept peak is decided. On a copy of the RTL with that
-mutant the sweep without the second train passed and the sweep with it
-fails on ``eco1/pair_update_2``::
+``THRESHOLD`` 0x36B0 and the swept peaks within 256 above it, beside
+trains on the channels before and after, whose peaks keep the pair test
+busy when the swept peak is decided and write their own configuration
+while it waits, and its update raises ``THRESHOLD`` by 256 in place of
+writing 0xFFFF, which stops the swept train alone. A first form with the
+train before alone and the update of 0xFFFF failed on a copy of the RTL
+that writes the bit in every cycle but the peak's, and passed a copy
+that writes it on the other channels' peaks only, which is how the
+register's enable reads with the multiplexer's select inverted: a sign-off
+run in a clean clone of commit 6399bc8 still named the survivor. On
+copies of the RTL with either form the present sweep fails on
+``eco1/pair_update_2``::
 
-  ERROR at 2905984.4 ns: case eco1/pair_update_2: the peak at 23240 reads label 0 where THRESHOLD 14000 and ALPHA 0x40 give 1
+  ERROR at 2907252.0 ns: case eco1/pair_update_2: the peak at 23240 reads label 0 where THRESHOLD 14000 and ALPHA 0x40 give 1
 
 A copy that stores channel 2's ``THRESHOLD`` a cycle after the decision
 fails there too, where the sweep on channel 0 alone passes.

@@ -1671,13 +1671,14 @@ module pcu_tb;
   endtask
 
   // A configuration update meets a peak's decision, in each channel: eco1/pair_update and
-  // eco1/pair_update_1 to _3 carry their pulses on channels 0 to 3. Every pulse of a case after the
-  // first is one trial: THRESHOLD 0xFFFF and UPDATE go out at a moment that steps one sample cycle a
-  // trial, and the case's THRESHOLD and UPDATE follow once the decision has passed. A peak found
-  // before the update lands keeps the configuration it was found with, so its report must be the
-  // model's, label included. The case's peaks lie within 256 above its THRESHOLD (0x36B0), so the
-  // label also changes when bit 8, 11, 14 or 15 of the threshold that labels a peak comes from the
-  // update.
+  // eco1/pair_update_1 to _3 sweep a train on channels 0 to 3, beside trains on the channels before
+  // and after it. Every pulse of the swept train after the first is one trial: THRESHOLD raised by
+  // UPDATE_RAISE and UPDATE go out at a moment that steps one sample cycle a trial, and the case's
+  // THRESHOLD and UPDATE follow once the decision has passed. The raised THRESHOLD stops the swept
+  // train's detection and not the others'. A peak found before the update lands keeps the
+  // configuration it was found with, so its report must be the model's, label included; the swept
+  // peaks lie within UPDATE_RAISE above the case's THRESHOLD, so a threshold of a later cycle labels
+  // them 0.
   // The peak's correlator value is complete with input sample p + 135, and the specification puts
   // its detection at about p + 143. With a decimated sample to spare, the decision falls in slots
   // 4p + 541 to 4p + 604 of the peak's channel. The update lands 10 to 17 cycles after the edge that
@@ -1685,6 +1686,7 @@ module pcu_tb;
   // take two more to rise, and it then passes a two-stage synchronizer. Restart edges from slot
   // 4p + 522 to 4p + 597 therefore put the update ahead of any such decision in the first trials and
   // after it in the last.
+  localparam int UPDATE_RAISE = 256;
   localparam int UPDATE_SWEEP_FIRST = 522;
   localparam int UPDATE_SWEEP_TRIALS = 76;
   localparam int UPDATE_RESTORE = 640;
@@ -1779,7 +1781,7 @@ module pcu_tb;
         finish_run();
       end
       transfers_clear();
-      transfer_add(1, ADDR_THRESHOLD, 32'hFFFF);
+      transfer_add(1, ADDR_THRESHOLD, case_config[CFG_THRESHOLD] + UPDATE_RAISE);
       transfer_add(1, ADDR_UPDATE, 32'd1);
       ahb_run(1);
       expect_okay_all("configuration update in the sweep");
