@@ -200,5 +200,18 @@ fails there too, where the sweep on channel 0 alone passes.
 Release run
 ===========
 
-The release run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-clone with an empty build folder, is recorded below once it has run.
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
+8ed9773 with an empty build folder and ended without an error after
+2,524 s (42 minutes), with the project's CI run beside it. It built the
+layout again from the RTL: the route stage's timing report equals the
+development build's byte for byte, and so do the corner, record-file and
+routed-check figures above. Its sign-off run gave SIGNOFF OPEN, 28 checks
+passed, open: goals (requirement 4's per-channel figure, 0 against 8),
+with the figures of the development build but the mutants: 28 of 30 and
+18 of 20 in control logic, the survivors in the lanes, the sum tree, the
+estimator queue and the crowd check's ``state_live``. runs/signoff.csv
+holds its figures. The views were built, every view check passed and
+every reject failed on its bad input.
+
+The project's CI (``.ci/run`` with an empty HOME) passed on the same
+commit in a clean clone, in 1,696 s.

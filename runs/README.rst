@@ -315,7 +315,8 @@ overflow in tracks, total and over the record file's region.
    * - 029
      - ECO 1 laid out with the block in one run of the flow on the fixed
        outline, three tries, the kept one with the pair test's band 100.8
-       um deep; ``make signoff`` in the development build
+       um deep; ``make signoff`` in the development build and in a clean
+       clone
      - +0.152 (sign-off)
      - 0
      - +0.034 (fast corner, sign-off)
