@@ -415,6 +415,21 @@ def pair_update_on(channel):
     return build
 
 
+def residual_resolved():
+    # four resolved pulses 208 samples apart on one carrier, without noise: the residual check zeroes
+    # no sample of their spans
+    import residual_resolved as resolved
+    return resolved.case(0.0, RESIDUAL_SEED)
+
+
+def residual_noise():
+    # the same pulses on 2 LSB rms noise
+    import residual_resolved as resolved
+    case = resolved.case(NOISE_RMS, RESIDUAL_SEED)
+    case.name = "residual_noise"
+    return case
+
+
 # the sweep of a configuration update across a peak's decision, once in each channel
 PAIR_UPDATES = [pair_update_on(channel) for channel in range(4)]
 pair_update = PAIR_UPDATES[0]
@@ -647,6 +662,12 @@ def check_case(case):
         assert residue_samples(case, case.pulses[0].channel) == 0, name
     elif case.eco and name in LISTED_CROWDS:
         assert residue_samples(case, case.pulses[0].channel) == 0, name
+    elif case.eco and name in RESIDUAL_CASES:
+        # four peaks, all bound, and every sample of the spans cancelled and kept
+        import residual_resolved as resolved
+        assert sorted(peak.p for peak in result.peaks) == resolved.PEAKS, name
+        assert not any(peak.overflow or peak.unresolved for peak in result.peaks), name
+        assert residue_samples(case, resolved.CHANNEL) == 0 and cancelled_overlap(case) == len(case.pulses), name
     elif case.eco and name == "rate":
         # the crowd windows of channels 0 and 3, and the residual check's samples where merged pulses keep
         # one replica
@@ -766,6 +787,10 @@ LISTED_CROWDS = ("crowd_start", "crowd_kept", "crowd_lone", "carrier_kept", "car
 # crowds that meet a lane or record limit
 LIMITED_CROWDS = ("lanes_crowd", "records_crowd")
 
+# resolved pulses on one carrier whose residual stays within 256 LSB, which the residual check keeps
+RESIDUAL_CASES = ("residual_resolved", "residual_noise")
+RESIDUAL_SEED = 61000
+
 # limits of ECO 1's criterion, with detections on noise alone, weak pulses and a crowd next to a bound pulse
 NOISE_CASES = ("noise_8", "noise_32")
 WEAK_PULSE_CASES = ("weak_pulses_80", "weak_pulses_128")
@@ -777,7 +802,8 @@ BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eigh
 ECO_BUILDERS = [eco1(rate), eco1(gaps), eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
                 eco1(pair_margin), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
                 eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge)] + [eco1(builder) for builder in PAIR_UPDATES] + [
-                eco1(crowd_start), eco1(crowd_kept), eco1(crowd_lone), eco1(carrier_kept), eco1(carrier_start)]
+                eco1(crowd_start), eco1(crowd_kept), eco1(crowd_lone), eco1(carrier_kept), eco1(carrier_start),
+                eco1(residual_resolved), eco1(residual_noise)]
 
 
 def summary(case):

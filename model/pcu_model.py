@@ -48,9 +48,14 @@ CROWD_JOIN = 896
 CROWD_APPLY = 11
 CROWD_BACK = 127
 
-# With ECO 1 a cancelled sample that a bound replica covers and whose I or Q is still beyond
-# RESIDUAL_CHECK in magnitude is zeroed and flagged: the replicas do not explain the channel there.
+# With ECO 1 a cancelled sample that a bound replica covers, whose I or Q is still beyond
+# RESIDUAL_CHECK in magnitude, and whose channel's cancelled power I^2 + Q^2 over it and the samples
+# before and after it averages beyond RESIDUAL_POWER is zeroed and flagged: the replicas do not explain
+# the channel there. The mean over three samples takes the input's noise down, so that the resolved
+# pulses' residual of up to 246 LSB stays apart from a crowd's residual beyond 256 LSB. Samples in a
+# window, and slots without a sample, do not count in the mean.
 RESIDUAL_CHECK = 240
+RESIDUAL_POWER = 250 * 250
 
 CORDIC_WIDTH = 36
 CORDIC_STEPS = 24
@@ -133,6 +138,8 @@ class Channel:
         self.open = False
         self.crowd = None
         self.stretches = []
+        # ECO 1 residual check: the channel's last two output samples
+        self.checks = (None, None)
 
 
 class Result:
@@ -355,7 +362,10 @@ class Pcu:
 
             # output of the slot 4096 cycles back, after this slot's bind
             if g >= DELAY_SLOTS:
+                self.checked = None
                 result.outputs.append(self.output(state, c, n - DELAY_SAMPLES, result))
+                if self.eco:
+                    self.residual_check(state, result, self.checked)
 
             # an unresolved peak blanks from the next output sample on
             if self.eco:
@@ -363,8 +373,25 @@ class Pcu:
                     if peak.p + UNRESOLVED_DECISION == n and peak.unresolved:
                         self.blank(state, peak.p - UNRESOLVED_LEAD, peak.p + UNRESOLVED_TAIL)
 
+        if self.eco:
+            # the slot after the stream's last carries no sample
+            for state in channels:
+                self.residual_check(state, result, None)
         result.outputs = result.outputs[:len(stimulus)]
         return result
+
+    def residual_check(self, state, result, checked):
+        # ECO 1: the residual check decides a sample once its channel's next slot is cancelled.
+        # Each entry is (output index, power or None when it does not count, whether it is a candidate).
+        if checked is not None:
+            checked = (len(result.outputs) - 1,) + checked
+        before, now = state.checks
+        if now is not None and now[2]:
+            powers = [entry[1] for entry in (before, now, checked) if entry is not None and entry[1] is not None]
+            if sum(powers) > RESIDUAL_POWER * len(powers):
+                line = result.outputs[now[0]]
+                result.outputs[now[0]] = (1, line[1], 0, 0, 1)
+        state.checks = (now, checked)
 
     def front_end(self, state, channel, result):
         config = self.config
@@ -512,9 +539,9 @@ class Pcu:
         if sum_i != total_i or sum_q != total_q:
             result.sum_saturations += 1
         out_i, out_q = output_sample(sample, sum_i, sum_q)
-        if (self.eco and any(peak.start <= m for peak in state.replicas)
-                and max(abs(out_i), abs(out_q)) > RESIDUAL_CHECK):
-            return (1, channel, 0, 0, 1)
+        # ECO 1: the residual check's entry, decided by residual_check once the next slot is known
+        self.checked = (out_i * out_i + out_q * out_q,
+                        any(peak.start <= m for peak in state.replicas) and max(abs(out_i), abs(out_q)) > RESIDUAL_CHECK)
         return (1, channel, out_i, out_q, 0)
 
 

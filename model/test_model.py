@@ -315,6 +315,22 @@ def test_eco_residual_check():
         assert make_cases.residue_samples(case, channel) == residue[case.name], \
             (case.name, make_cases.residue_samples(case, channel))
 
+    # four resolved pulses on one carrier: the check zeroes nothing, where a limit on each sample alone,
+    # without the three-sample mean, zeroes samples 1,100, 1,108 and 1,116 of channel 3
+    for builder in (make_cases.residual_resolved, make_cases.residual_noise):
+        case = make_cases.simulate(make_cases.eco1(builder)(), lanes=(4,))
+        without = without_residual_check(pcu_model.Pcu(case.config, 4, eco=True), case.stimulus)
+        assert case.result.outputs == without.outputs, case.name
+        saved = pcu_model.RESIDUAL_POWER
+        pcu_model.RESIDUAL_POWER = 0
+        try:
+            alone = pcu_model.run(case.stimulus, case.config, 4, eco=True)
+        finally:
+            pcu_model.RESIDUAL_POWER = saved
+        zeroed = [g // 4 for g, line in enumerate(alone.outputs) if line[4]]
+        assert zeroed == [1100, 1108, 1116] if builder is make_cases.residual_resolved else len(zeroed) >= 3, \
+            (case.name, zeroed)
+
     # a sample beyond the limit is zeroed only where a replica covers it
     config = pcu_model.Config(control=3, threshold=0xFFFF)
     stimulus = [(1, g % 4, 1500, -1500) for g in range(4 * 1200)]

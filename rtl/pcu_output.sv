@@ -136,18 +136,46 @@ module pcu_output (
   logic [11:0] stage_q [RESULT_STAGES];
   logic        stage_blank [RESULT_STAGES];
 
-  // ECO 1: residual check. A cancelled sample that a replica covers and whose I or Q is still
-  // beyond RESIDUAL_LIMIT is zeroed and flagged in the second result stage.
+  // ECO 1: residual check. A cancelled sample that a replica covers, whose I or Q is still beyond
+  // RESIDUAL_LIMIT, and whose channel's cancelled power I^2 + Q^2 over it and its channel's samples
+  // before and after it averages beyond RESIDUAL_POWER is zeroed and flagged. Samples in a window and
+  // slots without a sample do not count in the mean. Every cycle is a slot, so the channel's next
+  // sample is four stages behind a sample and its previous sample four stages ahead: the check is
+  // decided in stage 5, with the powers of stages 1, 5 and 9, and the sample is zeroed in stage 6.
   localparam logic signed [11:0] RESIDUAL_LIMIT = 12'sd240;
+  localparam int RESIDUAL_POWER = 62500;
+  localparam int CHECK_STAGE = 5;
+  localparam int POWER_STAGES = CHECK_STAGE + 5;
+  // a power at or beyond 2^18 - 1 exceeds three times RESIDUAL_POWER, so it is kept as 2^18 - 1 and
+  // the comparison is unchanged
+  localparam logic [17:0] POWER_CEILING = 18'h3ffff;
 
   function automatic logic beyond(input logic [11:0] value);
     return signed'(value) > RESIDUAL_LIMIT || signed'(value) < -RESIDUAL_LIMIT;
   endfunction
 
-  logic stage_checked;
-  logic residual_blank;
+  function automatic logic [17:0] power(input logic [11:0] value_i, input logic [11:0] value_q);
+    logic [11:0] mag_i;
+    logic [11:0] mag_q;
+    logic [18:0] total;
+    mag_i = value_i[11] ? 12'(-value_i) : value_i;
+    mag_q = value_q[11] ? 12'(-value_q) : value_q;
+    // -2048 reads as 2048 in the sign bit, beyond 511 either way
+    if (mag_i[11:9] != 3'd0 || mag_q[11:9] != 3'd0) begin
+      return POWER_CEILING;
+    end
+    total = 19'(mag_i[8:0] * mag_i[8:0]) + 19'(mag_q[8:0] * mag_q[8:0]);
+    return total[18] ? POWER_CEILING : total[17:0];
+  endfunction
 
-  assign residual_blank = stage_checked && (beyond(stage_i[0]) || beyond(stage_q[0]));
+  logic        stage_checked;
+  logic        candidate_now;
+  logic        candidate [1:CHECK_STAGE];
+  logic [17:0] power_delay [1:POWER_STAGES - 1];
+  logic        counted_delay [1:POWER_STAGES - 1];
+  logic [19:0] power_sum;
+  logic [19:0] power_limit;
+  logic        residual_blank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,6 +184,47 @@ module pcu_output (
       stage_checked <= slot_sample && !slot_blank && cfg_cancel && active_delay[SUM_STAGES - 1];
     end
   end
+
+  assign candidate_now = stage_checked && (beyond(stage_i[0]) || beyond(stage_q[0]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= CHECK_STAGE; k++) begin
+        candidate[k] <= 1'b0;
+      end
+      for (int k = 1; k < POWER_STAGES; k++) begin
+        power_delay[k] <= '0;
+        counted_delay[k] <= 1'b0;
+      end
+    end else begin
+      candidate[1] <= candidate_now && !path_clear;
+      for (int k = 2; k <= CHECK_STAGE; k++) begin
+        candidate[k] <= candidate[k - 1] && !path_clear;
+      end
+      power_delay[1] <= power(stage_i[0], stage_q[0]);
+      counted_delay[1] <= stage_valid[0] && !stage_blank[0] && !path_clear;
+      for (int k = 2; k < POWER_STAGES; k++) begin
+        power_delay[k] <= power_delay[k - 1];
+        counted_delay[k] <= counted_delay[k - 1] && !path_clear;
+      end
+    end
+  end
+
+  // the sample in stage 5 is a candidate only when it counts; its next sample is in stage 1 and its
+  // previous one in stage 9
+  assign power_sum = 20'(power_delay[CHECK_STAGE])
+                   + (counted_delay[CHECK_STAGE - 4] ? 20'(power_delay[CHECK_STAGE - 4]) : 20'd0)
+                   + (counted_delay[CHECK_STAGE + 4] ? 20'(power_delay[CHECK_STAGE + 4]) : 20'd0);
+
+  always_comb begin
+    case ({counted_delay[CHECK_STAGE - 4], counted_delay[CHECK_STAGE + 4]})
+      2'b00: power_limit = 20'(RESIDUAL_POWER);
+      2'b11: power_limit = 20'(3 * RESIDUAL_POWER);
+      default: power_limit = 20'(2 * RESIDUAL_POWER);
+    endcase
+  end
+
+  assign residual_blank = candidate[CHECK_STAGE] && power_sum > power_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,17 +241,18 @@ module pcu_output (
       stage_i[0] <= result_i;
       stage_q[0] <= result_q;
       stage_blank[0] <= slot_sample && slot_blank;
-      stage_valid[1] <= stage_valid[0] && !path_clear;
-      stage_channel[1] <= stage_channel[0];
-      stage_i[1] <= residual_blank ? 12'd0 : stage_i[0];
-      stage_q[1] <= residual_blank ? 12'd0 : stage_q[0];
-      stage_blank[1] <= stage_blank[0] || residual_blank;
-      for (int k = 2; k < RESULT_STAGES; k++) begin
+      for (int k = 1; k < RESULT_STAGES; k++) begin
         stage_valid[k] <= stage_valid[k - 1] && !path_clear;
         stage_channel[k] <= stage_channel[k - 1];
-        stage_i[k] <= stage_i[k - 1];
-        stage_q[k] <= stage_q[k - 1];
-        stage_blank[k] <= stage_blank[k - 1];
+        if (k == CHECK_STAGE + 1) begin
+          stage_i[k] <= residual_blank ? 12'd0 : stage_i[k - 1];
+          stage_q[k] <= residual_blank ? 12'd0 : stage_q[k - 1];
+          stage_blank[k] <= stage_blank[k - 1] || residual_blank;
+        end else begin
+          stage_i[k] <= stage_i[k - 1];
+          stage_q[k] <= stage_q[k - 1];
+          stage_blank[k] <= stage_blank[k - 1];
+        end
       end
     end
   end

@@ -11,7 +11,7 @@ test: test-model test-function test-flow
 test-model:
 	python3 model/test_model.py
 	python3 model/requirement_eight.py || grep -q '^requirement-eight-per-channel ' signoff/pending
-	python3 model/residual_resolved.py; status=$$?; test $$status -eq 0 || { test $$status -eq 3 && grep -q '^residual-check-cancelled ' signoff/pending; }
+	python3 model/residual_resolved.py
 	python3 model/residual_resolved.py --without-check
 
 test-function: xcheck xcheck-rejects

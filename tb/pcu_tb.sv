@@ -1578,6 +1578,25 @@ module pcu_tb;
     $display("FIGURE overlapping_pulses_per_channel %0d", best);
     $display("FIGURE uncancelled_unflagged_samples %0d", uncovered);
     test_resolution();
+    test_residual();
+  endtask
+
+  // four resolved pulses on one carrier, 208 samples apart, without noise and on 2 LSB rms noise: all
+  // four are bound and the residual check zeroes no sample, so every pulse is cancelled
+  task automatic test_residual();
+    string resolved [2];
+    int kept;
+    resolved = '{"eco1/residual_resolved", "eco1/residual_noise"};
+    foreach (resolved[index]) begin
+      run_case(resolved[index]);
+      kept = 0;
+      for (int pulse = 0; pulse < case_pulses; pulse++)
+        if (cancelled[pulse])
+          kept++;
+      if (case_pulses != 4 || kept != case_pulses || blank_outputs != 0 || case_config[CFG_OVERFLOWS] != 0)
+        fail($sformatf("case %s: %0d of %0d pulses cancelled, %0d samples zeroed and flagged, %0d overflows; all four must be cancelled and none zeroed",
+                       case_name, kept, case_pulses, blank_outputs, case_config[CFG_OVERFLOWS]));
+    end
   endtask
 
   // most pulses of one channel live at once with every one cancelled, and their closest spacing
