@@ -269,8 +269,9 @@ showed none are listed after the table.
        leave samples neither cancelled nor flagged.
      - high
      - The residual check zeroes and flags each cancelled sample that a
-       bound replica covers and whose I or Q is still beyond 240 LSB
-       (specification, Residual check).
+       bound replica covers, whose I or Q is still beyond 240 LSB and
+       whose channel's cancelled power over it and its neighbours
+       averages beyond 250 LSB (specification, Residual check).
      - ``crowd``: cases ``eco1/carrier_kept`` and ``eco1/carrier_start``,
        bit-exact, none with a sample neither cancelled nor flagged;
        model/carrier_crowds.py on 1,300 crowds on one carrier

@@ -443,7 +443,8 @@ with the changes below (block specification, ECO 1).
      - also 1 over ``p - 463`` to ``p + 639`` of a peak found unresolved,
        over each stretch of a correlator run that its peaks do not
        explain (crowd check), and on each cancelled sample that a bound
-       replica covers whose I or Q is still beyond 240 in magnitude
+       replica covers whose I or Q is still beyond 240 in magnitude and
+       whose channel's cancelled samples around it average beyond 250 LSB
        (residual check), the last two with no report and no count
    * - ``OVERFLOW_COUNT``, ``IRQ_STATUS.OVERFLOW``
      - overflowed peaks

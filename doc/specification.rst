@@ -938,23 +938,52 @@ three peaks explain the whole run, and the crowd check sends nothing. Each
 peak then binds a replica fitted to the sum of several pulses, which leaves
 the pulses between the peaks in the output. ECO 1 therefore judges every
 sample that it cancels by what the replicas leave. When ``CANCEL`` is 1, an
-output sample outside both windows, which a bound replica covers (a lane's
-record of its channel is within its 640 positions), is zeroed and flagged
+output sample ``m`` outside both windows, which a bound replica covers (a
+lane's record of its channel is within its 640 positions), is a candidate
 when::
 
-  |sat12(((I << 3) - S_I + 4) >> 3)| > 240  or  |sat12(((Q << 3) - S_Q + 4) >> 3)| > 240
+  |I_m| > 240  or  |Q_m| > 240
+
+where ``I_m = sat12(((I << 3) - S_I + 4) >> 3)`` and ``Q_m`` likewise are
+the cancelled sample. A candidate is zeroed and flagged when the cancelled
+power of its channel around it averages beyond 250 LSB::
+
+  P_m-1 + P_m + P_m+1 > 62,500 * k,    P_j = I_j^2 + Q_j^2
+
+The sum takes the channel's samples ``m - 1``, ``m`` and ``m + 1`` that
+count, and ``k`` (1 to 3) is their number. A sample counts when its slot
+carries a sample and it lies outside both windows; its cancelled value is
+taken before the check zeroes anything, so a neighbour that the check
+zeroes still counts with its cancelled value. The slot after the stream's
+last sample carries none.
 
 The check counts no overflow and writes no report. Each lane gives the
-valid bit of its replica with the replica, the sum tree takes the OR of
-the lanes beside their sum, and the output stage compares the cancelled
-sample in its first result register and zeroes it in the second, so the
-latency is unchanged.
+valid bit of its replica with the replica, and the sum tree takes the OR of
+the lanes beside their sum. The output stage holds the cancelled sample in
+its first result register, and every cycle is a slot, so a channel's next
+sample is four result registers behind a sample and its previous sample
+four ahead. The stage decides a sample in its sixth result register, with
+the powers of the second, sixth and tenth, and zeroes it in the seventh,
+so the latency is unchanged. Each power is kept at 2^18 - 1 at most, which
+exceeds 3 * 62,500 and leaves every comparison as above.
 
-The limit of 240 keeps 16 LSB, eight times the noise of the committed
-cases (2 LSB rms in I and Q), between a sample that leaves unflagged and
-the 256 LSB of the verification plan. The cancelled pulses of the committed
-cases leave at most 211 LSB (``workload``, ``resolution``), so their output
-is unchanged.
+A limit on each output sample alone cannot tell a one-carrier crowd from
+resolved pulses, since every output sample carries the input's noise: over
+the draws of model/residual_limits.py, on 2 LSB rms noise, the lowest
+output of a one-carrier crowd's sample beyond 256 LSB from the clean stream
+is 251 LSB, and the highest output of a covered sample in a draw whose
+spans stay within 256 LSB is 247 to 255 LSB. The mean over three samples
+takes the noise down. Over the same draws, the lowest root-mean power of a
+crowd's sample beyond 256 LSB is 253.7 LSB. Among the draws whose spans
+stay within 256 LSB, the highest root-mean power of a sample beyond 240 LSB
+is 246.9 LSB for four resolved pulses 208 samples apart on one carrier
+(model/residual_resolved.py, 50 draws of noise) and 247.8 LSB for the
+workload with independent phases. The limit of 250 LSB lies between them.
+The limit of 240 on I or Q keeps 16 LSB, eight times the noise of the
+committed cases (2 LSB rms in I and Q), between a sample that leaves
+unflagged and the 256 LSB of the verification plan. The cancelled pulses of
+the committed cases leave at most 211 LSB (``workload``, ``resolution``),
+so their output is unchanged.
 
 model/carrier_crowds.py draws 1,000 crowds of eight pulses 82 samples or
 nine pulses 78 samples apart on one carrier a crowd, of the 1 MHz grid from
@@ -965,7 +994,10 @@ them leave samples neither cancelled nor flagged (172,196 samples, up to
 with identical outputs. Of 300 crowds of 8 to 10 pulses 60 to 109 samples
 apart on one carrier, 203 leave such samples without the check and none
 with it. The 800 lone pulses and resolved pairs of model/crowd_check.py
-have no sample zeroed by it.
+have no sample zeroed by it. The four resolved pulses of
+model/residual_resolved.py keep every sample, without noise and on ten
+draws of 2 LSB rms noise, at ``LANES`` 4, 7 and 10 (``eco1/residual_resolved``
+and ``eco1/residual_noise``).
 
 The change to the register map is one field:
 
@@ -1025,19 +1057,23 @@ stream, as in the verification plan (Overlapping pulses in one channel).
    * - ``eco1/carrier_start`` (nine pulses 78 samples apart on +1 MHz,
        three peaks, all kept)
      - all 9 pulses neither cancelled nor flagged
-     - 0 samples, 742 flagged, no overflow (421 samples without the
+     - 0 samples, 740 flagged, no overflow (421 samples without the
        residual check)
    * - ``eco1/rate`` (16 pulses 180 samples apart in each channel)
      - the last pulses of channels 0 and 3, missed by the detector, not
        flagged, and the merged pulses beside other missed peaks
      - 0 samples: channels 0 and 3 zeroed and flagged over output samples
-       2,920 to 3,280 and 2,952 to 3,312 by the crowd check, and 1,655
+       2,920 to 3,280 and 2,952 to 3,312 by the crowd check, and 1,599
        samples in all with the residual check (622 samples without it);
        reports identical
    * - ``eco1/gaps`` (``gaps`` with ECO 1)
      - 0 samples, none flagged
      - the 8 most negative I codes that fall in a replica zeroed and
        flagged by the residual check; reports identical
+   * - ``eco1/residual_resolved`` and ``eco1/residual_noise`` (4 pulses
+       208 samples apart on +14 MHz, without noise and on 2 LSB rms noise)
+     - 0 samples, none flagged
+     - 0 samples, none flagged, 4 peaks bound, largest residual 244 LSB
    * - ``resolution`` (4 pulses 168 samples apart with one phase at every
        centre, all cancelled, largest residual 211 LSB)
      - 0 samples, none flagged
@@ -1062,7 +1098,7 @@ resolved. They give two peaks in 70 draws, three in 29 and one in 1, and
 no peak is unresolved. No train of either kind leaves a sample neither
 cancelled nor flagged: the residual check and the crowd check zero and
 flag what the replicas of the merged pulses leave, and the largest
-residual of a sample that leaves unflagged is 246 LSB from the clean
+residual of a sample that leaves unflagged is 252 LSB from the clean
 stream.
 
 Limits of the criterion
@@ -1081,7 +1117,8 @@ Limits of the criterion
   its replica without a flag (``rho`` of 0.44 for four pulses 100 or 140
   samples apart), and the half-widths of the tall merged peaks can explain
   the whole run. Such pulses are zeroed and flagged only where the replicas
-  leave more than 240 LSB (`Residual check`_). In ``eco1/rate`` the crowd
+  leave more than 240 LSB in I or Q and the three samples around average
+  more than 250 LSB (`Residual check`_). In ``eco1/rate`` the crowd
   check flags the last pulses of channels 0 and 3, which the detector
   misses, and the residual check the pulses next to the other missed
   peaks, which leave up to 858 LSB without it.
@@ -1104,23 +1141,22 @@ Limits of the criterion
   replicas leave.
 - The residual check judges only samples that a bound replica covers, and
   it cannot tell a pulse's residual from the stream without pulses. A
-  sample of that stream beyond 240 LSB inside a replica is zeroed: in
-  ``eco1/gaps`` the 8 most negative I codes that fall in a replica. Where
-  that stream exceeds 16 LSB, an unflagged sample can lie more than 256 LSB
-  from it. A pulse whose replica leaves 241 to 256 LSB somewhere, which the
-  verification plan counts as cancelled, is zeroed there: with independent
-  phases, 6 of 200 draws of the workload cancel all 16 pulses with ECO 1,
-  where release 1.2 cancels all 16 in 11 of them (model/phase_draws.py).
-  It zeroes such samples also where every pulse is resolved and bound and
-  no window opens: of four pulses 208 samples apart on one carrier
-  (model/residual_resolved.py), output samples 1,100, 1,108 and 1,116 of
-  the channel are zeroed and flagged at 242 to 244 LSB without noise, and
-  3 to 6 samples in each of ten draws of 2 LSB rms noise. No limit on the output samples alone
-  mends this, since each sample carries the input's noise: over the draws
-  of model/residual_limits.py, the lowest output of a one-carrier crowd's
-  sample beyond 256 LSB from the clean stream is 251 LSB, and the highest
-  output of a sample in a draw whose spans stay within 256 LSB is 248 to
-  255 LSB. This limit of the design is open.
+  sample of that stream beyond 240 LSB inside a replica, with a
+  three-sample mean power beyond 62,500, is zeroed: in ``eco1/gaps`` the 8
+  most negative I codes that fall in a replica. Where that stream exceeds
+  16 LSB, an unflagged sample can lie more than 256 LSB from it.
+- A pulse whose replica leaves 241 to 256 LSB in I or Q where the three
+  samples around it average beyond 250 LSB, which the verification plan
+  counts as cancelled, is zeroed there. Of 200 draws of four pulses a
+  channel 208 samples apart, 800 to 900 LSB, one carrier a channel with
+  independent phases, on 2 LSB rms noise (model/residual_limits.py), 187
+  cancel all their pulses without the residual check and 183 with it. With
+  independent phases, 11 of 200 draws of the workload cancel all 16 pulses
+  with ECO 1, as without its checks (model/phase_draws.py).
+- A crowd's sample beyond 256 LSB from the clean stream leaves unflagged
+  when the three samples around it average 250 LSB or less. The 1,300
+  one-carrier crowds of model/carrier_crowds.py have no such sample; the
+  lowest root-mean power of their samples beyond 256 LSB is 253.7 LSB.
 - A burst of gaps in a window removes lag products as well as template
   energy. The bursts of up to 48 samples in ``gaps`` leave ``rho`` at 0.38
   or less, and 48 and 72 gaps centred on a pulse give 0.60 and 0.85, so a

@@ -463,16 +463,20 @@ Results of the sign-off bench check on the RTL (run 029):
      - 0; 1,144, 1,152 and 1,041 flagged
    * - ``eco1/carrier_kept``, ``eco1/carrier_start``
      - not run
-     - 0; 329 and 742 flagged, every peak kept
+     - 0; 329 and 740 flagged, every peak kept
    * - ``eco1/rate``
      - ``rate``: the last pulses of channels 0 and 3 not flagged
      - those pulses zeroed and flagged by the crowd check, and the merged
-       pulses beside the other missed peaks by the residual check, 1,655
+       pulses beside the other missed peaks by the residual check, 1,599
        samples; reports as in ``rate``
    * - ``eco1/gaps``
      - ``gaps``: none flagged
      - the 8 most negative I codes inside a replica zeroed and flagged by
        the residual check; reports as in ``gaps``
+   * - ``eco1/residual_resolved``, ``eco1/residual_noise``
+     - not run
+     - 0; none flagged, 4 pulses 208 samples apart on one carrier all
+       bound and cancelled, without noise and on 2 LSB rms noise
    * - ``eco1/resolution``
      - not run
      - 4 pulses live at once in channel 0, 168 samples apart with one phase
@@ -567,22 +571,27 @@ Known weaknesses
   criterion, and the crowd check flags each of the 1,000 random crowds of
   model/crowd_check.py. Pulses that the detector merges into one peak
   whose half-width covers their run escape both and are zeroed and flagged
-  by the residual check where their replicas leave more than 240 LSB
-  (``eco1/carrier_kept``, ``eco1/carrier_start``, ``eco1/rate``; 1,000
+  by the residual check where their replicas leave more than 240 LSB in I
+  or Q and more than 250 LSB over three samples (``eco1/carrier_kept``, ``eco1/carrier_start``, ``eco1/rate``; 1,000
   crowds on one carrier in model/carrier_crowds.py). A crowd's sample
   outside every window and every bound replica is judged by none of the
   three; no model draw left one.
-- The residual check zeroes and flags cancelled samples where every pulse
-  is resolved and bound and no window opens. model/residual_resolved.py
-  runs four pulses 208 samples apart on one carrier at ``LANES`` 4, 7 and
-  10, without noise and on ten draws of 2 LSB rms noise, and fails in all
-  33 runs (3 to 6 samples zeroed at 237 to 244 LSB); with the residual
-  check left out of the model it passes. CI runs it as a listed miss, and
-  signoff/pending lists it (residual-check-cancelled). The case is not in
-  the testbench, whose runs compare the RTL with the model bit for bit and
-  pass on it. model/residual_limits.py finds no limit on the output samples
-  that meets the one-carrier crowds and the resolved pulses at once
-  (block specification, ECO 1, Limits of the criterion).
+- The residual check keeps four pulses 208 samples apart on one carrier,
+  which are resolved and bound with no window. ``crowd`` runs them as
+  ``eco1/residual_resolved`` and ``eco1/residual_noise`` (2 LSB rms noise)
+  and fails unless all four pulses are cancelled and no sample is zeroed.
+  On the RTL of release 1.8, whose check judged each sample alone, it
+  fails on both (1 of 4 pulses cancelled, 3 and 5 samples zeroed). CI runs
+  model/residual_resolved.py, which checks the same at ``LANES`` 4, 7 and
+  10 without noise and on ten draws of noise, in 33 runs, and the model
+  test checks that a limit on each sample alone zeroes samples 1,100,
+  1,108 and 1,116 there. The margins of the three-sample mean come from
+  model/residual_limits.py (block specification, ECO 1, Residual check): 3.7
+  LSB above the limit of 250 for the lowest crowd sample beyond 256 LSB,
+  and 2.2 LSB below it for the highest sample of a workload draw that the
+  check keeps. A crowd whose three samples around a sample beyond 256 LSB
+  average 250 LSB or less leaves that sample unflagged; no model draw has
+  one.
 - The first sign-off run of run 029 left five survivors: in the lanes
   (``lane_enable`` stuck at 1), the sum tree (``group_im`` never reset)
   and the estimator queue (``release_context`` inverted), which the

@@ -51,9 +51,10 @@ CROWD_BACK = 127
 # With ECO 1 a cancelled sample that a bound replica covers, whose I or Q is still beyond
 # RESIDUAL_CHECK in magnitude, and whose channel's cancelled power I^2 + Q^2 over it and the samples
 # before and after it averages beyond RESIDUAL_POWER is zeroed and flagged: the replicas do not explain
-# the channel there. The mean over three samples takes the input's noise down, so that the resolved
-# pulses' residual of up to 246 LSB stays apart from a crowd's residual beyond 256 LSB. Samples in a
-# window, and slots without a sample, do not count in the mean.
+# the channel there. The mean over three samples takes the input's noise down (model/residual_limits.py:
+# at least 253.7 LSB for a one-carrier crowd's sample beyond 256 LSB, at most 247.8 LSB for a sample
+# beyond 240 LSB of a draw whose spans stay within 256 LSB). Samples in a window, and slots without a
+# sample, do not count in the mean.
 RESIDUAL_CHECK = 240
 RESIDUAL_POWER = 250 * 250
 

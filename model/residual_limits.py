@@ -10,10 +10,14 @@ applied to the output samples that a bound replica covers and that no window zer
   2 LSB rms noise (200 draws);
 - the lone pulses and resolved pairs of model/crowd_check.py (800 draws).
 A crowd fails when a sample of its spans is neither zeroed and flagged nor within 256 LSB of the clean
-stream. The last lines give, over each population, the lowest output (larger of |I| and |Q|) of a crowd's
-sample beyond 256 LSB and the highest output of a sample in a draw whose spans are all within 256 LSB.
+stream. The last row applies the check as built: the limit of 240 on I or Q, and the mean of I^2 + Q^2
+over the sample and its channel's samples before and after it (those outside windows) beyond 250^2.
+The last lines give, over each population, the lowest output (larger of |I| and |Q|) of a crowd's
+sample beyond 256 LSB and the highest output of a covered sample in a draw whose spans are all within
+256 LSB, and the same for the root of the three-sample mean power.
 """
 import collections
+import math
 import multiprocessing
 import os
 import random
@@ -30,6 +34,7 @@ import residual_resolved
 from pulses import Pulse
 
 LIMITS = (240, 248, 252, 256)
+BUILT_POWER = pcu_model.RESIDUAL_POWER
 SPACED_SEED = 52000
 
 
@@ -54,6 +59,8 @@ class Covering(pcu_model.Pcu):
             pcu_model.RESIDUAL_CHECK = saved
         if any(peak.start <= m < peak.start + pcu_model.REPLICA_LENGTH for peak in state.replicas):
             self.covered.add((channel, m))
+        if line[0] and not line[4]:
+            self.cancelled[(channel, m)] = line[2] * line[2] + line[3] * line[3]
         return line
 
 
@@ -65,6 +72,7 @@ def build(job):
     case.stimulus = make_cases.build_stimulus(case, random.Random(case.seed))
     model = Covering(case.config, 7, True)
     model.covered = set()
+    model.cancelled = {}
     result = model.run(case.stimulus)
     clean = make_cases.clean_stimulus(case)
     samples = []
@@ -75,19 +83,21 @@ def build(job):
             line = result.outputs[g]
             if not line[0]:
                 continue
+            powers = [model.cancelled[(channel, k)] for k in (m - 1, m, m + 1) if (channel, k) in model.cancelled]
+            mean = sum(powers) / len(powers) if powers else 0
             samples.append((max(abs(line[2]), abs(line[3])),
                             max(abs(line[2] - clean[g][2]), abs(line[3] - clean[g][3])),
-                            (channel, m) in model.covered, bool(line[4])))
+                            (channel, m) in model.covered, bool(line[4]), mean))
     spans = len(make_cases.pulse_spans(case))
     return population, index, samples, spans
 
 
-def judge(samples, limit):
+def judge(samples, limit, power=None):
     loose = zeroed = 0
-    for output, residual, covered, flagged in samples:
+    for output, residual, covered, flagged, mean in samples:
         if flagged:
             continue
-        if covered and output > limit:
+        if covered and output > limit and (power is None or mean > power):
             zeroed += 1
         elif residual > make_cases.RESIDUAL_LIMIT:
             loose += 1
@@ -107,32 +117,36 @@ def main():
 
     print("%-6s %-34s %-34s %-26s %-24s %s" % ("limit", "one-carrier crowds failing", "resolved case, draws zeroed",
                                                "workload draws all kept", "208 apart, all kept", "lone and pairs zeroed"))
-    for limit in (None,) + LIMITS:
+    for limit, power in [(None, None)] + [(limit, None) for limit in LIMITS] + [(240, BUILT_POWER)]:
         cut = limit if limit is not None else 1 << 16
-        crowds = sum(1 for s in by["crowd"] if judge(s, cut)[0])
-        spread = sum(1 for s in by["spread"] if judge(s, cut)[0])
-        resolved = sum(1 for s in by["resolved"] if judge(s, cut)[1])
+        crowds = sum(1 for s in by["crowd"] if judge(s, cut, power)[0])
+        spread = sum(1 for s in by["spread"] if judge(s, cut, power)[0])
+        resolved = sum(1 for s in by["resolved"] if judge(s, cut, power)[1])
         # a draw cancels all its pulses when no sample of the spans is zeroed, flagged or beyond 256
         def kept(s):
-            return not any(f for _, _, _, f in s) and judge(s, cut) == (0, 0)
+            return not any(f for _, _, _, f, _ in s) and judge(s, cut, power) == (0, 0)
         phase = sum(1 for s in by["phase"] if kept(s))
         spaced_kept = sum(1 for s in by["spaced"] if kept(s))
-        quiet = sum(1 for s in by["quiet"] if judge(s, cut)[1])
+        quiet = sum(1 for s in by["quiet"] if judge(s, cut, power)[1])
         print("%-6s %-34s %-34s %-26s %-24s %d of %d" % (
-            "none" if limit is None else str(limit),
+            "none" if limit is None else str(limit) if power is None else "built",
             "%d of %d and %d of %d" % (crowds, len(by["crowd"]), spread, len(by["spread"])),
             "%d of %d" % (resolved, len(by["resolved"])), "%d of %d" % (phase, len(by["phase"])),
             "%d of %d" % (spaced_kept, len(by["spaced"])), quiet, len(by["quiet"])))
 
-    lowest = min(output for population in ("crowd", "spread") for s in by[population]
-                 for output, residual, covered, flagged in s if not flagged and residual > make_cases.RESIDUAL_LIMIT)
-    print("lowest output of a one-carrier crowd's sample beyond %d LSB: %d LSB" % (make_cases.RESIDUAL_LIMIT, lowest))
+    beyond = [(output, mean) for population in ("crowd", "spread") for s in by[population]
+              for output, residual, covered, flagged, mean in s if not flagged and residual > make_cases.RESIDUAL_LIMIT]
+    print("lowest output of a one-carrier crowd's sample beyond %d LSB: %d LSB; lowest root-mean power: %.1f LSB"
+          % (make_cases.RESIDUAL_LIMIT, min(output for output, _ in beyond), math.sqrt(min(mean for _, mean in beyond))))
     for population, name in (("resolved", "the resolved case"), ("phase", "the workload"), ("spaced", "208 apart")):
-        highest = [max((output for output, _, covered, flagged in s if covered and not flagged), default=0)
-                   for s in by[population] if not any(f for _, _, _, f in s)
-                   and all(residual <= make_cases.RESIDUAL_LIMIT for _, residual, _, _ in s)]
-        print("highest output of a covered sample, draws of %s within %d LSB: %d LSB (%d draws)"
-              % (name, make_cases.RESIDUAL_LIMIT, max(highest, default=0), len(highest)))
+        draws = [s for s in by[population] if not any(f for _, _, _, f, _ in s)
+                 and all(residual <= make_cases.RESIDUAL_LIMIT for _, residual, _, _, _ in s)]
+        highest = max((output for s in draws for output, _, covered, _, _ in s if covered), default=0)
+        # the root-mean power of the samples that the limit of 240 alone would zero
+        strongest = max((mean for s in draws for output, _, covered, _, mean in s if covered and output > 240), default=0)
+        print("highest output of a covered sample, draws of %s within %d LSB: %d LSB; highest root-mean power of"
+              " one beyond 240 LSB: %.1f LSB (%d draws)"
+              % (name, make_cases.RESIDUAL_LIMIT, highest, math.sqrt(strongest), len(draws)))
 
 
 if __name__ == "__main__":
