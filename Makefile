@@ -97,8 +97,8 @@ route: $(BUILD)/route.odb
 repair: $(BUILD)/eco.odb
 final: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 final-picture: $(BUILD)/final.png
-fast-corner: $(REPORTS)/cts_fast.txt $(REPORTS)/route_fast.txt $(REPORTS)/eco_fast.txt
-slow-corner: $(REPORTS)/cts_slow.txt $(REPORTS)/route_slow.txt $(REPORTS)/eco_slow.txt
+fast-corner: $(REPORTS)/cts_fast.txt $(REPORTS)/route_fast.txt $(REPORTS)/eco_fast.txt $(REPORTS)/eco_shift_fast.txt
+slow-corner: $(REPORTS)/cts_slow.txt $(REPORTS)/route_slow.txt $(REPORTS)/eco_slow.txt $(REPORTS)/eco_shift_slow.txt
 
 $(BUILD) $(REPORTS) $(LOGS):
 	mkdir -p $@
@@ -167,7 +167,7 @@ $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route.spef &: $(BUILD)/route.sum
 ECO_PARASITICS := $(BUILD)/route_rc/parasitics
 # the repair stage's script and the files that it reads; the ECO level names its own
 REPAIR_SCRIPT ?= flow/eco.tcl
-REPAIR_INPUTS ?= $(REPAIR_SCRIPT)
+REPAIR_INPUTS ?= $(REPAIR_SCRIPT) flow/eco_reset.tcl
 SLOW_RC_CORNER := slow_1p08V_125C
 FAST_RC_CORNER := fast_1p32V_m40C
 export ECO_PARASITICS SLOW_RC_CORNER FAST_RC_CORNER

@@ -58,6 +58,10 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# the reset bypass's path from its pin (flow/eco_reset.tcl)
+source [file join [file dirname [info script]] eco_reset.tcl]
+reset_bypass_chain u_sample_reset sample_rst_n $log
+
 # clock nets over the fanout limit
 # A clock net with more than eight loads gets a copy of its driving buffer beside the loads that move
 # to it, so that both halves keep the arrival of the tree's level.
