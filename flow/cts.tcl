@@ -47,6 +47,38 @@ foreach sram $srams {
 # clock trees
 # The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps the tree from spending
 # skew on data paths, since the port budgets count from the mean register arrival.
+# The BIST's clock gates take their enables from its sequencer, which the placer puts at the east
+# end, and clock registers by the SRAMs and the bist pins, up to 3 mm away: the gate of the command
+# registers by the west pins clocked them 0.8 ns after the mean arrival, and sign-off's port skew
+# check failed (run 030). Each such gate is set at the centre of the registers that it clocks; its
+# enable, which changes only between BIST commands, takes the long wire instead.
+foreach gate [instances_named {^u_bist\..*gate\.u_cell$}] {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [centre_of [$iterm getInst]]
+        }
+    }
+    if {![llength $sinks]} {
+        error "cts: [$gate getName] clocks nothing"
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x / [llength $sinks] - [$master getWidth] / 2}] \
+        [expr {$y / [llength $sinks] - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    set group [$gate getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $gate
+    }
+    puts "cts: [$gate getName] set among its [llength $sinks] registers"
+}
+
 # Registers that the fences take in are legalized before the tree is built, because one that
 # joined the estimator after the tree was moved 465 um from its leaf buffer (run 010).
 settle_fences
