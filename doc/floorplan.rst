@@ -285,25 +285,28 @@ straps. TopMetal2 is left to the chip.
 Congestion
 ==========
 
-.. image:: images/congestion_run029.png
+.. image:: images/congestion_run030.png
    :width: 600
-   :alt: global-route overflow of run 029
+   :alt: global-route overflow of run 030
 
-The map shows the overflowing global-route cells of run 029 after the route
+The map shows the overflowing global-route cells of run 030 after the route
 stage's repair, drawn by scripts/congestion_map.py from the congestion
 report and the final DEF: macros blue, overflow from yellow (one track) to
-red (five tracks or more). The global router ends 35 tracks over its
-adjusted capacity before that repair and 33 after, on 31 gcell edges, two
-tracks at most on one. 7 of them lie over the record file, which the
-requirements' exit criterion asks to be none; release 1.1 (run 020) had
-none there, release 1.2 (run 022) 9. Of the rest, 20 lie in the east
-corridor beside the east column (x 2,333 to 2,426 um, most at y 907 to
-1,209 um and 533 to 554 um), 4 in the west corridor (x 648 to 691 um) and
-2 in the band along the south edge under the record file. With the columns on gcell boundaries no gcell at a
-column's edge overflows. Over the record file the figure ranged from 1 to
-29 tracks among the tries of run 021 that differ only in small ways. The
-detailed router finishes without a violation. The overflow is listed in
-signoff/pending, and the routed check fails on any that is not.
+red (five tracks or more). The global router ends 27 tracks over its
+adjusted capacity before that repair and 106 after, on 96 gcell edges,
+three tracks at most on one. 2 of them lie over the record file (4 before
+the repair), which the requirements' exit criterion asks to be none;
+release 1.1 (run 020) had none there, release 1.2 (run 022) 9 and release
+1.8 (run 029) 7. Of the rest, 51 lie in the east corridor beside the east
+column (x 2,232 to 2,419 um, y 540 to 1,087 um), 38 by the west column's
+south-east corner and up the west corridor (x 648 to 799 um, y 490 to 821
+um), 12 under the history SRAM and 3 elsewhere. The route stage's repair
+of setup at global route, which resized 4,389 cells and inserted 2,626
+buffers on this layout, takes the figure from 27 to 106. Over the record file the
+figure ranged from 1 to 29 tracks among the tries of run 021 that differ
+only in small ways. The detailed router finishes without a violation. The
+overflow is listed in signoff/pending, and the routed check fails on any
+that is not.
 
 Routing
 =======
@@ -318,6 +321,15 @@ detailed routing a repair stage (flow/eco.tcl) repairs setup to 0.05 ns
 and hold to 0.03 ns on the parasitics that sign-off extracts from the
 routed layout, then slew and capacitance behind its hold cells. It moves no
 cell that it does not change and reroutes only the nets that it touches.
+Before those repairs it drives the reset synchronizer ``u_sample_reset``
+and its scan bypass from ``sample_rst_n`` over a chain of six wide buffers
+(flow/eco_reset.tcl). In the shift mode ``test_mode`` routes the pin past
+the synchronizer to the reset tree within one sample clock period, and the
+flow's repairs read the functional mode only. The chain runs north from the
+pin to y 300 um, east through the lanes' and the record file's fences,
+which have room for it, and south to the synchronizer, which the placer put
+1.6 mm east of the pin. Each of the flow's corner targets times the shift
+mode too.
 
 Clocking
 ========
@@ -336,7 +348,11 @@ arrival lies nearest the one wanted are tried in turn, and the SRAM keeps
 the one whose measured lead is nearest 0.4 ns, because a far point's wire
 delays the SRAM's clock by more than the point's own arrival shows. Cells
 that fall inside a fence join it and are legalized before the tree is built,
-so that no register moves away from its leaf buffer afterwards. The tree
+so that no register moves away from its leaf buffer afterwards. Before
+that, each of the BIST's clock gates is set at the centre of the registers
+that it clocks: the placer put them by the BIST sequencer at the east end,
+up to 3 mm from their registers, and the command registers by the west
+bist pins were clocked 0.8 ns after the mean (run 030). The tree
 builder keeps its own buffers out of the fences and the port regions, so a
 leaf buffer that stands more than 50 um from the centre of its registers is
 set there after the tree is built and joins their fence. The port regions

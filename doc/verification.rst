@@ -609,6 +609,12 @@ Known weaknesses
   trains on the channels before and after fails on it (above), and the
   mutant check of the RTL and testbench of release 1.8 leaves the other
   four: 28 of 30 caught and 18 of 20 in control logic (run 029).
+- The sign-off run of run 030 left a new survivor in the pair test:
+  ``u_pair_test.multiplying`` inverted as the condition of its own update
+  (rtl/pcu_pair_test.sv:276), beside four of run 029's (17 of 20 caught in
+  control logic). The mutants are drawn from the RTL, and the output
+  stage's new logic changed the draw. No bench run was added for it; it is
+  listed here as a miss.
 - ECO 1's crowd check runs in pipeline stages that rely on a channel's
   ``y[k]`` coming at least 32 cycles apart: the first stage reads the
   channel's run state and crowd window, which the third stage and the join
