@@ -155,7 +155,7 @@ Regions
    * - Region
      - Cells
      - Target density
-     - Placed density (run 029)
+     - Placed density (run 030)
    * - Record file, a fence at the centre
      - ``u_records`` and the lanes' record read multiplexers
      - 0.43
@@ -181,7 +181,7 @@ Regions
        east end of the band along the south edge
      - ``u_output`` and the sum tree ``u_sum`` that feeds it
      - 0.75
-     - 0.78
+     - 0.81
    * - AHB slave, a port region over the ``ahb_*`` pins, west of the
        output stage
      - ``u_ahb``, ``u_report_fifo``, ``u_record_read``, ``u_cdc_config``
@@ -192,11 +192,11 @@ Regions
        corridor to both sides of the history SRAM
      - ``u_input`` and ``u_front``
      - what the boxes give (0.71)
-     - 0.79
+     - 0.80
    * - Rest of the core
      - everything else
      - 0.62 (placer target)
-     - 0.25, the channels kept out of global placement
+     - 0.26, the channels kept out of global placement
 
 The record file's read multiplexers load every record bit once a port, so
 its region is kept at a lower density. Synthesis names the lanes' record

@@ -324,3 +324,15 @@ overflow in tracks, total and over the record file's region.
      - 0
      - 2.066 (standard cells, sign-off)
      - 029-one-run-layout.rst
+   * - 030
+     - the residual check's three-sample mean laid out in one run of the
+       flow, seven tries; the repair stage's reset-bypass chain and the
+       BIST clock gates among their registers; ``make signoff`` in a clean
+       clone: SIGNOFF FAIL (rtl, clocks)
+     - +0.009 (sign-off)
+     - 0
+     - +0.030 (fast corner, sign-off)
+     - 106 / 2
+     - 0
+     - 2.110 (standard cells, sign-off)
+     - 030-residual-mean.rst
