@@ -254,7 +254,7 @@ band is 100.8 um deep (``PAIR_TEST_DEPTH``), which holds the pair test at
 depth of 144 um the estimator's fence, deeper by ECO 1's registers, pushed
 the record file and the lanes south, and the west lanes' box under the west
 column took the front end's corner (run 029). With ECO 1's cells the
-placed design fills 63.7% of the core, above the 62% at which the outline
+placed design fills 64.0% of the core (run 030), above the 62% at which the outline
 was fixed; the outline stays as it is, and signoff/pending lists the
 floorplan check's utilization item.
 
