@@ -239,6 +239,37 @@ def pair_margin():
     return Case("pair_margin", 1400, pulses, 13002)
 
 
+# Pairs on channels 0 to 2 at the spacings of pairs, whose first pulse has the amplitude at which
+# the correlator PAIR_DELAYS[channel] decimated samples before the second peak equals THRESHOLD
+# exactly, on this case's noise; the pair test's "at or above THRESHOLD" labels the second peaks 1,
+# 2 and 3, and "above" would label them 0. model/pair_threshold.py finds the amplitudes.
+PAIR_THRESHOLD = 10000
+PAIR_THRESHOLD_AMPLITUDES = (688.31787109375, 691.2109375, 688.31787109375)
+PAIR_THRESHOLD_SECOND = 1000
+
+
+def pair_threshold(amplitudes=PAIR_THRESHOLD_AMPLITUDES):
+    pulses = []
+    for channel, spacing in enumerate(PAIR_SPACINGS):
+        first = 400 + 40 * channel
+        offset = 7.0 - 5.0 * channel
+        pulses.append(Pulse(channel, first, amplitudes[channel], offset, 0.1 + 0.3 * channel))
+        pulses.append(Pulse(channel, first + spacing, PAIR_THRESHOLD_SECOND, offset, 0.6 + 0.1 * channel))
+    return Case("pair_threshold", 2800, pulses, 5102, threshold=PAIR_THRESHOLD)
+
+
+def earlier_correlator_values(case):
+    # for each peak, the correlator values at PAIR_DELAYS before it
+    model = CorrelatorRecord(case.config, 7, case.eco)
+    model.correlators = {}
+    result = model.run(case.stimulus)
+    values = []
+    for peak in result.peaks:
+        correlator = model.correlators[peak.channel]
+        values.append([correlator[peak.q - delay] for delay in pcu_model.PAIR_DELAYS])
+    return values
+
+
 # Draws of ECO 1's criterion against noise, ten a channel in all four channels, each spaced from
 # the next so that no estimate window holds two draws
 DRAWS = 10
@@ -734,6 +765,18 @@ def check_case(case):
         beside = [value for value, peak in zip(values, result.peaks) if peak.channel != case.swept]
         assert all(0 <= value - UPDATE_THRESHOLD < UPDATE_RAISE for value in swept), (name, min(swept), max(swept))
         assert all(value >= UPDATE_THRESHOLD + UPDATE_RAISE for value in beside), (name, min(beside))
+    elif name == "pair_threshold":
+        # the second peak of each pair labelled by a correlator value equal to THRESHOLD, with the
+        # values at the other delays below it
+        labels = {}
+        for peak in result.peaks:
+            labels.setdefault(peak.channel, []).append(peak.label)
+        assert labels == {0: [0, 1], 1: [0, 2], 2: [0, 3]}, (name, labels)
+        for peak, values in zip(result.peaks, earlier_correlator_values(case)):
+            if peak.label:
+                assert values[peak.label - 1] == case.config.threshold, (name, peak.channel, values)
+                assert all(value < case.config.threshold for label, value in enumerate(values, 1)
+                           if label != peak.label), (name, peak.channel, values)
     elif case.eco and name == "bound_crowd":
         # the first pulse keeps a replica that the crowd spoils, and the crowd's flag covers it
         assert not result.peaks[0].overflow and len(result.peaks) > 1, name
@@ -800,7 +843,7 @@ BUILDERS = [workload, offsets, rate, overflow, pairs, gaps, quiet, restart, eigh
             resolution]
 
 ECO_BUILDERS = [eco1(rate), eco1(gaps), eco1(eight_pulses), eco1(nine_pulses), eco1(resolution), eco1(lanes_crowd), eco1(records_crowd),
-                eco1(pair_margin), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
+                eco1(pair_margin), eco1(pair_threshold), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
                 eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge)] + [eco1(builder) for builder in PAIR_UPDATES] + [
                 eco1(crowd_start), eco1(crowd_kept), eco1(crowd_lone), eco1(carrier_kept), eco1(carrier_start),
                 eco1(residual_resolved), eco1(residual_noise)]

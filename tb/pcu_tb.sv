@@ -1687,6 +1687,21 @@ module pcu_tb;
     $display("labelled reports: %0d", labelled);
     if (labelled == 0)
       fail("case pairs has no labelled report");
+    // eco1/pair_threshold: the second peak of each pair on channels 0 to 2 finds the correlator
+    // value at its label's delay equal to THRESHOLD, which labels it 1, 2 or 3; each report must be
+    // the model's, label included
+    run_case("eco1/pair_threshold");
+    labelled = 0;
+    for (int index = 0; index < case_reports; index++)
+      if (report_words[3 * index][19:18] != 2'd0) begin
+        labelled++;
+        if (report_words[3 * index][19:18] != report_words[3 * index][17:16] + 2'd1)
+          fail($sformatf("case %s: report %0d of channel %0d holds label %0d", case_name, index,
+                         report_words[3 * index][17:16], report_words[3 * index][19:18]));
+      end
+    $display("labelled reports: %0d", labelled);
+    if (labelled != 3)
+      fail($sformatf("case %s has %0d labelled reports, not 3", case_name, labelled));
   endtask
 
   // A configuration update meets a peak's decision, in each channel: eco1/pair_update and
