@@ -366,9 +366,21 @@ testbench keeps every run of the table above but ``pairs``, whose case
   channel, and prints ``FIGURE resolved_pulses_per_channel``: the most
   pulses of one channel live at once with every one cancelled, and their
   closest spacing.
-- ``pair_update`` streams ``pairs`` as before, then ``eco1/pair_update``
-  and ``eco1/pair_update_1`` to ``_3``. Each sweeps a train of 77 pulses
-  of 973 LSB, 491 samples apart, on channels 0 to 3, beside trains of
+- ``pair_update`` streams ``pairs`` as before, then ``eco1/pair_threshold``,
+  then ``eco1/pair_update`` and ``eco1/pair_update_1`` to ``_3``.
+  ``eco1/pair_threshold`` holds a pair on each of channels 0 to 2 at the
+  spacings of ``pairs``, with ``THRESHOLD`` 10,000 and second pulses of
+  1,000 LSB. The first pulse of each pair has the amplitude, found by
+  model/pair_threshold.py, at which the channel's correlator value 61, 153
+  or 184 decimated samples before the second peak is exactly
+  ``THRESHOLD``, with the values at the other two delays below it, which
+  model/make_cases.py checks. The second peaks are labelled 1, 2 and 3 by
+  a value at ``THRESHOLD`` and would be labelled 0 by a test that takes
+  only values above it. The run checks every report and record against the
+  model, and that the case's three labelled reports carry labels 1 to 3 on
+  channels 0 to 2.
+  ``eco1/pair_update`` and ``eco1/pair_update_1`` to ``_3`` each sweep a
+  train of 77 pulses of 973 LSB, 491 samples apart, on channels 0 to 3, beside trains of
   1,000 LSB at the same centres on the channels before and after it, with
   ``THRESHOLD`` 0x36B0; every peak after the first of its channel is
   labelled 1. The train on the channel before decides each peak a cycle
@@ -393,6 +405,11 @@ testbench keeps every run of the table above but ``pairs``, whose case
   on every other channel's peak and not on its own, the run fails on
   ``eco1/pair_update_2`` (a peak read with label 0 for 1). The sweep on
   channel 0 alone, as before, passed the first two.
+  On a copy of the pair test whose check takes the earlier value only
+  above ``THRESHOLD`` (``y_earlier > threshold`` for ``>=``), the
+  ``pairs`` and ``pair_update`` runs fail on ``eco1/pair_threshold``:
+  reports 3 to 5 are read with label 0 for 1, 2 and 3, and record 0 with
+  label 0 for 2.
 - ``overflow`` runs, after its own case, ``eco1/noise_8`` and
   ``eco1/noise_32`` (40 detections on noise alone each) and
   ``eco1/weak_pulses_80`` and ``eco1/weak_pulses_128`` (40 pulses of 80
@@ -516,7 +533,13 @@ unflagged where the model zeroes and flags it) and ``rate`` fails on
 ``eco1/rate``. A copy of the cases with one expected word changed
 was run through the same testbench and patched RTL: with ``UNRESOLVED``
 cleared in the first report of ``eco1/noise_8``, ``overflow`` failed on
-that report and on the count.
+that report and on the count. With the label of report 3 of
+``eco1/pair_threshold`` set to 0 in such a copy, ``pairs`` failed on that
+report, on record 3's label and on the count of labelled reports; with it
+set to 2, on the report, the record and the label's channel. With the
+first pulse of channel 1 in ``eco1/pair_threshold`` 0.5 LSB stronger, its
+correlator value at the second peak's delay is 10,007 and
+model/make_cases.py rejects the case.
 
 The planted fault of the test-mode arm (the sequencer's reset held high
 with ``test_mode`` high) fails the second test-mode reset: ``bist_ready``
