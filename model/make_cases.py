@@ -461,6 +461,34 @@ def residual_noise():
     return case
 
 
+def residual_crowd():
+    # five pulses on three carriers in channel 1 with one bound peak: what the crowd window leaves of
+    # the replica's residual beyond 256 LSB, the residual check zeroes and flags
+    import residual_crowds
+    return residual_crowds.crowd_case()
+
+
+def residual_clipped():
+    # seven pulses on one carrier whose sum clips the input, with three bound peaks and no window
+    import residual_crowds
+    return residual_crowds.clipped_case()
+
+
+def residual_spaced():
+    # four resolved pulses 208 samples apart on +3 MHz, within 256 LSB of the clean stream up to 249 LSB:
+    # the residual check zeroes no sample of their spans
+    import residual_crowds
+    return residual_crowds.spaced_case()
+
+
+def residual_spaced_noise():
+    # the same pulses on 2 LSB rms noise
+    import residual_crowds
+    case = residual_crowds.spaced_case(NOISE_RMS, residual_crowds.SPACED_NOISE_SEED)
+    case.name = "residual_spaced_noise"
+    return case
+
+
 # the sweep of a configuration update across a peak's decision, once in each channel
 PAIR_UPDATES = [pair_update_on(channel) for channel in range(4)]
 pair_update = PAIR_UPDATES[0]
@@ -681,7 +709,7 @@ def check_case(case):
         # the testbench, not the model, judges these against the requirement
         assert largest_overlap(pulse_spans(case)) == len(case.pulses), name
         assert len({pulse.offset_mhz for pulse in case.pulses}) == len(case.pulses), name
-    if name != "overflow" and name not in CROWDED_CASES + LIMITED_CROWDS + CRITERION_LIMITS + LISTED_CROWDS:
+    if name != "overflow" and name not in CROWDED_CASES + LIMITED_CROWDS + CRITERION_LIMITS + LISTED_CROWDS + RESIDUAL_CROWDS:
         # with ECO 1 the rate case's last pulses of channels 0 and 3, which the detector misses, are
         # zeroed and flagged, and the residual check zeroes and flags samples of both cases
         assert result.overflow_count == 0 and (blanked == 0) != (case.eco and name in ("rate", "gaps")), name
@@ -695,10 +723,19 @@ def check_case(case):
         assert residue_samples(case, case.pulses[0].channel) == 0, name
     elif case.eco and name in RESIDUAL_CASES:
         # four peaks, all bound, and every sample of the spans cancelled and kept
+        import residual_crowds
         import residual_resolved as resolved
-        assert sorted(peak.p for peak in result.peaks) == resolved.PEAKS, name
+        peaks = resolved.PEAKS if name in ("residual_resolved", "residual_noise") else residual_crowds.SPACED_PEAKS
+        assert sorted(peak.p for peak in result.peaks) == peaks, name
         assert not any(peak.overflow or peak.unresolved for peak in result.peaks), name
-        assert residue_samples(case, resolved.CHANNEL) == 0 and cancelled_overlap(case) == len(case.pulses), name
+        assert residue_samples(case, case.pulses[0].channel) == 0 and cancelled_overlap(case) == len(case.pulses), name
+    elif case.eco and name in RESIDUAL_CROWDS:
+        # the peaks are bound, and every sample of the spans is cancelled or zeroed and flagged
+        import residual_crowds
+        peaks = residual_crowds.CROWD_PEAKS if name == "residual_crowd" else residual_crowds.CLIPPED_PEAKS
+        assert sorted(peak.p for peak in result.peaks) == peaks, name
+        assert not any(peak.overflow or peak.unresolved for peak in result.peaks), name
+        assert residue_samples(case, case.pulses[0].channel) == 0, name
     elif case.eco and name == "rate":
         # the crowd windows of channels 0 and 3, and the residual check's samples where merged pulses keep
         # one replica
@@ -831,8 +868,11 @@ LISTED_CROWDS = ("crowd_start", "crowd_kept", "crowd_lone", "carrier_kept", "car
 LIMITED_CROWDS = ("lanes_crowd", "records_crowd")
 
 # resolved pulses on one carrier whose residual stays within 256 LSB, which the residual check keeps
-RESIDUAL_CASES = ("residual_resolved", "residual_noise")
+RESIDUAL_CASES = ("residual_resolved", "residual_noise", "residual_spaced", "residual_spaced_noise")
 RESIDUAL_SEED = 61000
+
+# crowds whose bound replicas leave samples beyond 256 LSB, which the residual check zeroes and flags
+RESIDUAL_CROWDS = ("residual_crowd", "residual_clipped")
 
 # limits of ECO 1's criterion, with detections on noise alone, weak pulses and a crowd next to a bound pulse
 NOISE_CASES = ("noise_8", "noise_32")
@@ -846,7 +886,8 @@ ECO_BUILDERS = [eco1(rate), eco1(gaps), eco1(eight_pulses), eco1(nine_pulses), e
                 eco1(pair_margin), eco1(pair_threshold), eco1(noise_8), eco1(noise_32), eco1(weak_pulses_80), eco1(weak_pulses_128),
                 eco1(bound_crowd), eco1(leading_edge), eco1(trailing_edge)] + [eco1(builder) for builder in PAIR_UPDATES] + [
                 eco1(crowd_start), eco1(crowd_kept), eco1(crowd_lone), eco1(carrier_kept), eco1(carrier_start),
-                eco1(residual_resolved), eco1(residual_noise)]
+                eco1(residual_resolved), eco1(residual_noise), eco1(residual_crowd), eco1(residual_clipped),
+                eco1(residual_spaced), eco1(residual_spaced_noise)]
 
 
 def summary(case):

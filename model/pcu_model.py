@@ -48,15 +48,17 @@ CROWD_JOIN = 896
 CROWD_APPLY = 11
 CROWD_BACK = 127
 
-# With ECO 1 a cancelled sample that a bound replica covers, whose I or Q is still beyond
-# RESIDUAL_CHECK in magnitude, and whose channel's cancelled power I^2 + Q^2 over it and the samples
-# before and after it averages beyond RESIDUAL_POWER is zeroed and flagged: the replicas do not explain
-# the channel there. The mean over three samples takes the input's noise down (model/residual_limits.py:
-# at least 253.7 LSB for a one-carrier crowd's sample beyond 256 LSB, at most 247.8 LSB for a sample
-# beyond 240 LSB of a draw whose spans stay within 256 LSB). Samples in a window, and slots without a
-# sample, do not count in the mean.
+# With ECO 1 a cancelled sample that a bound replica covers and whose I or Q is still beyond
+# RESIDUAL_CHECK in magnitude is a candidate of the residual check. A candidate is zeroed and flagged
+# when its I or Q is beyond RESIDUAL_SAMPLE, when its channel's cancelled power I^2 + Q^2 over it and
+# the samples before and after it averages beyond RESIDUAL_POWER, or when its channel is marked. A
+# zeroed candidate marks its channel, and the first checked sample of the channel that no bound replica
+# covers clears the mark: once the replicas fail to explain a group somewhere, every candidate after
+# that in the group is zeroed. Samples in a window, and slots without a sample, do not count in the mean
+# and leave the mark as it is (model/residual_crowds.py).
 RESIDUAL_CHECK = 240
-RESIDUAL_POWER = 250 * 250
+RESIDUAL_SAMPLE = 256
+RESIDUAL_POWER = 252 * 252
 
 CORDIC_WIDTH = 36
 CORDIC_STEPS = 24
@@ -139,8 +141,9 @@ class Channel:
         self.open = False
         self.crowd = None
         self.stretches = []
-        # ECO 1 residual check: the channel's last two output samples
+        # ECO 1 residual check: the channel's last two output samples, and its mark
         self.checks = (None, None)
+        self.marked = False
 
 
 class Result:
@@ -382,16 +385,19 @@ class Pcu:
         return result
 
     def residual_check(self, state, result, checked):
-        # ECO 1: the residual check decides a sample once its channel's next slot is cancelled.
-        # Each entry is (output index, power or None when it does not count, whether it is a candidate).
+        # ECO 1: the residual check decides a sample once its channel's next slot is cancelled. Each
+        # entry is (output index, power, whether it is a candidate, whether it is beyond RESIDUAL_SAMPLE,
+        # whether a bound replica covers it); slots without a sample and samples in a window have none.
         if checked is not None:
             checked = (len(result.outputs) - 1,) + checked
         before, now = state.checks
-        if now is not None and now[2]:
-            powers = [entry[1] for entry in (before, now, checked) if entry is not None and entry[1] is not None]
-            if sum(powers) > RESIDUAL_POWER * len(powers):
+        if now is not None:
+            powers = [entry[1] for entry in (before, now, checked) if entry is not None]
+            zero = now[2] and (now[3] or state.marked or sum(powers) > RESIDUAL_POWER * len(powers))
+            if zero:
                 line = result.outputs[now[0]]
                 result.outputs[now[0]] = (1, line[1], 0, 0, 1)
+            state.marked = now[4] and (state.marked or zero)
         state.checks = (now, checked)
 
     def front_end(self, state, channel, result):
@@ -541,8 +547,9 @@ class Pcu:
             result.sum_saturations += 1
         out_i, out_q = output_sample(sample, sum_i, sum_q)
         # ECO 1: the residual check's entry, decided by residual_check once the next slot is known
-        self.checked = (out_i * out_i + out_q * out_q,
-                        any(peak.start <= m for peak in state.replicas) and max(abs(out_i), abs(out_q)) > RESIDUAL_CHECK)
+        covered = any(peak.start <= m for peak in state.replicas)
+        size = max(abs(out_i), abs(out_q))
+        self.checked = (out_i * out_i + out_q * out_q, covered and size > RESIDUAL_CHECK, size > RESIDUAL_SAMPLE, covered)
         return (1, channel, out_i, out_q, 0)
 
 

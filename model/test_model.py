@@ -331,6 +331,37 @@ def test_eco_residual_check():
         assert zeroed == [1100, 1108, 1116] if builder is make_cases.residual_resolved else len(zeroed) >= 3, \
             (case.name, zeroed)
 
+    # five pulses on three carriers with one bound peak: sample 1,218 of channel 1, (-56, 273) when
+    # kept, is zeroed and flagged by its own Q beyond 256 although the mean over it and its neighbours
+    # stays within 252; four pulses 208 samples apart on +3 MHz: no sample is zeroed, where a mean limit
+    # of 250 zeroes sample 1,309 of channel 0, and with the mark every candidate after it up to 1,333
+    case = make_cases.simulate(make_cases.eco1(make_cases.residual_crowd)(), lanes=(4,))
+    without = without_residual_check(pcu_model.Pcu(case.config, 4, eco=True), case.stimulus)
+    assert without.outputs[4 * 1218 + 1][2:] == (-56, 273, 0), without.outputs[4 * 1218 + 1]
+    assert case.result.outputs[4 * 1218 + 1][2:] == (0, 0, 1)
+    case = make_cases.simulate(make_cases.eco1(make_cases.residual_spaced)(), lanes=(4,))
+    assert not any(line[4] for line in case.result.outputs)
+    saved = pcu_model.RESIDUAL_POWER
+    pcu_model.RESIDUAL_POWER = 250 * 250
+    try:
+        mean_250 = pcu_model.run(case.stimulus, case.config, 4, eco=True)
+    finally:
+        pcu_model.RESIDUAL_POWER = saved
+    assert [g // 4 for g, line in enumerate(mean_250.outputs) if line[4]] == [
+        1309, 1313, 1316, 1319, 1320, 1323, 1326, 1330, 1333]
+
+    # the mark: a candidate after a zeroed one in the same covered run is zeroed, and a sample that no
+    # replica covers clears the mark
+    model = pcu_model.Pcu(pcu_model.Config(), 4, eco=True)
+    state = pcu_model.Channel()
+    result = pcu_model.Result()
+    for i, covered in ((200, True), (300, True), (0, True), (245, True), (0, False), (245, True), (0, True)):
+        result.outputs.append((1, 0, i, 0, 0))
+        model.residual_check(state, result, (i * i, covered and i > pcu_model.RESIDUAL_CHECK,
+                                             i > pcu_model.RESIDUAL_SAMPLE, covered))
+    model.residual_check(state, result, None)
+    assert [line[4] for line in result.outputs] == [0, 1, 0, 1, 0, 0, 0], result.outputs
+
     # a sample beyond the limit is zeroed only where a replica covers it
     config = pcu_model.Config(control=3, threshold=0xFFFF)
     stimulus = [(1, g % 4, 1500, -1500) for g in range(4 * 1200)]

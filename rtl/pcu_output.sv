@@ -136,22 +136,29 @@ module pcu_output (
   logic [11:0] stage_q [RESULT_STAGES];
   logic        stage_blank [RESULT_STAGES];
 
-  // ECO 1: residual check. A cancelled sample that a replica covers, whose I or Q is still beyond
-  // RESIDUAL_LIMIT, and whose channel's cancelled power I^2 + Q^2 over it and its channel's samples
-  // before and after it averages beyond RESIDUAL_POWER is zeroed and flagged. Samples in a window and
-  // slots without a sample do not count in the mean. Every cycle is a slot, so the channel's next
-  // sample is four stages behind a sample and its previous sample four stages ahead: the check is
-  // decided in stage 5, with the powers of stages 1, 5 and 9, and the sample is zeroed in stage 6.
-  localparam logic signed [11:0] RESIDUAL_LIMIT = 12'sd240;
-  localparam int RESIDUAL_POWER = 62500;
+  // ECO 1: residual check. A cancelled sample that a replica covers and whose I or Q is still beyond
+  // CANDIDATE_LIMIT is a candidate. A candidate is zeroed and flagged when its I or Q is beyond
+  // SAMPLE_LIMIT, when its channel's cancelled power I^2 + Q^2 over it and its channel's samples before
+  // and after it averages beyond RESIDUAL_POWER, or when its channel is marked. A zeroed candidate marks
+  // its channel, and the channel's next checked sample that no replica covers clears the mark. Samples
+  // in a window and slots without a sample do not count in the mean and leave the mark as it is. Every
+  // cycle is a slot, so the channel's next sample is four stages behind a sample and its previous sample
+  // four stages ahead: the check is decided in stage 5, with the powers of stages 1, 5 and 9, and the
+  // sample is zeroed in stage 6. Entry k of the check's delays holds the sample of result stage k + 1.
+  localparam logic signed [11:0] CANDIDATE_LIMIT = 12'sd240;
+  localparam logic signed [11:0] SAMPLE_LIMIT = 12'sd256;
+  localparam int RESIDUAL_POWER = 63504;
   localparam int CHECK_STAGE = 5;
-  localparam int POWER_STAGES = CHECK_STAGE + 5;
+  localparam int CHECK_DELAYS = CHECK_STAGE + 4;
+  localparam int CHECK_NOW = CHECK_STAGE - 1;
+  localparam int CHECK_NEXT = CHECK_STAGE - 5;
+  localparam int CHECK_BEFORE = CHECK_STAGE + 3;
   // a power at or beyond 2^18 - 1 exceeds three times RESIDUAL_POWER, so it is kept as 2^18 - 1 and
   // the comparison is unchanged
   localparam logic [17:0] POWER_CEILING = 18'h3ffff;
 
-  function automatic logic beyond(input logic [11:0] value);
-    return signed'(value) > RESIDUAL_LIMIT || signed'(value) < -RESIDUAL_LIMIT;
+  function automatic logic beyond(input logic [11:0] value, input logic signed [11:0] limit);
+    return signed'(value) > limit || signed'(value) < -limit;
   endfunction
 
   function automatic logic [17:0] power(input logic [11:0] value_i, input logic [11:0] value_q);
@@ -168,63 +175,93 @@ module pcu_output (
     return total[18] ? POWER_CEILING : total[17:0];
   endfunction
 
-  logic        stage_checked;
-  logic        candidate_now;
-  logic        candidate [1:CHECK_STAGE];
-  logic [17:0] power_delay [1:POWER_STAGES - 1];
-  logic        counted_delay [1:POWER_STAGES - 1];
+  logic        stage_covered;
+  logic        check_candidate [CHECK_STAGE];
+  logic        check_wide [CHECK_STAGE];
+  logic        check_covered [CHECK_STAGE];
+  logic [17:0] check_power [CHECK_DELAYS];
+  logic        check_counted [CHECK_DELAYS];
   logic [19:0] power_sum;
   logic [19:0] power_limit;
+  logic [3:0]  residual_mark;
+  logic        channel_marked;
   logic        residual_blank;
 
+  // a sample that counts, with a replica over it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_checked <= 1'b0;
+      stage_covered <= 1'b0;
     end else begin
-      stage_checked <= slot_sample && !slot_blank && cfg_cancel && active_delay[SUM_STAGES - 1];
+      stage_covered <= slot_sample && !slot_blank && cfg_cancel && active_delay[SUM_STAGES - 1];
     end
   end
 
-  assign candidate_now = stage_checked && (beyond(stage_i[0]) || beyond(stage_q[0]));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < CHECK_STAGE; k++) begin
+        check_candidate[k] <= 1'b0;
+        check_wide[k] <= 1'b0;
+        check_covered[k] <= 1'b0;
+      end
+    end else begin
+      check_candidate[0] <= stage_covered && !path_clear &&
+                            (beyond(stage_i[0], CANDIDATE_LIMIT) || beyond(stage_q[0], CANDIDATE_LIMIT));
+      check_wide[0] <= beyond(stage_i[0], SAMPLE_LIMIT) || beyond(stage_q[0], SAMPLE_LIMIT);
+      check_covered[0] <= stage_covered && !path_clear;
+      for (int k = 1; k < CHECK_STAGE; k++) begin
+        check_candidate[k] <= check_candidate[k - 1] && !path_clear;
+        check_wide[k] <= check_wide[k - 1];
+        check_covered[k] <= check_covered[k - 1] && !path_clear;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 1; k <= CHECK_STAGE; k++) begin
-        candidate[k] <= 1'b0;
-      end
-      for (int k = 1; k < POWER_STAGES; k++) begin
-        power_delay[k] <= '0;
-        counted_delay[k] <= 1'b0;
+      for (int k = 0; k < CHECK_DELAYS; k++) begin
+        check_power[k] <= '0;
+        check_counted[k] <= 1'b0;
       end
     end else begin
-      candidate[1] <= candidate_now && !path_clear;
-      for (int k = 2; k <= CHECK_STAGE; k++) begin
-        candidate[k] <= candidate[k - 1] && !path_clear;
-      end
-      power_delay[1] <= power(stage_i[0], stage_q[0]);
-      counted_delay[1] <= stage_valid[0] && !stage_blank[0] && !path_clear;
-      for (int k = 2; k < POWER_STAGES; k++) begin
-        power_delay[k] <= power_delay[k - 1];
-        counted_delay[k] <= counted_delay[k - 1] && !path_clear;
+      check_power[0] <= power(stage_i[0], stage_q[0]);
+      check_counted[0] <= stage_valid[0] && !stage_blank[0] && !path_clear;
+      for (int k = 1; k < CHECK_DELAYS; k++) begin
+        check_power[k] <= check_power[k - 1];
+        check_counted[k] <= check_counted[k - 1] && !path_clear;
       end
     end
   end
 
   // the sample in stage 5 is a candidate only when it counts; its next sample is in stage 1 and its
   // previous one in stage 9
-  assign power_sum = 20'(power_delay[CHECK_STAGE])
-                   + (counted_delay[CHECK_STAGE - 4] ? 20'(power_delay[CHECK_STAGE - 4]) : 20'd0)
-                   + (counted_delay[CHECK_STAGE + 4] ? 20'(power_delay[CHECK_STAGE + 4]) : 20'd0);
+  assign power_sum = 20'(check_power[CHECK_NOW])
+                   + (check_counted[CHECK_NEXT] ? 20'(check_power[CHECK_NEXT]) : 20'd0)
+                   + (check_counted[CHECK_BEFORE] ? 20'(check_power[CHECK_BEFORE]) : 20'd0);
 
   always_comb begin
-    case ({counted_delay[CHECK_STAGE - 4], counted_delay[CHECK_STAGE + 4]})
-      2'b00: power_limit = 20'(RESIDUAL_POWER);
-      2'b11: power_limit = 20'(3 * RESIDUAL_POWER);
-      default: power_limit = 20'(2 * RESIDUAL_POWER);
-    endcase
+    if (check_counted[CHECK_NEXT] && check_counted[CHECK_BEFORE]) begin
+      power_limit = 20'(3 * RESIDUAL_POWER);
+    end else if (check_counted[CHECK_NEXT] || check_counted[CHECK_BEFORE]) begin
+      power_limit = 20'(2 * RESIDUAL_POWER);
+    end else begin
+      power_limit = 20'(RESIDUAL_POWER);
+    end
   end
 
-  assign residual_blank = candidate[CHECK_STAGE] && power_sum > power_limit;
+  assign channel_marked = residual_mark[stage_channel[CHECK_STAGE]];
+  assign residual_blank = check_candidate[CHECK_NOW] &&
+                          (check_wide[CHECK_NOW] || channel_marked || power_sum > power_limit);
+
+  // the mark of each channel, written by its checked samples
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_mark <= '0;
+    end else if (path_clear) begin
+      residual_mark <= '0;
+    end else if (check_counted[CHECK_NOW] && cfg_cancel) begin
+      residual_mark[stage_channel[CHECK_STAGE]] <= check_covered[CHECK_NOW] && (channel_marked || residual_blank);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,18 +278,24 @@ module pcu_output (
       stage_i[0] <= result_i;
       stage_q[0] <= result_q;
       stage_blank[0] <= slot_sample && slot_blank;
-      for (int k = 1; k < RESULT_STAGES; k++) begin
+      for (int k = 1; k <= CHECK_STAGE; k++) begin
         stage_valid[k] <= stage_valid[k - 1] && !path_clear;
         stage_channel[k] <= stage_channel[k - 1];
-        if (k == CHECK_STAGE + 1) begin
-          stage_i[k] <= residual_blank ? 12'd0 : stage_i[k - 1];
-          stage_q[k] <= residual_blank ? 12'd0 : stage_q[k - 1];
-          stage_blank[k] <= stage_blank[k - 1] || residual_blank;
-        end else begin
-          stage_i[k] <= stage_i[k - 1];
-          stage_q[k] <= stage_q[k - 1];
-          stage_blank[k] <= stage_blank[k - 1];
-        end
+        stage_i[k] <= stage_i[k - 1];
+        stage_q[k] <= stage_q[k - 1];
+        stage_blank[k] <= stage_blank[k - 1];
+      end
+      stage_valid[CHECK_STAGE + 1] <= stage_valid[CHECK_STAGE] && !path_clear;
+      stage_channel[CHECK_STAGE + 1] <= stage_channel[CHECK_STAGE];
+      stage_i[CHECK_STAGE + 1] <= residual_blank ? 12'd0 : stage_i[CHECK_STAGE];
+      stage_q[CHECK_STAGE + 1] <= residual_blank ? 12'd0 : stage_q[CHECK_STAGE];
+      stage_blank[CHECK_STAGE + 1] <= stage_blank[CHECK_STAGE] || residual_blank;
+      for (int k = CHECK_STAGE + 2; k < RESULT_STAGES; k++) begin
+        stage_valid[k] <= stage_valid[k - 1] && !path_clear;
+        stage_channel[k] <= stage_channel[k - 1];
+        stage_i[k] <= stage_i[k - 1];
+        stage_q[k] <= stage_q[k - 1];
+        stage_blank[k] <= stage_blank[k - 1];
       end
     end
   end

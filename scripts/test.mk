@@ -13,6 +13,7 @@ test-model:
 	python3 model/requirement_eight.py || grep -q '^requirement-eight-per-channel ' signoff/pending
 	python3 model/residual_resolved.py
 	python3 model/residual_resolved.py --without-check
+	python3 model/residual_crowds.py --cases
 
 test-function: xcheck xcheck-rejects
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

@@ -1541,7 +1541,7 @@ module pcu_tb;
   task automatic test_crowd();
     string crowded [4];
     string limited [4];
-    string spread [5];
+    string spread [7];
     int best;
     int uncovered;
     crowded = '{"eco1/eight_pulses", "eco1/nine_pulses", "eco1/leading_edge", "eco1/trailing_edge"};
@@ -1567,9 +1567,11 @@ module pcu_tb;
     end
 
     // crowds that reach before their only unresolved peak's window, that keep a bound first peak, or
-    // whose only peak is kept, and crowds on one carrier whose peaks are all kept: every sample of
-    // their spans must still be cancelled or zeroed and flagged
-    spread = '{"eco1/crowd_start", "eco1/crowd_kept", "eco1/crowd_lone", "eco1/carrier_kept", "eco1/carrier_start"};
+    // whose only peak is kept, crowds on one carrier whose peaks are all kept, a crowd on three carriers
+    // with one bound peak, and a crowd whose sum clips the input: every sample of their spans must
+    // still be cancelled or zeroed and flagged
+    spread = '{"eco1/crowd_start", "eco1/crowd_kept", "eco1/crowd_lone", "eco1/carrier_kept", "eco1/carrier_start",
+               "eco1/residual_crowd", "eco1/residual_clipped"};
     foreach (spread[index]) begin
       run_case(spread[index]);
       count_uncovered();
@@ -1581,12 +1583,13 @@ module pcu_tb;
     test_residual();
   endtask
 
-  // four resolved pulses on one carrier, 208 samples apart, without noise and on 2 LSB rms noise: all
-  // four are bound and the residual check zeroes no sample, so every pulse is cancelled
+  // four resolved pulses on one carrier, 208 samples apart, without noise and on 2 LSB rms noise, on
+  // +14 MHz and on +3 MHz: all four are bound and the residual check zeroes no sample, so every pulse is
+  // cancelled
   task automatic test_residual();
-    string resolved [2];
+    string resolved [4];
     int kept;
-    resolved = '{"eco1/residual_resolved", "eco1/residual_noise"};
+    resolved = '{"eco1/residual_resolved", "eco1/residual_noise", "eco1/residual_spaced", "eco1/residual_spaced_noise"};
     foreach (resolved[index]) begin
       run_case(resolved[index]);
       kept = 0;
