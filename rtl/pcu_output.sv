@@ -54,10 +54,10 @@ module pcu_output (
   end
 
   // blank and sum alignment
-  logic               blank_delay [BLANK_STAGES];
-  logic signed [17:0] sum_delay_i [SUM_STAGES];
-  logic signed [17:0] sum_delay_q [SUM_STAGES];
-  logic               active_delay [SUM_STAGES];
+  logic               blank_delay [BLANK_STAGES - 1:0];
+  logic signed [17:0] sum_delay_i [SUM_STAGES - 1:0];
+  logic signed [17:0] sum_delay_q [SUM_STAGES - 1:0];
+  logic               active_delay [SUM_STAGES - 1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,11 +130,11 @@ module pcu_output (
   end
 
   // result alignment to the output register
-  logic        stage_valid [RESULT_STAGES];
-  logic [1:0]  stage_channel [RESULT_STAGES];
-  logic [11:0] stage_i [RESULT_STAGES];
-  logic [11:0] stage_q [RESULT_STAGES];
-  logic        stage_blank [RESULT_STAGES];
+  logic        stage_valid [RESULT_STAGES - 1:0];
+  logic [1:0]  stage_channel [RESULT_STAGES - 1:0];
+  logic [11:0] stage_i [RESULT_STAGES - 1:0];
+  logic [11:0] stage_q [RESULT_STAGES - 1:0];
+  logic        stage_blank [RESULT_STAGES - 1:0];
 
   // ECO 1: residual check. A cancelled sample that a replica covers and whose I or Q is still beyond
   // CANDIDATE_LIMIT is a candidate. A candidate is zeroed and flagged when its I or Q is beyond
@@ -176,11 +176,11 @@ module pcu_output (
   endfunction
 
   logic        stage_covered;
-  logic        check_candidate [CHECK_STAGE];
-  logic        check_wide [CHECK_STAGE];
-  logic        check_covered [CHECK_STAGE];
-  logic [17:0] check_power [CHECK_DELAYS];
-  logic        check_counted [CHECK_DELAYS];
+  logic        check_candidate [CHECK_STAGE - 1:0];
+  logic        check_wide [CHECK_STAGE - 1:0];
+  logic        check_covered [CHECK_STAGE - 1:0];
+  logic [17:0] check_power [CHECK_DELAYS - 1:0];
+  logic        check_counted [CHECK_DELAYS - 1:0];
   logic [19:0] power_sum;
   logic [19:0] power_limit;
   logic [3:0]  residual_mark;
