@@ -167,7 +167,7 @@ $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route.spef &: $(BUILD)/route.sum
 ECO_PARASITICS := $(BUILD)/route_rc/parasitics
 # the repair stage's script and the files that it reads; the ECO level names its own
 REPAIR_SCRIPT ?= flow/eco.tcl
-REPAIR_INPUTS ?= $(REPAIR_SCRIPT) flow/eco_reset.tcl
+REPAIR_INPUTS ?= $(REPAIR_SCRIPT) flow/eco_reset.tcl flow/eco_skew.tcl
 SLOW_RC_CORNER := slow_1p08V_125C
 FAST_RC_CORNER := fast_1p32V_m40C
 export ECO_PARASITICS SLOW_RC_CORNER FAST_RC_CORNER

@@ -123,6 +123,9 @@ set_clock_uncertainty -hold 0.15 [get_pins -of_objects $srams -filter "name =~ *
 # The flow's extraction read 46 ps better than sign-off's on the one path that missed (run 009), so
 # setup is repaired to a margin above that.
 repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -max_passes 5 -repair_tns 100
+# SRAM reads that still miss take a later capture clock (flow/eco_skew.tcl)
+source [file join [file dirname [info script]] eco_skew.tcl]
+capture_skew $block $srams $log
 repair_timing -hold -hold_margin 0.03
 
 # Hold cells are weak, and one in front of the history SRAM left its BIST mask pin at 0.7 ns of

@@ -169,6 +169,38 @@ proc reset_bypass_chain {synchronizer port log} {
         $iterm disconnect
         $iterm connect $end
     }
+    # The port's other loads, as the BIST sequencer's own reset bypass, each take the output of the
+    # chain's buffer nearest to them, so that the repair of slew and capacitance that follows does not
+    # string short buffers from the pin to them (run 031: 36 buffers and 4.4 ns to the sequencer's
+    # bypass in the shift mode).
+    set chain {}
+    for {set k 1} {$k <= $count} {incr k} {
+        lappend chain [$block findInst ${synchronizer}_bypass_$k]
+    }
+    set moved 0
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [lsearch -exact $chain $inst] >= 0} {
+            continue
+        }
+        lassign [centre_of $inst] xl yl
+        set best [expr {abs($xl - $x0) + abs($yl - $y0)}]
+        set nearest ""
+        foreach buffer $chain {
+            lassign [centre_of $buffer] xb yb
+            set distance [expr {abs($xl - $xb) + abs($yl - $yb)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $buffer
+            }
+        }
+        if {$nearest ne ""} {
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm X] getNet]
+            incr moved
+        }
+    }
     puts $log "reset: $port to $synchronizer and its bypass on a chain of $count $::reset_chain_master,\
-        [expr {[llength [$port_net getITerms]] - 2}] other loads left on the port's buffer"
+        $moved other loads moved to the chain's nearest buffer,\
+        [expr {[llength [$port_net getITerms]] - 2}] left on the port's buffer"
 }
