@@ -269,12 +269,16 @@ showed none are listed after the table.
        leave samples neither cancelled nor flagged.
      - high
      - The residual check zeroes and flags each cancelled sample that a
-       bound replica covers, whose I or Q is still beyond 240 LSB and
-       whose channel's cancelled power over it and its neighbours
-       averages beyond 250 LSB (specification, Residual check).
-     - ``crowd``: cases ``eco1/carrier_kept`` and ``eco1/carrier_start``,
-       bit-exact, none with a sample neither cancelled nor flagged;
-       model/carrier_crowds.py on 1,300 crowds on one carrier
+       bound replica covers and whose I or Q is still beyond 240 LSB, when
+       its own I or Q is beyond 256 LSB, when its channel's cancelled power
+       over it and its neighbours averages beyond 252 LSB, or when an
+       earlier sample of the group was zeroed (specification, Residual
+       check).
+     - ``crowd``: cases ``eco1/carrier_kept``, ``eco1/carrier_start``,
+       ``eco1/residual_crowd`` and ``eco1/residual_clipped``, bit-exact,
+       none with a sample neither cancelled nor flagged;
+       model/carrier_crowds.py on 1,300 crowds on one carrier and
+       model/residual_crowds.py on 3,900 crowds on one to three carriers
 
 Cases worked without a fault: a crowd after a bound pulse outside its
 estimate window; a crowd inside a replica span that the detector merges;

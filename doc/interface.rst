@@ -444,8 +444,10 @@ with the changes below (block specification, ECO 1).
        over each stretch of a correlator run that its peaks do not
        explain (crowd check), and on each cancelled sample that a bound
        replica covers whose I or Q is still beyond 240 in magnitude and
-       whose channel's cancelled samples around it average beyond 250 LSB
-       (residual check), the last two with no report and no count
+       whose own I or Q is beyond 256, whose channel's cancelled samples
+       around it average beyond 252 LSB, or whose channel is marked by an
+       earlier such sample of the group (residual check), the last two
+       with no report and no count
    * - ``OVERFLOW_COUNT``, ``IRQ_STATUS.OVERFLOW``
      - overflowed peaks
      - overflowed and unresolved peaks

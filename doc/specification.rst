@@ -945,10 +945,15 @@ when::
   |I_m| > 240  or  |Q_m| > 240
 
 where ``I_m = sat12(((I << 3) - S_I + 4) >> 3)`` and ``Q_m`` likewise are
-the cancelled sample. A candidate is zeroed and flagged when the cancelled
-power of its channel around it averages beyond 250 LSB::
+the cancelled sample. A candidate is zeroed and flagged when any of these
+holds:
 
-  P_m-1 + P_m + P_m+1 > 62,500 * k,    P_j = I_j^2 + Q_j^2
+- its own I or Q is beyond 256 LSB: ``|I_m| > 256`` or ``|Q_m| > 256``;
+- the cancelled power of its channel around it averages beyond 252 LSB::
+
+    P_m-1 + P_m + P_m+1 > 63,504 * k,    P_j = I_j^2 + Q_j^2
+
+- its channel is marked.
 
 The sum takes the channel's samples ``m - 1``, ``m`` and ``m + 1`` that
 count, and ``k`` (1 to 3) is their number. A sample counts when its slot
@@ -957,33 +962,90 @@ taken before the check zeroes anything, so a neighbour that the check
 zeroes still counts with its cancelled value. The slot after the stream's
 last sample carries none.
 
+Each channel has one mark. A zeroed candidate marks its channel, and the
+channel's next sample that counts and that no bound replica covers clears
+the mark; other samples that count leave it as it is, and so do samples in
+a window and slots without a sample. Once the replicas of a group have
+left a sample that the check zeroes, every later candidate of the group is
+zeroed too. ``CONTROL.CANCEL`` at 0 leaves the marks as they are, and a
+sample reset or a BIST session, after which the sample path restarts,
+clears them.
+
 The check counts no overflow and writes no report. Each lane gives the
 valid bit of its replica with the replica, and the sum tree takes the OR of
 the lanes beside their sum. The output stage holds the cancelled sample in
 its first result register, and every cycle is a slot, so a channel's next
 sample is four result registers behind a sample and its previous sample
 four ahead. The stage decides a sample in its sixth result register, with
-the powers of the second, sixth and tenth, and zeroes it in the seventh,
-so the latency is unchanged. Each power is kept at 2^18 - 1 at most, which
-exceeds 3 * 62,500 and leaves every comparison as above.
+the powers of the second, sixth and tenth and the mark of the sample's
+channel, and zeroes it in the seventh, so the latency is unchanged. Each
+power is kept at 2^18 - 1 at most, which exceeds 3 * 63,504 and leaves
+every comparison as above.
 
-A limit on each output sample alone cannot tell a one-carrier crowd from
-resolved pulses, since every output sample carries the input's noise: over
-the draws of model/residual_limits.py, on 2 LSB rms noise, the lowest
-output of a one-carrier crowd's sample beyond 256 LSB from the clean stream
-is 251 LSB, and the highest output of a covered sample in a draw whose
-spans stay within 256 LSB is 247 to 255 LSB. The mean over three samples
-takes the noise down. Over the same draws, the lowest root-mean power of a
-crowd's sample beyond 256 LSB is 253.7 LSB. Among the draws whose spans
-stay within 256 LSB, the highest root-mean power of a sample beyond 240 LSB
-is 246.9 LSB for four resolved pulses 208 samples apart on one carrier
-(model/residual_resolved.py, 50 draws of noise) and 247.8 LSB for the
-workload with independent phases. The limit of 250 LSB lies between them.
-The limit of 240 on I or Q keeps 16 LSB, eight times the noise of the
-committed cases (2 LSB rms in I and Q), between a sample that leaves
-unflagged and the 256 LSB of the verification plan. The cancelled pulses of
-the committed cases leave at most 211 LSB (``workload``, ``resolution``),
-so their output is unchanged.
+Every output sample carries the input's noise, and a crowd's residual can
+sit a few LSB above 256 where resolved pulses leave a few LSB below it, so
+no limit on the output's size alone tells them apart on noise. The three
+limits and the mark trade as follows, over model/residual_crowds.py:
+
+- the limit of 256 on the sample's own I or Q catches a crowd's single
+  sample beyond 256 LSB between small neighbours, which the mean alone
+  lets through (``eco1/residual_crowd``: sample 1,218 of channel 1 at
+  (-56, 273), whose three samples average 245.4 LSB);
+- a crowd's residual swings from sample to sample around the limit, most
+  of all where the carriers differ or the input clips, and the mark zeroes
+  what follows a sample that the check zeroes;
+- the mean's limit of 252 LSB keeps four resolved pulses 208 samples apart
+  on one carrier without noise, whose three-sample means reach 250.3 LSB
+  (``eco1/residual_spaced``), and stays 2 LSB below the lowest limit at
+  which a random crowd below left a sample unflagged: at 254 LSB 1 of the
+  2,600 crowds of the second set leaves a sample at 257 LSB, while the
+  noisy copies of those pulses keep every sample in 50 of 50 and 199 of 200
+  draws; at 253 LSB no crowd of either set leaves one and the noisy copies
+  keep every sample in 49 of 50 and 189 of 200 draws
+  (``model/residual_crowds.py --mean-limit 254`` and ``253``). The limit
+  keeps that margin for crowds at the cost of resolved samples;
+- the limit of 240 on I or Q keeps 16 LSB, eight times the noise of the
+  committed cases (2 LSB rms in I and Q), between a candidate and the
+  256 LSB of the verification plan. The cancelled pulses of the committed
+  cases leave at most 211 LSB (``workload``, ``resolution``), so their
+  output is unchanged.
+
+model/residual_crowds.py draws crowds in one channel of 5 to 10 pulses 60
+to 109 samples apart on one to three carriers of the 1 MHz grid, with
+independent phases, ``THRESHOLD`` 200 to 1,500 and 1 to 4 LSB rms noise,
+with amplitudes of 300 to 2,000 LSB scaled down so that their sum stays
+inside full scale, or as drawn, so that it may clip. Its first set of
+seeds chose the limits and its second was drawn after them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Population
+     - Set 1: with the check / without it
+     - Set 2: with the check / without it
+   * - crowds inside full scale: leave samples neither cancelled nor
+       flagged
+     - 0 / 277 of 1,000
+     - 0 / 578 of 2,000
+   * - crowds that may clip: the same
+     - 0 / 89 of 300
+     - 0 / 153 of 600
+   * - four resolved pulses of ``eco1/residual_spaced`` on 2 LSB rms noise:
+       keep every sample
+     - 42 / 50 of 50
+     - 148 / 200 of 200
+   * - four pulses a channel 208 samples apart, 800 to 900 LSB, one carrier
+       a channel, independent phases, 2 LSB rms noise, ``THRESHOLD`` 500:
+       keep every pulse
+     - 188 / 188 of 200
+     - 189 / 189 of 200
+
+The four resolved pulses of ``eco1/residual_spaced`` therefore lose samples
+to the check in about a quarter of the draws of 2 LSB rms noise (8 of 50
+and 52 of 200), where the mean of their residual and the noise goes beyond
+252 LSB: the check keeps every crowd flagged before it keeps every resolved
+sample. The committed noisy copy, ``eco1/residual_spaced_noise``, is one
+draw that keeps them.
 
 model/carrier_crowds.py draws 1,000 crowds of eight pulses 82 samples or
 nine pulses 78 samples apart on one carrier a crowd, of the 1 MHz grid from
@@ -1057,13 +1119,13 @@ stream, as in the verification plan (Overlapping pulses in one channel).
    * - ``eco1/carrier_start`` (nine pulses 78 samples apart on +1 MHz,
        three peaks, all kept)
      - all 9 pulses neither cancelled nor flagged
-     - 0 samples, 740 flagged, no overflow (421 samples without the
+     - 0 samples, 742 flagged, no overflow (421 samples without the
        residual check)
    * - ``eco1/rate`` (16 pulses 180 samples apart in each channel)
      - the last pulses of channels 0 and 3, missed by the detector, not
        flagged, and the merged pulses beside other missed peaks
      - 0 samples: channels 0 and 3 zeroed and flagged over output samples
-       2,920 to 3,280 and 2,952 to 3,312 by the crowd check, and 1,599
+       2,920 to 3,280 and 2,952 to 3,312 by the crowd check, and 1,635
        samples in all with the residual check (622 samples without it);
        reports identical
    * - ``eco1/gaps`` (``gaps`` with ECO 1)
@@ -1074,6 +1136,20 @@ stream, as in the verification plan (Overlapping pulses in one channel).
        208 samples apart on +14 MHz, without noise and on 2 LSB rms noise)
      - 0 samples, none flagged
      - 0 samples, none flagged, 4 peaks bound, largest residual 244 LSB
+   * - ``eco1/residual_crowd`` (five pulses 65 samples apart on -19, -2
+       and -16 MHz in channel 1, one peak at 1,208, bound)
+     - 398 samples up to 1,472 LSB, none flagged
+     - 0 samples, 534 flagged, no overflow (108 samples up to 515 LSB
+       without the residual check)
+   * - ``eco1/residual_clipped`` (seven pulses 88 samples apart on +17 MHz,
+       whose sum clips the input; three peaks, all bound)
+     - 216 samples up to 678 LSB, none flagged
+     - 0 samples, 231 flagged, no overflow (216 samples up to 678 LSB
+       without the residual check)
+   * - ``eco1/residual_spaced`` and ``eco1/residual_spaced_noise`` (4 pulses
+       208 samples apart on +3 MHz, without noise and on 2 LSB rms noise)
+     - 0 samples, none flagged
+     - 0 samples, none flagged, 4 peaks bound, largest residual 249 LSB
    * - ``resolution`` (4 pulses 168 samples apart with one phase at every
        centre, all cancelled, largest residual 211 LSB)
      - 0 samples, none flagged
@@ -1117,8 +1193,9 @@ Limits of the criterion
   its replica without a flag (``rho`` of 0.44 for four pulses 100 or 140
   samples apart), and the half-widths of the tall merged peaks can explain
   the whole run. Such pulses are zeroed and flagged only where the replicas
-  leave more than 240 LSB in I or Q and the three samples around average
-  more than 250 LSB (`Residual check`_). In ``eco1/rate`` the crowd
+  leave more than 240 LSB in I or Q and, besides, more than 256 LSB in I
+  or Q, more than 252 LSB over the three samples around, or a zeroed
+  sample earlier in the group (`Residual check`_). In ``eco1/rate`` the crowd
   check flags the last pulses of channels 0 and 3, which the detector
   misses, and the residual check the pulses next to the other missed
   peaks, which leave up to 858 LSB without it.
@@ -1141,22 +1218,30 @@ Limits of the criterion
   replicas leave.
 - The residual check judges only samples that a bound replica covers, and
   it cannot tell a pulse's residual from the stream without pulses. A
-  sample of that stream beyond 240 LSB inside a replica, with a
-  three-sample mean power beyond 62,500, is zeroed: in ``eco1/gaps`` the 8
-  most negative I codes that fall in a replica. Where that stream exceeds
+  sample of that stream beyond 240 LSB inside a replica, beyond 256 LSB
+  or with a three-sample mean power beyond 63,504, is zeroed: in
+  ``eco1/gaps`` the 8 most negative I codes that fall in a replica. Where that stream exceeds
   16 LSB, an unflagged sample can lie more than 256 LSB from it.
-- A pulse whose replica leaves 241 to 256 LSB in I or Q where the three
-  samples around it average beyond 250 LSB, which the verification plan
-  counts as cancelled, is zeroed there. Of 200 draws of four pulses a
+- A pulse whose replica leaves 241 to 256 LSB in I or Q, which the
+  verification plan counts as cancelled, is zeroed there when the three
+  samples around it average beyond 252 LSB or when an earlier sample of
+  its group was zeroed. On noise the mean goes beyond 252 LSB where the
+  residual alone stays below it: the four pulses of
+  ``eco1/residual_spaced`` lose samples in 8 of 50 and 52 of 200 draws of
+  2 LSB rms noise (model/residual_crowds.py). Of 200 draws of four pulses a
   channel 208 samples apart, 800 to 900 LSB, one carrier a channel with
-  independent phases, on 2 LSB rms noise (model/residual_limits.py), 187
-  cancel all their pulses without the residual check and 183 with it. With
-  independent phases, 11 of 200 draws of the workload cancel all 16 pulses
-  with ECO 1, as without its checks (model/phase_draws.py).
+  independent phases, on 2 LSB rms noise, 189 cancel all their pulses with
+  the check and without it at ``THRESHOLD`` 500 (model/residual_crowds.py),
+  and 184 with it against 187 without it at ``THRESHOLD`` 1,000
+  (model/residual_limits.py). With independent phases, 11 of 200 draws of
+  the workload cancel all 16 pulses with ECO 1, as without its checks
+  (model/phase_draws.py).
 - A crowd's sample beyond 256 LSB from the clean stream leaves unflagged
-  when the three samples around it average 250 LSB or less. The 1,300
-  one-carrier crowds of model/carrier_crowds.py have no such sample; the
-  lowest root-mean power of their samples beyond 256 LSB is 253.7 LSB.
+  when it stays within 256 LSB in I and Q on the output, the three samples
+  around it average 252 LSB or less, and no earlier sample of its group
+  was zeroed. None of the 1,300 one-carrier crowds of
+  model/carrier_crowds.py or the 3,900 crowds of model/residual_crowds.py
+  has such a sample.
 - A burst of gaps in a window removes lag products as well as template
   energy. The bursts of up to 48 samples in ``gaps`` leave ``rho`` at 0.38
   or less, and 48 and 72 gaps centred on a pulse give 0.60 and 0.85, so a

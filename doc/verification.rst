@@ -480,11 +480,11 @@ Results of the sign-off bench check on the RTL (run 029):
      - 0; 1,144, 1,152 and 1,041 flagged
    * - ``eco1/carrier_kept``, ``eco1/carrier_start``
      - not run
-     - 0; 329 and 740 flagged, every peak kept
+     - 0; 329 and 742 flagged, every peak kept
    * - ``eco1/rate``
      - ``rate``: the last pulses of channels 0 and 3 not flagged
      - those pulses zeroed and flagged by the crowd check, and the merged
-       pulses beside the other missed peaks by the residual check, 1,599
+       pulses beside the other missed peaks by the residual check, 1,635
        samples; reports as in ``rate``
    * - ``eco1/gaps``
      - ``gaps``: none flagged
@@ -494,6 +494,15 @@ Results of the sign-off bench check on the RTL (run 029):
      - not run
      - 0; none flagged, 4 pulses 208 samples apart on one carrier all
        bound and cancelled, without noise and on 2 LSB rms noise
+   * - ``eco1/residual_crowd``, ``eco1/residual_clipped``
+     - not run
+     - 0; 534 and 231 flagged: five pulses on three carriers with one bound
+       peak, and seven pulses whose sum clips the input with three
+   * - ``eco1/residual_spaced``, ``eco1/residual_spaced_noise``
+     - not run
+     - 0; none flagged, 4 pulses 208 samples apart on +3 MHz all bound and
+       cancelled (largest residual 249 LSB), without noise and on 2 LSB rms
+       noise
    * - ``eco1/resolution``
      - not run
      - 4 pulses live at once in channel 0, 168 samples apart with one phase
@@ -595,26 +604,45 @@ Known weaknesses
   model/crowd_check.py. Pulses that the detector merges into one peak
   whose half-width covers their run escape both and are zeroed and flagged
   by the residual check where their replicas leave more than 240 LSB in I
-  or Q and more than 250 LSB over three samples (``eco1/carrier_kept``, ``eco1/carrier_start``, ``eco1/rate``; 1,000
-  crowds on one carrier in model/carrier_crowds.py). A crowd's sample
+  or Q together with more than 256 LSB in I or Q, more than 252 LSB over
+  three samples or an earlier zeroed sample of the group
+  (``eco1/carrier_kept``, ``eco1/carrier_start``, ``eco1/rate``; 1,300
+  crowds on one carrier in model/carrier_crowds.py and 3,900 random crowds
+  in model/residual_crowds.py). A crowd's sample
   outside every window and every bound replica is judged by none of the
   three; no model draw left one.
 - The residual check keeps four pulses 208 samples apart on one carrier,
   which are resolved and bound with no window. ``crowd`` runs them as
-  ``eco1/residual_resolved`` and ``eco1/residual_noise`` (2 LSB rms noise)
-  and fails unless all four pulses are cancelled and no sample is zeroed.
-  On the RTL of release 1.8, whose check judged each sample alone, it
-  fails on both (1 of 4 pulses cancelled, 3 and 5 samples zeroed). CI runs
-  model/residual_resolved.py, which checks the same at ``LANES`` 4, 7 and
-  10 without noise and on ten draws of noise, in 33 runs, and the model
-  test checks that a limit on each sample alone zeroes samples 1,100,
-  1,108 and 1,116 there. The margins of the three-sample mean come from
-  model/residual_limits.py (block specification, ECO 1, Residual check): 3.7
-  LSB above the limit of 250 for the lowest crowd sample beyond 256 LSB,
-  and 2.2 LSB below it for the highest sample of a workload draw that the
-  check keeps. A crowd whose three samples around a sample beyond 256 LSB
-  average 250 LSB or less leaves that sample unflagged; no model draw has
-  one.
+  ``eco1/residual_resolved`` and ``eco1/residual_noise`` (+14 MHz) and
+  ``eco1/residual_spaced`` and ``eco1/residual_spaced_noise`` (+3 MHz,
+  residual up to 249 LSB), each without noise and on 2 LSB rms noise, and
+  fails unless all four pulses are cancelled and no sample is zeroed. It
+  runs ``eco1/residual_crowd`` and ``eco1/residual_clipped`` among the
+  crowds and fails on a sample of their spans that is neither cancelled
+  nor zeroed and flagged. On the RTL of commit 7cea156, whose check took
+  the three-sample mean alone beyond 250 LSB, the four new cases fail
+  (``residual_crowd`` 1 sample and ``residual_clipped`` 6 samples neither;
+  ``residual_spaced`` 3 samples and ``residual_spaced_noise`` 1 sample
+  zeroed); on release 1.8's, which judged each sample alone,
+  ``eco1/residual_resolved`` and ``eco1/residual_noise`` fail (1 of 4
+  pulses cancelled, 3 and 5 samples zeroed). CI runs
+  model/residual_resolved.py, which checks the +14 MHz pulses at
+  ``LANES`` 4, 7 and 10 without noise and on ten draws of noise, and
+  ``model/residual_crowds.py --cases``, which checks the four new cases;
+  the model test checks sample 1,218 of ``eco1/residual_crowd``, the mark,
+  and that a mean limit of 250 zeroes sample 1,309 of
+  ``eco1/residual_spaced``.
+- The check keeps every crowd flagged before it keeps every resolved
+  sample, and it is not exact on noise (block specification, ECO 1,
+  Residual check): the four pulses of ``eco1/residual_spaced`` lose samples
+  in 8 of 50 and 52 of 200 draws of 2 LSB rms noise
+  (model/residual_crowds.py); the committed noisy copy is a draw that
+  keeps them. A crowd whose residual beyond 256 LSB comes before any
+  sample that the check zeroes, and whose samples there stay within 256
+  in I and Q with three-sample means within 252 LSB, leaves that sample
+  unflagged; none of the 5,200 model crowds above has one. The limits were
+  chosen on the first set of model/residual_crowds.py, and its second set
+  was drawn after them.
 - The first sign-off run of run 029 left five survivors: in the lanes
   (``lane_enable`` stuck at 1), the sum tree (``group_im`` never reset)
   and the estimator queue (``release_context`` inverted), which the

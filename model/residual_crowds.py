@@ -26,6 +26,7 @@ and none is beyond 256 LSB. Two sets of seeds are drawn: the first set chose the
 second was drawn after them.
 
 With --cases the script checks the three cases alone, at LANES 4, 7 and 10, and exits 3 when one fails.
+With --mean-limit N the check's mean limit is N LSB in place of 252, to show what another limit gives.
 """
 import argparse
 import multiprocessing
@@ -63,9 +64,12 @@ SPACED_THRESHOLD = 500
 SPACED_PEAKS = [1000, 1224, 1400, 1624]
 SPACED_NOISE_SEED = 62000
 
-# seeds of the populations: (inside, clipping, spaced noise, four a channel), first and second set
-SETS = ((90000, 91000, 96000, 94000), (590000, 591000, 596000, 594000))
-SET_DRAWS = ((1000, 300, 50, 200), (2000, 600, 200, 200))
+# seeds of the populations, first and second set: random crowds inside full scale and clipping (the
+# draw's seed and its noise's), the spaced case's noise, and four a channel (the draw's and its noise's)
+SETS = ({"inside": (90000, 93000, 1000), "clipping": (91000, 92000, 300), "noise": (96000, None, 50),
+         "four": (94000, 95000, 200)},
+        {"inside": (600000, 700000, 2000), "clipping": (610000, 710000, 600), "noise": (620000, None, 200),
+         "four": (630000, 730000, 200)})
 
 
 def crowd_case():
@@ -84,7 +88,7 @@ def spaced_case(noise=0.0, seed=62103):
     return make_cases.Case("residual_spaced", SAMPLES, pulses, seed, threshold=SPACED_THRESHOLD, noise=noise)
 
 
-def random_crowd(seed, clipping):
+def random_crowd(seed, noise_seed, clipping):
     rng = random.Random(seed)
     count = rng.randint(5, 10)
     spacing = rng.randint(60, 109)
@@ -92,7 +96,8 @@ def random_crowd(seed, clipping):
     channel = rng.randrange(4)
     threshold = rng.randint(200, 1500)
     noise = rng.uniform(1, 4)
-    pulses = [Pulse(channel, 1000 + spacing * k, rng.uniform(300, 2000), rng.choice(carriers), rng.random())
+    amplitudes = [rng.uniform(300, 2000) for _ in range(count)]
+    pulses = [Pulse(channel, 1000 + spacing * k, amplitudes[k], rng.choice(carriers), rng.random())
               for k in range(count)]
     if not clipping:
         largest = 0.0
@@ -102,17 +107,17 @@ def random_crowd(seed, clipping):
         scale = min(1.0, 2040.0 / largest)
         for pulse in pulses:
             pulse.amplitude *= scale
-    return make_cases.Case("crowd", SAMPLES, pulses, seed + 500, threshold=threshold, noise=noise)
+    return make_cases.Case("crowd", SAMPLES, pulses, noise_seed, threshold=threshold, noise=noise)
 
 
-def four_a_channel(seed):
+def four_a_channel(seed, noise_seed):
     rng = random.Random(seed)
     pulses = []
     for channel in range(4):
         carrier = rng.randrange(-19, 20)
         pulses += [Pulse(channel, 600 + 8 * channel + 208 * k, rng.uniform(800, 900), carrier, rng.random())
                    for k in range(4)]
-    return make_cases.Case("spaced", 2500, pulses, seed + 500, threshold=SPACED_THRESHOLD)
+    return make_cases.Case("spaced", 2500, pulses, noise_seed, threshold=SPACED_THRESHOLD)
 
 
 def run_model(case, lanes, check):
@@ -151,13 +156,13 @@ def judge(case, result):
 
 
 def measure(job):
-    kind, seed = job
+    kind, seed, noise_seed = job
     if kind in ("inside", "clipping"):
-        case = random_crowd(seed, kind == "clipping")
+        case = random_crowd(seed, noise_seed, kind == "clipping")
     elif kind == "noise":
         case = spaced_case(make_cases.NOISE_RMS, seed)
     else:
-        case = four_a_channel(seed)
+        case = four_a_channel(seed, noise_seed)
     case.stimulus = make_cases.build_stimulus(case, random.Random(case.seed))
     return kind, [judge(case, run_model(case, 7, check)) for check in (True, False)]
 
@@ -189,14 +194,18 @@ def check_cases():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", action="store_true", help="check the three cases alone")
+    parser.add_argument("--mean-limit", type=int, help="the mean's limit in LSB in place of the built one")
     args = parser.parse_args()
+    if args.mean_limit:
+        pcu_model.RESIDUAL_POWER = args.mean_limit * args.mean_limit
+        print("mean limit %d LSB, not as built" % args.mean_limit)
     if args.cases:
         return check_cases()
     check_cases()
-    for number, (seeds, draws) in enumerate(zip(SETS, SET_DRAWS), 1):
+    for number, seeds in enumerate(SETS, 1):
         jobs = []
-        for kind, first, count in zip(("inside", "clipping", "noise", "four"), seeds, draws):
-            jobs += [(kind, first + index) for index in range(count)]
+        for kind, (first, noise_first, count) in seeds.items():
+            jobs += [(kind, first + index, None if noise_first is None else noise_first + index) for index in range(count)]
         with multiprocessing.Pool(min(12, os.cpu_count() or 1)) as pool:
             outcomes = pool.map(measure, jobs, chunksize=4)
         print("set %d" % number)

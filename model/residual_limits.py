@@ -10,8 +10,10 @@ applied to the output samples that a bound replica covers and that no window zer
   2 LSB rms noise (200 draws);
 - the lone pulses and resolved pairs of model/crowd_check.py (800 draws).
 A crowd fails when a sample of its spans is neither zeroed and flagged nor within 256 LSB of the clean
-stream. The last row applies the check as built: the limit of 240 on I or Q, and the mean of I^2 + Q^2
-over the sample and its channel's samples before and after it (those outside windows) beyond 250^2.
+stream. The row 'mean' applies a limit of 240 on I or Q together with the mean of I^2 + Q^2 over the
+sample and its channel's samples before and after it (those outside windows) beyond 252^2, without the
+check's own limit of 256 and its mark; the last row is the check as built, from a second run of the
+model with it (specification, ECO 1, Residual check).
 The last lines give, over each population, the lowest output (larger of |I| and |Q|) of a crowd's
 sample beyond 256 LSB and the highest output of a covered sample in a draw whose spans are all within
 256 LSB, and the same for the root of the three-sample mean power.
@@ -88,16 +90,27 @@ def build(job):
             samples.append((max(abs(line[2]), abs(line[3])),
                             max(abs(line[2] - clean[g][2]), abs(line[3] - clean[g][3])),
                             (channel, m) in model.covered, bool(line[4]), mean))
+    # the check as built: the samples that it zeroes, which no window zeroes
+    built = pcu_model.run(case.stimulus, case.config, 7, True)
+    index_of = 0
+    marked = []
+    for channel, first, last in make_cases.pulse_spans(case):
+        for m in range(first, last + 1):
+            g = 4 * m + (channel - case.first_channel) % 4
+            if not result.outputs[g][0]:
+                continue
+            marked.append(samples[index_of] + (bool(built.outputs[g][4]) and not result.outputs[g][4],))
+            index_of += 1
     spans = len(make_cases.pulse_spans(case))
-    return population, index, samples, spans
+    return population, index, marked, spans
 
 
-def judge(samples, limit, power=None):
+def judge(samples, limit, power=None, built=False):
     loose = zeroed = 0
-    for output, residual, covered, flagged, mean in samples:
+    for output, residual, covered, flagged, mean, checked in samples:
         if flagged:
             continue
-        if covered and output > limit and (power is None or mean > power):
+        if checked if built else covered and output > limit and (power is None or mean > power):
             zeroed += 1
         elif residual > make_cases.RESIDUAL_LIMIT:
             loose += 1
@@ -117,33 +130,34 @@ def main():
 
     print("%-6s %-34s %-34s %-26s %-24s %s" % ("limit", "one-carrier crowds failing", "resolved case, draws zeroed",
                                                "workload draws all kept", "208 apart, all kept", "lone and pairs zeroed"))
-    for limit, power in [(None, None)] + [(limit, None) for limit in LIMITS] + [(240, BUILT_POWER)]:
+    rows = [(None, None, False)] + [(limit, None, False) for limit in LIMITS] + [(240, BUILT_POWER, False), (None, None, True)]
+    for limit, power, built in rows:
         cut = limit if limit is not None else 1 << 16
-        crowds = sum(1 for s in by["crowd"] if judge(s, cut, power)[0])
-        spread = sum(1 for s in by["spread"] if judge(s, cut, power)[0])
-        resolved = sum(1 for s in by["resolved"] if judge(s, cut, power)[1])
+        crowds = sum(1 for s in by["crowd"] if judge(s, cut, power, built)[0])
+        spread = sum(1 for s in by["spread"] if judge(s, cut, power, built)[0])
+        resolved = sum(1 for s in by["resolved"] if judge(s, cut, power, built)[1])
         # a draw cancels all its pulses when no sample of the spans is zeroed, flagged or beyond 256
         def kept(s):
-            return not any(f for _, _, _, f, _ in s) and judge(s, cut, power) == (0, 0)
+            return not any(entry[3] for entry in s) and judge(s, cut, power, built) == (0, 0)
         phase = sum(1 for s in by["phase"] if kept(s))
         spaced_kept = sum(1 for s in by["spaced"] if kept(s))
-        quiet = sum(1 for s in by["quiet"] if judge(s, cut, power)[1])
+        quiet = sum(1 for s in by["quiet"] if judge(s, cut, power, built)[1])
         print("%-6s %-34s %-34s %-26s %-24s %d of %d" % (
-            "none" if limit is None else str(limit) if power is None else "built",
+            "built" if built else "none" if limit is None else str(limit) if power is None else "mean",
             "%d of %d and %d of %d" % (crowds, len(by["crowd"]), spread, len(by["spread"])),
             "%d of %d" % (resolved, len(by["resolved"])), "%d of %d" % (phase, len(by["phase"])),
             "%d of %d" % (spaced_kept, len(by["spaced"])), quiet, len(by["quiet"])))
 
     beyond = [(output, mean) for population in ("crowd", "spread") for s in by[population]
-              for output, residual, covered, flagged, mean in s if not flagged and residual > make_cases.RESIDUAL_LIMIT]
+              for output, residual, covered, flagged, mean, _ in s if not flagged and residual > make_cases.RESIDUAL_LIMIT]
     print("lowest output of a one-carrier crowd's sample beyond %d LSB: %d LSB; lowest root-mean power: %.1f LSB"
           % (make_cases.RESIDUAL_LIMIT, min(output for output, _ in beyond), math.sqrt(min(mean for _, mean in beyond))))
     for population, name in (("resolved", "the resolved case"), ("phase", "the workload"), ("spaced", "208 apart")):
-        draws = [s for s in by[population] if not any(f for _, _, _, f, _ in s)
-                 and all(residual <= make_cases.RESIDUAL_LIMIT for _, residual, _, _, _ in s)]
-        highest = max((output for s in draws for output, _, covered, _, _ in s if covered), default=0)
+        draws = [s for s in by[population] if not any(entry[3] for entry in s)
+                 and all(entry[1] <= make_cases.RESIDUAL_LIMIT for entry in s)]
+        highest = max((output for s in draws for output, _, covered, _, _, _ in s if covered), default=0)
         # the root-mean power of the samples that the limit of 240 alone would zero
-        strongest = max((mean for s in draws for output, _, covered, _, mean in s if covered and output > 240), default=0)
+        strongest = max((mean for s in draws for output, _, covered, _, mean, _ in s if covered and output > 240), default=0)
         print("highest output of a covered sample, draws of %s within %d LSB: %d LSB; highest root-mean power of"
               " one beyond 240 LSB: %.1f LSB (%d draws)"
               % (name, make_cases.RESIDUAL_LIMIT, highest, math.sqrt(strongest), len(draws)))
