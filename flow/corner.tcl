@@ -18,12 +18,11 @@ foreach lib $libraries {
 set stage $env(STAGE)
 read_db [file join $env(BUILD) $stage.odb]
 set ::clock_tree_built 1
-read_sdc $env(SDC)
 source [file join [file dirname [info script]] layer_rc.tcl]
 set spef [file join $env(BUILD) $stage.spef]
+set scaled ""
 if {[info exists env(SIGNOFF_SPEF)]} {
     # sign-off's own extraction, already at this corner's scale
-    read_spef $env(SIGNOFF_SPEF)
     set parasitics "sign-off's"
 } elseif {[file exists $spef]} {
     # the flow's SPEF holds the rules' own capacitance, which sign-off scales for each corner
@@ -44,12 +43,29 @@ if {[info exists env(SIGNOFF_SPEF)]} {
     fcopy $input $output
     close $input
     close $output
-    read_spef $scaled
-    file delete $scaled
     set parasitics "extracted"
 } else {
-    estimate_parasitics -placement
     set parasitics "placement"
+}
+
+proc read_parasitics {} {
+    if {$::parasitics eq "sign-off's"} {
+        read_spef $::env(SIGNOFF_SPEF)
+    } elseif {$::parasitics eq "extracted"} {
+        read_spef $::scaled
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it
+# is read. Sign-off reads the SDC after the parasitics, so the report does too; the parasitics are read
+# again after it, so that its output loads are timed with them.
+read_parasitics
+read_sdc $env(SDC)
+read_parasitics
+if {$scaled ne ""} {
+    file delete $scaled
 }
 
 proc worst_path_slack {args} {
