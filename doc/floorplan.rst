@@ -155,7 +155,7 @@ Regions
    * - Region
      - Cells
      - Target density
-     - Placed density (run 030)
+     - Placed density (run 031)
    * - Record file, a fence at the centre
      - ``u_records`` and the lanes' record read multiplexers
      - 0.43
@@ -192,7 +192,7 @@ Regions
        corridor to both sides of the history SRAM
      - ``u_input`` and ``u_front``
      - what the boxes give (0.71)
-     - 0.80
+     - 0.81
    * - Rest of the core
      - everything else
      - 0.62 (placer target)
@@ -254,7 +254,7 @@ band is 100.8 um deep (``PAIR_TEST_DEPTH``), which holds the pair test at
 depth of 144 um the estimator's fence, deeper by ECO 1's registers, pushed
 the record file and the lanes south, and the west lanes' box under the west
 column took the front end's corner (run 029). With ECO 1's cells the
-placed design fills 64.0% of the core (run 030), above the 62% at which the outline
+placed design fills 64.1% of the core (run 031), above the 62% at which the outline
 was fixed; the outline stays as it is, and signoff/pending lists the
 floorplan check's utilization item.
 
@@ -285,28 +285,25 @@ straps. TopMetal2 is left to the chip.
 Congestion
 ==========
 
-.. image:: images/congestion_run030.png
+.. image:: images/congestion_run031.png
    :width: 600
-   :alt: global-route overflow of run 030
+   :alt: global-route overflow of run 031
 
-The map shows the overflowing global-route cells of run 030 after the route
+The map shows the overflowing global-route cells of run 031 after the route
 stage's repair, drawn by scripts/congestion_map.py from the congestion
 report and the final DEF: macros blue, overflow from yellow (one track) to
-red (five tracks or more). The global router ends 27 tracks over its
-adjusted capacity before that repair and 106 after, on 96 gcell edges,
-three tracks at most on one. 2 of them lie over the record file (4 before
-the repair), which the requirements' exit criterion asks to be none;
-release 1.1 (run 020) had none there, release 1.2 (run 022) 9 and release
-1.8 (run 029) 7. Of the rest, 51 lie in the east corridor beside the east
-column (x 2,232 to 2,419 um, y 540 to 1,087 um), 38 by the west column's
-south-east corner and up the west corridor (x 648 to 799 um, y 490 to 821
-um), 12 under the history SRAM and 3 elsewhere. The route stage's repair
-of setup at global route, which resized 4,389 cells and inserted 2,626
-buffers on this layout, takes the figure from 27 to 106. Over the record file the
-figure ranged from 1 to 29 tracks among the tries of run 021 that differ
-only in small ways. The detailed router finishes without a violation. The
-overflow is listed in signoff/pending, and the routed check fails on any
-that is not.
+red (five tracks or more). The global router ends 23 tracks over its
+adjusted capacity before that repair and 33 after, on 31 gcell edges, two
+tracks at most on one. None of them lies over the record file after the
+repair (1 before it), as the requirements' exit criterion asks; release
+1.1 (run 020) had none there either, release 1.2 (run 022) 9, release 1.8
+(run 029) 7 and run 030 2. Of the 33, 13 lie by the west column's inner
+edge and up the west corridor (x 648 to 691 um, y 482 to 1,094 um), 15 by
+the east column's inner edge (x 2,347 to 2,426 um, y 518 to 1,152 um) and
+5 under the history SRAM. Over the record file the figure ranged from 1 to
+29 tracks among the tries of run 021 that differ only in small ways. The
+detailed router finishes without a violation. The overflow is listed in
+signoff/pending, and the routed check fails on any that is not.
 
 Routing
 =======
@@ -322,14 +319,29 @@ and hold to 0.03 ns on the parasitics that sign-off extracts from the
 routed layout, then slew and capacitance behind its hold cells. It moves no
 cell that it does not change and reroutes only the nets that it touches.
 Before those repairs it drives the reset synchronizer ``u_sample_reset``
-and its scan bypass from ``sample_rst_n`` over a chain of six wide buffers
-(flow/eco_reset.tcl). In the shift mode ``test_mode`` routes the pin past
+and its scan bypass from ``sample_rst_n`` over a chain of wide buffers
+(flow/eco_reset.tcl), and the port's other load, the BIST sequencer's own
+reset bypass, from the chain's buffer nearest to it: left on the port's
+buffer, it was reached through 36 buffers strung by the repair of slew,
+4.4 ns in all, and the sequencer's registers missed recovery in the shift
+mode by 0.285 ns (run 031). In the shift mode ``test_mode`` routes the pin past
 the synchronizer to the reset tree within one sample clock period, and the
 flow's repairs read the functional mode only. The chain runs north from the
 pin to y 300 um, east through the lanes' and the record file's fences,
 which have room for it, and south to the synchronizer, which the placer put
 1.6 mm east of the pin. Each of the flow's corner targets times the shift
 mode too.
+
+After the repair of setup, the registers that a delay-line or history SRAM
+output drives, whose setup slack is still below 0.1 ns and whose own paths
+out keep more than 0.4 ns, take their clock through one ``sg13g2_buf_1`` a
+clock leaf, set at their centre (flow/eco_skew.tcl). Nothing stands
+between the SRAM's output pin and such a register, so the repair has no
+cell to size there; the buffer's delay moves the capture about 0.1 ns
+later, and the hold repair that follows sees it. In run 031 the clock
+reached bank 3 0.14 ns after its capture registers 184 to 187, which
+missed by 0.054 ns; ten buffers on 26 registers take the slow corner to
++0.093 ns.
 
 Clocking
 ========

@@ -666,6 +666,13 @@ Known weaknesses
   control logic). The mutants are drawn from the RTL, and the output
   stage's new logic changed the draw. No bench run was added for it; it is
   listed here as a miss.
+- The sign-off run of run 031 catches 28 of 30 and 18 of 20 in control
+  logic. Its survivors: in all logic, ``lane_enable``'s term stuck at 1
+  (rtl/pcu_lane.sv:82) and ``u_sum.group_im`` never reset
+  (rtl/pcu_sum.sv:62); in control logic, the estimator queue's
+  ``release_context`` inverted as a condition (rtl/pcu_est_queue.sv:220)
+  and ``u_pair_test.multiplying`` inverted in its own update. No bench run
+  was added for them; they are listed here as misses.
 - ECO 1's crowd check runs in pipeline stages that rely on a channel's
   ``y[k]`` coming at least 32 cycles apart: the first stage reads the
   channel's run state and crowd window, which the third stage and the join

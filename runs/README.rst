@@ -336,3 +336,16 @@ overflow in tracks, total and over the record file's region.
      - 0
      - 2.110 (standard cells, sign-off)
      - 030-residual-mean.rst
+   * - 031
+     - the residual check as mended laid out in one run of the flow, three
+       tries; SRAM capture registers on clock buffers of their own, the
+       BIST reset bypass on the reset chain; the corner reports reading
+       the parasitics before the SDC; ``make signoff`` in a clean clone:
+       SIGNOFF OPEN (goals, requirement 4)
+     - +0.093 (sign-off)
+     - 0
+     - +0.053 (fast corner, sign-off)
+     - 33 / 0
+     - 0
+     - 2.094 (standard cells, sign-off)
+     - 031-residual-mend.rst

@@ -9,17 +9,17 @@ pcu,bench_unresolved_flags_noise_32,39
 pcu,bench_unresolved_flags_noise_8,38
 pcu,bench_unresolved_flags_weak_pulses_128,2
 pcu,bench_unresolved_flags_weak_pulses_80,20
-pcu,cell_area_um2,2.0663e+06
+pcu,cell_area_um2,2.09375e+06
 pcu,core_area_um2,4.16178e+06
 pcu,die_area_um2,4.805e+06
-pcu,excepted_endpoints,31186
+pcu,excepted_endpoints,31566
 pcu,exceptions,24
-pcu,hold_slack_ns,0.034064
+pcu,hold_slack_ns,0.053069
 pcu,latency_spread_cycles,0
 pcu,max_delays_ns,6.1
 pcu,period_ns,6.1094
-pcu,power_mw,90.8257
-pcu,setup_slack_ns,0.151629
-pcu,synth_cells,105411
-pcu,timed_endpoints,145336
-pcu,wire_length_um,1.01571e+07
+pcu,power_mw,92.9128
+pcu,setup_slack_ns,0.093402
+pcu,synth_cells,106431
+pcu,timed_endpoints,147046
+pcu,wire_length_um,1.02426e+07
