@@ -174,7 +174,10 @@ Open
 ====
 
 - Requirement 4 (eight pulses in one channel), the utilization and the
-  global-route overflow, as listed in signoff/pending.
+  global-route overflow, as listed in signoff/pending. The utilization is
+  worse than run 029's: 64.1% placed against 63.7%, from the residual
+  check's added cells. The overflow over the record file is better: none
+  against 7.
 - The repair stage reads the SDC before the parasitics (above), so its
   port budgets count from another register than sign-off's; the margin of
   0.05 ns on the port hold covers the 35 ps of this layout, and no more is
